@@ -1,0 +1,402 @@
+Iocaste-MRA interface specification
+===================================
+
+Iocaste-MRA counts multicast copies. For every descriptor it looks up the
+descriptor's group, walks the group's list of copy chunks, and adds one packet
+and the descriptor's length in bytes to the counter of every copy. It then
+reports one completion per descriptor, in descriptor order. It also keeps an
+eight-bit IGMP join count for each of 2,048 membership entries. Software sets
+up the tables, reads and clears counters and reads the join counts over
+AHB-Lite.
+
+This document gives what is seen at the ports and registers. The floorplan,
+clocking and budgets are in the plan (*Iocaste-MRA plan*).
+
+Ports
+-----
+
+All ports except the AHB-Lite ports are synchronous to ``clk``. The AHB-Lite
+ports are synchronous to ``hclk``. The two clocks are asynchronous.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - width
+     - description
+   * - ``clk``
+     - in
+     - 1
+     - core clock, 1.0 GHz
+   * - ``rst_n``
+     - in
+     - 1
+     - core reset, active low, asynchronous
+   * - ``hclk``
+     - in
+     - 1
+     - fabric clock, 400 MHz
+   * - ``hresetn``
+     - in
+     - 1
+     - fabric reset, active low, asserted asynchronously, released
+       synchronously to ``hclk``
+   * - ``desc_valid``, ``desc_data``, ``desc_ready``
+     - in, in, out
+     - 1, 64, 1
+     - descriptor stream
+   * - ``cmpl_valid``, ``cmpl_data``, ``cmpl_ready``
+     - out, out, in
+     - 1, 64, 1
+     - completion stream
+   * - ``memb_valid``, ``memb_data``, ``memb_ready``
+     - in, in, out
+     - 1, 32, 1
+     - membership join and leave stream
+   * - ``ahb_hsel``, ``ahb_haddr``, ``ahb_htrans``, ``ahb_hwrite``,
+       ``ahb_hsize``, ``ahb_hburst``, ``ahb_hprot``, ``ahb_hwdata``,
+       ``ahb_hready``
+     - in
+     - 1, 20, 2, 1, 3, 3, 4, 32, 1
+     - AHB-Lite slave inputs
+   * - ``ahb_hreadyout``, ``ahb_hresp``, ``ahb_hrdata``
+     - out
+     - 1, 1, 32
+     - AHB-Lite slave outputs
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - in, in, out
+     - 1, 12, 12
+     - scan shift; ``scan_en`` is 0 in functional operation
+
+The three streams use a valid and ready handshake. A word is transferred at a
+rising edge of ``clk`` where valid and ready are both high. A sender holds
+valid and data until the transfer. The block never takes back ``cmpl_valid``
+or changes ``cmpl_data`` before the transfer.
+
+Descriptors
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 9:0
+     - group (0 to 1,023)
+   * - 31:16
+     - packet length in bytes
+   * - 47:32
+     - tag, returned in the completion
+   * - 15:10, 63:48
+     - ignored
+
+The block accepts one descriptor per cycle while it has room. A descriptor
+counts one packet and its length in bytes into the counter of every copy in
+its group's list, exactly once.
+
+Group and chunk tables
+----------------------
+
+A group entry is one 32-bit word.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 8:0
+     - head chunk (0 to 511)
+   * - 25:16
+     - chunk count; 0 means an empty list
+   * - 31
+     - valid
+   * - 15:9, 30:26
+     - stored, ignored
+
+A chunk is 128 bits and holds up to six copies.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 16k+10 : 16k
+     - copy k counter index (0 to 2,047), k = 0 to 5
+   * - 16k+15 : 16k+11
+     - copy k egress port (0 to 31)
+   * - 98:96
+     - number of valid copies; copies 0 to n-1 are valid, and 7 counts as 6
+   * - 120:112
+     - next chunk
+   * - 111:99, 127:121
+     - stored, ignored
+
+The block reads the group entry once. For a valid entry with chunk count
+``n`` it reads the head chunk and then follows the next pointers until it has
+read exactly ``n`` chunks. A corrupt next pointer therefore can't make a walk
+loop forever. A chunk may repeat in a list, and its copies are then counted
+again. Lists should be packed, with every chunk full but the last. An unpacked
+list is counted correctly, only more slowly.
+
+Example: group 5 holds ``0x8003_0010``, so its list has three chunks starting
+at chunk 16. Chunk 16 holds six copies and points to chunk 40, chunk 40 holds
+six and points to chunk 3, and chunk 3 holds two. A descriptor of group 5 with
+length 1,500 adds 1 packet and 1,500 bytes to 14 counters, and its completion
+reports 14 copies.
+
+Counters
+--------
+
+There are 2,048 counters. Counter ``i`` holds a 28-bit packet count in bits
+27:0 and a 36-bit byte count in bits 63:28 of a 64-bit value. Both counts wrap
+at their width. A copy whose counter index is ``i`` updates counter ``i``.
+Several copies of one descriptor may name the same counter, and each of them
+counts.
+
+Completions
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 15:0
+     - tag of the descriptor
+   * - 47:16
+     - egress port mask; bit ``16+p`` is set if any copy went to port ``p``
+   * - 59:48
+     - number of copies counted, saturating at 4,095
+   * - 61:60
+     - status: 0 OK, 1 invalid group (valid bit clear), 2 empty list (valid,
+       chunk count 0)
+   * - 63:62
+     - zero
+
+Exactly one completion leaves for each descriptor, in descriptor order. A
+descriptor with status 1 or 2 updates no counter and reports a mask and count
+of zero. A completion leaves only once every update of its descriptor has
+been queued at its counter bank, so a counter read that is issued after the
+completion has been seen includes that descriptor. ``cmpl_ready`` may be held
+low for any time. The block then stops taking descriptors and loses nothing.
+
+Without contention, the last counter write of a descriptor comes at most 12
+``clk`` cycles after the descriptor is accepted. Without contention means a
+packed list of up to six copies, no walk or queued update ahead of it, at most
+two copies in any bank (counter index bits 2:0) and at most one copy on any
+counter macro (index bits 3:0).
+
+Membership
+----------
+
+A membership word on ``memb_data`` names an entry and an operation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 10:0
+     - entry (0 to 2,047)
+   * - 17:16
+     - operation: 01 join, 10 leave, 00 and 11 no change
+   * - 15:11, 31:18
+     - ignored
+
+A join adds one to the entry's count and a leave subtracts one. A join at 255
+leaves the count at 255 and sets JOIN_SATURATED. A leave at 0 leaves the count
+at 0 and sets LEAVE_AT_ZERO. Updates are applied in the order they are
+accepted, including back-to-back updates to one entry. ``memb_ready`` is low
+while the block is busy with earlier updates and while the core is in reset.
+
+AHB-Lite registers
+------------------
+
+The slave accepts single 32-bit accesses. ``ahb_hsize`` must be word (010)
+and ``ahb_haddr[1:0]`` zero. IDLE and BUSY transfers get a zero-wait OKAY.
+SEQ is treated as NONSEQ, and ``ahb_hburst`` and ``ahb_hprot`` are ignored.
+Every other access waits with ``ahb_hreadyout`` low until the core has done
+it, and then ends with OKAY or with the two-cycle ERROR response.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - contents
+   * - 0x00000 + 4g
+     - GROUP[g], g = 0 to 1,023
+     - read, write
+     - group entry
+   * - 0x10000 + 16c + 4w
+     - CHUNK[c] word w, c = 0 to 511, w = 0 to 3
+     - read, write
+     - bits 32w+31 : 32w of chunk c
+   * - 0x20000 + 8i
+     - COUNTER_LOW[i], i = 0 to 2,047
+     - read
+     - takes a snapshot of counter i and returns its bits 31:0
+   * - 0x20004 + 8i
+     - COUNTER_HIGH[i]
+     - read
+     - bits 63:32 of the snapshot
+   * - 0x24000 + 8i
+     - CLEAR_LOW[i]
+     - read
+     - takes a snapshot of counter i, clears the counter and returns bits
+       31:0
+   * - 0x24004 + 8i
+     - CLEAR_HIGH[i]
+     - read
+     - bits 63:32 of the snapshot
+   * - 0x30000 + 4w
+     - MEMBERSHIP[w], w = 0 to 511
+     - read, write
+     - counts of entries 4w to 4w+3, entry 4w+k in bits 8k+7 : 8k
+   * - 0x40000
+     - STATUS
+     - read, write
+     - see below
+   * - 0x40004
+     - SNAPSHOT_LOW
+     - read
+     - bits 31:0 of the snapshot
+   * - 0x40008
+     - SNAPSHOT_HIGH
+     - read
+     - bits 63:32 of the snapshot
+   * - 0x4000C
+     - SNAPSHOT_INDEX
+     - read
+     - bits 10:0 the counter index of the snapshot, bit 16 set if it was a
+       read-and-clear
+
+.. list-table:: STATUS
+   :header-rows: 1
+
+   * - bit
+     - name
+     - access
+     - meaning
+   * - 0
+     - GROUP_PENDING
+     - read only
+     - a group write has been made and some descriptor whose group entry was
+       read before that write has not completed yet
+   * - 1
+     - SNAPSHOT_HELD
+     - write 1 to clear
+     - a counter read finished while the fabric side was in reset; its
+       result is in SNAPSHOT_LOW, SNAPSHOT_HIGH and SNAPSHOT_INDEX
+   * - 2
+     - JOIN_SATURATED
+     - write 1 to clear
+     - a join found its count at 255
+   * - 3
+     - LEAVE_AT_ZERO
+     - write 1 to clear
+     - a leave found its count at 0
+
+Other STATUS bits read as zero and ignore writes. The response is ERROR for
+an address outside the table above, a write to a read-only location (the
+counter ranges, SNAPSHOT_LOW, SNAPSHOT_HIGH, SNAPSHOT_INDEX), a size other
+than a word, an unaligned address, and any access while the core is in reset.
+An access that ends in ERROR changes nothing.
+
+Chunk writes go through a 128-bit staging register. A write of word 0, 1 or 2
+only fills that word of the staging register. A write of word 3 of chunk ``c``
+writes word 3 together with the three staged words into chunk ``c`` as one
+128-bit write. Software writes words 0, 1, 2 and then 3 of one chunk. A read
+of a chunk word returns that word of the chunk as stored, not of the staging
+register. The staging register is not reset.
+
+A counter low-word read takes one snapshot of the whole 64-bit counter and
+returns its low half. The high-word read of either alias returns the high half
+of the most recent snapshot, whatever its index. Software reads the low word
+and then the high word of one counter.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - requests
+     - outcome
+   * - counter read or read-and-clear against updates
+     - The snapshot holds every update that was queued at the counter's bank
+       before the read, and none queued after it. After a read-and-clear,
+       later updates count from zero. No update is lost or counted twice. For
+       an update still in the walker when the read is made, whether it falls
+       before or after the read is free. Every update of a descriptor whose
+       completion was seen before the read is in the snapshot.
+   * - back-to-back updates to one counter
+     - all count, in any mix with reads and read-and-clears
+   * - table writes against walks
+     - A walk reads its group entry once and each chunk once. It sees a
+       whole group entry and a whole chunk, old or new. Whether a walk in
+       flight sees a write is free, except that a descriptor accepted after
+       the write's OKAY sees the new group entry.
+   * - AHB table access against the walker
+     - The walker has priority on the group and chunk macros. An AHB access
+       takes a free macro cycle and wins after 16 cycles of waiting.
+   * - back-to-back membership updates to one entry or word
+     - applied in acceptance order
+   * - AHB membership access against the stream
+     - A read returns every stream update accepted before the read was made
+       at the macro. A write replaces all four counts of the word. Whether a
+       stream update accepted while the access waits falls before or after it
+       is free, but it is applied exactly once.
+   * - AHB read of a table word just written
+     - returns the written value
+
+Changing lists under traffic
+----------------------------
+
+A list may change while descriptors of its group are flowing in only two
+ways. Copies may be edited inside a chunk with its next pointer and its place
+in the list kept. Or a new list is built in unused chunks and the group word
+is switched to it with one write. After the switch, software polls STATUS
+until GROUP_PENDING is 0 and only then reuses the old chunks. GROUP_PENDING
+covers every descriptor whose group entry was read before the write, also
+those still waiting for a walk slot.
+
+Resets
+------
+
+``rst_n`` resets the core and ``hresetn`` the fabric side of the AHB-Lite
+slave. Each enters its domain through a two-flop synchronizer. Counter, table
+and membership contents are kept through every reset. Software initializes
+them after power-up, as described in the integration notes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+     - clears
+     - keeps
+   * - ``rst_n``
+     - 8 ``clk`` cycles and 3 ``hclk`` cycles
+     - descriptors, walks, queued updates, completions and membership
+       updates in flight, STATUS
+     - counters, tables, membership counts, snapshot, staging register
+   * - ``hresetn``
+     - 3 ``hclk`` cycles
+     - the AHB-Lite transfer in progress
+     - all core state; a counter read started by the core finishes
+
+While the core is in reset, ``desc_ready``, ``memb_ready`` and ``cmpl_valid``
+are low, and the AHB-Lite slave answers every access that needs the core with
+ERROR, including one that was waiting when the reset came. While the fabric
+side is in reset, ``ahb_hreadyout`` is high and ``ahb_hresp`` low. A transfer
+whose address phase comes while the fabric side is still leaving reset waits
+and is then done. The core finishes an operation that it had started; a
+counter read result is kept in the snapshot with SNAPSHOT_HELD set.
+
+The minimum lengths cover the two-flop synchronizers and the four-phase
+handshake between the clocks, so that each side sees every reset of the
+other and the handshake returns to idle. Both resets may be asserted
+together, in any order and in any cycle of a transfer.

@@ -1,0 +1,310 @@
+Iocaste-MRA plan
+================
+
+Iocaste-MRA is the multicast replication accounting engine of an IPTV access
+aggregation switch. For every descriptor it looks up the multicast group,
+walks the group's linked list of copy chunks, and adds one packet and the
+packet's length to the counter of every copy. It also keeps the IGMP join
+counts, and lets software write the tables and read and clear counters over
+AHB-Lite. The ports, formats and registers are in *Iocaste-MRA interface
+specification*.
+
+The block is closed as one flat level, ``iocaste_mra``, on ASAP7 at 1.0 GHz
+at the SS corner (0.63 V, 100 C) with the long-life aging derate. We keep it
+flat because 50,000 cells and 24 macros place and route in minutes, and a
+partition boundary would cut the lane crossbar, which is the path most likely
+to fail.
+
+Data flow
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - contents
+   * - descriptor input
+     - ``mra_desc_in``
+     - skid register on the descriptor stream
+   * - group table
+     - ``mra_group_table``
+     - four 256x32 macros, 1,024 group entries
+   * - list walker
+     - ``mra_walker``
+     - four walk slots, two 256x128 chunk macros (512 chunks), lane issue,
+       per-bank credits, completions in order
+   * - crossbar
+     - ``mra_lanes``
+     - six update lanes, a middle register stage, and a register stage at
+       each bank that picks the bank's own updates
+   * - counter bank, eight of them
+     - ``mra_bank``
+     - coalescing queue of ``QUEUE_DEPTH`` entries and two read-modify-write
+       pipelines, each on a two-port 128x64 macro
+   * - completion output
+     - ``mra_cmpl_out``
+     - completion FIFO at the south edge, with credits back to the walker
+   * - membership
+     - ``mra_membership``
+     - two 256x32 macros, 2,048 eight-bit join counts
+   * - AHB-Lite slave
+     - ``mra_ahb``
+     - fabric-clock slave, handshake into the core clock, status and
+       snapshot registers
+   * - wrappers
+     - ``mra_sram_counter``, ``mra_sram_chunk``, ``mra_sram_word``,
+       ``mra_clock_gate``, ``mra_sync``
+     - every macro, clock gate and synchronizer
+
+A descriptor's group entry gives the head chunk and the number of chunks. The
+walker reads exactly that many chunks, so a corrupt next pointer can't make a
+walk loop. A chunk carries up to six copies, each an egress port and a
+counter index. Counter index ``i`` lives in bank ``i[2:0]`` at row
+``i[10:3]``, and in that bank on macro ``row[0]`` at address ``row[7:1]``.
+
+The chunk read loop takes two cycles (macro read, then the next pointer
+forms the next address). The walker keeps four walks in flight and
+interleaves them, so one chunk issues per cycle. A chunk's copies go out on
+lanes 0 to 5 in one cycle when no bank receives more than two of them and
+every target bank has a credit. Otherwise the allowed copies go first and the
+rest follow. The walker holds ``QUEUE_DEPTH - 1`` credits for each bank, and
+the last entry of every queue is kept for AHB-Lite counter reads.
+
+Each bank queue takes up to two updates per cycle. An update is added into
+the youngest queued entry of its row if that entry is an update and is not
+being issued in the same cycle. Otherwise it takes a new entry. Two updates
+of one row that arrive together are added first. A counter read takes its own
+entry, so it closes older entries of its row to merges and later updates go
+into a new entry. Each entry records whether the lanes or the AHB-Lite unit
+made it, and the bank returns a credit only for a lane entry that leaves or a
+lane update that merges.
+
+The queue issues up to two entries per cycle, the oldest one for each macro.
+Each macro has its own pipeline. The read address is sampled at issue, and at
+the next edge the read data plus the deltas is written back. When the issued
+row is the row being written at that edge, the sum takes the write register
+instead of the read data. This 36-bit add and its bypass form a one-cycle
+loop, and the pipeline sits at the macro's pins.
+
+A completion leaves for each descriptor, in order, once all its updates are
+on the lanes. From there they reach their queues at a fixed latency, since
+credits guarantee room. The completion FIFO at the south edge returns
+credits to the walker, so a low ``cmpl_ready`` stalls the walker and then
+``desc_ready``, and nothing is dropped.
+
+Latency
+-------
+
+A descriptor without contention (a packed list of up to six copies, nothing
+ahead, at most two copies in any bank and one on any counter macro) reaches
+its last counter write at edge 10, two cycles inside the specification's
+bound of 12.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - step
+   * - 0
+     - descriptor accepted
+   * - 1
+     - group table read
+   * - 2
+     - group entry registered, walk slot allocated
+   * - 3
+     - first chunk read
+   * - 4
+     - chunk registered
+   * - 5
+     - lane registers at the walker
+   * - 6
+     - middle lane stage
+   * - 7
+     - lane stage at the bank
+   * - 8
+     - entry written into the bank queue
+   * - 9
+     - queue issue, macro read address sampled
+   * - 10
+     - counter written
+   * - 12
+     - credit usable again at the walker
+
+The two spare cycles are kept for a third lane stage, should the placed
+crossbar need one.
+
+Throughput and queue depth
+--------------------------
+
+The switch needs 2.4 counter updates per cycle, and the block is specified
+for 4.0 on uniformly spread counters. With six lanes and eight banks of two
+enqueue ports, the limit is the credit loop. A credit spent at edge 5 comes
+back at edge 12, so a bank with ``c`` credits can take at most ``c`` lane
+updates every seven cycles. With uniform counters each bank sees one eighth
+of the updates, so 4.0 updates per cycle need 0.5 per bank per cycle, or 3.5
+credits in flight on average. Bursts need several times that. A queue model
+of this arrangement gives 4.0 updates per cycle at 8 entries (7 credits) and
+4.9 at 12 (11 credits). We therefore set ``QUEUE_DEPTH`` between 12 and 24 from
+the cell count after the first synthesis, and never below 12. The bench's
+``workload`` run measures the figure.
+
+Size
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - cells (estimate)
+   * - bank queues, 8 x 16 entries
+     - 30,000
+   * - counter pipelines, 16
+     - 8,000
+   * - walker and lanes
+     - 7,000
+   * - membership, AHB-Lite, completions
+     - 4,000
+   * - hold buffers on macro inputs
+     - 5,000 to 9,000
+
+Each macro input needs 50 ps of hold at every corner, which takes a few
+delay cells per input, so the placed count runs above the synthesized one.
+Each step of ``QUEUE_DEPTH`` moves the count by about 1,900 cells. The
+measured counts and the chosen depth are recorded in the runs.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period in func
+     - period in shift
+     - setup uncertainty
+     - hold uncertainty
+   * - ``clk``
+     - 1.0 ns
+     - 10 ns
+     - 30 ps
+     - 8 ps
+   * - ``hclk``
+     - 2.5 ns
+     - 10 ns
+     - 75 ps
+     - 8 ps
+
+The clocks are asynchronous. The only paths between them are the AHB-Lite
+handshake and the reset states, each through a two-flop synchronizer, and
+the request and response words that the handshake holds stable. These
+crossings are bounded with a maximum delay of one ``clk`` period.
+
+Setup is timed with a late cell derate of 1.113, which is 5% on-chip
+variation times the 6% aging derate, and an early derate of 0.95. Nets get
+1.05 and 0.95. The macros have typical views only, so they get 10% more.
+Hold is checked with the aged capture clock, which is the harder case, so
+the fresh case is covered too. Maximum transition is 75 ps on data and 40 ps
+on clock paths.
+
+``rst_n`` and ``hresetn`` each pass a two-flop synchronizer in their own
+domain. Control flops reset synchronously, since no ASAP7 scan flop has an
+asynchronous reset. Each domain's reset state crosses to the other through
+its own synchronizer, so each side knows when its peer is in reset. The
+request fields and the response data of the handshake have no reset, so a
+request or acknowledge that is seen always comes with stable data.
+
+Scan replaces every flop with an ASAP7 scan flop, which has only QN, so the
+chains invert. Twelve chains are stitched by location: chains 0 to 10 hold
+``clk`` flops and chain 11 the ``hclk`` flops. No chain ends on a
+synchronizer's first stage. Clock gates are ICG cells with ``scan_en`` on the
+test enable. In ``shift`` mode ``scan_en`` is 1 and both clocks run at
+100 MHz.
+
+Floorplan
+---------
+
+The outline is five times as tall as it is wide, with the long side running
+north to south. The data flows that way, and the 84 um tall chunk macros
+would not fit a core 78 um high. The descriptors enter on the north edge and
+completions leave on the south edge. The membership stream enters on the
+east edge and AHB-Lite on the west, where the clocks and resets also enter
+at mid-height.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - size (um)
+     - count
+     - area (um2)
+   * - ``fakeregfile_128x64`` (counters)
+     - 8.36 x 33.60
+     - 16
+     - 4,494
+   * - ``fakeram_256x128`` (chunks)
+     - 16.72 x 84.00
+     - 2
+     - 2,809
+   * - ``fakeram7_256x32`` (groups, membership)
+     - 8.36 x 42.00
+     - 6
+     - 2,107
+
+With about 6,500 um2 of standard cells after scan and 9,410 um2 of macros,
+52% starting utilization gives a core of about 78 by 390 um. Every macro has
+its pins on M4 along its west side, so a macro on the west edge is mirrored
+(MY) and one on the east edge is not, and all pins face the logic. From north
+to south:
+
+- a strip of about 8 um for the descriptor registers;
+- the walker region, about 92 um, with the chunk macros on the west and east
+  edges and the four group macros back to back in the middle, so each
+  channel of about 14 um has a group macro pair and a chunk macro facing it;
+- eight bank slices of about 35 um, bank 0 in the north, each with its two
+  counter macros on the west and east edges facing each other, the queue in
+  the middle and each pipeline at its macro;
+- the membership macros back to back in the middle of banks 6 and 7, with
+  their logic toward the east edge;
+- the completion FIFO along the south edge.
+
+The AHB-Lite unit sits at mid-height by the west edge, so counter read-back
+and table writes travel at most half the block. Lanes, completions and the
+AHB-Lite request bus run north to south in the middle on M5 and M7. Pins on
+the north and south edges are on M5 and M7. Pins on the west and east edges
+are on M6, because the counter macros block M1 to M4 along those edges. The
+outline is fixed from the measured area at RTL freeze.
+
+Clock tree and power grid
+-------------------------
+
+``clk`` enters at mid-height on the west edge. Its trunk runs to the middle
+and then north and south on M7, with branches on M6 into each bank slice and
+the walker region. Clock nets above the leaf level stay on M5 to M7, apart
+from pin access. We expect about 300 ps of insertion delay. The 40 ps clock
+slew limit at the slow corner sets the buffer size and spacing. The macros'
+clock pins, behind their clock gates, hang on the register tree. ``hclk``
+has a small tree around the AHB-Lite unit.
+
+Signals use M1 to M7, and M8 and M9 carry only power. Rails are on M1 and M2,
+straps on M5 and M6 over the macro columns reach the macros' M4 supply pins,
+and a mesh on M8 and M9 carries the current, with the block's supply pins on
+M9. The static drop must stay within 3% on each rail. We add 1.2 mW for each
+counter macro, 2.5 mW for each chunk macro and 0.8 mW for each 256x32 macro
+(29 mW in all) to the macros' Liberty power. That Liberty charges 1.345 pJ
+at every edge of every macro clock pin, so the 40 macro clock pins would
+draw 108 mW ungated at 1 GHz. Each macro clock pin is therefore gated by its
+own read, write or chip enable. With gating we expect the workload near
+100 mW, about 150 mA at 0.7 V, and the grid is sized so that this current
+drops at most 21 mV.
+
+Targets measured by the project
+-------------------------------
+
+The sign-off command has no figure for some targets, so the project's own
+scripts check them on the final layout: SLVT cells at most 32%, clock slew at
+every clock-tree pin at most 40 ps in every corner and mode, clock nets above
+the leaf level only on M5 to M7 apart from pin access, a scan shift
+simulation through every chain, a short four-state simulation in which no
+control output is unknown after reset, and the outline and starting
+utilization.
