@@ -1,0 +1,144 @@
+// Group table on four 256x32 macros
+//
+// A descriptor reads its group entry from macro group[9:8] at the edge it is
+// taken, and the entry is captured at the next edge into a two-entry output
+// buffer for the walker. A descriptor is taken only when the buffer will have
+// room for its entry. AHB accesses use the macros the descriptor leaves free.
+module mra_group_table
+  import mra_pkg::*;
+(
+  input  logic                   clk,
+  input  logic                   rst,
+  input  logic                   scan_en,
+
+  input  logic                   in_valid,
+  output logic                   in_ready,
+  input  logic [GROUP_BITS-1:0]  in_group,
+  input  logic [LENGTH_BITS-1:0] in_length,
+  input  logic [TAG_BITS-1:0]    in_tag,
+
+  output logic                   out_valid,
+  input  logic                   out_ready,
+  output logic [LENGTH_BITS-1:0] out_length,
+  output logic [TAG_BITS-1:0]    out_tag,
+  output logic [31:0]            out_entry,
+  output logic                   lookup,
+
+  input  logic                   tbl_req,
+  input  logic                   tbl_write,
+  input  logic [GROUP_BITS-1:0]  tbl_addr,
+  input  logic [31:0]            tbl_wdata,
+  output logic                   tbl_ack,
+  output logic [31:0]            tbl_rdata
+);
+
+  localparam int MACROS = 4;
+  localparam int WORD_BITS = 32 + LENGTH_BITS + TAG_BITS;
+
+  // descriptor read
+  logic                   read_request;
+  logic                   pop;
+  logic                   landing;
+  logic [1:0]             landing_macro;
+  logic [LENGTH_BITS-1:0] landing_length;
+  logic [TAG_BITS-1:0]    landing_tag;
+  logic [WORD_BITS-1:0]   landing_word;
+  logic                   skid_valid;
+  logic [WORD_BITS-1:0]   skid_word;
+
+  // table access
+  logic                   table_idle;
+  logic                   table_busy;
+  logic                   table_grant;
+  logic [4:0]             table_wait;
+  logic                   table_urgent;
+
+  // macros
+  logic [MACROS-1:0]            table_select;
+  logic [MACROS-1:0]            macro_enable;
+  logic [MACROS-1:0]            macro_write;
+  logic [MACROS-1:0][7:0]       macro_address;
+  logic [MACROS-1:0][31:0]      macro_rdata;
+
+  assign pop = out_valid & out_ready;
+  assign table_urgent = table_wait[4];
+
+  // The entry read now lands at the next edge, in a free buffer place or one
+  // that the walker empties now. An entry still landing never meets a full
+  // buffer.
+  assign in_ready = ~table_urgent & (~out_valid | pop | ~(skid_valid | landing));
+  assign read_request = in_valid & in_ready;
+
+  // AHB takes a macro the descriptor leaves free
+  assign table_idle = ~table_busy & ~tbl_ack;
+  assign table_grant = tbl_req & table_idle & ~(read_request & (in_group[9:8] == tbl_addr[9:8]));
+
+  for (genvar m = 0; m < MACROS; m++) begin : macro
+    assign table_select[m] = table_grant & (tbl_addr[9:8] == m);
+    assign macro_enable[m] = table_select[m] | (read_request & (in_group[9:8] == m));
+    assign macro_write[m] = table_select[m] & tbl_write;
+    assign macro_address[m] = table_select[m] ? tbl_addr[7:0] : in_group[7:0];
+
+    mra_sram_word u_sram (
+      .clk      (clk),
+      .scan_en  (scan_en),
+      .ce       (macro_enable[m]),
+      .we       (macro_write[m]),
+      .addr     (macro_address[m]),
+      .wdata    (tbl_wdata),
+      .rdata    (macro_rdata[m])
+    );
+  end
+
+  // control
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      landing <= 1'b0;
+      out_valid <= 1'b0;
+      skid_valid <= 1'b0;
+      table_busy <= 1'b0;
+      tbl_ack <= 1'b0;
+      table_wait <= '0;
+    end else begin
+      landing <= read_request;
+      out_valid <= landing | skid_valid | (out_valid & ~pop);
+      skid_valid <= out_valid & ~pop & (skid_valid | landing);
+      table_busy <= table_grant;
+      tbl_ack <= table_busy;
+      if (table_grant) begin
+        table_wait <= '0;
+      end else if (tbl_req & table_idle) begin
+        table_wait <= table_wait + 1'b1;
+      end
+    end
+  end
+
+  assign lookup = landing;
+
+  // read in flight
+  always_ff @(posedge clk) begin
+    landing_macro <= in_group[9:8];
+    landing_length <= in_length;
+    landing_tag <= in_tag;
+  end
+
+  // output buffer
+  assign landing_word = {macro_rdata[landing_macro], landing_length, landing_tag};
+
+  always_ff @(posedge clk) begin
+    if (pop | ~out_valid) begin
+      {out_entry, out_length, out_tag} <= skid_valid ? skid_word : landing_word;
+    end
+    if (pop | ~skid_valid) begin
+      skid_word <= landing_word;
+    end
+  end
+
+  // AHB read data, captured at the edge after the macro read
+  always_ff @(posedge clk) begin
+    if (table_busy & ~tbl_write) begin
+      tbl_rdata <= macro_rdata[tbl_addr[9:8]];
+    end
+  end
+
+endmodule
