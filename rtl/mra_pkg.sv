@@ -23,7 +23,7 @@ package mra_pkg;
   localparam int COUNTER_BITS = PACKET_BITS + BYTE_BITS;
 
   // coalescing queue
-  localparam int QUEUE_DEPTH = 16;
+  localparam int QUEUE_DEPTH = 12;
   localparam int CREDIT_BITS = 3;
 
   // completion
