@@ -1,0 +1,3169 @@
+`timescale 1ns/1ps
+
+// Self-checking top-level testbench of Iocaste-MRA
+module iocaste_mra_tb;
+  import mra_tb_pkg::*;
+
+  // hclk starts 0.37 ns late, so that no edge of it comes within 0.1 ns of a clk edge
+  localparam real HCLK_PERIOD_NS = 2.5;
+  localparam real HCLK_PHASE_NS = 0.37;
+  localparam int SLOTS = 256;
+  localparam int MAX_OUTSTANDING = 64;
+  localparam int MAX_CANDIDATES = 8;
+  localparam int AHB_TIMEOUT_EDGES = 4000;
+  localparam int CORE_SETTLE_EDGES = 12;
+  localparam int MEMBER_LOSS_CYCLES = 24;
+  localparam int STICKY_SETTLE_CYCLES = 64;
+  localparam int MAX_ERRORS = 10;
+
+  // clocks and resets
+  real clk_period_ns;
+  logic clk;
+  logic hclk;
+  logic rst_n;
+  logic hresetn;
+  longint cycle;
+
+  // ports
+  logic        desc_valid;
+  logic [63:0] desc_data;
+  logic        desc_ready;
+  logic        cmpl_valid;
+  logic [63:0] cmpl_data;
+  logic        cmpl_ready;
+  logic        memb_valid;
+  logic [31:0] memb_data;
+  logic        memb_ready;
+  logic        ahb_hsel;
+  logic [19:0] ahb_haddr;
+  logic [1:0]  ahb_htrans;
+  logic        ahb_hwrite;
+  logic [2:0]  ahb_hsize;
+  logic [2:0]  ahb_hburst;
+  logic [3:0]  ahb_hprot;
+  logic [31:0] ahb_hwdata;
+  logic        ahb_hready;
+  logic        ahb_hreadyout;
+  logic        ahb_hresp;
+  logic [31:0] ahb_hrdata;
+  logic        scan_en;
+  logic [11:0] scan_in;
+  logic [11:0] scan_out;
+
+  iocaste_mra dut (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .hclk          (hclk),
+    .hresetn       (hresetn),
+    .desc_valid    (desc_valid),
+    .desc_data     (desc_data),
+    .desc_ready    (desc_ready),
+    .cmpl_valid    (cmpl_valid),
+    .cmpl_data     (cmpl_data),
+    .cmpl_ready    (cmpl_ready),
+    .memb_valid    (memb_valid),
+    .memb_data     (memb_data),
+    .memb_ready    (memb_ready),
+    .ahb_hsel      (ahb_hsel),
+    .ahb_haddr     (ahb_haddr),
+    .ahb_htrans    (ahb_htrans),
+    .ahb_hwrite    (ahb_hwrite),
+    .ahb_hsize     (ahb_hsize),
+    .ahb_hburst    (ahb_hburst),
+    .ahb_hprot     (ahb_hprot),
+    .ahb_hwdata    (ahb_hwdata),
+    .ahb_hready    (ahb_hready),
+    .ahb_hreadyout (ahb_hreadyout),
+    .ahb_hresp     (ahb_hresp),
+    .ahb_hrdata    (ahb_hrdata),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  always @(posedge clk) begin : cycle_count
+    cycle <= cycle + 1;
+  end
+
+  // reporting and random numbers
+
+  string test_name;
+  int errors;
+  int notes;
+  bit checks_on;
+  longint unsigned random_state;
+
+  bit failed;
+
+  function automatic void bench_fail(string reason);
+    if (!failed) begin
+      $display("BENCH FAIL %s: %s", test_name, reason);
+    end
+    failed = 1'b1;
+    $finish;
+  endfunction
+
+  function automatic void error(string message);
+    if (failed) begin
+      return;
+    end
+    errors++;
+    $display("ERROR %s cycle %0d: %s", test_name, cycle, message);
+    if (errors >= MAX_ERRORS) begin
+      bench_fail($sformatf("%0d errors", errors));
+    end
+  endfunction
+
+  function automatic void note(string message);
+    notes++;
+    $display("NOTE %s cycle %0d: %s", test_name, cycle, message);
+  endfunction
+
+  function automatic int unsigned random32();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 7;
+    random_state ^= random_state << 17;
+    return random_state[31:0] ^ random_state[63:32];
+  endfunction
+
+  function automatic int random_below(int limit);
+    return int'(random32() % limit);
+  endfunction
+
+  function automatic bit chance(int percent);
+    return random_below(100) < percent;
+  endfunction
+
+  // table shadows
+
+  logic [31:0]  group_shadow[GROUPS];
+  bit           group_known[GROUPS];
+  bit           group_cached[GROUPS];
+  int           group_result[GROUPS];
+  bit           group_alternative[GROUPS];
+  logic [31:0]  group_alternative_value[GROUPS];
+  logic [127:0] chunk_shadow[CHUNKS];
+  bit           chunk_known[CHUNKS];
+  logic [31:0]  staging[3];
+  bit           staging_known[3];
+
+  // table writes between their address phase and their response
+  bit           group_write_open;
+  int           group_write_index;
+  logic [31:0]  group_write_value;
+  bit           chunk_write_open;
+  int           chunk_write_index;
+  logic [127:0] chunk_write_old;
+
+  // Each counter expects its completed updates less what read-and-clears took. Slack covers the
+  // updates of descriptors in flight at a core reset, which may or may not have been counted.
+  longint counter_packets[COUNTERS];
+  longint counter_bytes[COUNTERS];
+  longint slack_packets[COUNTERS];
+  longint slack_bytes[COUNTERS];
+  bit     counter_known[COUNTERS];
+
+  // A core reset clears queued updates, and a completion leaves once its updates are queued, so
+  // the updates of descriptors completed up to QUEUE_DEPTH + 3 cycles before a core reset may be
+  // lost. The window takes the largest allowed depth, 24.
+  localparam int QUEUED_LOSS_CYCLES = 24 + 3;
+  typedef struct {
+    longint cycle;
+    int result;
+    int length;
+  } completed_t;
+  completed_t recent_completions[$];
+  longint risk_packets[COUNTERS];
+  longint risk_bytes[COUNTERS];
+
+  // resets
+  real    core_reset_minimum_ns;
+  longint core_reset_cycle;
+  real    core_release_ns;
+  real    fabric_release_ns;
+  bit     reset_stream_words;
+  int     reset_member_entry;
+
+  // membership
+  int  member_count[ENTRIES];
+  bit  member_known[ENTRIES];
+  typedef struct {
+    longint cycle;
+    int entry;
+    int operation;
+    int previous;
+  } member_op_t;
+  member_op_t member_log[$];
+  int  member_uncertain_from;
+  int  member_uncertain_to;
+  bit  member_resync_pending;
+  bit  sticky_unknown;
+
+  // STATUS and snapshot
+  bit     sticky_join;
+  bit     sticky_leave;
+  longint sticky_join_cycle;
+  longint sticky_leave_cycle;
+  bit     held_expected;
+  bit     held_unknown;
+  bit     snapshot_low_known;
+  bit     snapshot_high_known;
+  bit     snapshot_index_known;
+  logic [31:0] snapshot_low;
+  logic [31:0] snapshot_high;
+  logic [31:0] snapshot_index;
+  bit     snapshot_tracked;
+  int     snapshot_counter;
+  bit     snapshot_clear;
+  bit     snapshot_resync;
+  longint snapshot_bytes_low;
+  longint snapshot_bytes_high;
+
+  // walk results
+  int          result_status[$];
+  int          result_copies[$];
+  logic [31:0] result_mask[$];
+  int          result_first[$];
+  int          copy_index[$];
+
+  // Every descriptor in flight keeps each result that it may report, since a walk in flight may or
+  // may not see a table write.
+  typedef struct {
+    longint accept_cycle;
+    int group;
+    int length;
+    int tag;
+    int candidates;
+    int candidate[MAX_CANDIDATES];
+  } pending_t;
+  pending_t pending[$];
+
+  // statistics
+  longint accepted_descriptors;
+  longint completed_descriptors;
+  bit     window_open;
+  longint window_copies;
+  longint last_completion_latency;
+  longint last_stream_cycle;
+
+  // cases from the reference model
+  bit          case_mode;
+  logic [63:0] case_completions[0:1023];
+  logic [63:0] case_reads[0:4095];
+  int          case_completion_next;
+
+  // list walk
+
+  function automatic int walk_result(logic [31:0] entry);
+    int status;
+    int first;
+    int chunk;
+    int valid;
+    logic [31:0] mask;
+    logic [127:0] word;
+    status = STATUS_OK;
+    first = copy_index.size();
+    mask = '0;
+    if (!entry[31]) begin
+      status = STATUS_INVALID_GROUP;
+    end else if (entry[25:16] == 0) begin
+      status = STATUS_EMPTY_LIST;
+    end else begin
+      chunk = int'(entry[8:0]);
+      for (int k = 0; k < int'(entry[25:16]); k++) begin
+        if (!chunk_known[chunk]) begin
+          error($sformatf("testbench: a list reaches chunk %0d, which was never written", chunk));
+          break;
+        end
+        word = chunk_shadow[chunk];
+        valid = word[98:96] > 6 ? 6 : int'(word[98:96]);
+        for (int j = 0; j < valid; j++) begin
+          copy_index.push_back(int'(word[16 * j +: 11]));
+          mask[word[16 * j + 11 +: 5]] = 1'b1;
+        end
+        chunk = int'(word[120:112]);
+      end
+    end
+    result_status.push_back(status);
+    result_copies.push_back(copy_index.size() - first);
+    result_mask.push_back(mask);
+    result_first.push_back(first);
+    return result_status.size() - 1;
+  endfunction
+
+  function automatic bit walk_touches(logic [31:0] entry, int target);
+    int chunk;
+    if (!entry[31] || entry[25:16] == 0) begin
+      return 1'b0;
+    end
+    chunk = int'(entry[8:0]);
+    for (int k = 0; k < int'(entry[25:16]); k++) begin
+      if (chunk == target) begin
+        return 1'b1;
+      end
+      if (!chunk_known[chunk]) begin
+        return 1'b0;
+      end
+      chunk = int'(chunk_shadow[chunk][120:112]);
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic int current_result(int group);
+    if (!group_known[group]) begin
+      error($sformatf("testbench: group %0d is used before it is written", group));
+      group_shadow[group] = '0;
+      group_known[group] = 1'b1;
+    end
+    if (!group_cached[group]) begin
+      group_result[group] = walk_result(group_shadow[group]);
+      group_cached[group] = 1'b1;
+    end
+    return group_result[group];
+  endfunction
+
+  function automatic logic [63:0] result_completion(int result, int tag);
+    return completion_word(tag, result_mask[result], result_copies[result], result_status[result]);
+  endfunction
+
+  function automatic bit same_result(int first, int second);
+    if (result_status[first] != result_status[second] || result_copies[first] != result_copies[second]
+        || result_mask[first] != result_mask[second]) begin
+      return 1'b0;
+    end
+    for (int k = 0; k < result_copies[first]; k++) begin
+      if (copy_index[result_first[first] + k] != copy_index[result_first[second] + k]) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic void add_candidate(int position, int result);
+    for (int c = 0; c < pending[position].candidates; c++) begin
+      if (same_result(pending[position].candidate[c], result)) begin
+        return;
+      end
+    end
+    if (pending[position].candidates == MAX_CANDIDATES) begin
+      error("testbench: too many table writes during one descriptor");
+      return;
+    end
+    pending[position].candidate[pending[position].candidates] = result;
+    pending[position].candidates++;
+  endfunction
+
+  // descriptor stream
+
+  logic [63:0] desc_queue[$];
+  bit          desc_from_queue;
+  int          desc_idle_percent;
+  int          desc_gap;
+  int          desc_gap_left;
+  bit          desc_generate;
+  int          generate_groups[$];
+  logic [15:0] next_tag;
+  longint      last_accept_cycle;
+
+  function automatic logic [63:0] generated_descriptor();
+    logic [63:0] word;
+    word = descriptor_word(generate_groups[random_below(generate_groups.size())], random_below(65536), int'(next_tag));
+    next_tag++;
+    word[15:10] = random32();
+    word[63:48] = random32();
+    return word;
+  endfunction
+
+  function automatic void descriptor_accepted(logic [63:0] word);
+    pending_t entry;
+    int group;
+    logic [127:0] saved;
+    group = int'(word[9:0]);
+    entry.accept_cycle = cycle;
+    entry.group = group;
+    entry.length = int'(word[31:16]);
+    entry.tag = int'(word[47:32]);
+    entry.candidates = 0;
+    pending.push_back(entry);
+    add_candidate(pending.size() - 1, current_result(group));
+    if (group_write_open && group_write_index == group) begin
+      add_candidate(pending.size() - 1, walk_result(group_write_value));
+    end
+    if (group_alternative[group]) begin
+      add_candidate(pending.size() - 1, walk_result(group_alternative_value[group]));
+    end
+    if (chunk_write_open && walk_touches(group_shadow[group], chunk_write_index)) begin
+      saved = chunk_shadow[chunk_write_index];
+      chunk_shadow[chunk_write_index] = chunk_write_old;
+      add_candidate(pending.size() - 1, walk_result(group_shadow[group]));
+      chunk_shadow[chunk_write_index] = saved;
+    end
+    accepted_descriptors++;
+    last_accept_cycle = cycle;
+    last_stream_cycle = cycle;
+  endfunction
+
+  always @(posedge clk) begin : descriptor_source
+    if (desc_valid && desc_ready) begin
+      if (checks_on) begin
+        descriptor_accepted(desc_data);
+      end
+      if (desc_from_queue) begin
+        void'(desc_queue.pop_front());
+      end
+      desc_gap_left = desc_gap;
+    end
+    if (!desc_valid || desc_ready) begin
+      desc_valid <= 1'b0;
+      desc_from_queue <= 1'b0;
+      if (desc_gap_left > 0) begin
+        desc_gap_left--;
+      end else if (desc_generate) begin
+        desc_valid <= 1'b1;
+        desc_data <= generated_descriptor();
+      end else if (desc_queue.size() > 0 && !chance(desc_idle_percent)) begin
+        desc_valid <= 1'b1;
+        desc_data <= desc_queue[0];
+        desc_from_queue <= 1'b1;
+      end
+    end
+  end
+
+  // completion stream
+
+  int          ready_percent;
+  bit          ready_stall;
+  bit          completion_held;
+  logic [63:0] completion_held_data;
+  int          core_low_edges;
+  int          core_recent_edges;
+  longint      old_completion_last;
+  int          old_completion_count;
+  bit          watch_old_lists;
+
+  function automatic void apply_result(int result, int length);
+    int index;
+    for (int k = 0; k < result_copies[result]; k++) begin
+      index = copy_index[result_first[result] + k];
+      if (!counter_known[index]) begin
+        error($sformatf("testbench: counter %0d is updated before it is cleared", index));
+        counter_known[index] = 1'b1;
+      end
+      counter_packets[index] += 1;
+      counter_bytes[index] += length;
+    end
+  endfunction
+
+  function automatic void completion_seen(logic [63:0] word);
+    pending_t entry;
+    completed_t recent;
+    int match;
+    logic [63:0] expected;
+    if (pending.size() == 0) begin
+      error($sformatf("completion %h with no descriptor outstanding", word));
+      return;
+    end
+    entry = pending.pop_front();
+    match = -1;
+    for (int c = 0; c < entry.candidates; c++) begin
+      if (match < 0 && result_completion(entry.candidate[c], entry.tag) == word) begin
+        match = c;
+      end
+    end
+    expected = result_completion(entry.candidate[0], entry.tag);
+    if (match < 0) begin
+      error($sformatf("completion of tag %h (group %0d, accepted in cycle %0d): expected %h%s, seen %h", entry.tag,
+                      entry.group, entry.accept_cycle, expected,
+                      entry.candidates > 1 ? $sformatf(" or %0d other outcomes", entry.candidates - 1) : "", word));
+      match = 0;
+    end
+    if (case_mode) begin
+      if (word != case_completions[1 + case_completion_next]) begin
+        error($sformatf("case completion %0d: model %h, seen %h", case_completion_next,
+                        case_completions[1 + case_completion_next], word));
+      end
+      if (result_completion(entry.candidate[match], entry.tag) != case_completions[1 + case_completion_next]) begin
+        error($sformatf("case completion %0d: scoreboard %h, model %h", case_completion_next,
+                        result_completion(entry.candidate[match], entry.tag), case_completions[1 + case_completion_next]));
+      end
+      case_completion_next++;
+    end
+    apply_result(entry.candidate[match], entry.length);
+    recent.cycle = cycle;
+    recent.result = entry.candidate[match];
+    recent.length = entry.length;
+    recent_completions.push_back(recent);
+    while (recent_completions[0].cycle < cycle - 2 * QUEUED_LOSS_CYCLES) begin
+      void'(recent_completions.pop_front());
+    end
+    if (window_open) begin
+      window_copies += result_copies[entry.candidate[match]];
+    end
+    if (watch_old_lists && word[59:48] != 12'd2) begin
+      old_completion_last = cycle;
+      old_completion_count++;
+    end
+    last_completion_latency = cycle - entry.accept_cycle;
+    completed_descriptors++;
+    last_stream_cycle = cycle;
+  endfunction
+
+  always @(posedge clk) begin : completion_sink
+    if (checks_on) begin
+      if ($isunknown({desc_ready, memb_ready, cmpl_valid})) begin
+        error("desc_ready, memb_ready or cmpl_valid is unknown");
+      end
+      if (cmpl_valid === 1'b1 && $isunknown(cmpl_data)) begin
+        error("cmpl_data is unknown while cmpl_valid is high");
+      end
+      if (cmpl_valid === 1'b1 && cmpl_ready) begin
+        completion_seen(cmpl_data);
+      end
+      if (completion_held && rst_n && core_recent_edges == 0 && !(cmpl_valid === 1'b1 && cmpl_data == completion_held_data)) begin
+        error($sformatf("completion %h was taken back or changed before its transfer", completion_held_data));
+      end
+      if (core_low_edges >= 4 && (desc_ready !== 1'b0 || memb_ready !== 1'b0 || cmpl_valid !== 1'b0)) begin
+        error("desc_ready, memb_ready or cmpl_valid is high while the core is in reset");
+      end
+    end
+    completion_held = cmpl_valid === 1'b1 && !cmpl_ready;
+    completion_held_data = cmpl_data;
+    cmpl_ready <= !ready_stall && chance(ready_percent);
+    if (!rst_n) begin
+      core_low_edges++;
+      core_recent_edges = 4;
+    end else begin
+      core_low_edges = 0;
+      if (core_recent_edges > 0) begin
+        core_recent_edges--;
+      end
+    end
+  end
+
+  // membership stream
+
+  logic [31:0] member_queue[$];
+  bit          member_from_queue;
+  int          member_idle_percent;
+
+  function automatic void membership_accepted(logic [31:0] word);
+    member_op_t op;
+    int entry;
+    int operation;
+    entry = int'(word[10:0]);
+    operation = int'(word[17:16]);
+    op.cycle = cycle;
+    op.entry = entry;
+    op.operation = operation;
+    op.previous = member_count[entry];
+    member_log.push_back(op);
+    if (member_known[entry]) begin
+      if (operation == JOIN && member_count[entry] == 255) begin
+        sticky_join = 1'b1;
+        sticky_join_cycle = cycle;
+      end
+      if (operation == LEAVE && member_count[entry] == 0) begin
+        sticky_leave = 1'b1;
+        sticky_leave_cycle = cycle;
+      end
+      member_count[entry] = membership_apply(member_count[entry], operation);
+    end else if (operation == JOIN || operation == LEAVE) begin
+      error($sformatf("testbench: membership entry %0d is updated before it is written", entry));
+    end
+    last_stream_cycle = cycle;
+  endfunction
+
+  always @(posedge clk) begin : membership_source
+    if (memb_valid && memb_ready) begin
+      if (checks_on) begin
+        membership_accepted(memb_data);
+      end
+      if (member_from_queue) begin
+        void'(member_queue.pop_front());
+      end
+    end
+    if (!memb_valid || memb_ready) begin
+      memb_valid <= 1'b0;
+      member_from_queue <= 1'b0;
+      if (member_queue.size() > 0 && !chance(member_idle_percent)) begin
+        memb_valid <= 1'b1;
+        memb_data <= member_queue[0];
+        member_from_queue <= 1'b1;
+      end
+    end
+  end
+
+  function automatic logic [31:0] member_word(int word);
+    logic [31:0] value;
+    for (int k = 0; k < 4; k++) begin
+      value[8 * k +: 8] = member_count[4 * word + k][7:0];
+    end
+    return value;
+  endfunction
+
+  // membership word after some of the logged updates
+  function automatic bit member_possible(int word, logic [31:0] value, logic [31:0] start, int from);
+    logic [31:0] state;
+    logic [31:0] known;
+    int k;
+    for (int j = 0; j < 4; j++) begin
+      known[8 * j +: 8] = member_known[4 * word + j] ? 8'hFF : 8'h00;
+    end
+    state = start;
+    if (((state ^ value) & known) == 0) begin
+      return 1'b1;
+    end
+    for (int n = from; n < member_log.size(); n++) begin
+      if (member_log[n].entry / 4 == word) begin
+        k = member_log[n].entry % 4;
+        state[8 * k +: 8] = 8'(membership_apply(int'(state[8 * k +: 8]), member_log[n].operation));
+        if (((state ^ value) & known) == 0) begin
+          return 1'b1;
+        end
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic string member_history(int word);
+    string text;
+    int shown;
+    text = "";
+    shown = 0;
+    for (int n = member_log.size() - 1; n >= 0 && shown < 6; n--) begin
+      if (member_log[n].entry / 4 == word) begin
+        text = $sformatf(" %0d:%0d@%0d%s", member_log[n].entry, member_log[n].operation, member_log[n].cycle, text);
+        shown++;
+      end
+    end
+    return $sformatf(" (last core reset in cycle %0d; latest updates entry:operation@cycle%s)", core_reset_cycle, text);
+  endfunction
+
+  // A core reset may drop the last updates accepted before it, and none accepted after it.
+  function automatic bit member_possible_after_reset(int word, logic [31:0] value, int from, int to);
+    logic [31:0] state;
+    logic [31:0] known;
+    int k;
+    int kept;
+    for (int j = 0; j < 4; j++) begin
+      known[8 * j +: 8] = member_known[4 * word + j] ? 8'hFF : 8'h00;
+    end
+    for (int keep = to; keep >= from; keep--) begin
+      state = member_word_before(word, from);
+      for (int n = from; n < member_log.size(); n++) begin
+        if (member_log[n].entry / 4 == word && (n < keep || n >= to)) begin
+          k = member_log[n].entry % 4;
+          state[8 * k +: 8] = 8'(membership_apply(int'(state[8 * k +: 8]), member_log[n].operation));
+        end
+      end
+      if (((state ^ value) & known) == 0) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // membership word before the uncertain updates
+  function automatic logic [31:0] member_word_before(int word, int from);
+    logic [31:0] value;
+    bit found[4];
+    value = member_word(word);
+    for (int k = 0; k < 4; k++) begin
+      found[k] = 1'b0;
+    end
+    for (int n = from; n < member_log.size(); n++) begin
+      if (member_log[n].entry / 4 == word && !found[member_log[n].entry % 4]) begin
+        found[member_log[n].entry % 4] = 1'b1;
+        value[8 * (member_log[n].entry % 4) +: 8] = 8'(member_log[n].previous);
+      end
+    end
+    return value;
+  endfunction
+
+  // AHB-Lite master
+
+  typedef struct {
+    logic [19:0] address;
+    bit          write;
+    logic [31:0] data;
+    logic [2:0]  size;
+    logic [1:0]  trans;
+    bit          select;
+    int          other_wait;
+    bit          init;
+    bit          resync;
+  } request_t;
+
+  request_t request_queue[$];
+  int       request_ids[$];
+  int       next_id;
+  int       posted_count;
+  int       finished_count;
+
+  int          result_id[SLOTS];
+  bit          result_done[SLOTS];
+  bit          result_issued[SLOTS];
+  int          result_response[SLOTS];
+  logic [31:0] result_data[SLOTS];
+  longint      result_issue[SLOTS];
+  longint      result_finish[SLOTS];
+  real         result_finish_ns[SLOTS];
+  bit          result_aborted[SLOTS];
+  bit          result_affected[SLOTS];
+  bit          result_expected_known[SLOTS];
+  logic [31:0] result_expected[SLOTS];
+  longint      issue_packets[SLOTS];
+  longint      issue_bytes[SLOTS];
+  logic [31:0] issue_word[SLOTS];
+  int          issue_log[SLOTS];
+  int          issue_pending[SLOTS];
+
+  bit       address_busy;
+  request_t address_request;
+  int       address_id;
+  bit       data_busy;
+  request_t data_request;
+  int       data_id;
+  int       data_wait;
+  bit       data_affected;
+  bit       error_first;
+  bit       other_phase;
+  bit       other_ready;
+  int       other_left;
+  int       fabric_reset_left;
+  int       fabric_low_edges;
+  int       core_recent_hclk;
+  bit       master_hold;
+
+  assign ahb_hready = other_phase ? other_ready : ahb_hreadyout;
+
+  function automatic request_t make_request(logic [19:0] address, bit write, logic [31:0] data);
+    request_t request;
+    request.address = address;
+    request.write = write;
+    request.data = data;
+    request.size = WORD;
+    request.trans = chance(20) ? SEQ : NONSEQ;
+    request.select = 1'b1;
+    request.other_wait = 0;
+    request.init = 1'b0;
+    request.resync = 1'b0;
+    return request;
+  endfunction
+
+  function automatic void drive_idle();
+    ahb_hsel <= 1'b0;
+    ahb_htrans <= IDLE;
+    ahb_haddr <= 20'(random32());
+    ahb_hwrite <= random32();
+    ahb_hsize <= WORD;
+    ahb_hburst <= random32();
+    ahb_hprot <= random32();
+  endfunction
+
+  function automatic void present_next();
+    if (!address_busy && !master_hold && request_queue.size() > 0) begin
+      address_request = request_queue.pop_front();
+      address_id = request_ids.pop_front();
+      address_busy = 1'b1;
+      ahb_hsel <= address_request.select;
+      ahb_haddr <= address_request.address;
+      ahb_htrans <= address_request.trans;
+      ahb_hwrite <= address_request.write;
+      ahb_hsize <= address_request.size;
+      ahb_hburst <= random32();
+      ahb_hprot <= random32();
+    end else if (!address_busy) begin
+      drive_idle();
+    end
+  endfunction
+
+  function automatic void finish(int id, int response, logic [31:0] data, bit aborted, bit affected);
+    int slot;
+    slot = id % SLOTS;
+    result_response[slot] = response;
+    result_data[slot] = data;
+    result_finish[slot] = cycle;
+    result_finish_ns[slot] = $realtime;
+    result_aborted[slot] = aborted;
+    result_affected[slot] = affected;
+    result_done[slot] = 1'b1;
+    finished_count++;
+  endfunction
+
+  function automatic void abort_transfers();
+    if (address_busy) begin
+      finish(address_id, ERROR, '0, 1'b1, 1'b1);
+      transfer_uncertain(address_request);
+      address_busy = 1'b0;
+    end
+    if (data_busy) begin
+      finish(data_id, ERROR, '0, 1'b1, 1'b1);
+      if (data_request.select && data_request.trans[1]) begin
+        transfer_uncertain(data_request);
+      end
+      data_busy = 1'b0;
+    end
+    group_write_open = 1'b0;
+    chunk_write_open = 1'b0;
+  endfunction
+
+  always @(posedge hclk) begin : ahb_master
+    bit ready;
+    ready = ahb_hready;
+    if (!rst_n) begin
+      core_recent_hclk = CORE_SETTLE_EDGES;
+    end else if (core_recent_hclk > 0) begin
+      core_recent_hclk--;
+    end
+    if (fabric_reset_left > 0) begin
+      fabric_low_edges++;
+      if (checks_on && fabric_low_edges > 4 && (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0)) begin
+        error("ahb_hreadyout low or ahb_hresp high while the fabric side is in reset");
+      end
+      abort_transfers();
+      other_phase <= 1'b0;
+      other_ready <= 1'b1;
+      fabric_reset_left--;
+      if (fabric_reset_left == 0) begin
+        hresetn <= 1'b1;
+        fabric_release_ns = $realtime;
+        present_next();
+      end else begin
+        drive_idle();
+      end
+    end else begin
+      fabric_low_edges = 0;
+      if (checks_on && $isunknown({ahb_hreadyout, ahb_hresp})) begin
+        error("ahb_hreadyout or ahb_hresp is unknown");
+      end
+
+      // data phase
+      if (data_busy) begin
+        if (core_recent_hclk > 0) begin
+          data_affected = 1'b1;
+        end
+        if (data_request.select && data_request.trans[1]) begin
+          if (!ready) begin
+            if (ahb_hresp) begin
+              if (error_first && !data_affected) begin
+                error("ERROR response longer than two cycles");
+              end
+              error_first = 1'b1;
+            end else if (error_first) begin
+              error("ERROR response without its second cycle");
+              error_first = 1'b0;
+            end
+          end else if (ahb_hresp && !error_first) begin
+            error("ERROR response without its first cycle");
+          end else if (!ahb_hresp && error_first) begin
+            error("ERROR response ended with OKAY");
+          end
+        end
+        if (ready) begin
+          if (data_request.select && data_request.trans[1]) begin
+            finish(data_id, int'(ahb_hresp), ahb_hrdata, 1'b0, data_affected);
+            scoreboard_response(data_id, data_request);
+          end else begin
+            if (data_request.select && (data_wait != 0 || ahb_hresp !== 1'b0)) begin
+              error($sformatf("%s transfer did not get a zero-wait OKAY", data_request.trans == IDLE ? "IDLE" : "BUSY"));
+            end
+            finish(data_id, OKAY, '0, 1'b0, 1'b0);
+          end
+          data_busy = 1'b0;
+        end else begin
+          data_wait++;
+          if (!data_request.select) begin
+            other_left--;
+            if (other_left <= 0) begin
+              other_ready <= 1'b1;
+            end
+          end
+          if (data_wait > AHB_TIMEOUT_EDGES) begin
+            bench_fail($sformatf("AHB transfer to %h hangs", data_request.address));
+          end
+        end
+      end
+
+      // address phase taken at this edge
+      if (address_busy && ready) begin
+        data_busy = 1'b1;
+        data_request = address_request;
+        data_id = address_id;
+        data_wait = 0;
+        error_first = 1'b0;
+        data_affected = core_recent_hclk > 0;
+        address_busy = 1'b0;
+        ahb_hwdata <= data_request.write ? data_request.data : 32'(random32());
+        result_issued[data_id % SLOTS] = 1'b1;
+        result_issue[data_id % SLOTS] = cycle;
+        if (data_request.select && data_request.trans[1]) begin
+          scoreboard_issue(data_id, data_request);
+        end
+        other_left = data_request.other_wait;
+        other_phase <= !data_request.select;
+        other_ready <= data_request.select || data_request.other_wait == 0;
+      end else if (!data_busy) begin
+        other_phase <= 1'b0;
+        other_ready <= 1'b1;
+      end
+
+      present_next();
+    end
+  end
+
+  task automatic ahb_submit(input request_t request, output int id);
+    int waited;
+    waited = 0;
+    while (posted_count - finished_count >= MAX_OUTSTANDING) begin
+      @(posedge hclk);
+    end
+    id = next_id;
+    next_id++;
+    result_id[id % SLOTS] = id;
+    result_done[id % SLOTS] = 1'b0;
+    result_issued[id % SLOTS] = 1'b0;
+    result_expected_known[id % SLOTS] = 1'b0;
+    request_queue.push_back(request);
+    request_ids.push_back(id);
+    posted_count++;
+  endtask
+
+  task automatic ahb_wait(input int id);
+    int waited;
+    waited = 0;
+    while (!(result_done[id % SLOTS] && result_id[id % SLOTS] == id)) begin
+      @(posedge hclk);
+      waited++;
+      if (waited > 4 * AHB_TIMEOUT_EDGES) begin
+        bench_fail("AHB request never finished");
+      end
+    end
+  endtask
+
+  task automatic ahb_flush();
+    int waited;
+    waited = 0;
+    while (finished_count != posted_count) begin
+      @(posedge hclk);
+      waited++;
+      if (waited > 100 * AHB_TIMEOUT_EDGES) begin
+        bench_fail("AHB requests never finished");
+      end
+    end
+  endtask
+
+  task automatic ahb_do(input request_t request, output int response, output logic [31:0] data);
+    int id;
+    ahb_submit(request, id);
+    ahb_wait(id);
+    response = result_response[id % SLOTS];
+    data = result_data[id % SLOTS];
+  endtask
+
+  task automatic write_word(input logic [19:0] address, input logic [31:0] data);
+    int response;
+    logic [31:0] unused;
+    ahb_do(make_request(address, 1'b1, data), response, unused);
+  endtask
+
+  task automatic read_word(input logic [19:0] address, output logic [31:0] data);
+    int response;
+    ahb_do(make_request(address, 1'b0, 0), response, data);
+  endtask
+
+  task automatic post_write(input logic [19:0] address, input logic [31:0] data);
+    int id;
+    ahb_submit(make_request(address, 1'b1, data), id);
+  endtask
+
+  task automatic post_read(input logic [19:0] address);
+    int id;
+    ahb_submit(make_request(address, 1'b0, 0), id);
+  endtask
+
+  // register scoreboard
+
+  function automatic void pending_bound(int index, output longint packets, output longint bytes);
+    longint best;
+    longint hits;
+    int result;
+    packets = 0;
+    bytes = 0;
+    foreach (pending[n]) begin
+      best = 0;
+      for (int c = 0; c < pending[n].candidates; c++) begin
+        result = pending[n].candidate[c];
+        hits = 0;
+        for (int k = 0; k < result_copies[result]; k++) begin
+          if (copy_index[result_first[result] + k] == index) begin
+            hits++;
+          end
+        end
+        if (hits > best) begin
+          best = hits;
+        end
+      end
+      packets += best;
+      bytes += best * pending[n].length;
+    end
+  endfunction
+
+  // slack after a core reset
+  function automatic void core_reset_flush();
+    int counts[int];
+    int largest[int];
+    int result;
+    int index;
+    foreach (pending[n]) begin
+      largest.delete();
+      for (int c = 0; c < pending[n].candidates; c++) begin
+        result = pending[n].candidate[c];
+        counts.delete();
+        for (int k = 0; k < result_copies[result]; k++) begin
+          index = copy_index[result_first[result] + k];
+          if (counts.exists(index)) begin
+            counts[index] = counts[index] + 1;
+          end else begin
+            counts[index] = 1;
+          end
+        end
+        foreach (counts[i]) begin
+          if (!largest.exists(i) || counts[i] > largest[i]) begin
+            largest[i] = counts[i];
+          end
+        end
+      end
+      foreach (largest[i]) begin
+        slack_packets[i] += largest[i];
+        slack_bytes[i] += longint'(largest[i]) * pending[n].length;
+      end
+    end
+    pending.delete();
+  endfunction
+
+  // outcome left open by a reset
+  function automatic void transfer_uncertain(request_t request);
+    int index;
+    int word;
+    kind_t kind;
+    if (access_is_error(request.address, request.write, request.size)) begin
+      return;
+    end
+    kind = decode(request.address, index, word);
+    if (request.write) begin
+      case (kind)
+        KIND_GROUP: begin
+          if (request.data != group_shadow[index]) begin
+            group_alternative[index] = 1'b1;
+            group_alternative_value[index] = request.data;
+          end
+        end
+        KIND_CHUNK: begin
+          if (word < 3) begin
+            staging_known[word] = 1'b0;
+          end else begin
+            chunk_known[index] = 1'b0;
+            group_cached = '{default: 1'b0};
+          end
+        end
+        KIND_MEMBERSHIP: begin
+          for (int k = 0; k < 4; k++) begin
+            member_known[4 * index + k] = 1'b0;
+          end
+        end
+        KIND_STATUS: begin
+          held_unknown = held_unknown | request.data[SNAPSHOT_HELD];
+        end
+        default: begin
+        end
+      endcase
+    end else if ((kind == KIND_COUNTER || kind == KIND_CLEAR) && word == 0) begin
+      snapshot_low_known = 1'b0;
+      snapshot_high_known = 1'b0;
+      snapshot_index_known = 1'b0;
+      snapshot_tracked = 1'b0;
+      held_unknown = 1'b1;
+      if (kind == KIND_CLEAR) begin
+        counter_known[index] = 1'b0;
+      end
+    end
+  endfunction
+
+  function automatic void scoreboard_issue(int id, request_t request);
+    int slot;
+    int index;
+    int word;
+    kind_t kind;
+    logic [127:0] value;
+    slot = id % SLOTS;
+    issue_pending[slot] = pending.size();
+    issue_log[slot] = member_log.size();
+    if (access_is_error(request.address, request.write, request.size)) begin
+      return;
+    end
+    kind = decode(request.address, index, word);
+    if (!request.write && (kind == KIND_COUNTER || kind == KIND_CLEAR) && word == 0) begin
+      issue_packets[slot] = counter_packets[index];
+      issue_bytes[slot] = counter_bytes[index];
+    end
+    if (!request.write && kind == KIND_MEMBERSHIP) begin
+      issue_word[slot] = member_word(index);
+    end
+    if (request.write && kind == KIND_GROUP) begin
+      group_write_open = 1'b1;
+      group_write_index = index;
+      group_write_value = request.data;
+      foreach (pending[n]) begin
+        if (pending[n].group == index) begin
+          add_candidate(n, walk_result(request.data));
+        end
+      end
+    end
+    if (request.write && kind == KIND_CHUNK && word == 3) begin
+      if (!(staging_known[0] && staging_known[1] && staging_known[2])) begin
+        chunk_known[index] = 1'b0;
+        group_cached = '{default: 1'b0};
+        return;
+      end
+      value = {request.data, staging[2], staging[1], staging[0]};
+      chunk_write_open = 1'b1;
+      chunk_write_index = index;
+      chunk_write_old = chunk_shadow[index];
+      chunk_shadow[index] = value;
+      chunk_known[index] = 1'b1;
+      group_cached = '{default: 1'b0};
+      foreach (pending[n]) begin
+        if (group_known[pending[n].group] && walk_touches(group_shadow[pending[n].group], index)) begin
+          add_candidate(n, walk_result(group_shadow[pending[n].group]));
+        end
+      end
+    end
+  endfunction
+
+  function automatic void expect_word(int slot, string what, logic [31:0] expected, logic [31:0] seen);
+    result_expected_known[slot] = 1'b1;
+    result_expected[slot] = expected;
+    if (seen !== expected) begin
+      error($sformatf("%s: expected %h, seen %h", what, expected, seen));
+    end
+  endfunction
+
+  function automatic void counter_low_check(int slot, request_t request, int index, bit clear, logic [31:0] data);
+    longint packets_low;
+    longint packets_high;
+    longint bytes_high;
+    longint bound_packets;
+    longint bound_bytes;
+    longint seen;
+    if (snapshot_tracked && snapshot_clear) begin
+      error("testbench: a read-and-clear was not followed by its high word");
+    end
+    snapshot_low = data;
+    snapshot_low_known = 1'b1;
+    snapshot_high_known = 1'b0;
+    snapshot_index = {15'b0, clear, 5'b0, index[10:0]};
+    snapshot_index_known = 1'b1;
+    snapshot_tracked = 1'b0;
+    if (request.init) begin
+      counter_packets[index] = 0;
+      counter_bytes[index] = 0;
+      slack_packets[index] = 0;
+      slack_bytes[index] = 0;
+      risk_packets[index] = 0;
+      risk_bytes[index] = 0;
+      counter_known[index] = clear;
+      return;
+    end
+    if (!counter_known[index]) begin
+      return;
+    end
+    pending_bound(index, bound_packets, bound_bytes);
+    packets_low = issue_packets[slot] - risk_packets[index];
+    packets_high = counter_packets[index] + bound_packets + slack_packets[index];
+    bytes_high = counter_bytes[index] + bound_bytes + slack_bytes[index];
+    seen = longint'(data[27:0]);
+    if (packets_low == packets_high) begin
+      expect_word(slot, $sformatf("counter %0d low word", index), {counter_bytes[index][3:0], counter_packets[index][27:0]}, data);
+    end else if (seen < packets_low || seen > packets_high) begin
+      error($sformatf("counter %0d packets: expected %0d to %0d, seen %0d", index, packets_low, packets_high, seen));
+    end else if (seen < issue_packets[slot]) begin
+      note($sformatf("counter %0d lost %0d updates of descriptors completed within %0d cycles of the core reset in cycle %0d",
+                     index, issue_packets[slot] - seen, QUEUED_LOSS_CYCLES, core_reset_cycle));
+    end
+    snapshot_tracked = 1'b1;
+    snapshot_counter = index;
+    snapshot_clear = clear;
+    snapshot_resync = request.resync;
+    snapshot_bytes_low = issue_bytes[slot] - risk_bytes[index];
+    snapshot_bytes_high = bytes_high;
+    if (request.resync) begin
+      counter_packets[index] = seen;
+      slack_packets[index] = 0;
+      risk_packets[index] = 0;
+    end
+    if (clear) begin
+      counter_packets[index] -= seen;
+    end
+  endfunction
+
+  function automatic void counter_high_check(int slot, logic [31:0] data);
+    longint seen;
+    int index;
+    if (snapshot_high_known) begin
+      expect_word(slot, "snapshot high word", snapshot_high, data);
+    end else if (snapshot_tracked) begin
+      index = snapshot_counter;
+      seen = longint'({data, snapshot_low[31:28]});
+      if (snapshot_bytes_low == snapshot_bytes_high) begin
+        expect_word(slot, $sformatf("counter %0d high word", index), 32'(snapshot_bytes_low >> 4), data);
+      end else if (seen < snapshot_bytes_low || seen > snapshot_bytes_high) begin
+        error($sformatf("counter %0d bytes: expected %0d to %0d, seen %0d", index, snapshot_bytes_low, snapshot_bytes_high, seen));
+      end
+      if (snapshot_resync) begin
+        counter_bytes[index] = seen;
+        slack_bytes[index] = 0;
+        risk_bytes[index] = 0;
+      end
+      if (snapshot_clear) begin
+        counter_bytes[index] -= seen;
+      end
+      snapshot_tracked = 1'b0;
+    end
+    snapshot_high = data;
+    snapshot_high_known = snapshot_low_known;
+  endfunction
+
+  function automatic void status_check(int slot, logic [31:0] data);
+    bit join_open;
+    bit leave_open;
+    join_open = result_issue[slot] - sticky_join_cycle < STICKY_SETTLE_CYCLES;
+    leave_open = result_issue[slot] - sticky_leave_cycle < STICKY_SETTLE_CYCLES;
+    if (data[31:4] != 0) begin
+      error($sformatf("STATUS reserved bits set: %h", data));
+    end
+    if (issue_pending[slot] == 0 && data[GROUP_PENDING]) begin
+      error("GROUP_PENDING is set with no descriptor outstanding");
+    end
+    if (!held_unknown && data[SNAPSHOT_HELD] != held_expected) begin
+      error($sformatf("SNAPSHOT_HELD: expected %0d, seen %0d", held_expected, data[SNAPSHOT_HELD]));
+    end
+    if (sticky_unknown) begin
+      join_open = 1'b1;
+      leave_open = 1'b1;
+    end
+    if (!join_open && data[JOIN_SATURATED] != sticky_join) begin
+      error($sformatf("JOIN_SATURATED: expected %0d, seen %0d", sticky_join, data[JOIN_SATURATED]));
+    end
+    if (!leave_open && data[LEAVE_AT_ZERO] != sticky_leave) begin
+      error($sformatf("LEAVE_AT_ZERO: expected %0d, seen %0d", sticky_leave, data[LEAVE_AT_ZERO]));
+    end
+    if (!held_unknown && !join_open && !leave_open && issue_pending[slot] == 0) begin
+      result_expected_known[slot] = 1'b1;
+      result_expected[slot] = {28'b0, sticky_leave, sticky_join, held_expected, 1'b0};
+    end
+  endfunction
+
+  function automatic void scoreboard_response(int id, request_t request);
+    int slot;
+    int index;
+    int word;
+    int response;
+    int expected_response;
+    kind_t kind;
+    logic [31:0] data;
+    slot = id % SLOTS;
+    response = result_response[slot];
+    data = result_data[slot];
+    if (result_affected[slot]) begin
+      transfer_uncertain(request);
+      group_write_open = 1'b0;
+      chunk_write_open = 1'b0;
+      return;
+    end
+    expected_response = access_is_error(request.address, request.write, request.size) ? ERROR : OKAY;
+    if (response != expected_response) begin
+      error($sformatf("%s of %h size %0d: expected %s, seen %s", request.write ? "write" : "read", request.address, request.size,
+                      expected_response == OKAY ? "OKAY" : "ERROR", response == OKAY ? "OKAY" : "ERROR"));
+    end
+    if (response == OKAY && !request.write && !request.init && $isunknown(data)) begin
+      error($sformatf("read of %h returned unknown bits %h", request.address, data));
+    end
+    if (response == ERROR || expected_response == ERROR) begin
+      if (group_write_open && request.write) begin
+        group_write_open = 1'b0;
+      end
+      if (chunk_write_open && request.write) begin
+        chunk_shadow[chunk_write_index] = chunk_write_old;
+        group_cached = '{default: 1'b0};
+        chunk_write_open = 1'b0;
+      end
+      return;
+    end
+    kind = decode(request.address, index, word);
+    if (request.write) begin
+      case (kind)
+        KIND_GROUP: begin
+          group_shadow[index] = request.data;
+          group_known[index] = 1'b1;
+          group_cached[index] = 1'b0;
+          group_alternative[index] = 1'b0;
+          group_write_open = 1'b0;
+        end
+        KIND_CHUNK: begin
+          if (word < 3) begin
+            staging[word] = request.data;
+            staging_known[word] = 1'b1;
+          end
+          chunk_write_open = 1'b0;
+        end
+        KIND_MEMBERSHIP: begin
+          for (int k = 0; k < 4; k++) begin
+            member_count[4 * index + k] = int'(request.data[8 * k +: 8]);
+            member_known[4 * index + k] = 1'b1;
+          end
+          for (int n = issue_log[slot]; n < member_log.size(); n++) begin
+            if (member_log[n].entry / 4 == index) begin
+              member_known[member_log[n].entry] = 1'b0;
+            end
+          end
+        end
+        KIND_STATUS: begin
+          if (request.data[SNAPSHOT_HELD]) begin
+            held_expected = 1'b0;
+            held_unknown = 1'b0;
+          end
+          if (request.data[JOIN_SATURATED]) begin
+            sticky_join = 1'b0;
+          end
+          if (request.data[LEAVE_AT_ZERO]) begin
+            sticky_leave = 1'b0;
+          end
+          if (request.data[JOIN_SATURATED] && request.data[LEAVE_AT_ZERO]) begin
+            sticky_unknown = 1'b0;
+          end
+        end
+        default: begin
+        end
+      endcase
+      return;
+    end
+    case (kind)
+      KIND_GROUP: begin
+        if (group_known[index] && !group_alternative[index]) begin
+          expect_word(slot, $sformatf("group %0d", index), group_shadow[index], data);
+        end
+      end
+      KIND_CHUNK: begin
+        if (chunk_known[index]) begin
+          expect_word(slot, $sformatf("chunk %0d word %0d", index, word), chunk_shadow[index][32 * word +: 32], data);
+        end
+      end
+      KIND_COUNTER, KIND_CLEAR: begin
+        if (word == 0) begin
+          counter_low_check(slot, request, index, kind == KIND_CLEAR, data);
+        end else begin
+          counter_high_check(slot, data);
+        end
+      end
+      KIND_MEMBERSHIP: begin
+        if (request.resync) begin
+          if (!member_possible_after_reset(index, data, member_uncertain_from, member_uncertain_to)) begin
+            error($sformatf("membership word %0d after a core reset: expected %h, seen %h%s", index, member_word(index), data,
+                            member_history(index)));
+          end
+        end else if (member_resync_pending) begin
+        end else if (!member_possible(index, data, issue_word[slot], issue_log[slot])) begin
+          error($sformatf("membership word %0d read in cycle %0d: expected %h, seen %h%s", index, result_issue[slot],
+                          member_word(index), data, member_history(index)));
+        end
+        result_expected_known[slot] = 1'b1;
+        result_expected[slot] = member_word(index);
+        if (request.resync) begin
+          for (int k = 0; k < 4; k++) begin
+            member_count[4 * index + k] = int'(data[8 * k +: 8]);
+          end
+        end
+      end
+      KIND_STATUS: begin
+        status_check(slot, data);
+      end
+      KIND_SNAPSHOT_LOW: begin
+        if (snapshot_low_known) begin
+          expect_word(slot, "SNAPSHOT_LOW", snapshot_low, data);
+        end
+      end
+      KIND_SNAPSHOT_HIGH: begin
+        counter_high_check(slot, data);
+      end
+      KIND_SNAPSHOT_INDEX: begin
+        if (snapshot_index_known) begin
+          expect_word(slot, "SNAPSHOT_INDEX", snapshot_index, data);
+        end
+      end
+      default: begin
+      end
+    endcase
+  endfunction
+
+  // resets
+
+  // With reset_stream_words, a descriptor and a membership update are offered once the reset has
+  // reached the core, so that they wait at the ports for the first cycle after it.
+  task automatic core_reset(input real length_ns);
+    real started;
+    core_reset_cycle = cycle;
+    started = $realtime;
+    rst_n = 1'b0;
+    if (reset_stream_words) begin
+      repeat (4) @(posedge clk);
+      desc_queue.push_back(descriptor_word(random_below(8), random_below(65536), int'(next_tag)));
+      next_tag++;
+      reset_member_entry = random_below(64);
+      member_queue.push_back(membership_word(reset_member_entry, chance(50) ? JOIN : LEAVE));
+    end
+    #(length_ns - ($realtime - started));
+    rst_n = 1'b1;
+    core_release_ns = $realtime;
+    core_reset_release();
+  endtask
+
+  // ready signals after a core reset
+  task automatic check_ready_after_reset(input string what);
+    int edges;
+    bit desc_seen;
+    bit memb_seen;
+    edges = 0;
+    desc_seen = 1'b0;
+    memb_seen = 1'b0;
+    while (edges < 12 && !(desc_seen && memb_seen)) begin
+      @(posedge clk);
+      edges++;
+      if (!desc_seen && desc_ready === 1'b1) begin
+        desc_seen = 1'b1;
+        if (edges > 5) begin
+          error($sformatf("%s: desc_ready rose %0d cycles after rst_n", what, edges));
+        end
+      end
+      if (!memb_seen && memb_ready === 1'b1) begin
+        memb_seen = 1'b1;
+        if (edges > 8) begin
+          error($sformatf("%s: memb_ready rose %0d cycles after rst_n", what, edges));
+        end
+      end
+    end
+    if (!desc_seen || !memb_seen) begin
+      error($sformatf("%s: desc_ready or memb_ready still low 12 cycles after rst_n", what));
+    end
+  endtask
+
+  function automatic void core_reset_release();
+    int index;
+    core_reset_flush();
+    foreach (recent_completions[n]) begin
+      if (recent_completions[n].cycle >= core_reset_cycle - QUEUED_LOSS_CYCLES) begin
+        for (int k = 0; k < result_copies[recent_completions[n].result]; k++) begin
+          index = copy_index[result_first[recent_completions[n].result] + k];
+          risk_packets[index] += 1;
+          risk_bytes[index] += recent_completions[n].length;
+        end
+      end
+    end
+    recent_completions.delete();
+    member_resync_pending = 1'b1;
+    member_uncertain_from = member_log.size();
+    for (int n = member_log.size() - 1; n >= 0; n--) begin
+      if (member_log[n].cycle >= core_reset_cycle - MEMBER_LOSS_CYCLES) begin
+        member_uncertain_from = n;
+      end
+    end
+    member_uncertain_to = member_log.size();
+    sticky_join = 1'b0;
+    sticky_leave = 1'b0;
+    sticky_unknown = 1'b1;
+    held_expected = 1'b0;
+    held_unknown = 1'b0;
+  endfunction
+
+  // The master releases hresetn at the last of the given hclk edges, and presents its next address
+  // phase at the same edge.
+  task automatic fabric_reset(input int edges);
+    hresetn = 1'b0;
+    fabric_reset_left = edges;
+    while (!hresetn) begin
+      @(posedge hclk);
+    end
+  endtask
+
+  // set-up through AHB-Lite
+
+  int chunk_next;
+
+  function automatic logic [127:0] chunk_value(int index[$], int port[$], int first, int copies, int next, int valid_field);
+    logic [127:0] value;
+    value = '0;
+    for (int k = 0; k < copies; k++) begin
+      value[16 * k +: 16] = copy_field(index[first + k], port[first + k]);
+    end
+    value[98:96] = valid_field[2:0];
+    value[120:112] = next[8:0];
+    return value;
+  endfunction
+
+  task automatic put_chunk(input int chunk, input logic [127:0] value);
+    for (int w = 0; w < 4; w++) begin
+      post_write(CHUNK_BASE + 20'(16 * chunk + 4 * w), value[32 * w +: 32]);
+    end
+  endtask
+
+  task automatic put_group(input int group, input logic [31:0] entry);
+    post_write(GROUP_BASE + 20'(4 * group), entry);
+  endtask
+
+  // list chunks by shape
+  task automatic put_chunks(input int index[$], input int port[$], input int shape[$], output logic [31:0] entry);
+    int head;
+    int first;
+    int next;
+    head = chunk_next;
+    first = 0;
+    for (int c = 0; c < shape.size(); c++) begin
+      next = c + 1 < shape.size() ? head + c + 1 : random_below(CHUNKS);
+      put_chunk(head + c, chunk_value(index, port, first, shape[c], next, shape[c]));
+      first += shape[c];
+    end
+    chunk_next += shape.size();
+    if (chunk_next > CHUNKS) begin
+      bench_fail("testbench: out of chunks");
+    end
+    entry = group_entry(head, shape.size(), 1'b1);
+  endtask
+
+  task automatic put_packed_list(input int group, input int index[$], input int port[$]);
+    int shape[$];
+    logic [31:0] entry;
+    for (int left = index.size(); left > 0; left -= 6) begin
+      shape.push_back(left > 6 ? 6 : left);
+    end
+    put_chunks(index, port, shape, entry);
+    put_group(group, entry);
+  endtask
+
+  task automatic clear_counters(input int list[$]);
+    request_t request;
+    int id;
+    foreach (list[n]) begin
+      request = make_request(CLEAR_BASE + 20'(8 * list[n]), 1'b0, 0);
+      request.init = 1'b1;
+      ahb_submit(request, id);
+    end
+    ahb_flush();
+  endtask
+
+  task automatic read_counters(input int list[$], input bit resync);
+    request_t request;
+    int id;
+    foreach (list[n]) begin
+      request = make_request(COUNTER_BASE + 20'(8 * list[n]), 1'b0, 0);
+      request.resync = resync;
+      ahb_submit(request, id);
+      request = make_request(COUNTER_BASE + 20'(8 * list[n] + 4), 1'b0, 0);
+      ahb_submit(request, id);
+    end
+    ahb_flush();
+  endtask
+
+  task automatic read_counter(input int index, input bit clear, output logic [63:0] value);
+    logic [19:0] base;
+    base = clear ? CLEAR_BASE : COUNTER_BASE;
+    read_word(base + 20'(8 * index), value[31:0]);
+    read_word(base + 20'(8 * index + 4), value[63:32]);
+  endtask
+
+  task automatic read_membership(input int words[$], input bit resync);
+    request_t request;
+    int id;
+    foreach (words[n]) begin
+      request = make_request(MEMBERSHIP_BASE + 20'(4 * words[n]), 1'b0, 0);
+      request.resync = resync;
+      ahb_submit(request, id);
+    end
+    ahb_flush();
+  endtask
+
+  task automatic drain(input int limit);
+    int waited;
+    waited = 0;
+    while (desc_queue.size() > 0 || desc_valid || pending.size() > 0 || member_queue.size() > 0 || memb_valid) begin
+      @(posedge clk);
+      waited++;
+      if (waited > limit) begin
+        bench_fail($sformatf("%0d descriptors still outstanding after %0d cycles", pending.size(), limit));
+      end
+    end
+    repeat (32) @(posedge clk);
+  endtask
+
+  task automatic wait_cycles(input int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic counter_pool(input int size, output int pool[$]);
+    bit taken[COUNTERS];
+    int index;
+    pool.delete();
+    for (int i = 0; i < COUNTERS; i++) begin
+      taken[i] = 1'b0;
+    end
+    while (pool.size() < size) begin
+      index = random_below(COUNTERS);
+      if (!taken[index]) begin
+        taken[index] = 1'b1;
+        pool.push_back(index);
+      end
+    end
+  endtask
+
+  task automatic random_copies(input int count, input int pool[$], output int index[$], output int port[$]);
+    index.delete();
+    port.delete();
+    for (int k = 0; k < count; k++) begin
+      index.push_back(pool[random_below(pool.size())]);
+      port.push_back(random_below(32));
+    end
+  endtask
+
+  task automatic status_read(output logic [31:0] data);
+    read_word(STATUS_ADDRESS, data);
+  endtask
+
+  // sustained workload
+
+  task automatic test_workload();
+    int index[$];
+    int port[$];
+    int all[$];
+    int chunks;
+    longint start;
+    longint window;
+    real rate;
+    for (int g = 0; g < 64; g++) begin
+      chunks = 1 + random_below(4);
+      index.delete();
+      port.delete();
+      for (int k = 0; k < 6 * chunks; k++) begin
+        index.push_back(random_below(COUNTERS));
+        port.push_back(random_below(32));
+      end
+      put_packed_list(g, index, port);
+    end
+    for (int i = 0; i < COUNTERS; i++) begin
+      all.push_back(i);
+    end
+    clear_counters(all);
+    for (int g = 0; g < 64; g++) begin
+      generate_groups.push_back(g);
+    end
+    ready_percent = 100;
+    desc_generate = 1'b1;
+    wait_cycles(1000);
+    $display("FIGURE workload_start_ns %0.1f", $realtime);
+    window_copies = 0;
+    window_open = 1'b1;
+    start = cycle;
+    wait_cycles(10000);
+    window_open = 1'b0;
+    window = cycle - start;
+    $display("FIGURE workload_end_ns %0.1f", $realtime);
+    desc_generate = 1'b0;
+    drain(20000);
+    read_counters(all, 1'b0);
+    rate = real'(window_copies) / real'(window);
+    $display("workload: %0d copies counted in %0d cycles", window_copies, window);
+    $display("FIGURE updates_per_cycle %0.3f", rate);
+  endtask
+
+  // random mixed traffic
+
+  int          random_pool[$];
+  logic [31:0] switch_entry[8][3];
+  bit          traffic_stop;
+  int          traffic_threads;
+  bit          ahb_writes_on;
+  bit          ahb_clears_on;
+
+  task automatic random_setup();
+    int index[$];
+    int port[$];
+    int shape[$];
+    int copies;
+    int left;
+    int kind;
+    logic [31:0] entry;
+    counter_pool(256, random_pool);
+
+    // switched groups
+    for (int g = 0; g < 8; g++) begin
+      for (int v = 0; v < 3; v++) begin
+        copies = 3 + 6 * v + random_below(6);
+        random_copies(copies, random_pool, index, port);
+        shape.delete();
+        for (left = copies; left > 0; left -= 6) begin
+          shape.push_back(left > 6 ? 6 : left);
+        end
+        put_chunks(index, port, shape, entry);
+        switch_entry[g][v] = entry;
+      end
+      put_group(g, switch_entry[g][0]);
+    end
+
+    // fixed lists
+    for (int g = 8; g < 40; g++) begin
+      kind = random_below(3);
+      shape.delete();
+      if (kind == 0) begin
+        copies = 1 + random_below(24);
+        for (left = copies; left > 0; left -= 6) begin
+          shape.push_back(left > 6 ? 6 : left);
+        end
+        random_copies(copies, random_pool, index, port);
+      end else if (kind == 1) begin
+        copies = 0;
+        for (int c = 0; c < 1 + random_below(4); c++) begin
+          shape.push_back(random_below(7));
+          copies += shape[c];
+        end
+        random_copies(copies, random_pool, index, port);
+      end else begin
+        copies = 1 + random_below(12);
+        for (left = copies; left > 0; left -= 6) begin
+          shape.push_back(left > 6 ? 6 : left);
+        end
+        random_copies(copies, '{random_pool[0], random_pool[1], random_pool[2], random_pool[3]}, index, port);
+      end
+      put_chunks(index, port, shape, entry);
+      put_group(g, entry | (32'(random32()) & 32'h7C00_FE00));
+    end
+
+    // invalid groups and empty lists
+    for (int g = 40; g < 44; g++) begin
+      put_group(g, random32() & 32'h7FFF_FFFF);
+    end
+    for (int g = 44; g < 48; g++) begin
+      put_group(g, (random32() & 32'h7C00_FFFF) | 32'h8000_0000);
+    end
+
+    // spare chunks
+    for (int c = 480; c < CHUNKS; c++) begin
+      put_chunk(c, {random32(), random32(), random32(), random32()});
+    end
+
+    // membership words
+    for (int w = 0; w < 16; w++) begin
+      post_write(MEMBERSHIP_BASE + 20'(4 * w), random32());
+    end
+    for (int w = 200; w < 208; w++) begin
+      post_write(MEMBERSHIP_BASE + 20'(4 * w), random32());
+    end
+    post_write(STATUS_ADDRESS, 32'hF);
+    clear_counters(random_pool);
+  endtask
+
+  function automatic logic [63:0] random_descriptor();
+    int group;
+    logic [63:0] word;
+    if (chance(8)) begin
+      group = 40 + random_below(8);
+    end else if (chance(40)) begin
+      group = random_below(8);
+    end else begin
+      group = 8 + random_below(32);
+    end
+    word = descriptor_word(group, chance(5) ? 0 : random_below(65536), int'(next_tag));
+    next_tag++;
+    word[15:10] = random32();
+    word[63:48] = random32();
+    return word;
+  endfunction
+
+  function automatic logic [31:0] random_member_op(int entry);
+    logic [31:0] word;
+    int roll;
+    roll = random_below(10);
+    word = membership_word(entry, roll < 5 ? JOIN : (roll < 9 ? LEAVE : random_below(2) * 3));
+    word[15:11] = random32();
+    word[31:18] = random32();
+    return word;
+  endfunction
+
+  task automatic descriptor_feeder();
+    traffic_threads++;
+    while (!traffic_stop) begin
+      if (desc_queue.size() < 4) begin
+        desc_queue.push_back(random_descriptor());
+      end
+      @(posedge clk);
+    end
+    traffic_threads--;
+  endtask
+
+  task automatic member_feeder(input int entries);
+    int entry;
+    traffic_threads++;
+    while (!traffic_stop) begin
+      if (member_queue.size() < 4) begin
+        entry = random_below(entries);
+        if (chance(10)) begin
+          for (int k = 0; k < 8; k++) begin
+            member_queue.push_back(random_member_op(chance(50) ? entry : (entry & ~3) + random_below(4)));
+          end
+        end else begin
+          member_queue.push_back(random_member_op(entry));
+        end
+      end
+      @(posedge clk);
+    end
+    traffic_threads--;
+  endtask
+
+  task automatic stall_injector();
+    traffic_threads++;
+    while (!traffic_stop) begin
+      repeat (200 + random_below(800)) begin
+        if (!traffic_stop) begin
+          @(posedge clk);
+        end
+      end
+      if (chance(50) && !traffic_stop) begin
+        ready_stall = 1'b1;
+        repeat (50 + random_below(250)) begin
+          if (!traffic_stop) begin
+            @(posedge clk);
+          end
+        end
+        ready_stall = 1'b0;
+      end
+    end
+    traffic_threads--;
+  endtask
+
+  task automatic error_access();
+    request_t request;
+    int response;
+    logic [31:0] data;
+    int roll;
+    logic [19:0] valid_address[6];
+    valid_address[0] = GROUP_BASE + 20'(4 * random_below(48));
+    valid_address[1] = CHUNK_BASE + 20'(16 * (480 + random_below(32)));
+    valid_address[2] = COUNTER_BASE + 20'(8 * random_pool[random_below(random_pool.size())]);
+    valid_address[3] = CLEAR_BASE + 20'(8 * random_pool[random_below(random_pool.size())]);
+    valid_address[4] = MEMBERSHIP_BASE + 20'(4 * random_below(16));
+    valid_address[5] = STATUS_ADDRESS;
+    roll = random_below(4);
+    request = make_request(valid_address[random_below(6)], random32(), random32());
+    if (roll == 0) begin
+      request.size = random_below(2) ? 3'(random_below(2)) : 3'(3 + random_below(5));
+    end else if (roll == 1) begin
+      request.address = request.address + 20'(1 + random_below(3));
+    end else if (roll == 2) begin
+      case (random_below(6))
+        0: request.address = 20'h01000 + 20'(4 * random_below(15360));
+        1: request.address = 20'h12000 + 20'(4 * random_below(7 * 1024));
+        2: request.address = 20'h28000 + 20'(4 * random_below(8192));
+        3: request.address = 20'h30800 + 20'(4 * random_below(3 * 1024));
+        4: request.address = 20'h40010 + 20'(4 * random_below(1000));
+        default: request.address = 20'h50000 + 20'(4 * random_below(45056));
+      endcase
+    end else begin
+      request.write = 1'b1;
+      case (random_below(4))
+        0: request.address = COUNTER_BASE + 20'(4 * random_below(4096));
+        1: request.address = CLEAR_BASE + 20'(4 * random_below(4096));
+        default: request.address = SNAPSHOT_LOW_ADDRESS + 20'(4 * random_below(3));
+      endcase
+    end
+    ahb_do(request, response, data);
+  endtask
+
+  task automatic random_ahb_operation();
+    int roll;
+    int group;
+    int index;
+    int word;
+    int id;
+    logic [31:0] data;
+    logic [63:0] value;
+    logic [127:0] chunk;
+    request_t request;
+    roll = random_below(100);
+    if (roll < 14 && ahb_writes_on) begin
+      group = random_below(8);
+      write_word(GROUP_BASE + 20'(4 * group), switch_entry[group][random_below(3)] | (32'(random32()) & 32'h7C00_FE00));
+    end else if (roll < 34) begin
+      read_counter(random_pool[random_below(random_pool.size())], ahb_clears_on && chance(40), value);
+    end else if (roll < 44) begin
+      read_word(MEMBERSHIP_BASE + 20'(4 * random_below(16)), data);
+    end else if (roll < 50 && ahb_writes_on) begin
+      word = 200 + random_below(8);
+      write_word(MEMBERSHIP_BASE + 20'(4 * word), random32());
+      read_word(MEMBERSHIP_BASE + 20'(4 * word), data);
+    end else if (roll < 58) begin
+      status_read(data);
+      if (ahb_writes_on && chance(25)) begin
+        write_word(STATUS_ADDRESS, random32());
+      end
+    end else if (roll < 68) begin
+      error_access();
+    end else if (roll < 74 && ahb_writes_on) begin
+      index = 480 + random_below(32);
+      chunk = {random32(), random32(), random32(), random32()};
+      put_chunk(index, chunk);
+      ahb_flush();
+      read_word(CHUNK_BASE + 20'(16 * index + 4 * random_below(4)), data);
+    end else if (roll < 82) begin
+      if (chance(50)) begin
+        read_word(GROUP_BASE + 20'(4 * random_below(48)), data);
+      end else begin
+        read_word(CHUNK_BASE + 20'(16 * (480 + random_below(32)) + 4 * random_below(4)), data);
+      end
+    end else if (roll < 88) begin
+      read_word(SNAPSHOT_LOW_ADDRESS + 20'(4 * random_below(3)), data);
+    end else if (roll < 94) begin
+      request = make_request(GROUP_BASE + 20'(4 * random_below(48)), random32(), random32());
+      case (random_below(3))
+        0: request.trans = IDLE;
+        1: request.trans = BUSY;
+        default: request.select = 1'b0;
+      endcase
+      ahb_submit(request, id);
+      ahb_wait(id);
+    end else begin
+      request = make_request(GROUP_BASE + 20'(4 * random_below(48)), 1'b1, random32());
+      request.select = 1'b0;
+      request.other_wait = 1 + random_below(4);
+      ahb_submit(request, id);
+      request = make_request(chance(50) ? STATUS_ADDRESS : GROUP_BASE + 20'(4 * random_below(48)), 1'b0, 0);
+      ahb_submit(request, id);
+      ahb_wait(id);
+    end
+  endtask
+
+  task automatic ahb_traffic();
+    traffic_threads++;
+    while (!traffic_stop) begin
+      random_ahb_operation();
+      if (chance(30)) begin
+        repeat (random_below(40)) @(posedge hclk);
+      end
+    end
+    traffic_threads--;
+  endtask
+
+  task automatic start_traffic(input int member_entries, input bit with_ahb);
+    traffic_stop = 1'b0;
+    fork
+      descriptor_feeder();
+      member_feeder(member_entries);
+      stall_injector();
+    join_none
+    if (with_ahb) begin
+      fork
+        ahb_traffic();
+      join_none
+    end
+    #1;
+  endtask
+
+  task automatic stop_traffic();
+    traffic_stop = 1'b1;
+    while (traffic_threads > 0) begin
+      @(posedge clk);
+    end
+    ready_stall = 1'b0;
+    ready_percent = 100;
+  endtask
+
+  task automatic random_final_checks(input bit resync);
+    int words[$];
+    logic [31:0] data;
+    drain(50000);
+    ahb_flush();
+    if (resync) begin
+      read_counters(random_pool, 1'b1);
+    end
+    read_counters(random_pool, 1'b0);
+    for (int w = 0; w < 16; w++) begin
+      words.push_back(w);
+    end
+    for (int w = 200; w < 208; w++) begin
+      words.push_back(w);
+    end
+    if (resync) begin
+      read_membership(words, 1'b1);
+      member_resync_pending = 1'b0;
+    end
+    read_membership(words, 1'b0);
+    status_read(data);
+    if (data[GROUP_PENDING]) begin
+      error("GROUP_PENDING still set after the traffic");
+    end
+  endtask
+
+  task automatic test_random();
+    random_setup();
+    ahb_writes_on = 1'b1;
+    ahb_clears_on = 1'b1;
+    start_traffic(64, 1'b1);
+    for (int phase = 0; phase < 4; phase++) begin
+      desc_idle_percent = phase == 0 ? 0 : random_below(60);
+      member_idle_percent = random_below(90);
+      ready_percent = phase == 1 ? 100 : 20 + random_below(81);
+      wait_cycles(4000);
+    end
+    stop_traffic();
+    random_final_checks(1'b0);
+  endtask
+
+  // design review findings
+
+  task automatic send_group(input int group, input int count, input int length);
+    for (int n = 0; n < count; n++) begin
+      desc_queue.push_back(descriptor_word(group, length < 0 ? random_below(65536) : length, int'(next_tag)));
+      next_tag++;
+    end
+  endtask
+
+  // R1 back-to-back descriptors
+  task automatic test_back_to_back();
+    int index[$];
+    int port[$];
+    int used[$];
+    int shapes[5][$];
+    shapes[0] = '{40};
+    shapes[1] = '{40, 40};
+    shapes[2] = '{40, 48, 56, 40, 48, 56};
+    shapes[3] = '{40, 40, 40, 40, 40, 40};
+    shapes[4] = '{40, 41, 42, 43, 44, 45};
+    for (int s = 0; s < 5; s++) begin
+      port.delete();
+      for (int k = 0; k < shapes[s].size(); k++) begin
+        port.push_back(k);
+      end
+      put_packed_list(100 + s, shapes[s], port);
+    end
+    used = '{40, 41, 42, 43, 44, 45, 48, 56};
+    clear_counters(used);
+    ready_percent = 100;
+    for (int s = 0; s < 5; s++) begin
+      for (int gap = 0; gap < 5; gap++) begin
+        desc_gap = gap;
+        send_group(100 + s, 40, -1);
+        drain(10000);
+      end
+      read_counters(used, 1'b0);
+    end
+    desc_gap = 0;
+  endtask
+
+  // R9 uncontended latency
+  // The last counter write is not seen at the ports, so this measures acceptance to completion and
+  // checks the counts.
+  task automatic test_latency();
+    int index[$];
+    int port[$];
+    longint latency;
+    index = '{200, 208, 201, 209, 202, 210};
+    port = '{0, 1, 2, 3, 4, 5};
+    put_packed_list(110, index, port);
+    index = '{216, 225, 234, 243, 252, 261};
+    put_packed_list(111, index, port);
+    clear_counters('{200, 208, 201, 209, 202, 210, 216, 225, 234, 243, 252, 261});
+    for (int g = 110; g < 112; g++) begin
+      drain(1000);
+      wait_cycles(50);
+      send_group(g, 1, 1500);
+      drain(1000);
+      latency = last_completion_latency;
+      $display("FIGURE completion_latency_cycles %0d", latency);
+      if (latency > 40) begin
+        error($sformatf("completion of an uncontended six-copy chunk took %0d cycles", latency));
+      end
+    end
+    read_counters('{200, 208, 201, 209, 202, 210, 216, 225, 234, 243, 252, 261}, 1'b0);
+  endtask
+
+  // R6 credits after a read sweep
+  task automatic test_credit_sweep();
+    int bank_counters[$];
+    int hot[$];
+    int index[$];
+    int port[$];
+    for (int row = 0; row < 256; row++) begin
+      bank_counters.push_back(3 + 8 * row);
+    end
+    // Make 513 reads, so that a credit wrongly returned for each does not cancel out in a credit
+    // counter of up to nine bits.
+    clear_counters(bank_counters);
+    read_counters(bank_counters, 1'b0);
+    read_counters('{3}, 1'b0);
+    for (int g = 0; g < 20; g++) begin
+      index.delete();
+      port.delete();
+      for (int k = 0; k < 6; k++) begin
+        index.push_back(3 + 16 * (6 * g + k));
+        port.push_back(k);
+        hot.push_back(3 + 16 * (6 * g + k));
+      end
+      put_packed_list(120 + g, index, port);
+    end
+    ahb_flush();
+    ready_percent = 100;
+    for (int n = 0; n < 300; n++) begin
+      send_group(120 + n % 20, 1, -1);
+    end
+    drain(20000);
+    read_counters(bank_counters, 1'b0);
+  endtask
+
+  // R7 read-and-clear race
+  task automatic test_clear_race();
+    int index[$];
+    int port[$];
+    logic [63:0] value;
+    int reads;
+    index = '{1234, 1234, 1234, 1234, 1234, 1234};
+    port = '{1, 2, 3, 4, 5, 6};
+    put_packed_list(150, index, port);
+    index = '{1234};
+    put_packed_list(151, index, '{7});
+    clear_counters('{1234});
+    ready_percent = 100;
+    for (int round = 0; round < 2; round++) begin
+      for (int n = 0; n < 600; n++) begin
+        send_group(150 + (round == 1 && n % 3 == 0), 1, 100);
+      end
+      desc_idle_percent = round == 1 ? 30 : 0;
+      reads = 0;
+      while (desc_queue.size() > 0) begin
+        read_counter(1234, chance(75), value);
+        if (value[63:28] != 36'(value[27:0]) * 100) begin
+          error($sformatf("counter 1234 snapshot %h: bytes are not 100 times the packets", value));
+        end
+        reads++;
+      end
+      $display("clear race round %0d: %0d snapshots", round, reads);
+      drain(10000);
+      read_counters('{1234}, 1'b0);
+    end
+    desc_idle_percent = 0;
+  endtask
+
+  task automatic test_directed();
+    int all[$];
+    chunk_next = 0;
+    test_back_to_back();
+    test_latency();
+    test_credit_sweep();
+    test_clear_race();
+  endtask
+
+  // tables, membership and slave
+
+  int table_pool[$];
+
+  // R4 list switch under traffic
+  task automatic test_list_switch();
+    int index[$];
+    int port[$];
+    int shape[$];
+    logic [31:0] entry;
+    logic [31:0] old_entry;
+    logic [31:0] data;
+    logic [127:0] value;
+    int old_head;
+    int old_count;
+    int polls;
+    counter_pool(64, table_pool);
+    clear_counters(table_pool);
+
+    // initial lists
+    random_copies(45, table_pool, index, port);
+    shape = '{6, 6, 6, 6, 6, 6, 6, 3};
+    put_chunks(index, port, shape, old_entry);
+    put_group(200, old_entry);
+    random_copies(5, table_pool, index, port);
+    put_packed_list(201, index, port);
+    ahb_flush();
+    ready_percent = 60;
+    for (int round = 0; round < 3; round++) begin
+      desc_idle_percent = 20;
+      for (int n = 0; n < 150; n++) begin
+        send_group(chance(70) ? 200 : 201, 1, -1);
+      end
+      wait_cycles(100);
+
+      // new list and switch
+      random_copies(7 + 6 * round, table_pool, index, port);
+      shape.delete();
+      for (int left = index.size(); left > 0; left -= 6) begin
+        shape.push_back(left > 6 ? 6 : left);
+      end
+      put_chunks(index, port, shape, entry);
+      ahb_flush();
+      write_word(GROUP_BASE + 20'(4 * 200), entry);
+      polls = 0;
+      do begin
+        status_read(data);
+        polls++;
+        if (polls > 2000) begin
+          bench_fail("GROUP_PENDING never clears");
+        end
+      end while (data[GROUP_PENDING]);
+
+      // old chunks reused
+      old_head = int'(old_entry[8:0]);
+      old_count = int'(old_entry[25:16]);
+      random_copies(6 * old_count, table_pool, index, port);
+      for (int c = 0; c < old_count; c++) begin
+        value = chunk_value(index, port, 6 * c, 6, c + 1 < old_count ? old_head + c + 1 : old_head, 6);
+        put_chunk(old_head + c, value);
+      end
+      put_group(202 + round, group_entry(old_head, old_count, 1'b1));
+      old_entry = entry;
+
+      // copies edited in place
+      old_head = int'(group_shadow[201][8:0]);
+      old_count = chunk_shadow[old_head][98:96] == 3'd5 ? 4 : 5;
+      random_copies(old_count, table_pool, index, port);
+      value = chunk_value(index, port, 0, old_count, int'(chunk_shadow[old_head][120:112]), old_count);
+      put_chunk(old_head, value);
+      ahb_flush();
+      for (int n = 0; n < 60; n++) begin
+        send_group(chance(50) ? 200 : 201 + random_below(2 + round), 1, -1);
+      end
+      drain(20000);
+    end
+    desc_idle_percent = 0;
+    ready_percent = 100;
+    read_counters(table_pool, 1'b0);
+  endtask
+
+  // GROUP_PENDING must also cover descriptors that have no walk slot yet. Group 240 + k walks one
+  // looping chunk 40 (k + 1) times, so the last descriptor looked up before the writes runs longest
+  // and an early clear shows as a STATUS read of 0 well before its completion.
+  task automatic test_group_pending();
+    int index[$];
+    int port[$];
+    int accepted;
+    int stuck;
+    int reads;
+    int set_after_release;
+    logic [31:0] data;
+    logic [31:0] short_entry;
+    longint issue;
+    index = '{600, 601, 602, 603, 604, 605};
+    port = '{8, 9, 10, 11, 12, 13};
+    for (int k = 0; k < 12; k++) begin
+      put_chunk(330 + k, chunk_value(index, port, 0, 6, 330 + k, 6));
+      put_group(240 + k, group_entry(330 + k, 40 * (k + 1), 1'b1));
+    end
+    index = '{606, 607};
+    port = '{14, 15};
+    put_chunk(301, chunk_value(index, port, 0, 2, 0, 2));
+    short_entry = group_entry(301, 1, 1'b1);
+    clear_counters('{600, 601, 602, 603, 604, 605, 606, 607});
+    drain(1000);
+
+    // block filled with long walks
+    ready_stall = 1'b1;
+    accepted = accepted_descriptors;
+    for (int k = 0; k < 12; k++) begin
+      send_group(240 + k, 1, 64);
+    end
+    stuck = 0;
+    while (stuck < 100) begin
+      @(posedge clk);
+      stuck = desc_ready && (desc_valid || desc_queue.size() > 0) ? 0 : stuck + 1;
+    end
+    accepted = int'(accepted_descriptors) - accepted;
+
+    // group writes while stalled
+    old_completion_count = 0;
+    old_completion_last = 0;
+    watch_old_lists = 1'b1;
+    for (int k = 0; k < 12; k++) begin
+      write_word(GROUP_BASE + 20'(4 * (240 + k)), short_entry);
+    end
+    for (int n = 0; n < 4; n++) begin
+      status_read(data);
+      if (!data[GROUP_PENDING]) begin
+        error("GROUP_PENDING is clear while completions of older descriptors are stalled");
+      end
+    end
+
+    // release and poll
+    ready_stall = 1'b0;
+    ready_percent = 100;
+    reads = 0;
+    set_after_release = 0;
+    do begin
+      issue = cycle;
+      status_read(data);
+      reads++;
+      if (data[GROUP_PENDING]) begin
+        set_after_release++;
+      end
+      if (reads > 4000) begin
+        bench_fail("GROUP_PENDING never clears after the stall");
+      end
+    end while (data[GROUP_PENDING]);
+    drain(50000);
+    watch_old_lists = 1'b0;
+    $display("group pending: %0d descriptors taken, %0d on the old lists, the last completed in cycle %0d; GROUP_PENDING read 0 in cycle %0d",
+             accepted, old_completion_count, old_completion_last, issue);
+    if (set_after_release == 0) begin
+      error("GROUP_PENDING was clear right after completions were released, with long walks still to finish");
+    end
+    if (old_completion_last > issue + 40) begin
+      error($sformatf("GROUP_PENDING read 0 in cycle %0d before the last older descriptor completed in cycle %0d", issue,
+                      old_completion_last));
+    end
+    status_read(data);
+    read_counters('{600, 601, 602, 603, 604, 605, 606, 607}, 1'b0);
+  endtask
+
+  // membership
+  task automatic test_membership();
+    int words[$];
+    logic [31:0] value;
+    logic [31:0] data;
+    for (int w = 20; w < 28; w++) begin
+      value = random32();
+      for (int k = 0; k < 4; k++) begin
+        if (value[8 * k +: 8] == 8'h00 || value[8 * k +: 8] == 8'hFF) begin
+          value[8 * k +: 8] = 8'h5A;
+        end
+      end
+      write_word(MEMBERSHIP_BASE + 20'(4 * w), value);
+      read_word(MEMBERSHIP_BASE + 20'(4 * w), data);
+      words.push_back(w);
+    end
+
+    // join then leave
+    for (int e = 80; e < 112; e++) begin
+      member_queue.push_back(random_member_op(e) & ~32'h3_0000 | membership_word(0, JOIN));
+      member_queue.push_back(random_member_op(e) & ~32'h3_0000 | membership_word(0, LEAVE));
+    end
+    drain(2000);
+    read_membership(words, 1'b0);
+
+    // back-to-back updates
+    for (int n = 0; n < 100; n++) begin
+      member_queue.push_back(membership_word(84, JOIN));
+    end
+    for (int n = 0; n < 200; n++) begin
+      member_queue.push_back(random_member_op(88 + random_below(4)));
+    end
+    for (int n = 0; n < 20; n++) begin
+      member_queue.push_back(membership_word(92 + random_below(4), random_below(2) * 3));
+    end
+    read_membership(words, 1'b0);
+    drain(2000);
+    read_membership(words, 1'b0);
+
+    // saturation and sticky bits
+    write_word(MEMBERSHIP_BASE + 20'(4 * 30), 32'h00FF_00FF);
+    write_word(STATUS_ADDRESS, 32'hF);
+    member_queue.push_back(membership_word(120, JOIN));
+    member_queue.push_back(membership_word(120, JOIN));
+    drain(1000);
+    wait_cycles(STICKY_SETTLE_CYCLES);
+    status_read(data);
+    write_word(STATUS_ADDRESS, 32'(1 << JOIN_SATURATED));
+    status_read(data);
+    member_queue.push_back(membership_word(121, LEAVE));
+    member_queue.push_back(membership_word(123, LEAVE));
+    drain(1000);
+    wait_cycles(STICKY_SETTLE_CYCLES);
+    status_read(data);
+    read_membership('{30}, 1'b0);
+    write_word(STATUS_ADDRESS, 32'hFFFF_FFF0);
+    status_read(data);
+    write_word(STATUS_ADDRESS, 32'(1 << LEAVE_AT_ZERO));
+    status_read(data);
+  endtask
+
+  // AHB-Lite slave
+  task automatic test_ahb_slave();
+    request_t request;
+    int response;
+    int id;
+    logic [31:0] data;
+    logic [63:0] value;
+    logic [127:0] chunk;
+    int index[$];
+    int port[$];
+    index = '{700};
+    port = '{3};
+    put_packed_list(220, index, port);
+    put_group(221, 32'h1234_5678);
+    clear_counters('{700});
+    send_group(220, 25, 10);
+    drain(1000);
+
+    // IDLE, BUSY and HSEL
+    for (int n = 0; n < 8; n++) begin
+      request = make_request(GROUP_BASE + 20'(4 * 221), 1'b1, 32'hDEAD_0000 + n);
+      request.trans = n % 2 ? BUSY : IDLE;
+      ahb_submit(request, id);
+      request.trans = NONSEQ;
+      request.select = 1'b0;
+      ahb_submit(request, id);
+    end
+    ahb_flush();
+    read_word(GROUP_BASE + 20'(4 * 221), data);
+
+    // another slave's wait states
+    for (int wait_states = 1; wait_states < 5; wait_states++) begin
+      request = make_request(GROUP_BASE + 20'(4 * 5), 1'b0, 0);
+      request.select = 1'b0;
+      request.other_wait = wait_states;
+      ahb_submit(request, id);
+      request = make_request(CLEAR_BASE + 20'(8 * 700), 1'b0, 0);
+      ahb_submit(request, id);
+      request = make_request(CLEAR_BASE + 20'(8 * 700 + 4), 1'b0, 0);
+      ahb_submit(request, id);
+      ahb_flush();
+      send_group(220, 3, 10);
+      drain(1000);
+    end
+    read_counters('{700}, 1'b0);
+
+    // chunk staging
+    chunk = {random32(), random32(), random32(), random32()};
+    put_chunk(310, chunk);
+    put_chunk(311, {random32(), random32(), random32(), random32()});
+    ahb_flush();
+    post_write(CHUNK_BASE + 20'(16 * 310), 32'h1111_1111);
+    post_write(CHUNK_BASE + 20'(16 * 310 + 4), 32'h2222_2222);
+    post_write(CHUNK_BASE + 20'(16 * 310 + 8), 32'h3333_3333);
+    ahb_flush();
+    for (int w = 0; w < 4; w++) begin
+      read_word(CHUNK_BASE + 20'(16 * 310 + 4 * w), data);
+    end
+    write_word(CHUNK_BASE + 20'(16 * 311 + 12), 32'h4444_4444);
+    for (int w = 0; w < 4; w++) begin
+      read_word(CHUNK_BASE + 20'(16 * 311 + 4 * w), data);
+      read_word(CHUNK_BASE + 20'(16 * 310 + 4 * w), data);
+    end
+
+    // error responses
+    for (int n = 0; n < 60; n++) begin
+      error_access();
+    end
+    read_word(GROUP_BASE + 20'(4 * 221), data);
+    read_counter(700, 1'b0, value);
+    read_word(SNAPSHOT_INDEX_ADDRESS, data);
+    read_word(SNAPSHOT_LOW_ADDRESS, data);
+    read_word(SNAPSHOT_HIGH_ADDRESS, data);
+  endtask
+
+  task automatic test_tables();
+    chunk_next = 0;
+    random_setup();
+    ahb_writes_on = 1'b0;
+    test_ahb_slave();
+    test_membership();
+    test_group_pending();
+    chunk_next = 360;
+    test_list_switch();
+  endtask
+
+  // resets
+
+  int reset_group;
+  int reset_counter;
+  logic [31:0] reset_group_value;
+
+  // counter with a known value
+  task automatic prepare_counter(output logic [63:0] value);
+    logic [63:0] other;
+    clear_counters('{reset_counter});
+    send_group(reset_group, 2 + random_below(3), -1);
+    drain(2000);
+    value = {counter_bytes[reset_counter][35:0], counter_packets[reset_counter][27:0]};
+    read_counter(random_pool[0], 1'b0, other);
+  endtask
+
+  // no count lost
+  task automatic check_cleared_counter(input logic [63:0] initial_value, input int id, input string what);
+    int response;
+    logic [31:0] low;
+    bit okay_seen;
+    bit aborted;
+    logic [63:0] now;
+    logic [31:0] kept_low;
+    logic [31:0] kept_high;
+    logic [31:0] kept_index;
+    logic [31:0] status;
+    response = result_response[id % SLOTS];
+    low = result_data[id % SLOTS];
+    aborted = result_aborted[id % SLOTS];
+    okay_seen = !aborted && response == OKAY;
+    snapshot_tracked = 1'b0;
+    read_word(STATUS_ADDRESS, status);
+    if (okay_seen && status[SNAPSHOT_HELD]) begin
+      error($sformatf("%s: SNAPSHOT_HELD is set, but the read-and-clear had ended OKAY before the reset", what));
+    end
+    read_word(SNAPSHOT_LOW_ADDRESS, kept_low);
+    read_word(SNAPSHOT_HIGH_ADDRESS, kept_high);
+    read_word(SNAPSHOT_INDEX_ADDRESS, kept_index);
+    counter_known[reset_counter] = 1'b0;
+    read_counter(reset_counter, 1'b0, now);
+    if (okay_seen) begin
+      if (low != initial_value[31:0]) begin
+        error($sformatf("%s: read-and-clear returned %h with OKAY, counter held %h", what, low, initial_value));
+      end
+      if (now != 0) begin
+        error($sformatf("%s: read-and-clear ended OKAY but the counter still holds %h", what, now));
+      end
+    end else if (now == initial_value) begin
+    end else if (now == 0) begin
+      if ({kept_high, kept_low} != initial_value || kept_index != {15'b0, 1'b1, 5'b0, 11'(reset_counter)}) begin
+        error($sformatf("%s: read-and-clear ended %s and cleared counter %0d (held %h), but the snapshot holds %h of index %h",
+                        what, aborted ? "unanswered" : (response == OKAY ? "OKAY" : "in ERROR"), reset_counter, initial_value,
+                        {kept_high, kept_low}, kept_index));
+      end
+    end else begin
+      error($sformatf("%s: counter holds %h, expected %h or 0", what, now, initial_value));
+    end
+    clear_counters('{reset_counter});
+  endtask
+
+  task automatic reset_setup();
+    int index[$];
+    int port[$];
+    chunk_next = 0;
+    random_setup();
+    reset_group = 60;
+    reset_counter = 1901;
+    while (reset_counter inside {random_pool}) begin
+      reset_counter++;
+    end
+    reset_stream_words = 1'b0;
+    index = '{reset_counter, reset_counter, reset_counter};
+    port = '{1, 2, 3};
+    put_packed_list(reset_group, index, port);
+    for (int g = 61; g < 64; g++) begin
+      put_group(g, group_entry(g, 1, 1'b0));
+    end
+    clear_counters('{reset_counter});
+  endtask
+
+  // first access after a reset
+  task automatic first_access_write(input int id, input logic [31:0] old_value, input logic [31:0] new_value, input bit must_okay,
+                                    input string what);
+    logic [31:0] data;
+    ahb_wait(id);
+    group_known[62] = 1'b0;
+    read_word(GROUP_BASE + 20'(4 * 62), data);
+    if (result_response[id % SLOTS] == OKAY && data != new_value) begin
+      error($sformatf("%s: write ended OKAY but group 62 holds %h, not %h", what, data, new_value));
+    end
+    if (result_response[id % SLOTS] == ERROR && data != old_value) begin
+      error($sformatf("%s: write ended in ERROR but changed group 62 from %h to %h", what, old_value, data));
+    end
+    if (must_okay && result_response[id % SLOTS] != OKAY) begin
+      error($sformatf("%s: a transfer whose address phase came while the fabric side left reset ended in ERROR", what));
+    end
+    if (must_okay && (result_finish_ns[id % SLOTS] - fabric_release_ns > 12.1 * HCLK_PERIOD_NS
+                      || result_finish_ns[id % SLOTS] - fabric_release_ns < 8.9 * HCLK_PERIOD_NS)) begin
+      error($sformatf("%s: the first transfer after hresetn rose completed %0.1f hclk cycles after the rise, not 9 to 12", what,
+                      (result_finish_ns[id % SLOTS] - fabric_release_ns) / HCLK_PERIOD_NS));
+    end
+    write_word(GROUP_BASE + 20'(4 * 62), new_value);
+  endtask
+
+  // reset in each cycle of a transfer
+  task automatic reset_sweep(input bit core, input bit fabric, input string what);
+    request_t request;
+    logic [63:0] initial_value;
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    logic [31:0] data;
+    int id;
+    int first;
+    int length;
+    int offset;
+    bit core_first;
+
+    // transfer length
+    prepare_counter(initial_value);
+    request = make_request(CLEAR_BASE + 20'(8 * reset_counter), 1'b0, 0);
+    ahb_submit(request, id);
+    ahb_wait(id);
+    length = int'(result_finish[id % SLOTS] - result_issue[id % SLOTS]);
+    read_word(CLEAR_BASE + 20'(8 * reset_counter + 4), data);
+    $display("%s: a read-and-clear takes %0d clk cycles", what, length);
+
+    reset_stream_words = core;
+    for (int k = 0; k <= length + 2; k++) begin
+      prepare_counter(initial_value);
+      request = make_request(CLEAR_BASE + 20'(8 * reset_counter), 1'b0, 0);
+      ahb_submit(request, id);
+      while (!result_issued[id % SLOTS]) begin
+        @(posedge clk);
+      end
+      repeat (k) @(posedge clk);
+      #(0.3 * clk_period_ns);
+
+      // access held for after the reset
+      old_value = group_shadow[62];
+      new_value = 32'(random32()) & 32'h7FFF_FFFF;
+      master_hold = 1'b1;
+      request = make_request(GROUP_BASE + 20'(4 * 62), 1'b1, new_value);
+      request.trans = NONSEQ;
+      ahb_submit(request, first);
+      core_first = random_below(2);
+      offset = random_below(4);
+      if (core && fabric) begin
+        fork
+          begin
+            if (!core_first) begin
+              #(offset * 0.5);
+            end
+            core_reset(core_reset_minimum_ns);
+          end
+          begin
+            if (core_first) begin
+              #(offset * 0.5);
+            end
+            fabric_reset(3);
+          end
+        join
+        master_hold = 1'b0;
+      end else if (core) begin
+        core_reset(core_reset_minimum_ns);
+        master_hold = 1'b0;
+        check_ready_after_reset($sformatf("%s at cycle %0d", what, k));
+      end else begin
+        hresetn = 1'b0;
+        master_hold = 1'b0;
+        fabric_reset(3);
+      end
+
+      ahb_wait(id);
+      check_cleared_counter(initial_value, id, $sformatf("%s at cycle %0d", what, k));
+      first_access_write(first, old_value, new_value, fabric && !core, $sformatf("%s at cycle %0d", what, k));
+      drain(2000);
+      if (core) begin
+        read_membership('{reset_member_entry / 4}, 1'b1);
+        member_resync_pending = 1'b0;
+      end
+      if (fabric) begin
+        write_word(STATUS_ADDRESS, 32'(1 << SNAPSHOT_HELD));
+      end
+    end
+    reset_stream_words = 1'b0;
+  endtask
+
+  // R8 held snapshot
+  task automatic test_held_snapshot();
+    request_t request;
+    logic [63:0] initial_value;
+    logic [31:0] data;
+    logic [31:0] status;
+    int index[$];
+    int port[$];
+    int id;
+    int held;
+    int saved_counter;
+    for (int g = 0; g < 8; g++) begin
+      index.delete();
+      port.delete();
+      for (int k = 0; k < 6; k++) begin
+        index.push_back(5 + 16 * (6 * g + k + 1));
+        port.push_back(k);
+      end
+      put_packed_list(230 + g, index, port);
+    end
+    index = '{5, 5};
+    put_packed_list(238, index, '{0, 1});
+    clear_counters('{5});
+    saved_counter = reset_counter;
+    held = 0;
+    for (int delay = 0; delay < 8; delay++) begin
+      index.delete();
+      for (int n = 0; n < 48; n++) begin
+        index.push_back(5 + 16 * (n + 1));
+      end
+      clear_counters(index);
+      clear_counters('{5});
+      send_group(238, 4, 777);
+      drain(2000);
+      initial_value = {counter_bytes[5][35:0], counter_packets[5][27:0]};
+      for (int n = 0; n < 80; n++) begin
+        send_group(230 + n % 8, 1, 64);
+      end
+      wait_cycles(20);
+      request = make_request(CLEAR_BASE + 20'(8 * 5), 1'b0, 0);
+      ahb_submit(request, id);
+      while (!result_issued[id % SLOTS]) begin
+        @(posedge hclk);
+      end
+      repeat (delay) @(posedge hclk);
+      #0.4;
+      fabric_reset(16);
+      drain(5000);
+      read_word(STATUS_ADDRESS, status);
+      if (status[SNAPSHOT_HELD]) begin
+        held++;
+        read_word(SNAPSHOT_LOW_ADDRESS, data);
+        if (data != initial_value[31:0]) begin
+          error($sformatf("held snapshot low word %h, expected %h", data, initial_value[31:0]));
+        end
+        read_word(SNAPSHOT_HIGH_ADDRESS, data);
+        if (data != initial_value[63:32]) begin
+          error($sformatf("held snapshot high word %h, expected %h", data, initial_value[63:32]));
+        end
+        read_word(SNAPSHOT_INDEX_ADDRESS, data);
+        if (data != 32'h0001_0005) begin
+          error($sformatf("held snapshot index %h, expected 00010005", data));
+        end
+      end
+      reset_counter = 5;
+      check_cleared_counter(initial_value, id, $sformatf("fabric reset %0d hclk cycles into a queued read-and-clear", delay));
+      write_word(STATUS_ADDRESS, 32'(1 << SNAPSHOT_HELD));
+      read_word(STATUS_ADDRESS, status);
+      read_counters(index, 1'b0);
+    end
+    reset_counter = saved_counter;
+    $display("held snapshot: %0d of 8 fabric resets found the read-and-clear in the core", held);
+    if (held == 0) begin
+      error("no fabric reset left a held snapshot; the read-and-clear never waited in the core");
+    end
+  endtask
+
+  // reset in mid-traffic
+  task automatic reset_in_traffic(input bit core, input bit fabric, input real core_ns, input int fabric_edges);
+    int words[$];
+    logic [31:0] data;
+    int response;
+    int id;
+    request_t request;
+    for (int w = 0; w < 16; w++) begin
+      words.push_back(w);
+    end
+    ahb_writes_on = 1'b0;
+    ahb_clears_on = 1'b0;
+    reset_stream_words = 1'b1;
+    start_traffic(64, 1'b1);
+    desc_idle_percent = random_below(30);
+    member_idle_percent = random_below(50);
+    ready_percent = 50 + random_below(51);
+    wait_cycles(500 + random_below(1500));
+    #(random_below(1000) * 0.001 * clk_period_ns);
+    if (core && fabric) begin
+      fork
+        core_reset(core_ns);
+        begin
+          #(random_below(3) * 0.7);
+          fabric_reset(fabric_edges);
+        end
+      join
+    end else if (core) begin
+      if (core_ns > 50.0) begin
+        fork
+          core_reset(core_ns);
+          begin
+            #20;
+            for (int n = 0; n < 3; n++) begin
+              request = make_request(n == 0 ? STATUS_ADDRESS : MEMBERSHIP_BASE, 1'b0, 0);
+              ahb_submit(request, id);
+              ahb_wait(id);
+              if (rst_n == 1'b0 && result_response[id % SLOTS] != ERROR) begin
+                error("an access during a core reset did not end in ERROR");
+              end
+            end
+          end
+        join
+      end else begin
+        core_reset(core_ns);
+      end
+    end else begin
+      fabric_reset(fabric_edges);
+    end
+    reset_stream_words = 1'b0;
+    wait_cycles(300);
+    stop_traffic();
+    drain(50000);
+    ahb_flush();
+    read_counters(random_pool, core);
+    read_membership(words, core);
+    member_resync_pending = 1'b0;
+    status_read(data);
+    write_word(STATUS_ADDRESS, 32'hC);
+    status_read(data);
+    member_uncertain_from = member_log.size();
+    member_uncertain_to = member_log.size();
+  endtask
+
+  task automatic test_reset_core();
+    reset_setup();
+    reset_in_traffic(1'b1, 1'b0, core_reset_minimum_ns, 0);
+    reset_in_traffic(1'b1, 1'b0, 120.0, 0);
+    reset_in_traffic(1'b1, 1'b0, core_reset_minimum_ns, 0);
+    reset_sweep(1'b1, 1'b0, "core reset");
+    random_final_checks(1'b1);
+  endtask
+
+  task automatic test_reset_fabric();
+    reset_setup();
+    reset_in_traffic(1'b0, 1'b1, 0.0, 3);
+    reset_in_traffic(1'b0, 1'b1, 0.0, 10);
+    test_held_snapshot();
+    reset_sweep(1'b0, 1'b1, "fabric reset");
+    random_final_checks(1'b1);
+  endtask
+
+  task automatic test_reset_both();
+    reset_setup();
+    reset_in_traffic(1'b1, 1'b1, core_reset_minimum_ns, 3);
+    reset_in_traffic(1'b1, 1'b1, core_reset_minimum_ns, 3);
+    reset_sweep(1'b1, 1'b1, "both resets");
+    random_final_checks(1'b1);
+  endtask
+
+  // case from the reference model
+
+  logic [127:0] case_commands[0:4095];
+
+  task automatic quiet_streams();
+    int waited;
+    waited = 0;
+    while (desc_queue.size() > 0 || desc_valid || pending.size() > 0 || member_queue.size() > 0 || memb_valid) begin
+      @(posedge clk);
+      waited++;
+      if (waited > 100000) begin
+        bench_fail("the case's traffic does not drain");
+      end
+    end
+    while (cycle - last_stream_cycle < STICKY_SETTLE_CYCLES) begin
+      @(posedge clk);
+    end
+  endtask
+
+  task automatic test_cases();
+    logic [127:0] command;
+    logic [63:0] model;
+    request_t request;
+    int op;
+    int id;
+    int slot;
+    int reads;
+    int line;
+    for (int n = 0; n < 4096; n++) begin
+      case_commands[n] = '0;
+      case_reads[n] = '0;
+    end
+    for (int n = 0; n < 1024; n++) begin
+      case_completions[n] = '0;
+    end
+    $readmemh("tests/cases/cases_input.hex", case_commands);
+    $readmemh("tests/cases/cases_completions.hex", case_completions);
+    $readmemh("tests/cases/cases_reads.hex", case_reads);
+    if (case_commands[0][127:120] == 8'h00 || case_completions[0] == 0 || case_reads[0] == 0) begin
+      bench_fail("the case files under tests/cases are missing or empty");
+    end
+    case_mode = 1'b1;
+    case_completion_next = 0;
+    reads = 0;
+    line = 0;
+    forever begin
+      command = case_commands[line];
+      line++;
+      op = int'(command[127:120]);
+      if (op == 8'hFF) begin
+        break;
+      end
+      case (op)
+        8'h01, 8'h02: begin
+          quiet_streams();
+          request = make_request(command[83:64], op == 8'h01, command[31:0]);
+          request.size = command[114:112];
+          request.trans = command[105:104];
+          request.init = command[96];
+          ahb_submit(request, id);
+          ahb_wait(id);
+          if (op == 8'h02) begin
+            slot = id % SLOTS;
+            model = case_reads[1 + reads];
+            if (result_response[slot] != int'(model[32])) begin
+              error($sformatf("case read %0d of %h: model response %0d, seen %0d", reads, command[83:64], model[32],
+                              result_response[slot]));
+            end
+            if (!model[33] && !model[32] && result_data[slot] != model[31:0]) begin
+              error($sformatf("case read %0d of %h: model %h, seen %h", reads, command[83:64], model[31:0], result_data[slot]));
+            end
+            if (!model[33] && !model[32] && result_expected_known[slot] && result_expected[slot] != model[31:0]) begin
+              error($sformatf("case read %0d of %h: scoreboard %h, model %h", reads, command[83:64], result_expected[slot],
+                              model[31:0]));
+            end
+            reads++;
+          end
+        end
+        8'h03: desc_queue.push_back(command[63:0]);
+        8'h04: member_queue.push_back(command[31:0]);
+        8'h05: quiet_streams();
+        default: bench_fail($sformatf("unknown case command %h", command));
+      endcase
+    end
+    quiet_streams();
+    if (case_completion_next != int'(case_completions[0]) || reads != int'(case_reads[0])) begin
+      error($sformatf("case: %0d completions and %0d reads, the model has %0d and %0d", case_completion_next, reads,
+                      case_completions[0], case_reads[0]));
+    end
+    $display("cases: %0d commands, %0d completions and %0d reads agree with the model", line, case_completion_next, reads);
+    case_mode = 1'b0;
+  endtask
+
+  // start, watchdog and verdict
+
+  initial begin : watchdog
+    #2_000_000;
+    bench_fail("watchdog: no verdict after 2 ms");
+  end
+
+  initial begin : main
+    int seed;
+    real core_ns;
+    int fabric_edges;
+
+    // bench state
+    errors = 0;
+    notes = 0;
+    failed = 1'b0;
+    checks_on = 1'b0;
+    cycle = 0;
+    next_id = 0;
+    posted_count = 0;
+    finished_count = 0;
+    address_busy = 1'b0;
+    data_busy = 1'b0;
+    data_affected = 1'b0;
+    error_first = 1'b0;
+    other_phase = 1'b0;
+    other_ready = 1'b1;
+    other_left = 0;
+    fabric_low_edges = 0;
+    core_recent_hclk = 0;
+    master_hold = 1'b0;
+    desc_from_queue = 1'b0;
+    desc_idle_percent = 0;
+    desc_gap = 0;
+    desc_gap_left = 0;
+    desc_generate = 1'b0;
+    next_tag = '0;
+    member_from_queue = 1'b0;
+    member_idle_percent = 0;
+    ready_percent = 100;
+    ready_stall = 1'b0;
+    completion_held = 1'b0;
+    core_low_edges = 0;
+    core_recent_edges = 0;
+    accepted_descriptors = 0;
+    completed_descriptors = 0;
+    window_open = 1'b0;
+    window_copies = 0;
+    last_completion_latency = 0;
+    last_stream_cycle = 0;
+    last_accept_cycle = 0;
+    case_mode = 1'b0;
+    case_completion_next = 0;
+    group_write_open = 1'b0;
+    chunk_write_open = 1'b0;
+    sticky_join = 1'b0;
+    sticky_leave = 1'b0;
+    sticky_join_cycle = -1000;
+    sticky_leave_cycle = -1000;
+    held_expected = 1'b0;
+    held_unknown = 1'b0;
+    snapshot_low_known = 1'b0;
+    snapshot_high_known = 1'b0;
+    snapshot_index_known = 1'b0;
+    snapshot_tracked = 1'b0;
+    snapshot_clear = 1'b0;
+    snapshot_resync = 1'b0;
+    member_uncertain_from = 0;
+    member_uncertain_to = 0;
+    member_resync_pending = 1'b0;
+    sticky_unknown = 1'b0;
+    core_reset_cycle = -1;
+    fabric_release_ns = 0.0;
+    core_release_ns = 0.0;
+    reset_stream_words = 1'b0;
+    reset_member_entry = 0;
+    traffic_stop = 1'b0;
+    traffic_threads = 0;
+    ahb_writes_on = 1'b1;
+    ahb_clears_on = 1'b1;
+    chunk_next = 0;
+    watch_old_lists = 1'b0;
+    old_completion_last = 0;
+    old_completion_count = 0;
+    for (int i = 0; i < GROUPS; i++) begin
+      group_shadow[i] = '0;
+      group_known[i] = 1'b0;
+      group_cached[i] = 1'b0;
+      group_result[i] = 0;
+      group_alternative[i] = 1'b0;
+      group_alternative_value[i] = '0;
+    end
+    for (int i = 0; i < CHUNKS; i++) begin
+      chunk_shadow[i] = '0;
+      chunk_known[i] = 1'b0;
+    end
+    for (int i = 0; i < 3; i++) begin
+      staging[i] = '0;
+      staging_known[i] = 1'b0;
+    end
+    for (int i = 0; i < COUNTERS; i++) begin
+      counter_packets[i] = 0;
+      counter_bytes[i] = 0;
+      slack_packets[i] = 0;
+      slack_bytes[i] = 0;
+      risk_packets[i] = 0;
+      risk_bytes[i] = 0;
+      counter_known[i] = 1'b0;
+    end
+    for (int i = 0; i < ENTRIES; i++) begin
+      member_count[i] = 0;
+      member_known[i] = 1'b0;
+    end
+    for (int i = 0; i < SLOTS; i++) begin
+      result_id[i] = -1;
+      result_done[i] = 1'b0;
+      result_issued[i] = 1'b0;
+      result_response[i] = OKAY;
+      result_data[i] = '0;
+      result_issue[i] = 0;
+      result_finish[i] = 0;
+      result_finish_ns[i] = 0.0;
+      result_aborted[i] = 1'b0;
+      result_affected[i] = 1'b0;
+      result_expected_known[i] = 1'b0;
+      result_expected[i] = '0;
+      issue_packets[i] = 0;
+      issue_bytes[i] = 0;
+      issue_word[i] = '0;
+      issue_log[i] = 0;
+      issue_pending[i] = 0;
+    end
+
+    // plusargs
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "random";
+    end
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    if (!$value$plusargs("period_ns=%f", clk_period_ns)) begin
+      clk_period_ns = 1.0;
+    end
+    random_state = 64'h9E37_79B9_7F4A_7C15 ^ (longint'(seed) << 20) ^ longint'(test_name.len());
+    for (int i = 0; i < test_name.len(); i++) begin
+      random_state = random_state * 31 + longint'(test_name[i]);
+    end
+    void'(random32());
+    core_reset_minimum_ns = 8.0 * clk_period_ns > 3.0 * HCLK_PERIOD_NS ? 8.0 * clk_period_ns : 3.0 * HCLK_PERIOD_NS;
+    $display("test %s, seed %0d, clk period %0.3f ns", test_name, seed, clk_period_ns);
+
+    // ports at rest, both resets asserted
+    rst_n = 1'b0;
+    hresetn = 1'b0;
+    clk = 1'b0;
+    hclk = 1'b0;
+    desc_valid = 1'b0;
+    desc_data = '0;
+    memb_valid = 1'b0;
+    memb_data = '0;
+    cmpl_ready = 1'b0;
+    ahb_hsel = 1'b0;
+    ahb_haddr = '0;
+    ahb_htrans = IDLE;
+    ahb_hwrite = 1'b0;
+    ahb_hsize = WORD;
+    ahb_hburst = '0;
+    ahb_hprot = '0;
+    ahb_hwdata = '0;
+    scan_en = 1'b0;
+    scan_in = '0;
+
+    // clocks, clk first
+    fork
+      forever begin
+        #(clk_period_ns / 2.0);
+        clk = ~clk;
+      end
+      begin
+        #(HCLK_PHASE_NS);
+        forever begin
+          #(HCLK_PERIOD_NS / 2.0);
+          hclk = ~hclk;
+        end
+      end
+    join_none
+
+    // power-on resets
+    if (test_name == "reset_both") begin
+      core_ns = core_reset_minimum_ns;
+      fabric_edges = 3;
+    end else begin
+      core_ns = 40.0 * clk_period_ns;
+      fabric_edges = 16;
+    end
+    #(0.3 * clk_period_ns);
+    fork
+      begin
+        #(core_ns);
+        rst_n = 1'b1;
+      end
+      begin
+        fabric_reset_left = fabric_edges;
+        while (!hresetn) begin
+          @(posedge hclk);
+        end
+      end
+    join
+    repeat (20) @(posedge clk);
+    while (core_recent_hclk > 0) begin
+      @(posedge hclk);
+    end
+    checks_on = 1'b1;
+
+    case (test_name)
+      "workload": test_workload();
+      "random": test_random();
+      "directed": test_directed();
+      "tables": test_tables();
+      "reset_core": test_reset_core();
+      "reset_fabric": test_reset_fabric();
+      "reset_both": test_reset_both();
+      "cases": test_cases();
+      default: bench_fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    drain(50000);
+    ahb_flush();
+    $display("FIGURE cycles %0d", cycle);
+    $display("%s: %0d descriptors, %0d completions, %0d AHB transfers, %0d notes", test_name, accepted_descriptors,
+             completed_descriptors, finished_count, notes);
+    if (errors > 0 || failed) begin
+      bench_fail($sformatf("%0d errors", errors));
+    end else begin
+      $display("BENCH PASS");
+      $finish;
+    end
+  end
+
+endmodule
