@@ -1,0 +1,16 @@
+# Commands of the synthesis, layout and equivalence tools
+
+GATESYN ?= gatesyn
+LAYPNR ?= laypnr
+export EQCHECK ?= eqcheck
+
+# synthesis
+SYNTH_TOOL := $(GATESYN)
+synth_command = $(GATESYN) tools/synth.tcl $(1)
+# A constraint that synthesis could not apply (SDC-0xx) or a clock that it gave up as out of reach (FLOW-042)
+# stops the flow, since the netlist would then be built for other timing than the layout's.
+synth_log_check = ! grep -E 'SDC-0[0-9][0-9]|FLOW-042' $(1) && grep -E '^(cells|registers|area) ' $(1)
+
+# layout
+LAYOUT_TOOL := $(LAYPNR)
+layout_command = $(LAYPNR) -exit $(1)
