@@ -1,0 +1,47 @@
+# Layout settings by stage, in um unless named otherwise
+
+# floorplan
+set core_utilization 0.52
+set core_aspect 5
+set core_margin_x 0.324
+set core_margin_y 1.62
+set north_strip_height 8
+set walker_region_height 92
+set south_strip_height 8
+set macro_halo 1.0
+set bank_pattern {bank\\?\[([0-9]+)\\?\]}
+set group_table_pattern {u_group_table}
+set membership_pattern {u_membership}
+
+# pins
+set pin_layers_north_south {M5 M7}
+set pin_layers_west_east {M6}
+set control_pin_span 8
+set ahb_pin_span 120
+
+# taps
+set tap_distance 25
+
+# power grid
+set supply_pin_layer M9
+set rail_width 0.018
+set rail_pitch 0.54
+set strap_m5 {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
+set strap_m6 {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
+set strap_m7 {width 0.544 spacing 0.4 pitch 10.0 offset 2.5}
+set strap_m8 {width 1.6 spacing 1.0 pitch 20.0 offset 5.0}
+set strap_m9 {width 1.6 spacing 1.0 pitch 20.0 offset 5.0}
+set cut_pitch_m6_m7 {0.34 0.08}
+set cut_pitch_upper {0.114 0.114}
+
+# routing
+set signal_layers {M2 M7}
+set clock_layers {M5 M7}
+
+# scan
+set scan_core_chains 11
+set scan_fabric_chains 1
+set sync_first_stage_pattern {*_sync.first*}
+
+# placement
+set place_density 0.70
