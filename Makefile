@@ -1,6 +1,7 @@
 # Iocaste-MRA implementation flow
 
 include tools/*.mk
+-include mk/*.mk
 
 export DESIGN_TOP := iocaste_mra
 export FLOW_DIR := build/flow

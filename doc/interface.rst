@@ -388,6 +388,10 @@ them after power-up, as described in the integration notes.
      - the AHB-Lite transfer in progress
      - all core state; a counter read started by the core finishes
 
+A completion leaves once its updates are queued at their banks, so a core
+reset can also drop the updates of a descriptor whose completion left up to
+``QUEUE_DEPTH`` + 3 cycles before the reset.
+
 While the core is in reset, ``desc_ready``, ``memb_ready`` and ``cmpl_valid``
 are low, and the AHB-Lite slave answers every access that needs the core with
 ERROR, including one that was waiting when the reset came. While the fabric
@@ -395,6 +399,14 @@ side is in reset, ``ahb_hreadyout`` is high and ``ahb_hresp`` low. A transfer
 whose address phase comes while the fabric side is still leaving reset waits
 and is then done. The core finishes an operation that it had started; a
 counter read result is kept in the snapshot with SNAPSHOT_HELD set.
+
+An access that is waiting when the core enters reset ends in ERROR, and may
+or may not have taken effect. After ``rst_n`` rises, accesses that need the
+core get ERROR until the fabric side has seen the core leave reset, at most
+about 5 ``hclk`` cycles. After ``hresetn`` rises, an address phase is taken
+at once and held with ``ahb_hreadyout`` low, and it completes 9 to 12
+``hclk`` cycles after the rise. ``desc_ready`` rises one cycle after the
+core's reset ends and ``memb_ready`` within 4 cycles.
 
 The minimum lengths cover the two-flop synchronizers and the four-phase
 handshake between the clocks, so that each side sees every reset of the

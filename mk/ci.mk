@@ -1,0 +1,13 @@
+# Continuous integration: model, bench and mutants, then the flow through placement
+
+CI_SIGNOFF_DIR := build/signoff/ci
+
+.PHONY: ci model-test bench-check
+
+ci: model-test bench-check ci-flow
+
+model-test:
+	python3 -m unittest discover -s model -v
+
+bench-check:
+	signoff run signoff/$(DESIGN_TOP).toml --only lock,design,bench --out $(CI_SIGNOFF_DIR)
