@@ -7,9 +7,8 @@
 // acknowledged. Our reset state is held toward the fabric until the fabric
 // echoes it, and a request is taken only after that and after the request
 // line has been seen low, so a request the fabric raised before it saw our
-// reset is never taken. A counter read finished unacknowledged, or met by a
-// fabric reset soon after its ack, stays in the snapshot with SNAPSHOT_HELD
-// set.
+// reset is never taken. A counter read that a fabric reset meets before its
+// request has fallen after ack stays in the snapshot with SNAPSHOT_HELD set.
 module mra_ahb_core
   import mra_pkg::*;
 (
@@ -70,12 +69,6 @@ module mra_ahb_core
 
   // The group table and walker hold far fewer descriptors than this counts.
   localparam int OUTSTANDING_BITS = 5;
-
-  // The master may be reset in the cycle its read data is on the bus, and the
-  // fabric's reset state reaches us up to four hclk and three clk cycles after
-  // hresetn falls. A counter read whose ack ended up to this many cycles before
-  // we see a fabric reset is therefore treated as not delivered.
-  localparam int DELIVERY_CYCLES = 15;
 
   // handshake
   logic armed;
@@ -247,20 +240,17 @@ module mra_ahb_core
   end
 
   // counter read not known to be delivered
-  logic [3:0] delivery;
-  logic       undelivered;
+  //
+  // The fabric drops the request at the edge where the data phase ends OKAY,
+  // so a request seen falling after ack means the data went out. A fabric
+  // reset that reaches us while the read runs or while ack is still high
+  // drops the request before that. A request that has fallen by the read's
+  // last cycle never gets its ack.
+  logic snapshot_read;
+  logic undelivered;
 
-  always_ff @(posedge clk) begin
-    if (core_rst) begin
-      delivery <= '0;
-    end else if (counter_done) begin
-      delivery <= 4'(DELIVERY_CYCLES);
-    end else if (~ack & (delivery != '0)) begin
-      delivery <= delivery - 1'b1;
-    end
-  end
-
-  assign undelivered = (counter_done & orphan) | (fabric_reset_sync & (delivery != '0));
+  assign snapshot_read = is_counter & ~counter_high;
+  assign undelivered = (counter_done & (orphan | ~req_sync)) | (fabric_reset_sync & snapshot_read & (busy | ack));
 
   // sticky status
   logic status_write;

@@ -51,6 +51,7 @@ module mra_ahb_fabric (
     ERROR_FIRST = 4'b0011,
     ISSUE       = 4'b0010,
     WAIT        = 4'b0110,
+    RESPOND     = 4'b0100,
     HOLD        = 4'b1010
   } state_t;
 
@@ -136,9 +137,12 @@ module mra_ahb_fabric (
           state_next = WAIT;
         end
       end
+      // The request stays high through the last cycle of the data phase and
+      // falls at the edge where the master takes the data, so the core can
+      // tell a delivered read from one cut off by our reset.
       WAIT: begin
         if (ack_sync) begin
-          state_next = READY;
+          state_next = RESPOND;
         end else if (core_reset_sync) begin
           state_next = ERROR_FIRST;
         end

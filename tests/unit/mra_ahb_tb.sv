@@ -412,6 +412,7 @@ module mra_ahb_tb;
     int          cycles;
     time         address_time;
     time         done_time;
+    bit          slave_okay;
   } result_t;
 
   transfer_t queue_out [$];
@@ -447,13 +448,14 @@ module mra_ahb_tb;
     end
   endtask
 
-  function automatic void abandon(int id);
+  function automatic void abandon(int id, bit slave_okay);
     result_t r;
     r.outcome = ABANDONED;
     r.rdata = 'x;
     r.cycles = 0;
     r.address_time = 0;
     r.done_time = $time;
+    r.slave_okay = slave_okay;
     results[id] = r;
   endfunction
 
@@ -469,10 +471,18 @@ module mra_ahb_tb;
     end
   end
 
+  // A data phase cut off by hresetn is followed at the slave until its
+  // synchronized reset arrives, since the slave may still end it OKAY.
+  bit cut_valid = 1'b0;
+  int cut_id;
+
   always @(posedge hclk) begin
     if (!hresetn) begin
-      if (data_valid) abandon(data_phase.id);
-      if (address_valid) abandon(address_phase.id);
+      if (data_valid) begin
+        cut_valid = 1'b1;
+        cut_id = data_phase.id;
+      end
+      if (address_valid) abandon(address_phase.id, 1'b0);
       data_valid = 1'b0;
       address_valid = 1'b0;
       hsel <= 1'b0;
@@ -482,7 +492,7 @@ module mra_ahb_tb;
         data_cycles++;
         if (data_cycles > hang_limit) begin
           fail($sformatf("transfer %0d to %05x hangs", data_phase.id, data_phase.addr));
-          abandon(data_phase.id);
+          abandon(data_phase.id, 1'b0);
           data_valid = 1'b0;
         end
       end
@@ -494,6 +504,7 @@ module mra_ahb_tb;
           r.cycles = data_cycles;
           r.address_time = data_address_time;
           r.done_time = $time;
+          r.slave_okay = !hresp;
           results[data_phase.id] = r;
           data_valid = 1'b0;
         end
@@ -503,10 +514,14 @@ module mra_ahb_tb;
           data_cycles = 0;
           data_address_time = address_time;
           hwdata <= address_phase.wdata;
-          if (!address_phase.sel) abandon(address_phase.id);
+          if (!address_phase.sel) abandon(address_phase.id, 1'b0);
         end
         drive_address();
       end
+    end
+    if (cut_valid && (fabric_rst || hreadyout)) begin
+      abandon(cut_id, !fabric_rst && !hresp);
+      cut_valid = 1'b0;
     end
   end
 
@@ -855,7 +870,6 @@ module mra_ahb_tb;
     bit          core_involved;
     logic [31:0] data;
     time         rise;
-    time         fabric_fall;
 
     core_involved = (kind != 1);
     g = $urandom_range(0, 511);
@@ -894,7 +908,6 @@ module mra_ahb_tb;
       if (kind != 0) begin
         if (skew < 0) #(-skew);
         hresetn = 1'b0;
-        fabric_fall = $time;
         first_id = push(1'b1, NONSEQ, 1'b0, group_address(g_first), '0, 3'b010);
         #(fabric_length);
         hresetn = 1'b1;
@@ -929,7 +942,9 @@ module mra_ahb_tb;
         if (!done_clear && counters[i] !== counter_value) fail("counter changed without a read");
         settle();
         read_okay(STATUS, data);
-        if (done_clear && r.outcome != OKAY && !core_involved && !data[1]) fail("cleared counts lost after a fabric reset");
+        // Delivered means the slave ended the data phase OKAY, and only then
+        // may a fabric reset leave SNAPSHOT_HELD clear.
+        if (done_clear && !r.slave_okay && !core_involved && !data[1]) fail("cleared counts lost after a fabric reset");
         if (data[1]) begin
           if (!done_clear) fail("SNAPSHOT_HELD without a counter read");
           expect_read(SNAPSHOT_LOW, counter_value[31:0], "held snapshot low");
@@ -939,10 +954,7 @@ module mra_ahb_tb;
           read_okay(STATUS, data);
           if (data[1]) fail("SNAPSHOT_HELD not cleared");
         end
-        // a fabric reset soon after the data phase may still keep the read
-        if (r.outcome == OKAY && data[1] && !(kind != 0 && fabric_fall >= r.done_time && fabric_fall - r.done_time < 4 * HCLK_PS)) begin
-          fail("SNAPSHOT_HELD set for a completed read");
-        end
+        if (r.slave_okay && data[1]) fail("SNAPSHOT_HELD set for a delivered read");
       end
       default: begin
         if (r.outcome == OKAY && r.rdata[31:1] !== '0) fail("status read with wrong data");
@@ -1047,6 +1059,27 @@ module mra_ahb_tb;
     if (data[1]) fail("SNAPSHOT_HELD not cleared by writing 1");
   endtask
 
+  // a fabric reset just after a read-and-clear ended OKAY keeps it delivered
+  task automatic test_reset_after_delivery();
+    int i;
+    logic [63:0] value;
+    result_t r;
+    logic [31:0] data;
+    for (int delay = 0; delay < 8; delay++) begin
+      i = 300 + delay;
+      value = {$urandom(), $urandom()};
+      counters[i] = value;
+      access(1'b0, counter_address(i, 1'b1, 1'b0), '0, r);
+      if (r.outcome != OKAY || r.rdata !== value[31:0]) fail("read-and-clear before a fabric reset");
+      hclk_cycles(delay);
+      #1;
+      pulse_fabric_reset(HRESETN_MIN_PS);
+      settle();
+      read_okay(STATUS, data);
+      if (data[1]) fail($sformatf("SNAPSHOT_HELD set by a fabric reset %0d hclk cycles after the read ended OKAY", delay));
+    end
+  endtask
+
   // ------------------------------------------------------------------
 
   initial begin
@@ -1091,6 +1124,7 @@ module mra_ahb_tb;
     test_errors();
     test_pipeline();
     test_snapshot_held();
+    test_reset_after_delivery();
     test_long_core_reset();
     $display("functional checks done");
 
