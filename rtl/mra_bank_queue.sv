@@ -334,11 +334,11 @@ module mra_bank_queue
   assign ctr_accept = ctr_accept_q;
 
   // one merge target per row, and a free slot for every new entry
-  assert property (@(posedge clk) disable iff (rst) (hit[0] & (hit[0] - 1'b1)) == '0);
-  assert property (@(posedge clk) disable iff (rst) (hit[1] & (hit[1] - 1'b1)) == '0);
-  assert property (@(posedge clk) disable iff (rst) !allocate[0] || |fill[0]);
-  assert property (@(posedge clk) disable iff (rst) !allocate[1] || |fill[1]);
-  assert property (@(posedge clk) disable iff (rst) !ctr_accept_q || |fill_ahb);
-  assert property (@(posedge clk) disable iff (rst) ((fill[0] & fill[1]) | (fill_lane & fill_ahb)) == '0);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) (hit[0] & (hit[0] - 1'b1)) == '0);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) (hit[1] & (hit[1] - 1'b1)) == '0);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !allocate[0] || |fill[0]);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !allocate[1] || |fill[1]);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !ctr_accept_q || |fill_ahb);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) ((fill[0] & fill[1]) | (fill_lane & fill_ahb)) == '0);
 
 endmodule
