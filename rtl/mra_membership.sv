@@ -152,8 +152,14 @@ module mra_membership
     if (~write_kind[1] & ~clip) begin
       new_count = old_count + (write_kind[0] ? 8'd1 : 8'hFF);
     end
+    // Constant byte selects keep the written netlist free of a partly
+    // out-of-range select, which Verilator reads as zero.
     new_word = old_word;
-    new_word[8*write_byte +: 8] = new_count;
+    for (int k = 0; k < 4; k++) begin
+      if (write_byte == 2'(k)) begin
+        new_word[8*k +: 8] = new_count;
+      end
+    end
     if (write_kind == KIND_WRITE) begin
       new_word = mbr_wdata;
     end
