@@ -10,4 +10,4 @@ model-test:
 	python3 -m unittest discover -s model -v
 
 bench-check:
-	signoff run signoff/$(DESIGN_TOP).toml --only lock,design,bench --out $(CI_SIGNOFF_DIR)
+	signoff run signoff/$(DESIGN_TOP).toml --only lock,design,bench,mutants --out $(CI_SIGNOFF_DIR)
