@@ -55,3 +55,50 @@ reason = "scan flops are swapped in and the twelve chains stitched by the layout
 [power]
 mode = "func"
 workload = "test=workload"
+
+# inputs that the interface specification ignores
+[[allow]]
+what = "unread_input"
+names = ["ahb_hburst", "ahb_hprot", "ahb_htrans[0]", "desc_data[10]", "desc_data[11]",
+         "desc_data[12]", "desc_data[13]", "desc_data[14]", "desc_data[15]", "desc_data[48]",
+         "desc_data[49]", "desc_data[50]", "desc_data[51]", "desc_data[52]", "desc_data[53]",
+         "desc_data[54]", "desc_data[55]", "desc_data[56]", "desc_data[57]", "desc_data[58]",
+         "desc_data[59]", "desc_data[60]", "desc_data[61]", "desc_data[62]", "desc_data[63]",
+         "memb_data[11]", "memb_data[12]", "memb_data[13]", "memb_data[14]", "memb_data[15]",
+         "memb_data[18]", "memb_data[19]", "memb_data[20]", "memb_data[21]", "memb_data[22]",
+         "memb_data[23]", "memb_data[24]", "memb_data[25]", "memb_data[26]", "memb_data[27]",
+         "memb_data[28]", "memb_data[29]", "memb_data[30]", "memb_data[31]"]
+reason = "AHB-Lite burst and protection are ignored, IDLE and BUSY are answered alike, and reserved descriptor and membership bits are ignored (interface specification, Descriptors, Membership, AHB-Lite registers)"
+
+# clock-domain crossings of the AHB-Lite handshake and the resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset_sync.first"]
+modes = ["func"]
+reason = "asynchronous core reset into its two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["hresetn"]
+to = ["u_fabric_reset_sync.first"]
+modes = ["func"]
+reason = "asynchronous fabric reset into its two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb.u_core.ack", "u_ahb.u_core.core_reset_state", "u_ahb.u_fabric.core_reset_echo", "u_ahb.u_fabric.fabric_reset_state",
+        "u_ahb.u_fabric.state[2]", "u_ahb.u_fabric_state_to_core.second[1]"]
+reason = "four-phase request and acknowledge, each side's reset state and its echo, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb.u_fabric.req_addr", "u_ahb.u_fabric.req_write", "u_ahb.u_fabric.req_wdata"]
+to = ["u_ahb.u_core.op_addr", "u_ahb.u_core.op_write", "u_ahb.u_core.op_wdata"]
+reason = "request words held stable from before the request rises until the acknowledge returns; the core loads them on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb.u_core.response_data"]
+to = ["u_ahb.u_fabric.read_data"]
+reason = "response word held stable from before the acknowledge rises until the request falls; the fabric side loads it on the synchronized acknowledge"
