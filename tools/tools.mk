@@ -13,4 +13,5 @@ synth_log_check = ! grep -E 'SDC-0[0-9][0-9]|FLOW-042' $(1) && grep -E '^(cells|
 
 # layout
 LAYOUT_TOOL := $(LAYPNR)
+export LAYOUT_HOOKS := tools/laypnr_hooks.tcl
 layout_command = $(LAYPNR) -exit $(1)
