@@ -19,13 +19,19 @@ KIT_LEFS := $(shell echo 'source flow/kit.tcl; puts [concat $$kit_cell_lefs $$ki
 
 STAGE := python3 scripts/stage.py
 SDC_FILES := $(wildcard constraints/*.sdc)
-FLOW_LIBRARY := flow/lib.tcl flow/kit.tcl flow/settings.tcl
+FLOW_LIBRARY := flow/lib.tcl flow/kit.tcl flow/settings.tcl $(LAYOUT_HOOKS)
 SYNTH_NETLIST := $(FLOW_DIR)/synth/$(DESIGN_TOP).v
 PLACED_DEF := $(FLOW_DIR)/place/place.def
+FINAL_DEF := $(FLOW_DIR)/final/$(DESIGN_TOP).def
+FINAL_GDS := $(FLOW_DIR)/final/$(DESIGN_TOP).gds
+FINAL_NETLIST := $(FLOW_DIR)/final/$(DESIGN_TOP).v
+FINAL_SPEF := $(FLOW_DIR)/final/final.spef
+# values of flow/kit.tcl, as Tcl substitutes them in a string
+kit = $(shell echo 'source flow/kit.tcl; puts "$(1)"' | tclsh)
 export SYNTH_NETLIST
 
 .PHONY: all synth floorplan pdn place picture check-targets check-cases eqcheck early ci-flow report \
-	cts route eco clean
+	cts route eco final check-layout signoff clean
 
 all: place picture check-targets eqcheck report
 
@@ -54,10 +60,59 @@ place: pdn
 	  --outputs $(FLOW_DIR)/place/place.odb $(PLACED_DEF) $(FLOW_DIR)/place/place.v \
 	  -- $(call layout_command,flow/place.tcl)
 
-# Clock tree, routing and ECO stages come next, each reading the database of the stage before it.
-cts route eco:
-	@echo "$@: not yet part of the flow"
-	@exit 1
+cts: place
+	$(STAGE) cts --dir $(FLOW_DIR)/cts --tool $(LAYOUT_TOOL) \
+	  --inputs $(FLOW_DIR)/place/place.odb $(SDC_FILES) $(FLOW_LIBRARY) flow/scan.tcl flow/cts.tcl \
+	  --outputs $(FLOW_DIR)/cts/cts.odb -- $(call layout_command,flow/cts.tcl)
+
+route: cts
+	$(STAGE) route --dir $(FLOW_DIR)/route --tool $(LAYOUT_TOOL) \
+	  --inputs $(FLOW_DIR)/cts/cts.odb $(SDC_FILES) $(FLOW_LIBRARY) flow/route.tcl \
+	  --outputs $(FLOW_DIR)/route/route.odb -- $(call layout_command,flow/route.tcl)
+
+eco: route
+	$(STAGE) eco --dir $(FLOW_DIR)/eco --tool $(LAYOUT_TOOL) \
+	  --inputs $(FLOW_DIR)/route/route.odb $(SDC_FILES) $(FLOW_LIBRARY) flow/eco.tcl \
+	  --outputs $(FLOW_DIR)/eco/eco.odb -- $(call layout_command,flow/eco.tcl)
+
+# final layout: DEF, netlist and parasitics, then the GDS, which KLayout merges from the DEF and the kit's cells
+final: eco
+	$(STAGE) final --dir $(FLOW_DIR)/final --tool $(LAYOUT_TOOL) \
+	  --inputs $(FLOW_DIR)/eco/eco.odb $(SDC_FILES) $(FLOW_LIBRARY) flow/final.tcl \
+	  --outputs $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_SPEF) -- $(call layout_command,flow/final.tcl)
+	$(STAGE) gds --dir $(FLOW_DIR)/gds --inputs $(FINAL_DEF) flow/kit.tcl scripts/merge_gds.py \
+	  --outputs $(FINAL_GDS) \
+	  -- klayout -zz -r scripts/merge_gds.py -rd def_file=$(FINAL_DEF) -rd gds_file=$(FINAL_GDS) -rd top=$(DESIGN_TOP) \
+	  -rd tech=$(call kit,$$kit_layer_tech) -rd lefs="$(call kit,$$kit_tech_lef $$kit_cell_lefs $$kit_macro_lefs)" \
+	  -rd cells="$(call kit,$$kit_cell_gds)" -rd empty='$(call kit,$$kit_empty_cells)'
+	$(STAGE) final-picture --dir $(FLOW_DIR)/final_picture --inputs $(FINAL_DEF) flow/picture.tcl \
+	  --outputs $(FLOW_DIR)/final_picture/layout.png \
+	  -- env QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=$(FLOW_DIR)/final_picture/layout.png \
+	  PICTURE_RESOLUTION=0.4 openroad -gui -no_init -no_splash flow/picture.tcl
+
+# own checks of the final layout
+LAYOUT_CHECKS := $(FLOW_DIR)/checks
+SIGNOFF_OUT := build/signoff/$(DESIGN_TOP)
+KIT_ALL_LEFS := $(call kit,$$kit_tech_lef $$kit_cell_lefs $$kit_macro_lefs)
+clock_slew_check = python3 scripts/check_clock_slew.py --netlist $(FINAL_NETLIST) --top $(DESIGN_TOP) --spef $(FINAL_SPEF) \
+  --mode func=constraints/func.sdc --mode shift=constraints/shift.sdc --limit-ps 40 --out $(LAYOUT_CHECKS)/clock_slew
+clock_layers_check = python3 scripts/check_clock_layers.py --def $(FINAL_DEF) --lefs $(KIT_ALL_LEFS) \
+  --out $(LAYOUT_CHECKS)/clock_layers.txt
+slvt_check = python3 scripts/check_slvt.py --netlist $(FINAL_NETLIST) --limit-pct 32
+own_cases_check = KIT_LEFS='$(KIT_ALL_LEFS)' CASES_OUT=$(LAYOUT_CHECKS)/cases python3 scripts/check_own_cases.py
+
+check-layout: final
+	python3 scripts/run_checks.py --logs $(LAYOUT_CHECKS) \
+	  --check "clock slew=$(clock_slew_check)" --check "clock layers=$(clock_layers_check)" \
+	  --check "slvt share=$(slvt_check)" --check "own check cases=$(own_cases_check)"
+
+# sign-off of the final layout, then the own checks, all run whatever the others give
+signoff: final
+	python3 scripts/run_checks.py --logs $(LAYOUT_CHECKS) \
+	  --check "signoff=signoff run signoff/$(DESIGN_TOP).toml --out $(SIGNOFF_OUT)" \
+	  --check "clock slew=$(clock_slew_check)" --check "clock layers=$(clock_layers_check)" \
+	  --check "slvt share=$(slvt_check)" --check "own check cases=$(own_cases_check)"
+	@python3 scripts/flow_report.py
 
 # picture of the placed layout
 picture: place
@@ -90,4 +145,5 @@ report:
 
 clean:
 	rm -rf $(FLOW_DIR)/synth $(FLOW_DIR)/floorplan $(FLOW_DIR)/pdn $(FLOW_DIR)/place $(FLOW_DIR)/picture \
-	  $(FLOW_DIR)/eqcheck $(FLOW_DIR)/cases
+	  $(FLOW_DIR)/eqcheck $(FLOW_DIR)/cases $(FLOW_DIR)/cts $(FLOW_DIR)/route $(FLOW_DIR)/eco $(FLOW_DIR)/final \
+	  $(FLOW_DIR)/gds $(FLOW_DIR)/final_picture $(FLOW_DIR)/checks

@@ -57,14 +57,16 @@ proc macro_size {inst} {
   list [ord::dbu_to_microns [$master getWidth]] [ord::dbu_to_microns [$master getHeight]]
 }
 
-# Every macro pin sits on its west side, so MY turns the pins east and R0 keeps them west.
+# Every macro pin sits on its west side, so MY turns the pins east and R0 keeps them west. place_macro moves
+# the macro a little further so that its pins lie on the routing tracks, which the router needs to reach them.
 proc place_block {inst x y orient} {
   global core_bottom row_height
   set y [expr {$core_bottom + floor(($y - $core_bottom) / $row_height + 0.5) * $row_height}]
-  $inst setOrient $orient
-  $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
   $inst setPlacementStatus FIRM
-  puts [format "macro: %-50s %-3s at %.3f %.3f" [$inst getName] $orient $x $y]
+  set box [$inst getBBox]
+  puts [format "macro: %-50s %-3s at %.3f %.3f" [$inst getName] $orient \
+    [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]
 }
 
 proc expect_count {what list count} {

@@ -20,6 +20,15 @@ set kit_site asap7sc7p5t
 set kit_tap_cell TAPCELL_ASAP7_75t_R
 set kit_tracks [file join $kit_dir openRoad make_tracks.tcl]
 set kit_rc [file join $kit_dir setRC.tcl]
+set kit_rcx_rules [file join $kit_dir rcx_patterns.rules]
+
+# layouts
+# The macros have no layout in the kit, so the merged GDS holds them as empty cells.
+set kit_layer_tech [file join $kit_dir KLayout asap7.lyt]
+set kit_cell_gds [lmap flavour $kit_flavours { file join $kit_dir gds asap7sc7p5t_28_${flavour}_220121a.gds }]
+set kit_empty_cells {fake(ram|regfile).*}
+# Fill cells come in each threshold flavour, since a filler must match the implant of its neighbours.
+set kit_fill_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 
 # timing views by corner
 # The macros have one typical view, which every corner reads.
@@ -45,6 +54,9 @@ proc kit_libs {corner} {
 # cells kept out of the netlist
 # Fractional-drive cells crowd the pins (as the kit's own flow bars them), and these flops have no scan twin.
 set kit_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_*}
+
+# hold delay cells, among the fractional drives above
+set kit_hold_cells {HB1xp67_ASAP7* HB2xp67_ASAP7* HB3xp67_ASAP7* HB4xp67_ASAP7*}
 
 # scan twins
 # Each plain flop becomes the scan flop of the same drive, edge and flavour.

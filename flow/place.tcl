@@ -7,8 +7,7 @@ start_from_stage pdn slow
 read_constraints place
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 
-# tie cells, one for each load
-# The counter macros' write masks are tied high pin by pin, so one tie cell each keeps repair from buffering them.
+# tie cells, one for each load until placement
 repair_tie_fanout
 
 # first placement, for the chains' order
@@ -22,9 +21,14 @@ stitch_scan_chains $scan_core_chains $scan_fabric_chains $sync_first_stage_patte
 buffer_ports
 global_placement -incremental -timing_driven -keep_resize_below_overflow 0 -density $place_density
 
+# shared tie cells
+# The counter macros' write masks are tied high pin by pin, and once placed each macro keeps one tie cell.
+share_macro_ties
+
 # repair
-estimate_parasitics -placement
+size_drivers_by_load $slew_aim_ps $sizing_rounds
 repair_design
+tool_step repair_settings
 repair_timing -setup
 detailed_placement
 global_connect

@@ -38,6 +38,23 @@ set cut_pitch_upper {0.114 0.114}
 set signal_layers {M2 M7}
 set clock_layers {M5 M7}
 
+# clock tree
+set clock_wire_layers {M6 M7}
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_cluster_size 24
+set clock_cluster_diameter 30
+# in ps, against the 40 ps limit on clock slew and sign-off's 30 ps bound on port registers
+set clock_slew_aim_ps 32
+set clock_skew_limit_ps 25
+
+# repair after the tree, in ps
+set setup_margin_ps 10
+set hold_margin_ps 5
+set eco_setup_margin_ps 5
+set eco_hold_margin_ps 3
+set clock_slew_limit_ps 40
+
 # scan
 set scan_core_chains 11
 set scan_fabric_chains 1
@@ -45,3 +62,6 @@ set sync_first_stage_pattern {*_sync.first*}
 
 # placement
 set place_density 0.70
+# Drivers are sized up to this slew, 80% of the 75 ps limit, before repair buffers what is left.
+set slew_aim_ps 60
+set sizing_rounds 4

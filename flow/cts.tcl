@@ -1,0 +1,58 @@
+# Clock tree: trees for clk and hclk above M4, macro gates on the register tree, then setup and hold repair
+
+source flow/lib.tcl
+source flow/scan.tcl
+
+start_from_stage place {slow fast}
+read_constraints cts
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+
+# clock wires
+# Nets above the leaf level run on M5 to M7, so the tree is planned with the resistance of M6 and M7.
+set_wire_rc -clock -layers $clock_wire_layers
+estimate_parasitics -placement
+
+# trees
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_size $clock_cluster_size \
+  -sink_clustering_max_diameter $clock_cluster_diameter {*}[tool_options clock_tree_synthesis]
+report_cts
+check_clock_gates_on_tree
+
+# timing behind the tree
+# Port budgets count from the mean arrival at the registers, so the constraints are read again now.
+read_constraints cts 1
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_figures cts
+
+# setup
+# Setup repair sizes cells only. With buffering allowed it laid some 9,000 buffers for a few paths that
+# sizing alone closes with more slack.
+tool_step repair_settings
+repair_timing -setup -setup_margin $setup_margin_ps -skip_buffering
+detailed_placement
+
+# hold
+# The hold delay cells are barred with the other fractional drives, and only hold repair takes them.
+# The constraints' early and late derates already make the fast corner's hold check pessimistic.
+estimate_parasitics -placement
+allow_hold_cells
+repair_timing -hold -hold_margin $hold_margin_ps
+bar_hold_cells
+detailed_placement
+global_connect
+check_placement
+
+# checks
+estimate_parasitics -placement
+check_scan_enable_tree
+check_macros
+check_supplies
+
+# figures
+set figures [cell_figures]
+dict set figures utilization_pct [format %.2f [expr {100 * ([dict get $figures cell_area_um2] + [block_area is_tap] + [block_area is_macro]) / [core_area]}]]
+set figures [dict merge $figures [timing_figures] [report_clock_figures cts]]
+write_figures cts $figures
+
+save_stage cts def verilog
