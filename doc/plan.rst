@@ -170,8 +170,14 @@ Size
 
 Each macro input needs 50 ps of hold at every corner, which takes a few
 delay cells per input, so the placed count runs above the synthesized one.
-Each step of ``QUEUE_DEPTH`` moves the count by about 1,900 cells. The
-measured counts and the chosen depth are recorded in the runs.
+
+The first synthesis came out well above this estimate. One bank took 6,053
+cells at depth 16, about 290 cells per queue entry, and the block placed at
+77,000 cells. ``QUEUE_DEPTH`` is therefore 12, the smallest depth that the
+credit loop allows, and the planned size is corrected rather than any
+function cut. At depth 12 the block synthesizes to 49,242 cells and the
+routed block holds 58,664 cells and 5,067 taps, with about 5.7k buffers for
+the slew limit and 1.4k for hold.
 
 Clocks, resets and modes
 ------------------------
@@ -274,6 +280,28 @@ AHB-Lite request bus run north to south in the middle on M5 and M7. Pins on
 the north and south edges are on M5 and M7. Pins on the west and east edges
 are on M6, because the counter macros block M1 to M4 along those edges. The
 outline is fixed from the measured area at RTL freeze.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen from the first routed layout on. Later changes need a
+reason from a report, a review or a failing test. The outline is fixed from
+the measured areas at that point: 9,410 um2 of macros and the synthesized
+cells with scan, at 52% starting utilization and a 5:1 aspect.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - die
+     - 81.486 x 407.430 um, 33,200 um2
+   * - core
+     - 80.838 x 404.190 um, 32,674 um2
+   * - utilization at the floorplan, taps included
+     - 52.4%
+   * - utilization of the routed block
+     - 58.9%
 
 Clock tree and power grid
 -------------------------

@@ -38,3 +38,13 @@ each run that decided something.
      - not run
      - 68,092 + 5,070 taps (9,624)
      - ``r01_queue_depth.rst``
+   * - r03 first layout
+     - ``de36dc7``
+     - signoff
+     - +13.6
+     - 0
+     - +7.7
+     - 0
+     - 0
+     - 58,664 + 5,067 taps (9,703)
+     - ``r03_first_layout.rst``
