@@ -63,7 +63,7 @@
       "tests/cases/cases_completions.hex",
       "tests/cases/cases_reads.hex"
     ],
-    "seconds": 6,
+    "seconds": 7,
     "plusargs": [
       "+test=workload",
       "+test=random +seed=1",

@@ -37,13 +37,6 @@ model = ["tb/macros/fakeram_256x128.sv"]
 name = "fakeram7_256x32"
 model = ["tb/macros/fakeram7_256x32.sv"]
 
-# group macros and their arbitration, at the ports
-[[extra_bench]]
-top = "mra_table_arbitration_tb"
-files = ["tb/macros/fakeregfile_128x64.sv", "tb/macros/fakeram_256x128.sv", "tb/macros/fakeram7_256x32.sv",
-         "tests/bench/mra_table_arbitration_tb.sv"]
-plusargs = ["+test=tables"]
-
 # scan
 [[inserted]]
 hold = { scan_en = 0 }

@@ -163,6 +163,11 @@ module iocaste_mra_tb;
   longint slack_bytes[COUNTERS];
   bit     counter_known[COUNTERS];
 
+  // Counters power up unknown and hold no defined value until a read-and-clear, so the snapshot
+  // of a counter that was never cleared may hold unknown bits.
+  bit     counter_cleared[COUNTERS];
+  bit     snapshot_undefined;
+
   // A core reset clears queued updates, and a completion leaves once its updates are queued, so
   // the updates of descriptors completed up to QUEUE_DEPTH + 3 cycles before a core reset may be
   // lost. The window takes the largest allowed depth, 24.
@@ -708,6 +713,7 @@ module iocaste_mra_tb;
   longint      result_issue[SLOTS];
   longint      result_finish[SLOTS];
   real         result_finish_ns[SLOTS];
+  int          result_wait[SLOTS];
   bit          result_aborted[SLOTS];
   bit          result_affected[SLOTS];
   bit          result_expected_known[SLOTS];
@@ -785,6 +791,7 @@ module iocaste_mra_tb;
     result_data[slot] = data;
     result_finish[slot] = cycle;
     result_finish_ns[slot] = $realtime;
+    result_wait[slot] = data_wait;
     result_aborted[slot] = aborted;
     result_affected[slot] = affected;
     result_done[slot] = 1'b1;
@@ -1079,6 +1086,7 @@ module iocaste_mra_tb;
         end
       endcase
     end else if ((kind == KIND_COUNTER || kind == KIND_CLEAR) && word == 0) begin
+      snapshot_undefined = snapshot_undefined | !counter_cleared[index];
       snapshot_low_known = 1'b0;
       snapshot_high_known = 1'b0;
       snapshot_index_known = 1'b0;
@@ -1158,6 +1166,10 @@ module iocaste_mra_tb;
     longint seen;
     if (snapshot_tracked && snapshot_clear) begin
       error("testbench: a read-and-clear was not followed by its high word");
+    end
+    snapshot_undefined = !counter_cleared[index];
+    if (clear) begin
+      counter_cleared[index] = 1'b1;
     end
     snapshot_low = data;
     snapshot_low_known = 1'b1;
@@ -1264,6 +1276,20 @@ module iocaste_mra_tb;
     end
   endfunction
 
+  function automatic bit read_may_be_unknown(request_t request);
+    int index;
+    int word;
+    kind_t kind;
+    kind = decode(request.address, index, word);
+    if ((kind == KIND_COUNTER || kind == KIND_CLEAR) && word == 0) begin
+      return !counter_cleared[index];
+    end
+    if (kind inside {KIND_COUNTER, KIND_CLEAR, KIND_SNAPSHOT_LOW, KIND_SNAPSHOT_HIGH}) begin
+      return snapshot_undefined;
+    end
+    return 1'b0;
+  endfunction
+
   function automatic void scoreboard_response(int id, request_t request);
     int slot;
     int index;
@@ -1286,7 +1312,7 @@ module iocaste_mra_tb;
       error($sformatf("%s of %h size %0d: expected %s, seen %s", request.write ? "write" : "read", request.address, request.size,
                       expected_response == OKAY ? "OKAY" : "ERROR", response == OKAY ? "OKAY" : "ERROR"));
     end
-    if (response == OKAY && !request.write && !request.init && $isunknown(data)) begin
+    if (response == OKAY && !request.write && $isunknown(data) && !read_may_be_unknown(request)) begin
       error($sformatf("read of %h returned unknown bits %h", request.address, data));
     end
     if (response == ERROR || expected_response == ERROR) begin
@@ -2125,6 +2151,98 @@ module iocaste_mra_tb;
     read_counters(bank_counters, 1'b0);
   endtask
 
+  // R6 credits after a few reads
+  // A credit wrongly returned for a read entry stays with the walker, whose credit count wraps: a
+  // long sweep of reads can end on the right count, and a count that wraps to zero stops the bank.
+  // Rounds of one, two and three reads of bank 5, each followed at once by a hot burst to one of
+  // its macros, pass through every count modulo 16.
+  task automatic test_credit_reads();
+    int hot[$];
+    int others[$];
+    int index[$];
+    int port[$];
+    int reads[$];
+    for (int g = 0; g < 2; g++) begin
+      index.delete();
+      port.delete();
+      for (int k = 0; k < 6; k++) begin
+        index.push_back(5 + 16 * (6 * g + k));
+        port.push_back(k);
+        hot.push_back(5 + 16 * (6 * g + k));
+      end
+      put_packed_list(160 + g, index, port);
+    end
+    for (int r = 0; r < 8; r++) begin
+      others.push_back(13 + 16 * (20 + r));
+    end
+    clear_counters(hot);
+    clear_counters(others);
+    ready_percent = 100;
+    for (int round = 0; round < 24; round++) begin
+      for (int n = 0; n <= round % 3; n++) begin
+        reads.push_back(chance(50) ? hot[random_below(hot.size())] : others[random_below(others.size())]);
+      end
+      read_counters(reads, 1'b0);
+      reads.delete();
+      for (int n = 0; n < 12; n++) begin
+        send_group(160 + n % 2, 1, -1);
+      end
+      drain(2000);
+    end
+    read_counters(hot, 1'b0);
+  endtask
+
+  // Deep bank queue
+  // Queue slots are taken from both ends, and the credit loop keeps a bank's queue short. A list
+  // that repeats a row across a pair of lanes, after lists on both macros, fills the upper slots of
+  // one macro while a read-and-clear of another row waits; the read is swept over the burst.
+  task automatic test_queue_fill();
+    int rows[3][$];
+    int used[$];
+    int index[$];
+    int port[$];
+    bit taken[256];
+    rows[0] = '{14, 16, 151, 155, 251, 0, 22, 22, 22, 241};
+    rows[1] = '{135, 94, 194, 70, 130, 144, 36, 110, 100};
+    rows[2] = '{16, 18, 18, 244, 24, 0};
+    for (int b = 0; b < 8; b++) begin
+      taken = '{default: 1'b0};
+      taken[248] = 1'b1;
+      used.push_back(b + 8 * 248);
+      for (int n = 0; n < 3; n++) begin
+        index.delete();
+        port.delete();
+        foreach (rows[n][k]) begin
+          index.push_back(b + 8 * rows[n][k]);
+          port.push_back(k);
+          if (!taken[rows[n][k]]) begin
+            taken[rows[n][k]] = 1'b1;
+            used.push_back(b + 8 * rows[n][k]);
+          end
+        end
+        put_packed_list(170 + 3 * b + n, index, port);
+      end
+    end
+    clear_counters(used);
+    ready_percent = 100;
+    for (int b = 0; b < 8; b++) begin
+      for (int read_delay = 2; read_delay < 8; read_delay++) begin
+        for (int gap = 0; gap < 3; gap++) begin
+          send_group(170 + 3 * b, 1, -1);
+          wait_cycles(read_delay);
+          post_read(CLEAR_BASE + 20'(8 * (b + 8 * 248)));
+          post_read(CLEAR_BASE + 20'(8 * (b + 8 * 248) + 4));
+          wait_cycles(gap);
+          send_group(171 + 3 * b, 1, -1);
+          send_group(172 + 3 * b, 1, -1);
+          ahb_flush();
+          drain(3000);
+        end
+      end
+    end
+    read_counters(used, 1'b0);
+  endtask
+
   // R7 read-and-clear race
   task automatic test_clear_race();
     int index[$];
@@ -2164,6 +2282,8 @@ module iocaste_mra_tb;
     test_back_to_back();
     test_latency();
     test_credit_sweep();
+    test_credit_reads();
+    test_queue_fill();
     test_clear_race();
   endtask
 
@@ -2468,6 +2588,120 @@ module iocaste_mra_tb;
     read_word(SNAPSHOT_HIGH_ADDRESS, data);
   endtask
 
+  // hclk edges from the address phase of a read to its response
+  task automatic timed_read(input logic [19:0] address, output int edges);
+    int id;
+    ahb_submit(make_request(address, 1'b0, 0), id);
+    ahb_wait(id);
+    edges = result_wait[id % SLOTS] + 1;
+  endtask
+
+  // Group g is in group macro g / 256. The walker has priority on a group macro, so a full stream
+  // of invalid groups keeps one macro busy in every cycle and leaves the other three free.
+  task automatic test_group_macros();
+    int offsets[6];
+    int free_groups[3];
+    int pool[$];
+    int index[$];
+    int port[$];
+    int edges;
+    int idle_edges;
+    int streamed_edges;
+    int bound;
+    longint accepted;
+    offsets = '{0, 1, 77, 128, 254, 255};
+    free_groups = '{100, 600, 1000};
+
+    // every group macro
+    for (int m = 0; m < 4; m++) begin
+      foreach (offsets[k]) begin
+        put_group(256 * m + offsets[k], random32());
+      end
+    end
+    ahb_flush();
+    for (int m = 0; m < 4; m++) begin
+      foreach (offsets[k]) begin
+        post_read(GROUP_BASE + 20'(4 * (256 * m + offsets[k])));
+      end
+    end
+    ahb_flush();
+
+    // a list behind every group macro
+    counter_pool(48, pool);
+    clear_counters(pool);
+    for (int m = 0; m < 4; m++) begin
+      random_copies(6 * m + 3, pool, index, port);
+      put_packed_list(256 * m + 180, index, port);
+    end
+    ahb_flush();
+    ready_percent = 80;
+    desc_idle_percent = 40;
+    for (int n = 0; n < 240; n++) begin
+      send_group(256 * random_below(4) + 180, 1, -1);
+    end
+    drain(20000);
+    ready_percent = 100;
+    desc_idle_percent = 0;
+    read_counters(pool, 1'b0);
+
+    // idle block
+    for (int g = 300; g < 308; g++) begin
+      put_group(g, random32() & 32'h7FFF_FFFF);
+    end
+    foreach (free_groups[k]) begin
+      put_group(free_groups[k], random32() & 32'h7FFF_FFFF);
+    end
+    ahb_flush();
+    idle_edges = 0;
+    for (int n = 0; n < 16; n++) begin
+      timed_read(GROUP_BASE + 20'(4 * (n % 4 == 3 ? 300 + n / 4 : free_groups[n % 4])), edges);
+      idle_edges = edges > idle_edges ? edges : idle_edges;
+    end
+
+    // full stream on macro 1
+    for (int g = 300; g < 308; g++) begin
+      generate_groups.push_back(g);
+    end
+    desc_generate = 1'b1;
+    wait_cycles(50);
+    accepted = accepted_descriptors;
+    wait_cycles(200);
+    accepted = accepted_descriptors - accepted;
+    $display("group macros: %0d descriptors taken in 200 cycles of a full stream", accepted);
+    if (accepted < 199) begin
+      error($sformatf("a full stream of invalid groups was taken in only %0d of 200 cycles", accepted));
+    end
+
+    // other macros free in every cycle
+    for (int n = 0; n < 12; n++) begin
+      timed_read(GROUP_BASE + 20'(4 * free_groups[n % 3]), edges);
+      if (edges > idle_edges + 1) begin
+        error($sformatf("group %0d read under a stream on another macro took %0d hclk cycles, %0d on an idle block",
+                        free_groups[n % 3], edges, idle_edges));
+      end
+    end
+
+    // The streamed macro may wait 16 clk cycles, and the handshake adds up to one hclk cycle.
+    bound = idle_edges + int'($ceil(16.0 * clk_period_ns / HCLK_PERIOD_NS)) + 1;
+    streamed_edges = 0;
+    for (int n = 0; n < 8; n++) begin
+      timed_read(GROUP_BASE + 20'(4 * (300 + n)), edges);
+      streamed_edges = edges > streamed_edges ? edges : streamed_edges;
+      if (edges > bound) begin
+        error($sformatf("group %0d read on the streamed macro took %0d hclk cycles, at most %0d allowed (%0d on an idle block)",
+                        300 + n, edges, bound, idle_edges));
+      end
+    end
+    write_word(GROUP_BASE + 20'(4 * 310), random32() & 32'h7FFF_FFFF);
+    post_read(GROUP_BASE + 20'(4 * 310));
+    ahb_flush();
+    $display("group macros: reads take %0d hclk cycles on an idle block, up to %0d on the streamed macro", idle_edges,
+             streamed_edges);
+    desc_generate = 1'b0;
+    generate_groups.delete();
+    drain(5000);
+  endtask
+
   task automatic test_tables();
     chunk_next = 0;
     random_setup();
@@ -2477,6 +2711,8 @@ module iocaste_mra_tb;
     test_group_pending();
     chunk_next = 360;
     test_list_switch();
+    chunk_next = 440;
+    test_group_macros();
   endtask
 
   // resets
@@ -2992,6 +3228,7 @@ module iocaste_mra_tb;
     snapshot_high_known = 1'b0;
     snapshot_index_known = 1'b0;
     snapshot_tracked = 1'b0;
+    snapshot_undefined = 1'b1;
     snapshot_clear = 1'b0;
     snapshot_resync = 1'b0;
     member_uncertain_from = 0;
@@ -3035,6 +3272,7 @@ module iocaste_mra_tb;
       risk_packets[i] = 0;
       risk_bytes[i] = 0;
       counter_known[i] = 1'b0;
+      counter_cleared[i] = 1'b0;
     end
     for (int i = 0; i < ENTRIES; i++) begin
       member_count[i] = 0;
@@ -3049,6 +3287,7 @@ module iocaste_mra_tb;
       result_issue[i] = 0;
       result_finish[i] = 0;
       result_finish_ns[i] = 0.0;
+      result_wait[i] = 0;
       result_aborted[i] = 1'b0;
       result_affected[i] = 1'b0;
       result_expected_known[i] = 1'b0;
