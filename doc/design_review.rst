@@ -75,8 +75,10 @@ First review
      - medium
      - Each entry records its source, and credits return only for lane
        entries.
-     - ``directed``: a counter-read sweep of one bank, then a hot burst to
-       one of its macros, counters checked exactly
+     - ``directed``: 1 to 3 counter reads of one bank, then a hot burst to
+       one of its macros, 24 rounds, counters checked exactly. In this RTL a
+       credit returned for an AHB-Lite entry makes the walker's credit count
+       wrap, and the bank stops, which the run catches.
    * - R7
      - An update arriving after a queued read-and-clear merges into an older
        entry ahead of the read, so the snapshot holds counts that came after
@@ -84,7 +86,10 @@ First review
      - medium
      - An update merges only into the youngest entry of its row, and only
        if that entry is an update.
-     - ``directed``: read-and-clear racing updates on one counter
+     - ``directed``: read-and-clear racing updates on one counter, with
+       bounds and conservation checked. An update merged ahead of a queued
+       read keeps the totals, so the ports can't always show it. Mutant
+       #97 of the bank queue survives for this reason.
    * - R8
      - Fabric reset while a read-and-clear waits in a full bank queue. The
        clear still happens, the response is dropped, and the counts are
@@ -100,7 +105,9 @@ First review
      - medium
      - The bound is defined for a packed list with no walk or entry ahead,
        at most two copies per bank and one per counter macro.
-     - ``directed``: latency of a packed six-copy chunk without contention
+     - own check ``check-latency``: 10 cycles from acceptance to the last
+       counter macro write for packed six-copy chunks without contention;
+       ``directed`` checks the completion at 10 cycles
    * - R10
      - The macros' Liberty clock energy on 40 ungated clock pins adds
        108 mW at 1 GHz, so a grid sized for 100 mA drops about 7.5%.
