@@ -31,7 +31,7 @@ kit = $(shell echo 'source flow/kit.tcl; puts "$(1)"' | tclsh)
 export SYNTH_NETLIST
 
 .PHONY: all synth floorplan pdn place picture check-targets check-cases eqcheck early ci-flow report \
-	cts route eco final check-layout signoff clean
+	cts route eco final handoff check-layout signoff clean
 
 all: place picture check-targets eqcheck report
 
@@ -100,18 +100,42 @@ clock_layers_check = python3 scripts/check_clock_layers.py --def $(FINAL_DEF) --
   --out $(LAYOUT_CHECKS)/clock_layers.txt
 slvt_check = python3 scripts/check_slvt.py --netlist $(FINAL_NETLIST) --limit-pct 32
 own_cases_check = KIT_LEFS='$(KIT_ALL_LEFS)' CASES_OUT=$(LAYOUT_CHECKS)/cases python3 scripts/check_own_cases.py
+targets_check = python3 scripts/check_targets.py --floorplan $(FLOW_DIR)/floorplan/floorplan.def --placed $(1) \
+  --settings flow/settings.tcl --lefs $(KIT_LEFS)
+# simulation checks of mk/checks.mk on the final netlist, with their logs beside the other checks
+final_sim_check = $(MAKE) --no-print-directory SIM_NETLIST=$(FINAL_NETLIST) CHECKS_DIR=$(LAYOUT_CHECKS)/sim $(1)
+LAYOUT_CHECK_LIST = --check "clock slew=$(clock_slew_check)" --check "clock layers=$(clock_layers_check)" \
+  --check "slvt share=$(slvt_check)" --check "targets=$(call targets_check,$(FINAL_DEF))" \
+  --check "scan shift=$(call final_sim_check,check-scan)" \
+  --check "reset X netlist=$(call final_sim_check,check-reset-x-netlist)" \
+  --check "reset X rtl=$(call final_sim_check,check-reset-x)" --check "latency rtl=$(call final_sim_check,check-latency)" \
+  --check "own check cases=$(own_cases_check)" --check "sim check cases=$(call final_sim_check,check-sim-cases)"
 
 check-layout: final
-	python3 scripts/run_checks.py --logs $(LAYOUT_CHECKS) \
-	  --check "clock slew=$(clock_slew_check)" --check "clock layers=$(clock_layers_check)" \
-	  --check "slvt share=$(slvt_check)" --check "own check cases=$(own_cases_check)"
+	python3 scripts/run_checks.py --logs $(LAYOUT_CHECKS) $(LAYOUT_CHECK_LIST)
+
+# hand-off views of the final layout
+HANDOFF_DIR := build/handoff
+HANDOFF_INPUTS := $(FLOW_DIR)/final/final.odb $(FINAL_SPEF) $(SDC_FILES) $(FLOW_LIBRARY) flow/handoff.tcl
+# stage $(1), with the settings $(2) of flow/handoff.tcl, writes file $(3)
+handoff_stage = $(STAGE) handoff-$(1) --dir $(FLOW_DIR)/handoff/$(1) --tool $(LAYOUT_TOOL) --inputs $(HANDOFF_INPUTS) \
+  --outputs $(HANDOFF_DIR)/$(3) -- env $(2) HANDOFF_FILE=$(HANDOFF_DIR)/$(3) HANDOFF_WORK=$(FLOW_DIR)/handoff/$(1) \
+  $(call layout_command,flow/handoff.tcl)
+
+handoff: final
+	$(call handoff_stage,abstract,HANDOFF_VIEW=abstract,$(DESIGN_TOP).lef)
+	$(call handoff_stage,SS,HANDOFF_VIEW=timing HANDOFF_CORNER=slow,$(DESIGN_TOP)_SS.lib)
+	$(call handoff_stage,TT,HANDOFF_VIEW=timing HANDOFF_CORNER=typical,$(DESIGN_TOP)_TT.lib)
+	$(call handoff_stage,FF,HANDOFF_VIEW=timing HANDOFF_CORNER=fast,$(DESIGN_TOP)_FF.lib)
+	$(call handoff_stage,func,HANDOFF_VIEW=constraints HANDOFF_MODE=func,$(DESIGN_TOP)_func.sdc)
+	$(call handoff_stage,shift,HANDOFF_VIEW=constraints HANDOFF_MODE=shift,$(DESIGN_TOP)_shift.sdc)
+	cp $(FINAL_GDS) $(FINAL_NETLIST) $(HANDOFF_DIR)/
+	cp $(FINAL_SPEF) $(HANDOFF_DIR)/$(DESIGN_TOP).spef
 
 # sign-off of the final layout, then the own checks, all run whatever the others give
-signoff: final
+signoff: final handoff
 	python3 scripts/run_checks.py --logs $(LAYOUT_CHECKS) \
-	  --check "signoff=signoff run signoff/$(DESIGN_TOP).toml --out $(SIGNOFF_OUT)" \
-	  --check "clock slew=$(clock_slew_check)" --check "clock layers=$(clock_layers_check)" \
-	  --check "slvt share=$(slvt_check)" --check "own check cases=$(own_cases_check)"
+	  --check "signoff=signoff run signoff/$(DESIGN_TOP).toml -j $(THREADS) --out $(SIGNOFF_OUT)" $(LAYOUT_CHECK_LIST)
 	@python3 scripts/flow_report.py
 
 # picture of the placed layout
@@ -123,8 +147,7 @@ picture: place
 
 # checks
 check-targets: place
-	python3 scripts/check_targets.py --floorplan $(FLOW_DIR)/floorplan/floorplan.def --placed $(PLACED_DEF) \
-	  --settings flow/settings.tcl --lefs $(KIT_LEFS)
+	$(call targets_check,$(PLACED_DEF))
 
 check-cases: place
 	LAYOUT_COMMAND="$(call layout_command,flow/check_case.tcl)" KIT_LEFS="$(KIT_LEFS)" python3 scripts/check_cases.py
@@ -146,4 +169,4 @@ report:
 clean:
 	rm -rf $(FLOW_DIR)/synth $(FLOW_DIR)/floorplan $(FLOW_DIR)/pdn $(FLOW_DIR)/place $(FLOW_DIR)/picture \
 	  $(FLOW_DIR)/eqcheck $(FLOW_DIR)/cases $(FLOW_DIR)/cts $(FLOW_DIR)/route $(FLOW_DIR)/eco $(FLOW_DIR)/final \
-	  $(FLOW_DIR)/gds $(FLOW_DIR)/final_picture $(FLOW_DIR)/checks
+	  $(FLOW_DIR)/gds $(FLOW_DIR)/final_picture $(FLOW_DIR)/checks $(FLOW_DIR)/handoff $(HANDOFF_DIR)

@@ -75,6 +75,7 @@ check-sim-cases: $(CELL_MODELS)
 	@echo "rtl case lanes_relay_stages: three more register stages on the update lanes"
 	@$(RUN_CHECK) --name check-latency --log $(CASES_DIR)/lanes_relay_stages/rtl.log --pass 'LATENCY PASS' --expect-fail 'LATENCY FAIL' \
 	  -- $(call latency,$(call case_files,lanes_relay_stages))
+	@echo "check-sim-cases: CASES PASS: scan_enable_open, chain_open, cmpl_valid_no_reset and lanes_relay_stages each failed its check"
 
 clean-checks:
 	rm -rf $(CHECKS_DIR)

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Holds the placed layout and the flow's settings to the floorplan and scan targets of the plan."""
+"""Holds a placed or final layout and the flow's settings to the floorplan and scan targets of the plan."""
 
 import argparse
 import fnmatch
@@ -54,11 +54,13 @@ class Layout:
             place = re.search(r"\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", entry)
             if name and layer and place:
                 self.pins[name.group(1)] = (layer.group(1), int(place.group(1)), int(place.group(2)))
+        # A routed net lists its wiring after its connections, so only the part before its first property is read.
         self.nets = {}
         for entry in section(text, "NETS").split(";"):
             name = re.search(r"^\s*- (\S+)", entry)
             if name:
-                self.nets[name.group(1)] = re.findall(r"\( (\S+) (\S+) \)", entry)
+                connections = re.split(r"\s\+\s", entry, maxsplit=1)[0]
+                self.nets[name.group(1)] = re.findall(r"\( (\S+) (\S+) \)", connections)
 
     def microns(self, value):
         return value / self.units
@@ -389,7 +391,7 @@ def check_chains(layout, masters, settings, report):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--floorplan", required=True, help="DEF of the floorplan stage")
-    parser.add_argument("--placed", required=True, help="DEF of the placed layout")
+    parser.add_argument("--placed", required=True, help="DEF of the placed or the final layout")
     parser.add_argument("--settings", required=True, help="the flow's settings")
     parser.add_argument("--lefs", nargs="+", required=True, help="LEF views of the cells and macros")
     options = parser.parse_args()

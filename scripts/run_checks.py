@@ -11,7 +11,8 @@ import subprocess
 import sys
 import time
 
-RESULT = re.compile(r"^(SIGNOFF \w+|PASS .*|FAIL .*|\d+ passed, \d+ failed)")
+# result lines, the simulation checks' 'check-scan: SCAN PASS: ...' among them
+RESULT = re.compile(r"^(SIGNOFF \w+|PASS .*|FAIL .*|(?:[\w-]+: )?\d+ passed, \d+ failed|[\w-]+: (?:[A-Z]+ )*(?:PASS|FAIL)\b.*)")
 
 
 def run_check(name, command, log_dir):
@@ -49,7 +50,7 @@ def main():
     for name, status, seconds, detail, results, log_path in outcomes:
         print(f"  {'pass' if not status else 'FAIL'}  {name:22} {seconds:6.0f} s  {detail}")
         if status:
-            for line in [line for line in results if line.startswith("FAIL")][:5]:
+            for line in [line for line in results if "FAIL" in line and line != detail][:5]:
                 print(f"        {line}")
     failed = sum(1 for outcome in outcomes if outcome[1])
     print(f"{len(outcomes) - failed} passed, {failed} failed")

@@ -38,7 +38,9 @@ PINS 5 ;
 END PINS
 NETS 3 ;
     - clk ( PIN clk ) ( u_plain CLK ) ( u_scan CLK ) ;
-    - scan_in[0] ( PIN scan_in[0] ) ;
+    - scan_in[0] ( PIN scan_in[0] ) + USE SIGNAL
+      + ROUTED M2 ( 200500 120200 ) ( 4000 * )
+      NEW M2 ( 200500 120200 ) VIA12 ;
     - scan_out[0] ( PIN scan_out[0] ) ( u_scan QN ) ;
 END NETS
 END DESIGN
