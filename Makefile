@@ -135,7 +135,7 @@ handoff: final
 # sign-off of the final layout, then the own checks, all run whatever the others give
 signoff: final handoff
 	python3 scripts/run_checks.py --logs $(LAYOUT_CHECKS) \
-	  --check "signoff=signoff run signoff/$(DESIGN_TOP).toml -j $(THREADS) --out $(SIGNOFF_OUT)" $(LAYOUT_CHECK_LIST)
+	  --check "signoff=signoff run signoff/$(DESIGN_TOP).toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)" $(LAYOUT_CHECK_LIST)
 	@python3 scripts/flow_report.py
 
 # picture of the placed layout

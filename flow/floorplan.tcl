@@ -9,7 +9,8 @@ check_constraints floorplan
 set synthesized [cell_figures]
 
 # outline
-# The core holds the synthesized cells, their growth to scan flops and the macros at the starting utilization.
+# The core was sized at RTL freeze to hold the synthesized cells, their growth to scan flops and the
+# macros at the starting utilization; the area needed now is printed against it.
 set site [[[ord::get_db] findMaster $kit_tap_cell] getSite]
 set site_width [ord::dbu_to_microns [$site getWidth]]
 set row_height [ord::dbu_to_microns [$site getHeight]]
@@ -17,10 +18,10 @@ set cell_area [block_area is_logic_cell]
 set macro_area [block_area is_macro]
 set growth [scan_growth]
 set needed [expr {($cell_area + $growth + $macro_area) / $core_utilization}]
-set core_width [expr {ceil(sqrt($needed / $core_aspect) / $site_width) * $site_width}]
-set core_height [expr {round($core_aspect * $core_width / $row_height) * $row_height}]
 puts [format "outline: cells %.1f um2, scan growth %.1f um2, macros %.1f um2, at %.0f%% a core of %.1f um2" \
   $cell_area $growth $macro_area [expr {100 * $core_utilization}] $needed]
+puts [format "outline: the frozen core of %.1f um2 gives a starting utilization of %.1f%%" \
+  [expr {$core_width * $core_height}] [expr {100 * ($cell_area + $growth + $macro_area) / ($core_width * $core_height)}]]
 puts [format "outline: core %.3f x %.3f um, die %.3f x %.3f um" $core_width $core_height \
   [expr {$core_width + 2 * $core_margin_x}] [expr {$core_height + 2 * $core_margin_y}]]
 

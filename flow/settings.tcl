@@ -3,6 +3,9 @@
 # floorplan
 set core_utilization 0.52
 set core_aspect 5
+# outline fixed at RTL freeze from the measured areas
+set core_width 80.838
+set core_height 404.190
 set core_margin_x 0.324
 set core_margin_y 1.62
 set north_strip_height 8

@@ -1,4 +1,4 @@
-# Continuous integration: model, bench and mutants, then the flow through placement
+# Continuous integration: model, bench, coverage and mutants, then the flow through placement
 
 CI_SIGNOFF_DIR := build/signoff/ci
 
@@ -10,4 +10,4 @@ model-test:
 	python3 -m unittest discover -s model -v
 
 bench-check:
-	signoff run signoff/$(DESIGN_TOP).toml --only lock,design,bench,mutants --out $(CI_SIGNOFF_DIR)
+	signoff run signoff/$(DESIGN_TOP).toml --only lock,design,bench,coverage,mutants --out $(CI_SIGNOFF_DIR)
