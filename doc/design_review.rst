@@ -114,7 +114,8 @@ First review
      - medium
      - Each macro clock pin is gated by its own enable, and the grid is
        sized for the Liberty power plus the specification's macro figures.
-     - sign-off power and IR drop on the workload (after routing)
+     - sign-off power and IR drop on the workload: 55.6 mW with 34.2 mW in
+       the macros, 0.72% drop (run r04)
 
 Second review
 -------------

@@ -16,6 +16,10 @@ clocks and resets on the west edge at mid-height. Supply pins are on M9, and
 the block's signals use M1 to M7 only, so the chip may route over it on M8
 and M9 where its own straps leave room.
 
+The block's static IR drop is 0.72% at the workload's 55.6 mW, fed at its
+two M9 supply pins. The drop of the chip's grid down to those pins adds to
+it, so the chip's share of the 3% budget is what remains.
+
 Every input and output is registered close to its pin, with the budgets of
 the specification (descriptor 400 ps, completion and membership 500 ps,
 AHB-Lite 1.1 ns of each clock's period, counted from the mean clock arrival

@@ -48,3 +48,13 @@ each run that decided something.
      - 0
      - 58,664 + 5,067 taps (9,703)
      - ``r03_first_layout.rst``
+   * - r04 sign-off
+     - ``cd3c59a``
+     - signoff, SIGNOFF PASS
+     - +13.6
+     - 0
+     - +7.7
+     - 0
+     - 0
+     - 58,664 + 5,067 taps (9,703)
+     - ``r04_signoff_pass.rst``
