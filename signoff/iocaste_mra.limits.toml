@@ -1,8 +1,8 @@
 # Iocaste-MRA: limits from the statement of work (long-life grade, ASAP7, 1.0 GHz)
 kind = "block"
 kit = "asap7"
-# twice the planned 50,000 placed cells
-cells = 100000
+# planned size: about 50,000 placed standard cells
+cells = 50000
 
 [limits]
 ir_drop_pct = 3
@@ -82,3 +82,9 @@ output_ns = [0.0, 1.1]
 [[goal]]
 figure = "bench_updates_per_cycle"
 min = 4.0
+
+# outline fixed at RTL freeze: 5:1 at 52% starting utilization,
+# die 81.486 x 407.430 um
+[[goal]]
+figure = "die_area_um2"
+max = 33200
