@@ -288,8 +288,9 @@ it, and then ends with OKAY or with the two-cycle ERROR response.
    * - 1
      - SNAPSHOT_HELD
      - write 1 to clear
-     - a counter read finished while the fabric side was in reset; its
-       result is in SNAPSHOT_LOW, SNAPSHOT_HIGH and SNAPSHOT_INDEX
+     - the snapshot holds the result of a counter low-word read that the
+       master has not been seen to take (see Resets); kept through both
+       resets and undefined after power-up
    * - 2
      - JOIN_SATURATED
      - write 1 to clear
@@ -381,8 +382,9 @@ them after power-up, as described in the integration notes.
    * - ``rst_n``
      - 8 ``clk`` cycles and 3 ``hclk`` cycles
      - descriptors, walks, queued updates, completions and membership
-       updates in flight, STATUS
-     - counters, tables, membership counts, snapshot, staging register
+       updates in flight, STATUS bits 0, 2 and 3
+     - counters, tables, membership counts, snapshot, SNAPSHOT_INDEX,
+       SNAPSHOT_HELD, staging register
    * - ``hresetn``
      - 3 ``hclk`` cycles
      - the AHB-Lite transfer in progress
@@ -394,19 +396,48 @@ reset can also drop the updates of a descriptor whose completion left up to
 
 While the core is in reset, ``desc_ready``, ``memb_ready`` and ``cmpl_valid``
 are low, and the AHB-Lite slave answers every access that needs the core with
-ERROR, including one that was waiting when the reset came. While the fabric
-side is in reset, ``ahb_hreadyout`` is high and ``ahb_hresp`` low. A transfer
-whose address phase comes while the fabric side is still leaving reset waits
-and is then done. The core finishes an operation that it had started; a
-counter read result is kept in the snapshot with SNAPSHOT_HELD set.
+ERROR, including one that was waiting when the reset came, unless the core
+had already finished it. Such an access ends with OKAY and its data. While
+the fabric side is in reset, ``ahb_hreadyout`` is high and ``ahb_hresp`` low.
+A transfer whose address phase comes while the fabric side is still leaving
+reset waits and is then done. The core finishes an operation that it had
+started.
 
-An access that is waiting when the core enters reset ends in ERROR, and may
-or may not have taken effect. After ``rst_n`` rises, accesses that need the
-core get ERROR until the fabric side has seen the core leave reset, at most
-about 5 ``hclk`` cycles. After ``hresetn`` rises, an address phase is taken
-at once and held with ``ahb_hreadyout`` low, and it completes 9 to 12
-``hclk`` cycles after the rise. ``desc_ready`` rises one cycle after the
+An access that ends in ERROR because of a core reset may or may not have
+taken effect. A table or membership write can simply be repeated. After
+``rst_n`` rises, accesses that need the core get ERROR until the fabric side
+has seen the core leave reset, at most about 5 ``hclk`` cycles. After
+``hresetn`` rises, an address phase is taken at once and held with
+``ahb_hreadyout`` low, and it completes 9 to 12 ``hclk`` cycles after the
+rise. ``desc_ready`` rises one cycle after the
 core's reset ends and ``memb_ready`` within 4 cycles.
+
+Counter reads and resets
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A counter low-word read copies the counter into the snapshot in the same
+pipeline step that clears it (for CLEAR_LOW), and that step is finished
+whatever reset comes once it has begun. So either the counter is unchanged,
+or its old value is in SNAPSHOT_LOW and SNAPSHOT_HIGH, with SNAPSHOT_INDEX
+naming it. SNAPSHOT_HELD is set in the cycle of the copy and cleared when the
+master takes the low word with OKAY. If ``hresetn`` is low at the last edge
+of that data phase, the master does not take the data and SNAPSHOT_HELD stays
+set. If ``hresetn`` stays high for 3 ``hclk`` cycles after that edge, it is
+cleared. Between the two, either may happen, because the core waits 8
+``clk`` cycles after the request falls for a fabric reset to reach it.
+Neither reset clears the snapshot, SNAPSHOT_INDEX or SNAPSHOT_HELD.
+
+Software clears SNAPSHOT_HELD after power-up. A read that ends with OKAY
+leaves it clear, so it is only set while a result waits to be recovered, and
+that result must be taken before the next counter read, which overwrites the
+snapshot. When a counter read ends in ERROR, or software restarts after
+``hresetn``, it reads STATUS. If
+SNAPSHOT_HELD is set, SNAPSHOT_INDEX, SNAPSHOT_LOW and SNAPSHOT_HIGH give the
+counter and its value at the read (bit 16 of SNAPSHOT_INDEX tells a
+read-and-clear), and software adds that value to its totals and writes 1 to
+SNAPSHOT_HELD. If SNAPSHOT_HELD is clear, the read had no effect and is
+repeated. A high-word read only returns the snapshot, so it is repeated after
+an ERROR.
 
 The minimum lengths cover the two-flop synchronizers and the four-phase
 handshake between the clocks, so that each side sees every reset of the

@@ -145,11 +145,11 @@ class MraModel:
     # resets
 
     def core_reset(self):
-        """Clears STATUS; contents, snapshot and staging register are kept."""
-        self.status = 0
+        """Clears STATUS but SNAPSHOT_HELD; contents, snapshot and staging register are kept."""
+        self.status &= SNAPSHOT_HELD
 
     def counter_read_kept(self, index, clear):
-        """A counter read that the core finished while the fabric side was in reset."""
+        """A counter read that took effect but whose data the master did not take, cut off by either reset."""
         self._snapshot(index, clear)
         self.status |= SNAPSHOT_HELD
 

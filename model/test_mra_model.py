@@ -138,6 +138,16 @@ class Registers(unittest.TestCase):
         self.model.core_reset()
         self.assertEqual(self.model.ahb_read(m.STATUS_ADDRESS)[1], 0)
 
+    def test_snapshot_held_through_a_core_reset(self):
+        self.model.counters[300] = m.counter_value(5, 1 << 34)
+        self.model.counter_read_kept(300, True)
+        self.model.status |= m.LEAVE_AT_ZERO
+        self.model.core_reset()
+        self.assertEqual(self.model.counters[300], 0)
+        self.assertEqual(self.model.ahb_read(m.STATUS_ADDRESS)[1], m.SNAPSHOT_HELD)
+        self.assertEqual(self.model.ahb_read(m.SNAPSHOT_HIGH_ADDRESS)[1], m.counter_value(5, 1 << 34) >> 32)
+        self.assertEqual(self.model.ahb_read(m.SNAPSHOT_INDEX_ADDRESS)[1], 1 << 16 | 300)
+
 
 if __name__ == "__main__":
     unittest.main()
