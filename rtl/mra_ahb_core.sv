@@ -7,8 +7,9 @@
 // acknowledged. Our reset state is held toward the fabric until the fabric
 // echoes it, and a request is taken only after that and after the request
 // line has been seen low, so a request the fabric raised before it saw our
-// reset is never taken. A counter read that a fabric reset meets before its
-// request has fallen after ack stays in the snapshot with SNAPSHOT_HELD set.
+// reset is never taken. A counter read marks its snapshot held when it takes
+// it, and the mark goes only once the master has taken the data, so a result
+// cut off by either reset can be recovered.
 module mra_ahb_core
   import mra_pkg::*;
 (
@@ -70,17 +71,40 @@ module mra_ahb_core
   // The group table and walker hold far fewer descriptors than this counts.
   localparam int OUTSTANDING_BITS = 5;
 
+  // Covers the fabric's reset synchronizer and the crossing back to us.
+  localparam int DELIVERY_WINDOW = 8;
+
   // handshake
   logic armed;
   logic busy;
   logic orphan;
   logic start;
   logic done;
+  logic reset_waiting;
+  logic taken;
+  logic window_open;
 
-  assign start = armed & req_sync & ~busy;
+  // A new operation also waits for the delivery window of a counter read, so
+  // that a STATUS read after it sees SNAPSHOT_HELD settled.
+  assign start = armed & req_sync & ~busy & ~taken & ~window_open;
+
+  // An ack already raised is kept through our reset until the request falls,
+  // and our reset state waits for it. The fabric then ends that transfer with
+  // OKAY and never aborts a result that the core has already returned.
+  always_ff @(posedge clk) begin
+    ack <= req_sync & (ack | (done & ~orphan));
+  end
 
   always_ff @(posedge clk) begin
     if (core_rst) begin
+      reset_waiting <= 1'b1;
+    end else if (~ack) begin
+      reset_waiting <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if ((core_rst | reset_waiting) & ~ack) begin
       core_reset_state <= 1'b1;
     end else if (core_echo_sync) begin
       core_reset_state <= 1'b0;
@@ -90,11 +114,9 @@ module mra_ahb_core
   always_ff @(posedge clk) begin
     if (core_rst) begin
       armed <= 1'b0;
-      ack <= 1'b0;
       busy <= 1'b0;
     end else begin
-      armed <= ~core_reset_state & (~req_sync | (armed & busy));
-      ack <= req_sync & (ack | (done & ~orphan));
+      armed <= ~core_reset_state & ~reset_waiting & (~req_sync | (armed & ~start));
       busy <= start | (busy & ~done);
     end
   end
@@ -239,20 +261,30 @@ module mra_ahb_core
     end
   end
 
-  // counter read not known to be delivered
+  // counter read delivery
   //
-  // The fabric drops the request at the edge where the data phase ends OKAY,
-  // so a request seen falling after ack means the data went out. A fabric
-  // reset that reaches us while the read runs or while ack is still high
-  // drops the request before that. A request that has fallen by the read's
-  // last cycle never gets its ack.
-  logic snapshot_read;
-  logic undelivered;
+  // The fabric drops the request at the edge where the data phase ends, so a
+  // request falling after a counter read's ack means the master took the
+  // data. A fabric reset also drops it, and one that reaches us within the
+  // window may have met the data phase's last cycle, so the result then stays
+  // held. These registers have no reset, because a core reset must not undo
+  // a delivery that has happened.
+  logic [DELIVERY_WINDOW-1:0] taken_delay;
+  logic                       fabric_reset_seen;
+  logic                       delivered;
 
-  assign snapshot_read = is_counter & ~counter_high;
-  assign undelivered = (counter_done & (orphan | ~req_sync)) | (fabric_reset_sync & snapshot_read & (busy | ack));
+  assign taken = ack & ~req_sync & is_counter & ~counter_high;
 
-  // sticky status
+  always_ff @(posedge clk) begin
+    taken_delay <= {taken_delay[DELIVERY_WINDOW-2:0], taken};
+    fabric_reset_seen <= fabric_reset_sync | (fabric_reset_seen & ~taken);
+  end
+
+  assign window_open = |taken_delay;
+  assign delivered = taken_delay[DELIVERY_WINDOW-1] & ~fabric_reset_seen & ~fabric_reset_sync;
+
+  // SNAPSHOT_HELD is set in the cycle the snapshot is taken, which is the
+  // cycle after the counter's clear, and both resets keep it.
   logic status_write;
   logic snapshot_held;
   logic join_saturated;
@@ -261,16 +293,19 @@ module mra_ahb_core
   assign status_write = dispatch & is_register & op_write;
 
   always_ff @(posedge clk) begin
-    if (core_rst) begin
+    if (|ctr_rvalid) begin
+      snapshot_held <= 1'b1;
+    end else if (delivered | (status_write & op_wdata[1])) begin
       snapshot_held <= 1'b0;
+    end
+  end
+
+  // sticky status
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
       join_saturated <= 1'b0;
       leave_at_zero <= 1'b0;
     end else begin
-      if (undelivered) begin
-        snapshot_held <= 1'b1;
-      end else if (status_write & op_wdata[1]) begin
-        snapshot_held <= 1'b0;
-      end
       if (mbr_saturated) begin
         join_saturated <= 1'b1;
       end else if (status_write & op_wdata[2]) begin
