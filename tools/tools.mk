@@ -15,3 +15,8 @@ synth_log_check = ! grep -E 'SDC-0[0-9][0-9]|FLOW-042' $(1) && grep -E '^(cells|
 LAYOUT_TOOL := $(LAYPNR)
 export LAYOUT_HOOKS := tools/laypnr_hooks.tcl
 layout_command = $(LAYPNR) -exit $(1)
+
+# equivalence of layout netlist $(2) with synthesis's word-level netlist $(3), run in folder $(1)
+EQUIV_TOOL := $(EQCHECK)
+EQUIV_SCRIPT := tools/eqcheck.sh
+equiv_command = $(EQUIV_SCRIPT) $(1) $(2) $(3)
