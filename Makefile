@@ -30,10 +30,10 @@ FINAL_SPEF := $(FLOW_DIR)/final/final.spef
 kit = $(shell echo 'source flow/kit.tcl; puts "$(1)"' | tclsh)
 export SYNTH_NETLIST
 
-.PHONY: all synth floorplan pdn place picture check-targets check-cases eqcheck early ci-flow report \
+.PHONY: all synth floorplan pdn place picture check-targets check-cases equiv early ci-flow report \
 	cts route eco final handoff check-layout signoff clean
 
-all: place picture check-targets eqcheck report
+all: place picture check-targets equiv report
 
 # synthesis
 synth:
@@ -152,21 +152,21 @@ check-targets: place
 check-cases: place
 	LAYOUT_COMMAND="$(call layout_command,flow/check_case.tcl)" KIT_LEFS="$(KIT_LEFS)" python3 scripts/check_cases.py
 
-eqcheck: place
-	$(STAGE) eqcheck --dir $(FLOW_DIR)/eqcheck --tool $(EQCHECK) \
-	  --inputs $(FLOW_DIR)/place/place.v $(FLOW_DIR)/synth/words.v tools/eqcheck.sh scripts/drop_port.py \
-	  --outputs $(FLOW_DIR)/eqcheck/run/job.yaml \
-	  -- tools/eqcheck.sh $(FLOW_DIR)/eqcheck/run $(FLOW_DIR)/place/place.v $(FLOW_DIR)/synth/words.v
+equiv: place
+	$(STAGE) equiv --dir $(FLOW_DIR)/equiv --tool $(EQUIV_TOOL) \
+	  --inputs $(FLOW_DIR)/place/place.v $(FLOW_DIR)/synth/words.v $(EQUIV_SCRIPT) scripts/drop_port.py \
+	  --outputs $(FLOW_DIR)/equiv/run/job.yaml \
+	  -- $(call equiv_command,$(FLOW_DIR)/equiv/run,$(FLOW_DIR)/place/place.v,$(FLOW_DIR)/synth/words.v)
 
 early: place
 	signoff run signoff/$(DESIGN_TOP).toml --early $(PLACED_DEF)
 
-ci-flow: place check-targets check-cases eqcheck early report
+ci-flow: place check-targets check-cases equiv early report
 
 report:
 	@python3 scripts/flow_report.py
 
 clean:
 	rm -rf $(FLOW_DIR)/synth $(FLOW_DIR)/floorplan $(FLOW_DIR)/pdn $(FLOW_DIR)/place $(FLOW_DIR)/picture \
-	  $(FLOW_DIR)/eqcheck $(FLOW_DIR)/cases $(FLOW_DIR)/cts $(FLOW_DIR)/route $(FLOW_DIR)/eco $(FLOW_DIR)/final \
+	  $(FLOW_DIR)/equiv $(FLOW_DIR)/cases $(FLOW_DIR)/cts $(FLOW_DIR)/route $(FLOW_DIR)/eco $(FLOW_DIR)/final \
 	  $(FLOW_DIR)/gds $(FLOW_DIR)/final_picture $(FLOW_DIR)/checks $(FLOW_DIR)/handoff $(HANDOFF_DIR)

@@ -5,7 +5,7 @@ import json
 import os
 
 FLOW_DIR = os.environ.get("FLOW_DIR", "build/flow")
-STAGES = ["synth", "floorplan", "pdn", "place", "picture", "eqcheck", "cts", "route", "eco", "final", "gds",
+STAGES = ["synth", "floorplan", "pdn", "place", "picture", "equiv", "cts", "route", "eco", "final", "gds",
           "final_picture"]
 FIGURES = {
     "floorplan": ["synth_cells", "synth_flops", "synth_cell_area_um2", "synth_slvt_pct", "core_width_um",
