@@ -19,3 +19,8 @@ proc tool_step_clock_layers {nets layers} {
   }
   puts "clock layers: [llength $nets] nets above the leaf level held to $layers"
 }
+
+# setup repair behind the clock tree
+# -skip_buffering alone still let the repair's buffering row through: 7,292 buffers for four endpoints at -16 ps.
+# The move list holds it to sizing, pin swaps and threshold swaps.
+set tool_options(repair_timing_setup) {-sequence size,swap,vt_swap}
