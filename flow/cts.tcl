@@ -29,7 +29,7 @@ report_clock_figures cts
 # Setup repair sizes cells only. With buffering allowed it laid some 9,000 buffers for a few paths that
 # sizing alone closes with more slack.
 tool_step repair_settings
-repair_timing -setup -setup_margin $setup_margin_ps -skip_buffering
+repair_timing -setup -setup_margin $setup_margin_ps -skip_buffering {*}[tool_options repair_timing_setup]
 detailed_placement
 
 # hold
