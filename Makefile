@@ -31,7 +31,7 @@ kit = $(shell echo 'source flow/kit.tcl; puts "$(1)"' | tclsh)
 export SYNTH_NETLIST
 
 .PHONY: all synth floorplan pdn place picture check-targets check-cases equiv early ci-flow report \
-	cts route eco final handoff check-layout signoff clean
+	cts route eco final handoff timing-reports clock-layers check-layout signoff clean
 
 all: place picture check-targets equiv report
 
@@ -79,7 +79,7 @@ eco: route
 final: eco
 	$(STAGE) final --dir $(FLOW_DIR)/final --tool $(LAYOUT_TOOL) \
 	  --inputs $(FLOW_DIR)/eco/eco.odb $(SDC_FILES) $(FLOW_LIBRARY) flow/final.tcl \
-	  --outputs $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_SPEF) -- $(call layout_command,flow/final.tcl)
+	  --outputs $(FLOW_DIR)/final/final.odb $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_SPEF) -- $(call layout_command,flow/final.tcl)
 	$(STAGE) gds --dir $(FLOW_DIR)/gds --inputs $(FINAL_DEF) flow/kit.tcl scripts/merge_gds.py \
 	  --outputs $(FINAL_GDS) \
 	  -- klayout -zz -r scripts/merge_gds.py -rd def_file=$(FINAL_DEF) -rd gds_file=$(FINAL_GDS) -rd top=$(DESIGN_TOP) \
@@ -122,7 +122,7 @@ handoff_stage = $(STAGE) handoff-$(1) --dir $(FLOW_DIR)/handoff/$(1) --tool $(LA
   --outputs $(HANDOFF_DIR)/$(3) -- env $(2) HANDOFF_FILE=$(HANDOFF_DIR)/$(3) HANDOFF_WORK=$(FLOW_DIR)/handoff/$(1) \
   $(call layout_command,flow/handoff.tcl)
 
-handoff: final
+handoff: final timing-reports clock-layers
 	$(call handoff_stage,abstract,HANDOFF_VIEW=abstract,$(DESIGN_TOP).lef)
 	$(call handoff_stage,SS,HANDOFF_VIEW=timing HANDOFF_CORNER=slow,$(DESIGN_TOP)_SS.lib)
 	$(call handoff_stage,TT,HANDOFF_VIEW=timing HANDOFF_CORNER=typical,$(DESIGN_TOP)_TT.lib)
@@ -132,8 +132,32 @@ handoff: final
 	cp $(FINAL_GDS) $(FINAL_NETLIST) $(HANDOFF_DIR)/
 	cp $(FINAL_SPEF) $(HANDOFF_DIR)/$(DESIGN_TOP).spef
 
+# timing reports of the final layout with its parasitics, one session for each mode and corner
+REPORTS_DIR := build/reports
+TIMING_DIR = $(REPORTS_DIR)/timing
+TIMING_INPUTS = $(FINAL_NETLIST) $(FINAL_SPEF) $(SDC_FILES) $(FLOW_LIBRARY) flow/timing_reports.tcl
+# session of mode $(1) at corner $(2), with the reports $(3)
+timing_session = $(STAGE) timing-$(1)-$(2) --dir $(FLOW_DIR)/timing_$(1)_$(2) --tool $(LAYOUT_TOOL) --inputs $(TIMING_INPUTS) \
+  --outputs $(foreach report,$(3),$(TIMING_DIR)/$(1)_$(2)_$(report).rpt) \
+  -- env TIMING_MODE=$(1) TIMING_CORNER=$(2) TIMING_CHECKS="$(3)" TIMING_NETLIST=$(FINAL_NETLIST) TIMING_SPEF=$(FINAL_SPEF) \
+  TIMING_SDC=constraints/$(1).sdc TIMING_REPORT_DIR=$(TIMING_DIR) $(call layout_command,flow/timing_reports.tcl)
+TIMING_REPORTS = $(foreach report,SS_setup SS_hold_aged SS_hold_fresh FF_hold_aged FF_hold_fresh,$(TIMING_DIR)/func_$(report).rpt) \
+  $(foreach report,SS_setup FF_setup SS_hold_aged SS_hold_fresh FF_hold_aged FF_hold_fresh,$(TIMING_DIR)/shift_$(report).rpt)
+
+timing-reports: final
+	$(call timing_session,func,SS,setup hold_aged hold_fresh)
+	$(call timing_session,func,FF,hold_aged hold_fresh)
+	$(call timing_session,shift,SS,setup hold_aged hold_fresh)
+	$(call timing_session,shift,FF,setup hold_aged hold_fresh)
+	python3 scripts/timing_excerpt.py $(TIMING_REPORTS) --out $(REPORTS_DIR)/timing_excerpt.txt
+
+# clock-net layer listing of the final layout
+clock-layers: final
+	python3 scripts/check_clock_layers.py --def $(FINAL_DEF) --lefs $(KIT_ALL_LEFS) --out $(REPORTS_DIR)/clock_layers.txt \
+	  --excerpt $(REPORTS_DIR)/clock_layers_excerpt.txt
+
 # sign-off of the final layout, then the own checks, all run whatever the others give
-signoff: final handoff
+signoff: final handoff timing-reports clock-layers
 	python3 scripts/run_checks.py --logs $(LAYOUT_CHECKS) \
 	  --check "signoff=signoff run signoff/$(DESIGN_TOP).toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)" $(LAYOUT_CHECK_LIST)
 	@python3 scripts/flow_report.py
@@ -169,4 +193,5 @@ report:
 clean:
 	rm -rf $(FLOW_DIR)/synth $(FLOW_DIR)/floorplan $(FLOW_DIR)/pdn $(FLOW_DIR)/place $(FLOW_DIR)/picture \
 	  $(FLOW_DIR)/equiv $(FLOW_DIR)/cases $(FLOW_DIR)/cts $(FLOW_DIR)/route $(FLOW_DIR)/eco $(FLOW_DIR)/final \
-	  $(FLOW_DIR)/gds $(FLOW_DIR)/final_picture $(FLOW_DIR)/checks $(FLOW_DIR)/handoff $(HANDOFF_DIR)
+	  $(FLOW_DIR)/gds $(FLOW_DIR)/final_picture $(FLOW_DIR)/checks $(FLOW_DIR)/handoff $(HANDOFF_DIR) \
+	  $(FLOW_DIR)/timing_* $(REPORTS_DIR)

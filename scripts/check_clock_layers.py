@@ -7,6 +7,9 @@ directly (a pin that the LEF marks USE CLOCK, or any pin of a block); every othe
 level. Pin access is wire and vias below M5 whose ends both lie within --access-um of the outline of one cell
 that the net connects, or of one of its port pins: the stack of short jogs and vias that leads from a cell's M1 or
 M2 pin up to M5. Vias count on their lower metal.
+
+The listing gives each net's clock port, its depth below that port and its driving cell, and splits the wire below
+M5 into pin access and the rest. The excerpt (--excerpt) holds the trunk, one branch and one leaf net of one clock.
 """
 
 import argparse
@@ -24,9 +27,9 @@ def metal_index(layer):
     return int(match.group(1)) if match else None
 
 
-# LEF: cell sizes, clock pins, blocks and via layers
+# LEF: cell sizes, clock pins, output pins, blocks and via layers
 def read_lefs(paths):
-    sizes, clock_pins, blocks, vias = {}, set(), set(), {}
+    sizes, clock_pins, output_pins, blocks, vias = {}, set(), set(), set(), {}
     for path in paths:
         macro = pin = via = None
         with open(path) as stream:
@@ -54,9 +57,11 @@ def read_lefs(paths):
                     pin = fields[1]
                 elif macro and pin and fields[:2] == ["USE", "CLOCK"]:
                     clock_pins.add((macro, pin))
+                elif macro and pin and fields[:2] == ["DIRECTION", "OUTPUT"]:
+                    output_pins.add((macro, pin))
                 elif via and fields[0] == "LAYER" and metal_index(fields[1]) is not None:
                     vias[via].add(metal_index(fields[1]))
-    return sizes, clock_pins, blocks, vias
+    return sizes, clock_pins, output_pins, blocks, vias
 
 
 # DEF statements, each up to its semicolon, by section
@@ -143,12 +148,13 @@ def main():
     parser.add_argument("--lowest-upper-layer", default="M5")
     parser.add_argument("--access-um", type=float, default=1.0)
     parser.add_argument("--out", required=True, help="file for the listing of each clock net")
+    parser.add_argument("--excerpt", help="file for the trunk, one branch and one leaf net of the main clock")
     options = parser.parse_args()
 
-    sizes, clock_pins, blocks, vias = read_lefs(options.lefs)
+    sizes, clock_pins, output_pins, blocks, vias = read_lefs(options.lefs)
     lowest = metal_index(options.lowest_upper_layer)
     units = 1000
-    components, ports, nets = {}, {}, []
+    components, ports, port_directions, nets = {}, {}, {}, []
     for section, tokens in def_statements(options.def_path):
         if section == "UNITS":
             units = int(tokens[3])
@@ -173,6 +179,8 @@ def main():
                 extent = max(abs(int(tokens[at + offset])) for offset in (3, 4, 7, 8))
                 boxes.append((x - extent, y - extent, x + extent, y + extent))
             ports[name] = boxes
+            if "DIRECTION" in tokens:
+                port_directions[name] = tokens[tokens.index("DIRECTION") + 1]
         elif section == "NETS":
             if "USE" not in tokens or tokens[tokens.index("USE") + 1] != "CLOCK":
                 continue
@@ -202,14 +210,18 @@ def main():
     faults = []
     upper_totals = collections.Counter()
     leaf_totals = collections.Counter()
-    lines = []
+    access_totals = collections.Counter()
+    records = []
     unrouted = []
     for name, connections, routes in nets:
         boxes = []
         leaf = False
+        driver = None
         for instance, pin in connections:
             if instance == "PIN":
                 boxes += ports.get(pin, [])
+                if port_directions.get(pin) == "INPUT":
+                    driver = ("PIN", pin)
                 continue
             if instance not in components:
                 faults.append(f"{name}: {instance} is not placed")
@@ -218,7 +230,10 @@ def main():
             boxes.append(cell_box(instance))
             if (master, pin) in clock_pins or master in blocks:
                 leaf = True
+            if (master, pin) in output_pins:
+                driver = (instance, pin)
         lengths = collections.Counter()
+        access = collections.Counter()
         stray = collections.Counter()
         for item in routes:
             if item[0] == "via":
@@ -231,37 +246,72 @@ def main():
             else:
                 layer, start, end = item
                 lengths[layer] += (abs(end[0] - start[0]) + abs(end[1] - start[1])) / units
-            if leaf or layer >= lowest:
+            if layer >= lowest:
                 continue
-            if not any(box_distance(box, start) <= reach and box_distance(box, end) <= reach for box in boxes):
-                stray[layer] += (abs(end[0] - start[0]) + abs(end[1] - start[1])) / units
+            length = (abs(end[0] - start[0]) + abs(end[1] - start[1])) / units
+            if any(box_distance(box, start) <= reach and box_distance(box, end) <= reach for box in boxes):
+                access[layer] += length
+            else:
+                stray[layer] += length
                 stray["items"] += 1
         if not routes:
             unrouted.append(name)
-        level = "leaf" if leaf else "upper"
         (leaf_totals if leaf else upper_totals).update(lengths)
-        layer_text = " ".join(f"M{layer}={lengths[layer]:.2f}" for layer in sorted(lengths))
-        line = f"{name} {level} pins={len(connections)} {layer_text}"
-        if stray["items"]:
-            below = " ".join(f"M{layer}={stray[layer]:.2f}" for layer in sorted(k for k in stray if k != "items"))
-            line += f" outside_pin_access: {stray['items']} pieces {below}"
+        if not leaf:
+            access_totals.update(access)
+        if stray["items"] and not leaf:
+            below = layer_text({key: value for key, value in stray.items() if key != "items"})
             faults.append(f"{name}: {stray['items']} pieces of wire or vias below {options.lowest_upper_layer} "
                           f"away from its pins ({below} um)")
-        lines.append(line)
+        records.append({"name": name, "leaf": leaf, "driver": driver, "pins": len(connections), "lengths": lengths,
+                        "access": access, "other": {key: value for key, value in stray.items() if key != "items"},
+                        "pieces": stray["items"], "connections": connections})
 
     for name in unrouted:
         faults.append(f"{name}: no routed wire")
+
+    # clock tree order
+    # Each net hangs below the clock net at an input of its driving cell, up to the net of a clock port.
+    feeding = {}
+    for record in records:
+        for instance, pin in record["connections"]:
+            if instance != "PIN" and (components.get(instance, ("",))[0], pin) not in output_pins:
+                feeding.setdefault(instance, record["name"])
+    by_name = {record["name"]: record for record in records}
+    for record in records:
+        chain = [record["name"]]
+        while True:
+            driver = by_name[chain[-1]]["driver"]
+            parent = feeding.get(driver[0]) if driver and driver[0] != "PIN" else None
+            if parent is None or parent in chain:
+                break
+            chain.append(parent)
+        root = by_name[chain[-1]]["driver"]
+        record["clock"] = root[1] if root and root[0] == "PIN" else "-"
+        record["depth"] = len(chain) - 1
+        record["chain"] = chain[::-1]
+
+    lowest_name = options.lowest_upper_layer
+    header = (f"# clock nets of {{}}\n"
+              f"# name, level (upper lies above the leaf level), clock port, nets between it and the port, driving "
+              f"cell, pins, then wire in um: all wire by layer, pin access below {lowest_name} (within "
+              f"{options.access_um:g} um of a connected cell or port), and other wire below {lowest_name}\n")
+    lines = [listing_line(record, components, lowest_name) for record in records]
     os.makedirs(os.path.dirname(options.out) or ".", exist_ok=True)
     with open(options.out, "w") as stream:
-        stream.write(f"# clock nets of {options.def_path}: name, level, pins, wire by layer in um; pin access "
-                     f"within {options.access_um:g} um of a connected cell or port\n")
+        stream.write(header.format(options.def_path))
         stream.write("\n".join(lines) + "\n")
+    if options.excerpt:
+        write_excerpt(options.excerpt, header.format(os.path.basename(options.def_path)), records, components,
+                      lowest_name)
 
-    upper = sum(1 for line in lines if " upper " in line)
-    summary = " ".join(f"M{layer}={upper_totals[layer]:.0f}" for layer in sorted(upper_totals))
+    upper = sum(1 for record in records if not record["leaf"])
     print(f"clock layers: {len(nets)} clock nets, {upper} above the leaf level, {len(nets) - upper} leaf nets; "
           f"listing in {options.out}")
-    print(f"clock layers: wire above the leaf level by layer (um): {summary}")
+    print("clock layers: wire above the leaf level by layer (um): "
+          + " ".join(f"M{layer}={upper_totals[layer]:.0f}" for layer in sorted(upper_totals)))
+    print(f"clock layers: pin access below {lowest_name} above the leaf level (um): "
+          + " ".join(f"M{layer}={access_totals[layer]:.1f}" for layer in sorted(access_totals)))
     print("clock layers: leaf wire by layer (um): "
           + " ".join(f"M{layer}={leaf_totals[layer]:.0f}" for layer in sorted(leaf_totals)))
     if faults:
@@ -272,6 +322,53 @@ def main():
         sys.exit(1)
     print(f"PASS clock layers: every net above the leaf level keeps below {options.lowest_upper_layer} "
           f"only to reach its pins")
+
+
+def layer_text(lengths):
+    return " ".join(f"M{layer}={lengths[layer]:.2f}" for layer in sorted(lengths)) or "-"
+
+
+def listing_line(record, components, lowest_name):
+    driver = record["driver"]
+    if driver is None:
+        cell = "-"
+    elif driver[0] == "PIN":
+        cell = "port"
+    else:
+        cell = components[driver[0]][0]
+    line = (f"{record['name']:28} {'leaf' if record['leaf'] else 'upper':5} {record['clock']:5} "
+            f"depth={record['depth']:<2} {cell:22} pins={record['pins']:<3} wire: {layer_text(record['lengths'])}"
+            f" | access<{lowest_name}: {layer_text(record['access'])} | other<{lowest_name}: "
+            f"{layer_text(record['other'])}")
+    if record["pieces"] and not record["leaf"]:
+        line += f" | outside_pin_access: {record['pieces']} pieces"
+    return line
+
+
+# excerpt: the trunk, one branch and one leaf net of the clock with the most nets
+# The leaf is the one with the most pins and the branch the upper net that feeds it. The trunk is the net between
+# them and the port with the most wire on the highest layer that any of them uses.
+def write_excerpt(path, header, records, components, lowest_name):
+    clocks = collections.Counter(record["clock"] for record in records if record["clock"] != "-")
+    if not clocks:
+        sys.exit("FAIL clock layers: no clock net reaches a clock port, so there is no tree to excerpt")
+    clock = clocks.most_common(1)[0][0]
+    leaves = [record for record in records if record["clock"] == clock and record["leaf"]]
+    if not leaves:
+        sys.exit(f"FAIL clock layers: {clock} has no leaf net")
+    leaf = max(leaves, key=lambda record: (record["pins"], record["name"]))
+    by_name = {record["name"]: record for record in records}
+    chain = [by_name[name] for name in leaf["chain"]]
+    top = max((layer for record in chain for layer in record["lengths"]), default=0)
+    trunk = max(chain[:-1] or chain, key=lambda record: record["lengths"].get(top, 0.0))
+    branch = chain[-2] if len(chain) > 1 else None
+    picked = [("trunk", trunk)] + ([("branch", branch)] if branch not in (None, trunk) else []) + [("leaf", leaf)]
+    with open(path, "w") as stream:
+        stream.write(header)
+        stream.write(f"# nets from port {clock} to leaf net {leaf['name']}: "
+                     + ", ".join(record["name"] for record in chain) + "\n")
+        for role, record in picked:
+            stream.write(f"{role:7} {listing_line(record, components, lowest_name)}\n")
 
 
 if __name__ == "__main__":
