@@ -408,8 +408,11 @@ taken effect. A table or membership write can simply be repeated. After
 ``rst_n`` rises, accesses that need the core get ERROR until the fabric side
 has seen the core leave reset, at most about 5 ``hclk`` cycles. After
 ``hresetn`` rises, an address phase is taken at once and held with
-``ahb_hreadyout`` low, and it completes 9 to 12 ``hclk`` cycles after the
-rise. ``desc_ready`` rises one cycle after the
+``ahb_hreadyout`` low. With the core idle, it completes 9 to 12 ``hclk``
+cycles after the rise, and a counter low-word read, which passes its bank's
+queue, 9 to 13. An operation that the core was still finishing when the
+reset came, or a table macro that the walker holds (up to 16 ``clk``
+cycles), comes on top of that. ``desc_ready`` rises one cycle after the
 core's reset ends and ``memb_ready`` within 4 cycles.
 
 Counter reads and resets
