@@ -63,16 +63,19 @@
       "tests/cases/cases_completions.hex",
       "tests/cases/cases_reads.hex"
     ],
-    "seconds": 7,
+    "seconds": 8,
     "plusargs": [
       "+test=workload",
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=directed",
+      "+test=queue_order",
       "+test=tables",
       "+test=reset_core",
       "+test=reset_fabric",
       "+test=reset_both",
+      "+test=reset_late_ack",
+      "+test=reset_snapshot",
       "+test=cases"
     ]
   },

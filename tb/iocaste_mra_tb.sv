@@ -81,8 +81,11 @@ module iocaste_mra_tb;
     .scan_out      (scan_out)
   );
 
+  real clk_edge_ns;
+
   always @(posedge clk) begin : cycle_count
     cycle <= cycle + 1;
+    clk_edge_ns = $realtime;
   end
 
   // reporting and random numbers
@@ -211,6 +214,8 @@ module iocaste_mra_tb;
   longint sticky_leave_cycle;
   bit     held_expected;
   bit     held_unknown;
+  real    held_taken_ns;
+  real    fabric_assert_ns;
   bit     snapshot_low_known;
   bit     snapshot_high_known;
   bit     snapshot_index_known;
@@ -242,6 +247,11 @@ module iocaste_mra_tb;
     int candidate[MAX_CANDIDATES];
   } pending_t;
   pending_t pending[$];
+
+  // descriptors followed by tag
+  bit     watch_tags;
+  longint tag_accept_cycle[int];
+  longint tag_complete_cycle[int];
 
   // statistics
   longint accepted_descriptors;
@@ -403,6 +413,9 @@ module iocaste_mra_tb;
       add_candidate(pending.size() - 1, walk_result(group_shadow[group]));
       chunk_shadow[chunk_write_index] = saved;
     end
+    if (watch_tags) begin
+      tag_accept_cycle[entry.tag] = cycle;
+    end
     accepted_descriptors++;
     last_accept_cycle = cycle;
     last_stream_cycle = cycle;
@@ -450,9 +463,9 @@ module iocaste_mra_tb;
     int index;
     for (int k = 0; k < result_copies[result]; k++) begin
       index = copy_index[result_first[result] + k];
-      if (!counter_known[index]) begin
+      if (!counter_cleared[index]) begin
         error($sformatf("testbench: counter %0d is updated before it is cleared", index));
-        counter_known[index] = 1'b1;
+        counter_cleared[index] = 1'b1;
       end
       counter_packets[index] += 1;
       counter_bytes[index] += length;
@@ -507,6 +520,9 @@ module iocaste_mra_tb;
     if (watch_old_lists && word[59:48] != 12'd2) begin
       old_completion_last = cycle;
       old_completion_count++;
+    end
+    if (watch_tags) begin
+      tag_complete_cycle[entry.tag] = cycle;
     end
     last_completion_latency = cycle - entry.accept_cycle;
     completed_descriptors++;
@@ -716,6 +732,7 @@ module iocaste_mra_tb;
   int          result_wait[SLOTS];
   bit          result_aborted[SLOTS];
   bit          result_affected[SLOTS];
+  bit          result_in_core_reset[SLOTS];
   bit          result_expected_known[SLOTS];
   logic [31:0] result_expected[SLOTS];
   longint      issue_packets[SLOTS];
@@ -796,6 +813,16 @@ module iocaste_mra_tb;
     result_affected[slot] = affected;
     result_done[slot] = 1'b1;
     finished_count++;
+  endfunction
+
+  // An address phase taken while rst_n is low, or in the hclk cycle after it rises, meets the core in
+  // reset before its request can reach it, so the access needs the core and ends in ERROR. Address
+  // phases that the fabric side holds while it leaves its own reset are done after it.
+  function automatic bit in_core_reset();
+    if (!checks_on || !hresetn || $realtime - fabric_release_ns < 3.0 * HCLK_PERIOD_NS) begin
+      return 1'b0;
+    end
+    return !rst_n || $realtime - core_release_ns <= HCLK_PERIOD_NS;
   endfunction
 
   function automatic void abort_transfers();
@@ -904,6 +931,7 @@ module iocaste_mra_tb;
         ahb_hwdata <= data_request.write ? data_request.data : 32'(random32());
         result_issued[data_id % SLOTS] = 1'b1;
         result_issue[data_id % SLOTS] = cycle;
+        result_in_core_reset[data_id % SLOTS] = in_core_reset();
         if (data_request.select && data_request.trans[1]) begin
           scoreboard_issue(data_id, data_request);
         end
@@ -1085,6 +1113,11 @@ module iocaste_mra_tb;
         default: begin
         end
       endcase
+    end else if (((kind == KIND_COUNTER || kind == KIND_CLEAR) && word == 1) || kind == KIND_SNAPSHOT_HIGH) begin
+      if (snapshot_tracked && snapshot_clear) begin
+        counter_known[snapshot_counter] = 1'b0;
+      end
+      snapshot_tracked = 1'b0;
     end else if ((kind == KIND_COUNTER || kind == KIND_CLEAR) && word == 0) begin
       snapshot_undefined = snapshot_undefined | !counter_cleared[index];
       snapshot_low_known = 1'b0;
@@ -1157,6 +1190,18 @@ module iocaste_mra_tb;
     end
   endfunction
 
+  // The master has taken a counter's low word. SNAPSHOT_HELD clears, unless hresetn falls within the
+  // next three hclk cycles, when it may stay set.
+  function automatic void low_word_taken(int slot);
+    held_expected = 1'b0;
+    held_unknown = 1'b0;
+    held_taken_ns = result_finish_ns[slot];
+  endfunction
+
+  function automatic bit held_window(real taken_ns);
+    return fabric_assert_ns > taken_ns && fabric_assert_ns - taken_ns < 3.0 * HCLK_PERIOD_NS;
+  endfunction
+
   function automatic void counter_low_check(int slot, request_t request, int index, bit clear, logic [31:0] data);
     longint packets_low;
     longint packets_high;
@@ -1167,6 +1212,7 @@ module iocaste_mra_tb;
     if (snapshot_tracked && snapshot_clear) begin
       error("testbench: a read-and-clear was not followed by its high word");
     end
+    low_word_taken(slot);
     snapshot_undefined = !counter_cleared[index];
     if (clear) begin
       counter_cleared[index] = 1'b1;
@@ -1301,11 +1347,28 @@ module iocaste_mra_tb;
     slot = id % SLOTS;
     response = result_response[slot];
     data = result_data[slot];
+    if (result_in_core_reset[slot] && response == OKAY) begin
+      error($sformatf("access to %h, whose address phase came while rst_n was low or within one hclk cycle after it rose, ended with OKAY",
+                      request.address));
+    end
+
+    // An access near a core reset that still ends with OKAY was finished by the core. Table accesses
+    // and STATUS writes are then checked as usual, and other results may miss updates that the reset
+    // dropped.
     if (result_affected[slot]) begin
-      transfer_uncertain(request);
-      group_write_open = 1'b0;
-      chunk_write_open = 1'b0;
-      return;
+      kind = decode(request.address, index, word);
+      if (access_is_error(request.address, request.write, request.size)
+          || (response == OKAY && (kind inside {KIND_GROUP, KIND_CHUNK} || (request.write && kind == KIND_STATUS)))) begin
+        result_affected[slot] = 1'b0;
+      end else begin
+        transfer_uncertain(request);
+        if (response == OKAY && !request.write && (kind == KIND_COUNTER || kind == KIND_CLEAR) && word == 0) begin
+          low_word_taken(slot);
+        end
+        group_write_open = 1'b0;
+        chunk_write_open = 1'b0;
+        return;
+      end
     end
     expected_response = access_is_error(request.address, request.write, request.size) ? ERROR : OKAY;
     if (response != expected_response) begin
@@ -1507,8 +1570,6 @@ module iocaste_mra_tb;
     sticky_join = 1'b0;
     sticky_leave = 1'b0;
     sticky_unknown = 1'b1;
-    held_expected = 1'b0;
-    held_unknown = 1'b0;
   endfunction
 
   // The master releases hresetn at the last of the given hclk edges, and presents its next address
@@ -1520,6 +1581,13 @@ module iocaste_mra_tb;
       @(posedge hclk);
     end
   endtask
+
+  always @(negedge hresetn) begin : fabric_reset_watch
+    fabric_assert_ns = $realtime;
+    if (held_window(held_taken_ns)) begin
+      held_unknown = 1'b1;
+    end
+  end
 
   // set-up through AHB-Lite
 
@@ -1657,6 +1725,20 @@ module iocaste_mra_tb;
       index.push_back(pool[random_below(pool.size())]);
       port.push_back(random_below(32));
     end
+  endtask
+
+  // Right after a core reset an access may still end in ERROR, and software repeats it.
+  task automatic read_retried(input logic [19:0] address, output logic [31:0] data);
+    int response;
+    int tries;
+    tries = 0;
+    do begin
+      ahb_do(make_request(address, 1'b0, 0), response, data);
+      tries++;
+      if (tries > 20) begin
+        bench_fail($sformatf("read of %h still ends in ERROR after 20 tries", address));
+      end
+    end while (response != OKAY);
   endtask
 
   task automatic status_read(output logic [31:0] data);
@@ -2276,6 +2358,84 @@ module iocaste_mra_tb;
     desc_idle_percent = 0;
   endtask
 
+  // Bank queue order and depth
+  // Every bank gets a hot burst on one counter macro, with eight lists of six copies on distinct
+  // rows. A counter read is made in each cycle of the burst, once right after the completion of a
+  // descriptor that updates its counter, and once just ahead of an update of its row.
+  task automatic test_queue_order();
+    int index[$];
+    int port[$];
+    int hot[$];
+    int quiet[2];
+    int target;
+    int tag;
+    int waited;
+    chunk_next = 0;
+    ready_percent = 100;
+    for (int b = 0; b < 8; b++) begin
+      hot.delete();
+      for (int g = 0; g < 8; g++) begin
+        index.delete();
+        port.delete();
+        for (int k = 0; k < 6; k++) begin
+          index.push_back(b + 16 * (6 * g + k + 1));
+          port.push_back(k);
+          hot.push_back(b + 16 * (6 * g + k + 1));
+        end
+        put_packed_list(300 + 8 * b + g, index, port);
+      end
+      quiet[0] = b + 16 * 100;
+      quiet[1] = b + 8 + 16 * 100;
+      clear_counters(hot);
+      clear_counters('{quiet[0], quiet[1]});
+
+      // a read holding its entry in each cycle of the burst
+      for (int delay = 2; delay < 14; delay++) begin
+        send_group(300 + 8 * b + delay % 8, 24, -1);
+        wait_cycles(delay);
+        post_read(CLEAR_BASE + 20'(8 * quiet[delay % 2]));
+        post_read(CLEAR_BASE + 20'(8 * quiet[delay % 2] + 4));
+        ahb_flush();
+        drain(3000);
+      end
+
+      // read-and-clear as soon as a descriptor of its counter has completed
+      for (int position = 0; position < 6; position++) begin
+        tag = (int'(next_tag) + 4 + 3 * position) % 65536;
+        target = hot[6 * ((4 + 3 * position) % 8) + position];
+        watch_tags = 1'b1;
+        for (int n = 0; n < 24; n++) begin
+          send_group(300 + 8 * b + n % 8, 1, -1);
+        end
+        waited = 0;
+        while (!tag_complete_cycle.exists(tag) && waited < 2000) begin
+          @(posedge clk);
+          waited++;
+        end
+        post_read(CLEAR_BASE + 20'(8 * target));
+        post_read(CLEAR_BASE + 20'(8 * target + 4));
+        ahb_flush();
+        drain(3000);
+        watch_tags = 1'b0;
+        tag_accept_cycle.delete();
+        tag_complete_cycle.delete();
+      end
+
+      // read-and-clear followed by an update of its row
+      // The update of the read's row comes last in a burst, and the read is swept over the burst.
+      for (int delay = 0; delay < 24; delay++) begin
+        send_group(300 + 8 * b + 1, 3, -1);
+        send_group(300 + 8 * b, 1, -1);
+        wait_cycles(delay);
+        post_read(CLEAR_BASE + 20'(8 * hot[delay % 6]));
+        post_read(CLEAR_BASE + 20'(8 * hot[delay % 6] + 4));
+        ahb_flush();
+        drain(3000);
+      end
+      read_counters(hot, 1'b0);
+    end
+  endtask
+
   task automatic test_directed();
     int all[$];
     chunk_next = 0;
@@ -2731,12 +2891,21 @@ module iocaste_mra_tb;
     read_counter(random_pool[0], 1'b0, other);
   endtask
 
+  // outcomes of the reset sweeps
+  int outcome_none;
+  int outcome_held;
+  int outcome_okay;
+  int outcome_window;
+
   // no count lost
   task automatic check_cleared_counter(input logic [63:0] initial_value, input int id, input string what);
     int response;
     logic [31:0] low;
     bit okay_seen;
     bit aborted;
+    bit held_free;
+    bit earlier_free;
+    string ending;
     logic [63:0] now;
     logic [31:0] kept_low;
     logic [31:0] kept_high;
@@ -2746,17 +2915,28 @@ module iocaste_mra_tb;
     low = result_data[id % SLOTS];
     aborted = result_aborted[id % SLOTS];
     okay_seen = !aborted && response == OKAY;
+    ending = aborted ? "unanswered" : (response == OKAY ? "OKAY" : "in ERROR");
+
+    // SNAPSHOT_HELD is judged here, from the counter's state
+    held_free = okay_seen && held_window(result_finish_ns[id % SLOTS]);
+    earlier_free = !okay_seen && held_window(held_taken_ns);
+    held_unknown = 1'b1;
     snapshot_tracked = 1'b0;
-    read_word(STATUS_ADDRESS, status);
-    if (okay_seen && status[SNAPSHOT_HELD]) begin
-      error($sformatf("%s: SNAPSHOT_HELD is set, but the read-and-clear had ended OKAY before the reset", what));
-    end
-    read_word(SNAPSHOT_LOW_ADDRESS, kept_low);
-    read_word(SNAPSHOT_HIGH_ADDRESS, kept_high);
-    read_word(SNAPSHOT_INDEX_ADDRESS, kept_index);
+    read_retried(STATUS_ADDRESS, status);
+    read_retried(SNAPSHOT_LOW_ADDRESS, kept_low);
+    read_retried(SNAPSHOT_HIGH_ADDRESS, kept_high);
+    read_retried(SNAPSHOT_INDEX_ADDRESS, kept_index);
     counter_known[reset_counter] = 1'b0;
     read_counter(reset_counter, 1'b0, now);
     if (okay_seen) begin
+      outcome_okay++;
+      if (status[SNAPSHOT_HELD] && held_free) begin
+        outcome_window++;
+      end
+      if (status[SNAPSHOT_HELD] && !held_free) begin
+        error($sformatf("%s: SNAPSHOT_HELD is set, but the read-and-clear had ended OKAY with hresetn high for 3 hclk cycles after it",
+                        what));
+      end
       if (low != initial_value[31:0]) begin
         error($sformatf("%s: read-and-clear returned %h with OKAY, counter held %h", what, low, initial_value));
       end
@@ -2764,14 +2944,23 @@ module iocaste_mra_tb;
         error($sformatf("%s: read-and-clear ended OKAY but the counter still holds %h", what, now));
       end
     end else if (now == initial_value) begin
+      outcome_none++;
+      if (status[SNAPSHOT_HELD] && !earlier_free) begin
+        error($sformatf("%s: read-and-clear ended %s and left counter %0d unchanged, but SNAPSHOT_HELD is set", what, ending,
+                        reset_counter));
+      end
     end else if (now == 0) begin
-      if ({kept_high, kept_low} != initial_value || kept_index != {15'b0, 1'b1, 5'b0, 11'(reset_counter)}) begin
-        error($sformatf("%s: read-and-clear ended %s and cleared counter %0d (held %h), but the snapshot holds %h of index %h",
-                        what, aborted ? "unanswered" : (response == OKAY ? "OKAY" : "in ERROR"), reset_counter, initial_value,
-                        {kept_high, kept_low}, kept_index));
+      outcome_held++;
+      if (!status[SNAPSHOT_HELD]) begin
+        error($sformatf("%s: read-and-clear ended %s and cleared counter %0d, but SNAPSHOT_HELD is clear", what, ending,
+                        reset_counter));
       end
     end else begin
       error($sformatf("%s: counter holds %h, expected %h or 0", what, now, initial_value));
+    end
+    if ((okay_seen || now == 0) && ({kept_high, kept_low} != initial_value || kept_index != {15'b0, 1'b1, 5'b0, 11'(reset_counter)})) begin
+      error($sformatf("%s: read-and-clear ended %s and cleared counter %0d (held %h), but the snapshot holds %h of index %h",
+                      what, ending, reset_counter, initial_value, {kept_high, kept_low}, kept_index));
     end
     clear_counters('{reset_counter});
   endtask
@@ -2842,8 +3031,14 @@ module iocaste_mra_tb;
     read_word(CLEAR_BASE + 20'(8 * reset_counter + 4), data);
     $display("%s: a read-and-clear takes %0d clk cycles", what, length);
 
+    // Fabric resets go on past the data phase, through the three hclk cycles in which SNAPSHOT_HELD
+    // may or may not clear.
+    outcome_none = 0;
+    outcome_held = 0;
+    outcome_okay = 0;
+    outcome_window = 0;
     reset_stream_words = core;
-    for (int k = 0; k <= length + 2; k++) begin
+    for (int k = 0; k <= length + (fabric ? 10 : 2); k++) begin
       prepare_counter(initial_value);
       request = make_request(CLEAR_BASE + 20'(8 * reset_counter), 1'b0, 0);
       ahb_submit(request, id);
@@ -2901,6 +3096,8 @@ module iocaste_mra_tb;
       end
     end
     reset_stream_words = 1'b0;
+    $display("%s: %0d offsets, the read-and-clear had no effect in %0d, was held in %0d and ended OKAY in %0d, %0d of them still held",
+             what, outcome_none + outcome_held + outcome_okay, outcome_none, outcome_held, outcome_okay, outcome_window);
   endtask
 
   // R8 held snapshot
@@ -3070,6 +3267,682 @@ module iocaste_mra_tb;
     random_final_checks(1'b1);
   endtask
 
+  // late completion across a fabric reset
+
+  int late_stream_groups[$];
+  int late_hot_groups[$];
+  int late_hot[$];
+  int late_counter_group;
+  int late_counter;
+  int late_other;
+  int late_table_group;
+  int late_idle_group;
+  int late_rise_edges_max;
+
+  // Each sweep starts at an hclk edge with the same clk phase, so that an offset in clk cycles names
+  // the same cycle of the core's operation every time.
+  task automatic align_phase();
+    do begin
+      @(posedge hclk);
+    end while ($realtime - clk_edge_ns > 0.5 * clk_period_ns);
+  endtask
+
+  task automatic late_setup();
+    int index[$];
+    int port[$];
+    chunk_next = 0;
+    write_word(STATUS_ADDRESS, 32'hF);
+
+    // invalid groups that keep group macro 1 busy
+    for (int g = 300; g < 308; g++) begin
+      put_group(g, 32'h0000_0000);
+      late_stream_groups.push_back(g);
+    end
+    late_table_group = 310;
+    late_idle_group = 62;
+    put_group(late_table_group, 32'h0000_0310);
+    put_group(late_idle_group, 32'h0000_0062);
+
+    // hot lists on macro 0 of bank 3, and two quiet counters
+    for (int g = 0; g < 8; g++) begin
+      index.delete();
+      port.delete();
+      for (int k = 0; k < 6; k++) begin
+        index.push_back(3 + 16 * (6 * g + k + 1));
+        port.push_back(k);
+        late_hot.push_back(3 + 16 * (6 * g + k + 1));
+      end
+      put_packed_list(320 + g, index, port);
+      late_hot_groups.push_back(320 + g);
+    end
+    late_counter = 3 + 16 * 100;
+    late_other = 700;
+    late_counter_group = 330;
+    put_packed_list(late_counter_group, '{late_counter, late_counter}, '{1, 2});
+    put_packed_list(331, '{late_other, late_other, late_other}, '{3, 4, 5});
+    clear_counters(late_hot);
+    clear_counters('{late_counter, late_other});
+    send_group(331, 3, -1);
+    drain(2000);
+  endtask
+
+  task automatic late_traffic(input bit hot);
+    generate_groups.delete();
+    generate_groups = hot ? late_hot_groups : late_stream_groups;
+    desc_generate = 1'b1;
+    wait_cycles(40);
+  endtask
+
+  task automatic late_refill();
+    desc_generate = 1'b0;
+    drain(5000);
+    send_group(late_counter_group, 2, -1);
+    drain(2000);
+  endtask
+
+  // The first access waits in the core, behind the walker on group macro 1 or behind a backlog on a
+  // counter macro, and hresetn falls in each clk cycle of that wait. The second access is presented
+  // as hresetn rises, and must end with its own result whenever the first one completes.
+  task automatic late_sweep(input bit counter_first, input bit read_second, input string what);
+    request_t request;
+    int first;
+    int second;
+    int length;
+    int okay_first;
+    int id;
+    bit same_group;
+    int target;
+    logic [19:0] first_address;
+    logic [31:0] first_value;
+    logic [31:0] second_value;
+    logic [31:0] data;
+    logic [31:0] status;
+    logic [63:0] expected;
+    logic [63:0] now;
+    logic [63:0] kept;
+    logic [31:0] old_value;
+    bit started;
+    real rise_edges;
+    int idle_checked;
+    int idle_late;
+    real idle_late_edges;
+
+    // length of the first access alone
+    if (counter_first) begin
+      late_refill();
+    end
+    late_traffic(counter_first);
+    first_address = counter_first ? (read_second ? COUNTER_BASE : CLEAR_BASE) + 20'(8 * late_counter)
+                                  : GROUP_BASE + 20'(4 * late_table_group);
+    align_phase();
+    ahb_submit(make_request(first_address, !counter_first, 32'h0000_0310), first);
+    ahb_wait(first);
+    length = int'(result_finish[first % SLOTS] - result_issue[first % SLOTS]);
+    if (!counter_first) begin
+      read_word(first_address, data);
+    end else if (!read_second) begin
+      read_word(first_address + 4, data);
+    end
+
+    okay_first = 0;
+    idle_checked = 0;
+    idle_late = 0;
+    idle_late_edges = 0.0;
+    for (int k = 0; k <= length + 4; k++) begin
+      if (counter_first && !read_second) begin
+        late_refill();
+        late_traffic(1'b1);
+      end
+      expected = {counter_bytes[late_counter][35:0], counter_packets[late_counter][27:0]};
+      old_value = group_shadow[late_table_group];
+      first_value = 32'(random32()) & 32'h7FFF_FFFF;
+      second_value = 32'(random32()) & 32'h7FFF_FFFF;
+      same_group = k % 2 == 0;
+      target = same_group ? late_table_group : late_idle_group;
+
+      align_phase();
+      request = make_request(first_address, !counter_first, first_value);
+      request.trans = NONSEQ;
+      ahb_submit(request, first);
+      while (!result_issued[first % SLOTS]) begin
+        @(posedge clk);
+      end
+      repeat (k) @(posedge clk);
+      #(0.3 * clk_period_ns);
+
+      // second access, presented as hresetn rises
+      master_hold = 1'b1;
+      if (read_second) begin
+        request = make_request(COUNTER_BASE + 20'(8 * late_other), 1'b0, 0);
+      end else begin
+        request = make_request(GROUP_BASE + 20'(4 * target), 1'b1, second_value);
+      end
+      request.trans = NONSEQ;
+      ahb_submit(request, second);
+      hresetn = 1'b0;
+      master_hold = 1'b0;
+      fabric_reset(3);
+      ahb_wait(first);
+      ahb_wait(second);
+
+      // the second access returns its own result
+      rise_edges = (result_finish_ns[second % SLOTS] - fabric_release_ns) / HCLK_PERIOD_NS;
+      if (result_aborted[second % SLOTS] || result_response[second % SLOTS] != OKAY) begin
+        error($sformatf("%s at cycle %0d: the access presented as hresetn rose did not end with OKAY", what, k));
+      end
+      if (rise_edges < 8.9) begin
+        error($sformatf("%s at cycle %0d: the access presented as hresetn rose completed %0.1f hclk cycles after the rise, before the handshake allows",
+                        what, k, rise_edges));
+      end
+      if (int'($ceil(rise_edges - 0.01)) > late_rise_edges_max) begin
+        late_rise_edges_max = int'($ceil(rise_edges - 0.01));
+      end
+
+      // The 12-cycle bound holds for an idle core and a macro that the walker leaves free. While a
+      // first operation cut off by hresetn still runs, the core finishes it first.
+      if (!result_aborted[first % SLOTS] && result_response[first % SLOTS] == OKAY) begin
+        okay_first++;
+        if (!(same_group && !read_second)) begin
+          idle_checked++;
+          if (rise_edges > 12.1) begin
+            idle_late++;
+            idle_late_edges = rise_edges;
+          end
+        end
+      end
+
+      // The first access finished in the core. Two hclk cycles after its address phase its request has
+      // reached the core, which then finishes it. A reset before that may also leave it without effect.
+      started = k >= 5;
+      if (!counter_first) begin
+        if (read_second || !same_group) begin
+          group_known[late_table_group] = 1'b0;
+          read_word(GROUP_BASE + 20'(4 * late_table_group), data);
+          if (data != first_value && (started || data != old_value)) begin
+            error($sformatf("%s at cycle %0d: the group write cut off by hresetn left group %0d at %h, not %h", what, k,
+                            late_table_group, data, first_value));
+          end
+          group_shadow[late_table_group] = data;
+          group_known[late_table_group] = 1'b1;
+          group_alternative[late_table_group] = 1'b0;
+          group_cached[late_table_group] = 1'b0;
+        end
+        if (!read_second) begin
+          group_known[target] = 1'b0;
+          read_word(GROUP_BASE + 20'(4 * target), data);
+          if (data != second_value) begin
+            error($sformatf("%s at cycle %0d: the write presented as hresetn rose left group %0d at %h, not %h", what, k, target,
+                            data, second_value));
+          end
+          group_shadow[target] = data;
+          group_known[target] = 1'b1;
+          group_alternative[target] = 1'b0;
+          group_cached[target] = 1'b0;
+        end
+      end else if (!read_second) begin
+        status_read(status);
+        read_word(SNAPSHOT_LOW_ADDRESS, kept[31:0]);
+        read_word(SNAPSHOT_HIGH_ADDRESS, kept[63:32]);
+        read_word(SNAPSHOT_INDEX_ADDRESS, data);
+        snap_peek(late_counter, now);
+        if (result_aborted[first % SLOTS] && !status[SNAPSHOT_HELD]) begin
+          if (started || now != expected) begin
+            error($sformatf("%s at cycle %0d: the read-and-clear cut off by hresetn was not left in the snapshot, and counter %0d holds %h of %h",
+                            what, k, late_counter, now, expected));
+          end
+        end else begin
+          if (now != 0) begin
+            error($sformatf("%s at cycle %0d: the read-and-clear took its snapshot, but counter %0d holds %h", what, k, late_counter,
+                            now));
+          end
+          check_late_word(what, k, "SNAPSHOT_LOW", kept[31:0], expected[31:0]);
+          check_late_word(what, k, "SNAPSHOT_HIGH", kept[63:32], expected[63:32]);
+          check_late_word(what, k, "SNAPSHOT_INDEX", data, {15'b0, 1'b1, 5'b0, 11'(late_counter)});
+        end
+        if (status[SNAPSHOT_HELD]) begin
+          write_word(STATUS_ADDRESS, 32'(1 << SNAPSHOT_HELD));
+        end
+        counter_packets[late_counter] = longint'(now[27:0]);
+        counter_bytes[late_counter] = longint'(now[63:28]);
+        counter_known[late_counter] = 1'b1;
+      end else begin
+        read_word(SNAPSHOT_HIGH_ADDRESS, data);
+        read_word(SNAPSHOT_INDEX_ADDRESS, data);
+        status_read(status);
+      end
+    end
+    desc_generate = 1'b0;
+    drain(5000);
+    if (idle_late > 0) begin
+      error($sformatf("%s: with the core idle at the rise, the access presented as hresetn rose completed %0.1f hclk cycles after the rise in %0d of %0d offsets, not 9 to 12",
+                      what, idle_late_edges, idle_late, idle_checked));
+    end
+    $display("%s: the first access alone takes %0d clk cycles, %0d offsets, it ended OKAY before the reset in %0d", what, length,
+             length + 5, okay_first);
+  endtask
+
+  function automatic void check_late_word(string what, int k, string name, logic [31:0] seen, logic [31:0] expected);
+    if (seen !== expected) begin
+      error($sformatf("%s at cycle %0d: %s holds %h, expected %h", what, k, name, seen, expected));
+    end
+  endfunction
+
+  task automatic test_reset_late_ack();
+    string late_names[4];
+    late_names = '{"group write, then write", "group write, then counter read", "read-and-clear behind a backlog, then write",
+                   "counter read behind a backlog, then counter read"};
+    late_rise_edges_max = 0;
+    late_setup();
+    for (int variant = 0; variant < 4; variant++) begin
+      late_sweep(variant[1], variant[0], late_names[variant]);
+    end
+    read_counters(late_hot, 1'b0);
+    read_counters('{late_counter, late_other}, 1'b0);
+    $display("late completion: the access presented as hresetn rose completed up to %0d hclk cycles after the rise",
+             late_rise_edges_max);
+  endtask
+
+  // read-and-clear across a core reset
+
+  localparam int SNAP_NONE = 0;
+  localparam int SNAP_HELD = 1;
+  localparam int SNAP_OKAY = 2;
+  localparam int SNAP_OFFSETS = 64;
+
+  int     snap_pattern[SNAP_OFFSETS];
+
+  typedef struct {
+    int counter;
+    int offset;
+    bit first_sweep;
+    bit keep;
+  } snap_job_t;
+
+  int     snap_first;
+  int     snap_last;
+  int     snap_counted;
+  int     snap_dropped;
+  int     snap_in_snapshot;
+  int     snap_followers;
+  logic [63:0] snap_largest;
+
+  function automatic logic [63:0] model_value(int index);
+    return {counter_bytes[index][35:0], counter_packets[index][27:0]};
+  endfunction
+
+  function automatic string outcome_name(int outcome);
+    case (outcome)
+      SNAP_NONE: return "ERROR with no effect";
+      SNAP_HELD: return "ERROR with the result held";
+      default: return "OKAY";
+    endcase
+  endfunction
+
+  // One read-and-clear, with rst_n asserted for its minimum length k clk cycles after the address
+  // phase. A group read follows at once, so that its address phase comes as the read-and-clear ends.
+  task automatic snap_reset_read(input int index, input int k, output int id);
+    request_t request;
+    int next;
+    align_phase();
+    request = make_request(CLEAR_BASE + 20'(8 * index), 1'b0, 0);
+    request.trans = NONSEQ;
+    ahb_submit(request, id);
+    request = make_request(GROUP_BASE + 20'(4 * 390), 1'b0, 0);
+    request.trans = NONSEQ;
+    ahb_submit(request, next);
+    while (!result_issued[id % SLOTS]) begin
+      @(posedge clk);
+    end
+    repeat (k) @(posedge clk);
+    #(0.3 * clk_period_ns);
+    core_reset(core_reset_minimum_ns);
+    ahb_wait(id);
+    ahb_wait(next);
+    if (result_in_core_reset[next % SLOTS]) begin
+      snap_followers++;
+    end
+  endtask
+
+  // Software recovery after a read-and-clear that a reset met. A read that ended OKAY has delivered
+  // its count, so SNAPSHOT_HELD set as well would count it twice.
+  task automatic snap_recover(input int index, input int id, input bit repeat_read, input string what, output int outcome,
+                              output logic [63:0] taken);
+    logic [31:0] low;
+    logic [31:0] high;
+    logic [31:0] status;
+    logic [31:0] kept_index;
+    bit okay;
+    okay = !result_aborted[id % SLOTS] && result_response[id % SLOTS] == OKAY;
+    taken = '0;
+    if (okay) begin
+      low = result_data[id % SLOTS];
+      read_retried(CLEAR_BASE + 20'(8 * index + 4), high);
+      taken = {high, low};
+    end
+    read_retried(STATUS_ADDRESS, status);
+    if (status[SNAPSHOT_HELD]) begin
+      if (okay) begin
+        error($sformatf("%s: the read-and-clear ended OKAY and SNAPSHOT_HELD is set, so its count would be taken twice", what));
+      end
+      read_retried(SNAPSHOT_INDEX_ADDRESS, kept_index);
+      if (kept_index != {15'b0, 1'b1, 5'b0, 11'(index)}) begin
+        error($sformatf("%s: SNAPSHOT_HELD is set with SNAPSHOT_INDEX %h, expected %h", what, kept_index,
+                        {15'b0, 1'b1, 5'b0, 11'(index)}));
+      end
+      read_retried(SNAPSHOT_LOW_ADDRESS, low);
+      read_retried(SNAPSHOT_HIGH_ADDRESS, high);
+      taken = {high, low};
+      write_word(STATUS_ADDRESS, 32'(1 << SNAPSHOT_HELD));
+      outcome = SNAP_HELD;
+    end else if (okay) begin
+      outcome = SNAP_OKAY;
+    end else begin
+      if (repeat_read) begin
+        read_retried(CLEAR_BASE + 20'(8 * index), low);
+        read_retried(CLEAR_BASE + 20'(8 * index + 4), high);
+        taken = {high, low};
+      end
+      outcome = SNAP_NONE;
+    end
+  endtask
+
+  // counter value, read without a clear
+  task automatic snap_peek(input int index, output logic [63:0] value);
+    counter_known[index] = 1'b0;
+    read_retried(COUNTER_BASE + 20'(8 * index), value[31:0]);
+    read_retried(COUNTER_BASE + 20'(8 * index + 4), value[63:32]);
+  endtask
+
+  // Read-and-clear of a quiet counter holding value. Offsets before the first sweep's first effect
+  // must have no effect, and every offset must repeat the first sweep's outcome, since the timing is
+  // the same. With keep, a read that had no effect is checked with a plain read instead of being
+  // repeated, so that the count serves the next offset.
+  task automatic snap_quiet(input int index, input int k, input logic [63:0] value, input bit first_sweep, input bit keep,
+                            input string what);
+    int id;
+    int outcome;
+    logic [63:0] taken;
+    logic [63:0] now;
+    string where;
+    where = $sformatf("%s at cycle %0d", what, k);
+    snap_reset_read(index, k, id);
+    snap_recover(index, id, !keep, where, outcome, taken);
+    snap_peek(index, now);
+    if (keep && outcome == SNAP_NONE) begin
+      if (now != value) begin
+        error($sformatf("%s: the read-and-clear had no effect, but counter %0d holds %h, not %h", where, index, now, value));
+      end
+    end else begin
+      if (taken != value) begin
+        error($sformatf("%s: software took %h from counter %0d, which held %h (%s)", where, taken, index, value,
+                        outcome_name(outcome)));
+      end
+      if (now != 0) begin
+        error($sformatf("%s: counter %0d holds %h after the recovery", where, index, now));
+      end
+      value = '0;
+    end
+    if (outcome == SNAP_OKAY && result_data[id % SLOTS] != taken[31:0]) begin
+      error($sformatf("%s: the read-and-clear returned %h with OKAY, the counter held %h", where, result_data[id % SLOTS], taken));
+    end
+    if (first_sweep) begin
+      if (k > 0 && outcome < snap_pattern[k - 1]) begin
+        error($sformatf("%s: %s after %s one cycle earlier", where, outcome_name(outcome), outcome_name(snap_pattern[k - 1])));
+      end
+      snap_pattern[k] = outcome;
+    end else if (outcome != snap_pattern[k]) begin
+      error($sformatf("%s: %s, where the first sweep saw %s", where, outcome_name(outcome), outcome_name(snap_pattern[k])));
+    end
+    counter_packets[index] = longint'(value[27:0]);
+    counter_bytes[index] = longint'(value[63:28]);
+    counter_known[index] = 1'b1;
+  endtask
+
+  // Sweep with updates of the same counter just before, during and after the read. Lengths are
+  // distinct powers of two, so the bytes name the descriptors counted. Each is counted once, and may
+  // be dropped only if the reset met it in flight or within QUEUE_DEPTH + 3 cycles of its completion.
+  task automatic snap_updates(input int index, input int group, input int k, input string what);
+    int id;
+    int outcome;
+    int tags[4];
+    int lengths[4];
+    logic [63:0] value;
+    logic [63:0] taken;
+    logic [63:0] now;
+    longint packets;
+    longint bytes;
+    longint counted;
+    longint snapshot_bytes;
+    string where;
+    where = $sformatf("%s at cycle %0d", what, k);
+    value = model_value(index);
+    for (int n = 0; n < 4; n++) begin
+      lengths[n] = 1024 << n;
+      tags[n] = (int'(next_tag) + n) % 65536;
+    end
+    watch_tags = 1'b1;
+    send_group(group, 1, lengths[0]);
+    wait_cycles(20 + k % 7);
+    send_group(group, 1, lengths[1]);
+    fork
+      begin
+        wait_cycles(4 + k % 5);
+        send_group(group, 1, lengths[2]);
+      end
+    join_none
+    snap_reset_read(index, k, id);
+    send_group(group, 1, lengths[3]);
+    snap_recover(index, id, 1'b1, where, outcome, taken);
+    drain(3000);
+    watch_tags = 1'b0;
+    snap_peek(index, now);
+
+    packets = longint'(taken[27:0]) + longint'(now[27:0]) - longint'(value[27:0]);
+    bytes = longint'(taken[63:28]) + longint'(now[63:28]) - longint'(value[63:28]);
+    counted = 0;
+    for (int n = 0; n < 4; n++) begin
+      if (bytes[10 + n]) begin
+        counted++;
+        if (!tag_accept_cycle.exists(tags[n])) begin
+          error($sformatf("%s: the update of %0d bytes was counted, but its descriptor was never taken", where, lengths[n]));
+        end
+      end else if (tag_accept_cycle.exists(tags[n]) && (tag_accept_cycle[tags[n]] > core_reset_cycle + 12
+               || (tag_complete_cycle.exists(tags[n]) && tag_complete_cycle[tags[n]] < core_reset_cycle - QUEUED_LOSS_CYCLES))) begin
+        error($sformatf("%s: the update of %0d bytes (descriptor taken in cycle %0d, reset in cycle %0d) is missing", where,
+                        lengths[n], tag_accept_cycle[tags[n]], core_reset_cycle));
+      end
+    end
+    // A completion seen before the read's address phase puts its update in a snapshot that was taken.
+    snapshot_bytes = longint'(taken[63:28]) - longint'(value[63:28]);
+    for (int n = 0; n < 4; n++) begin
+      if (outcome != SNAP_NONE && tag_complete_cycle.exists(tags[n]) && tag_complete_cycle[tags[n]] < result_issue[id % SLOTS]
+          && !snapshot_bytes[10 + n]) begin
+        error($sformatf("%s: the update of %0d bytes, completed in cycle %0d, is not in the snapshot of the read made in cycle %0d",
+                        where, lengths[n], tag_complete_cycle[tags[n]], result_issue[id % SLOTS]));
+      end
+    end
+    snap_counted += counted;
+    snap_dropped += 4 - counted;
+    snap_in_snapshot += $countones(snapshot_bytes[13:10]);
+    if (bytes != (bytes & 64'h3C00) || packets != counted) begin
+      error($sformatf("%s: software took %h and the counter holds %h, from %h before: %0d packets and %0d bytes added, which no set of the updates gives (%s)",
+                      where, taken, now, value, packets, bytes, outcome_name(outcome)));
+    end
+    counter_packets[index] = longint'(now[27:0]);
+    counter_bytes[index] = longint'(now[63:28]);
+    counter_known[index] = 1'b1;
+    slack_packets[index] = 0;
+    slack_bytes[index] = 0;
+    risk_packets[index] = 0;
+    risk_bytes[index] = 0;
+    tag_accept_cycle.delete();
+    tag_complete_cycle.delete();
+  endtask
+
+  // A held result stays through a core reset.
+  task automatic snap_held_through_reset(input int index);
+    int id;
+    request_t request;
+    logic [63:0] value;
+    logic [31:0] data;
+    value = model_value(index);
+    align_phase();
+    request = make_request(CLEAR_BASE + 20'(8 * index), 1'b0, 0);
+    ahb_submit(request, id);
+    while (!result_issued[id % SLOTS]) begin
+      @(posedge hclk);
+    end
+    #0.4;
+    fabric_reset(3);
+    ahb_wait(id);
+    wait_cycles(40);
+    core_reset(core_reset_minimum_ns);
+    wait_cycles(20);
+    read_retried(STATUS_ADDRESS, data);
+    if (!data[SNAPSHOT_HELD]) begin
+      error("a read-and-clear cut off by hresetn was not held, or a core reset cleared SNAPSHOT_HELD");
+    end
+    read_retried(SNAPSHOT_INDEX_ADDRESS, data);
+    check_late_word("held result", 0, "SNAPSHOT_INDEX after a core reset", data, {15'b0, 1'b1, 5'b0, 11'(index)});
+    read_retried(SNAPSHOT_LOW_ADDRESS, data);
+    check_late_word("held result", 0, "SNAPSHOT_LOW after a core reset", data, value[31:0]);
+    read_retried(SNAPSHOT_HIGH_ADDRESS, data);
+    check_late_word("held result", 0, "SNAPSHOT_HIGH after a core reset", data, value[63:32]);
+    write_word(STATUS_ADDRESS, 32'(1 << SNAPSHOT_HELD));
+    counter_packets[index] = 0;
+    counter_bytes[index] = 0;
+    counter_known[index] = 1'b1;
+  endtask
+
+  // Counters above 2^32 bytes, built from traffic. Each list is one chunk that points to itself,
+  // walked 1,023 times, with two copies on each of three counters in three banks.
+  task automatic snap_build(input int counters[$]);
+    int index[$];
+    int port[$];
+    int chunk;
+    for (int c = 0; c < counters.size(); c += 3) begin
+      index.delete();
+      port.delete();
+      for (int k = 0; k < 6; k++) begin
+        index.push_back(counters[c + k / 2]);
+        port.push_back(k);
+      end
+      chunk = chunk_next;
+      chunk_next++;
+      put_chunk(chunk, chunk_value(index, port, 0, 6, chunk, 6));
+      put_group(400 + c / 3, group_entry(chunk, 1023, 1'b1));
+    end
+    ahb_flush();
+    for (int n = 0; n < 33; n++) begin
+      for (int c = 0; c < counters.size(); c += 3) begin
+        send_group(400 + c / 3, 1, 65535);
+      end
+    end
+    drain(400000);
+  endtask
+
+  task automatic test_reset_snapshot();
+    int index[$];
+    int port[$];
+    int quiet;
+    int stirred;
+    int id;
+    int length;
+    int big[$];
+    int offsets[$];
+    snap_job_t jobs[$];
+    logic [31:0] data;
+    logic [63:0] value;
+    chunk_next = 0;
+    snap_largest = '0;
+    snap_followers = 0;
+    reset_stream_words = 1'b0;
+    write_word(STATUS_ADDRESS, 32'hF);
+    quiet = 1013;
+    stirred = 1021;
+    put_packed_list(390, '{quiet, quiet}, '{1, 2});
+    put_packed_list(391, '{stirred}, '{3});
+    clear_counters('{quiet, stirred});
+    ready_percent = 100;
+
+    // a held result and a core reset
+    send_group(390, 3, 60000);
+    drain(2000);
+    snap_held_through_reset(quiet);
+
+    // transfer length without a reset
+    send_group(390, 3, 60000);
+    drain(2000);
+    align_phase();
+    ahb_submit(make_request(CLEAR_BASE + 20'(8 * quiet), 1'b0, 0), id);
+    ahb_wait(id);
+    length = int'(result_finish[id % SLOTS] - result_issue[id % SLOTS]);
+    read_word(CLEAR_BASE + 20'(8 * quiet + 4), data);
+
+    // Every offset on a smaller count, then counts above 2^32 bytes. These take about 11,000 cycles
+    // each to build, so they go to the three offsets before the clear, the first four with an effect
+    // and the last two.
+    snap_first = -1;
+    snap_last = length + 1;
+    for (int k = 0; k <= snap_last; k++) begin
+      jobs.push_back('{quiet, k, 1'b1, 1'b0});
+    end
+    for (int n = 0; n < jobs.size(); n++) begin
+      if (jobs[n].first_sweep) begin
+        send_group(390, 3, 60000);
+        drain(2000);
+      end
+      value = model_value(jobs[n].counter);
+      if (value > snap_largest) begin
+        snap_largest = value;
+      end
+      if (!jobs[n].first_sweep && !jobs[n].keep && value[63:60] == 4'h0) begin
+        error($sformatf("testbench: counter %0d holds only %h", jobs[n].counter, value));
+      end
+      snap_quiet(jobs[n].counter, jobs[n].offset, value, jobs[n].first_sweep, jobs[n].keep,
+                 jobs[n].first_sweep ? "rst_n during a read-and-clear" : "rst_n during a read-and-clear above 2^32 bytes");
+      if (jobs[n].first_sweep && snap_first < 0 && snap_pattern[jobs[n].offset] != SNAP_NONE) begin
+        snap_first = jobs[n].offset;
+      end
+      if (n == snap_last) begin
+        if (snap_first < 0) begin
+          error("no core reset met the read-and-clear after its clear");
+          snap_first = snap_last;
+        end
+        for (int k = snap_first; k <= snap_last; k++) begin
+          if (k < snap_first + 4 || k >= snap_last - 1) begin
+            offsets.push_back(k);
+          end
+        end
+        for (int c = 0; c < offsets.size() || c % 3 != 0; c++) begin
+          big.push_back((c % 8) + 8 * (200 + c));
+        end
+        clear_counters(big);
+        snap_build(big);
+        for (int k = snap_first - 3; k < snap_first; k++) begin
+          jobs.push_back('{big[0], k, 1'b0, 1'b1});
+        end
+        foreach (offsets[c]) begin
+          jobs.push_back('{big[c], offsets[c], 1'b0, 1'b0});
+        end
+      end
+    end
+
+    // updates around the read
+    snap_counted = 0;
+    snap_dropped = 0;
+    snap_in_snapshot = 0;
+    for (int k = snap_first - 3; k <= snap_last; k++) begin
+      snap_updates(stirred, 391, k, "rst_n during a read-and-clear with updates around it");
+    end
+
+    $display("reset snapshot: a read-and-clear takes %0d clk cycles; a core reset up to cycle %0d leaves no effect, then %0d cycles hold the result and %0d end OKAY",
+             length, snap_first - 1, snap_pattern.sum() with (int'(item == SNAP_HELD)), snap_pattern.sum() with (int'(item == SNAP_OKAY)));
+    $display("reset snapshot: %0d counters read at up to %h (%0d bytes); with updates around the read, %0d were counted, %0d of them in the value taken by the read, and %0d dropped by the reset",
+             big.size(), snap_largest, snap_largest[63:28], snap_counted, snap_in_snapshot, snap_dropped);
+    $display("reset snapshot: %0d following accesses had their address phase while rst_n was low or in the hclk cycle after", snap_followers);
+  endtask
+
   // case from the reference model
 
   logic [127:0] case_commands[0:4095];
@@ -3163,6 +4036,90 @@ module iocaste_mra_tb;
     case_mode = 1'b0;
   endtask
 
+`ifdef QUEUE_PROBE
+  // Bank queue occupancy
+  // These names are inside the design, so only debug builds define QUEUE_PROBE. The signed-off runs
+  // stay at the ports, because the same runs are repeated on netlists.
+  localparam int QUEUE_SLOTS = mra_pkg::QUEUE_DEPTH;
+  int queue_bound;
+  int queue_peak[8];
+  int queue_peak_lanes[8];
+  int queue_read_slot[8];
+  int queue_read_behind[8];
+  int queue_update_behind[8];
+  logic [QUEUE_SLOTS-1:0] queue_slots_used[8];
+
+  for (genvar b = 0; b < 8; b++) begin : queue_probe
+    logic [QUEUE_SLOTS-1:0] valid;
+    logic [QUEUE_SLOTS-1:0] read;
+    int lanes;
+    int reads;
+
+    assign valid = dut.bank[b].u_bank.u_queue.valid_q;
+    assign read = dut.bank[b].u_bank.u_queue.from_ahb_q & valid;
+
+    always @(posedge clk) begin
+      if (checks_on && rst_n) begin
+        lanes = $countones(valid & ~read);
+        reads = $countones(read);
+        if (lanes > QUEUE_SLOTS - 1 || reads > 1 || lanes + reads > queue_bound) begin
+          error($sformatf("bank %0d queue holds %0d lane entries and %0d reads, at most %0d, 1 and %0d in all allowed", b, lanes,
+                          reads, QUEUE_SLOTS - 1, queue_bound));
+        end
+        if (lanes + reads > queue_peak[b]) begin
+          queue_peak[b] = lanes + reads;
+        end
+        if (lanes > queue_peak_lanes[b]) begin
+          queue_peak_lanes[b] = lanes;
+        end
+        queue_slots_used[b] = queue_slots_used[b] | valid;
+        if (dut.bank[b].u_bank.u_queue.ctr_accept_q) begin
+          for (int i = 0; i < QUEUE_SLOTS; i++) begin
+            if (valid[i] && !read[i] && dut.bank[b].u_bank.u_queue.row_q[i] == dut.bank[b].u_bank.u_queue.read_row_q) begin
+              queue_read_behind[b]++;
+            end
+          end
+        end
+        if (|read) begin
+          for (int p = 0; p < 2; p++) begin
+            if (dut.bank[b].u_bank.u_queue.upd_valid[p]
+                && dut.bank[b].u_bank.u_queue.upd_row[p] == dut.bank[b].u_bank.u_queue.read_row_q) begin
+              queue_update_behind[b]++;
+            end
+          end
+        end
+        for (int i = 0; i < QUEUE_SLOTS; i++) begin
+          if (read[i] && i > queue_read_slot[b]) begin
+            queue_read_slot[b] = i;
+          end
+        end
+      end
+    end
+  end
+
+  initial begin : queue_probe_start
+    if (!$value$plusargs("queue_bound=%d", queue_bound)) begin
+      queue_bound = QUEUE_SLOTS;
+    end
+    for (int b = 0; b < 8; b++) begin
+      queue_peak[b] = 0;
+      queue_peak_lanes[b] = 0;
+      queue_read_slot[b] = -1;
+      queue_read_behind[b] = 0;
+      queue_update_behind[b] = 0;
+      queue_slots_used[b] = '0;
+    end
+  end
+
+  final begin : queue_probe_report
+    for (int b = 0; b < 8; b++) begin
+      $display("QUEUE bank %0d: greatest occupancy %0d of %0d (%0d lane entries), slots used %b, highest read slot %0d, %0d reads behind an update of their row, %0d updates behind a read of their row",
+               b, queue_peak[b], queue_bound, queue_peak_lanes[b], queue_slots_used[b], queue_read_slot[b], queue_read_behind[b],
+               queue_update_behind[b]);
+    end
+  end
+`endif
+
   // start, watchdog and verdict
 
   initial begin : watchdog
@@ -3223,7 +4180,9 @@ module iocaste_mra_tb;
     sticky_join_cycle = -1000;
     sticky_leave_cycle = -1000;
     held_expected = 1'b0;
-    held_unknown = 1'b0;
+    held_unknown = 1'b1;
+    held_taken_ns = -1.0e9;
+    fabric_assert_ns = -1.0e9;
     snapshot_low_known = 1'b0;
     snapshot_high_known = 1'b0;
     snapshot_index_known = 1'b0;
@@ -3246,6 +4205,7 @@ module iocaste_mra_tb;
     ahb_clears_on = 1'b1;
     chunk_next = 0;
     watch_old_lists = 1'b0;
+    watch_tags = 1'b0;
     old_completion_last = 0;
     old_completion_count = 0;
     for (int i = 0; i < GROUPS; i++) begin
@@ -3290,6 +4250,7 @@ module iocaste_mra_tb;
       result_wait[i] = 0;
       result_aborted[i] = 1'b0;
       result_affected[i] = 1'b0;
+      result_in_core_reset[i] = 1'b0;
       result_expected_known[i] = 1'b0;
       result_expected[i] = '0;
       issue_packets[i] = 0;
@@ -3384,10 +4345,13 @@ module iocaste_mra_tb;
       "workload": test_workload();
       "random": test_random();
       "directed": test_directed();
+      "queue_order": test_queue_order();
       "tables": test_tables();
       "reset_core": test_reset_core();
       "reset_fabric": test_reset_fabric();
       "reset_both": test_reset_both();
+      "reset_late_ack": test_reset_late_ack();
+      "reset_snapshot": test_reset_snapshot();
       "cases": test_cases();
       default: bench_fail($sformatf("unknown test %s", test_name));
     endcase
