@@ -160,3 +160,36 @@ Second review
        phase until the reset ends and the transfer is done.
      - ``reset_fabric``: a write in the first cycle after ``hresetn`` rises,
        then read back
+   * - S4
+     - Under full traffic a group write waits for its macro in the core,
+       ``hresetn`` is held low for its minimum length, and the next access
+       starts right after the reset. A late acknowledge of the first
+       operation could complete the second one.
+     - high
+     - The late acknowledge was already handled. The core finishes the
+       abandoned operation but never acknowledges it, and takes the new
+       request only after it has seen the request line low and its own
+       operation done. The counter-read variant, run on the RTL before the
+       S5 change, also lost the count of a read-and-clear cut off by
+       ``hresetn`` behind a backlog. The S5 change covers that.
+     - ``reset_late_ack``: a waiting group write or a counter read behind a
+       full bank queue, cut by ``hresetn`` in every cycle of its wait, then
+       a write or a counter read as ``hresetn`` rises; each second access
+       returns its own result
+   * - S5
+     - A read-and-clear of a large count with ``rst_n`` asserted between
+       the macro's clear and the acknowledge. The acknowledge and
+       SNAPSHOT_HELD were reset, so the access ended in ERROR with the
+       counter cleared and nothing to show where the count went.
+     - high
+     - Fixed after RTL freeze. The clear and the snapshot are made in one
+       pipeline step that no reset stops once begun. SNAPSHOT_HELD is set
+       with the snapshot and cleared only once the master has taken the
+       data, both resets keep it, and an acknowledge already raised is
+       kept until the request falls. The specification (Resets, Counter
+       reads and resets) and the integration notes give the software
+       recovery.
+     - ``reset_snapshot``: ``rst_n`` at minimum length in each cycle of a
+       read-and-clear, counts above 2^32 bytes, then the recovery; nothing
+       lost or counted twice. ``reset_core``, ``reset_both`` and
+       ``reset_fabric`` check SNAPSHOT_HELD both ways

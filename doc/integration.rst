@@ -1,47 +1,176 @@
 Iocaste-MRA integration notes
 =============================
 
-These notes are for the chip team that places Iocaste-MRA between the
-replication stage and the egress queue manager, and for the software that
-drives it. Formats and registers are in *Iocaste-MRA interface
-specification*.
+Iocaste-MRA is one flat hard block, ``iocaste_mra``, placed between the
+replication stage to the north and the egress queue manager to the south.
+These notes give the chip team what it needs to place, power, clock and time
+the block, and the software its start-up and recovery steps. Formats and
+registers are in *Iocaste-MRA interface specification*. Each figure names
+the sign-off run that measured it, and the run records give the details.
 
-Placement in the chip
----------------------
+Outline
+-------
 
-The block is tall and narrow. The replication stage feeds descriptors on the
-north edge, and completions leave on the south edge toward the egress queue
-manager. The membership stream comes in on the east edge, and AHB-Lite,
-clocks and resets on the west edge at mid-height. Supply pins are on M9, and
-the block's signals use M1 to M7 only, so the chip may route over it on M8
-and M9 where its own straps leave room.
+The die is 81.486 by 407.430 um (33,200 um2) with its origin at the lower
+left corner, and the core is inset by 0.324 um on the left and right and
+1.620 um at the bottom and top. The outline was fixed at RTL freeze from the
+synthesized area with scan and the 24 macros at 52% starting utilization and
+a 5:1 aspect (*Iocaste-MRA plan*, Floorplan). The abstract blocks M1 to M9
+over the whole block apart from its pins, so the chip routes around it.
 
-The block's static IR drop is 0.72% at the workload's 55.6 mW, fed at its
-two M9 supply pins. The drop of the chip's grid down to those pins adds to
-it, so the chip's share of the 3% budget is what remains.
+Pins
+----
 
-Every input and output is registered close to its pin, with the budgets of
-the specification (descriptor 400 ps, completion and membership 500 ps,
-AHB-Lite 1.1 ns of each clock's period, counted from the mean clock arrival
-at the block's registers).
+.. list-table::
+   :header-rows: 1
 
-Power-up sequence
------------------
+   * - interface
+     - edge
+     - layers
+     - span along the edge (um)
+   * - ``desc_*`` (66 pins)
+     - north
+     - M5, M7
+     - 0.8 to 80.7
+   * - ``cmpl_*`` (66 pins)
+     - south
+     - M5, M7
+     - 16.0 to 33.6
+   * - ``scan_*`` and ``scan_en`` (25 pins)
+     - south
+     - M5, M7
+     - 0.8 to 80.7, beside the completion pins
+   * - ``memb_*`` (34 pins)
+     - east
+     - M6
+     - 1.0 to 406.3
+   * - ``ahb_*`` (101 pins)
+     - west
+     - M6
+     - 143.8 to 263.7
+   * - ``clk``, ``rst_n``, ``hclk``, ``hresetn``
+     - west
+     - M6
+     - 199.8, 207.4, 207.6, 207.5
+   * - ``VDD``, ``VSS``
+     - over the block
+     - M9
+     - four straps each, the block's full height
 
-The memories come up with random contents, and no reset clears them.
-Software must initialize everything it relies on before traffic starts.
+The pin placer orders the pins within each span by their connections. The
+LEF abstract gives every pin's exact place, and the chip's routing should
+take it from there.
 
-#. Hold ``rst_n`` low for at least 8 ``clk`` cycles and 3 ``hclk`` cycles,
-   and ``hresetn`` low for at least 3 ``hclk`` cycles, with both clocks
-   running. Release them in any order.
+Power
+-----
+
+Rails run on M1 and M2. Straps run on M5 and M6 at a 5.4 um pitch, on M7 at
+10 um, and on M8 and M9 at 20 um (1.6 um wide). The macros' M4 supply pins
+join the M5 straps. ``VDD`` and ``VSS`` are the block's M9 straps, 1.6 um
+wide and 20 um apart, ``VDD`` at x = 7.1, 27.1, 47.1 and 67.1 um and ``VSS``
+2.6 um west of each. The static drop was analysed with the grid fed along
+the whole length of these straps. In run r05 it was 0.73% (5.1 mV) at
+56.2 mW on the workload, of the 3% allowed per rail. The chip's grid adds its
+own drop down to the straps, so its share of the budget is what remains,
+about 2.2%, and it should reach each strap at several points along the
+block's height.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - entry
+     - period
+     - mean arrival at the registers, SS / TT / FF
+     - skew (SS)
+   * - ``clk``
+     - west edge, y = 199.8 um, M6
+     - 1.0 ns
+     - 243 / 179 / 143 ps
+     - 18 ps
+   * - ``hclk``
+     - west edge, y = 207.6 um, M6
+     - 2.5 ns
+     - 92 / 68 / 54 ps
+     - 2 ps
+
+The arrivals and the ``clk`` skew are sign-off's figures of run r05, and the
+``hclk`` skew is the layout flow's last report.
+
+The two clocks are asynchronous. The chip's clock tree should balance
+``clk`` at the block's pin against the arrivals above, since the port
+budgets below are counted from the mean clock arrival at the block's
+registers. Clock nets inside the block above the leaf level use M5 to M7 only,
+apart from pin access. ``make clock-layers`` lists every clock net with its
+layers and wire lengths.
+
+Port budgets
+------------
+
+Each budget is the share of the clock period left to the chip outside the
+block, counted from the mean clock arrival at the block's registers, at SS
+with the aged derate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - input delay (max)
+     - output delay (max)
+   * - ``desc_*``
+     - ``clk``
+     - 400 ps
+     - 400 ps
+   * - ``cmpl_*``
+     - ``clk``
+     - 500 ps
+     - 500 ps
+   * - ``memb_*``
+     - ``clk``
+     - 500 ps
+     - 500 ps
+   * - ``ahb_*``
+     - ``hclk``
+     - 1.1 ns
+     - 1.1 ns
+   * - ``scan_*``
+     - ``clk``, chain 11 ``hclk``
+     - 200 ps
+     - 200 ps
+
+The minimum delay is 0 on every port, and the block's inputs are timed
+with a BUFx4 driver and 4 fF on every output. ``rst_n`` and ``hresetn`` are
+asynchronous and enter two-flop synchronizers. Their wire to the first stage
+is bounded to one ``clk`` period.
+
+Resets and start-up
+-------------------
+
+Hold ``rst_n`` low for at least 8 ``clk`` cycles and 3 ``hclk`` cycles, and
+``hresetn`` low for at least 3 ``hclk`` cycles, with both clocks running.
+They may be released in any order and may each come alone later, in any
+cycle. The memories come up with random contents, and no reset clears them,
+so software initializes everything it relies on before traffic starts:
+
 #. Write every group entry. Unused groups get 0, which marks them invalid.
 #. Write the chunks that the valid groups use, words 0 to 3 of each chunk in
    that order.
 #. Read every counter once through its read-and-clear alias (``CLEAR_LOW``).
    This zeroes it.
 #. Write every membership word with 0.
-#. Write 1 to STATUS bits 1 to 3 to clear them.
+#. Write 1 to STATUS bits 1 to 3 to clear them. SNAPSHOT_HELD has no reset,
+   so it is undefined until this write.
 #. Start descriptor and membership traffic.
+
+A core reset drops descriptors, walks, queued updates and membership updates
+that are in flight. A completion leaves once its updates are queued at their
+banks, so updates of descriptors completed in the last ``QUEUE_DEPTH`` + 3
+cycles before the reset may be lost too. Counters, tables and membership
+counts are kept.
 
 Changing a list under traffic
 -----------------------------
@@ -54,9 +183,7 @@ under traffic in only two ways.
   word when its word 3 is written.
 - Build a new list in unused chunks and switch the group entry to it with
   one write. Then poll STATUS until GROUP_PENDING reads 0 before reusing any
-  chunk of the old list. GROUP_PENDING covers every descriptor whose group
-  entry was read before the write, including those still waiting for a walk
-  slot, so no walk can still follow the old list once it is 0.
+  chunk of the old list.
 
 Removing a group works the same way: write its entry with the valid bit
 clear, and wait for GROUP_PENDING before reusing its chunks.
@@ -65,32 +192,94 @@ Reading counters
 ----------------
 
 Read the low word and then the high word of one counter. The low-word read
-takes the snapshot (and clears the counter in the read-and-clear alias); the
-high-word read returns the rest of that snapshot. A second master that reads
-counters must not interleave with the first, since there is one snapshot.
-
-Every update of a descriptor whose completion has been seen is included in a
-later counter read. A read-and-clear never loses an update or counts one
-twice: an update is in the snapshot or in the counter afterwards.
+takes the snapshot (and clears the counter in the read-and-clear alias), and
+the high-word read returns the rest of that snapshot. There is one snapshot,
+so a second master must not interleave its counter reads with the first.
+Every update of a descriptor whose completion has been seen is in a later
+counter read, and a read-and-clear never loses an update or counts one
+twice.
 
 The packet count wraps at 2^28 and the byte count at 2^36. At 1.6 Tb/s of
 1,500-byte packets a byte count wraps after about 0.3 s on a single hot
-counter, so software should read-and-clear hot counters well within that.
+counter, so software should read and clear hot counters well within that.
 
-Resets
-------
+A read-and-clear cut off by a reset is recovered from the snapshot. When a
+counter read ends in ERROR, or software restarts after ``hresetn``, it reads
+STATUS.
 
-Each reset may come alone, in any cycle, at its minimum length or longer.
+- SNAPSHOT_HELD set: the read took effect. SNAPSHOT_INDEX names the counter
+  (bit 16 set for a read-and-clear), and SNAPSHOT_LOW and SNAPSHOT_HIGH hold
+  its value at the read. Add that value to the totals, then write 1 to
+  SNAPSHOT_HELD.
+- SNAPSHOT_HELD clear: the read had no effect. Repeat it.
 
-- A core reset (``rst_n``) drops descriptors, walks, queued updates and
-  membership updates that are in flight. A completion leaves once its
-  updates are queued at their banks, not once they are written, so updates
-  of descriptors completed in the last ``QUEUE_DEPTH`` + 3 cycles before the
-  reset may be lost too. After a core reset, software should treat the
-  counters as uncertain by those descriptors. The AHB-Lite slave answers
-  with ERROR while the core is in reset.
-- A fabric reset (``hresetn``) ends the AHB-Lite transfer in progress. The
-  core finishes an operation it had started. If that was a counter read, the
-  result is kept and STATUS.SNAPSHOT_HELD is set, so software can read
-  SNAPSHOT_LOW, SNAPSHOT_HIGH and SNAPSHOT_INDEX after the reset and keep
-  the counts of a read-and-clear.
+A held result must be taken before the next counter read, which overwrites
+the snapshot. A read that ends with OKAY leaves SNAPSHOT_HELD clear.
+
+Scan
+----
+
+Every flop is a scan flop in one of twelve chains. Chains 0 to 10 hold the
+``clk`` flops (853 or 854 each) and chain 11 the 115 ``hclk`` flops. Chain
+``n`` runs from ``scan_in[n]`` to ``scan_out[n]``. ASAP7's scan flop has only
+an inverted output, so a chain of odd length inverts. Seven chains do, and
+the scan shift check lists which. In ``shift`` mode ``scan_en`` is 1 and both
+clocks run at 100 MHz, and clock gates pass the clock through their test
+enable. ``scan_en`` is 0 in ``func`` mode.
+
+Hand-off views
+--------------
+
+``make handoff`` builds every view from a clean checkout, after the layout
+(``make final``). The files are in ``build/handoff``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
+     - rests on
+   * - GDS
+     - ``iocaste_mra.gds``
+     - the routed layout merged with the kit's cell layouts; the macros are
+       the kit's abstract views
+   * - LEF abstract
+     - ``iocaste_mra.lef``
+     - the routed layout, with M1 to M7 blocked
+   * - Liberty, SS, TT and FF
+     - ``iocaste_mra_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - the routed netlist with its extracted parasitics, one session per
+       corner; arcs through the macros are estimates, because the macros
+       have typical views only
+   * - netlist
+     - ``iocaste_mra.v``
+     - the routed layout, with scan
+   * - SPEF
+     - ``iocaste_mra.spef``
+     - the router's extraction of the final layout
+   * - SDC, ``func`` and ``shift``
+     - ``iocaste_mra_func.sdc``, ``iocaste_mra_shift.sdc``
+     - the project's constraints for each mode
+   * - aged timing reports
+     - ``build/reports/timing``
+     - ``make timing-reports``, also run by ``make signoff``
+   * - clock-net layer listing
+     - ``build/reports/clock_layers.txt``
+     - ``make clock-layers``
+
+The Liberty views leave out the bounded paths between ``clk`` and ``hclk``
+(the handshake and reset crossings). They stay inside the block and are
+timed by the block's own sign-off.
+
+What the checks did not cover
+-----------------------------
+
+- The macros have typical timing views only. Timing through them carries a
+  10% derate on top of the block's derates and is an estimate, and so are
+  the Liberty views' arcs through them.
+- The block was signed off alone. Hold inside the block can read a few ps
+  worse in the chip's flat timing, and the chip should check it there.
+- Six mutants of the bank queue's logic survive the testbench. Their reasons
+  are in the run records.
+- The order of an update against a queued counter read is checked at the
+  ports only through totals.

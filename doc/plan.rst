@@ -149,6 +149,14 @@ of this arrangement gives 4.0 updates per cycle at 8 entries (7 credits) and
 the cell count after the first synthesis, and never below 12. The bench's
 ``workload`` run measures the figure.
 
+A queue holds at most ``QUEUE_DEPTH`` - 1 lane entries, one per credit, and
+one counter read. In practice a hot macro's backlog stays far lower, because
+its pipeline takes an entry every cycle and a credit comes back six cycles
+after it is spent. The bench's runs reach at most 6 lane entries and 7
+entries in all, so slot 7 is never filled and a read never reaches slot 6.
+The own check ``check-queue-bound`` runs every bench run with an assertion
+of the bound of 11 lane entries and one read.
+
 Size
 ----
 
@@ -285,7 +293,11 @@ RTL freeze
 ~~~~~~~~~~
 
 The RTL is frozen from the first routed layout on. Later changes need a
-reason from a report, a review or a failing test. The outline is fixed from
+reason from a report, a review or a failing test. One change has come since:
+second-review case S5 (a core reset between a read-and-clear's clear and its
+acknowledge lost the count) changed the AHB-Lite core, so that the snapshot
+and SNAPSHOT_HELD survive a core reset. It added 10 flops and left the outline
+as it was. The outline is fixed from
 the measured areas at that point: 9,410 um2 of macros and the synthesized
 cells with scan, at 52% starting utilization and a 5:1 aspect.
 
