@@ -412,7 +412,8 @@ has seen the core leave reset, at most about 5 ``hclk`` cycles. After
 cycles after the rise, and a counter low-word read, which passes its bank's
 queue, 9 to 13. An operation that the core was still finishing when the
 reset came, or a table macro that the walker holds (up to 16 ``clk``
-cycles), comes on top of that. ``desc_ready`` rises one cycle after the
+cycles), comes on top of that, with up to one more ``hclk`` cycle for the
+handshake. ``desc_ready`` rises one cycle after the
 core's reset ends and ``memb_ready`` within 4 cycles.
 
 Counter reads and resets
