@@ -9,9 +9,9 @@ MACRO_MODELS := $(wildcard tb/macros/*.sv)
 SIM_LIBRARIES := $(CELL_MODELS) $(MACRO_MODELS)
 RUN_CHECK := python3 scripts/sim/run_check.py
 
-.PHONY: check-sim check-scan check-reset-x check-reset-x-netlist check-latency check-sim-cases clean-checks
+.PHONY: check-sim check-scan check-reset-x check-reset-x-netlist check-latency check-queue-bound check-sim-cases clean-checks
 
-check-sim: check-scan check-reset-x check-reset-x-netlist check-latency
+check-sim: check-scan check-reset-x check-reset-x-netlist check-latency check-queue-bound
 
 # cell models in every threshold flavour
 $(CELL_MODELS): scripts/sim/cell_models.py
@@ -26,6 +26,7 @@ scan_shift = $(call sim_gates_command,scan_shift_tb,$(1) tests/sim/scan_shift_tb
 reset_x_rtl = $(call sim_command,reset_x_tb,$(1) tests/sim/reset_x_tb.sv,$(SIM_LIBRARIES))
 reset_x_netlist = $(call sim_gates_command,reset_x_tb,$(1) tests/sim/reset_x_tb.sv,$(SIM_LIBRARIES))
 latency = $(call sim_command,latency_tb,$(1) tests/sim/latency_tb.sv,$(SIM_LIBRARIES))
+queue_bound = $(call sim_command,$(BENCH_TOP),+define+QUEUE_PROBE $(DESIGN_FILES) $(BENCH_SOURCES),$(SIM_LIBRARIES),$(1))
 
 # scan shift through every chain of the netlist
 check-scan: $(CELL_MODELS)
@@ -49,6 +50,33 @@ check-reset-x-netlist: $(CELL_MODELS)
 check-latency: $(CELL_MODELS)
 	@$(RUN_CHECK) --name $@ --log $(CHECKS_DIR)/latency/rtl.log --pass 'LATENCY PASS' \
 	  -- $(call latency,$(DESIGN_FILES))
+
+# bank queue occupancy on every run of the bench, with its queue probe built in
+# The probe reaches inside the design, so the signed-off bench, which also runs on netlists, leaves it out.
+QUEUE_DIR := $(CHECKS_DIR)/queue_bound
+bench_setting = $(shell python3 -c 'import json; value = json.load(open("design.json"))["bench"]["$(1)"]; \
+  print(value if isinstance(value, str) else " ".join(value))')
+BENCH_TOP = $(call bench_setting,top)
+BENCH_SOURCES = $(filter-out $(MACRO_MODELS),$(call bench_setting,files))
+bench_runs = python3 -c 'import json, pathlib; \
+  runs = json.load(open("design.json"))["bench"]["plusargs"]; \
+  names = [run.replace("+", "").replace(" ", ",") for run in runs]; \
+  [pathlib.Path("$(1)", name + ".f").write_text("\n".join(run.split()) + "\n") for name, run in zip(names, runs)]; \
+  print(*names)'
+
+check-queue-bound: $(CELL_MODELS)
+	@test -n "$(BENCH_TOP)" -a -n "$(BENCH_SOURCES)" || { echo "$@: design.json names no bench"; exit 1; }
+	@rm -rf $(QUEUE_DIR) && mkdir -p $(QUEUE_DIR)
+	@runs=$$($(call bench_runs,$(QUEUE_DIR))) && test -n "$$runs" || { echo "$@: no bench runs in design.json"; exit 1; }; \
+	failed=""; \
+	for run in $$runs; do \
+	  $(RUN_CHECK) --name "$@ $$run" --log $(QUEUE_DIR)/$$run.log --pass 'BENCH PASS' \
+	    -- $(call queue_bound,$(QUEUE_DIR)/$$run.f) || { failed="$$failed $$run"; continue; }; \
+	  peak=$$(grep -m 1 '^QUEUE greatest occupancy' $(QUEUE_DIR)/$$run.log) && echo "  $$peak" \
+	    || { echo "$@ $$run: no queue report"; failed="$$failed $$run"; }; \
+	done; \
+	test -z "$$failed" || { echo "$@: FAIL in$$failed"; exit 1; }; \
+	echo "$@: QUEUE PASS, every bench run kept its bank queues within bounds"
 
 # bad inputs, each of which its check must fail
 # Netlist cases reconnect one pin of a traced chain. RTL cases patch a copy of the design files.
@@ -75,7 +103,11 @@ check-sim-cases: $(CELL_MODELS)
 	@echo "rtl case lanes_relay_stages: three more register stages on the update lanes"
 	@$(RUN_CHECK) --name check-latency --log $(CASES_DIR)/lanes_relay_stages/rtl.log --pass 'LATENCY PASS' --expect-fail 'LATENCY FAIL' \
 	  -- $(call latency,$(call case_files,lanes_relay_stages))
-	@echo "check-sim-cases: CASES PASS: scan_enable_open, chain_open, cmpl_valid_no_reset and lanes_relay_stages each failed its check"
+	@mkdir -p $(CASES_DIR)/queue_bound_six
+	@echo "bench case queue_bound_six: a bank queue bound of 6, below the 7 entries that queue_order reaches"
+	@$(RUN_CHECK) --name check-queue-bound --log $(CASES_DIR)/queue_bound_six/bench.log --pass 'BENCH PASS' --expect-fail 'QUEUE FAIL' \
+	  -- $(call queue_bound,tests/cases/sim/queue_bound_six.f)
+	@echo "check-sim-cases: CASES PASS: scan_enable_open, chain_open, cmpl_valid_no_reset, lanes_relay_stages and queue_bound_six each failed its check"
 
 clean-checks:
 	rm -rf $(CHECKS_DIR)

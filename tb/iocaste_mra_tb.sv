@@ -2985,9 +2985,29 @@ module iocaste_mra_tb;
     clear_counters('{reset_counter});
   endtask
 
+  // completion after hresetn rises
+  // An access presented at the rise completes 9 to 12 hclk cycles later with the core idle, a counter
+  // low-word read 9 to 13. A first access cut off by the reset may still run in the core and comes on
+  // top, for at most what it had left of its time alone when hresetn fell.
+  function automatic real rise_bound_edges(bit counter_read, int first, int length, int offset);
+    real bound;
+    bound = counter_read ? 13.0 : 12.0;
+    if ((result_aborted[first % SLOTS] || result_response[first % SLOTS] != OKAY) && offset < length) begin
+      bound += $ceil(real'(length - offset) * clk_period_ns / HCLK_PERIOD_NS);
+    end
+    return bound;
+  endfunction
+
+  // The walker may hold a table macro for 16 clk cycles, and the handshake adds up to one hclk cycle,
+  // as for any table access.
+  function automatic real held_macro_edges();
+    return $ceil(16.0 * clk_period_ns / HCLK_PERIOD_NS) + 1.0;
+  endfunction
+
   // first access after a reset
   task automatic first_access_write(input int id, input logic [31:0] old_value, input logic [31:0] new_value, input bit must_okay,
-                                    input string what);
+                                    input real bound_edges, input string what);
+    real rise_edges;
     logic [31:0] data;
     ahb_wait(id);
     group_known[62] = 1'b0;
@@ -3001,10 +3021,10 @@ module iocaste_mra_tb;
     if (must_okay && result_response[id % SLOTS] != OKAY) begin
       error($sformatf("%s: a transfer whose address phase came while the fabric side left reset ended in ERROR", what));
     end
-    if (must_okay && (result_finish_ns[id % SLOTS] - fabric_release_ns > 12.1 * HCLK_PERIOD_NS
-                      || result_finish_ns[id % SLOTS] - fabric_release_ns < 8.9 * HCLK_PERIOD_NS)) begin
-      error($sformatf("%s: the first transfer after hresetn rose completed %0.1f hclk cycles after the rise, not 9 to 12", what,
-                      (result_finish_ns[id % SLOTS] - fabric_release_ns) / HCLK_PERIOD_NS));
+    rise_edges = (result_finish_ns[id % SLOTS] - fabric_release_ns) / HCLK_PERIOD_NS;
+    if (must_okay && (rise_edges > bound_edges + 0.1 || rise_edges < 8.9)) begin
+      error($sformatf("%s: the first transfer after hresetn rose completed %0.1f hclk cycles after the rise, not 9 to %0.0f", what,
+                      rise_edges, bound_edges));
     end
     write_word(GROUP_BASE + 20'(4 * 62), new_value);
   endtask
@@ -3085,7 +3105,8 @@ module iocaste_mra_tb;
 
       ahb_wait(id);
       check_cleared_counter(initial_value, id, $sformatf("%s at cycle %0d", what, k));
-      first_access_write(first, old_value, new_value, fabric && !core, $sformatf("%s at cycle %0d", what, k));
+      first_access_write(first, old_value, new_value, fabric && !core, rise_bound_edges(1'b0, id, length, k),
+                         $sformatf("%s at cycle %0d", what, k));
       drain(2000);
       if (core) begin
         read_membership('{reset_member_entry / 4}, 1'b1);
@@ -3363,9 +3384,14 @@ module iocaste_mra_tb;
     logic [31:0] old_value;
     bit started;
     real rise_edges;
-    int idle_checked;
-    int idle_late;
-    real idle_late_edges;
+    real bound_edges;
+    bit first_done;
+    int late_count;
+    real late_edges;
+    real late_bound;
+    real idle_edges_max;
+    real held_edges_max;
+    real finishing_edges_max;
 
     // length of the first access alone
     if (counter_first) begin
@@ -3385,9 +3411,12 @@ module iocaste_mra_tb;
     end
 
     okay_first = 0;
-    idle_checked = 0;
-    idle_late = 0;
-    idle_late_edges = 0.0;
+    late_count = 0;
+    late_edges = 0.0;
+    late_bound = 0.0;
+    idle_edges_max = 0.0;
+    held_edges_max = 0.0;
+    finishing_edges_max = 0.0;
     for (int k = 0; k <= length + 4; k++) begin
       if (counter_first && !read_second) begin
         late_refill();
@@ -3438,17 +3467,25 @@ module iocaste_mra_tb;
         late_rise_edges_max = int'($ceil(rise_edges - 0.01));
       end
 
-      // The 12-cycle bound holds for an idle core and a macro that the walker leaves free. While a
-      // first operation cut off by hresetn still runs, the core finishes it first.
-      if (!result_aborted[first % SLOTS] && result_response[first % SLOTS] == OKAY) begin
+      // Group 310 shares its macro with the walker's traffic, group 62 has a macro of its own.
+      first_done = !result_aborted[first % SLOTS] && result_response[first % SLOTS] == OKAY;
+      bound_edges = rise_bound_edges(read_second, first, length, k);
+      if (same_group && !read_second) begin
+        bound_edges += held_macro_edges();
+      end
+      if (rise_edges > bound_edges + 0.1) begin
+        late_count++;
+        late_edges = rise_edges;
+        late_bound = bound_edges;
+      end
+      if (!first_done) begin
+        finishing_edges_max = rise_edges > finishing_edges_max ? rise_edges : finishing_edges_max;
+      end else if (same_group && !read_second) begin
         okay_first++;
-        if (!(same_group && !read_second)) begin
-          idle_checked++;
-          if (rise_edges > 12.1) begin
-            idle_late++;
-            idle_late_edges = rise_edges;
-          end
-        end
+        held_edges_max = rise_edges > held_edges_max ? rise_edges : held_edges_max;
+      end else begin
+        okay_first++;
+        idle_edges_max = rise_edges > idle_edges_max ? rise_edges : idle_edges_max;
       end
 
       // The first access finished in the core. Two hclk cycles after its address phase its request has
@@ -3513,12 +3550,14 @@ module iocaste_mra_tb;
     end
     desc_generate = 1'b0;
     drain(5000);
-    if (idle_late > 0) begin
-      error($sformatf("%s: with the core idle at the rise, the access presented as hresetn rose completed %0.1f hclk cycles after the rise in %0d of %0d offsets, not 9 to 12",
-                      what, idle_late_edges, idle_late, idle_checked));
+    if (late_count > 0) begin
+      error($sformatf("%s: the access presented as hresetn rose completed late in %0d of %0d offsets, last %0.1f hclk cycles after the rise where %0.0f are allowed",
+                      what, late_count, length + 5, late_edges, late_bound));
     end
     $display("%s: the first access alone takes %0d clk cycles, %0d offsets, it ended OKAY before the reset in %0d", what, length,
              length + 5, okay_first);
+    $display("%s: the access presented as hresetn rose completed up to %0.1f hclk cycles after the rise with the core idle, %0.1f on a held macro and %0.1f while the core finished the first access",
+             what, idle_edges_max, held_edges_max, finishing_edges_max);
   endtask
 
   function automatic void check_late_word(string what, int k, string name, logic [31:0] seen, logic [31:0] expected);
@@ -4047,6 +4086,7 @@ module iocaste_mra_tb;
   int queue_read_slot[8];
   int queue_read_behind[8];
   int queue_update_behind[8];
+  int queue_overflows;
   logic [QUEUE_SLOTS-1:0] queue_slots_used[8];
 
   for (genvar b = 0; b < 8; b++) begin : queue_probe
@@ -4065,6 +4105,7 @@ module iocaste_mra_tb;
         if (lanes > QUEUE_SLOTS - 1 || reads > 1 || lanes + reads > queue_bound) begin
           error($sformatf("bank %0d queue holds %0d lane entries and %0d reads, at most %0d, 1 and %0d in all allowed", b, lanes,
                           reads, QUEUE_SLOTS - 1, queue_bound));
+          queue_overflows++;
         end
         if (lanes + reads > queue_peak[b]) begin
           queue_peak[b] = lanes + reads;
@@ -4101,6 +4142,7 @@ module iocaste_mra_tb;
     if (!$value$plusargs("queue_bound=%d", queue_bound)) begin
       queue_bound = QUEUE_SLOTS;
     end
+    queue_overflows = 0;
     for (int b = 0; b < 8; b++) begin
       queue_peak[b] = 0;
       queue_peak_lanes[b] = 0;
@@ -4112,10 +4154,21 @@ module iocaste_mra_tb;
   end
 
   final begin : queue_probe_report
+    int peak_bank;
+    peak_bank = 0;
     for (int b = 0; b < 8; b++) begin
+      if (queue_peak[b] > queue_peak[peak_bank]) begin
+        peak_bank = b;
+      end
       $display("QUEUE bank %0d: greatest occupancy %0d of %0d (%0d lane entries), slots used %b, highest read slot %0d, %0d reads behind an update of their row, %0d updates behind a read of their row",
                b, queue_peak[b], queue_bound, queue_peak_lanes[b], queue_slots_used[b], queue_read_slot[b], queue_read_behind[b],
                queue_update_behind[b]);
+    end
+    $display("QUEUE greatest occupancy %0d of %0d in bank %0d", queue_peak[peak_bank], queue_bound, peak_bank);
+
+    // A broken bound also ends the run with an error status, which the bench's own verdict does not.
+    if (queue_overflows > 0) begin
+      $error("QUEUE FAIL: the bound of %0d was broken in %0d bank cycles", queue_bound, queue_overflows);
     end
   end
 `endif

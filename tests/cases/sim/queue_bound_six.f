@@ -1,0 +1,2 @@
++test=queue_order
++queue_bound=6
