@@ -220,10 +220,11 @@ Scan
 ----
 
 Every flop is a scan flop in one of twelve chains. Chains 0 to 10 hold the
-``clk`` flops (853 or 854 each) and chain 11 the 115 ``hclk`` flops. Chain
-``n`` runs from ``scan_in[n]`` to ``scan_out[n]``. ASAP7's scan flop has only
-an inverted output, so a chain of odd length inverts. Seven chains do, and
-the scan shift check lists which. In ``shift`` mode ``scan_en`` is 1 and both
+``clk`` flops (854 or 855 each, run r05) and chain 11 the 115 ``hclk``
+flops. Chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``. ASAP7's scan
+flop has only an inverted output, so a chain of odd length inverts. In r05
+chains 2, 5, 8, 10 and 11 do, and the scan shift check lists them for each
+layout. In ``shift`` mode ``scan_en`` is 1 and both
 clocks run at 100 MHz, and clock gates pass the clock through their test
 enable. ``scan_en`` is 0 in ``func`` mode.
 
@@ -281,5 +282,10 @@ What the checks did not cover
   worse in the chip's flat timing, and the chip should check it there.
 - Six mutants of the bank queue's logic survive the testbench. Their reasons
   are in the run records.
+- The bank queues' occupancy is asserted on the RTL only, in the own check
+  ``check-queue-bound``.
+- Sign-off's DRC runs the kit's deck on a sample of the die's windows, and
+  ASAP7 has no LVS deck, so LVS traces the metal and vias to the cells' pins
+  without extracting devices.
 - The order of an update against a queued counter read is checked at the
   ports only through totals.

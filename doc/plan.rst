@@ -310,10 +310,10 @@ cells with scan, at 52% starting utilization and a 5:1 aspect.
      - 81.486 x 407.430 um, 33,200 um2
    * - core
      - 80.838 x 404.190 um, 32,674 um2
-   * - utilization at the floorplan, taps included
-     - 52.4%
-   * - utilization of the routed block
-     - 58.9%
+   * - utilization at the floorplan, taps included (r05)
+     - 52.5%
+   * - utilization of the routed block (r05)
+     - 59.0%
 
 Clock tree and power grid
 -------------------------

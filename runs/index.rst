@@ -58,3 +58,43 @@ each run that decided something.
      - 0
      - 58,664 + 5,067 taps (9,703)
      - ``r04_signoff_pass.rst``
+   * - r05a S5 RTL
+     - ``287ae97``
+     - final layout
+     - +4.7 (flow)
+     - 0
+     - +4.2 (flow)
+     - 0
+     - 0
+     - 64,162 + 5,067 taps (9,644)
+     - ``r05_closure.rst``
+   * - r05b few-cell repair
+     - ``287ae97``, repair option by hand
+     - final layout
+     - +6.4 (flow)
+     - 0
+     - +6.7 (flow)
+     - 0
+     - 0
+     - 58,833 + 5,067 taps (9,717)
+     - ``r05_closure.rst``
+   * - r05c sizing-only repair
+     - ``287ae97``, move list by hand
+     - final layout
+     - +6.2 (flow)
+     - 0
+     - +7.1 (flow)
+     - 0
+     - 0
+     - 58,709 + 5,067 taps (9,733)
+     - ``r05_closure.rst``
+   * - r05 sign-off
+     - ``d76e32d``
+     - signoff, SIGNOFF PASS
+     - +11.9
+     - 0
+     - +7.2
+     - 0
+     - 0
+     - 58,709 + 5,067 taps (9,733)
+     - ``r05_closure.rst``
