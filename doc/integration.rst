@@ -35,7 +35,7 @@ Pins
    * - ``cmpl_*`` (66 pins)
      - south
      - M5, M7
-     - 16.0 to 33.6
+     - 14.0 to 29.8
    * - ``scan_*`` and ``scan_en`` (25 pins)
      - south
      - M5, M7
@@ -57,9 +57,9 @@ Pins
      - M9
      - four straps each, the block's full height
 
-The pin placer orders the pins within each span by their connections. The
-LEF abstract gives every pin's exact place, and the chip's routing should
-take it from there.
+The spans are those of run r05. The pin placer orders the pins within each
+edge's region by their connections, so the order can change with a new
+layout. The LEF abstract gives every pin's exact place.
 
 Power
 -----
