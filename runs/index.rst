@@ -98,3 +98,13 @@ each run that decided something.
      - 0
      - 58,709 + 5,067 taps (9,733)
      - ``r05_closure.rst``
+   * - r06 release 1.0
+     - ``42ce395``
+     - signoff --release, SIGNOFF PASS
+     - +11.9
+     - 0
+     - +7.2
+     - 0
+     - 0
+     - 58,709 + 5,067 taps (9,733)
+     - ``r06_release.rst``
