@@ -131,6 +131,7 @@ module iocaste_mra
   mra_desc_in u_desc_in (
     .clk          (clk),
     .rst          (core_rst),
+    .scan_en      (scan_en),
     .desc_valid   (desc_valid),
     .desc_data    (desc_data),
     .desc_ready   (desc_ready),
@@ -191,6 +192,7 @@ module iocaste_mra
   mra_lanes u_lanes (
     .clk          (clk),
     .rst          (core_rst),
+    .scan_en      (scan_en),
     .lane_valid   (lane_valid),
     .lane_index   (lane_index),
     .lane_length  (lane_length),
@@ -225,6 +227,7 @@ module iocaste_mra
   mra_cmpl_out u_cmpl_out (
     .clk          (clk),
     .rst          (core_rst),
+    .scan_en      (scan_en),
     .in_valid     (cpl_valid),
     .in_data      (cpl_data),
     .credit       (cpl_credit),
@@ -253,6 +256,7 @@ module iocaste_mra
   mra_ahb u_ahb (
     .clk           (clk),
     .core_rst      (core_rst),
+    .scan_en       (scan_en),
     .hclk          (hclk),
     .fabric_rst    (fabric_rst),
     .ahb_hsel      (ahb_hsel),

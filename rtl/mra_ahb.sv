@@ -12,6 +12,7 @@ module mra_ahb
   input  logic                                core_rst,
   input  logic                                hclk,
   input  logic                                fabric_rst,
+  input  logic                                scan_en,
 
   // AHB-Lite
   input  logic                                ahb_hsel,
@@ -117,6 +118,7 @@ module mra_ahb
   mra_ahb_fabric u_fabric (
     .hclk           (hclk),
     .fabric_rst     (fabric_rst),
+    .scan_en        (scan_en),
     .ahb_hsel       (ahb_hsel),
     .ahb_haddr      (ahb_haddr),
     .ahb_htrans     (ahb_htrans),
@@ -142,6 +144,7 @@ module mra_ahb
   mra_ahb_core u_core (
     .clk              (clk),
     .core_rst         (core_rst),
+    .scan_en          (scan_en),
     .fabric_reset_sync (fabric_reset_sync),
     .core_echo_sync   (core_echo_sync),
     .core_reset_state (core_reset_state),

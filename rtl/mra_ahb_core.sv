@@ -15,6 +15,7 @@ module mra_ahb_core
 (
   input  logic                                clk,
   input  logic                                core_rst,
+  input  logic                                scan_en,
 
   // reset states, ours held until the fabric echoes it
   input  logic                                fabric_reset_sync,

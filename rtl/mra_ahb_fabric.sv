@@ -11,6 +11,7 @@
 module mra_ahb_fabric (
   input  logic        hclk,
   input  logic        fabric_rst,
+  input  logic        scan_en,
 
   // AHB-Lite
   input  logic        ahb_hsel,

@@ -9,6 +9,7 @@ module mra_cmpl_out
 (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
 
   input  logic        in_valid,
   input  logic [63:0] in_data,

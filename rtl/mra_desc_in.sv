@@ -4,6 +4,7 @@ module mra_desc_in
 (
   input  logic                   clk,
   input  logic                   rst,
+  input  logic                   scan_en,
 
   input  logic                   desc_valid,
   /* verilator lint_off UNUSEDSIGNAL */

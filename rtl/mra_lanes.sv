@@ -9,6 +9,7 @@ module mra_lanes
 (
   input  logic                                         clk,
   input  logic                                         rst,
+  input  logic                                         scan_en,
 
   input  logic [COPIES_PER_CHUNK-1:0]                  lane_valid,
   input  logic [COPIES_PER_CHUNK-1:0][INDEX_BITS-1:0]  lane_index,
