@@ -133,13 +133,19 @@ module mra_ahb_core
   logic [15:0] op_addr;
   logic        op_write;
   logic [31:0] op_wdata;
+  logic        operation_clk;
 
-  always_ff @(posedge clk) begin
-    if (start) begin
-      op_addr <= req_addr;
-      op_write <= req_write;
-      op_wdata <= req_wdata;
-    end
+  mra_clock_gate u_operation_gate (
+    .clk         (clk),
+    .enable      (start),
+    .test_enable (scan_en),
+    .gated_clk   (operation_clk)
+  );
+
+  always_ff @(posedge operation_clk) begin
+    op_addr <= req_addr;
+    op_write <= req_write;
+    op_wdata <= req_wdata;
   end
 
   // decode: op_addr holds haddr[18:16] and haddr[14:2]
@@ -206,15 +212,22 @@ module mra_ahb_core
   // chunk staging, committed by the fourth word
   logic [2:0][31:0] staging;
 
-  always_ff @(posedge clk) begin
-    if (dispatch & is_chunk & op_write) begin
-      case (word)
-        2'd0: staging[0] <= op_wdata;
-        2'd1: staging[1] <= op_wdata;
-        2'd2: staging[2] <= op_wdata;
-        default: ;
-      endcase
+  for (genvar k = 0; k < 3; k++) begin : staging_word
+    logic        staging_clk;
+    logic [31:0] value;
+
+    mra_clock_gate u_staging_gate (
+      .clk         (clk),
+      .enable      (dispatch & is_chunk & op_write & (word == 2'(k))),
+      .test_enable (scan_en),
+      .gated_clk   (staging_clk)
+    );
+
+    always_ff @(posedge staging_clk) begin
+      value <= op_wdata;
     end
+
+    assign staging[k] = value;
   end
 
   assign chk_wdata = {op_wdata, staging[2], staging[1], staging[0]};
@@ -232,12 +245,21 @@ module mra_ahb_core
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (|ctr_rvalid) begin
-      snapshot <= counter_value;
-      snapshot_index <= op_addr[11:1];
-      snapshot_clear <= op_addr[12];
-    end
+  // The snapshot gate has no reset term, so the snapshot is held through both
+  // resets.
+  logic snapshot_clk;
+
+  mra_clock_gate u_snapshot_gate (
+    .clk         (clk),
+    .enable      (|ctr_rvalid),
+    .test_enable (scan_en),
+    .gated_clk   (snapshot_clk)
+  );
+
+  always_ff @(posedge snapshot_clk) begin
+    snapshot <= counter_value;
+    snapshot_index <= op_addr[11:1];
+    snapshot_clear <= op_addr[12];
   end
 
   // descriptors between group lookup and completion
@@ -346,10 +368,20 @@ module mra_ahb_core
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (done) begin
-      response_data <= read_data;
-    end
+  // response word
+  // Its gate opens on done alone, because the fabric reads this word across
+  // the clock boundary and relies on it changing only then.
+  logic response_clk;
+
+  mra_clock_gate u_response_gate (
+    .clk         (clk),
+    .enable      (done),
+    .test_enable (scan_en),
+    .gated_clk   (response_clk)
+  );
+
+  always_ff @(posedge response_clk) begin
+    response_data <= read_data;
   end
 
 endmodule

@@ -89,13 +89,19 @@ module mra_ahb_fabric (
   logic [15:0] phase_addr;
   logic        phase_write;
   logic        phase_legal;
+  logic        phase_clk;
 
-  always_ff @(posedge hclk) begin
-    if (take) begin
-      phase_addr <= {ahb_haddr[18:16], ahb_haddr[14:2]};
-      phase_write <= ahb_hwrite;
-      phase_legal <= legal;
-    end
+  mra_clock_gate u_phase_gate (
+    .clk         (hclk),
+    .enable      (take),
+    .test_enable (scan_en),
+    .gated_clk   (phase_clk)
+  );
+
+  always_ff @(posedge phase_clk) begin
+    phase_addr <= {ahb_haddr[18:16], ahb_haddr[14:2]};
+    phase_write <= ahb_hwrite;
+    phase_legal <= legal;
   end
 
   // reset handshake with the core
@@ -185,21 +191,37 @@ module mra_ahb_fabric (
   assign req = state[2];
 
   // request fields change only when req rises
-  always_ff @(posedge hclk) begin
-    if (raise) begin
-      req_addr <= phase_addr;
-      req_write <= phase_write;
-      req_wdata <= ahb_hwdata;
-    end
+  logic request_clk;
+
+  mra_clock_gate u_request_gate (
+    .clk         (hclk),
+    .enable      (raise),
+    .test_enable (scan_en),
+    .gated_clk   (request_clk)
+  );
+
+  always_ff @(posedge request_clk) begin
+    req_addr <= phase_addr;
+    req_write <= phase_write;
+    req_wdata <= ahb_hwdata;
   end
 
   // read data
   logic [31:0] read_data;
+  logic        read_data_load;
+  logic        read_data_clk;
 
-  always_ff @(posedge hclk) begin
-    if ((state == WAIT) & ack_sync) begin
-      read_data <= response_data;
-    end
+  assign read_data_load = (state == WAIT) & ack_sync;
+
+  mra_clock_gate u_read_data_gate (
+    .clk         (hclk),
+    .enable      (read_data_load),
+    .test_enable (scan_en),
+    .gated_clk   (read_data_clk)
+  );
+
+  always_ff @(posedge read_data_clk) begin
+    read_data <= response_data;
   end
 
   assign ahb_hrdata = read_data;

@@ -45,6 +45,7 @@ module mra_bank
   ) u_queue (
     .clk           (clk),
     .rst           (rst),
+    .scan_en       (scan_en),
     .upd_valid     (upd_valid),
     .upd_row       (upd_row),
     .upd_length    (upd_length),
@@ -100,6 +101,20 @@ module mra_bank
   // whenever its clear is written; the valid flag therefore has no reset of its own.
   always_ff @(posedge clk) begin
     ctr_rvalid_q <= |read_valid;
+  end
+
+  // The AHB-Lite core ORs the words of all banks, so this word must be zero outside its own read.
+  // Its gate stays open for the cycle after a read, to load the zero back, and during reset.
+  logic rdata_clk;
+
+  mra_clock_gate u_rdata_gate (
+    .clk         (clk),
+    .enable      (|read_valid | ctr_rvalid_q | rst),
+    .test_enable (scan_en),
+    .gated_clk   (rdata_clk)
+  );
+
+  always_ff @(posedge rdata_clk) begin
     ctr_rdata_q <= read_value[0] | read_value[1];
   end
 

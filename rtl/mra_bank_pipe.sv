@@ -50,11 +50,36 @@ module mra_bank_pipe
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Address and flags matter only while write_valid_q is set, that is after an edge at which they
+  // loaded, so they need no hold multiplexer behind the issue gate.
+  logic issue_clk;
+
+  mra_clock_gate u_issue_gate (
+    .clk         (clk),
+    .enable      (issue_valid),
+    .test_enable (scan_en),
+    .gated_clk   (issue_clk)
+  );
+
+  always_ff @(posedge issue_clk) begin
     write_address_q <= issue_address;
     read_q <= issue_read;
     clear_q <= issue_clear;
     bypass_q <= bypass;
+  end
+
+  // The bypass reads write_data_q only in the cycle after a write, so its gate needs no hold
+  // multiplexer and adds nothing to the add and bypass loop.
+  logic data_clk;
+
+  mra_clock_gate u_data_gate (
+    .clk         (clk),
+    .enable      (issue_valid | write_valid_q),
+    .test_enable (scan_en),
+    .gated_clk   (data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
     write_data_q <= new_value;
   end
 

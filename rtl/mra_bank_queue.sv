@@ -12,6 +12,7 @@ module mra_bank_queue
 )(
   input  logic                                clk,
   input  logic                                rst,
+  input  logic                                scan_en,
   input  logic [1:0]                          upd_valid,
   input  logic [1:0][ROW_BITS-1:0]            upd_row,
   input  logic [1:0][LENGTH_BITS-1:0]         upd_length,
@@ -115,6 +116,7 @@ module mra_bank_queue
   logic [SLOTS-1:0]                         fill_ahb;
   logic [SLOTS-1:0]                         fill_lane;
   logic [SLOTS-1:0]                         filled;
+  logic [SLOTS-1:0]                         may_fill;
   logic [PAIRS-1:0]                         age_d;
   logic [1:0]                               freed_lane;
   logic                                     returned_second;
@@ -188,9 +190,21 @@ module mra_bank_queue
   end
 
   // Deltas of the entries in the write stage are read from their slots, which took any pending add
-  // at the issue edge.
-  always_ff @(posedge clk) begin
-    issued_q <= issue;
+  // at the issue edge. A macro's pipeline uses them only after an issue, so its slot select loads
+  // only then and keeps no hold multiplexer.
+  for (genvar m = 0; m < 2; m++) begin : macro
+    logic issued_clk;
+
+    mra_clock_gate u_issued_gate (
+      .clk         (clk),
+      .enable      (issue_valid[m]),
+      .test_enable (scan_en),
+      .gated_clk   (issued_clk)
+    );
+
+    always_ff @(posedge issued_clk) begin
+      issued_q[m] <= issue[m];
+    end
   end
 
   always_comb begin
@@ -244,6 +258,14 @@ module mra_bank_queue
     filled = fill_lane | fill_ahb;
   end
 
+  // slots that a port with an update or read would take, ahead of the merge search
+  always_comb begin
+    may_fill = fill_ahb;
+    for (int p = 0; p < 2; p++) begin
+      may_fill = may_fill | (port_slot[p] & {SLOTS{upd_valid[p]}});
+    end
+  end
+
   // Existing entries are older than new ones, and of two new ones the lower slot is younger.
   // The AHB entry takes the lowest free slot, so it is younger than the updates of its cycle.
   always_comb begin
@@ -271,20 +293,40 @@ module mra_bank_queue
     end
   end
 
-  // slot contents
-  always_ff @(posedge clk) begin
+  // age matrix
+  // Any fill comes out of the merge search, too late for a gate enable, so the gate opens on any
+  // arriving update or read and age_d holds the pairs that no fill touches.
+  logic age_clk;
+
+  mra_clock_gate u_age_gate (
+    .clk         (clk),
+    .enable      (|upd_valid | ctr_accept_q),
+    .test_enable (scan_en),
+    .gated_clk   (age_clk)
+  );
+
+  always_ff @(posedge age_clk) begin
     age_q <= age_d;
-    for (int i = 0; i < SLOTS; i++) begin
+  end
+
+  // slot contents
+  // The fill also waits for the merge search, so row, source and clear keep their hold multiplexers
+  // behind a gate on may_fill.
+  for (genvar i = 0; i < SLOTS; i++) begin : slot
+    logic fill_clk;
+    logic delta_clk;
+
+    mra_clock_gate u_fill_gate (
+      .clk         (clk),
+      .enable      (may_fill[i]),
+      .test_enable (scan_en),
+      .gated_clk   (fill_clk)
+    );
+
+    always_ff @(posedge fill_clk) begin
       if (filled[i]) begin
         from_ahb_q[i] <= fill_ahb[i];
         clear_q[i] <= fill_ahb[i] & read_clear_q;
-      end
-      if (target_q[0][i]) begin
-        packets_q[i] <= merged_packets[0];
-        bytes_q[i] <= merged_bytes[0];
-      end else if (target_q[1][i]) begin
-        packets_q[i] <= merged_packets[1];
-        bytes_q[i] <= merged_bytes[1];
       end
       if (fill[0][i]) begin
         row_q[i] <= upd_row[0];
@@ -294,17 +336,55 @@ module mra_bank_queue
         row_q[i] <= read_row_q;
       end
     end
+
+    // deltas, on the slot's pending add
+    mra_clock_gate u_delta_gate (
+      .clk         (clk),
+      .enable      (target_q[0][i] | target_q[1][i]),
+      .test_enable (scan_en),
+      .gated_clk   (delta_clk)
+    );
+
+    always_ff @(posedge delta_clk) begin
+      if (target_q[0][i]) begin
+        packets_q[i] <= merged_packets[0];
+        bytes_q[i] <= merged_bytes[0];
+      end else begin
+        packets_q[i] <= merged_packets[1];
+        bytes_q[i] <= merged_bytes[1];
+      end
+    end
   end
 
   // pending adds, into a merged entry or a new one
-  always_ff @(posedge clk) begin
-    for (int p = 0; p < 2; p++) begin
+  // A port's target is zero in every cycle without an update, so its gate also opens for the cycle
+  // after an update, to clear it, and in reset. The amounts and the fresh flag are read only under a
+  // target, which means they loaded at the edge before.
+  for (genvar p = 0; p < 2; p++) begin : port
+    logic add_clk;
+
+    mra_clock_gate u_add_gate (
+      .clk         (clk),
+      .enable      (upd_valid[p] | (|target_q[p]) | rst),
+      .test_enable (scan_en),
+      .gated_clk   (add_clk)
+    );
+
+    always_ff @(posedge add_clk) begin
       target_q[p] <= (hit[p] & {SLOTS{port_valid[p]}}) | fill[p];
       fresh_q[p] <= allocate[p];
     end
-    pending_pair_q <= same_row;
-    pending_sum_q <= pair_sum;
-    pending_length_q <= upd_length[1];
+
+    if (p == 0) begin : pair
+      always_ff @(posedge add_clk) begin
+        pending_pair_q <= same_row;
+        pending_sum_q <= pair_sum;
+      end
+    end else begin : single
+      always_ff @(posedge add_clk) begin
+        pending_length_q <= upd_length[1];
+      end
+    end
   end
 
   // credits: lane entries freed at issue and lane updates that merged
@@ -323,11 +403,19 @@ module mra_bank_queue
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (take) begin
-      read_row_q <= ctr_row;
-      read_clear_q <= ctr_clear;
-    end
+  // read row and clear, on the take
+  logic read_clk;
+
+  mra_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (take),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    read_row_q <= ctr_row;
+    read_clear_q <= ctr_clear;
   end
 
   assign credit = credit_q;

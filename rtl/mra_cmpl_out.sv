@@ -79,16 +79,58 @@ module mra_cmpl_out
     end
   end
 
-  always_ff @(posedge clk) begin
+  // middle word
+  // It loads only with a completion, because it is read only while
+  // middle_valid is high.
+  logic middle_clk;
+
+  mra_clock_gate u_middle_gate (
+    .clk         (clk),
+    .enable      (in_valid),
+    .test_enable (scan_en),
+    .gated_clk   (middle_clk)
+  );
+
+  always_ff @(posedge middle_clk) begin
     middle_data <= in_data;
-    for (int e = 0; e < STORE_DEPTH; e++) begin
-      if (store_write & write_pointer[e]) begin
-        store[e] <= middle_data;
-      end
+  end
+
+  // store entries, each on its write
+  for (genvar e = 0; e < STORE_DEPTH; e++) begin : entry
+    logic        entry_clk;
+    logic [63:0] word;
+
+    mra_clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (store_write & write_pointer[e]),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      word <= middle_data;
     end
-    if (load) begin
-      cmpl_data <= store_empty ? middle_data : store_head;
-    end
+
+    assign store[e] = word;
+  end
+
+  // output word
+  // It loads only when cmpl_valid will be high, because cmpl_data carries no
+  // meaning while cmpl_valid is low.
+  logic output_load;
+  logic output_clk;
+
+  assign output_load = load & (middle_valid | ~store_empty);
+
+  mra_clock_gate u_output_gate (
+    .clk         (clk),
+    .enable      (output_load),
+    .test_enable (scan_en),
+    .gated_clk   (output_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
+    cmpl_data <= store_empty ? middle_data : store_head;
   end
 
 endmodule

@@ -46,14 +46,38 @@ module mra_desc_in
     end
   end
 
-  // fields
-  always_ff @(posedge clk) begin
-    if (~out_valid | pop) begin
-      {out_tag, out_length, out_group} <= skid_valid ? skid_fields : in_fields;
-    end
-    if (~skid_valid) begin
-      skid_fields <= in_fields;
-    end
+  // output fields
+  // They load only when out_valid will be high, and the skid fields only with
+  // a descriptor taken into an empty skid, because neither is read otherwise.
+  logic output_load;
+  logic output_clk;
+  logic skid_load;
+  logic skid_clk;
+
+  assign output_load = (~out_valid | pop) & (skid_valid | accept);
+  assign skid_load = accept & ~skid_valid;
+
+  mra_clock_gate u_output_gate (
+    .clk         (clk),
+    .enable      (output_load),
+    .test_enable (scan_en),
+    .gated_clk   (output_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
+    {out_tag, out_length, out_group} <= skid_valid ? skid_fields : in_fields;
+  end
+
+  // skid fields
+  mra_clock_gate u_skid_gate (
+    .clk         (clk),
+    .enable      (skid_load),
+    .test_enable (scan_en),
+    .gated_clk   (skid_clk)
+  );
+
+  always_ff @(posedge skid_clk) begin
+    skid_fields <= in_fields;
   end
 
 endmodule

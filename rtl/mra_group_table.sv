@@ -116,29 +116,73 @@ module mra_group_table
   assign lookup = landing;
 
   // read in flight
-  always_ff @(posedge clk) begin
+  // Loaded only with a read, because the fields are used only while landing
+  // is high.
+  logic landing_clk;
+
+  mra_clock_gate u_landing_gate (
+    .clk         (clk),
+    .enable      (read_request),
+    .test_enable (scan_en),
+    .gated_clk   (landing_clk)
+  );
+
+  always_ff @(posedge landing_clk) begin
     landing_macro <= in_group[9:8];
     landing_length <= in_length;
     landing_tag <= in_tag;
   end
 
   // output buffer
-  assign landing_word = {macro_rdata[landing_macro], landing_length, landing_tag};
+  // The output word loads only when out_valid will be high, and the skid word
+  // only with an entry landing in an empty skid, because neither is read
+  // otherwise.
+  logic output_load;
+  logic output_clk;
+  logic skid_load;
+  logic skid_clk;
 
-  always_ff @(posedge clk) begin
-    if (pop | ~out_valid) begin
-      {out_entry, out_length, out_tag} <= skid_valid ? skid_word : landing_word;
-    end
-    if (pop | ~skid_valid) begin
-      skid_word <= landing_word;
-    end
+  assign landing_word = {macro_rdata[landing_macro], landing_length, landing_tag};
+  assign output_load = (pop | ~out_valid) & (landing | skid_valid);
+  assign skid_load = landing & ~skid_valid;
+
+  mra_clock_gate u_output_gate (
+    .clk         (clk),
+    .enable      (output_load),
+    .test_enable (scan_en),
+    .gated_clk   (output_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
+    {out_entry, out_length, out_tag} <= skid_valid ? skid_word : landing_word;
+  end
+
+  mra_clock_gate u_skid_gate (
+    .clk         (clk),
+    .enable      (skid_load),
+    .test_enable (scan_en),
+    .gated_clk   (skid_clk)
+  );
+
+  always_ff @(posedge skid_clk) begin
+    skid_word <= landing_word;
   end
 
   // AHB read data, captured at the edge after the macro read
-  always_ff @(posedge clk) begin
-    if (table_busy & ~tbl_write) begin
-      tbl_rdata <= macro_rdata[tbl_addr[9:8]];
-    end
+  logic ahb_read_load;
+  logic ahb_read_clk;
+
+  assign ahb_read_load = table_busy & ~tbl_write;
+
+  mra_clock_gate u_ahb_read_gate (
+    .clk         (clk),
+    .enable      (ahb_read_load),
+    .test_enable (scan_en),
+    .gated_clk   (ahb_read_clk)
+  );
+
+  always_ff @(posedge ahb_read_clk) begin
+    tbl_rdata <= macro_rdata[tbl_addr[9:8]];
   end
 
 endmodule

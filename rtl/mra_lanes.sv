@@ -30,6 +30,8 @@ module mra_lanes
   logic [LANES-1:0]                 middle_valid;
   logic [LANES-1:0][INDEX_BITS-1:0] middle_index;
   logic [LENGTH_BITS-1:0]           middle_length;
+  logic                             middle_load;
+  logic                             middle_clk;
 
   // middle stage
   always_ff @(posedge clk) begin
@@ -41,8 +43,18 @@ module mra_lanes
   end
 
   // All lanes of a cycle carry copies of one descriptor, so lane 0's length
-  // stands for every lane.
-  always_ff @(posedge clk) begin
+  // stands for every lane. The stage therefore loads on any lane valid, since
+  // lane 0 may wait for a credit while the others go.
+  assign middle_load = |lane_valid;
+
+  mra_clock_gate u_middle_gate (
+    .clk         (clk),
+    .enable      (middle_load),
+    .test_enable (scan_en),
+    .gated_clk   (middle_clk)
+  );
+
+  always_ff @(posedge middle_clk) begin
     middle_index <= lane_index;
     middle_length <= lane_length[0];
   end
@@ -56,6 +68,8 @@ module mra_lanes
     logic [ROW_BITS-1:0]         last_row;
     logic [LENGTH_BITS-1:0]      length;
     logic                        seen;
+    logic                        stage_load;
+    logic                        stage_clk;
 
     // lanes of this bank, first and last of them
     always_comb begin
@@ -89,7 +103,17 @@ module mra_lanes
       end
     end
 
-    always_ff @(posedge clk) begin
+    // row and length on any lane of this bank
+    assign stage_load = |match;
+
+    mra_clock_gate u_stage_gate (
+      .clk         (clk),
+      .enable      (stage_load),
+      .test_enable (scan_en),
+      .gated_clk   (stage_clk)
+    );
+
+    always_ff @(posedge stage_clk) begin
       bank_row[b][0] <= first_row;
       bank_row[b][1] <= last_row;
       length <= middle_length;

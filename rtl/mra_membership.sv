@@ -88,24 +88,47 @@ module mra_membership
     end
   end
 
-  always_ff @(posedge clk) begin
+  // issue fields
+  // An AHB access leaves issue_byte as it is, so it keeps its hold behind the
+  // gate.
+  logic issue_load;
+  logic issue_clk;
+
+  assign issue_load = stream_update | ahb_accept;
+
+  mra_clock_gate u_issue_gate (
+    .clk         (clk),
+    .enable      (issue_load),
+    .test_enable (scan_en),
+    .gated_clk   (issue_clk)
+  );
+
+  always_ff @(posedge issue_clk) begin
     if (stream_update) begin
       issue_kind <= {1'b0, memb_data[16]};
       issue_word <= memb_data[10:2];
       issue_byte <= memb_data[1:0];
-    end else if (ahb_accept) begin
+    end else begin
       issue_kind <= {1'b1, mbr_write};
       issue_word <= mbr_addr;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      write_kind <= issue_kind;
-      write_word <= issue_word;
-      write_byte <= issue_byte;
-      write_bypass <= same_word;
-    end
+  // write fields
+  logic write_clk;
+
+  mra_clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (advance),
+    .test_enable (scan_en),
+    .gated_clk   (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
+    write_kind <= issue_kind;
+    write_word <= issue_word;
+    write_byte <= issue_byte;
+    write_bypass <= same_word;
   end
 
   // memb_ready is registered, so predict the next cycle's stall
@@ -165,10 +188,18 @@ module mra_membership
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (write_valid) begin
-      last_word <= new_word;
-    end
+  // last word written or read
+  logic last_word_clk;
+
+  mra_clock_gate u_last_word_gate (
+    .clk         (clk),
+    .enable      (write_valid),
+    .test_enable (scan_en),
+    .gated_clk   (last_word_clk)
+  );
+
+  always_ff @(posedge last_word_clk) begin
+    last_word <= new_word;
   end
 
   always_ff @(posedge clk) begin

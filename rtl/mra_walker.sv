@@ -79,6 +79,7 @@ module mra_walker
   logic [SLOTS-1:0]                          free;
   logic [SLOTS-1:0]                          allocate;
   logic                                      allocate_slot;
+  logic                                      allocation_clk;
 
   // chunk read
   logic [RESERVE_BITS-1:0]       reserved;
@@ -110,6 +111,7 @@ module mra_walker
   logic                          chunk_grant;
   logic [4:0]                    chunk_wait;
   logic                          chunk_urgent;
+  logic                          rdata_load;
 
   // macros
   logic [MACROS-1:0]             ahb_use;
@@ -228,28 +230,73 @@ module mra_walker
     end
   end
 
-  // slot data
-  always_ff @(posedge clk) begin
-    for (int s = 0; s < SLOTS; s++) begin
-      if (allocate_slot & allocate[s]) begin
-        slot_chunk[s] <= entry_head;
+  // Slot data, gated by load condition. The chunk loads on allocation or on a
+  // landing that no read of the slot overrides, and the count on allocation or
+  // a read. A landing must never step the count or touch the order, which
+  // stays with the allocation gate below.
+  for (genvar s = 0; s < SLOTS; s++) begin : slot
+    logic allocate_here;
+    logic land_here;
+    logic chunk_load;
+    logic remaining_load;
+    logic chunk_clk;
+    logic remaining_clk;
+
+    assign allocate_here = allocate_slot & allocate[s];
+    assign land_here = inflight_valid & (inflight_slot == SLOT_BITS'(s));
+    assign chunk_load = allocate_here | (land_here & ~slot_read[s]);
+    assign remaining_load = allocate_here | slot_read[s];
+
+    mra_clock_gate u_chunk_gate (
+      .clk         (clk),
+      .enable      (chunk_load),
+      .test_enable (scan_en),
+      .gated_clk   (chunk_clk)
+    );
+
+    always_ff @(posedge chunk_clk) begin
+      slot_chunk[s] <= allocate_here ? entry_head : land_chunk[120:112];
+    end
+
+    mra_clock_gate u_remaining_gate (
+      .clk         (clk),
+      .enable      (remaining_load),
+      .test_enable (scan_en),
+      .gated_clk   (remaining_clk)
+    );
+
+    always_ff @(posedge remaining_clk) begin
+      if (allocate_here) begin
         slot_remaining[s] <= head_read ? entry_count - 1'b1 : entry_count;
-        slot_order[s] <= order_tail;
-      end else if (slot_read[s]) begin
+      end else begin
         slot_remaining[s] <= slot_remaining[s] - 1'b1;
-      end else if (inflight_valid & (inflight_slot == SLOT_BITS'(s))) begin
-        slot_chunk[s] <= land_chunk[120:112];
+      end
+    end
+  end
+
+  // slot order and ages, on any allocation
+  mra_clock_gate u_allocation_gate (
+    .clk         (clk),
+    .enable      (allocate_slot),
+    .test_enable (scan_en),
+    .gated_clk   (allocation_clk)
+  );
+
+  always_ff @(posedge allocation_clk) begin
+    for (int s = 0; s < SLOTS; s++) begin
+      if (allocate[s]) begin
+        slot_order[s] <= order_tail;
       end
     end
   end
 
   // A new walk is younger than every other slot.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge allocation_clk) begin
     for (int j = 0; j < SLOTS; j++) begin
       for (int i = 0; i < SLOTS; i++) begin
-        if ((i < j) & allocate_slot & allocate[j]) begin
+        if ((i < j) & allocate[j]) begin
           slot_before[pair(i, j)] <= 1'b1;
-        end else if ((i < j) & allocate_slot & allocate[i]) begin
+        end else if ((i < j) & allocate[i]) begin
           slot_before[pair(i, j)] <= 1'b0;
         end
       end
@@ -298,9 +345,21 @@ module mra_walker
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (chunk_busy & ~chk_write) begin
-      chk_rdata <= macro_rdata[chk_addr[CHUNK_BITS-1]];
+  // AHB read data, in two halves
+  assign rdata_load = chunk_busy & ~chk_write;
+
+  for (genvar h = 0; h < 2; h++) begin : rdata
+    logic rdata_clk;
+
+    mra_clock_gate u_rdata_gate (
+      .clk         (clk),
+      .enable      (rdata_load),
+      .test_enable (scan_en),
+      .gated_clk   (rdata_clk)
+    );
+
+    always_ff @(posedge rdata_clk) begin
+      chk_rdata[64 * h +: 64] <= macro_rdata[chk_addr[CHUNK_BITS-1]][64 * h +: 64];
     end
   end
 
@@ -327,6 +386,7 @@ module mra_walker
   ) u_issue (
     .clk          (clk),
     .rst          (rst),
+    .scan_en      (scan_en),
     .land_valid   (inflight_valid),
     .land_chunk   (land_chunk),
     .land_order   (inflight_order),
@@ -348,6 +408,7 @@ module mra_walker
   ) u_order (
     .clk             (clk),
     .rst             (rst),
+    .scan_en         (scan_en),
     .push            (accept),
     .push_tag        (grp_tag),
     .push_length     (grp_length),

@@ -12,6 +12,7 @@ module mra_walker_issue
 ) (
   input  logic                                          clk,
   input  logic                                          rst,
+  input  logic                                          scan_en,
 
   // chunk from the macros
   input  logic                                          land_valid,
@@ -87,6 +88,8 @@ module mra_walker_issue
   logic [BANKS-1:0]                    take_two;
 
   logic [LENGTH_BITS-1:0]              length;
+  logic                                lane_clk;
+  logic                                shared_clk;
 
   // copies and bank pairs of the landing chunk
   always_comb begin
@@ -124,16 +127,37 @@ module mra_walker_issue
     end
   end
 
-  // buffer data
-  always_ff @(posedge clk) begin
-    for (int e = 0; e < ENTRIES; e++) begin
-      if (land_valid & tail[e]) begin
-        entry_copy[e] <= land_copy;
-        entry_copy_valid[e] <= land_copy_valid;
-        entry_same[e] <= land_same;
-        entry_order[e] <= land_order;
-        entry_last[e] <= land_last;
-      end
+  // buffer data, on the entry's landing
+  for (genvar e = 0; e < ENTRIES; e++) begin : entry
+    logic land_here;
+    logic copy_clk;
+    logic flag_clk;
+
+    assign land_here = land_valid & tail[e];
+
+    mra_clock_gate u_copy_gate (
+      .clk         (clk),
+      .enable      (land_here),
+      .test_enable (scan_en),
+      .gated_clk   (copy_clk)
+    );
+
+    always_ff @(posedge copy_clk) begin
+      entry_copy[e] <= land_copy;
+    end
+
+    mra_clock_gate u_flag_gate (
+      .clk         (clk),
+      .enable      (land_here),
+      .test_enable (scan_en),
+      .gated_clk   (flag_clk)
+    );
+
+    always_ff @(posedge flag_clk) begin
+      entry_copy_valid[e] <= land_copy_valid;
+      entry_same[e] <= land_same;
+      entry_order[e] <= land_order;
+      entry_last[e] <= land_last;
     end
   end
 
@@ -230,12 +254,33 @@ module mra_walker_issue
     end
   end
 
-  // lane data
-  always_ff @(posedge clk) begin
+  // Lane data, whenever there is a head chunk. The issue choice comes too late
+  // for a gate enable, and a pop with no copies left still needs the issue
+  // order. Per-lane enables would leave the port of a lane that never issues
+  // unknown, and the completion's mask decode spreads it in four-state runs.
+  mra_clock_gate u_lane_gate (
+    .clk         (clk),
+    .enable      (head_valid),
+    .test_enable (scan_en),
+    .gated_clk   (lane_clk)
+  );
+
+  always_ff @(posedge lane_clk) begin
     for (int k = 0; k < COPIES; k++) begin
       lane_index[k] <= head_copy[k][INDEX_BITS-1:0];
       issue_port[k] <= head_copy[k][COPY_BITS-1:INDEX_BITS];
     end
+  end
+
+  // length and order shared by all lanes
+  mra_clock_gate u_shared_gate (
+    .clk         (clk),
+    .enable      (head_valid),
+    .test_enable (scan_en),
+    .gated_clk   (shared_clk)
+  );
+
+  always_ff @(posedge shared_clk) begin
     length <= head_length;
     issue_order <= head_order;
   end

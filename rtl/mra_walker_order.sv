@@ -11,6 +11,7 @@ module mra_walker_order
 ) (
   input  logic                                        clk,
   input  logic                                        rst,
+  input  logic                                        scan_en,
 
   // new walks
   input  logic                                        push,
@@ -57,6 +58,7 @@ module mra_walker_order
   logic [2:0]                             copies_add;
   logic [COPY_COUNT_BITS:0]               copies_sum;
   logic [COPY_COUNT_BITS-1:0]             copies_next;
+  logic                                   completion_clk;
 
   assign space = filled != (POSITION_BITS + 1)'(DEPTH);
   assign length = entry_length[length_position];
@@ -95,27 +97,68 @@ module mra_walker_order
     end
   end
 
-  // entries
-  always_ff @(posedge clk) begin
-    if (push) begin
-      entry_tag[tail] <= push_tag;
-      entry_length[tail] <= push_length;
-      entry_status[tail] <= push_status;
-      entry_mask[tail] <= '0;
-      entry_copies[tail] <= '0;
-      entry_done[tail] <= push_status != STATUS_OK;
+  // entry fields, on the push and, for the counts, on an update
+  for (genvar i = 0; i < DEPTH; i++) begin : entry
+    logic push_here;
+    logic update_here;
+    logic push_clk;
+    logic count_clk;
+
+    assign push_here = push & (tail == POSITION_BITS'(i));
+    assign update_here = update & (issue_position == POSITION_BITS'(i));
+
+    mra_clock_gate u_push_gate (
+      .clk         (clk),
+      .enable      (push_here),
+      .test_enable (scan_en),
+      .gated_clk   (push_clk)
+    );
+
+    always_ff @(posedge push_clk) begin
+      entry_tag[i] <= push_tag;
+      entry_length[i] <= push_length;
+      entry_status[i] <= push_status;
     end
-    if (update) begin
-      entry_mask[issue_position] <= entry_mask[issue_position] | mask_add;
-      entry_copies[issue_position] <= copies_next;
-      if (issue_done) begin
-        entry_done[issue_position] <= 1'b1;
+
+    // An update of the same cycle wins over the push.
+    mra_clock_gate u_count_gate (
+      .clk         (clk),
+      .enable      (push_here | update_here),
+      .test_enable (scan_en),
+      .gated_clk   (count_clk)
+    );
+
+    always_ff @(posedge count_clk) begin
+      if (update_here) begin
+        entry_mask[i] <= entry_mask[i] | mask_add;
+        entry_copies[i] <= copies_next;
+      end else begin
+        entry_mask[i] <= '0;
+        entry_copies[i] <= '0;
       end
     end
   end
 
-  // completion word
+  // done flags
   always_ff @(posedge clk) begin
+    if (push) begin
+      entry_done[tail] <= push_status != STATUS_OK;
+    end
+    if (issue_done) begin
+      entry_done[issue_position] <= 1'b1;
+    end
+  end
+
+  // Completion word, on the completion. The word is read only with cpl_valid,
+  // which follows the same condition.
+  mra_clock_gate u_completion_gate (
+    .clk         (clk),
+    .enable      (fire),
+    .test_enable (scan_en),
+    .gated_clk   (completion_clk)
+  );
+
+  always_ff @(posedge completion_clk) begin
     cpl_data <= {2'b00, entry_status[head], entry_copies[head], entry_mask[head], entry_tag[head]};
   end
 

@@ -113,6 +113,7 @@ module mra_ahb_tb;
     .core_rst      (core_rst),
     .hclk          (hclk),
     .fabric_rst    (fabric_rst),
+    .scan_en       (1'b0),
     .ahb_hsel      (hsel),
     .ahb_haddr     (haddr),
     .ahb_htrans    (htrans),

@@ -69,6 +69,7 @@ module mra_front_tb;
   mra_desc_in u_desc_in (
     .clk        (clk),
     .rst        (rst),
+    .scan_en    (1'b0),
     .desc_valid (desc_valid),
     .desc_data  (desc_data),
     .desc_ready (desc_ready),
@@ -129,6 +130,7 @@ module mra_front_tb;
   mra_lanes u_lanes (
     .clk           (clk),
     .rst           (rst),
+    .scan_en       (1'b0),
     .lane_valid    (lane_valid),
     .lane_index    (lane_index),
     .lane_length   (lane_length),
@@ -142,6 +144,7 @@ module mra_front_tb;
   mra_cmpl_out u_cmpl_out (
     .clk        (clk),
     .rst        (rst),
+    .scan_en    (1'b0),
     .in_valid   (cpl_valid),
     .in_data    (cpl_data),
     .credit     (cpl_credit),
