@@ -2,6 +2,7 @@
 
 source flow/lib.tcl
 source flow/scan.tcl
+source flow/clock_gates.tcl
 
 start_from_stage place {slow fast}
 read_constraints cts
@@ -12,9 +13,34 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_wire_rc -clock -layers $clock_wire_layers
 estimate_parasitics -placement
 
+# register clock gates
+# Each gate sits at the centre of its registers and drives them itself, or through one level of leaf buffers.
+set units [[ord::get_db_block] getDbUnitsPerMicron]
+set gate_figures [place_register_gates $gate_leaf_limit [expr {round($gate_leaf_span * $units)}] \
+  [expr {round($gate_region_span * $units)}] $gate_leaf_buffer]
+detailed_placement
+global_connect
+
+# The enables and test enables of the moved gates run further now, so their slew is repaired again.
+estimate_parasitics -placement
+repair_design
+detailed_placement
+
 # trees
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_size $clock_cluster_size \
-  -sink_clustering_max_diameter $clock_cluster_diameter {*}[tool_options clock_tree_synthesis]
+# The trees start at the clock ports and end at the gates, which keep the nets behind them. The builder counts
+# the delay behind each gate when it balances the tree. Gates and leaf buffers are sized on the first tree, and
+# the second balances the sizes they took.
+set clock_nets [lmap port {clk hclk} { [[[ord::get_db_block] findBTerm $port] getNet] getName }]
+foreach pass {first second} {
+  clock_tree_synthesis -clk_nets $clock_nets -root_buf $clock_root_buffer -buf_list $clock_buffers \
+    -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
+    {*}[tool_options clock_tree_synthesis]
+  if {$pass eq "first"} {
+    set_propagated_clock [all_clocks]
+    size_gate_drivers $clock_slew_aim_ps 4
+    detailed_placement
+  }
+}
 report_cts
 check_clock_gates_on_tree
 
@@ -52,7 +78,7 @@ check_supplies
 # figures
 set figures [cell_figures]
 dict set figures utilization_pct [format %.2f [expr {100 * ([dict get $figures cell_area_um2] + [block_area is_tap] + [block_area is_macro]) / [core_area]}]]
-set figures [dict merge $figures [timing_figures] [report_clock_figures cts]]
+set figures [dict merge $figures $gate_figures [timing_figures] [report_clock_figures cts]]
 write_figures cts $figures
 
 save_stage cts def verilog

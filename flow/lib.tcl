@@ -580,14 +580,16 @@ proc stage_figure {stage name} {
 }
 
 # clock nets above the leaf level
-# A clock net that drives no clock pin of a flop, a gate or a macro lies above the leaf level.
+# A clock net that drives no clock pin of a register or a macro lies above the leaf level. A gate's clock pin does
+# not make a leaf, so nets into gates, and gate outputs that feed leaf buffers, keep to the clock layers.
 proc upper_clock_nets {} {
   set nets {}
   foreach net [[ord::get_db_block] getNets] {
     if {[$net getSigType] ne "CLOCK"} continue
     set leaf 0
     foreach iterm [$net getITerms] {
-      if {[[$iterm getMTerm] getSigType] eq "CLOCK" || [[[$iterm getInst] getMaster] isBlock]} {
+      set master [[$iterm getInst] getMaster]
+      if {([[$iterm getMTerm] getSigType] eq "CLOCK" && ![regexp {^ICG} [$master getName]]) || [$master isBlock]} {
         set leaf 1
         break
       }

@@ -47,6 +47,13 @@ set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_cluster_size 24
 set clock_cluster_diameter 30
+# A register gate drives up to this many flops within this span itself, and more through leaf buffers, each
+# driving at most as many within the span.
+set gate_leaf_limit 20
+set gate_leaf_span 24
+# A group spread wider than this has a copy of its gate in each part.
+set gate_region_span 60
+set gate_leaf_buffer BUFx4_ASAP7_75t_L
 # in ps, against the 40 ps limit on clock slew and sign-off's 30 ps bound on port registers
 set clock_slew_aim_ps 32
 set clock_skew_limit_ps 25
