@@ -31,7 +31,7 @@ kit = $(shell echo 'source flow/kit.tcl; puts "$(1)"' | tclsh)
 export SYNTH_NETLIST
 
 .PHONY: all synth floorplan pdn place picture check-targets check-cases equiv early ci-flow report \
-	cts route eco final handoff timing-reports clock-layers check-layout signoff clean
+	cts route eco final handoff timing-reports idle-power clock-layers check-layout signoff clean
 
 all: place picture check-targets equiv report
 
@@ -62,7 +62,7 @@ place: pdn
 
 cts: place
 	$(STAGE) cts --dir $(FLOW_DIR)/cts --tool $(LAYOUT_TOOL) \
-	  --inputs $(FLOW_DIR)/place/place.odb $(SDC_FILES) $(FLOW_LIBRARY) flow/scan.tcl flow/cts.tcl \
+	  --inputs $(FLOW_DIR)/place/place.odb $(SDC_FILES) $(FLOW_LIBRARY) flow/scan.tcl flow/clock_gates.tcl flow/cts.tcl \
 	  --outputs $(FLOW_DIR)/cts/cts.odb -- $(call layout_command,flow/cts.tcl)
 
 route: cts
@@ -99,13 +99,18 @@ clock_slew_check = python3 scripts/check_clock_slew.py --netlist $(FINAL_NETLIST
 clock_layers_check = python3 scripts/check_clock_layers.py --def $(FINAL_DEF) --lefs $(KIT_ALL_LEFS) \
   --out $(LAYOUT_CHECKS)/clock_layers.txt
 slvt_check = python3 scripts/check_slvt.py --netlist $(FINAL_NETLIST) --limit-pct 32
-own_cases_check = KIT_LEFS='$(KIT_ALL_LEFS)' CASES_OUT=$(LAYOUT_CHECKS)/cases python3 scripts/check_own_cases.py
+gated_share_check = $(MAKE) --no-print-directory $(CELL_MODELS) && python3 scripts/check_gated_share.py \
+  --netlist $(FINAL_NETLIST) --cells $(CELL_MODELS) --gates $(LAYOUT_CHECKS)/gates.tsv
+own_cases_check = $(MAKE) --no-print-directory $(CELL_MODELS) && KIT_LEFS='$(KIT_ALL_LEFS)' CELL_MODELS=$(CELL_MODELS) \
+  CASES_OUT=$(LAYOUT_CHECKS)/cases python3 scripts/check_own_cases.py
 targets_check = python3 scripts/check_targets.py --floorplan $(FLOW_DIR)/floorplan/floorplan.def --placed $(1) \
   --settings flow/settings.tcl --lefs $(KIT_LEFS)
 # simulation checks of mk/checks.mk on the final netlist, with their logs beside the other checks
 final_sim_check = $(MAKE) --no-print-directory SIM_NETLIST=$(FINAL_NETLIST) CHECKS_DIR=$(LAYOUT_CHECKS)/sim $(1)
 LAYOUT_CHECK_LIST = --check "clock slew=$(clock_slew_check)" --check "clock layers=$(clock_layers_check)" \
-  --check "slvt share=$(slvt_check)" --check "targets=$(call targets_check,$(FINAL_DEF))" \
+  --check "slvt share=$(slvt_check)" --check "gated share=$(gated_share_check)" \
+  --check "idle power=$(idle_power_check)" \
+  --check "targets=$(call targets_check,$(FINAL_DEF))" \
   --check "scan shift=$(call final_sim_check,check-scan)" \
   --check "reset X netlist=$(call final_sim_check,check-reset-x-netlist)" \
   --check "reset X rtl=$(call final_sim_check,check-reset-x)" --check "latency rtl=$(call final_sim_check,check-latency)" \
@@ -151,6 +156,22 @@ timing-reports: final
 	$(call timing_session,shift,SS,setup hold_aged hold_fresh)
 	$(call timing_session,shift,FF,setup hold_aged hold_fresh)
 	python3 scripts/timing_excerpt.py $(TIMING_REPORTS) --out $(REPORTS_DIR)/timing_excerpt.txt
+
+# idle power of the final layout: the idle bench's dump on the final netlist, then power at the typical corner
+IDLE_DIR := $(FLOW_DIR)/idle
+stated_macro_mw := $(shell python3 -c 'import tomllib; \
+  print(" ".join(f"{k} {v}" for k, v in tomllib.load(open("signoff/$(DESIGN_TOP).limits.toml", "rb"))["power"]["macro_mw"].items()))')
+idle_power_check = $(MAKE) --no-print-directory $(CELL_MODELS) && rm -rf $(IDLE_DIR) && mkdir -p $(IDLE_DIR) \
+  && echo +dump=$(IDLE_DIR)/idle.vcd > $(IDLE_DIR)/dump.f \
+  && $(RUN_CHECK) --name idle-bench --log $(IDLE_DIR)/bench.log --pass 'IDLE PASS' \
+  -- $(call sim_gates_command,idle_tb,$(FINAL_NETLIST) tests/sim/idle_tb.sv,$(SIM_LIBRARIES),$(IDLE_DIR)/dump.f) \
+  && window="$$(sed -n 's/^IDLE WINDOW \([0-9.]*\) \([0-9.]*\) ns$$/\1 \2/p' $(IDLE_DIR)/bench.log)" \
+  && test -n "$$window" && env IDLE_NETLIST=$(FINAL_NETLIST) IDLE_SPEF=$(FINAL_SPEF) IDLE_VCD=$(IDLE_DIR)/idle.vcd \
+  IDLE_SCOPE=idle_tb/dut IDLE_WINDOW_NS="$$window" IDLE_MACRO_MW="$(stated_macro_mw)" \
+  IDLE_REPORT=$(REPORTS_DIR)/idle_power.txt $(call layout_command,flow/idle_power.tcl)
+
+idle-power: final
+	$(idle_power_check)
 
 # clock-net layer listing of the final layout
 clock-layers: final

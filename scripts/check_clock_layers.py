@@ -2,9 +2,9 @@
 """Lists the routing layers of every clock net of a routed DEF, and fails where a net above the leaf level has
 wire below M5 other than for pin access.
 
-A clock net is one that the DEF marks USE CLOCK. A leaf net drives a clock pin of a flop, a clock gate or a macro
-directly (a pin that the LEF marks USE CLOCK, or any pin of a block); every other clock net lies above the leaf
-level. Pin access is wire and vias below M5 whose ends both lie within --access-um of the outline of one cell
+A clock net is one that the DEF marks USE CLOCK. A leaf net drives a clock pin of a register or a macro directly
+(a pin that the LEF marks USE CLOCK on a cell that is no clock gate, or any pin of a block). Every other clock net
+lies above the leaf level, also one that feeds only clock gates, and a gate's output that feeds buffers. Pin access is wire and vias below M5 whose ends both lie within --access-um of the outline of one cell
 that the net connects, or of one of its port pins: the stack of short jogs and vias that leads from a cell's M1 or
 M2 pin up to M5. Vias count on their lower metal.
 
@@ -28,6 +28,9 @@ def metal_index(layer):
 
 
 # LEF: cell sizes, clock pins, output pins, blocks and via layers
+GATE = re.compile(r"^ICG")
+
+
 def read_lefs(paths):
     sizes, clock_pins, output_pins, blocks, vias = {}, set(), set(), set(), {}
     for path in paths:
@@ -228,7 +231,7 @@ def main():
                 continue
             master = components[instance][0]
             boxes.append(cell_box(instance))
-            if (master, pin) in clock_pins or master in blocks:
+            if ((master, pin) in clock_pins and not GATE.match(master)) or master in blocks:
                 leaf = True
             if (master, pin) in output_pins:
                 driver = (instance, pin)

@@ -45,6 +45,26 @@ if {![llength $tree_pins]} {
   exit 2
 }
 
+# clock gates
+# With its test enable held at 1, as in shift mode, a gate passes no edge to its registers in the timer, but its
+# output net keeps its slew. Both its clock input and its output must be among the tree's pins.
+set on_tree [dict create]
+foreach pin $tree_pins {
+  dict set on_tree [get_full_name $pin] 1
+}
+set gates 0
+foreach gate [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*"] {
+  incr gates
+  foreach name {CLK GCLK} {
+    set pin [get_full_name [get_pins -of_objects $gate -filter "lib_pin_name == $name"]]
+    if {![dict exists $on_tree $pin]} {
+      puts "ERROR clock gate pin $pin is not on the clock network"
+      exit 2
+    }
+  }
+}
+puts "GATES $gates"
+
 # slews
 foreach pin $tree_pins {
   set slew [get_property $pin slew_max]

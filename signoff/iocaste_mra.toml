@@ -44,6 +44,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and the twelve chains stitched by the layout flow"
 
+# release 1.1 power target, on the workload with the stated macro power
+[[goal]]
+figure = "power_mw"
+max = 48.0
+
 # power
 [power]
 mode = "func"
