@@ -57,14 +57,14 @@ proc place_centred {inst x y} {
 }
 
 # Cuts a set of clock pins into parts of about equal size, each time across the wider spread, and any part wider
-# than the diameter in two again.
-proc split_registers {sinks parts diameter} {
+# than the diameter in two again, as long as each half keeps at least the smallest count.
+proc split_registers {sinks parts diameter {smallest 1}} {
   set points [lmap iterm $sinks { list $iterm {*}[inst_centre [$iterm getInst]] }]
   set xs [lmap point $points { lindex $point 1 }]
   set ys [lmap point $points { lindex $point 2 }]
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {$parts <= 1 && ([llength $sinks] < 2 || max($width, $height) <= $diameter)} {
+  if {$parts <= 1 && ([llength $sinks] < 2 * $smallest || max($width, $height) <= $diameter)} {
     return [list $sinks]
   }
   set parts [expr {max($parts, 2)}]
@@ -73,13 +73,14 @@ proc split_registers {sinks parts diameter} {
   set count [expr {round(double([llength $sinks]) * $first / $parts)}]
   set low [lmap point [lrange $sorted 0 [expr {$count - 1}]] { lindex $point 0 }]
   set high [lmap point [lrange $sorted $count end] { lindex $point 0 }]
-  concat [split_registers $low $first $diameter] [split_registers $high [expr {$parts - $first}] $diameter]
+  concat [split_registers $low $first $diameter $smallest] \
+    [split_registers $high [expr {$parts - $first}] $diameter $smallest]
 }
 
 # gates at the centre of their registers, with one level of leaf buffers above the limit
 # A group spread wider than the region span gets a copy of its gate for each region, on the same clock, enable
-# and test enable, so that no gate output runs the length of the die.
-proc place_register_gates {limit diameter region buffer_cell} {
+# and test enable, so that no gate output runs the length of the die. Each copy keeps the smallest count of flops.
+proc place_register_gates {limit diameter region smallest buffer_cell} {
   set block [ord::get_db_block]
   set buffer_master [[ord::get_db] findMaster $buffer_cell]
   if {$buffer_master eq "NULL"} {
@@ -100,7 +101,7 @@ proc place_register_gates {limit diameter region buffer_cell} {
     }
     lappend fanouts [llength $sinks]
     set index 0
-    foreach group [split_registers $sinks 1 $region] {
+    foreach group [split_registers $sinks 1 $region $smallest] {
       if {$index == 0} {
         set copy $gate
         set output $net

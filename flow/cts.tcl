@@ -17,7 +17,7 @@ estimate_parasitics -placement
 # Each gate sits at the centre of its registers and drives them itself, or through one level of leaf buffers.
 set units [[ord::get_db_block] getDbUnitsPerMicron]
 set gate_figures [place_register_gates $gate_leaf_limit [expr {round($gate_leaf_span * $units)}] \
-  [expr {round($gate_region_span * $units)}] $gate_leaf_buffer]
+  [expr {round($gate_region_span * $units)}] $gate_smallest $gate_leaf_buffer]
 detailed_placement
 global_connect
 

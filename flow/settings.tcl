@@ -51,8 +51,10 @@ set clock_cluster_diameter 30
 # driving at most as many within the span.
 set gate_leaf_limit 20
 set gate_leaf_span 24
-# A group spread wider than this has a copy of its gate in each part.
+# A group spread wider than this has a copy of its gate in each part, each copy with at least as many flops as
+# the fewest that a register gate may drive.
 set gate_region_span 60
+set gate_smallest 8
 set gate_leaf_buffer BUFx4_ASAP7_75t_L
 # in ps, against the 40 ps limit on clock slew and sign-off's 30 ps bound on port registers
 set clock_slew_aim_ps 32
