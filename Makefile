@@ -31,7 +31,7 @@ kit = $(shell echo 'source flow/kit.tcl; puts "$(1)"' | tclsh)
 export SYNTH_NETLIST
 
 .PHONY: all synth floorplan pdn place picture check-targets check-cases equiv early ci-flow report \
-	cts route eco final handoff timing-reports idle-power clock-layers check-layout signoff clean
+	cts route eco final handoff timing-reports idle-power idle-power-measure power-parts clock-layers check-layout signoff clean
 
 all: place picture check-targets equiv report
 
@@ -151,6 +151,10 @@ TIMING_REPORTS = $(foreach report,SS_setup SS_hold_aged SS_hold_fresh FF_hold_ag
   $(foreach report,SS_setup FF_setup SS_hold_aged SS_hold_fresh FF_hold_aged FF_hold_fresh,$(TIMING_DIR)/shift_$(report).rpt)
 
 timing-reports: final
+	$(STAGE) gate-timing --dir $(FLOW_DIR)/gate_timing --tool $(LAYOUT_TOOL) \
+	  --inputs $(FINAL_NETLIST) $(FINAL_SPEF) $(SDC_FILES) $(FLOW_LIBRARY) flow/clock_gates.tcl flow/gate_timing.tcl \
+	  --outputs $(REPORTS_DIR)/gate_timing.txt -- env TIMING_NETLIST=$(FINAL_NETLIST) TIMING_SPEF=$(FINAL_SPEF) \
+	  GATE_REPORT=$(REPORTS_DIR)/gate_timing.txt $(call layout_command,flow/gate_timing.tcl)
 	$(call timing_session,func,SS,setup hold_aged hold_fresh)
 	$(call timing_session,func,FF,hold_aged hold_fresh)
 	$(call timing_session,shift,SS,setup hold_aged hold_fresh)
@@ -161,17 +165,21 @@ timing-reports: final
 IDLE_DIR := $(FLOW_DIR)/idle
 stated_macro_mw := $(shell python3 -c 'import tomllib; \
   print(" ".join(f"{k} {v}" for k, v in tomllib.load(open("signoff/$(DESIGN_TOP).limits.toml", "rb"))["power"]["macro_mw"].items()))')
-idle_power_check = $(MAKE) --no-print-directory $(CELL_MODELS) && rm -rf $(IDLE_DIR) && mkdir -p $(IDLE_DIR) \
-  && echo +dump=$(IDLE_DIR)/idle.vcd > $(IDLE_DIR)/dump.f \
-  && $(RUN_CHECK) --name idle-bench --log $(IDLE_DIR)/bench.log --pass 'IDLE PASS' \
-  -- $(call sim_gates_command,idle_tb,$(FINAL_NETLIST) tests/sim/idle_tb.sv,$(SIM_LIBRARIES),$(IDLE_DIR)/dump.f) \
-  && window="$$(sed -n 's/^IDLE WINDOW \([0-9.]*\) \([0-9.]*\) ns$$/\1 \2/p' $(IDLE_DIR)/bench.log)" \
-  && test -n "$$window" && env IDLE_NETLIST=$(FINAL_NETLIST) IDLE_SPEF=$(FINAL_SPEF) IDLE_VCD=$(IDLE_DIR)/idle.vcd \
-  IDLE_SCOPE=idle_tb/dut IDLE_WINDOW_NS="$$window" IDLE_MACRO_MW="$(stated_macro_mw)" \
-  IDLE_REPORT=$(REPORTS_DIR)/idle_power.txt $(call layout_command,flow/idle_power.tcl)
+idle_power_check = $(MAKE) --no-print-directory idle-power-measure
 
 idle-power: final
 	$(idle_power_check)
+
+idle-power-measure: $(CELL_MODELS)
+	@$(call netlist_present,$(FINAL_NETLIST),$@)
+	rm -rf $(IDLE_DIR) && mkdir -p $(IDLE_DIR)
+	echo +dump=$(IDLE_DIR)/idle.vcd > $(IDLE_DIR)/dump.f
+	$(RUN_CHECK) --name idle-bench --log $(IDLE_DIR)/bench.log --pass 'IDLE PASS' \
+	  -- $(call sim_gates_command,idle_tb,$(FINAL_NETLIST) tests/sim/idle_tb.sv,$(SIM_LIBRARIES),$(IDLE_DIR)/dump.f)
+	window="$$(sed -n 's/^IDLE WINDOW \([0-9.]*\) \([0-9.]*\) ns$$/\1 \2/p' $(IDLE_DIR)/bench.log)" \
+	  && test -n "$$window" && env IDLE_NETLIST=$(FINAL_NETLIST) IDLE_SPEF=$(FINAL_SPEF) IDLE_VCD=$(IDLE_DIR)/idle.vcd \
+	  IDLE_SCOPE=idle_tb/dut IDLE_WINDOW_NS="$$window" IDLE_MACRO_MW="$(stated_macro_mw)" \
+	  IDLE_REPORT=$(REPORTS_DIR)/idle_power.txt $(call layout_command,flow/idle_power.tcl)
 
 # clock-net layer listing of the final layout
 clock-layers: final
@@ -182,7 +190,14 @@ clock-layers: final
 signoff: final handoff timing-reports clock-layers
 	python3 scripts/run_checks.py --logs $(LAYOUT_CHECKS) \
 	  --check "signoff=signoff run signoff/$(DESIGN_TOP).toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)" $(LAYOUT_CHECK_LIST)
+	$(MAKE) --no-print-directory power-parts
 	@python3 scripts/flow_report.py
+
+# power by part and register group, from sign-off's power of each instance
+power-parts: $(CELL_MODELS)
+	@mkdir -p $(REPORTS_DIR)
+	python3 scripts/power_parts.py --instances $(SIGNOFF_OUT)/power/instances.tsv --netlist $(FINAL_NETLIST) \
+	  --cells $(CELL_MODELS) --macro-mw $(stated_macro_mw) | tee $(REPORTS_DIR)/power_parts.txt
 
 # picture of the placed layout
 picture: place
@@ -216,4 +231,4 @@ clean:
 	rm -rf $(FLOW_DIR)/synth $(FLOW_DIR)/floorplan $(FLOW_DIR)/pdn $(FLOW_DIR)/place $(FLOW_DIR)/picture \
 	  $(FLOW_DIR)/equiv $(FLOW_DIR)/cases $(FLOW_DIR)/cts $(FLOW_DIR)/route $(FLOW_DIR)/eco $(FLOW_DIR)/final \
 	  $(FLOW_DIR)/gds $(FLOW_DIR)/final_picture $(FLOW_DIR)/checks $(FLOW_DIR)/handoff $(HANDOFF_DIR) \
-	  $(FLOW_DIR)/timing_* $(REPORTS_DIR)
+	  $(FLOW_DIR)/timing_* $(FLOW_DIR)/gate_timing $(FLOW_DIR)/idle $(FLOW_DIR)/idle_power $(REPORTS_DIR)

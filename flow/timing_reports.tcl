@@ -54,17 +54,6 @@ set ::clock_tree_built 1
 quiet_step read_sdc {
   read_sdc $sdc
 } {STA-1122}
-
-# shift through the clock gates
-# A gate whose test enable the case analysis holds at 1 passes no clock edge in the timer, which would leave the
-# registers behind it untimed. The scan flops' own scan enables take the mode's value instead, and the gates'
-# test enables stay free, so that every gate passes the clock and its enable is checked as a clock gate.
-if {$mode eq "shift"} {
-  unset_case_analysis [get_ports scan_en]
-  set scan_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDF*"] -filter "lib_pin_name == SE"]
-  set_case_analysis 1 $scan_pins
-  puts "timing: scan enables of [llength $scan_pins] scan flops held at 1, clock gates' test enables free"
-}
 set_propagated_clock [all_clocks]
 
 # parasitics on every driven net

@@ -10,6 +10,9 @@ from collections import defaultdict
 # targets of the plan
 ASPECT = 5.0
 ASPECT_TOLERANCE = 0.01
+# The outline was frozen at RTL freeze from 52% starting utilization. Release 1.1's gated RTL needs fewer cells,
+# so it starts lower in the same outline; the target holds the outline exactly and the utilization as a ceiling.
+FROZEN_DIE_UM = (81.486, 407.430)
 START_UTILIZATION_PCT = 52.0
 UTILIZATION_TOLERANCE_PCT = 0.5
 EDGE_PINS = {
@@ -144,6 +147,8 @@ def check_outline(layout, report):
         figures.append(f"{label} {width:.3f} x {height:.3f} um")
         if abs(height / width - ASPECT) > ASPECT * ASPECT_TOLERANCE:
             faults.append(f"{label} is {width:.2f} x {height:.2f} um, not {ASPECT:.0f} times as tall as wide")
+        if label == "die" and (round(width, 3), round(height, 3)) != FROZEN_DIE_UM:
+            faults.append(f"the die is {width:.3f} x {height:.3f} um, not the frozen {FROZEN_DIE_UM[0]} x {FROZEN_DIE_UM[1]} um")
     report.check("outline", faults, ", ".join(figures))
 
 
@@ -157,9 +162,9 @@ def check_utilization(layout, masters, report):
             used += view["width"] * view["height"]
     share = 100 * used / core
     faults = []
-    if abs(share - START_UTILIZATION_PCT) > UTILIZATION_TOLERANCE_PCT:
-        faults.append(f"cells and macros fill {share:.2f}% of the core at the floorplan, the plan starts at {START_UTILIZATION_PCT}%")
-    report.check("starting utilization", faults, f"{share:.2f}% of {core:.0f} um2")
+    if share > START_UTILIZATION_PCT + UTILIZATION_TOLERANCE_PCT:
+        faults.append(f"cells and macros fill {share:.2f}% of the core at the floorplan, above the plan's {START_UTILIZATION_PCT}%")
+    report.check("starting utilization", faults, f"{share:.2f}% of {core:.0f} um2, at most {START_UTILIZATION_PCT}%")
 
 
 def macro_boxes(layout, masters):

@@ -4,9 +4,9 @@ BUSBITCHARS "[]" ;
 DESIGN iocaste_mra ;
 UNITS DISTANCE MICRONS 4000 ;
 DIEAREA ( 0 0 ) ( 400000 400000 ) ;
-ROW ROW_0 asap7sc7p5t 4000 4000 N DO 7000 BY 1 STEP 216 0 ;
-ROW ROW_1 asap7sc7p5t 4000 5080 FS DO 7000 BY 1 STEP 216 0 ;
-ROW ROW_2 asap7sc7p5t 4000 396000 N DO 7000 BY 1 STEP 216 0 ;
+ROW ROW_0 asap7sc7p5t 4000 4000 N DO 400 BY 1 STEP 216 0 ;
+ROW ROW_1 asap7sc7p5t 4000 5080 FS DO 400 BY 1 STEP 216 0 ;
+ROW ROW_2 asap7sc7p5t 4000 20000 N DO 400 BY 1 STEP 216 0 ;
 COMPONENTS 5 ;
     - u_west fakeregfile_128x64 + FIXED ( 4000 200000 ) N ;
     - u_east fakeregfile_128x64 + FIXED ( 300000 200000 ) S ;
