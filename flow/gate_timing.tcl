@@ -73,11 +73,19 @@ report_checks -path_delay max -to $enables -format full_clock_expanded -fields {
 set channel [open $report a]
 
 # add-and-bypass loop
-puts $channel ""
-puts $channel "worst add-and-bypass loop of the bank pipelines (write data register to itself):"
+# The sum is made from the macro's read data or, through the bypass, from the write data register, and goes to the
+# macro's write data and back into that register, which is now behind its gate.
 set bypass [get_cells -filter "ref_name =~ *DF*" bank*.u_pipe_*.write_data_q*]
+set counters [get_cells -filter "ref_name == fakeregfile_128x64" *]
+puts $channel ""
+puts $channel "worst path of the add-and-bypass loop into the write data registers:"
 close $channel
-report_checks -path_delay max -from $bypass -to $bypass -format full_clock_expanded -fields {slew cap fanout} \
-  -digits 1 >> $report
+report_checks -path_delay max -to $bypass -format full_clock_expanded -fields {slew cap fanout} -digits 1 >> $report
+set channel [open $report a]
+puts $channel ""
+puts $channel "worst path of the add-and-bypass loop into the counter macros' write data:"
+close $channel
+report_checks -path_delay max -from [concat $counters $bypass] -to $counters -format full_clock_expanded \
+  -fields {slew cap fanout} -digits 1 >> $report
 puts "gate timing: [llength $rows] register gates, worst enable slack [format %.1f [lindex $rows 0 0]] ps,\
   report in $report"
