@@ -16,6 +16,7 @@ set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 set_propagated_clock [all_clocks]
 
+file mkdir [file dirname $report]
 set channel [open $report w]
 puts $channel "Clock gate timing of $top: mode func, corner SS, aged, from $netlist and $spef (ps)"
 
