@@ -46,7 +46,7 @@ synth:
 # layout stages
 floorplan: synth
 	$(STAGE) floorplan --dir $(FLOW_DIR)/floorplan --tool $(LAYOUT_TOOL) \
-	  --inputs $(SYNTH_NETLIST) $(SDC_FILES) $(FLOW_LIBRARY) flow/scan.tcl flow/floorplan.tcl \
+	  --inputs $(SYNTH_NETLIST) $(SDC_FILES) $(FLOW_LIBRARY) flow/scan.tcl flow/frozen_pins.tcl flow/floorplan.tcl \
 	  --outputs $(FLOW_DIR)/floorplan/floorplan.odb -- $(call layout_command,flow/floorplan.tcl)
 
 pdn: floorplan
@@ -104,7 +104,7 @@ gated_share_check = $(MAKE) --no-print-directory $(CELL_MODELS) && python3 scrip
 own_cases_check = $(MAKE) --no-print-directory $(CELL_MODELS) && KIT_LEFS='$(KIT_ALL_LEFS)' CELL_MODELS=$(CELL_MODELS) \
   CASES_OUT=$(LAYOUT_CHECKS)/cases python3 scripts/check_own_cases.py
 targets_check = python3 scripts/check_targets.py --floorplan $(FLOW_DIR)/floorplan/floorplan.def --placed $(1) \
-  --settings flow/settings.tcl --lefs $(KIT_LEFS)
+  --settings flow/settings.tcl --frozen-pins flow/frozen_pins.tcl --lefs $(KIT_LEFS)
 # simulation checks of mk/checks.mk on the final netlist, with their logs beside the other checks
 final_sim_check = $(MAKE) --no-print-directory SIM_NETLIST=$(FINAL_NETLIST) CHECKS_DIR=$(LAYOUT_CHECKS)/sim $(1)
 LAYOUT_CHECK_LIST = --check "clock slew=$(clock_slew_check)" --check "clock layers=$(clock_layers_check)" \

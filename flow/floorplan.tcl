@@ -122,28 +122,35 @@ place_block [lindex $members 1] $middle $y MY
 check_macros
 
 # pins
-proc ports_like {patterns} {
-  set names {}
-  foreach bterm [[ord::get_db_block] getBTerms] {
-    foreach pattern $patterns {
-      if {[string match $pattern [$bterm getName]]} {
-        lappend names [$bterm getName]
-        break
-      }
-    }
+# The pins are frozen at their places in release 1.0, where they were placed by edge from the data flow: desc_* on
+# the north edge, cmpl_* and scan_* on the south edge, memb_* on the east edge, and ahb_* and the clocks and
+# resets around mid-height on the west edge. The generated file holds each pin's layer and shape.
+source flow/frozen_pins.tcl
+set units [[ord::get_db_block] getDbUnitsPerMicron]
+foreach {name layer x1 y1 x2 y2} $frozen_pins {
+  set bterm [[ord::get_db_block] findBTerm $name]
+  if {$bterm eq "NULL"} {
+    error "pins: the frozen pin $name is no port of the design"
   }
-  return $names
+  foreach bpin [$bterm getBPins] {
+    odb::dbBPin_destroy $bpin
+  }
+  set bpin [odb::dbBPin_create $bterm]
+  odb::dbBox_create $bpin [[ord::get_db_tech] findLayer $layer] {*}[lmap value [list $x1 $y1 $x2 $y2] {
+    expr {round($value * $units)}
+  }]
+  $bpin setPlacementStatus PLACED
 }
-
-set die_middle [expr {$core_top / 2 + $core_margin_y / 2}]
-set_io_pin_constraint -pin_names [ports_like {desc_*}] -region top:*
-set_io_pin_constraint -pin_names [ports_like {cmpl_* scan_*}] -region bottom:*
-set_io_pin_constraint -pin_names [ports_like {memb_*}] -region right:*
-set_io_pin_constraint -pin_names [ports_like {ahb_*}] \
-  -region [format "left:%.2f-%.2f" [expr {$die_middle - $ahb_pin_span / 2}] [expr {$die_middle + $ahb_pin_span / 2}]]
-set_io_pin_constraint -pin_names {clk rst_n hclk hresetn} \
-  -region [format "left:%.2f-%.2f" [expr {$die_middle - $control_pin_span / 2}] [expr {$die_middle + $control_pin_span / 2}]]
-place_pins -hor_layers $pin_layers_west_east -ver_layers $pin_layers_north_south
+set unplaced {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  if {[$bterm getFirstPinPlacementStatus] eq "NONE" || [$bterm getFirstPinPlacementStatus] eq "UNPLACED"} {
+    lappend unplaced [$bterm getName]
+  }
+}
+if {[llength $unplaced]} {
+  error "pins: [llength $unplaced] ports have no frozen place, first [lindex $unplaced 0]"
+}
 
 # taps
 # Tap insertion cuts the rows around each macro by its halo, which keeps cells off the macro edges.

@@ -16,12 +16,6 @@ set bank_pattern {bank\\?\[([0-9]+)\\?\]}
 set group_table_pattern {u_group_table}
 set membership_pattern {u_membership}
 
-# pins
-set pin_layers_north_south {M5 M7}
-set pin_layers_west_east {M6}
-set control_pin_span 8
-set ahb_pin_span 120
-
 # taps
 set tap_distance 25
 

@@ -9,7 +9,7 @@ import sys
 
 CASES = "tests/cases/flow"
 TARGET_CHECKS = ["outline", "starting utilization", "macro orientation", "macro keep-outs",
-                 "pin edges and layers", "supply pins", "SLVT share", "routing layers", "scan chains"]
+                 "pin edges and layers", "frozen pins", "supply pins", "SLVT share", "routing layers", "scan chains"]
 
 
 def run(command, environment=None):
@@ -34,7 +34,8 @@ def target_cases():
     lefs = os.environ["KIT_LEFS"].split()
     bad = os.path.join(CASES, "bad_targets.def")
     status, output = run([sys.executable, "scripts/check_targets.py", "--floorplan", bad, "--placed", bad,
-                          "--settings", os.path.join(CASES, "bad_settings.tcl"), "--lefs", *lefs])
+                          "--settings", os.path.join(CASES, "bad_settings.tcl"),
+                          "--frozen-pins", "flow/frozen_pins.tcl", "--lefs", *lefs])
     results = []
     for check in TARGET_CHECKS:
         failed = any(line.startswith(f"FAIL {check}:") for line in output.splitlines())

@@ -251,6 +251,31 @@ def check_pins(layout, report):
     report.check("supply pins", faults, f"{len(supply)} on {SUPPLY_PIN_LAYER}")
 
 
+def check_frozen_pins(layout, path, report):
+    """Each signal pin lies on the layer and within the shape that the frozen pin list gives it."""
+    frozen = {}
+    with open(path) as stream:
+        for line in stream:
+            match = re.match(r"^\s*\{(\S+)\}\s+(\S+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s*$", line)
+            if match:
+                frozen[match.group(1)] = (match.group(2), *(float(value) for value in match.groups()[2:]))
+    faults = []
+    if not frozen:
+        faults.append(f"{path} lists no pin")
+    signal = {unescape(name): value for name, value in layout.pins.items()
+              if unescape(name).split(".")[0] not in ("VDD", "VSS")}
+    for name, (layer, x, y) in sorted(signal.items()):
+        if name not in frozen:
+            faults.append(f"{name} is not in the frozen pin list")
+            continue
+        frozen_layer, x1, y1, x2, y2 = frozen[name]
+        px, py = layout.microns(x), layout.microns(y)
+        if layer != frozen_layer or not (x1 <= px <= x2 and y1 <= py <= y2):
+            faults.append(f"{name} is at {px:.3f} {py:.3f} um on {layer}, frozen at {x1:.3f} {y1:.3f} to {x2:.3f} {y2:.3f} on {frozen_layer}")
+    faults += [f"{name} of the frozen list has no pin" for name in sorted(set(frozen) - set(signal))]
+    report.check("frozen pins", faults, f"{len(signal)} signal pins at their frozen places")
+
+
 def check_flavours(layout, masters, report):
     cells = [master for master, *_ in layout.components.values() if masters[master]["class"] == "CORE"]
     share = 100 * sum(1 for master in cells if master.endswith("_SL")) / max(len(cells), 1)
@@ -398,6 +423,7 @@ def main():
     parser.add_argument("--floorplan", required=True, help="DEF of the floorplan stage")
     parser.add_argument("--placed", required=True, help="DEF of the placed or the final layout")
     parser.add_argument("--settings", required=True, help="the flow's settings")
+    parser.add_argument("--frozen-pins", required=True, help="the frozen pin list of the floorplan")
     parser.add_argument("--lefs", nargs="+", required=True, help="LEF views of the cells and macros")
     options = parser.parse_args()
 
@@ -410,6 +436,7 @@ def main():
     check_utilization(floorplan, masters, report)
     check_macros(placed, masters, settings, report)
     check_pins(placed, report)
+    check_frozen_pins(placed, options.frozen_pins, report)
     check_flavours(placed, masters, report)
     check_layers(settings, report)
     check_chains(placed, masters, settings, report)
