@@ -193,3 +193,136 @@ Second review
        read-and-clear, counts above 2^32 bytes, then the recovery; nothing
        lost or counted twice. ``reset_core``, ``reset_both`` and
        ``reset_fabric`` check SNAPSHOT_HELD both ways
+
+Register clock gating review
+----------------------------
+
+The register clock gating of release 1.1 (plan, Register clock gating) was
+reviewed in the same way before its RTL was written, and the RTL change was
+then reviewed against the plan for ordinary operation, resets, mode changes
+and budgets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 35 22
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - The AHB-Lite core ORs the eight banks' read-back words, which are
+       zero outside a read only because they load every cycle. Gated on the
+       read's valid, bank 2 keeps its value after its read, and a later read
+       of bank 5 returns both ORed, so a read-and-clear loses the true
+       count. After reset no word ever loads, so the first read returns X.
+     - high
+     - The read-back gate is open on the read's valid, the cycle after it
+       and in reset, so each word returns to zero; the read valid stays
+       free-running.
+     - bench runs ``directed``, ``random``, ``tables`` and the reset runs on
+       the RTL and on both netlists (sign-off bench and gatesim, run r09);
+       the four-state reset check on the RTL and the final netlist (r09)
+   * - G2
+     - One gate on a walk slot's "load or advance" with no hold multiplexer.
+       When descriptor A's head chunk lands, its order field takes B's place
+       and its remaining count steps, so A's next chunk is credited to B,
+       six updates are lost and completions stall.
+     - high
+     - A register drops its hold multiplexer only where its own load
+       condition equals its gate's enable. The walk slot's chunk, remaining
+       count and order each have a gate of their own condition.
+     - bench runs ``random`` and ``workload``, exact counters and
+       completions (r09)
+   * - G3
+     - Pipeline address and flags gated on the stage's own registered valid.
+       After an idle cycle the gate is shut when a row issues, so its update
+       is written to the previous entry's address. The lanes' bank stage
+       fails the same way.
+     - high
+     - An enable is the condition under which release 1.0 loads the
+       register, on the signal entering the stage (issue valid, lane
+       valid, match).
+     - bench runs ``directed`` and ``workload`` (r09)
+   * - G4
+     - Shared registers gated on one lane's valid. The lanes' middle stage
+       has one length for six lanes, so when copy 0 waits for a credit,
+       copies 1 to 5 carry the previous descriptor's length. A chunk with no
+       valid copies pops with every lane idle, and a gated issue order marks
+       another walk done.
+     - high
+     - The shared length and issue order load on a valid head, which covers
+       any allowed lane and a popped last chunk; the middle stage loads on
+       any lane valid and the bank stage on any match.
+     - bench runs ``random`` (chunks of 0 to 6 copies) and ``workload``
+       (r09)
+   * - G5
+     - The first estimate expected about 8 mW saved against a 48.0 mW
+       target, which its own figure misses (48.2 mW) before the gates' own
+       clock load of 0.3 to 0.9 mW.
+     - medium
+     - The saving is derived per group (about 9 mW in registers, 2 mW in
+       leaf nets, less 1 mW for the gates), 46 mW is expected, and the
+       target stays 48.0 mW. The fractions are replaced by measured ones.
+     - power by part and by group, estimate against measurement, in the
+       record of run r09
+   * - G6
+     - Review of the RTL change at a commit whose clock-tree stage did not
+       yet place or size the register gates: a gate left at the wrapper's
+       ICGx1 drives its subtree's root buffer at 40.3 ps at the slow corner,
+       over the 40 ps clock slew limit.
+     - medium
+     - The clock-tree stage places every register gate at the centre of its
+       flops, gives it leaf buffers or copies, and sizes gates and leaf
+       buffers to a 32 ps aim before the tree is built.
+     - own clock-slew check on the final layout of r07c and r09
+   * - G7
+     - The gated RTL synthesizes to 43,568 cells against 49,693, and the
+       outline is frozen, so the floorplan starts at 50.6% where the targets
+       check wants 52.0% +- 0.5%.
+     - medium
+     - The outline stays frozen. The targets check holds the die to its
+       frozen size exactly and the starting utilization to 52% as a
+       ceiling; the plan's freeze note gives release 1.1's 50.6%.
+     - own targets check (r09)
+   * - G8
+     - The plan's first text said that the timer passes no edge through a
+       gate held open by case analysis, so the ``shift`` reports would leave
+       gated registers untimed; the layout tool's timer does pass it. The
+       text also cited a run that had no record yet.
+     - low
+     - The plan states which timer does what, and the shift reports read
+       the mode's constraints as written. The run records r07 and r09 hold
+       the figures that the plan cites.
+     - ``shift`` timing reports of r09 time the gated registers
+   * - G9
+     - ``cmpl_data`` keeps the last completion while ``cmpl_valid`` is
+       low, where release 1.0 showed the FIFO's head; it is unknown after
+       power-up until the first completion. The bench reads it only with
+       valid, so nothing fails.
+     - low
+     - The interface specification states that ``cmpl_data`` has no
+       meaning while ``cmpl_valid`` is low.
+     - bench runs on the RTL and both netlists, which check every
+       completion word with its valid (r09)
+   * - G10
+     - Gated registers without a reset (pipeline address and data, pending
+       amounts, issued slots) stay unknown after reset until their first
+       load, where release 1.0 loaded them during reset. Every reader is
+       masked by a valid bit, but an unmasked reader would read X.
+     - low
+     - None needed: every reader was traced to a valid bit or a macro
+       enable that is known after reset.
+     - four-state reset checks on the RTL and the final netlist; gatesim
+       from random starts and from all ones (r09)
+   * - G11
+     - The pin placer orders each edge's pins by their connections. With the
+       gated netlist it moved 197 of the 296 signal pins along their edges
+       (run r08), so the hand-off LEF no longer matched release 1.0's pins
+       that the chip's floorplan uses.
+     - medium
+     - The pins are frozen at their shapes in release 1.0's final layout,
+       and the floorplan sets each pin from that list.
+     - own targets check, which compares every pin with the frozen list and
+       fails on r08's layout (r09)

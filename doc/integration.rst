@@ -57,9 +57,9 @@ Pins
      - M9
      - four straps each, the block's full height
 
-The spans are those of run r05. The pin placer orders the pins within each
-edge's region by their connections, so the order can change with a new
-layout. The LEF abstract gives every pin's exact place.
+The pins are frozen at their places in release 1.0 (run r05), and release
+1.1 keeps every pin's shape exactly. The LEF abstract gives every pin's
+exact place.
 
 Power
 -----
@@ -69,11 +69,13 @@ Rails run on M1 and M2. Straps run on M5 and M6 at a 5.4 um pitch, on M7 at
 join the M5 straps. ``VDD`` and ``VSS`` are the block's M9 straps, 1.6 um
 wide and 20 um apart, ``VDD`` at x = 7.1, 27.1, 47.1 and 67.1 um and ``VSS``
 2.6 um west of each. The static drop was analysed with the grid fed along
-the whole length of these straps. In run r05 it was 0.73% (5.1 mV) at
-56.2 mW on the workload, of the 3% allowed per rail. The chip's grid adds its
-own drop down to the straps, so its share of the budget is what remains,
-about 2.2%, and it should reach each strap at several points along the
-block's height.
+the whole length of these straps. In run r09 it was 0.67% (4.7 mV) at
+39.85 mW on the workload, of the 3% allowed per rail (release 1.0: 0.73% at
+56.2 mW). The chip's grid adds its own drop down to the straps, so its share
+of the budget is what remains, about 2.3%, and it should reach each strap at
+several points along the block's height. With the clocks running and no
+traffic the block draws 37.0 mW, 29.0 mW of it the stated macro power
+(own measurement ``make idle-power``, r09).
 
 Clocks
 ------
@@ -89,16 +91,19 @@ Clocks
    * - ``clk``
      - west edge, y = 199.8 um, M6
      - 1.0 ns
-     - 243 / 179 / 143 ps
-     - 18 ps
+     - 258 / 191 / 154 ps
+     - 24 ps
    * - ``hclk``
      - west edge, y = 207.6 um, M6
      - 2.5 ns
-     - 92 / 68 / 54 ps
-     - 2 ps
+     - 140 / 103 / 82 ps
+     - 4 ps
 
-The arrivals and the ``clk`` skew are sign-off's figures of run r05, and the
-``hclk`` skew is the layout flow's last report.
+The arrivals and the ``clk`` skew are sign-off's figures of run r09, and the
+``hclk`` skew is the layout flow's last report. Release 1.1 put most
+registers behind clock gates, and each gate and its leaf buffers add to the
+tree, so ``clk`` arrives about 15 ps later than in release 1.0 (243 ps at
+SS) and ``hclk`` about 48 ps later (92 ps).
 
 The two clocks are asynchronous. The chip's clock tree should balance
 ``clk`` at the block's pin against the arrivals above, since the port
@@ -220,13 +225,17 @@ Scan
 ----
 
 Every flop is a scan flop in one of twelve chains. Chains 0 to 10 hold the
-``clk`` flops (854 or 855 each, run r05) and chain 11 the 115 ``hclk``
+``clk`` flops (854 or 855 each, run r09) and chain 11 the 115 ``hclk``
 flops. Chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``. ASAP7's scan
-flop has only an inverted output, so a chain of odd length inverts. In r05
+flop has only an inverted output, so a chain of odd length inverts. In r09
 chains 2, 5, 8, 10 and 11 do, and the scan shift check lists them for each
-layout. In ``shift`` mode ``scan_en`` is 1 and both
-clocks run at 100 MHz, and clock gates pass the clock through their test
-enable. ``scan_en`` is 0 in ``func`` mode.
+layout. In ``shift`` mode ``scan_en`` is 1 and both clocks run at 100 MHz.
+``scan_en`` drives the test enable of every clock gate, the 40 macro gates
+and, since release 1.1, the 356 register gates, so in ``shift`` every gate
+is open and every flop shifts on each edge. ``scan_en`` is 0 in ``func``
+mode, where each gate follows its own enable. After a scan test, both
+resets must be applied before functional use, as after power-up: the gated
+registers keep whatever was shifted in until their next load.
 
 Hand-off views
 --------------
@@ -280,8 +289,9 @@ What the checks did not cover
   the Liberty views' arcs through them.
 - The block was signed off alone. Hold inside the block can read a few ps
   worse in the chip's flat timing, and the chip should check it there.
-- Six mutants of the bank queue's logic survive the testbench. Their reasons
-  are in the run records.
+- Under release 1.1's draw, 13 of 20 control mutants are caught, below the
+  bar of 70%, and 27 of 30 in all. The survivors and their reasons are in
+  the run record of r09.
 - The bank queues' occupancy is asserted on the RTL only, in the own check
   ``check-queue-bound``.
 - Sign-off's DRC runs the kit's deck on a sample of the die's windows, and

@@ -72,7 +72,9 @@ ports are synchronous to ``hclk``. The two clocks are asynchronous.
 The three streams use a valid and ready handshake. A word is transferred at a
 rising edge of ``clk`` where valid and ready are both high. A sender holds
 valid and data until the transfer. The block never takes back ``cmpl_valid``
-or changes ``cmpl_data`` before the transfer.
+or changes ``cmpl_data`` before the transfer. While ``cmpl_valid`` is low,
+``cmpl_data`` has no meaning. (It keeps the last completion, and is unknown
+after power-up until the first one.)
 
 Descriptors
 -----------

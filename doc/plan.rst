@@ -287,7 +287,9 @@ and table writes travel at most half the block. Lanes, completions and the
 AHB-Lite request bus run north to south in the middle on M5 and M7. Pins on
 the north and south edges are on M5 and M7. Pins on the west and east edges
 are on M6, because the counter macros block M1 to M4 along those edges. The
-outline is fixed from the measured area at RTL freeze.
+outline is fixed from the measured area at RTL freeze. The pins are frozen at
+their places in release 1.0, since the chip's floorplan is built around them,
+and each later floorplan sets every pin to that shape.
 
 RTL freeze
 ~~~~~~~~~~
@@ -301,6 +303,13 @@ as it was. The outline is fixed from
 the measured areas at that point: 9,410 um2 of macros and the synthesized
 cells with scan, at 52% starting utilization and a 5:1 aspect.
 
+Release 1.1 changes the RTL again, for power: the register clock gating
+below, after release 1.0's workload power of 56.2 mW showed the registers and
+the clock tree drawing 21.5 mW of it. Function, ports and the outline stay.
+The hold multiplexers that the gates replace go, so the gated RTL synthesizes
+to 43,568 cells against 49,693, and the frozen outline now starts at 50.6%
+utilization. The 52% stays a ceiling, not a floor.
+
 .. list-table::
    :header-rows: 1
 
@@ -310,9 +319,9 @@ cells with scan, at 52% starting utilization and a 5:1 aspect.
      - 81.486 x 407.430 um, 33,200 um2
    * - core
      - 80.838 x 404.190 um, 32,674 um2
-   * - utilization at the floorplan, taps included (r05)
+   * - utilization at the floorplan, taps included (r05, release 1.0)
      - 52.5%
-   * - utilization of the routed block (r05)
+   * - utilization of the routed block (r05, release 1.0)
      - 59.0%
 
 Clock tree and power grid
@@ -338,13 +347,186 @@ own read, write or chip enable. With gating we expect the workload near
 100 mW, about 150 mA at 0.7 V, and the grid is sized so that this current
 drops at most 21 mV.
 
+Register clock gating
+---------------------
+
+Release 1.0 gates only the 40 macro clock pins. On the workload its registers
+draw 14.9 mW and the clock tree 6.6 mW of the block's 56.2 mW (run r05), and
+nearly all of the register power is clocking, since a flop's clock pin
+switches every cycle whether the flop loads or not. Release 1.1 therefore
+gates the registers' clocks. Function, ports, pins, outline, constraints and
+the testbench stay as they were.
+
+Each gate is an ICG behind the ``mra_clock_gate`` wrapper, the same cell that
+gates the macros. A gate's enable is the condition under which release 1.0
+loads its registers, taken on the signal that enters the stage: the incoming
+issue valid, a lane valid, a bank match, a slot's pending add. It is never
+the stage's own registered valid, which would shut the gate in the cycle in
+which a new entry arrives after an idle one. Registers shared by several lanes
+load on any of them. A register drops its hold multiplexer only where its own
+load condition equals its gate's enable. Where it does not, the group is split
+by condition, or the register keeps its multiplexer behind a wider gate. Valid
+bits, credits, state machines, synchronizers, reset-state registers, the
+AHB-Lite handshake control and the counter read valid stay on the
+free-running clocks. A register that resets synchronously has its gate opened
+by the reset. Every gate drives at least eight flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - flops
+     - gated
+     - groups and their enables
+   * - bank queues
+     - 4,576
+     - 4,344
+     - per slot: row, source and clear on the slots that a port with an
+       update or the read would take (the fill itself waits for the merge
+       search, so these keep their multiplexers); packet and byte deltas on
+       the slot's pending add. Age matrix on any update or read, read row and
+       clear on the read's take, pending adds on an update, the pending
+       target and reset, issued slots on the macro's issue
+   * - bank pipelines
+     - 1,200
+     - 1,184
+     - write address and flags on the incoming issue valid, data on the
+       incoming or own valid
+   * - counter read-back words
+     - 520
+     - 512
+     - on the read's valid, the cycle after it and reset, so that the word
+       that the AHB-Lite core ORs returns to zero; the read valid stays free
+   * - walker
+     - 1,493
+     - 1,388
+     - walk slot chunk on allocation or landing, remaining count on
+       allocation or chunk read, order on allocation; issue entries on their
+       landing, lane fields, shared length and issue order on a valid head;
+       order entries on their push or update; completion word on its issue;
+       chunk read data on its read
+   * - lanes
+     - 384
+     - 338
+     - middle stage on any lane valid, bank stage on any match of that bank
+   * - completion FIFO
+     - 597
+     - 576
+     - each entry on its write, the middle word on an incoming completion,
+       the output word when it is loaded with a valid completion
+   * - AHB-Lite core
+     - 293
+     - 253
+     - request words on the start, staging words on their dispatch,
+       snapshot on a counter result, response on completion
+   * - group table, descriptor input, membership
+     - 333
+     - 313
+     - staging, skid and output words on their loads
+   * - AHB-Lite fabric (``hclk``)
+     - 113
+     - 99
+     - address phase on its take, request words on the raise, read data on
+       the acknowledge
+
+The counts are those of the final netlist of run r09, where 8,908 of the
+9,398 ``clk`` flops (94.8%) sit behind 355 register gates driving 9 to 96
+flops each, median 22. The RTL has 349 of them; the layout adds six copies
+for wide groups (below).
+
+The ICG latches its enable while the clock is low, and the timer checks that
+enable against the gate's own clock pin. That pin sees the edge about 40 to
+60 ps before the registers behind the gate, by the gate's own delay and its
+leaf buffer. Enables therefore come from registers or short cones. Where the
+exact load condition comes out of a long cone, as the queue's fill does out
+of the merge search, the gate takes a coarser condition that arrives early
+and the registers keep their multiplexers.
+
+In ``shift`` mode ``scan_en`` holds every gate's test enable at 1, so every
+gate is open and the 12 chains shift as in release 1.0. The flow leaves
+``scan_en`` free, so that shift paths through the gates are timed and
+repaired with the functional ones. The timer of the layout tool passes the
+clock through a gate whose test enable is held at 1, so the ``shift`` timing
+reports time the gated registers as written. OpenSTA alone passes no edge
+there, and the own clock-slew check, which runs in it, therefore reads the
+slew at every tree pin and checks that every gate's pins are on the tree,
+rather than following arrivals.
+
+Each gate is placed at the centre of its registers before the clock tree is
+built. Above 20 flops, or where its flops spread over more than 24 um, a gate
+drives them through one level of leaf buffers, each with at most 20 flops
+within 24 um. A group spread over more than 60 um (the snapshot words, whose
+flops follow the eight banks' read-back wires) gets a copy of its gate for
+each part, on the same clock, enable and test enable, so that no gate output
+runs the length of the die. Gates and leaf buffers are sized until their
+outputs meet a 32 ps slew aim at the slow corner. The tree is then built from
+the clock ports to the gates and the free-running flops, counting the delay
+behind each gate, so that gated and free leaves are balanced.
+
+Power estimate
+~~~~~~~~~~~~~~
+
+A flop draws 1.57 uW at 1 GHz on the workload, nearly all of it clocking. A
+gated group saves about its flops times the share of cycles its gate is shut
+times 1.25 uW, taking 80% of a flop's power as clocking. Each bank takes about
+0.6 updates per cycle over twelve slots, so a queue slot loads in about one
+cycle in twenty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - flops
+     - shut (estimate)
+     - saving (mW)
+   * - bank queues
+     - 4,576
+     - 90%
+     - 5.1
+   * - walker
+     - 1,493
+     - 50%
+     - 0.9
+   * - bank pipelines
+     - 1,200
+     - 70%
+     - 1.1
+   * - completion FIFO
+     - 597
+     - 80%
+     - 0.6
+   * - counter read-back words
+     - 512
+     - 99%
+     - 0.6
+   * - AHB-Lite, lanes and the rest
+     - 1,123
+     - 60%
+     - 0.8
+
+That gives about 9 mW in the registers. The leaf nets behind shut gates save
+perhaps 2 mW more of the tree's 6.6 mW, and about 320 gates cost about 1 mW
+with their clock pins and internal power. Leakage does not fall. We expect
+about 10 mW less, or 46 mW on the workload, so the target is 48.0 mW with
+2 mW of margin. With the clocks running and no traffic, nearly every register
+gate stays shut, and the project measures that idle power too.
+
+Run r09 measured more than this: the registers fell from 14.9 to 1.2 mW and
+the tree with its gates from 6.5 to 3.8 mW, so the block draws 39.85 mW on
+the workload and 37.0 mW idle (52.1 mW in release 1.0). A flop whose clock
+stops draws almost nothing, and most gates are shut in more cycles than the
+estimate assumed. The run record compares each group.
+
 Targets measured by the project
 -------------------------------
 
 The sign-off command has no figure for some targets, so the project's own
 scripts check them on the final layout: SLVT cells at most 32%, clock slew at
 every clock-tree pin at most 40 ps in every corner and mode, clock nets above
-the leaf level only on M5 to M7 apart from pin access, a scan shift
+the leaf level only on M5 to M7 apart from pin access, at least 80% of the
+``clk`` flops behind register gates of eight flops or more, a scan shift
 simulation through every chain, a short four-state simulation in which no
-control output is unknown after reset, and the outline and starting
-utilization.
+control output is unknown after reset, and the frozen outline with its
+starting utilization. They also measure the idle power of the final layout.
+Sign-off's configuration holds the workload's power to at most 48.0 mW, the
+target of release 1.1.

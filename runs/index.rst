@@ -108,3 +108,63 @@ each run that decided something.
      - 0
      - 58,709 + 5,067 taps (9,733)
      - ``r06_release.rst``
+   * - r07ref release 1.0 rebuilt
+     - ``42ce395``
+     - final layout, sign-off power
+     - +6.2 (flow)
+     - 0
+     - +7.1 (flow)
+     - 0
+     - 0
+     - 58,709 + 5,067 taps (9,733)
+     - ``r07_gating.rst``
+   * - r07a first gated layout
+     - gated RTL before ``cfa4d55``
+     - final layout
+     - +10.0 (flow)
+     - 0
+     - +9.1 (flow)
+     - 0
+     - 0
+     - 53,113 + 5,067 taps (9,227)
+     - ``r07_gating.rst``
+   * - r07b gate copies
+     - gated RTL before ``cfa4d55``
+     - final layout, sign-off slack, electrical and power
+     - +13.5
+     - 0
+     - +7.4
+     - 0
+     - 0
+     - 53,104 + 5,067 taps (9,256)
+     - ``r07_gating.rst``
+   * - r07c slew repair after the gates move
+     - ``de14aef``
+     - final layout, own checks
+     - +5.2 (flow)
+     - 0
+     - +6.8 (flow)
+     - 0
+     - 0
+     - 53,730 + 5,067 taps (9,272)
+     - ``r07_gating.rst``
+   * - r08 gated sign-off
+     - ``c738b72``
+     - signoff, SIGNOFF OPEN (mutants)
+     - +10.2
+     - 0
+     - +6.6
+     - 0
+     - 0
+     - 53,730 + 5,067 taps (9,272)
+     - ``r08_pins.rst``
+   * - r09 release 1.1 sign-off
+     - ``8b00abf``
+     - signoff, SIGNOFF OPEN (mutants)
+     - +16.4
+     - 0
+     - +6.8
+     - 0
+     - 0
+     - 53,776 + 5,067 taps (9,319)
+     - ``r09_release_1_1.rst``

@@ -4,16 +4,16 @@ iocaste_mra,bench_cycles,174338
 iocaste_mra,bench_updates_per_cycle,4.925
 iocaste_mra,bench_workload_end_ns,82078.5
 iocaste_mra,bench_workload_start_ns,72078.5
-iocaste_mra,cell_area_um2,9733.17
+iocaste_mra,cell_area_um2,9318.94
 iocaste_mra,core_area_um2,32673.9
 iocaste_mra,die_area_um2,33199.8
 iocaste_mra,excepted_endpoints,356
 iocaste_mra,exceptions,8
-iocaste_mra,hold_slack_ns,0.007177
+iocaste_mra,hold_slack_ns,0.006832
 iocaste_mra,max_delays_ns,1
 iocaste_mra,period_ns,1
-iocaste_mra,power_mw,56.1777
-iocaste_mra,setup_slack_ns,0.011945
-iocaste_mra,synth_cells,49669
-iocaste_mra,timed_endpoints,41970
-iocaste_mra,wire_length_um,459613
+iocaste_mra,power_mw,39.8464
+iocaste_mra,setup_slack_ns,0.016363
+iocaste_mra,synth_cells,43544
+iocaste_mra,timed_endpoints,42682
+iocaste_mra,wire_length_um,451997
