@@ -168,3 +168,13 @@ each run that decided something.
      - 0
      - 53,776 + 5,067 taps (9,319)
      - ``r09_release_1_1.rst``
+   * - r10 release 1.1
+     - ``60a35c2``
+     - signoff --release, SIGNOFF FAIL (mutants)
+     - +16.4
+     - 0
+     - +6.8
+     - 0
+     - 0
+     - 53,776 + 5,067 taps (9,319)
+     - ``r10_release.rst``
