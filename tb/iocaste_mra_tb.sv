@@ -2434,6 +2434,64 @@ module iocaste_mra_tb;
       end
       read_counters(hot, 1'b0);
     end
+    test_queue_slot_ages();
+  endtask
+
+  // Slot 4 against slot 10
+  // A burst on one macro of bank 3 cycles its entries through the low slots, and a bubble (one copy on bank 5), a
+  // chunk of four, a second bubble and a pair then fill slot 4, a lower slot and slot 10 in that order while slot
+  // 11 is still taken. The macro goes on issuing only while the three keep their fill order, and single copies
+  // ahead of the first bubble step this over the six phases of the burst.
+  task automatic test_queue_slot_ages();
+    int rows[$];
+    int index[$];
+    int port[$];
+    int next;
+    int bubble;
+    for (int k = 49; k < 100; k++) begin
+      rows.push_back(3 + 16 * k);
+    end
+    bubble = 5 + 16 * 127;
+
+    // distinct rows of macro 0 in four chunks of six, one of four, a pair and single copies
+    next = 0;
+    for (int g = 0; g < 6; g++) begin
+      index.delete();
+      port.delete();
+      for (int k = 0; k < (g < 4 ? 6 : g == 4 ? 4 : 2); k++) begin
+        index.push_back(rows[next]);
+        port.push_back(k);
+        next++;
+      end
+      put_packed_list(400 + g, index, port);
+    end
+    put_packed_list(406, '{bubble}, '{12});
+    for (int g = 0; g < 21; g++) begin
+      put_packed_list(410 + g, '{rows[next + g]}, '{13});
+    end
+    clear_counters(rows);
+    clear_counters('{bubble});
+    ready_percent = 100;
+
+    // one burst per phase, then every count
+    for (int phase = 0; phase < 6; phase++) begin
+      for (int g = 0; g < 4; g++) begin
+        send_group(400 + g, 1, -1);
+      end
+      for (int n = 0; n < phase; n++) begin
+        send_group(410 + n, 1, -1);
+      end
+      send_group(406, 1, -1);
+      send_group(404, 1, -1);
+      send_group(406, 1, -1);
+      send_group(405, 1, -1);
+      for (int n = phase; n < 21; n++) begin
+        send_group(410 + n, 1, -1);
+      end
+      drain(3000);
+    end
+    read_counters(rows, 1'b0);
+    read_counters('{bubble}, 1'b0);
   endtask
 
   task automatic test_directed();
