@@ -2274,6 +2274,42 @@ module iocaste_mra_tb;
     read_counters(hot, 1'b0);
   endtask
 
+  // Merge behind older entries
+  // Each bank gets three pairs of updates on distinct rows of one macro, and the next descriptor's
+  // single copy merges into the youngest of them. Port 0 of that bank then stays idle while the
+  // merged entry waits behind the older ones. Every update counts once (interface specification,
+  // Where requests meet).
+  task automatic test_merge_wait();
+    int rows[6];
+    int index[$];
+    int port[$];
+    int used[$];
+    rows = '{62, 64, 66, 68, 70, 72};
+    for (int b = 0; b < 8; b++) begin
+      index.delete();
+      port.delete();
+      for (int k = 0; k < 6; k++) begin
+        index.push_back(b + 8 * rows[k]);
+        port.push_back(k);
+        used.push_back(b + 8 * rows[k]);
+      end
+      put_packed_list(400 + 2 * b, index, port);
+      put_packed_list(401 + 2 * b, '{b + 8 * rows[4]}, '{6});
+    end
+    clear_counters(used);
+    ready_percent = 100;
+    for (int gap = 0; gap < 4; gap++) begin
+      desc_gap = gap;
+      for (int b = 0; b < 8; b++) begin
+        send_group(400 + 2 * b, 1, 1000 + b);
+        send_group(401 + 2 * b, 1, 3000 + b);
+        drain(2000);
+      end
+    end
+    desc_gap = 0;
+    read_counters(used, 1'b0);
+  endtask
+
   // Deep bank queue
   // Queue slots are taken from both ends, and the credit loop keeps a bank's queue short. A list
   // that repeats a row across a pair of lanes, after lists on both macros, fills the upper slots of
@@ -2501,6 +2537,7 @@ module iocaste_mra_tb;
     test_latency();
     test_credit_sweep();
     test_credit_reads();
+    test_merge_wait();
     test_queue_fill();
     test_clear_race();
   endtask
