@@ -88,8 +88,10 @@ First review
        if that entry is an update.
      - ``directed``: read-and-clear racing updates on one counter, with
        bounds and conservation checked. An update merged ahead of a queued
-       read keeps the totals, so the ports can't always show it. Mutant
-       #97 of the bank queue survives for this reason.
+       read keeps the totals, so the ports can't always show it.
+       ``queue_order`` fills slot 4, a lower slot and slot 10 of one bank in
+       turn, which catches a wrong age between two slots as a stopped
+       macro (mutant 97 of release 1.1's draw, run r12).
    * - R8
      - Fabric reset while a read-and-clear waits in a full bank queue. The
        clear still happens, the response is dropped, and the counts are
@@ -326,3 +328,57 @@ and budgets.
        and the floorplan sets each pin from that list.
      - own targets check, which compares every pin with the frozen list and
        fails on r08's layout (r09)
+
+Testbench review of release 1.2
+-------------------------------
+
+Release 1.2 adds two scenarios to the bench (run record r12). The new bench
+was compared line by line with release 1.1's: all 119 check sites of the old
+bench (``error``, ``bench_fail``, word comparisons, late-word checks and the
+one assertion) stand with the same text and order, the ``workload`` run and
+everything it calls are unchanged, and the bench keeps its twelve runs,
+with no reference into the design, no DPI and no file written. No check was
+removed or loosened. The comparison found the following.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 35 22
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - T1
+     - The merge scenario first ran ahead of the deep-queue scenarios of
+       ``directed`` and shifted their chunk numbers and random stream, so
+       ``directed`` no longer caught mutant 101 (``is_group`` stuck at 1),
+       which it had caught only through a chunk write that aliased into a
+       group. Other runs still caught it.
+     - low
+     - The merge scenario runs last in ``directed``, which leaves the
+       earlier scenarios' stimulus as it was.
+     - mutants check of r13
+   * - T2
+     - The slot-age scenario makes its arrangement (slot 4, a lower slot,
+       then slot 10) in one of its six phases only, and its comment claimed
+       every phase. A change of the lanes' timing could stop the arrangement
+       without any run failing.
+     - low
+     - The comment and the run record say that one phase makes it with the
+       present timing. The weakness is listed with the release.
+     - mutant 97 caught by ``queue_order`` (r13)
+   * - T3
+     - The run record's first text placed two bubbles between the chunk of
+       four and the pair, where the bench sends one.
+     - low
+     - The record was corrected.
+     - r12 record
+   * - T4
+     - With 15 of 20 control mutants caught, nothing failed under the
+       control mutants row of the pending list any more, which sign-off
+       fails.
+     - medium
+     - The row was removed.
+     - sign-off of r13
+

@@ -2476,8 +2476,9 @@ module iocaste_mra_tb;
   // Slot 4 against slot 10
   // A burst on one macro of bank 3 cycles its entries through the low slots, and a bubble (one copy on bank 5), a
   // chunk of four, a second bubble and a pair then fill slot 4, a lower slot and slot 10 in that order while slot
-  // 11 is still taken. The macro goes on issuing only while the three keep their fill order, and single copies
-  // ahead of the first bubble step this over the six phases of the burst.
+  // 11 is still taken. If slot 10 is taken as older than slot 4, the three block one another and the macro stops.
+  // Single copies ahead of the first bubble shift the burst over the six phases of the credit loop, of which one
+  // makes this arrangement with the current timing of the lanes.
   task automatic test_queue_slot_ages();
     int rows[$];
     int index[$];
@@ -2537,9 +2538,9 @@ module iocaste_mra_tb;
     test_latency();
     test_credit_sweep();
     test_credit_reads();
-    test_merge_wait();
     test_queue_fill();
     test_clear_race();
+    test_merge_wait();
   endtask
 
   // tables, membership and slave
