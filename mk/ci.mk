@@ -4,7 +4,7 @@ CI_SIGNOFF_DIR := build/signoff/ci
 
 .PHONY: ci model-test bench-check
 
-ci: model-test bench-check check-queue-bound ci-flow
+ci: model-test bench-check check-queue-bound check-queue-proof ci-flow
 
 model-test:
 	python3 -m unittest discover -s model -v
