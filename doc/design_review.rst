@@ -382,3 +382,29 @@ removed or loosened. The comparison found the following.
      - The row was removed.
      - sign-off of r13
 
+Queue occupancy
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 35 22
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - Q1
+     - The plan sized each bank queue at 12 entries, 11 credits and one
+       read. The queue proof shows that the credit loop never lets a queue
+       hold more than 8 entries, 7 of them lane updates, so the storage of
+       4 entries in each of the 8 queues is never used: 1,520 flops, 64
+       register gates and about 6,500 logic cells, 1,230 um2 of the
+       synthesized netlist. No function fails.
+     - low (area)
+     - None in release 1.2, whose design is release 1.1's. A later area job
+       can shrink the queues to 8 entries while the walker keeps 11
+       credits; the proof then has to be run again on the new depth.
+     - own check ``check-queue-proof``; slot counts in the run record of
+       r12
+

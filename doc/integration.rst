@@ -7,6 +7,9 @@ These notes give the chip team what it needs to place, power, clock and time
 the block, and the software its start-up and recovery steps. Formats and
 registers are in *Iocaste-MRA interface specification*. Each figure names
 the sign-off run that measured it, and the run records give the details.
+Release 1.2 changed only the testbench and the project's own checks, so its
+layout and figures are release 1.1's: its sign-off run r13 repeated r09's
+figures exactly.
 
 Outline
 -------
@@ -289,11 +292,19 @@ What the checks did not cover
   the Liberty views' arcs through them.
 - The block was signed off alone. Hold inside the block can read a few ps
   worse in the chip's flat timing, and the chip should check it there.
-- Under release 1.1's draw, 13 of 20 control mutants are caught, below the
-  bar of 70%, and 27 of 30 in all. The survivors and their reasons are in
-  the run record of r09.
-- The bank queues' occupancy is asserted on the RTL only, in the own check
-  ``check-queue-bound``.
+- Under the draw of release 1.1's RTL, release 1.2's bench catches 15 of 20
+  control mutants (bar 70%) and 27 of 30 in all (bar 85%). Three control
+  survivors are register gate enables stuck at 1, whose equivalence proof
+  stays undecided. Two act only through a counter read in slot 6 or through
+  slot 7 of a bank queue. The queue proof reaches those states only with
+  counter reads a few cycles apart, which the AHB-Lite core does not make,
+  but that spacing is argued from the RTL and not proved. The run record of
+  r12 gives each survivor's cause.
+- The bank queues' occupancy is proved on the RTL of the walker's issue
+  stage, the lanes and one queue, with every other input free: at most 8
+  entries, 7 of them lane updates (own check ``check-queue-proof``). The own
+  check ``check-queue-bound`` asserts the queue bound on every bench run, on
+  the RTL only.
 - Sign-off's DRC runs the kit's deck on a sample of the die's windows, and
   ASAP7 has no LVS deck, so LVS traces the metal and vias to the cells' pins
   without extracting devices.

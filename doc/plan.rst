@@ -152,10 +152,17 @@ the cell count after the first synthesis, and never below 12. The bench's
 A queue holds at most ``QUEUE_DEPTH`` - 1 lane entries, one per credit, and
 one counter read. In practice a hot macro's backlog stays far lower, because
 its pipeline takes an entry every cycle and a credit comes back six cycles
-after it is spent. The bench's runs reach at most 6 lane entries and 7
-entries in all, so slot 7 is never filled and a read never reaches slot 6.
-The own check ``check-queue-bound`` runs every bench run with an assertion
-of the bound of 11 lane entries and one read.
+after it is spent. The own check ``check-queue-proof`` proves this on the
+RTL of the walker's issue stage, the lanes and one queue, with the chunk
+landings, the other banks' credits, the counter reads and the core reset
+left free: a queue holds at most 8 entries, at most 7 of them lane updates.
+Both figures are exact, since 7 entries and 6 lane entries are exceeded
+within 11 cycles. Port 0 and reads fill slots from the bottom and port 1
+from the top, so every slot can be used, but never more than 8 at once. The
+bench's runs reach 6 lane entries and 7 in all. The own check
+``check-queue-bound`` runs every bench run with an assertion of the bound of
+11 lane entries and one read, which holds on the RTL only, since the signed
+off bench also runs on netlists.
 
 Size
 ----

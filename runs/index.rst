@@ -178,3 +178,33 @@ each run that decided something.
      - 0
      - 53,776 + 5,067 taps (9,319)
      - ``r10_release.rst``
+   * - r11 rebuild of release 1.1
+     - ``8bb1faf``
+     - signoff, SIGNOFF OPEN (mutants)
+     - +16.4
+     - 0
+     - +6.8
+     - 0
+     - 0
+     - 53,776 + 5,067 taps (9,319)
+     - ``r13_release_1_2.rst``
+   * - r12 queue tests and proof
+     - ``ae05af0`` to ``dc3625f``
+     - bench, coverage, mutants; queue proof
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - ``r12_queue_tests.rst``
+   * - r13 release 1.2 sign-off
+     - ``5d2f37f``
+     - signoff, SIGNOFF PASS
+     - +16.4
+     - 0
+     - +6.8
+     - 0
+     - 0
+     - 53,776 + 5,067 taps (9,319)
+     - ``r13_release_1_2.rst``
