@@ -208,3 +208,13 @@ each run that decided something.
      - 0
      - 53,776 + 5,067 taps (9,319)
      - ``r13_release_1_2.rst``
+   * - r14 release 1.2
+     - ``2b3029d``
+     - signoff --release, SIGNOFF PASS
+     - +16.4
+     - 0
+     - +6.8
+     - 0
+     - 0
+     - 53,776 + 5,067 taps (9,319)
+     - ``r14_release.rst``
