@@ -31,7 +31,8 @@ kit = $(shell echo 'source flow/kit.tcl; puts "$(1)"' | tclsh)
 export SYNTH_NETLIST
 
 .PHONY: all synth floorplan pdn place picture check-targets check-cases equiv early ci-flow report \
-	cts route eco final handoff timing-reports idle-power idle-power-measure power-parts clock-layers check-layout signoff clean
+	cts route eco final handoff timing-reports idle-power idle-power-measure power-parts clock-layers check-layout signoff signoff-one \
+	clean
 
 all: place picture check-targets equiv report
 
@@ -76,7 +77,10 @@ eco: route
 	  --outputs $(FLOW_DIR)/eco/eco.odb -- $(call layout_command,flow/eco.tcl)
 
 # final layout: DEF, netlist and parasitics, then the GDS, which KLayout merges from the DEF and the kit's cells
-final: eco
+# An ECO flow names its own stage before this one.
+FINAL_FROM = eco
+
+final: $(FINAL_FROM)
 	$(STAGE) final --dir $(FLOW_DIR)/final --tool $(LAYOUT_TOOL) \
 	  --inputs $(FLOW_DIR)/eco/eco.odb $(SDC_FILES) $(FLOW_LIBRARY) flow/final.tcl \
 	  --outputs $(FLOW_DIR)/final/final.odb $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_SPEF) -- $(call layout_command,flow/final.tcl)
@@ -103,7 +107,8 @@ gated_share_check = $(MAKE) --no-print-directory $(CELL_MODELS) && python3 scrip
   --netlist $(FINAL_NETLIST) --cells $(CELL_MODELS) --gates $(LAYOUT_CHECKS)/gates.tsv
 own_cases_check = $(MAKE) --no-print-directory $(CELL_MODELS) && KIT_LEFS='$(KIT_ALL_LEFS)' CELL_MODELS=$(CELL_MODELS) \
   CASES_OUT=$(LAYOUT_CHECKS)/cases python3 scripts/check_own_cases.py
-targets_check = python3 scripts/check_targets.py --floorplan $(FLOW_DIR)/floorplan/floorplan.def --placed $(1) \
+TARGETS_FLOORPLAN = $(FLOW_DIR)/floorplan/floorplan.def
+targets_check = python3 scripts/check_targets.py --floorplan $(TARGETS_FLOORPLAN) --placed $(1) \
   --settings flow/settings.tcl --frozen-pins flow/frozen_pins.tcl --lefs $(KIT_LEFS)
 # simulation checks of mk/checks.mk on the final netlist, with their logs beside the other checks
 final_sim_check = $(MAKE) --no-print-directory SIM_NETLIST=$(FINAL_NETLIST) CHECKS_DIR=$(LAYOUT_CHECKS)/sim $(1)
@@ -187,10 +192,17 @@ clock-layers: final
 	python3 scripts/check_clock_layers.py --def $(FINAL_DEF) --lefs $(KIT_ALL_LEFS) --out $(REPORTS_DIR)/clock_layers.txt \
 	  --excerpt $(REPORTS_DIR)/clock_layers_excerpt.txt
 
-# sign-off of the final layout, then the own checks, all run whatever the others give
-signoff: final handoff timing-reports clock-layers
+# sign-off of release 1.2 and of the lane credits ECO, the second whatever the first gives
+signoff:
+	status=0; $(MAKE) --no-print-directory signoff-one || status=1; \
+	$(MAKE) --no-print-directory lane-signoff || status=1; exit $$status
+
+# sign-off of one final layout, then the own checks, all run whatever the others give
+SIGNOFF_CONFIG = signoff/$(DESIGN_TOP).toml
+
+signoff-one: final handoff timing-reports clock-layers
 	python3 scripts/run_checks.py --logs $(LAYOUT_CHECKS) \
-	  --check "signoff=signoff run signoff/$(DESIGN_TOP).toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)" $(LAYOUT_CHECK_LIST)
+	  --check "signoff=signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)" $(LAYOUT_CHECK_LIST)
 	$(MAKE) --no-print-directory power-parts
 	@python3 scripts/flow_report.py
 

@@ -55,12 +55,13 @@ check-latency: $(CELL_MODELS)
 # bank queue occupancy on every run of the bench, with its queue probe built in
 # The probe reaches inside the design, so the signed-off bench, which also runs on netlists, leaves it out.
 QUEUE_DIR := $(CHECKS_DIR)/queue_bound
-bench_setting = $(shell python3 -c 'import json; value = json.load(open("design.json"))["bench"]["$(1)"]; \
+DESIGN_JSON ?= design.json
+bench_setting = $(shell python3 -c 'import json; value = json.load(open("$(DESIGN_JSON)"))["bench"]["$(1)"]; \
   print(value if isinstance(value, str) else " ".join(value))')
 BENCH_TOP = $(call bench_setting,top)
 BENCH_SOURCES = $(filter-out $(MACRO_MODELS),$(call bench_setting,files))
 bench_runs = python3 -c 'import json, pathlib; \
-  runs = json.load(open("design.json"))["bench"]["plusargs"]; \
+  runs = json.load(open("$(DESIGN_JSON)"))["bench"]["plusargs"]; \
   names = [run.replace("+", "").replace(" ", ",") for run in runs]; \
   [pathlib.Path("$(1)", name + ".f").write_text("\n".join(run.split()) + "\n") for name, run in zip(names, runs)]; \
   print(*names)'
@@ -93,7 +94,10 @@ check-queue-proof:
 # bad inputs, each of which its check must fail
 # Netlist cases reconnect one pin of a traced chain. RTL cases patch a copy of the design files.
 scan_case = python3 scripts/sim/scan_case.py --netlist $(SIM_NETLIST) --cells $(CELL_MODELS) --case tests/cases/sim/$(1).json --output $(CASES_DIR)/$(1)/netlist.v
-patched_rtl = rm -rf $(CASES_DIR)/$(1) && mkdir -p $(CASES_DIR)/$(1) && cp --parents $(DESIGN_FILES) $(CASES_DIR)/$(1) && patch -s -d $(CASES_DIR)/$(1) -p1 < tests/cases/sim/$(1).patch
+# DESIGN_ROOT is the folder that holds the design files' rtl/, as the patches name them.
+DESIGN_ROOT ?= .
+patched_rtl = rm -rf $(CASES_DIR)/$(1) && mkdir -p $(CASES_DIR)/$(1) && cp --parents $(DESIGN_FILES) $(CASES_DIR)/$(1) \
+  && patch -s -d $(CASES_DIR)/$(1)/$(DESIGN_ROOT) -p1 < tests/cases/sim/$(1).patch
 case_files = $(addprefix $(CASES_DIR)/$(1)/,$(DESIGN_FILES))
 TOTAL_LOW = $(shell expr $(QUEUE_PROOF_TOTAL) - 1)
 LANE_LOW = $(shell expr $(QUEUE_PROOF_LANE) - 1)

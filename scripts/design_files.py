@@ -1,11 +1,11 @@
 #!/usr/bin/env python3
-"""Prints the RTL files that design.json names, and fails if one is missing."""
+"""Prints the RTL files that design.json (or the file that DESIGN_JSON names) lists, and fails if one is missing."""
 
 import json
 import os
 import sys
 
-with open("design.json") as stream:
+with open(os.environ.get("DESIGN_JSON") or "design.json") as stream:
     files = json.load(stream)["files"]
 missing = [path for path in files if not os.path.isfile(path)]
 if missing:
