@@ -2,12 +2,16 @@
 
 CI_SIGNOFF_DIR := build/signoff/ci
 
-.PHONY: ci model-test bench-check
+.PHONY: ci model-test bench-check lane-bench-check
 
-ci: model-test bench-check check-queue-bound check-queue-proof ci-flow
+ci: model-test bench-check check-queue-bound check-queue-proof lane-bench-check ci-flow
 
 model-test:
 	python3 -m unittest discover -s model -v
 
 bench-check:
 	signoff run signoff/$(DESIGN_TOP).toml --only lock,design,bench,coverage,mutants --out $(CI_SIGNOFF_DIR)
+
+# the lane credits ECO's patched RTL and bench
+lane-bench-check: lane-sources
+	signoff run signoff/$(DESIGN_TOP)_lane_credits.toml --only lock,design,bench --out $(CI_SIGNOFF_DIR)_lane_credits

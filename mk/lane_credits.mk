@@ -21,7 +21,7 @@ lane_make = $(MAKE) --no-print-directory FLOW_DIR=$(LANE_FLOW) DESIGN_JSON=$(LAN
 base_make = $(MAKE) --no-print-directory FLOW_DIR=$(BASE_FLOW) DESIGN_JSON=design.json \
   DESIGN_FILES="$(shell DESIGN_JSON=design.json python3 scripts/design_files.py)" FINAL_FROM=eco
 
-.PHONY: lane-sources lane-synth lane-eco lane-final lane-signoff
+.PHONY: lane-sources lane-synth lane-eco lane-final lane-signoff lane-before
 
 lane-sources:
 	$(STAGE) lane-sources --dir $(LANE_DIR)/sources --inputs design.json $(DESIGN_FILES) $(BENCH_FILES) $(LANE_PATCHES) \
@@ -43,3 +43,15 @@ lane-final: lane-eco
 
 lane-signoff: lane-eco
 	$(lane_make) signoff-one
+
+# The ECO's bench on release 1.2's RTL, for the bench figures before the ECO
+LANE_BEFORE := $(LANE_DIR)/before
+LANE_BEFORE_OUT = build/signoff/$(DESIGN_TOP)_lane_credits_before
+
+lane-before:
+	$(STAGE) lane-before-sources --dir $(LANE_DIR)/before_sources --inputs design.json $(DESIGN_FILES) $(BENCH_FILES) \
+	  eco/lane_credits/tb.patch scripts/eco_sources.py --outputs $(LANE_BEFORE)/design.json \
+	  -- python3 scripts/eco_sources.py --out $(LANE_BEFORE) eco/lane_credits/tb.patch
+	signoff run signoff/$(DESIGN_TOP)_lane_credits.toml -D sources=before --only bench -j $(THREADS) --out $(LANE_BEFORE_OUT)
+	@python3 -c 'import json; figures = json.load(open("$(LANE_BEFORE_OUT)/report.json"))["figures"]; \
+	  [print(f"release 1.2 RTL, ECO bench: {name} {figures[name]}") for name in ("bench_updates_per_cycle", "bench_hot_bank_updates_per_cycle")]'

@@ -1,8 +1,12 @@
 # Release 1.3: lane credits for the whole queue depth, as a functional ECO on release 1.2's routed layout
 include = "signoff/iocaste_mra.limits.toml"
 name = "iocaste_mra_lane_credits"
-design = "build/lane_credits/src/design.json"
+design = "build/lane_credits/$sources/design.json"
 patience = 3
+
+# sources = "before" runs the ECO's bench on release 1.2's RTL (make lane-before)
+[vars]
+sources = "src"
 
 [files]
 synth = "build/lane_credits/flow/synth/iocaste_mra.v"
