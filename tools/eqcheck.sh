@@ -37,6 +37,10 @@ constants: {scan_en: 0}
 budget_wall_s: 1800
 threads: $THREADS
 EOF
+# A layout whose clock tree cloned register gates pairs each copy with its original.
+if [ -n "${EQUIV_CLONED_GATES:-}" ]; then
+  echo "cloned_gates: $EQUIV_CLONED_GATES" >> "$dir/job.yaml"
+fi
 
 cd "$dir"
 exec "${EQCHECK:-eqcheck}" --config job.yaml
