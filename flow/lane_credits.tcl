@@ -106,14 +106,23 @@ set reset_flop [$block findInst {u_core_reset_sync.second$_DFF_P_}]
 if {$reset_flop eq "NULL"} {
   error "lane credits: no core reset synchronizer"
 }
-set reset_nets [list [pin_net $reset_flop QN]]
-for {set i 0} {$i < [llength $reset_nets]} {incr i} {
-  foreach iterm [[lindex $reset_nets $i] getITerms] {
-    set inst [$iterm getInst]
-    if {[$iterm isInputSignal] && [regexp {^BUF} [[$inst getMaster] getName]]} {
-      lappend reset_nets [pin_net $inst Y]
+
+# a net and the nets that buffers copy it to
+proc buffered_nets {net} {
+  set nets [list $net]
+  for {set i 0} {$i < [llength $nets]} {incr i} {
+    foreach iterm [[lindex $nets $i] getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+        foreach pin [$inst getITerms] {
+          if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} {
+            lappend nets [$pin getNet]
+          }
+        }
+      }
     }
   }
+  return $nets
 }
 
 proc distance {first second} {
@@ -121,6 +130,8 @@ proc distance {first second} {
   lassign [$second getLocation] x2 y2
   expr {abs($x1 - $x2) + abs($y1 - $y2)}
 }
+
+set reset_nets [buffered_nets [pin_net $reset_flop QN]]
 
 proc nearest_reset {inst} {
   set best ""
@@ -177,25 +188,29 @@ for {set bank 0} {$bank < $banks} {incr bank} {
 
   # The two-credit test is an AND of the inverted low bits 1 to 3, and synthesis built the one-credit test on
   # it or on a wider AND of the same bits. Every such AND takes the inverted fifth bit too, as a gate on its
-  # output. The counter's own sum reads these bits through other cells, which stay as they are.
+  # output. The counter's own sum reads these bits through other cells, which stay as they are. Repair may
+  # have put buffers on the bits, so each bit is followed through them, and an AND that reads some of the
+  # three bits but not all stops the script.
+  set bit_nets {}
+  foreach net [lrange $low_n 1 3] bit {1 2 3} {
+    foreach copy [buffered_nets $net] {
+      dict set bit_nets [$copy getName] $bit
+    }
+  }
   set test_gates {}
-  set test_bits [lsort [lmap net [lrange $low_n 1 3] { $net getName }]]
-  foreach iterm [[lindex $low_n 1] getITerms] {
-    set inst [$iterm getInst]
-    if {![$iterm isInputSignal] || ![regexp {^AND[345]x} [[$inst getMaster] getName]]} continue
-    set inputs {}
-    foreach pin [$inst getITerms] {
-      if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} {
-        lappend inputs [[$pin getNet] getName]
+  dict for {name bit} $bit_nets {
+    foreach iterm [[$block findNet $name] getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![regexp {^AND\d+x} [[$inst getMaster] getName]] || $inst in $test_gates} continue
+      set bits {}
+      foreach pin [$inst getITerms] {
+        if {[$pin isInputSignal] && [$pin getNet] ne "NULL" && [dict exists $bit_nets [[$pin getNet] getName]]} {
+          dict set bits [dict get $bit_nets [[$pin getNet] getName]] 1
+        }
       }
-    }
-    set matched 0
-    foreach net [lsort -unique $inputs] {
-      if {$net in $test_bits} {
-        incr matched
+      if {[dict size $bits] != 3} {
+        error "lane credits: [$inst getName] in bank $bank reads [dict size $bits] of the counter's bits 1 to 3"
       }
-    }
-    if {$matched == 3} {
       lappend test_gates $inst
     }
   }

@@ -21,7 +21,7 @@ lane_make = $(MAKE) --no-print-directory FLOW_DIR=$(LANE_FLOW) DESIGN_JSON=$(LAN
 base_make = $(MAKE) --no-print-directory FLOW_DIR=$(BASE_FLOW) DESIGN_JSON=design.json \
   DESIGN_FILES="$(shell DESIGN_JSON=design.json python3 scripts/design_files.py)" FINAL_FROM=eco
 
-.PHONY: lane-sources lane-synth lane-eco lane-final lane-signoff lane-before
+.PHONY: lane-sources lane-synth lane-eco lane-final lane-views lane-signoff lane-before
 
 lane-sources:
 	$(STAGE) lane-sources --dir $(LANE_DIR)/sources --inputs design.json $(DESIGN_FILES) $(BENCH_FILES) $(LANE_PATCHES) \
@@ -30,16 +30,25 @@ lane-sources:
 lane-synth: lane-sources
 	$(lane_make) synth
 
-# The ECO script reads release 1.2's routed database, which its own flow rebuilds first.
+# The ECO script reads release 1.2's routed database, which its own flow rebuilds first. Its result must
+# prove equal to the patched RTL before the final stages take it, so that a credit test that the script
+# missed stops the ECO here.
 lane-eco: lane-synth
 	$(base_make) eco
 	$(STAGE) lane-eco --dir $(LANE_FLOW)/eco --tool $(LAYOUT_TOOL) \
 	  --inputs $(BASE_FLOW)/eco/eco.odb $(LANE_FLOW)/synth/$(DESIGN_TOP).v $(SDC_FILES) $(FLOW_LIBRARY) flow/lane_credits.tcl \
 	  --outputs $(LANE_FLOW)/eco/eco.odb $(LANE_FLOW)/eco/eco.v \
 	  -- env ECO_START=$(BASE_FLOW)/eco/eco.odb FLOW_DIR=$(LANE_FLOW) $(call layout_command,flow/lane_credits.tcl)
+	$(STAGE) lane-eco-equiv --dir $(LANE_FLOW)/eco_equiv --tool $(EQUIV_TOOL) \
+	  --inputs $(LANE_FLOW)/eco/eco.v $(LANE_FLOW)/synth/words.v $(EQUIV_SCRIPT) scripts/drop_port.py \
+	  --outputs $(LANE_FLOW)/eco_equiv/run/job.yaml \
+	  -- env EQUIV_CLONED_GATES=allow $(call equiv_command,$(LANE_FLOW)/eco_equiv/run,$(LANE_FLOW)/eco/eco.v,$(LANE_FLOW)/synth/words.v)
 
 lane-final: lane-eco
 	$(lane_make) final
+
+lane-views: lane-eco
+	$(lane_make) handoff timing-reports clock-layers
 
 lane-signoff: lane-eco
 	$(lane_make) signoff-one

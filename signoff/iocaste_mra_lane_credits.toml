@@ -17,8 +17,20 @@ gds = "build/lane_credits/flow/final/iocaste_mra.gds"
 [frozen]
 start = "build/flow/final/iocaste_mra.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["u_walker.u_issue.credit*"]
-reason = "the walker's credit counters: the fifth bit of each is a new flop on the leaf clock net of the counter's top bit, and the low bits that now reset to 0 keep their flops and places under the name that synthesis gives such a register"
+except = ["u_walker.u_issue.credit*PP1_", "u_walker.u_issue.credit[0]$_SDFF_PP0_",
+          "u_walker.u_issue.credit[1]$_SDFF_PP0_", "u_walker.u_issue.credit[3]$_SDFF_PP0_",
+          "u_walker.u_issue.credit[4]$_SDFF_PP0_", "u_walker.u_issue.credit[5]$_SDFF_PP0_",
+          "u_walker.u_issue.credit[7]$_SDFF_PP0_", "u_walker.u_issue.credit[8]$_SDFF_PP0_",
+          "u_walker.u_issue.credit[9]$_SDFF_PP0_", "u_walker.u_issue.credit[11]$_SDFF_PP0_",
+          "u_walker.u_issue.credit[12]$_SDFF_PP0_", "u_walker.u_issue.credit[13]$_SDFF_PP0_",
+          "u_walker.u_issue.credit[15]$_SDFF_PP0_", "u_walker.u_issue.credit[16]$_SDFF_PP0_",
+          "u_walker.u_issue.credit[17]$_SDFF_PP0_", "u_walker.u_issue.credit[19]$_SDFF_PP0_",
+          "u_walker.u_issue.credit[20]$_SDFF_PP0_", "u_walker.u_issue.credit[21]$_SDFF_PP0_",
+          "u_walker.u_issue.credit[23]$_SDFF_PP0_", "u_walker.u_issue.credit[24]$_SDFF_PP0_",
+          "u_walker.u_issue.credit[25]$_SDFF_PP0_", "u_walker.u_issue.credit[27]$_SDFF_PP0_",
+          "u_walker.u_issue.credit[28]$_SDFF_PP0_", "u_walker.u_issue.credit[29]$_SDFF_PP0_",
+          "u_walker.u_issue.credit[31]$_SDFF_PP0_"]
+reason = "the walker's credit counters: the fifth bit of each (credit_high) is a new flop on the leaf clock net of the counter's top bit, and the 24 low bits that reset to 1 before and to 0 now keep their flops and places under the name that synthesis gives such a register (PP0 for PP1)"
 
 # modes
 [[mode]]
