@@ -1,60 +1,6 @@
 --- a/tb/iocaste_mra_tb.sv
 +++ b/tb/iocaste_mra_tb.sv
-@@ -212,6 +212,8 @@
-   bit     sticky_leave;
-   longint sticky_join_cycle;
-   longint sticky_leave_cycle;
-+  bit     join_unsure;
-+  bit     leave_unsure;
-   bit     held_expected;
-   bit     held_unknown;
-   real    held_taken_ns;
-@@ -1310,6 +1312,14 @@
-       join_open = 1'b1;
-       leave_open = 1'b1;
-     end
-+    if (join_unsure && !join_open) begin
-+      sticky_join = data[JOIN_SATURATED];
-+      join_unsure = 1'b0;
-+    end
-+    if (leave_unsure && !leave_open) begin
-+      sticky_leave = data[LEAVE_AT_ZERO];
-+      leave_unsure = 1'b0;
-+    end
-     if (!join_open && data[JOIN_SATURATED] != sticky_join) begin
-       error($sformatf("JOIN_SATURATED: expected %0d, seen %0d", sticky_join, data[JOIN_SATURATED]));
-     end
-@@ -1417,6 +1427,8 @@
-             end
-           end
-         end
-+        // A join or leave accepted shortly before the clear, or while it waits, may set its bit before
-+        // or after it. The next STATUS read past the settling time then tells which.
-         KIND_STATUS: begin
-           if (request.data[SNAPSHOT_HELD]) begin
-             held_expected = 1'b0;
-@@ -1424,9 +1436,11 @@
-           end
-           if (request.data[JOIN_SATURATED]) begin
-             sticky_join = 1'b0;
-+            join_unsure = sticky_join_cycle > result_issue[slot] - STICKY_SETTLE_CYCLES;
-           end
-           if (request.data[LEAVE_AT_ZERO]) begin
-             sticky_leave = 1'b0;
-+            leave_unsure = sticky_leave_cycle > result_issue[slot] - STICKY_SETTLE_CYCLES;
-           end
-           if (request.data[JOIN_SATURATED] && request.data[LEAVE_AT_ZERO]) begin
-             sticky_unknown = 1'b0;
-@@ -1569,6 +1583,8 @@
-     member_uncertain_to = member_log.size();
-     sticky_join = 1'b0;
-     sticky_leave = 1'b0;
-+    join_unsure = 1'b0;
-+    leave_unsure = 1'b0;
-     sticky_unknown = 1'b1;
-   endfunction
- 
-@@ -2471,6 +2487,7 @@
+@@ -2471,6 +2471,7 @@
        read_counters(hot, 1'b0);
      end
      test_queue_slot_ages();
@@ -62,7 +8,7 @@
    endtask
  
    // Slot 4 against slot 10
-@@ -2531,6 +2548,67 @@
+@@ -2531,6 +2532,67 @@
      read_counters('{bubble}, 1'b0);
    endtask
  
@@ -130,7 +76,7 @@
    task automatic test_directed();
      int all[$];
      chunk_next = 0;
-@@ -2541,6 +2619,68 @@
+@@ -2541,6 +2603,68 @@
      test_queue_fill();
      test_clear_race();
      test_merge_wait();
@@ -199,7 +145,7 @@
    endtask
  
    // tables, membership and slave
-@@ -4179,33 +4319,50 @@
+@@ -4179,33 +4303,50 @@
    int queue_bound;
    int queue_peak[8];
    int queue_peak_lanes[8];
@@ -253,7 +199,7 @@
          if (lanes > queue_peak_lanes[b]) begin
            queue_peak_lanes[b] = lanes;
          end
-@@ -4242,6 +4399,8 @@
+@@ -4242,6 +4383,8 @@
      for (int b = 0; b < 8; b++) begin
        queue_peak[b] = 0;
        queue_peak_lanes[b] = 0;
@@ -262,7 +208,7 @@
        queue_read_slot[b] = -1;
        queue_read_behind[b] = 0;
        queue_update_behind[b] = 0;
-@@ -4251,16 +4410,28 @@
+@@ -4251,16 +4394,28 @@
  
    final begin : queue_probe_report
      int peak_bank;
@@ -296,12 +242,3 @@
  
      // A broken bound also ends the run with an error status, which the bench's own verdict does not.
      if (queue_overflows > 0) begin
-@@ -4328,6 +4499,8 @@
-     sticky_leave = 1'b0;
-     sticky_join_cycle = -1000;
-     sticky_leave_cycle = -1000;
-+    join_unsure = 1'b0;
-+    leave_unsure = 1'b0;
-     held_expected = 1'b0;
-     held_unknown = 1'b1;
-     held_taken_ns = -1.0e9;
