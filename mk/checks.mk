@@ -55,6 +55,8 @@ check-latency: $(CELL_MODELS)
 # bank queue occupancy on every run of the bench, with its queue probe built in
 # The probe reaches inside the design, so the signed-off bench, which also runs on netlists, leaves it out.
 QUEUE_DIR := $(CHECKS_DIR)/queue_bound
+# With QUEUE_READ_PEAK set, queue_order must also bring a counter read to that demand, as the ECO's bench does.
+QUEUE_READ_PEAK ?=
 DESIGN_JSON ?= design.json
 bench_setting = $(shell python3 -c 'import json; value = json.load(open("$(DESIGN_JSON)"))["bench"]["$(1)"]; \
   print(value if isinstance(value, str) else " ".join(value))')
@@ -77,6 +79,10 @@ check-queue-bound: $(CELL_MODELS)
 	  peak=$$(grep -m 1 '^QUEUE greatest occupancy' $(QUEUE_DIR)/$$run.log) && echo "  $$peak" \
 	    || { echo "$@ $$run: no queue report"; failed="$$failed $$run"; }; \
 	done; \
+	if [ -n "$(QUEUE_READ_PEAK)" ]; then \
+	  grep -q '^QUEUE greatest occupancy.* $(QUEUE_READ_PEAK) with a read' $(QUEUE_DIR)/test=queue_order.log \
+	    || { echo "$@: queue_order did not bring a read to a demand of $(QUEUE_READ_PEAK)"; failed="$$failed test=queue_order"; }; \
+	fi; \
 	test -z "$$failed" || { echo "$@: FAIL in$$failed"; exit 1; }; \
 	echo "$@: QUEUE PASS, every bench run kept its bank queues within bounds"
 
@@ -122,7 +128,7 @@ check-sim-cases: $(CELL_MODELS)
 	@$(RUN_CHECK) --name check-latency --log $(CASES_DIR)/lanes_relay_stages/rtl.log --pass 'LATENCY PASS' --expect-fail 'LATENCY FAIL' \
 	  -- $(call latency,$(call case_files,lanes_relay_stages))
 	@mkdir -p $(CASES_DIR)/queue_bound_six
-	@echo "bench case queue_bound_six: a bank queue bound of 6, below the 7 entries that queue_order reaches"
+	@echo "bench case queue_bound_six: a bank queue bound of 6, below what queue_order reaches"
 	@$(RUN_CHECK) --name check-queue-bound --log $(CASES_DIR)/queue_bound_six/bench.log --pass 'BENCH PASS' --expect-fail 'QUEUE FAIL' \
 	  -- $(call queue_bound,tests/cases/sim/queue_bound_six.f)
 	@echo "proof case queue_proof_total_low: a bound of $(TOTAL_LOW) entries in all, one below the proved figure"
