@@ -86,16 +86,19 @@ check-queue-bound: $(CELL_MODELS)
 	test -z "$$failed" || { echo "$@: FAIL in$$failed"; exit 1; }; \
 	echo "$@: QUEUE PASS, every bench run kept its bank queues within bounds"
 
-# greatest occupancy of bank 0's queue, proved on the walker's issue stage, the lanes and the queue
-# The bounds are the smallest that prove, and the cases below show that one less is breached.
+# greatest demand on bank 0's queue, proved on the walker's issue stage, the lanes, the bank and the
+# AHB-Lite core of the RTL in QUEUE_PROOF_RTL, with the credits of its package
+# The bounds are the smallest that prove with release 1.2's 11 credits. The proof shows both reached,
+# and the cases below show that one less is breached.
 QUEUE_PROOF_DIR := $(CHECKS_DIR)/queue_proof
-QUEUE_PROOF_TOTAL := 8
-QUEUE_PROOF_LANE := 7
-queue_proof = python3 tests/formal/queue_proof.py --total $(1) --lane $(2) --jobs $(THREADS) --out $(3)
+QUEUE_PROOF_RTL ?= rtl
+QUEUE_PROOF_DEMAND ?= 8
+QUEUE_PROOF_LANE ?= 7
+queue_proof = python3 tests/formal/queue_proof.py --rtl $(QUEUE_PROOF_RTL) --demand $(1) --lane $(2) --jobs $(THREADS) --out $(3)
 
 check-queue-proof:
 	@$(RUN_CHECK) --name $@ --log $(QUEUE_PROOF_DIR)/proof.log --pass 'QUEUE PROOF PASS' \
-	  -- $(call queue_proof,$(QUEUE_PROOF_TOTAL),$(QUEUE_PROOF_LANE),$(QUEUE_PROOF_DIR))
+	  -- $(call queue_proof,$(QUEUE_PROOF_DEMAND),$(QUEUE_PROOF_LANE),$(QUEUE_PROOF_DIR))
 
 # bad inputs, each of which its check must fail
 # Netlist cases reconnect one pin of a traced chain. RTL cases patch a copy of the design files.
@@ -105,7 +108,7 @@ DESIGN_ROOT ?= .
 patched_rtl = rm -rf $(CASES_DIR)/$(1) && mkdir -p $(CASES_DIR)/$(1) && cp --parents $(DESIGN_FILES) $(CASES_DIR)/$(1) \
   && patch -s -d $(CASES_DIR)/$(1)/$(DESIGN_ROOT) -p1 < tests/cases/sim/$(1).patch
 case_files = $(addprefix $(CASES_DIR)/$(1)/,$(DESIGN_FILES))
-TOTAL_LOW = $(shell expr $(QUEUE_PROOF_TOTAL) - 1)
+DEMAND_LOW = $(shell expr $(QUEUE_PROOF_DEMAND) - 1)
 LANE_LOW = $(shell expr $(QUEUE_PROOF_LANE) - 1)
 
 check-sim-cases: $(CELL_MODELS)
@@ -131,14 +134,14 @@ check-sim-cases: $(CELL_MODELS)
 	@echo "bench case queue_bound_six: a bank queue bound of 6, below what queue_order reaches"
 	@$(RUN_CHECK) --name check-queue-bound --log $(CASES_DIR)/queue_bound_six/bench.log --pass 'BENCH PASS' --expect-fail 'QUEUE FAIL' \
 	  -- $(call queue_bound,tests/cases/sim/queue_bound_six.f)
-	@echo "proof case queue_proof_total_low: a bound of $(TOTAL_LOW) entries in all, one below the proved figure"
-	@$(RUN_CHECK) --name check-queue-proof --log $(CASES_DIR)/queue_proof_total_low/proof.log --pass 'QUEUE PROOF PASS' \
-	  --expect-fail 'QUEUE PROOF FAIL' -- $(call queue_proof,$(TOTAL_LOW),$(QUEUE_PROOF_LANE),$(CASES_DIR)/queue_proof_total_low)
+	@echo "proof case queue_proof_demand_low: a demand bound of $(DEMAND_LOW), one below the proved figure"
+	@$(RUN_CHECK) --name check-queue-proof --log $(CASES_DIR)/queue_proof_demand_low/proof.log --pass 'QUEUE PROOF PASS' \
+	  --expect-fail 'QUEUE PROOF FAIL' -- $(call queue_proof,$(DEMAND_LOW),$(QUEUE_PROOF_LANE),$(CASES_DIR)/queue_proof_demand_low)
 	@echo "proof case queue_proof_lane_low: a bound of $(LANE_LOW) lane entries, one below the proved figure"
 	@$(RUN_CHECK) --name check-queue-proof --log $(CASES_DIR)/queue_proof_lane_low/proof.log --pass 'QUEUE PROOF PASS' \
-	  --expect-fail 'QUEUE PROOF FAIL' -- $(call queue_proof,$(QUEUE_PROOF_TOTAL),$(LANE_LOW),$(CASES_DIR)/queue_proof_lane_low)
+	  --expect-fail 'QUEUE PROOF FAIL' -- $(call queue_proof,$(QUEUE_PROOF_DEMAND),$(LANE_LOW),$(CASES_DIR)/queue_proof_lane_low)
 	@echo "check-sim-cases: CASES PASS: scan_enable_open, chain_open, cmpl_valid_no_reset, lanes_relay_stages, queue_bound_six, \
-	queue_proof_total_low and queue_proof_lane_low each failed its check"
+	queue_proof_demand_low and queue_proof_lane_low each failed its check"
 
 clean-checks:
 	rm -rf $(CHECKS_DIR)

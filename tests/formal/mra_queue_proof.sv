@@ -1,13 +1,17 @@
-// Occupancy of bank 0's coalescing queue, on the walker's issue stage, the lanes and the queue
+// Demand on bank 0's coalescing queue, on the walker's issue stage, the lanes, bank 0 and the
+// AHB-Lite core
 //
-// The harness closes the credit loop of one bank with the real RTL and leaves every other input
-// free, so that it can do all the real block does and more. A bound proved here therefore holds
-// in the block. Bank 0 stands for every bank, since the walker and the lanes treat all banks alike
-// and the queue is the same module in each.
+// The harness closes bank 0's credit loop with the real RTL and leaves every other input free, so
+// it can do all that the block does and more, and a bound proved here holds in the block. Bank 0
+// stands for every bank, since the walker, the lanes and the core treat all banks alike and every
+// bank is the same module. With READS_FROM_CORE the AHB-Lite core makes the counter reads. Without
+// it, the read request, row and clear are free, and a step that bounds the queue assumes instead
+// the read spacing that a step with the core proves.
 module mra_queue_proof
   import mra_pkg::*;
 #(
-  parameter int TOTAL_BOUND = QUEUE_DEPTH,
+  parameter int CREDITS = QUEUE_DEPTH - 1,
+  parameter int DEMAND_BOUND = QUEUE_DEPTH,
   parameter int LANE_BOUND = QUEUE_DEPTH
 ) (
   input  logic                                  clk,
@@ -27,11 +31,38 @@ module mra_queue_proof
   // head chunk wait on another bank's credits for any time.
   input  logic [BANKS-1:1][CREDIT_BITS-1:0]     other_credit,
 
-  // The AHB-Lite core may raise a counter read of any row, with or without clear, at any cycle.
-  // The real core holds a request until its accept and asks one bank at a time.
-  input  logic                                  ctr_req,
-  input  logic [ROW_BITS-1:0]                   ctr_row,
-  input  logic                                  ctr_clear,
+  // counter read of bank 0 without the core
+  input  logic                                  read_request,
+  input  logic [ROW_BITS-1:0]                   read_row,
+  input  logic                                  read_clear,
+
+  // The fabric side of the core is free, request fields, echoes and its reset included, so it
+  // covers every fabric, fabric resets that orphan a request among them.
+  input  logic                                  req_sync,
+  input  logic [15:0]                           req_addr,
+  input  logic                                  req_write,
+  input  logic [31:0]                           req_wdata,
+  input  logic                                  fabric_reset_sync,
+  input  logic                                  core_echo_sync,
+
+  // The descriptor count and the sticky flags only feed the status word.
+  input  logic                                  grp_lookup,
+  input  logic                                  walk_done,
+  input  logic                                  mbr_saturated,
+  input  logic                                  mbr_at_zero,
+
+  // Acks of the group table, the chunk table and the membership come at any cycle in which the
+  // core holds their request. Each of them acks only a request that it took, and the core holds a
+  // request until its ack, both under the core reset, so no real ack comes without its request.
+  input  logic                                  tbl_answer,
+  input  logic                                  chk_answer,
+  input  logic                                  mbr_answer,
+
+  // The other banks accept a read only while the core asks them, and answer it at any cycle from
+  // the accept on, or in a reset cycle or the cycle after, in which a read that had reached its
+  // write stage still reports. A bank answers a read at most once and no other way.
+  input  logic [BANKS-1:1]                      other_accept,
+  input  logic [BANKS-1:1]                      other_rvalid,
 
   // The core reset may come at any cycle after the first, for any number of cycles.
   input  logic                                  core_reset
@@ -41,9 +72,11 @@ module mra_queue_proof
   // the edge that ends it.
   logic reset_seen = 1'b0;
   logic rst;
+  logic rst_before;
 
   always_ff @(posedge clk) begin
     reset_seen <= 1'b1;
+    rst_before <= rst;
   end
 
   assign rst = ~reset_seen | core_reset;
@@ -99,47 +132,124 @@ module mra_queue_proof
     .walker_credit (walker_credit)
   );
 
-  // bank 0 queue
-  // Nothing in the bank's pipelines holds the queue back, so its issue outputs are left open.
-  mra_bank_queue #(
-    .QUEUE_DEPTH       (QUEUE_DEPTH),
-    .PACKET_DELTA_BITS (3),
-    .BYTE_DELTA_BITS   (3 + LENGTH_BITS)
-  ) u_queue (
-    .clk           (clk),
-    .rst           (rst),
-    .scan_en       (1'b0),
-    .upd_valid     (bank_valid[0]),
-    .upd_row       (bank_row[0]),
-    .upd_length    (bank_length[0]),
-    .credit        (queue_credit),
-    .ctr_req       (ctr_req),
-    .ctr_accept    (),
-    .ctr_row       (ctr_row),
-    .ctr_clear     (ctr_clear),
-    .issue_valid   (),
-    .issue_address (),
-    .issue_read    (),
-    .issue_clear   (),
-    .entry_packets (),
-    .entry_bytes   ()
+  // bank 0, with a free model of its counter macros
+  logic [BANKS-1:0]    ctr_req;
+  logic [BANKS-1:0]    ctr_accept;
+  logic [BANKS-1:0]    ctr_rvalid;
+  logic [ROW_BITS-1:0] ctr_row;
+  logic                ctr_clear;
+
+  mra_bank #(
+    .QUEUE_DEPTH  (QUEUE_DEPTH)
+  ) u_bank (
+    .clk        (clk),
+    .rst        (rst),
+    .scan_en    (1'b0),
+    .upd_valid  (bank_valid[0]),
+    .upd_row    (bank_row[0]),
+    .upd_length (bank_length[0]),
+    .credit     (queue_credit),
+    .ctr_req    (ctr_req[0]),
+    .ctr_accept (ctr_accept[0]),
+    .ctr_row    (ctr_row),
+    .ctr_clear  (ctr_clear),
+    .ctr_rvalid (ctr_rvalid[0]),
+    .ctr_rdata  ()
   );
 
-  // occupancy
+`ifdef READS_FROM_CORE
+  // other banks' reads
+  logic [BANKS-1:1] other_open;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      other_open <= '0;
+    end else begin
+      other_open <= (other_open | ctr_accept[BANKS-1:1]) & ~ctr_rvalid[BANKS-1:1];
+    end
+  end
+
+  assign ctr_accept[BANKS-1:1] = other_accept & ctr_req[BANKS-1:1];
+  assign ctr_rvalid[BANKS-1:1] = other_rvalid & (other_open | {(BANKS - 1){rst | rst_before}});
+
+  // AHB-Lite core
+  // The fabric raises a request only for an address of its map, and the register page of the map
+  // has zeros in the bits that select the unit, so these two bits are cleared with bit 15. Any
+  // other address is free.
+  logic [15:0] request_address;
+  logic        tbl_req;
+  logic        chk_req;
+  logic        mbr_req;
+
+  assign request_address = {req_addr[15], req_addr[14:13] & ~{2{req_addr[15]}}, req_addr[12:0]};
+
+  mra_ahb_core u_core (
+    .clk               (clk),
+    .core_rst          (rst),
+    .scan_en           (1'b0),
+    .fabric_reset_sync (fabric_reset_sync),
+    .core_echo_sync    (core_echo_sync),
+    .core_reset_state  (),
+    .req_sync          (req_sync),
+    .req_addr          (request_address),
+    .req_write         (req_write),
+    .req_wdata         (req_wdata),
+    .ack               (),
+    .response_data     (),
+    .grp_lookup        (grp_lookup),
+    .walk_done         (walk_done),
+    .tbl_req           (tbl_req),
+    .tbl_write         (),
+    .tbl_addr          (),
+    .tbl_wdata         (),
+    .tbl_ack           (tbl_req & tbl_answer),
+    .tbl_rdata         ('0),
+    .chk_req           (chk_req),
+    .chk_write         (),
+    .chk_addr          (),
+    .chk_wdata         (),
+    .chk_ack           (chk_req & chk_answer),
+    .chk_rdata         ('0),
+    .mbr_req           (mbr_req),
+    .mbr_write         (),
+    .mbr_addr          (),
+    .mbr_wdata         (),
+    .mbr_ack           (mbr_req & mbr_answer),
+    .mbr_rdata         ('0),
+    .mbr_saturated     (mbr_saturated),
+    .mbr_at_zero       (mbr_at_zero),
+    .ctr_req           (ctr_req),
+    .ctr_accept        (ctr_accept),
+    .ctr_row           (ctr_row),
+    .ctr_clear         (ctr_clear),
+    .ctr_rvalid        (ctr_rvalid),
+    .ctr_rdata         ('0)
+  );
+`else
+  assign ctr_accept[BANKS-1:1] = '0;
+  assign ctr_rvalid[BANKS-1:1] = '0;
+  assign ctr_req = BANKS'(read_request);
+  assign ctr_row = read_row;
+  assign ctr_clear = read_clear;
+`endif
+
+  // queue state
   logic [QUEUE_DEPTH-1:0] entries;
   logic [QUEUE_DEPTH-1:0] lane_entries;
+  logic [QUEUE_DEPTH-1:0] read_entries;
 
-  assign entries = u_queue.valid_q;
-  assign lane_entries = u_queue.valid_q & ~u_queue.from_ahb_q;
+  assign entries = u_bank.u_queue.valid_q;
+  assign lane_entries = entries & ~u_bank.u_queue.from_ahb_q;
+  assign read_entries = entries & u_bank.u_queue.from_ahb_q;
 
-  // Proof steps. Each step proves its own group of properties and assumes the groups of the
-  // steps before it, which are proved without it, so no step rests on itself. A group that is
-  // neither proved nor assumed is left out.
+  // Proof steps. Each step proves its own groups of properties and assumes only groups that other
+  // steps prove without them, so no step rests on itself. A group that is neither proved nor
+  // assumed is left out.
 `define QUEUE_GROUP(group, label, property) \
   `ifdef PROVE_``group label: assert (property); `elsif ASSUME_``group label: assume (property); `endif
 
   localparam int COPIES = COPIES_PER_CHUNK;
-  localparam int COUNT_BITS = $clog2(QUEUE_DEPTH + 1);
+  localparam int COUNT_BITS = $clog2(QUEUE_DEPTH + 4);
 
   function automatic int copy_pair(input int j, input int k);
     return k * (k - 1) / 2 + j;
@@ -181,8 +291,9 @@ module mra_queue_proof
       for (genvar c = 0; c < QUEUE_DEPTH; c++) begin : third
         if (a != b && b != c && a != c) begin : distinct
           always_comb begin
-            if (reset_seen && entries[a] && entries[b] && entries[c] && u_queue.older[a][b] && u_queue.older[b][c]) begin
-              `QUEUE_GROUP(AGE, age_order, u_queue.older[a][c])
+            if (reset_seen && entries[a] && entries[b] && entries[c]
+                && u_bank.u_queue.older[a][b] && u_bank.u_queue.older[b][c]) begin
+              `QUEUE_GROUP(AGE, age_order, u_bank.u_queue.older[a][c])
             end
           end
         end
@@ -194,17 +305,15 @@ module mra_queue_proof
   for (genvar m = 0; m < 2; m++) begin : macro
     always_comb begin
       if (reset_seen) begin
-        `QUEUE_GROUP(ISSUE, issue_some, |u_queue.issue[m] == |u_queue.candidate[m])
-        `QUEUE_GROUP(ISSUE, issue_one, (u_queue.issue[m] & (u_queue.issue[m] - 1'b1)) == '0)
+        `QUEUE_GROUP(ISSUE, issue_some, |u_bank.u_queue.issue[m] == |u_bank.u_queue.candidate[m])
+        `QUEUE_GROUP(ISSUE, issue_one, (u_bank.u_queue.issue[m] & (u_bank.u_queue.issue[m] - 1'b1)) == '0)
       end
     end
   end
 
-  // credits of bank 0: every one is in the walker, on the way to the queue, in the queue or on
-  // the way back
+  // at most two copies a bank on each lane stage
   logic [2:0] lane_copies;
   logic [2:0] middle_copies;
-  logic [5:0] credit_sum;
 
   always_comb begin
     lane_copies = '0;
@@ -213,18 +322,123 @@ module mra_queue_proof
       lane_copies = lane_copies + 3'(lane_valid[k] && lane_index[k][2:0] == 3'd0);
       middle_copies = middle_copies + 3'(u_lanes.middle_valid[k] && u_lanes.middle_index[k][2:0] == 3'd0);
     end
-    credit_sum = 6'(u_issue.credit[0]) + 6'(lane_copies) + 6'(middle_copies) + 6'(bank_valid[0][0]) + 6'(bank_valid[0][1])
-               + 6'(count_slots(lane_entries)) + 6'(u_queue.credit_q) + 6'(walker_credit[0]);
   end
 
   always_comb begin
     if (reset_seen) begin
-      `QUEUE_GROUP(CREDIT, credit_loop, credit_sum == 6'(QUEUE_DEPTH - 1))
-      `QUEUE_GROUP(CREDIT, lane_pair, lane_copies <= 3'd2)
-      `QUEUE_GROUP(CREDIT, middle_pair, middle_copies <= 3'd2)
-      // one counter read at a time, from its take until it issues
-      `QUEUE_GROUP(CREDIT, read_one, count_slots(entries & u_queue.from_ahb_q) + COUNT_BITS'(u_queue.ctr_accept_q)
-                                     == COUNT_BITS'(u_queue.read_queued_q))
+      `QUEUE_GROUP(PAIR, lane_pair, lane_copies <= 3'd2)
+      `QUEUE_GROUP(PAIR, middle_pair, middle_copies <= 3'd2)
+    end
+  end
+
+  // Read issues of bank 0 in the last five cycles since the last reset. The core sees a read done
+  // three cycles after its issue and asks for the next read three cycles after that at the
+  // earliest, so a take needs none of them. That, and one read at a time in the queue, is all that
+  // the steps which bound the queue know of the core. A read dropped for want of a slot would leave
+  // the queue with fewer reads than it counts, so the count holds without the demand bound.
+  logic       rst_before_two;
+  logic [5:1] read_issued;
+
+  always_ff @(posedge clk) begin
+    rst_before_two <= rst_before;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      read_issued <= '0;
+    end else begin
+      read_issued <= {read_issued[4:1], |u_bank.u_queue.issue_read};
+    end
+  end
+
+  always_comb begin
+    if (reset_seen) begin
+      `QUEUE_GROUP(SPACING, read_held, count_slots(read_entries) + COUNT_BITS'(u_bank.u_queue.ctr_accept_q)
+                                       <= COUNT_BITS'(u_bank.u_queue.read_queued_q))
+      `QUEUE_GROUP(SPACING, read_spacing, !u_bank.u_queue.take || !(|u_bank.u_queue.issue_read || |read_issued))
+    end
+  end
+
+`ifdef READS_FROM_CORE
+  // A counter read is one operation of the core, which starts no other operation until it is done.
+  // It is asked for from the dispatch until a bank takes it. Bank 0 then holds it in its read
+  // registers and queue until it issues, in the macro's write stage and in its result register, and
+  // the core sees it done one cycle later. A core reset clears all but the result register, so a
+  // stale result can still be seen one cycle after a reset and be done one more cycle later, while
+  // the core is idle.
+  logic       counter_read;
+  logic [3:0] read_steps;
+
+  assign counter_read = u_core.is_counter & ~u_core.counter_high;
+
+  always_comb begin
+    read_steps = 4'(u_core.dispatch & counter_read) + 4'(u_core.ctr_pending & ~|ctr_accept)
+               + 4'(u_bank.u_queue.read_queued_q) + 4'(u_bank.u_pipe_0.read_valid) + 4'(u_bank.u_pipe_1.read_valid)
+               + 4'(u_bank.ctr_rvalid_q) + 4'(u_core.counter_done);
+    for (int b = 1; b < BANKS; b++) begin
+      read_steps = read_steps + 4'(other_open[b]);
+    end
+  end
+
+  always_comb begin
+    if (reset_seen) begin
+      `QUEUE_GROUP(READ, read_alone, read_steps <= 4'd1)
+      `QUEUE_GROUP(READ, reset_idle, !rst_before || !(u_core.busy || u_core.dispatch || u_core.armed || u_core.counter_done))
+      `QUEUE_GROUP(READ, reset_unarmed, !rst_before_two || !(u_core.busy || u_core.dispatch))
+      `QUEUE_GROUP(READ, operation_legal, !u_core.busy || !(u_core.op_addr[15] && u_core.op_addr[14:13] != 2'b00))
+      `QUEUE_GROUP(READ, dispatch_busy, !u_core.dispatch || u_core.busy)
+      `QUEUE_GROUP(READ, asked_busy, !u_core.ctr_pending || (u_core.busy && !u_core.dispatch && counter_read))
+      `QUEUE_GROUP(READ, table_busy, !tbl_req || (u_core.busy && !u_core.dispatch && u_core.is_group))
+      `QUEUE_GROUP(READ, chunk_busy, !chk_req || (u_core.busy && !u_core.dispatch && u_core.is_chunk && u_core.chunk_commit))
+      `QUEUE_GROUP(READ, member_busy, !mbr_req || (u_core.busy && !u_core.dispatch && u_core.is_member))
+      `QUEUE_GROUP(READ, queued_busy, !(u_bank.u_queue.read_queued_q || u_bank.u_pipe_0.read_valid || u_bank.u_pipe_1.read_valid)
+                                      || (u_core.busy && !u_core.dispatch && counter_read && u_core.op_addr[3:1] == 3'd0))
+      `QUEUE_GROUP(READ, result_busy, !u_bank.ctr_rvalid_q || rst_before
+                                      || (u_core.busy && counter_read && u_core.op_addr[3:1] == 3'd0))
+      `QUEUE_GROUP(READ, done_busy, !u_core.counter_done || rst_before_two
+                                    || (u_core.busy && !u_core.dispatch && counter_read))
+      `QUEUE_GROUP(READ, issued_reset, !(rst_before || rst_before_two) || read_issued == '0)
+      `QUEUE_GROUP(READ, issued_write, !read_issued[1] || u_bank.u_pipe_0.read_valid || u_bank.u_pipe_1.read_valid)
+      `QUEUE_GROUP(READ, issued_result, !read_issued[2] || u_bank.ctr_rvalid_q)
+      `QUEUE_GROUP(READ, issued_done, !read_issued[3] || u_core.counter_done)
+      `QUEUE_GROUP(READ, issued_idle, !read_issued[4] || !u_core.busy)
+      `QUEUE_GROUP(READ, issued_unasked, !read_issued[5] || !u_core.ctr_pending)
+    end
+  end
+
+  for (genvar b = 1; b < BANKS; b++) begin : other
+    always_comb begin
+      if (reset_seen) begin
+        `QUEUE_GROUP(READ, open_busy, !other_open[b] || (u_core.busy && !u_core.dispatch && !u_core.ctr_pending
+                                                          && counter_read && u_core.op_addr[3:1] == 3'(b)))
+      end
+    end
+  end
+`endif
+
+  // The walker's count of bank 0 credits is read back from its sum with the returned count, at the
+  // width that the credits need, because releases keep the count's register in one piece or in two.
+  // The difference gives the register exactly.
+  localparam int WALKER_BITS = $clog2(CREDITS + 1);
+
+  logic [WALKER_BITS-1:0] walker_register;
+  logic [5:0]             walker_count;
+
+  assign walker_register = WALKER_BITS'(u_issue.credit_sum[0]) - WALKER_BITS'(walker_credit[0]);
+  assign walker_count = 6'(walker_register);
+
+  // credits of bank 0: every one is in the walker, on the way to the queue, in the queue or on
+  // the way back
+  logic [5:0] credit_sum;
+
+  always_comb begin
+    credit_sum = walker_count + 6'(lane_copies) + 6'(middle_copies) + 6'(bank_valid[0][0]) + 6'(bank_valid[0][1])
+               + 6'(count_slots(lane_entries)) + 6'(u_bank.u_queue.credit_q) + 6'(walker_credit[0]);
+  end
+
+  always_comb begin
+    if (reset_seen) begin
+      `QUEUE_GROUP(CREDIT, credit_loop, credit_sum == 6'(CREDITS))
     end
   end
 
@@ -246,7 +460,7 @@ module mra_queue_proof
   end
 
   always_comb begin
-    walker_side[3] = 6'(u_issue.credit[0]);
+    walker_side[3] = walker_count;
     walker_side[4] = walker_side[3] + 6'(lane_copies);
     walker_side[5] = walker_side[4] + 6'(middle_copies);
     walker_side[6] = walker_side[5] + 6'(bank_valid[0][0]) + 6'(bank_valid[0][1]);
@@ -264,11 +478,36 @@ module mra_queue_proof
     end
   end
 
-  // occupancy
+  // Demand: the entries held, a slot issuing in this cycle among them, and the entries that this
+  // cycle's updates and read allocate. Within the queue depth, every allocation finds a slot of its
+  // own. The fill group states that again as the queue's own fill assertions do, and a step of its
+  // own proves it from the demand bound.
+  logic [COUNT_BITS-1:0] demand;
+
+  assign demand = count_slots(entries) + COUNT_BITS'(u_bank.u_queue.allocate[0])
+                + COUNT_BITS'(u_bank.u_queue.allocate[1]) + COUNT_BITS'(u_bank.u_queue.ctr_accept_q);
+
   always_comb begin
     if (reset_seen) begin
-      `QUEUE_GROUP(BOUND, total_bound, count_slots(entries) <= COUNT_BITS'(TOTAL_BOUND))
-      `QUEUE_GROUP(BOUND, lane_bound, count_slots(lane_entries) <= COUNT_BITS'(LANE_BOUND))
+      `QUEUE_GROUP(DEMAND, demand_bound, demand <= COUNT_BITS'(DEMAND_BOUND))
+      `QUEUE_GROUP(DEMAND, lane_bound, count_slots(lane_entries) <= COUNT_BITS'(LANE_BOUND))
+    end
+    if (reset_seen && !rst) begin
+      `QUEUE_GROUP(FILL, port0_fills, !u_bank.u_queue.allocate[0] || |u_bank.u_queue.fill[0])
+      `QUEUE_GROUP(FILL, port1_fills, !u_bank.u_queue.allocate[1] || |u_bank.u_queue.fill[1])
+      `QUEUE_GROUP(FILL, read_fills, !u_bank.u_queue.ctr_accept_q || |u_bank.u_queue.fill_ahb)
+      `QUEUE_GROUP(FILL, fills_apart, ((u_bank.u_queue.fill[0] & u_bank.u_queue.fill[1])
+                                         | (u_bank.u_queue.fill_lane & u_bank.u_queue.fill_ahb)) == '0)
+    end
+  end
+
+  // peaks: searches for the bounds themselves, which show that they are reached
+  always_comb begin
+    if (reset_seen) begin
+`ifdef PROVE_PEAK
+      demand_reached: cover (demand == COUNT_BITS'(DEMAND_BOUND));
+      lane_reached: cover (count_slots(lane_entries) == COUNT_BITS'(LANE_BOUND));
+`endif
     end
   end
 
@@ -280,17 +519,17 @@ module mra_queue_proof
   assign fill_cycle = reset_seen & ~rst & ~clk;
 
   for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : slot
-    assign same_row_update[i] = lane_entries[i] & (u_queue.row_q[i] == u_queue.read_row_q);
+    assign same_row_update[i] = lane_entries[i] & (u_bank.u_queue.row_q[i] == u_bank.u_queue.read_row_q);
 
     always_comb begin
       if (reset_seen) begin
         `QUEUE_GROUP(SLOT, never_hold, !entries[i])
-        `QUEUE_GROUP(SLOT, never_read_hold, !(entries[i] & u_queue.from_ahb_q[i]))
+        `QUEUE_GROUP(SLOT, never_read_hold, !read_entries[i])
       end
       if (fill_cycle) begin
-        `QUEUE_GROUP(SLOT, never_read_fill, !u_queue.fill_ahb[i])
-        `QUEUE_GROUP(SLOT, never_port0_fill, !u_queue.fill[0][i])
-        `QUEUE_GROUP(SLOT, never_port1_fill, !u_queue.fill[1][i])
+        `QUEUE_GROUP(SLOT, never_read_fill, !u_bank.u_queue.fill_ahb[i])
+        `QUEUE_GROUP(SLOT, never_port0_fill, !u_bank.u_queue.fill[0][i])
+        `QUEUE_GROUP(SLOT, never_port1_fill, !u_bank.u_queue.fill[1][i])
       end
     end
   end
@@ -298,9 +537,9 @@ module mra_queue_proof
   // a read entering slot 4 beside a lane entry of its row in a higher slot
   always_comb begin
     if (fill_cycle) begin
-      `QUEUE_GROUP(SLOT, never_read_beside_row, !(u_queue.fill_ahb[4] & |same_row_update[QUEUE_DEPTH-1:5]))
+      `QUEUE_GROUP(SLOT, never_read_beside_row, !(u_bank.u_queue.fill_ahb[4] & |same_row_update[QUEUE_DEPTH-1:5]))
       `QUEUE_GROUP(SLOT, never_read_beside_waiting_row,
-                   !(u_queue.fill_ahb[4] & |(same_row_update[QUEUE_DEPTH-1:5] & ~u_queue.issuing[QUEUE_DEPTH-1:5])))
+                   !(u_bank.u_queue.fill_ahb[4] & |(same_row_update[QUEUE_DEPTH-1:5] & ~u_bank.u_queue.issuing[QUEUE_DEPTH-1:5])))
     end
   end
 
