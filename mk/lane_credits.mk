@@ -22,7 +22,7 @@ lane_make = $(MAKE) --no-print-directory FLOW_DIR=$(LANE_FLOW) DESIGN_JSON=$(LAN
 base_make = $(MAKE) --no-print-directory FLOW_DIR=$(BASE_FLOW) DESIGN_JSON=design.json \
   DESIGN_FILES="$(shell DESIGN_JSON=design.json python3 scripts/design_files.py)" FINAL_FROM=eco
 
-.PHONY: lane-sources lane-synth lane-eco lane-final lane-views lane-signoff lane-before
+.PHONY: lane-sources lane-synth lane-eco lane-final lane-views lane-checks lane-signoff lane-before
 
 lane-sources:
 	$(STAGE) lane-sources --dir $(LANE_DIR)/sources --inputs design.json $(DESIGN_FILES) $(BENCH_FILES) $(LANE_PATCHES) \
@@ -50,6 +50,9 @@ lane-final: lane-eco
 
 lane-views: lane-eco
 	$(lane_make) handoff timing-reports clock-layers
+
+lane-checks: lane-eco
+	$(lane_make) check-layout
 
 lane-signoff: lane-eco
 	$(lane_make) signoff-one
