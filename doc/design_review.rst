@@ -402,9 +402,112 @@ Queue occupancy
        register gates and about 6,500 logic cells, 1,230 um2 of the
        synthesized netlist. No function fails.
      - low (area)
-     - None in release 1.2, whose design is release 1.1's. A later area job
-       can shrink the queues to 8 entries while the walker keeps 11
-       credits; the proof then has to be run again on the new depth.
+     - None in release 1.2, whose design is release 1.1's. Release 1.3
+       takes the other way: the walker gets 16 credits, so that the
+       queue's demand reaches all 12 entries (rows E1 to E3).
      - own check ``check-queue-proof``; slot counts in the run record of
-       r12
+       r12; release 1.3 (run record r15)
 
+
+Lane credits review
+-------------------
+
+The lane credits change of release 1.3 (plan, Lane credits) was reviewed
+before it was built, with a cycle model of one bank, and the finished ECO was
+then reviewed against release 1.2: the ECO script, the frozen table and the
+patched bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 35 22
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - A proof that counts the queue's 12-bit valid vector holds in every
+       state. With 11 lane entries and a read held, one entry issuing and a
+       new-row update arriving, no slot is free, the update is dropped and
+       the next cycle shows 11 entries; its completion has already left, so
+       a count is lost. A read that finds no slot leaves the AHB-Lite core
+       waiting. Above 11 credits no entry is held back for the read, and
+       release 1.2's credit lemma does not hold on its own.
+     - high
+     - The proof bounds demand (entries held plus the cycle's lane and read
+       allocations). Credit conservation and the demand bound are proved in
+       one step, and the core's read spacing is proved on the core and a
+       whole bank in a step of its own.
+     - own check ``check-queue-proof`` on both releases, with bad cases one
+       lower; ``queue_order`` brings a read-and-clear to demand 12
+       (``check-queue-bound`` requires it on the ECO)
+   * - E2
+     - With the 4-bit counter's 15 credits the peak demand is 11, so one
+       entry of each queue still never serves; 16 credits reach 12 and 17
+       overflow (13).
+     - medium
+     - ``LANE_CREDITS`` is 16, the largest whose demand proves within 12. The
+       counter's fifth bit is a new flop, clocked and stitched into scan by
+       the ECO and named in the frozen table.
+     - queue proof's peak demand; frozen figures; own scan shift check on
+       the ECO's layout (r15)
+   * - E3
+     - The workload is limited by the walker's two copies a bank per cycle,
+       so credits move it by a few thousandths while the choice of groups
+       moves it by 0.2; a goal from the model would be decided by model
+       error. A burst to one bank is credit-limited.
+     - low
+     - The bench gets a hot-bank burst in ``directed`` that prints
+       ``FIGURE hot_bank_updates_per_cycle``, with the model's prediction as
+       its goal, and the workload keeps a goal of at least 4.925.
+     - hot-bank figure 1.496 on release 1.2's RTL and 2.000 on the ECO's,
+       workload 4.925 and 4.943, the same patched bench (r15)
+   * - L1
+     - The bench patch first relaxed release 1.2's check of a sticky STATUS
+       bit after its clear. On the ECO's RTL, random seed 2 in the simulator
+       has a leave at zero accepted 3 cycles before the clear takes effect,
+       which sets LEAVE_AT_ZERO again after it, and release 1.2's bench
+       reports the bit as wrong twice. The release 1.2 RTL behaves the
+       same; the changed traffic timing only meets the case.
+     - medium
+     - The check stays as release 1.2 has it, since every check of the old
+       bench must stay. The interface specification now says that such a
+       join or leave may fall before or after the clear. The own check that
+       runs the bench in the simulator fails on that run and is listed as
+       pending; sign-off's bench passes it.
+     - ``check-queue-bound`` on the ECO (listed); sign-off's bench
+   * - L2
+     - The ECO script found the credit tests only as ANDs reading the three
+       low bits' nets directly. A repair buffer on one of those nets would
+       leave that AND without the fifth bit, with no error: at the reset
+       count of 16 the bank would report no credit. Shown on a copy of the
+       database with one buffer added.
+     - medium
+     - The script follows buffers from the counter bits and stops on an AND
+       that reads only some of them, and the ECO stage proves its netlist
+       equal to the patched RTL's and fails otherwise (release 1.2's netlist
+       against the patched RTL gives no proof).
+     - ECO stage ``lane-eco-equiv``; sign-off's equiv
+   * - L3
+     - The frozen exception ``u_walker.u_issue.credit*`` also covered the
+       counters' bit-2 flops, which the ECO keeps as they are.
+     - low
+     - The exceptions name the 24 renamed flops one by one, and the new
+       flops by their reset suffix.
+     - sign-off's frozen check
+   * - L4
+     - The read-at-the-peak scenario did not check that it reaches the
+       peak.
+     - low
+     - ``check-queue-bound`` on the ECO requires ``queue_order`` to bring a
+       read to a demand of 12; on release 1.2's RTL the same bench reaches 8
+       and the check fails, as it should.
+     - ``check-queue-bound`` (r15)
+   * - L5
+     - The integration notes' scan figures were release 1.2's: the new flops
+       lengthen chains 3, 4 and 5 to 856, 857 and 858 flops and change which
+       chains invert.
+     - low
+     - The integration notes give both releases' chains.
+     - own scan shift check on the ECO

@@ -11,6 +11,19 @@ Release 1.2 changed only the testbench and the project's own checks, so its
 layout and figures are release 1.1's: its sign-off run r13 repeated r09's
 figures exactly.
 
+Release 1.3 gives the walker 16 lane credits per bank in place of 11, as a
+functional ECO on release 1.2's routed layout (plan, Lane credits). Its
+outline, pins, pin order and power grid are release 1.2's, every cell of
+release 1.2 keeps its place, and the clock tree only gains 8 sinks. It adds
+178 cells beside the walker's credit counters. ``make signoff`` and ``make
+lane-views`` build its views into ``build/lane_credits/handoff``, with the
+same names as release 1.2's in ``build/handoff``, and its timing reports and
+clock-net listing into ``build/lane_credits/reports``. Its clock arrivals,
+port budgets, power and IR drop equal release 1.2's to the figures given
+below, so the chip can take either release in the same place. A counter
+read can wait longer in a busy bank with 16 credits (interface
+specification, AHB-Lite registers).
+
 Outline
 -------
 
@@ -232,7 +245,9 @@ Every flop is a scan flop in one of twelve chains. Chains 0 to 10 hold the
 flops. Chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``. ASAP7's scan
 flop has only an inverted output, so a chain of odd length inverts. In r09
 chains 2, 5, 8, 10 and 11 do, and the scan shift check lists them for each
-layout. In ``shift`` mode ``scan_en`` is 1 and both clocks run at 100 MHz.
+layout. Release 1.3 puts each bank's new credit flop into the chain of its
+counter, so chains 3, 4 and 5 hold 856, 857 and 858 flops, and chains 2, 4,
+8, 10 and 11 invert. In ``shift`` mode ``scan_en`` is 1 and both clocks run at 100 MHz.
 ``scan_en`` drives the test enable of every clock gate, the 40 macro gates
 and, since release 1.1, the 356 register gates, so in ``shift`` every gate
 is open and every flop shifts on each edge. ``scan_en`` is 0 in ``func``
@@ -296,15 +311,20 @@ What the checks did not cover
   control mutants (bar 70%) and 27 of 30 in all (bar 85%). Three control
   survivors are register gate enables stuck at 1, whose equivalence proof
   stays undecided. Two act only through a counter read in slot 6 or through
-  slot 7 of a bank queue. The queue proof reaches those states only with
-  counter reads a few cycles apart, which the AHB-Lite core does not make,
-  but that spacing is argued from the RTL and not proved. The run record of
-  r12 gives each survivor's cause.
-- The bank queues' occupancy is proved on the RTL of the walker's issue
-  stage, the lanes and one queue, with every other input free: at most 8
-  entries, 7 of them lane updates (own check ``check-queue-proof``). The own
-  check ``check-queue-bound`` asserts the queue bound on every bench run, on
-  the RTL only.
+  slot 7 of a bank queue. The run record of r12 gives each survivor's cause.
+  Release 1.3's figures are in its run record (r16).
+- The bank queues' demand is proved on the RTL of the walker's issue stage,
+  the lanes, one bank and the AHB-Lite core, with every other input free:
+  at most 8 entries with 11 credits (release 1.2) and 12 with 16 (release
+  1.3), own check ``check-queue-proof``. The core's read spacing that the
+  bound needs is proved with them. The own check ``check-queue-bound``
+  asserts the bounds on every bench run, on the RTL only.
+- On release 1.3's RTL, that own check fails in one bench run (``random``,
+  seed 2) in the project's simulator: release 1.2's bench expects a sticky
+  STATUS bit clear after its clear, where a leave at zero accepted just
+  before the clear took effect has set it again. The specification leaves
+  that order free; the bench is kept as it is, and sign-off's run of the
+  same bench passes.
 - Sign-off's DRC runs the kit's deck on a sample of the die's windows, and
   ASAP7 has no LVS deck, so LVS traces the metal and vias to the cells' pins
   without extracting devices.

@@ -221,6 +221,14 @@ SEQ is treated as NONSEQ, and ``ahb_hburst`` and ``ahb_hprot`` are ignored.
 Every other access waits with ``ahb_hreadyout`` low until the core has done
 it, and then ends with OKAY or with the two-cycle ERROR response.
 
+A counter read waits in its bank's queue behind the older entries of its
+counter macro, one ``clk`` cycle each. With the walker's 16 lane credits of
+release 1.3, at most 11 entries are ahead of a read when it enters the queue,
+so a busy bank adds up to 11 ``clk`` cycles (about 5 ``hclk`` cycles) to the
+read. Release 1.2, with 11 credits, has at most 7 ahead, about 3 ``hclk``
+cycles. The completion times below are for a bank with no entry ahead of
+the read.
+
 .. list-table::
    :header-rows: 1
 
@@ -354,6 +362,12 @@ Where requests meet
        is free, but it is applied exactly once.
    * - AHB read of a table word just written
      - returns the written value
+   * - STATUS clear against joins and leaves
+     - A join or leave at its limit that is accepted before the clear takes
+       effect may still set its bit after the clear, since the membership
+       pipeline applies it a few cycles later. Whether it falls before or
+       after the clear is free. One accepted after the write's OKAY always
+       sets the bit.
 
 Changing lists under traffic
 ----------------------------

@@ -152,17 +152,17 @@ the cell count after the first synthesis, and never below 12. The bench's
 A queue holds at most ``QUEUE_DEPTH`` - 1 lane entries, one per credit, and
 one counter read. In practice a hot macro's backlog stays far lower, because
 its pipeline takes an entry every cycle and a credit comes back six cycles
-after it is spent. The own check ``check-queue-proof`` proves this on the
-RTL of the walker's issue stage, the lanes and one queue, with the chunk
-landings, the other banks' credits, the counter reads and the core reset
-left free: a queue holds at most 8 entries, at most 7 of them lane updates.
-Both figures are exact, since 7 entries and 6 lane entries are exceeded
-within 11 cycles. Port 0 and reads fill slots from the bottom and port 1
-from the top, so every slot can be used, but never more than 8 at once. The
-bench's runs reach 6 lane entries and 7 in all. The own check
-``check-queue-bound`` runs every bench run with an assertion of the bound of
-11 lane entries and one read, which holds on the RTL only, since the signed
-off bench also runs on netlists.
+after it is spent. The own check ``check-queue-proof`` proves on the RTL of
+the walker's issue stage, the lanes, one bank and the AHB-Lite core, with
+the chunk landings, the other banks, the fabric side and the core reset left
+free, that a queue's demand (entries held plus the cycle's allocations) is at
+most 8 with 11 credits, with at most 7 lane entries held. Both figures are
+exact, since 7 and 6 are breached within 12 cycles. Port 0 and reads fill
+slots from the bottom and port 1 from the top, so every slot can be used, but
+never more than 8 at once. Release 1.3 raises the credits to 16 so that all
+12 entries serve (Lane credits, below). The own check ``check-queue-bound``
+runs every bench run with an assertion of the queue's bounds, which holds on
+the RTL only, since the signed off bench also runs on netlists.
 
 Size
 ----
@@ -523,6 +523,139 @@ the tree with its gates from 6.5 to 3.8 mW, so the block draws 39.85 mW on
 the workload and 37.0 mW idle (52.1 mW in release 1.0). A flop whose clock
 stops draws almost nothing, and most gates are shut in more cycles than the
 estimate assumed. The run record compares each group.
+
+Lane credits (release 1.3)
+--------------------------
+
+Release 1.2's queue proof showed that a bank queue never holds more than 8 of
+its 12 entries, because the walker's 11 credits per bank are partly on their
+way back at any time. The credit loop, not the queue, then limits a burst to
+one bank: with every copy of a burst on one bank, the lanes take 1.496
+updates per cycle where the bank's two macros could take 2. Release 1.3
+gives the walker as many credits as the 12 entries can take, as a functional
+ECO on release 1.2's routed layout. Nothing else of the design changes.
+
+The change
+~~~~~~~~~~
+
+``mra_pkg::LANE_CREDITS`` is 16, and each bank's credit counter in the walker
+resets to it. A count of 16 needs a fifth bit. It is a register of its own
+(``credit_high``), so the four bits of release 1.2 keep their register names
+and their flops. The one- and two-credit tests take the fifth bit in, and the
+sum is five bits wide. The credit return rules stay as they are (design
+review R6): a credit comes back only for a lane entry that issues and a lane
+update that merges, never for a read entry. With more than 11 credits no
+entry is held back for a counter read any more, so the queue proof below, not
+a reservation, keeps a read from being dropped.
+
+Demand and the proof
+~~~~~~~~~~~~~~~~~~~~
+
+The queue's valid vector has 12 bits, so a bound of 12 on its occupancy can
+never fail. An overflow shows instead as an update or a read that finds no
+free slot. A dropped update loses a count without a trace, because its
+completion has already left, and a dropped read leaves the AHB-Lite core
+waiting until ``rst_n``. We therefore bound the queue's demand: the entries
+held plus the entries that the lanes and the counter read allocate in the
+same cycle. A slot that issues in a cycle is not free in that cycle, so
+demand at most ``QUEUE_DEPTH`` is exactly the condition that nothing is
+dropped.
+
+The own check ``check-queue-proof`` proves the bound on the RTL of the
+walker's issue stage, the lanes and bank 0's queue, with every other input
+free. Credit conservation (the walker's count, the copies on the lanes, the
+lane entries and the credits on their way back add up to the credit count)
+and the demand bound are proved in one induction step, since with more than
+11 credits neither holds without the other. The counter read arrives as the
+AHB-Lite core makes it: a step of its own proves on the core and a whole
+bank that after the queue issues a read, the core raises no counter request
+for five cycles. The fastest spacing, a new request six cycles after the
+issue, comes when a fabric reset has orphaned the request that the read
+belongs to. Without an orphan the acknowledge and the core's delivery window
+come first.
+
+.. list-table::
+   :header-rows: 1
+
+   * - credits
+     - peak demand, proved
+     - one lower
+   * - 11 (release 1.2)
+     - 8, reached at clock edge 9
+     - 7 breached at edge 9
+   * - 16 (release 1.3)
+     - 12, reached at clock edge 13
+     - 11 breached at edge 13
+   * - 17
+     - more than 12
+     - 12 breached at edge 14
+
+16 is therefore the largest credit count whose demand stays within the 12
+entries. With free counter reads, as release 1.2's proof had them, 16 credits
+would reach 13, so the read spacing is part of the argument. Slot indices
+are no evidence here: port 1 fills from the top, so every slot already held
+an entry at 11 credits.
+
+The cycle model ``model/credit_loop.py`` predicted the same peaks (8 at 11
+credits, 12 at 16 and 13 at 17 with the core's spacing), and the figures
+below. It models the walker's issue, the three lane stages, the credit
+return and all eight bank queues, and was checked against release 1.2's
+measured workload.
+
+.. list-table::
+   :header-rows: 1
+
+   * - credits
+     - workload, model (20 seeds)
+     - hot-bank burst, model
+     - peak demand, model
+   * - 11
+     - 4.885 (4.703 to 5.029)
+     - 1.496
+     - 8
+   * - 12
+     - 4.894
+     - 1.712
+     - 9
+   * - 13
+     - 4.896
+     - 1.800
+     - 9
+   * - 14, 15, 16
+     - 4.896
+     - 2.000
+     - 10, 11, 12
+   * - 17
+     - 4.896
+     - 2.000
+     - 13
+
+The workload is limited by the walker's rule of at most two copies per bank
+per cycle, not by credits, so 16 credits gain it almost nothing; its goal
+stays at release 1.2's measured 4.925 to show that nothing got worse. A
+burst to one bank is credit-limited up to 13 credits, and from 14 on the
+same two-copies rule binds at 2.0 updates per cycle.
+
+How the ECO is built
+~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2's RTL, scripts and bench stay as they are, and ``make`` still
+rebuilds its routed database exactly. The RTL change and the bench change
+are patches in ``eco/lane_credits/``, which ``make lane-sources`` applies to a
+copy of the sources in the build folder, and the copy is synthesized on its
+own. The script ``flow/lane_credits.tcl`` then edits release 1.2's routed
+database. In each bank it adds the fifth bit's flop beside the counter, on
+the leaf clock net of the counter's top bit and ahead of it in its scan
+chain, and its next state, which toggles when the five-bit sum wraps. The
+four low bits keep their own next-state logic, which already gives the low
+four bits of the sum. Each AND of the two-credit test gets the fifth bit on
+its output, and the low bits that used to reset to 1 get a reset clear. The
+new cells go into free sites beside the logic they join, no cell of release
+1.2 moves, and only the touched nets are routed again. The ECO stage proves
+its netlist equal to the patched RTL before the final stages take it. The
+ECO's own sign-off configuration keeps release 1.2's ports, pins, pin order,
+outline, placement and clock tree in its frozen table, with the new flops and
+the renamed ones listed.
 
 Targets measured by the project
 -------------------------------

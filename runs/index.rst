@@ -218,3 +218,43 @@ each run that decided something.
      - 0
      - 53,776 + 5,067 taps (9,319)
      - ``r14_release.rst``
+   * - r15a ECO, first edit
+     - ``38d6c69``, working copy
+     - ECO stage
+     - -140.9 (flow)
+     - -896 (flow)
+     - +6.9 (flow)
+     - 0
+     - 0
+     - 53,928 + 5,067 taps (9,336)
+     - ``r15_lane_credits.rst``
+   * - r15 lane credits ECO
+     - ``b2b6828`` to ``dbceed9``
+     - ECO stage, sign-off by parts
+     - +9.7 (flow), +16.4
+     - 0
+     - +6.8
+     - 0
+     - 0
+     - 53,954 + 5,067 taps (9,339)
+     - ``r15_lane_credits.rst``
+   * - r16 release 1.2 and 1.3 sign-off
+     - ``cb97405``
+     - signoff of both configurations
+     - +16.4
+     - 0
+     - +6.8
+     - 0
+     - 0
+     - 53,776 and 53,954 + 5,067 taps
+     - ``r16_release_1_3.rst``
+   * - r17 release 1.3
+     - release 1.3 commit
+     - signoff --release, both configurations
+     - +16.4
+     - 0
+     - +6.8
+     - 0
+     - 0
+     - 53,954 + 5,067 taps (9,339)
+     - ``r16_release_1_3.rst``
