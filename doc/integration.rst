@@ -18,9 +18,11 @@ release 1.2 keeps its place, and the clock tree only gains 8 sinks. It adds
 178 cells beside the walker's credit counters. ``make signoff`` and ``make
 lane-views`` build its views into ``build/lane_credits/handoff``, with the
 same names as release 1.2's in ``build/handoff``, and its timing reports and
-clock-net listing into ``build/lane_credits/reports``. Its clock arrivals,
-port budgets, power and IR drop equal release 1.2's to the figures given
-below, so the chip can take either release in the same place. A counter
+clock-net listing into ``build/lane_credits/reports``. In its sign-off run r16
+the clock arrival (258 ps at SS), skew (23.6 ps), setup (+16.4 ps) and hold
+(+6.8 ps) slack equal release 1.2's to 0.1 ps, the workload power is 39.87 mW
+against 39.85 mW and the static drop 0.67% for both, so the chip can take
+either release in the same place with the figures given below. A counter
 read can wait longer in a busy bank with 16 credits (interface
 specification, AHB-Lite registers).
 
@@ -318,7 +320,9 @@ What the checks did not cover
   at most 8 entries with 11 credits (release 1.2) and 12 with 16 (release
   1.3), own check ``check-queue-proof``. The core's read spacing that the
   bound needs is proved with them. The own check ``check-queue-bound``
-  asserts the bounds on every bench run, on the RTL only.
+  asserts the bounds on every bench run, on the RTL only. The proof takes
+  bank 0 for every bank, by the symmetry of the walker, the lanes and the
+  core, and leaves the queue's merge assertions to simulation.
 - On release 1.3's RTL, that own check fails in one bench run (``random``,
   seed 2) in the project's simulator: release 1.2's bench expects a sticky
   STATUS bit clear after its clear, where a leave at zero accepted just

@@ -583,6 +583,9 @@ come first.
    * - 11 (release 1.2)
      - 8, reached at clock edge 9
      - 7 breached at edge 9
+   * - 15 (a 4-bit counter, not built)
+     - 11, reached at clock edge 12
+     - 10 breached at edge 12
    * - 16 (release 1.3)
      - 12, reached at clock edge 13
      - 11 breached at edge 13
@@ -591,7 +594,13 @@ come first.
      - 12 breached at edge 14
 
 16 is therefore the largest credit count whose demand stays within the 12
-entries. With free counter reads, as release 1.2's proof had them, 16 credits
+entries, and at 15 one entry of each queue would still never serve. At 17,
+after edge 14 a queue holds 11 entries when two new-row updates arrive with
+one slot free, and both ports pick it, so one update is lost. The lane
+entries held are exact too: at most 7 with 11 credits and 11 with 16, and 6
+and 10 are breached. The proof takes bank 0 for every bank, since the
+walker, the lanes and the core treat all banks alike, and it leaves the
+queue's merge assertions (one merge target per row) to simulation. With free counter reads, as release 1.2's proof had them, 16 credits
 would reach 13, so the read spacing is part of the argument. Slot indices
 are no evidence here: port 1 fills from the top, so every slot already held
 an entry at 11 credits.

@@ -240,7 +240,7 @@ each run that decided something.
      - ``r15_lane_credits.rst``
    * - r16 release 1.2 and 1.3 sign-off
      - ``cb97405``
-     - signoff of both configurations
+     - signoff, SIGNOFF PASS for both; ECO own checks 14 of 15
      - +16.4
      - 0
      - +6.8
@@ -249,8 +249,8 @@ each run that decided something.
      - 53,776 and 53,954 + 5,067 taps
      - ``r16_release_1_3.rst``
    * - r17 release 1.3
-     - release 1.3 commit
-     - signoff --release, both configurations
+     - ``eff719c``
+     - signoff --release, both configurations, SIGNOFF PASS
      - +16.4
      - 0
      - +6.8

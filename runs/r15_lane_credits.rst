@@ -155,7 +155,14 @@ Queue proof
 
 The proof took 147 s on release 1.2's RTL and 371 s on the ECO's at 4 jobs.
 The read spacing step proves that after the queue issues a read, the core
-raises no counter request for five cycles; a request six cycles after the
-issue is reached (after a fabric reset orphans the request), and a spacing of
-seven fails. With free counter reads, as in release 1.2's proof, 16 credits
-would reach a demand of 13.
+raises no counter request for five cycles, and a cover reaches a request six
+cycles after the issue (at edge 14, after a fabric reset orphans the
+request), so the spacing is exact. With free counter reads, as in release
+1.2's proof, 16 credits would reach a demand of 13. The lane bounds are exact
+as well: 6 lane entries are breached at edge 12 with 11 credits, and 10 at
+edge 14 with 16. A 4-bit counter's 15 credits (release 1.2's RTL with the
+reset value changed, not built) proves at a demand of 11, reached at edge 12.
+At 17 credits, after edge 14 a queue holds 11 entries when two new-row
+updates arrive with one slot free, both ports pick it, and an update is
+lost at edge 15. The joint step's time varies several fold between close
+variants of the harness (125 to 380 s seen); each step has 600 s.
