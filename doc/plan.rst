@@ -666,6 +666,62 @@ ECO's own sign-off configuration keeps release 1.2's ports, pins, pin order,
 outline, placement and clock tree in its frozen table, with the new flops and
 the renamed ones listed.
 
+Test work of release 1.4
+------------------------
+
+Release 1.4 changes no RTL, no constraint, no flow script and neither routed
+layout. It closes the test items that releases 1.0 to 1.3 left open, and it
+makes ``make signoff`` end cleanly, since a team taking the block over runs it
+first. On release 1.3 it ended with status 1, because release 1.2's bench
+expected LEAVE_AT_ZERO clear after its clear while a leave at zero accepted a
+few cycles earlier set it again (design review L1).
+
+STATUS against joins and leaves
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The interface specification gives two ranges: from a join or leave being
+accepted to its status bit, and from a STATUS write taking effect in the core
+to its OKAY. The bench opens a window for each clear that ends at the OKAY
+and starts both maxima before it. A join or leave at its limit accepted in
+the window may leave its bit set or clear, one that sets the bit on the
+clear's own edge counts as inside, since set wins, and one accepted after the
+OKAY must set it. With nothing in the window the bit must read 0. Outside the
+window the check is as strict as before.
+
+Order of an update against a queued read
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At the ports, the read-and-clears of one counter are checked together: they
+must hold every update of every completion seen before the last read's
+address phase, and none of a descriptor accepted too late to be queued ahead
+of that read. The specification gives the longest time from the address
+phase to the read's queue entry, and the bench's cut-off is that time less
+the 8 cycles a descriptor needs at least to reach a queue. Inside the bank, a
+check in the bench's debug build sees that an update merges only into the
+youngest entry of its row. A scenario holds a read behind older entries of
+its macro while updates to its counter arrive.
+
+Mutants and reach
+~~~~~~~~~~~~~~~~~
+
+Each mutant that survived release 1.3 gets a test that kills it or a proof
+that no test at the ports can. Mutant 29 gets a scenario with a slot-7 entry
+of bank 0 holding several packets. Mutant 27 changes no port value, and the
+queue proof's step with the AHB-Lite core proves why. The three gate enables
+stuck at 1 (102, 107, 108) change only which registers are clocked, which
+the signed-off bench can't see, so an own check in the bench's debug build
+compares the gates with their enables. The slot-age scenario checks in the
+debug build that it reached its arrangement, and the ECO's bench again holds
+an address phase through a fabric reset.
+
+The queue proof
+~~~~~~~~~~~~~~~
+
+The queue proof covers every bank, and each of its steps must finish within
+200 s as ``make signoff`` runs it (eight threads, every bank, the worst of
+three runs), against its limit of 600 s, with no more solver processes in
+flight than the machine has cores.
+
 Targets measured by the project
 -------------------------------
 
