@@ -14,6 +14,15 @@ module iocaste_mra_tb;
   localparam int CORE_SETTLE_EDGES = 12;
   localparam int MEMBER_LOSS_CYCLES = 24;
   localparam int STICKY_SETTLE_CYCLES = 64;
+
+  // sticky STATUS bits against clears and reads
+  // A join or leave at its limit sets its bit 3 or 4 clk edges after it is accepted, and a STATUS clear's
+  // OKAY comes 8 to 10 clk edges after the clear takes effect, counting to the first clk edge after it.
+  // A STATUS read samples the bits no earlier than 4 edges after the first clk edge of its address phase.
+  localparam int STICKY_SET_EDGES = 4;
+  localparam int CLEAR_OKAY_EDGES = 10;
+  localparam int STICKY_CLEAR_WINDOW = STICKY_SET_EDGES + CLEAR_OKAY_EDGES;
+  localparam int STATUS_SAMPLE_EDGES = 4;
   localparam int MAX_ERRORS = 10;
 
   // clocks and resets
@@ -212,6 +221,8 @@ module iocaste_mra_tb;
   bit     sticky_leave;
   longint sticky_join_cycle;
   longint sticky_leave_cycle;
+  bit     sticky_join_unknown;
+  bit     sticky_leave_unknown;
   bit     held_expected;
   bit     held_unknown;
   real    held_taken_ns;
@@ -582,10 +593,12 @@ module iocaste_mra_tb;
       if (operation == JOIN && member_count[entry] == 255) begin
         sticky_join = 1'b1;
         sticky_join_cycle = cycle;
+        sticky_join_unknown = 1'b0;
       end
       if (operation == LEAVE && member_count[entry] == 0) begin
         sticky_leave = 1'b1;
         sticky_leave_cycle = cycle;
+        sticky_leave_unknown = 1'b0;
       end
       member_count[entry] = membership_apply(member_count[entry], operation);
     end else if (operation == JOIN || operation == LEAVE) begin
@@ -1292,11 +1305,15 @@ module iocaste_mra_tb;
     snapshot_high_known = snapshot_low_known;
   endfunction
 
+  // A join or leave accepted after the read's first clk edge may still be setting its bit when the read
+  // samples it. A bit left unknown by a clear is known again from a read that no such update meets.
   function automatic void status_check(int slot, logic [31:0] data);
     bit join_open;
     bit leave_open;
-    join_open = result_issue[slot] - sticky_join_cycle < STICKY_SETTLE_CYCLES;
-    leave_open = result_issue[slot] - sticky_leave_cycle < STICKY_SETTLE_CYCLES;
+    longint settled;
+    settled = result_issue[slot] + STATUS_SAMPLE_EDGES - STICKY_SET_EDGES;
+    join_open = sticky_join_cycle > settled;
+    leave_open = sticky_leave_cycle > settled;
     if (data[31:4] != 0) begin
       error($sformatf("STATUS reserved bits set: %h", data));
     end
@@ -1308,6 +1325,16 @@ module iocaste_mra_tb;
     end
     if (sticky_unknown) begin
       join_open = 1'b1;
+      leave_open = 1'b1;
+    end
+    if (!join_open && sticky_join_unknown) begin
+      sticky_join = data[JOIN_SATURATED];
+      sticky_join_unknown = 1'b0;
+      join_open = 1'b1;
+    end
+    if (!leave_open && sticky_leave_unknown) begin
+      sticky_leave = data[LEAVE_AT_ZERO];
+      sticky_leave_unknown = 1'b0;
       leave_open = 1'b1;
     end
     if (!join_open && data[JOIN_SATURATED] != sticky_join) begin
@@ -1422,11 +1449,15 @@ module iocaste_mra_tb;
             held_expected = 1'b0;
             held_unknown = 1'b0;
           end
+          // A join or leave at its limit accepted within STICKY_CLEAR_WINDOW cycles before the OKAY may set
+          // its bit on or after the clear's edge, and a set on that edge wins.
           if (request.data[JOIN_SATURATED]) begin
             sticky_join = 1'b0;
+            sticky_join_unknown = sticky_join_cycle >= result_finish[slot] - STICKY_CLEAR_WINDOW;
           end
           if (request.data[LEAVE_AT_ZERO]) begin
             sticky_leave = 1'b0;
+            sticky_leave_unknown = sticky_leave_cycle >= result_finish[slot] - STICKY_CLEAR_WINDOW;
           end
           if (request.data[JOIN_SATURATED] && request.data[LEAVE_AT_ZERO]) begin
             sticky_unknown = 1'b0;
@@ -1569,6 +1600,8 @@ module iocaste_mra_tb;
     member_uncertain_to = member_log.size();
     sticky_join = 1'b0;
     sticky_leave = 1'b0;
+    sticky_join_unknown = 1'b0;
+    sticky_leave_unknown = 1'b0;
     sticky_unknown = 1'b1;
   endfunction
 
@@ -4328,6 +4361,8 @@ module iocaste_mra_tb;
     sticky_leave = 1'b0;
     sticky_join_cycle = -1000;
     sticky_leave_cycle = -1000;
+    sticky_join_unknown = 1'b0;
+    sticky_leave_unknown = 1'b0;
     held_expected = 1'b0;
     held_unknown = 1'b1;
     held_taken_ns = -1.0e9;
