@@ -2802,6 +2802,110 @@ module iocaste_mra_tb;
     status_read(data);
   endtask
 
+  // V1 sticky bits against a clear
+  // A join at 255 or a leave at 0 is accepted at swept offsets from the OKAY of a STATUS clear of its
+  // bit, after an update to another word of its own macro (which holds it a cycle in the membership
+  // pipeline) or of the other macro. The clear's address phase comes on either phase of hclk against
+  // clk, alone or behind a counter read, whose delivery window holds the clear in the core. The latest
+  // offset at which the clear still wins must come one edge earlier behind the held update, because
+  // its set then lands on the clear's own edge and set wins.
+  task automatic test_status_clear_race();
+    localparam int SWEEP = 22;
+    localparam int READ_SHIFT = 26;
+    string name;
+    int flag;
+    int target;
+    int helper;
+    int offset;
+    int id;
+    int kept_from[2][4][2];
+    int cleared_to[2][4][2];
+    int lowest;
+    int highest;
+    bit phase;
+    bit behind_read;
+    bit helper_join;
+    bit late;
+    logic [31:0] data;
+    member_idle_percent = 0;
+    write_word(MEMBERSHIP_BASE + 20'(4 * 40), 32'h5A5A_FF00);
+    write_word(MEMBERSHIP_BASE + 20'(4 * 41), 32'h8080_8080);
+    write_word(MEMBERSHIP_BASE + 20'(4 * 296), 32'h8080_8080);
+    helper_join = 1'b1;
+    for (int kind = 0; kind < 2; kind++) begin
+      flag = kind == 0 ? LEAVE_AT_ZERO : JOIN_SATURATED;
+      target = kind == 0 ? 160 : 161;
+      name = kind == 0 ? "LEAVE_AT_ZERO" : "JOIN_SATURATED";
+      for (int arrangement = 0; arrangement < 4; arrangement++) begin
+        phase = arrangement[0];
+        behind_read = arrangement[1];
+        lowest = 1000;
+        highest = -1000;
+        for (int held = 0; held < 2; held++) begin
+          kept_from[kind][arrangement][held] = 1000;
+          cleared_to[kind][arrangement][held] = -1000;
+          helper = held ? 164 : 4 * 296;
+          for (int k = 0; k < SWEEP; k++) begin
+
+            // address phases two hclk edges after a falling edge of the chosen phase
+            do begin
+              @(negedge hclk);
+              late = $realtime - clk_edge_ns > 0.5 * clk_period_ns;
+            end while (late != phase);
+            if (behind_read) begin
+              post_read(COUNTER_BASE + 20'(8 * random_pool[0]));
+            end
+            ahb_submit(make_request(STATUS_ADDRESS, 1'b1, 32'(1 << flag)), id);
+            repeat (k + (behind_read ? READ_SHIFT : 0)) @(negedge clk);
+            member_queue.push_back(membership_word(helper, helper_join ? JOIN : LEAVE));
+            member_queue.push_back(membership_word(target, kind == 0 ? LEAVE : JOIN));
+            helper_join = !helper_join;
+            ahb_wait(id);
+            while (member_queue.size() > 0 || memb_valid) begin
+              @(posedge clk);
+            end
+            repeat (8) @(posedge clk);
+            status_read(data);
+
+            // acceptance against the OKAY, in clk edges
+            offset = int'((kind == 0 ? sticky_leave_cycle : sticky_join_cycle) - result_finish[id % SLOTS]);
+            lowest = offset < lowest ? offset : lowest;
+            highest = offset > highest ? offset : highest;
+            if (data[flag]) begin
+              kept_from[kind][arrangement][held] = offset < kept_from[kind][arrangement][held] ? offset
+                                                   : kept_from[kind][arrangement][held];
+            end else begin
+              cleared_to[kind][arrangement][held] = offset > cleared_to[kind][arrangement][held] ? offset
+                                                    : cleared_to[kind][arrangement][held];
+            end
+          end
+          if (cleared_to[kind][arrangement][held] == -1000 || kept_from[kind][arrangement][held] == 1000
+              || cleared_to[kind][arrangement][held] >= kept_from[kind][arrangement][held]) begin
+            error($sformatf("%s against a clear, arrangement %0d%s: cleared up to offset %0d, kept from %0d", name,
+                            arrangement, held ? ", held a cycle" : "", cleared_to[kind][arrangement][held],
+                            kept_from[kind][arrangement][held]));
+          end
+        end
+
+        // one edge earlier behind the held update
+        if (kept_from[kind][arrangement][1] != kept_from[kind][arrangement][0] - 1) begin
+          error($sformatf("%s against a clear, arrangement %0d: kept from offset %0d when held a cycle, %0d when not", name,
+                          arrangement, kept_from[kind][arrangement][1], kept_from[kind][arrangement][0]));
+        end
+        if (lowest >= -STICKY_CLEAR_WINDOW || highest < 0) begin
+          error($sformatf("%s against a clear, arrangement %0d: offsets %0d to %0d do not reach both sides of the window", name,
+                          arrangement, lowest, highest));
+        end
+        $display("status clear race: %s %s, hclk phase %0d, offsets %0d to %0d, kept from %0d when held a cycle and %0d when not",
+                 name, behind_read ? "behind a counter read" : "alone", phase, lowest, highest,
+                 kept_from[kind][arrangement][1], kept_from[kind][arrangement][0]);
+      end
+    end
+    read_membership('{40, 41, 296}, 1'b0);
+    write_word(STATUS_ADDRESS, 32'h0000_000C);
+    status_read(data);
+  endtask
+
   // AHB-Lite slave
   task automatic test_ahb_slave();
     request_t request;
@@ -2997,6 +3101,7 @@ module iocaste_mra_tb;
     ahb_writes_on = 1'b0;
     test_ahb_slave();
     test_membership();
+    test_status_clear_race();
     test_group_pending();
     chunk_next = 360;
     test_list_switch();
