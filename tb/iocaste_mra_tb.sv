@@ -2807,8 +2807,9 @@ module iocaste_mra_tb;
   // bit, after an update to another word of its own macro (which holds it a cycle in the membership
   // pipeline) or of the other macro. The clear's address phase comes on either phase of hclk against
   // clk, alone or behind a counter read, whose delivery window holds the clear in the core. The latest
-  // offset at which the clear still wins must come one edge earlier behind the held update, because
-  // its set then lands on the clear's own edge and set wins.
+  // offset at which the clear still wins must come one edge earlier behind the held update. An update
+  // kept from the window's first offset set its bit on the clear's own edge, where set wins, and some
+  // arrangement must show it.
   task automatic test_status_clear_race();
     localparam int SWEEP = 22;
     localparam int READ_SHIFT = 26;
@@ -2822,6 +2823,7 @@ module iocaste_mra_tb;
     int cleared_to[2][4][2];
     int lowest;
     int highest;
+    int earliest;
     bit phase;
     bit behind_read;
     bit helper_join;
@@ -2836,6 +2838,7 @@ module iocaste_mra_tb;
       flag = kind == 0 ? LEAVE_AT_ZERO : JOIN_SATURATED;
       target = kind == 0 ? 160 : 161;
       name = kind == 0 ? "LEAVE_AT_ZERO" : "JOIN_SATURATED";
+      earliest = 1000;
       for (int arrangement = 0; arrangement < 4; arrangement++) begin
         phase = arrangement[0];
         behind_read = arrangement[1];
@@ -2899,6 +2902,11 @@ module iocaste_mra_tb;
         $display("status clear race: %s %s, hclk phase %0d, offsets %0d to %0d, kept from %0d when held a cycle and %0d when not",
                  name, behind_read ? "behind a counter read" : "alone", phase, lowest, highest,
                  kept_from[kind][arrangement][1], kept_from[kind][arrangement][0]);
+        earliest = kept_from[kind][arrangement][1] < earliest ? kept_from[kind][arrangement][1] : earliest;
+      end
+      if (earliest != -STICKY_CLEAR_WINDOW) begin
+        error($sformatf("%s against a clear: kept from offset %0d at the earliest, so no set on the clear's own edge was seen to win",
+                        name, earliest));
       end
     end
     read_membership('{40, 41, 296}, 1'b0);
