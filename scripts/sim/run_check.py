@@ -32,17 +32,20 @@ def main():
     seconds = time.monotonic() - start
     lines = args.log.read_text(errors="replace").splitlines()
 
+    summary = [line for line in lines if line.startswith(args.passed)]
+
     # bad-input case
+    # It fails as an ordinary run fails, by its exit status or by a missing summary line, since a bench
+    # exits 0 and gives its verdict in that line.
     if args.expect_fail:
         caught = [line for line in lines if args.expect_fail in line]
-        if status != 0 and caught:
+        if (status != 0 or len(summary) != 1) and caught:
             print(f"{args.name}: failed as it should, {caught[0].strip()}")
             return
         print("\n".join(lines[-20:]))
         sys.exit(f"{args.name}: the bad input was not caught (exit {status}), see {args.log}")
 
     # ordinary run
-    summary = [line for line in lines if line.startswith(args.passed)]
     if status != 0 or len(summary) != 1:
         print("\n".join(lines[-20:]))
         reason = f"exit {status}" if status != 0 else "no summary line"
