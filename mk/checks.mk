@@ -108,6 +108,8 @@ DESIGN_ROOT ?= .
 patched_rtl = rm -rf $(CASES_DIR)/$(1) && mkdir -p $(CASES_DIR)/$(1) && cp --parents $(DESIGN_FILES) $(CASES_DIR)/$(1) \
   && patch -s -d $(CASES_DIR)/$(1)/$(DESIGN_ROOT) -p1 < tests/cases/sim/$(1).patch
 case_files = $(addprefix $(CASES_DIR)/$(1)/,$(DESIGN_FILES))
+# the bench, without its probe, on the patched copy of case $(1) with plusarg file $(2)
+bench_case = $(call sim_command,$(BENCH_TOP),$(call case_files,$(1)) $(BENCH_SOURCES),$(SIM_LIBRARIES),$(2))
 DEMAND_LOW = $(shell expr $(QUEUE_PROOF_DEMAND) - 1)
 LANE_LOW = $(shell expr $(QUEUE_PROOF_LANE) - 1)
 
@@ -130,6 +132,18 @@ check-sim-cases: $(CELL_MODELS)
 	@echo "rtl case lanes_relay_stages: three more register stages on the update lanes"
 	@$(RUN_CHECK) --name check-latency --log $(CASES_DIR)/lanes_relay_stages/rtl.log --pass 'LATENCY PASS' --expect-fail 'LATENCY FAIL' \
 	  -- $(call latency,$(call case_files,lanes_relay_stages))
+	@$(call patched_rtl,leave_clear_ignored)
+	@echo "rtl case leave_clear_ignored: a STATUS write of 1 no longer clears LEAVE_AT_ZERO"
+	@$(RUN_CHECK) --name "bench tables" --log $(CASES_DIR)/leave_clear_ignored/bench.log --pass 'BENCH PASS' \
+	  --expect-fail 'LEAVE_AT_ZERO: expected 0, seen 1' -- $(call bench_case,leave_clear_ignored,tests/cases/sim/bench_tables.f)
+	@$(call patched_rtl,leave_set_lost)
+	@echo "rtl case leave_set_lost: a leave at 0 no longer sets LEAVE_AT_ZERO"
+	@$(RUN_CHECK) --name "bench tables" --log $(CASES_DIR)/leave_set_lost/bench.log --pass 'BENCH PASS' \
+	  --expect-fail 'LEAVE_AT_ZERO: expected 1, seen 0' -- $(call bench_case,leave_set_lost,tests/cases/sim/bench_tables.f)
+	@$(call patched_rtl,leave_clear_wins)
+	@echo "rtl case leave_clear_wins: a clear of LEAVE_AT_ZERO beats a leave at 0 that sets it on the same edge"
+	@$(RUN_CHECK) --name "bench tables" --log $(CASES_DIR)/leave_clear_wins/bench.log --pass 'BENCH PASS' \
+	  --expect-fail "no set on the clear's own edge" -- $(call bench_case,leave_clear_wins,tests/cases/sim/bench_tables.f)
 	@mkdir -p $(CASES_DIR)/queue_bound_six
 	@echo "bench case queue_bound_six: a bank queue bound of 6, below what queue_order reaches"
 	@$(RUN_CHECK) --name check-queue-bound --log $(CASES_DIR)/queue_bound_six/bench.log --pass 'BENCH PASS' --expect-fail 'QUEUE FAIL' \
@@ -140,8 +154,8 @@ check-sim-cases: $(CELL_MODELS)
 	@echo "proof case queue_proof_lane_low: a bound of $(LANE_LOW) lane entries, one below the proved figure"
 	@$(RUN_CHECK) --name check-queue-proof --log $(CASES_DIR)/queue_proof_lane_low/proof.log --pass 'QUEUE PROOF PASS' \
 	  --expect-fail 'QUEUE PROOF FAIL' -- $(call queue_proof,$(QUEUE_PROOF_DEMAND),$(LANE_LOW),$(CASES_DIR)/queue_proof_lane_low)
-	@echo "check-sim-cases: CASES PASS: scan_enable_open, chain_open, cmpl_valid_no_reset, lanes_relay_stages, queue_bound_six, \
-	queue_proof_demand_low and queue_proof_lane_low each failed its check"
+	@echo "check-sim-cases: CASES PASS: scan_enable_open, chain_open, cmpl_valid_no_reset, lanes_relay_stages, leave_clear_ignored, \
+	leave_set_lost, leave_clear_wins, queue_bound_six, queue_proof_demand_low and queue_proof_lane_low each failed its check"
 
 clean-checks:
 	rm -rf $(CHECKS_DIR)
