@@ -310,6 +310,32 @@ the read.
      - write 1 to clear
      - a leave found its count at 0
 
+JOIN_SATURATED and LEAVE_AT_ZERO change at ``clk`` edges. A join at 255 or a
+leave at 0 sets its bit a fixed number of edges after it is accepted, and a
+STATUS write clears the bits at the edge where the core carries it out, before
+its OKAY. If a set and a clear come at the same edge, the bit is set.
+
+.. list-table:: Sticky bit timing
+   :header-rows: 1
+
+   * - from
+     - to
+     - ``clk`` edges
+   * - a join or leave accepted (``memb_valid`` and ``memb_ready`` high)
+     - its bit set
+     - 3, or 4 if it waits a cycle because the update ahead of it (a join,
+       leave or AHB write) writes another word of the same membership macro
+       (entries 0 to 1,023 or 1,024 to 2,047)
+   * - a STATUS write clearing its bits
+     - the first ``clk`` edge after its OKAY
+     - 8 to 10
+
+The OKAY comes at the fourth rising edge of ``hclk`` after the clear: two
+edges for the acknowledge synchronizer, one to raise ``ahb_hreadyout`` and one
+to end the data phase. That is 7.5 to 10 ns after the clear. A STATUS read
+samples the bits 4 or more ``clk`` edges after the first ``clk`` edge that
+follows its address phase.
+
 Other STATUS bits read as zero and ignore writes. The response is ERROR for
 an address outside the table above, a write to a read-only location (the
 counter ranges, SNAPSHOT_LOW, SNAPSHOT_HIGH, SNAPSHOT_INDEX), a size other
@@ -362,12 +388,16 @@ Where requests meet
        is free, but it is applied exactly once.
    * - AHB read of a table word just written
      - returns the written value
+   * - STATUS read against joins and leaves
+     - A read returns every join or leave at its limit accepted up to the
+       first ``clk`` edge after the read's address phase. Whether a later one
+       is in it is free.
    * - STATUS clear against joins and leaves
-     - A join or leave at its limit that is accepted before the clear takes
-       effect may still set its bit after the clear, since the membership
-       pipeline applies it a few cycles later. Whether it falls before or
-       after the clear is free. One accepted after the write's OKAY always
-       sets the bit.
+     - A join or leave at its limit accepted within 14 ``clk`` cycles before
+       the write's OKAY (4 edges to set the bit and 10 from the clear to the
+       OKAY) may set its bit before or after the clear, so the bit may read
+       either way after it. One accepted earlier is cleared. One accepted
+       after the write's OKAY always sets the bit.
 
 Changing lists under traffic
 ----------------------------
