@@ -2814,6 +2814,8 @@ module iocaste_mra_tb;
     localparam int SWEEP = 22;
     localparam int READ_SHIFT = 26;
     string name;
+    string where;
+    string wait_text;
     int flag;
     int target;
     int helper;
@@ -2842,12 +2844,20 @@ module iocaste_mra_tb;
       for (int arrangement = 0; arrangement < 4; arrangement++) begin
         phase = arrangement[0];
         behind_read = arrangement[1];
+        where = "alone";
+        if (behind_read) begin
+          where = "behind a counter read";
+        end
         lowest = 1000;
         highest = -1000;
         for (int held = 0; held < 2; held++) begin
           kept_from[kind][arrangement][held] = 1000;
           cleared_to[kind][arrangement][held] = -1000;
           helper = held ? 164 : 4 * 296;
+          wait_text = "";
+          if (held) begin
+            wait_text = ", held a cycle";
+          end
           for (int k = 0; k < SWEEP; k++) begin
 
             // address phases two hclk edges after a falling edge of the chosen phase
@@ -2885,7 +2895,7 @@ module iocaste_mra_tb;
           if (cleared_to[kind][arrangement][held] == -1000 || kept_from[kind][arrangement][held] == 1000
               || cleared_to[kind][arrangement][held] >= kept_from[kind][arrangement][held]) begin
             error($sformatf("%s against a clear, arrangement %0d%s: cleared up to offset %0d, kept from %0d", name,
-                            arrangement, held ? ", held a cycle" : "", cleared_to[kind][arrangement][held],
+                            arrangement, wait_text, cleared_to[kind][arrangement][held],
                             kept_from[kind][arrangement][held]));
           end
         end
@@ -2900,7 +2910,7 @@ module iocaste_mra_tb;
                           arrangement, lowest, highest));
         end
         $display("status clear race: %s %s, hclk phase %0d, offsets %0d to %0d, kept from %0d when held a cycle and %0d when not",
-                 name, behind_read ? "behind a counter read" : "alone", phase, lowest, highest,
+                 name, where, phase, lowest, highest,
                  kept_from[kind][arrangement][1], kept_from[kind][arrangement][0]);
         earliest = kept_from[kind][arrangement][1] < earliest ? kept_from[kind][arrangement][1] : earliest;
       end
