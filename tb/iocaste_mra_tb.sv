@@ -14,6 +14,15 @@ module iocaste_mra_tb;
   localparam int CORE_SETTLE_EDGES = 12;
   localparam int MEMBER_LOSS_CYCLES = 24;
   localparam int STICKY_SETTLE_CYCLES = 64;
+
+  // sticky STATUS bits against clears and reads
+  // A join or leave at its limit sets its bit 3 or 4 clk edges after it is accepted, and a STATUS clear's
+  // OKAY comes 8 to 10 clk edges after the clear takes effect, counting to the first clk edge after it.
+  // A STATUS read samples the bits no earlier than 4 edges after the first clk edge of its address phase.
+  localparam int STICKY_SET_EDGES = 4;
+  localparam int CLEAR_OKAY_EDGES = 10;
+  localparam int STICKY_CLEAR_WINDOW = STICKY_SET_EDGES + CLEAR_OKAY_EDGES;
+  localparam int STATUS_SAMPLE_EDGES = 4;
   localparam int MAX_ERRORS = 10;
 
   // clocks and resets
@@ -212,6 +221,8 @@ module iocaste_mra_tb;
   bit     sticky_leave;
   longint sticky_join_cycle;
   longint sticky_leave_cycle;
+  bit     sticky_join_unknown;
+  bit     sticky_leave_unknown;
   bit     held_expected;
   bit     held_unknown;
   real    held_taken_ns;
@@ -582,10 +593,12 @@ module iocaste_mra_tb;
       if (operation == JOIN && member_count[entry] == 255) begin
         sticky_join = 1'b1;
         sticky_join_cycle = cycle;
+        sticky_join_unknown = 1'b0;
       end
       if (operation == LEAVE && member_count[entry] == 0) begin
         sticky_leave = 1'b1;
         sticky_leave_cycle = cycle;
+        sticky_leave_unknown = 1'b0;
       end
       member_count[entry] = membership_apply(member_count[entry], operation);
     end else if (operation == JOIN || operation == LEAVE) begin
@@ -1292,11 +1305,15 @@ module iocaste_mra_tb;
     snapshot_high_known = snapshot_low_known;
   endfunction
 
+  // A join or leave accepted after the read's first clk edge may still be setting its bit when the read
+  // samples it. A bit left unknown by a clear is known again from a read that no such update meets.
   function automatic void status_check(int slot, logic [31:0] data);
     bit join_open;
     bit leave_open;
-    join_open = result_issue[slot] - sticky_join_cycle < STICKY_SETTLE_CYCLES;
-    leave_open = result_issue[slot] - sticky_leave_cycle < STICKY_SETTLE_CYCLES;
+    longint settled;
+    settled = result_issue[slot] + STATUS_SAMPLE_EDGES - STICKY_SET_EDGES;
+    join_open = sticky_join_cycle > settled;
+    leave_open = sticky_leave_cycle > settled;
     if (data[31:4] != 0) begin
       error($sformatf("STATUS reserved bits set: %h", data));
     end
@@ -1308,6 +1325,16 @@ module iocaste_mra_tb;
     end
     if (sticky_unknown) begin
       join_open = 1'b1;
+      leave_open = 1'b1;
+    end
+    if (!join_open && sticky_join_unknown) begin
+      sticky_join = data[JOIN_SATURATED];
+      sticky_join_unknown = 1'b0;
+      join_open = 1'b1;
+    end
+    if (!leave_open && sticky_leave_unknown) begin
+      sticky_leave = data[LEAVE_AT_ZERO];
+      sticky_leave_unknown = 1'b0;
       leave_open = 1'b1;
     end
     if (!join_open && data[JOIN_SATURATED] != sticky_join) begin
@@ -1422,11 +1449,15 @@ module iocaste_mra_tb;
             held_expected = 1'b0;
             held_unknown = 1'b0;
           end
+          // A join or leave at its limit accepted within STICKY_CLEAR_WINDOW cycles before the OKAY may set
+          // its bit on or after the clear's edge, and a set on that edge wins.
           if (request.data[JOIN_SATURATED]) begin
             sticky_join = 1'b0;
+            sticky_join_unknown = sticky_join_cycle >= result_finish[slot] - STICKY_CLEAR_WINDOW;
           end
           if (request.data[LEAVE_AT_ZERO]) begin
             sticky_leave = 1'b0;
+            sticky_leave_unknown = sticky_leave_cycle >= result_finish[slot] - STICKY_CLEAR_WINDOW;
           end
           if (request.data[JOIN_SATURATED] && request.data[LEAVE_AT_ZERO]) begin
             sticky_unknown = 1'b0;
@@ -1569,6 +1600,8 @@ module iocaste_mra_tb;
     member_uncertain_to = member_log.size();
     sticky_join = 1'b0;
     sticky_leave = 1'b0;
+    sticky_join_unknown = 1'b0;
+    sticky_leave_unknown = 1'b0;
     sticky_unknown = 1'b1;
   endfunction
 
@@ -2769,6 +2802,128 @@ module iocaste_mra_tb;
     status_read(data);
   endtask
 
+  // V1 sticky bits against a clear
+  // A join at 255 or a leave at 0 is accepted at swept offsets from the OKAY of a STATUS clear of its
+  // bit, after an update to another word of its own macro (which holds it a cycle in the membership
+  // pipeline) or of the other macro. The clear's address phase comes on either phase of hclk against
+  // clk, alone or behind a counter read, whose delivery window holds the clear in the core. The latest
+  // offset at which the clear still wins must come one edge earlier behind the held update. An update
+  // kept from the window's first offset set its bit on the clear's own edge, where set wins, and some
+  // arrangement must show it.
+  task automatic test_status_clear_race();
+    localparam int SWEEP = 22;
+    localparam int READ_SHIFT = 26;
+    string name;
+    string where;
+    string wait_text;
+    int flag;
+    int target;
+    int helper;
+    int offset;
+    int id;
+    int kept_from[2][4][2];
+    int cleared_to[2][4][2];
+    int lowest;
+    int highest;
+    int earliest;
+    bit phase;
+    bit behind_read;
+    bit helper_join;
+    bit late;
+    logic [31:0] data;
+    member_idle_percent = 0;
+    write_word(MEMBERSHIP_BASE + 20'(4 * 40), 32'h5A5A_FF00);
+    write_word(MEMBERSHIP_BASE + 20'(4 * 41), 32'h8080_8080);
+    write_word(MEMBERSHIP_BASE + 20'(4 * 296), 32'h8080_8080);
+    helper_join = 1'b1;
+    for (int kind = 0; kind < 2; kind++) begin
+      flag = kind == 0 ? LEAVE_AT_ZERO : JOIN_SATURATED;
+      target = kind == 0 ? 160 : 161;
+      name = kind == 0 ? "LEAVE_AT_ZERO" : "JOIN_SATURATED";
+      earliest = 1000;
+      for (int arrangement = 0; arrangement < 4; arrangement++) begin
+        phase = arrangement[0];
+        behind_read = arrangement[1];
+        where = "alone";
+        if (behind_read) begin
+          where = "behind a counter read";
+        end
+        lowest = 1000;
+        highest = -1000;
+        for (int held = 0; held < 2; held++) begin
+          kept_from[kind][arrangement][held] = 1000;
+          cleared_to[kind][arrangement][held] = -1000;
+          helper = held ? 164 : 4 * 296;
+          wait_text = "";
+          if (held) begin
+            wait_text = ", held a cycle";
+          end
+          for (int k = 0; k < SWEEP; k++) begin
+
+            // address phases two hclk edges after a falling edge of the chosen phase
+            do begin
+              @(negedge hclk);
+              late = $realtime - clk_edge_ns > 0.5 * clk_period_ns;
+            end while (late != phase);
+            if (behind_read) begin
+              post_read(COUNTER_BASE + 20'(8 * random_pool[0]));
+            end
+            ahb_submit(make_request(STATUS_ADDRESS, 1'b1, 32'(1 << flag)), id);
+            repeat (k + (behind_read ? READ_SHIFT : 0)) @(negedge clk);
+            member_queue.push_back(membership_word(helper, helper_join ? JOIN : LEAVE));
+            member_queue.push_back(membership_word(target, kind == 0 ? LEAVE : JOIN));
+            helper_join = !helper_join;
+            ahb_wait(id);
+            while (member_queue.size() > 0 || memb_valid) begin
+              @(posedge clk);
+            end
+            repeat (8) @(posedge clk);
+            status_read(data);
+
+            // acceptance against the OKAY, in clk edges
+            offset = int'((kind == 0 ? sticky_leave_cycle : sticky_join_cycle) - result_finish[id % SLOTS]);
+            lowest = offset < lowest ? offset : lowest;
+            highest = offset > highest ? offset : highest;
+            if (data[flag]) begin
+              kept_from[kind][arrangement][held] = offset < kept_from[kind][arrangement][held] ? offset
+                                                   : kept_from[kind][arrangement][held];
+            end else begin
+              cleared_to[kind][arrangement][held] = offset > cleared_to[kind][arrangement][held] ? offset
+                                                    : cleared_to[kind][arrangement][held];
+            end
+          end
+          if (cleared_to[kind][arrangement][held] == -1000 || kept_from[kind][arrangement][held] == 1000
+              || cleared_to[kind][arrangement][held] >= kept_from[kind][arrangement][held]) begin
+            error($sformatf("%s against a clear, arrangement %0d%s: cleared up to offset %0d, kept from %0d", name,
+                            arrangement, wait_text, cleared_to[kind][arrangement][held],
+                            kept_from[kind][arrangement][held]));
+          end
+        end
+
+        // one edge earlier behind the held update
+        if (kept_from[kind][arrangement][1] != kept_from[kind][arrangement][0] - 1) begin
+          error($sformatf("%s against a clear, arrangement %0d: kept from offset %0d when held a cycle, %0d when not", name,
+                          arrangement, kept_from[kind][arrangement][1], kept_from[kind][arrangement][0]));
+        end
+        if (lowest >= -STICKY_CLEAR_WINDOW || highest < 0) begin
+          error($sformatf("%s against a clear, arrangement %0d: offsets %0d to %0d do not reach both sides of the window", name,
+                          arrangement, lowest, highest));
+        end
+        $display("status clear race: %s %s, hclk phase %0d, offsets %0d to %0d, kept from %0d when held a cycle and %0d when not",
+                 name, where, phase, lowest, highest,
+                 kept_from[kind][arrangement][1], kept_from[kind][arrangement][0]);
+        earliest = kept_from[kind][arrangement][1] < earliest ? kept_from[kind][arrangement][1] : earliest;
+      end
+      if (earliest != -STICKY_CLEAR_WINDOW) begin
+        error($sformatf("%s against a clear: kept from offset %0d at the earliest, so no set on the clear's own edge was seen to win",
+                        name, earliest));
+      end
+    end
+    read_membership('{40, 41, 296}, 1'b0);
+    write_word(STATUS_ADDRESS, 32'h0000_000C);
+    status_read(data);
+  endtask
+
   // AHB-Lite slave
   task automatic test_ahb_slave();
     request_t request;
@@ -2964,6 +3119,7 @@ module iocaste_mra_tb;
     ahb_writes_on = 1'b0;
     test_ahb_slave();
     test_membership();
+    test_status_clear_race();
     test_group_pending();
     chunk_next = 360;
     test_list_switch();
@@ -4328,6 +4484,8 @@ module iocaste_mra_tb;
     sticky_leave = 1'b0;
     sticky_join_cycle = -1000;
     sticky_leave_cycle = -1000;
+    sticky_join_unknown = 1'b0;
+    sticky_leave_unknown = 1'b0;
     held_expected = 1'b0;
     held_unknown = 1'b1;
     held_taken_ns = -1.0e9;
