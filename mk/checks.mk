@@ -9,10 +9,10 @@ MACRO_MODELS := $(wildcard tb/macros/*.sv)
 SIM_LIBRARIES := $(CELL_MODELS) $(MACRO_MODELS)
 RUN_CHECK := python3 scripts/sim/run_check.py
 
-.PHONY: check-sim check-scan check-reset-x check-reset-x-netlist check-latency check-queue-bound check-queue-proof check-sim-cases \
-	clean-checks
+.PHONY: check-sim check-scan check-reset-x check-reset-x-netlist check-latency check-queue-bound check-queue-proof check-gated-clocks \
+	check-sim-cases clean-checks
 
-check-sim: check-scan check-reset-x check-reset-x-netlist check-latency check-queue-bound check-queue-proof
+check-sim: check-scan check-reset-x check-reset-x-netlist check-latency check-queue-bound check-queue-proof check-gated-clocks
 
 # cell models in every threshold flavour
 $(CELL_MODELS): scripts/sim/cell_models.py
@@ -28,6 +28,7 @@ reset_x_rtl = $(call sim_command,reset_x_tb,$(1) tests/sim/reset_x_tb.sv,$(SIM_L
 reset_x_netlist = $(call sim_gates_command,reset_x_tb,$(1) tests/sim/reset_x_tb.sv,$(SIM_LIBRARIES))
 latency = $(call sim_command,latency_tb,$(1) tests/sim/latency_tb.sv,$(SIM_LIBRARIES))
 queue_bound = $(call sim_command,$(BENCH_TOP),+define+QUEUE_PROBE $(DESIGN_FILES) $(BENCH_SOURCES),$(SIM_LIBRARIES),$(1))
+gated_clocks = $(call sim_command,$(BENCH_TOP),$(1) $(BENCH_SOURCES) tests/sim/gate_check.sv,$(SIM_LIBRARIES),$(2))
 
 # scan shift through every chain of the netlist
 check-scan: $(CELL_MODELS)
@@ -85,6 +86,28 @@ check-queue-bound: $(CELL_MODELS)
 	fi; \
 	test -z "$$failed" || { echo "$@: FAIL in$$failed"; exit 1; }; \
 	echo "$@: QUEUE PASS, every bench run kept its bank queues within bounds"
+
+# every clock gate's enable against its load condition, in every cycle of every run of the bench with the
+# gate check bound in, and every gate of the design seen open and shut over the runs
+# The bench's own verdict is left to its own checks, so a run passes here on its gate summary.
+GATES_DIR := $(CHECKS_DIR)/gated_clocks
+# Release 1.2's credits keep a bank queue to 7 entries taken from both ends, so no run reaches queue
+# slot 7, whose gates are then listed as never open. Every run must still show them shut.
+GATES_NEVER_OPEN ?= bank[*].u_bank.u_queue.slot[7].*
+
+check-gated-clocks: $(CELL_MODELS)
+	@test -n "$(BENCH_TOP)" -a -n "$(BENCH_SOURCES)" || { echo "$@: design.json names no bench"; exit 1; }
+	@rm -rf $(GATES_DIR) && mkdir -p $(GATES_DIR)/runs
+	@runs=$$($(call bench_runs,$(GATES_DIR)/runs)) && test -n "$$runs" || { echo "$@: no bench runs in design.json"; exit 1; }; \
+	failed=""; \
+	for run in $$runs; do \
+	  $(RUN_CHECK) --name "$@ $$run" --log $(GATES_DIR)/runs/$$run.log --pass 'GATES ' \
+	    -- $(call gated_clocks,$(DESIGN_FILES),$(GATES_DIR)/runs/$$run.f) || failed="$$failed $$run"; \
+	  grep -m 1 '^BENCH ' $(GATES_DIR)/runs/$$run.log | sed 's/^/  bench verdict: /'; \
+	done; \
+	test -z "$$failed" || { echo "$@: FAIL in$$failed"; exit 1; }
+	@$(RUN_CHECK) --name $@ --log $(GATES_DIR)/gates.log --pass 'GATES PASS' \
+	  -- python3 scripts/sim/gate_runs.py $(foreach name,$(GATES_NEVER_OPEN),--never-open '$(name)') --logs $(GATES_DIR)/runs/*.log
 
 # greatest demand on bank 0's queue, proved on the walker's issue stage, the lanes, the bank and the
 # AHB-Lite core of the RTL in QUEUE_PROOF_RTL, with the credits of its package
