@@ -163,8 +163,21 @@ check-sim-cases: $(CELL_MODELS)
 	@echo "proof case queue_proof_lane_low: a bound of $(LANE_LOW) lane entries, one below the proved figure"
 	@$(RUN_CHECK) --name check-queue-proof --log $(CASES_DIR)/queue_proof_lane_low/proof.log --pass 'QUEUE PROOF PASS' \
 	  --expect-fail 'QUEUE PROOF FAIL' -- $(call queue_proof,$(QUEUE_PROOF_DEMAND),$(LANE_LOW),$(CASES_DIR)/queue_proof_lane_low)
+	@$(call patched_rtl,gate_table_read_idle)
+	@echo "rtl case gate_table_read_idle: mutant 102, the group table's read-back gate open in every cycle without a write"
+	@$(RUN_CHECK) --name check-gated-clocks --log $(CASES_DIR)/gate_table_read_idle/bench.log --pass 'GATES ' --expect-fail 'GATE FAIL: ' \
+	  -- $(call gated_clocks,$(call case_files,gate_table_read_idle),tests/cases/sim/gate_tables.f)
+	@$(call patched_rtl,gate_chunk_read_on_write)
+	@echo "rtl case gate_chunk_read_on_write: mutant 107, the walker's chunk read-back gates also open on a chunk write"
+	@$(RUN_CHECK) --name check-gated-clocks --log $(CASES_DIR)/gate_chunk_read_on_write/bench.log --pass 'GATES ' \
+	  --expect-fail 'GATE FAIL: ' -- $(call gated_clocks,$(call case_files,gate_chunk_read_on_write),tests/cases/sim/gate_tables.f)
+	@$(call patched_rtl,gate_staging_undispatched)
+	@echo "rtl case gate_staging_undispatched: mutant 108, staging word 0's gate open while a chunk write of word 0 waits"
+	@$(RUN_CHECK) --name check-gated-clocks --log $(CASES_DIR)/gate_staging_undispatched/bench.log --pass 'GATES ' \
+	  --expect-fail 'GATE FAIL: ' -- $(call gated_clocks,$(call case_files,gate_staging_undispatched),tests/cases/sim/gate_tables.f)
 	@echo "check-sim-cases: CASES PASS: scan_enable_open, chain_open, cmpl_valid_no_reset, lanes_relay_stages, queue_bound_six, \
-	queue_proof_demand_low and queue_proof_lane_low each failed its check"
+	queue_proof_demand_low, queue_proof_lane_low, gate_table_read_idle, gate_chunk_read_on_write and gate_staging_undispatched \
+	each failed its check"
 
 clean-checks:
 	rm -rf $(CHECKS_DIR)

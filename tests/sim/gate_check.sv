@@ -657,10 +657,13 @@ module mra_gate_check
     $display("GATES %0d clock gates in the design, %0d checked over %0d clk and %0d hclk cycles: %0d seen open, %0d seen shut, %0d unknown gate cycles, %0d mismatches (%0d with no unknown bit)",
              design_gates.num(), gates, clk_cycles, hclk_cycles, opened, shut, unknown, mismatches, known_mismatches);
     if (unchecked > 0 || design_gates.num() == 0) begin
-      $error("GATE FAIL: %0d clock gates of the design and the check do not pair up", unchecked);
+      $error("GATE FAIL, unpaired gates: %0d clock gates of the design and the check do not pair up", unchecked);
     end
-    if (mismatches > 0) begin
-      $error("GATE FAIL: %0d gate cycles whose enable differs from its load condition", mismatches);
+    if (known_mismatches > 0) begin
+      $error("GATE FAIL: %0d gate cycles whose enable differs from its load condition, %0d of them in known values",
+             mismatches, known_mismatches);
+    end else if (mismatches > 0) begin
+      $error("GATE FAIL on unknown values only: %0d gate cycles whose enable differs from its load condition", mismatches);
     end
   end
 
