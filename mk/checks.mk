@@ -91,8 +91,8 @@ check-queue-bound: $(CELL_MODELS)
 # gate check bound in, and every gate of the design seen open and shut over the runs
 # The bench's own verdict is left to its own checks, so a run passes here on its gate summary.
 GATES_DIR := $(CHECKS_DIR)/gated_clocks
-# Release 1.2's credits keep a bank queue to 7 entries taken from both ends, so no run reaches queue
-# slot 7, whose gates are then listed as never open. Every run must still show them shut.
+# With release 1.2's credits no run holds more than 7 entries in a bank queue, whose slots are taken from
+# both ends, so none opens the gates of queue slot 7. They are listed, and every run must show them shut.
 GATES_NEVER_OPEN ?= bank[*].u_bank.u_queue.slot[7].*
 
 check-gated-clocks: $(CELL_MODELS)

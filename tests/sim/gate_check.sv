@@ -68,7 +68,7 @@ endmodule
 // Every clock gate of the design, in its hierarchy
 // Each enable is written again from the registers, ports and named results that its unit feeds it with,
 // with the same operators, so that unknown bits also agree. Wires that exist only for a gate (a load
-// condition) are written out in full. Macro gates are checked against the macro's own enable.
+// condition) are written out in full. A macro's gate follows the macro's chip enable.
 module mra_gate_check
   import mra_pkg::*;
 (
