@@ -175,9 +175,20 @@ check-sim-cases: $(CELL_MODELS)
 	@echo "rtl case gate_staging_undispatched: mutant 108, staging word 0's gate open while a chunk write of word 0 waits"
 	@$(RUN_CHECK) --name check-gated-clocks --log $(CASES_DIR)/gate_staging_undispatched/bench.log --pass 'GATES ' \
 	  --expect-fail 'GATE FAIL: ' -- $(call gated_clocks,$(call case_files,gate_staging_undispatched),tests/cases/sim/gate_tables.f)
+	@$(call patched_rtl,gate_unchecked)
+	@echo "rtl case gate_unchecked: a clock gate added to the descriptor input, with no load condition in the check"
+	@$(RUN_CHECK) --name check-gated-clocks --log $(CASES_DIR)/gate_unchecked/bench.log --pass 'GATES ' \
+	  --expect-fail 'GATE FAIL, unpaired gates' -- $(call gated_clocks,$(call case_files,gate_unchecked),tests/cases/sim/gate_tables.f)
+	@mkdir -p $(CASES_DIR)/gate_one_run
+	@echo "bench case gate_one_run: the tables run alone, which leaves gates that other runs open shut"
+	@$(RUN_CHECK) --name check-gated-clocks --log $(CASES_DIR)/gate_one_run/tables.log --pass 'GATES ' --quiet \
+	  -- $(call gated_clocks,$(DESIGN_FILES),tests/cases/sim/gate_tables.f)
+	@$(RUN_CHECK) --name check-gated-clocks --log $(CASES_DIR)/gate_one_run/gates.log --pass 'GATES PASS' --expect-fail 'GATES FAIL' \
+	  -- python3 scripts/sim/gate_runs.py $(foreach name,$(GATES_NEVER_OPEN),--never-open '$(name)') \
+	  --logs $(CASES_DIR)/gate_one_run/tables.log
 	@echo "check-sim-cases: CASES PASS: scan_enable_open, chain_open, cmpl_valid_no_reset, lanes_relay_stages, queue_bound_six, \
-	queue_proof_demand_low, queue_proof_lane_low, gate_table_read_idle, gate_chunk_read_on_write and gate_staging_undispatched \
-	each failed its check"
+	queue_proof_demand_low, queue_proof_lane_low, gate_table_read_idle, gate_chunk_read_on_write, gate_staging_undispatched, \
+	gate_unchecked and gate_one_run each failed its check"
 
 clean-checks:
 	rm -rf $(CHECKS_DIR)
