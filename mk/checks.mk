@@ -9,10 +9,10 @@ MACRO_MODELS := $(wildcard tb/macros/*.sv)
 SIM_LIBRARIES := $(CELL_MODELS) $(MACRO_MODELS)
 RUN_CHECK := python3 scripts/sim/run_check.py
 
-.PHONY: check-sim check-scan check-reset-x check-reset-x-netlist check-latency check-queue-bound check-queue-proof check-sim-cases \
-	clean-checks
+.PHONY: check-sim check-scan check-reset-x check-reset-x-netlist check-latency check-queue-bound check-queue-proof check-gated-clocks \
+	check-sim-cases clean-checks
 
-check-sim: check-scan check-reset-x check-reset-x-netlist check-latency check-queue-bound check-queue-proof
+check-sim: check-scan check-reset-x check-reset-x-netlist check-latency check-queue-bound check-queue-proof check-gated-clocks
 
 # cell models in every threshold flavour
 $(CELL_MODELS): scripts/sim/cell_models.py
@@ -28,6 +28,7 @@ reset_x_rtl = $(call sim_command,reset_x_tb,$(1) tests/sim/reset_x_tb.sv,$(SIM_L
 reset_x_netlist = $(call sim_gates_command,reset_x_tb,$(1) tests/sim/reset_x_tb.sv,$(SIM_LIBRARIES))
 latency = $(call sim_command,latency_tb,$(1) tests/sim/latency_tb.sv,$(SIM_LIBRARIES))
 queue_bound = $(call sim_command,$(BENCH_TOP),+define+QUEUE_PROBE $(DESIGN_FILES) $(BENCH_SOURCES),$(SIM_LIBRARIES),$(1))
+gated_clocks = $(call sim_command,$(BENCH_TOP),$(1) $(BENCH_SOURCES) tests/sim/gate_check.sv,$(SIM_LIBRARIES),$(2))
 
 # scan shift through every chain of the netlist
 check-scan: $(CELL_MODELS)
@@ -85,6 +86,28 @@ check-queue-bound: $(CELL_MODELS)
 	fi; \
 	test -z "$$failed" || { echo "$@: FAIL in$$failed"; exit 1; }; \
 	echo "$@: QUEUE PASS, every bench run kept its bank queues within bounds"
+
+# every clock gate's enable against its load condition, in every cycle of every run of the bench with the
+# gate check bound in, and every gate of the design seen open and shut over the runs
+# The bench's own verdict is left to its own checks, so a run passes here on its gate summary.
+GATES_DIR := $(CHECKS_DIR)/gated_clocks
+# With release 1.2's credits no run holds more than 7 entries in a bank queue, whose slots are taken from
+# both ends, so none opens the gates of queue slot 7. They are listed, and every run must show them shut.
+GATES_NEVER_OPEN ?= bank[*].u_bank.u_queue.slot[7].*
+
+check-gated-clocks: $(CELL_MODELS)
+	@test -n "$(BENCH_TOP)" -a -n "$(BENCH_SOURCES)" || { echo "$@: design.json names no bench"; exit 1; }
+	@rm -rf $(GATES_DIR) && mkdir -p $(GATES_DIR)/runs
+	@runs=$$($(call bench_runs,$(GATES_DIR)/runs)) && test -n "$$runs" || { echo "$@: no bench runs in design.json"; exit 1; }; \
+	failed=""; \
+	for run in $$runs; do \
+	  $(RUN_CHECK) --name "$@ $$run" --log $(GATES_DIR)/runs/$$run.log --pass 'GATES ' \
+	    -- $(call gated_clocks,$(DESIGN_FILES),$(GATES_DIR)/runs/$$run.f) || failed="$$failed $$run"; \
+	  grep -m 1 '^BENCH ' $(GATES_DIR)/runs/$$run.log | sed 's/^/  bench verdict: /'; \
+	done; \
+	test -z "$$failed" || { echo "$@: FAIL in$$failed"; exit 1; }
+	@$(RUN_CHECK) --name $@ --log $(GATES_DIR)/gates.log --pass 'GATES PASS' \
+	  -- python3 scripts/sim/gate_runs.py $(foreach name,$(GATES_NEVER_OPEN),--never-open '$(name)') --logs $(GATES_DIR)/runs/*.log
 
 # greatest demand on bank 0's queue, proved on the walker's issue stage, the lanes, the bank and the
 # AHB-Lite core of the RTL in QUEUE_PROOF_RTL, with the credits of its package
@@ -154,8 +177,32 @@ check-sim-cases: $(CELL_MODELS)
 	@echo "proof case queue_proof_lane_low: a bound of $(LANE_LOW) lane entries, one below the proved figure"
 	@$(RUN_CHECK) --name check-queue-proof --log $(CASES_DIR)/queue_proof_lane_low/proof.log --pass 'QUEUE PROOF PASS' \
 	  --expect-fail 'QUEUE PROOF FAIL' -- $(call queue_proof,$(QUEUE_PROOF_DEMAND),$(LANE_LOW),$(CASES_DIR)/queue_proof_lane_low)
+	@$(call patched_rtl,gate_table_read_idle)
+	@echo "rtl case gate_table_read_idle: mutant 102, the group table's read-back gate open in every cycle without a write"
+	@$(RUN_CHECK) --name check-gated-clocks --log $(CASES_DIR)/gate_table_read_idle/bench.log --pass 'GATES ' --expect-fail 'GATE FAIL: ' \
+	  -- $(call gated_clocks,$(call case_files,gate_table_read_idle),tests/cases/sim/gate_tables.f)
+	@$(call patched_rtl,gate_chunk_read_on_write)
+	@echo "rtl case gate_chunk_read_on_write: mutant 107, the walker's chunk read-back gates also open on a chunk write"
+	@$(RUN_CHECK) --name check-gated-clocks --log $(CASES_DIR)/gate_chunk_read_on_write/bench.log --pass 'GATES ' \
+	  --expect-fail 'GATE FAIL: ' -- $(call gated_clocks,$(call case_files,gate_chunk_read_on_write),tests/cases/sim/gate_tables.f)
+	@$(call patched_rtl,gate_staging_undispatched)
+	@echo "rtl case gate_staging_undispatched: mutant 108, staging word 0's gate open while a chunk write of word 0 waits"
+	@$(RUN_CHECK) --name check-gated-clocks --log $(CASES_DIR)/gate_staging_undispatched/bench.log --pass 'GATES ' \
+	  --expect-fail 'GATE FAIL: ' -- $(call gated_clocks,$(call case_files,gate_staging_undispatched),tests/cases/sim/gate_tables.f)
+	@$(call patched_rtl,gate_unchecked)
+	@echo "rtl case gate_unchecked: a clock gate added to the descriptor input, with no load condition in the check"
+	@$(RUN_CHECK) --name check-gated-clocks --log $(CASES_DIR)/gate_unchecked/bench.log --pass 'GATES ' \
+	  --expect-fail 'GATE FAIL, unpaired gates' -- $(call gated_clocks,$(call case_files,gate_unchecked),tests/cases/sim/gate_tables.f)
+	@mkdir -p $(CASES_DIR)/gate_one_run
+	@echo "bench case gate_one_run: the tables run alone, which leaves gates that other runs open shut"
+	@$(RUN_CHECK) --name check-gated-clocks --log $(CASES_DIR)/gate_one_run/tables.log --pass 'GATES ' --quiet \
+	  -- $(call gated_clocks,$(DESIGN_FILES),tests/cases/sim/gate_tables.f)
+	@$(RUN_CHECK) --name check-gated-clocks --log $(CASES_DIR)/gate_one_run/gates.log --pass 'GATES PASS' --expect-fail 'GATES FAIL' \
+	  -- python3 scripts/sim/gate_runs.py $(foreach name,$(GATES_NEVER_OPEN),--never-open '$(name)') \
+	  --logs $(CASES_DIR)/gate_one_run/tables.log
 	@echo "check-sim-cases: CASES PASS: scan_enable_open, chain_open, cmpl_valid_no_reset, lanes_relay_stages, leave_clear_ignored, \
-	leave_set_lost, leave_clear_wins, queue_bound_six, queue_proof_demand_low and queue_proof_lane_low each failed its check"
+	leave_set_lost, leave_clear_wins, queue_bound_six, queue_proof_demand_low, queue_proof_lane_low, gate_table_read_idle, \
+	gate_chunk_read_on_write, gate_staging_undispatched, gate_unchecked and gate_one_run each failed its check"
 
 clean-checks:
 	rm -rf $(CHECKS_DIR)
