@@ -221,6 +221,18 @@ SEQ is treated as NONSEQ, and ``ahb_hburst`` and ``ahb_hprot`` are ignored.
 Every other access waits with ``ahb_hreadyout`` low until the core has done
 it, and then ends with OKAY or with the two-cycle ERROR response.
 
+A counter low-word read enters its bank's queue at most 16 ``clk`` cycles
+after its address phase, and about 8 cycles after it when the slave was idle.
+The fabric side raises the request one ``hclk`` cycle after the address
+phase, or, right behind another transfer, once it has seen the acknowledge of
+that transfer fall, up to 4 ``hclk`` cycles after the address phase. The core
+then enters the read into the queue within 6 ``clk`` cycles. Right behind a
+counter low-word read, the core also waits for that read's delivery window
+(see Counter reads and resets), which can hold the queue entry until 15
+``clk`` cycles after the address phase. The 16 cycles (6 ``clk`` and 4
+``hclk`` cycles) do not hold for a read that waits for an operation cut off
+by a fabric reset.
+
 A counter read waits in its bank's queue behind the older entries of its
 counter macro, one ``clk`` cycle each. With the walker's 16 lane credits of
 release 1.3, at most 11 entries are ahead of a read when it enters the queue,
@@ -342,7 +354,11 @@ Where requests meet
        later updates count from zero. No update is lost or counted twice. For
        an update still in the walker when the read is made, whether it falls
        before or after the read is free. Every update of a descriptor whose
-       completion was seen before the read is in the snapshot.
+       completion was seen before the read is in the snapshot. An update
+       enters its bank's queue 8 ``clk`` cycles after its descriptor is
+       accepted at the earliest, so no update of a descriptor accepted more
+       than 8 ``clk`` cycles after the read's address phase is in the
+       snapshot (16 cycles to the read's queue entry, less 8).
    * - back-to-back updates to one counter
      - all count, in any mix with reads and read-and-clears
    * - table writes against walks
