@@ -184,6 +184,29 @@ module iocaste_mra_tb;
   longint risk_packets[COUNTERS];
   longint risk_bytes[COUNTERS];
 
+  // Updates against a counter read
+  // An update enters its bank queue 8 clk cycles after its descriptor's acceptance at the earliest,
+  // so a snapshot holds no update of a descriptor accepted later than the read's longest queue entry
+  // less 8 cycles after its address phase. The bound is taken over all read-and-clears of a counter
+  // together, because an update that an earlier read took must not count against a later one.
+  // A read within 40 hclk cycles of a reset may wait for an operation that the reset cut off, and is
+  // left out.
+  localparam int QUEUE_ENTRY_CYCLES = 8;
+  localparam real ORDER_SETTLE_NS = 40.0 * HCLK_PERIOD_NS;
+  localparam longint ORDER_LOG_CYCLES = 65536;
+  typedef struct {
+    longint accept_cycle;
+    int result;
+    int length;
+  } accepted_t;
+  accepted_t order_log[$];
+  real    issue_ns[SLOTS];
+  bit     order_due = 1'b0;
+  longint order_bytes_limit;
+  longint order_reads = 0;
+  longint order_cut_reads = 0;
+  int     order_failures = 0;
+
   // resets
   real    core_reset_minimum_ns;
   longint core_reset_cycle;
@@ -507,6 +530,7 @@ module iocaste_mra_tb;
       case_completion_next++;
     end
     apply_result(entry.candidate[match], entry.length);
+    order_completed(entry.candidate[match], entry.length, entry.accept_cycle);
     recent.cycle = cycle;
     recent.result = entry.candidate[match];
     recent.length = entry.length;
@@ -1044,6 +1068,112 @@ module iocaste_mra_tb;
     end
   endfunction
 
+  // order of updates against a counter read
+
+  // Longest time from a counter read's address phase to its queue entry (interface specification,
+  // AHB-Lite registers), 6 clk and 4 hclk cycles at the nominal clocks. The request waits for the
+  // acknowledge of the transfer before to fall, or the core for a low-word read's delivery window.
+  function automatic real read_entry_ns();
+    real handshake_ns;
+    handshake_ns = ($floor(3.0 * clk_period_ns / HCLK_PERIOD_NS) + 3.0) * HCLK_PERIOD_NS + 6.0 * clk_period_ns;
+    return handshake_ns > 15.0 * clk_period_ns ? handshake_ns : 15.0 * clk_period_ns;
+  endfunction
+
+  // The clocks start low and clk rises first at half its period, so cycle c is the edge at (c + 0.5) periods.
+  function automatic real accept_ns(longint accept_cycle);
+    return (real'(accept_cycle) + 0.5) * clk_period_ns;
+  endfunction
+
+  function automatic void order_completed(int result, int length, longint accept_cycle);
+    accepted_t entry;
+    entry.accept_cycle = accept_cycle;
+    entry.result = result;
+    entry.length = length;
+    order_log.push_back(entry);
+    while (order_log.size() > 0 && order_log[0].accept_cycle < cycle - ORDER_LOG_CYCLES) begin
+      void'(order_log.pop_front());
+    end
+  endfunction
+
+  function automatic int copies_on(int result, int index);
+    int hits;
+    hits = 0;
+    for (int k = 0; k < result_copies[result]; k++) begin
+      if (copy_index[result_first[result] + k] == index) begin
+        hits++;
+      end
+    end
+    return hits;
+  endfunction
+
+  // updates of descriptors accepted after cutoff_ns, completed or still in flight
+  function automatic void updates_after(int index, real cutoff_ns, output longint packets, output longint bytes);
+    int hits;
+    int best;
+    packets = 0;
+    bytes = 0;
+    for (int n = order_log.size() - 1; n >= 0 && accept_ns(order_log[n].accept_cycle) > cutoff_ns; n--) begin
+      hits = copies_on(order_log[n].result, index);
+      packets += hits;
+      bytes += longint'(hits) * order_log[n].length;
+    end
+    for (int n = pending.size() - 1; n >= 0 && accept_ns(pending[n].accept_cycle) > cutoff_ns; n--) begin
+      best = 0;
+      for (int c = 0; c < pending[n].candidates; c++) begin
+        hits = copies_on(pending[n].candidate[c], index);
+        if (hits > best) begin
+          best = hits;
+        end
+      end
+      packets += best;
+      bytes += longint'(best) * pending[n].length;
+    end
+  endfunction
+
+  // Takes the upper bounds of the snapshot check, which count every descriptor accepted so far.
+  function automatic void order_low_check(int slot, int index, longint packets_high, longint bytes_high, longint seen);
+    real cutoff_ns;
+    longint later_packets;
+    longint later_bytes;
+    if (issue_ns[slot] - core_release_ns < ORDER_SETTLE_NS || issue_ns[slot] - fabric_release_ns < ORDER_SETTLE_NS) begin
+      return;
+    end
+    cutoff_ns = issue_ns[slot] + read_entry_ns() - real'(QUEUE_ENTRY_CYCLES) * clk_period_ns;
+    if (cutoff_ns < accept_ns(cycle - ORDER_LOG_CYCLES)) begin
+      error($sformatf("testbench: counter %0d read at %0.2f ns is older than the completions kept", index, issue_ns[slot]));
+      return;
+    end
+    updates_after(index, cutoff_ns, later_packets, later_bytes);
+    order_reads++;
+    if (later_packets > 0) begin
+      order_cut_reads++;
+    end
+    if (seen > packets_high - later_packets) begin
+      order_failures++;
+      error($sformatf("counter %0d packets: %0d seen, but descriptors accepted by %0.2f ns (address phase at %0.2f ns) account for at most %0d",
+                      index, seen, cutoff_ns, issue_ns[slot], packets_high - later_packets));
+    end
+    order_due = 1'b1;
+    order_bytes_limit = bytes_high - later_bytes;
+  endfunction
+
+  function automatic void order_high_check(int index, longint seen);
+    if (order_due && seen > order_bytes_limit) begin
+      order_failures++;
+      error($sformatf("counter %0d bytes: %0d seen, but descriptors accepted by the read's bound account for at most %0d", index,
+                      seen, order_bytes_limit));
+    end
+    order_due = 1'b0;
+  endfunction
+
+  final begin : order_report
+    $display("ORDER %0d counter reads checked against descriptors accepted after them, %0d with later updates to leave out",
+             order_reads, order_cut_reads);
+    if (order_failures > 0) begin
+      $error("ORDER FAIL: %0d snapshots held updates of descriptors accepted after their read's bound", order_failures);
+    end
+  end
+
   // slack after a core reset
   function automatic void core_reset_flush();
     int counts[int];
@@ -1140,6 +1270,7 @@ module iocaste_mra_tb;
     slot = id % SLOTS;
     issue_pending[slot] = pending.size();
     issue_log[slot] = member_log.size();
+    issue_ns[slot] = $realtime;
     if (access_is_error(request.address, request.write, request.size)) begin
       return;
     end
@@ -1213,6 +1344,7 @@ module iocaste_mra_tb;
       error("testbench: a read-and-clear was not followed by its high word");
     end
     low_word_taken(slot);
+    order_due = 1'b0;
     snapshot_undefined = !counter_cleared[index];
     if (clear) begin
       counter_cleared[index] = 1'b1;
@@ -1249,6 +1381,7 @@ module iocaste_mra_tb;
       note($sformatf("counter %0d lost %0d updates of descriptors completed within %0d cycles of the core reset in cycle %0d",
                      index, issue_packets[slot] - seen, QUEUED_LOSS_CYCLES, core_reset_cycle));
     end
+    order_low_check(slot, index, packets_high, bytes_high, seen);
     snapshot_tracked = 1'b1;
     snapshot_counter = index;
     snapshot_clear = clear;
@@ -1278,6 +1411,7 @@ module iocaste_mra_tb;
       end else if (seen < snapshot_bytes_low || seen > snapshot_bytes_high) begin
         error($sformatf("counter %0d bytes: expected %0d to %0d, seen %0d", index, snapshot_bytes_low, snapshot_bytes_high, seen));
       end
+      order_high_check(index, seen);
       if (snapshot_resync) begin
         counter_bytes[index] = seen;
         slack_bytes[index] = 0;
