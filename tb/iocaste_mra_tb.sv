@@ -2528,6 +2528,51 @@ module iocaste_mra_tb;
     desc_idle_percent = 0;
   endtask
 
+  // Read-and-clear held behind its macro
+  // A read-and-clear of counter X in bank 6 waits behind a burst of twelve copies on distinct rows of X's
+  // macro, with copies of X close behind, so that some arrive while the read waits behind an older entry
+  // of X. Those must take a new entry behind the read. The read follows a counter read of another bank
+  // back to back, which brings it to its queue as late after its address phase as it can come, and
+  // copies of X accepted after the bound then arrive one to three cycles after it. The burst is swept
+  // over the read, and the walker has a free cycle between descriptors to keep its latency short.
+  task automatic test_read_wait();
+    int index[$];
+    int port[$];
+    int hot[$];
+    int target;
+    int other;
+    for (int g = 0; g < 2; g++) begin
+      index.delete();
+      port.delete();
+      for (int k = 0; k < 6; k++) begin
+        index.push_back(14 + 16 * (2 + 6 * g + k));
+        port.push_back(k);
+        hot.push_back(14 + 16 * (2 + 6 * g + k));
+      end
+      put_packed_list(250 + g, index, port);
+    end
+    target = 14 + 16 * 30;
+    other = 15 + 16 * 30;
+    put_packed_list(252, '{target}, '{9});
+    clear_counters(hot);
+    clear_counters('{target, other});
+    desc_gap = 1;
+    for (int delay = 14; delay < 30; delay++) begin
+      post_read(COUNTER_BASE + 20'(8 * other));
+      post_read(CLEAR_BASE + 20'(8 * target));
+      post_read(CLEAR_BASE + 20'(8 * target + 4));
+      wait_cycles(delay);
+      send_group(250, 1, -1);
+      send_group(251, 1, -1);
+      send_group(252, 8, -1);
+      ahb_flush();
+      drain(3000);
+    end
+    desc_gap = 0;
+    read_counters(hot, 1'b0);
+    read_counters('{target, other}, 1'b0);
+  endtask
+
   // Bank queue order and depth
   // Every bank gets a hot burst on one counter macro, with eight lists of six copies on distinct
   // rows. A counter read is made in each cycle of the burst, once right after the completion of a
@@ -2542,6 +2587,7 @@ module iocaste_mra_tb;
     int waited;
     chunk_next = 0;
     ready_percent = 100;
+    test_read_wait();
     for (int b = 0; b < 8; b++) begin
       hot.delete();
       for (int g = 0; g < 8; g++) begin
