@@ -4352,6 +4352,64 @@ module iocaste_mra_tb;
   endtask
 
 `ifdef QUEUE_PROBE
+  // Merge order in the bank queues
+  // An update merges only into the youngest entry of its row, and so never into one ahead of a read of
+  // that row (design review R7). Merged there, it would be in the read's snapshot and still keep the totals.
+  localparam int MERGE_SLOTS = mra_pkg::QUEUE_DEPTH;
+  int merge_checked = 0;
+  int merge_behind_read = 0;
+  int merge_failures = 0;
+
+  for (genvar b = 0; b < 8; b++) begin : merge_probe
+    always @(posedge clk) begin
+      int target;
+      bit read_waits;
+      if (checks_on && dut.bank[b].u_bank.u_queue.rst === 1'b0) begin
+        for (int p = 0; p < 2; p++) begin
+          if (dut.bank[b].u_bank.u_queue.merge[p]) begin
+            target = -1;
+            read_waits = 1'b0;
+            for (int i = 0; i < MERGE_SLOTS; i++) begin
+              if (dut.bank[b].u_bank.u_queue.hit[p][i]) begin
+                target = i;
+              end
+            end
+            for (int j = 0; j < MERGE_SLOTS; j++) begin
+              if (dut.bank[b].u_bank.u_queue.valid_q[j] && j != target
+                  && dut.bank[b].u_bank.u_queue.row_q[j] == dut.bank[b].u_bank.u_queue.upd_row[p]) begin
+                read_waits = read_waits | dut.bank[b].u_bank.u_queue.from_ahb_q[j];
+                if (dut.bank[b].u_bank.u_queue.older[j][target]) begin
+                  merge_failures++;
+                  error($sformatf("bank %0d: an update of row %0d merged into slot %0d, but the %s in slot %0d is younger",
+                                  b, dut.bank[b].u_bank.u_queue.upd_row[p], target,
+                                  dut.bank[b].u_bank.u_queue.from_ahb_q[j] ? "read" : "update", j));
+                end
+              end
+            end
+            if (dut.bank[b].u_bank.u_queue.from_ahb_q[target]) begin
+              merge_failures++;
+              error($sformatf("bank %0d: an update of row %0d merged into the read in slot %0d", b,
+                              dut.bank[b].u_bank.u_queue.upd_row[p], target));
+            end
+            merge_checked++;
+            if (read_waits) begin
+              merge_behind_read++;
+            end
+          end
+        end
+      end
+    end
+  end
+
+  final begin : merge_probe_report
+    $display("MERGE %0d merges checked, %0d of them while a read of their row waited", merge_checked, merge_behind_read);
+    if (merge_failures > 0) begin
+      $error("MERGE FAIL: %0d updates merged into an entry that was not the youngest of its row", merge_failures);
+    end
+  end
+`endif
+
+`ifdef QUEUE_PROBE
   // Bank queue occupancy
   // These names are inside the design, so only debug builds define QUEUE_PROBE. The signed-off runs
   // stay at the ports, because the same runs are repeated on netlists.
