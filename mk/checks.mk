@@ -28,6 +28,8 @@ reset_x_rtl = $(call sim_command,reset_x_tb,$(1) tests/sim/reset_x_tb.sv,$(SIM_L
 reset_x_netlist = $(call sim_gates_command,reset_x_tb,$(1) tests/sim/reset_x_tb.sv,$(SIM_LIBRARIES))
 latency = $(call sim_command,latency_tb,$(1) tests/sim/latency_tb.sv,$(SIM_LIBRARIES))
 queue_bound = $(call sim_command,$(BENCH_TOP),+define+QUEUE_PROBE $(DESIGN_FILES) $(BENCH_SOURCES),$(SIM_LIBRARIES),$(1))
+# the bench on design files $(2), built with defines $(1), with plusarg file $(3)
+bench_on = $(call sim_command,$(BENCH_TOP),$(1) $(2) $(BENCH_SOURCES),$(SIM_LIBRARIES),$(3))
 
 # scan shift through every chain of the netlist
 check-scan: $(CELL_MODELS)
@@ -130,6 +132,12 @@ check-sim-cases: $(CELL_MODELS)
 	@echo "rtl case lanes_relay_stages: three more register stages on the update lanes"
 	@$(RUN_CHECK) --name check-latency --log $(CASES_DIR)/lanes_relay_stages/rtl.log --pass 'LATENCY PASS' --expect-fail 'LATENCY FAIL' \
 	  -- $(call latency,$(call case_files,lanes_relay_stages))
+	@$(call patched_rtl,merge_ahead_of_read)
+	@echo "rtl case merge_ahead_of_read: an update may merge into an entry ahead of a queued read of its row"
+	@$(RUN_CHECK) --name check-queue-bound --log $(CASES_DIR)/merge_ahead_of_read/probe.log --pass 'BENCH PASS' --expect-fail 'MERGE FAIL' \
+	  -- $(call bench_on,+define+QUEUE_PROBE,$(call case_files,merge_ahead_of_read),tests/cases/sim/merge_ahead_of_read.f)
+	@$(RUN_CHECK) --name bench --log $(CASES_DIR)/merge_ahead_of_read/bench.log --pass 'BENCH PASS' --expect-fail 'ORDER FAIL' \
+	  -- $(call bench_on,,$(call case_files,merge_ahead_of_read),tests/cases/sim/merge_ahead_of_read.f)
 	@mkdir -p $(CASES_DIR)/queue_bound_six
 	@echo "bench case queue_bound_six: a bank queue bound of 6, below what queue_order reaches"
 	@$(RUN_CHECK) --name check-queue-bound --log $(CASES_DIR)/queue_bound_six/bench.log --pass 'BENCH PASS' --expect-fail 'QUEUE FAIL' \
@@ -140,8 +148,8 @@ check-sim-cases: $(CELL_MODELS)
 	@echo "proof case queue_proof_lane_low: a bound of $(LANE_LOW) lane entries, one below the proved figure"
 	@$(RUN_CHECK) --name check-queue-proof --log $(CASES_DIR)/queue_proof_lane_low/proof.log --pass 'QUEUE PROOF PASS' \
 	  --expect-fail 'QUEUE PROOF FAIL' -- $(call queue_proof,$(QUEUE_PROOF_DEMAND),$(LANE_LOW),$(CASES_DIR)/queue_proof_lane_low)
-	@echo "check-sim-cases: CASES PASS: scan_enable_open, chain_open, cmpl_valid_no_reset, lanes_relay_stages, queue_bound_six, \
-	queue_proof_demand_low and queue_proof_lane_low each failed its check"
+	@echo "check-sim-cases: CASES PASS: scan_enable_open, chain_open, cmpl_valid_no_reset, lanes_relay_stages, merge_ahead_of_read (twice), \
+	queue_bound_six, queue_proof_demand_low and queue_proof_lane_low each failed its check"
 
 clean-checks:
 	rm -rf $(CHECKS_DIR)

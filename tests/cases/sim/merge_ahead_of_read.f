@@ -1,0 +1,1 @@
++test=queue_order
