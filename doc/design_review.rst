@@ -87,11 +87,17 @@ First review
      - An update merges only into the youngest entry of its row, and only
        if that entry is an update.
      - ``directed``: read-and-clear racing updates on one counter, with
-       bounds and conservation checked. An update merged ahead of a queued
-       read keeps the totals, so the ports can't always show it.
-       ``queue_order`` fills slot 4, a lower slot and slot 10 of one bank in
-       turn, which catches a wrong age between two slots as a stopped
-       macro (mutant 97 of release 1.1's draw, run r12).
+       bounds and conservation checked. ``queue_order`` holds a
+       read-and-clear behind older entries of its macro while updates of its
+       counter arrive. Every run bounds the read-and-clears of a counter
+       together by the descriptors accepted up to 8 ``clk`` cycles after each
+       read's address phase. An update merged ahead of a read keeps the
+       totals, so the ports show it only if its descriptor came later than
+       that, and the debug build checks every merge against the younger
+       entries of its row. Both checks fail on the hand-applied case
+       ``merge_ahead_of_read``. ``queue_order`` fills slot 4, a lower slot
+       and slot 10 of one bank in turn, which catches a wrong age between two
+       slots as a stopped macro (mutant 97 of release 1.1's draw, run r12).
    * - R8
      - Fabric reset while a read-and-clear waits in a full bank queue. The
        clear still happens, the response is dropped, and the counts are
