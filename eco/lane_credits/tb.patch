@@ -1,6 +1,6 @@
 --- a/tb/iocaste_mra_tb.sv
 +++ b/tb/iocaste_mra_tb.sv
-@@ -2471,6 +2471,7 @@
+@@ -2651,6 +2651,7 @@
        read_counters(hot, 1'b0);
      end
      test_queue_slot_ages();
@@ -8,7 +8,7 @@
    endtask
  
    // Slot 4 against slot 10
-@@ -2531,6 +2532,67 @@
+@@ -2711,6 +2712,67 @@
      read_counters('{bubble}, 1'b0);
    endtask
  
@@ -76,7 +76,7 @@
    task automatic test_directed();
      int all[$];
      chunk_next = 0;
-@@ -2541,6 +2603,68 @@
+@@ -2721,6 +2783,68 @@
      test_queue_fill();
      test_clear_race();
      test_merge_wait();
@@ -145,7 +145,7 @@
    endtask
  
    // tables, membership and slave
-@@ -4179,33 +4303,50 @@
+@@ -4417,33 +4541,50 @@
    int queue_bound;
    int queue_peak[8];
    int queue_peak_lanes[8];
@@ -199,7 +199,7 @@
          if (lanes > queue_peak_lanes[b]) begin
            queue_peak_lanes[b] = lanes;
          end
-@@ -4242,6 +4383,8 @@
+@@ -4480,6 +4621,8 @@
      for (int b = 0; b < 8; b++) begin
        queue_peak[b] = 0;
        queue_peak_lanes[b] = 0;
@@ -208,7 +208,7 @@
        queue_read_slot[b] = -1;
        queue_read_behind[b] = 0;
        queue_update_behind[b] = 0;
-@@ -4251,16 +4394,28 @@
+@@ -4489,16 +4632,28 @@
  
    final begin : queue_probe_report
      int peak_bank;
