@@ -29,6 +29,8 @@ reset_x_netlist = $(call sim_gates_command,reset_x_tb,$(1) tests/sim/reset_x_tb.
 latency = $(call sim_command,latency_tb,$(1) tests/sim/latency_tb.sv,$(SIM_LIBRARIES))
 queue_bound = $(call sim_command,$(BENCH_TOP),+define+QUEUE_PROBE $(DESIGN_FILES) $(BENCH_SOURCES),$(SIM_LIBRARIES),$(1))
 gated_clocks = $(call sim_command,$(BENCH_TOP),$(1) $(BENCH_SOURCES) tests/sim/gate_check.sv,$(SIM_LIBRARIES),$(2))
+# the bench on design files $(2), built with defines $(1), with plusarg file $(3)
+bench_on = $(call sim_command,$(BENCH_TOP),$(1) $(2) $(BENCH_SOURCES),$(SIM_LIBRARIES),$(3))
 
 # scan shift through every chain of the netlist
 check-scan: $(CELL_MODELS)
@@ -167,6 +169,12 @@ check-sim-cases: $(CELL_MODELS)
 	@echo "rtl case leave_clear_wins: a clear of LEAVE_AT_ZERO beats a leave at 0 that sets it on the same edge"
 	@$(RUN_CHECK) --name "bench tables" --log $(CASES_DIR)/leave_clear_wins/bench.log --pass 'BENCH PASS' \
 	  --expect-fail "no set on the clear's own edge" -- $(call bench_case,leave_clear_wins,tests/cases/sim/bench_tables.f)
+	@$(call patched_rtl,merge_ahead_of_read)
+	@echo "rtl case merge_ahead_of_read: an update may merge into an entry ahead of a queued read of its row"
+	@$(RUN_CHECK) --name check-queue-bound --log $(CASES_DIR)/merge_ahead_of_read/probe.log --pass 'BENCH PASS' --expect-fail 'MERGE FAIL' \
+	  -- $(call bench_on,+define+QUEUE_PROBE,$(call case_files,merge_ahead_of_read),tests/cases/sim/merge_ahead_of_read.f)
+	@$(RUN_CHECK) --name bench --log $(CASES_DIR)/merge_ahead_of_read/bench.log --pass 'BENCH PASS' --expect-fail 'ORDER FAIL' \
+	  -- $(call bench_on,,$(call case_files,merge_ahead_of_read),tests/cases/sim/merge_ahead_of_read.f)
 	@mkdir -p $(CASES_DIR)/queue_bound_six
 	@echo "bench case queue_bound_six: a bank queue bound of 6, below what queue_order reaches"
 	@$(RUN_CHECK) --name check-queue-bound --log $(CASES_DIR)/queue_bound_six/bench.log --pass 'BENCH PASS' --expect-fail 'QUEUE FAIL' \
@@ -201,7 +209,7 @@ check-sim-cases: $(CELL_MODELS)
 	  -- python3 scripts/sim/gate_runs.py $(foreach name,$(GATES_NEVER_OPEN),--never-open '$(name)') \
 	  --logs $(CASES_DIR)/gate_one_run/tables.log
 	@echo "check-sim-cases: CASES PASS: scan_enable_open, chain_open, cmpl_valid_no_reset, lanes_relay_stages, leave_clear_ignored, \
-	leave_set_lost, leave_clear_wins, queue_bound_six, queue_proof_demand_low, queue_proof_lane_low, gate_table_read_idle, \
+	leave_set_lost, leave_clear_wins, merge_ahead_of_read (twice), queue_bound_six, queue_proof_demand_low, queue_proof_lane_low, gate_table_read_idle, \
 	gate_chunk_read_on_write, gate_staging_undispatched, gate_unchecked and gate_one_run each failed its check"
 
 clean-checks:
