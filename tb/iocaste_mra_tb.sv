@@ -2477,14 +2477,16 @@ module iocaste_mra_tb;
   // A burst on one macro of bank 3 cycles its entries through the low slots, and a bubble (one copy on bank 5), a
   // chunk of four, a second bubble and a pair then fill slot 4, a lower slot and slot 10 in that order while slot
   // 11 is still taken. If slot 10 is taken as older than slot 4, the three block one another and the macro stops.
-  // Single copies ahead of the first bubble shift the burst over the six phases of the credit loop, of which one
-  // makes this arrangement with the current timing of the lanes.
+  // Single copies ahead of the first bubble shift the burst over the six phases of the credit loop, of which only
+  // some make this arrangement with the current timing of the lanes. The debug build fails the run if none does,
+  // and +slot_age_phase=N runs phase N alone.
   task automatic test_queue_slot_ages();
     int rows[$];
     int index[$];
     int port[$];
     int next;
     int bubble;
+    int only_phase;
     for (int k = 49; k < 100; k++) begin
       rows.push_back(3 + 16 * k);
     end
@@ -2511,7 +2513,16 @@ module iocaste_mra_tb;
     ready_percent = 100;
 
     // one burst per phase, then every count
+`ifdef QUEUE_PROBE
+    slot_ages_open();
+`endif
+    if (!$value$plusargs("slot_age_phase=%d", only_phase)) begin
+      only_phase = -1;
+    end
     for (int phase = 0; phase < 6; phase++) begin
+      if (only_phase >= 0 && phase != only_phase) begin
+        continue;
+      end
       for (int g = 0; g < 4; g++) begin
         send_group(400 + g, 1, -1);
       end
@@ -2526,10 +2537,71 @@ module iocaste_mra_tb;
         send_group(410 + n, 1, -1);
       end
       drain(3000);
+`ifdef QUEUE_PROBE
+      slot_ages_phase(phase);
+`endif
     end
+`ifdef QUEUE_PROBE
+    slot_ages_close();
+`endif
     read_counters(rows, 1'b0);
     read_counters('{bubble}, 1'b0);
   endtask
+`ifdef QUEUE_PROBE
+
+  // Slot-age arrangement
+  // Slots 4, j and 10 of one macro of bank 3 hold entries that entered in that order, and slot 4 waits
+  // through an edge at which the age matrix loads. An age of slot 4 against slot 10 that changes on such an
+  // edge closes a cycle of three ages, so the scenario is worth its time only while this happens.
+  int slot_ages_edges;
+  int slot_ages_mark;
+  string slot_ages_phases;
+
+  always @(posedge clk) begin : slot_ages_probe
+    logic [mra_pkg::QUEUE_DEPTH-1:0] valid;
+    logic [mra_pkg::QUEUE_DEPTH-1:0] same;
+    logic [mra_pkg::QUEUE_DEPTH-1:0][mra_pkg::QUEUE_DEPTH-1:0] older;
+    bit age_load;
+    if (checks_on && rst_n) begin
+      valid = dut.bank[3].u_bank.u_queue.valid_q;
+      older = dut.bank[3].u_bank.u_queue.older;
+      for (int i = 0; i < mra_pkg::QUEUE_DEPTH; i++) begin
+        same[i] = dut.bank[3].u_bank.u_queue.row_q[i][0] == dut.bank[3].u_bank.u_queue.row_q[4][0];
+      end
+      age_load = |dut.bank[3].u_bank.u_queue.upd_valid || dut.bank[3].u_bank.u_queue.ctr_accept_q;
+      if (valid[4] && valid[10] && same[10] && older[10][4] && !dut.bank[3].u_bank.u_queue.issuing[4] && age_load) begin
+        for (int j = 0; j < mra_pkg::QUEUE_DEPTH; j++) begin
+          if (valid[j] && same[j] && older[j][4] && older[10][j]) begin
+            slot_ages_edges++;
+            break;
+          end
+        end
+      end
+    end
+  end
+
+  function automatic void slot_ages_open();
+    slot_ages_mark = slot_ages_edges;
+    slot_ages_phases = "";
+  endfunction
+
+  function automatic void slot_ages_phase(input int phase);
+    if (slot_ages_edges > slot_ages_mark) begin
+      slot_ages_phases = {slot_ages_phases, $sformatf(" %0d", phase)};
+    end
+    slot_ages_mark = slot_ages_edges;
+  endfunction
+
+  function automatic void slot_ages_close();
+    // The bench's verdict alone leaves the run's exit status at zero.
+    if (slot_ages_phases == "") begin
+      error("slot ages: no phase held slots 4, j and 10 of bank 3 in that order across an age load, so the scenario tests nothing");
+      $error("SLOT AGES FAIL: the slot-age scenario missed its arrangement");
+    end else begin
+      $display("slot ages: arrangement held in phases%s", slot_ages_phases);
+    end
+  endfunction
+`endif
 
   task automatic test_directed();
     int all[$];
