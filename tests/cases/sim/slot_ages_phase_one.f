@@ -1,0 +1,2 @@
++test=queue_order
++slot_age_phase=1
