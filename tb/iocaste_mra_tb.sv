@@ -3439,12 +3439,49 @@ module iocaste_mra_tb;
     random_final_checks(1'b1);
   endtask
 
+  // Illegal access held over a fabric reset
+  // Each kind of illegal address phase comes at the rise of hresetn, so the fabric side takes it in the
+  // last cycles of its reset and holds it. It must then end in ERROR and never reach the core. A legal
+  // access held this way completes within 12 hclk cycles of the rise, and an illegal one needs no core.
+  task automatic held_illegal_access();
+    request_t request;
+    int id;
+    real rise_edges;
+    logic [19:0] address[4];
+    bit write[4];
+    logic [2:0] size[4];
+    address = '{COUNTER_BASE + 20'(8 * reset_counter), GROUP_BASE + 20'(4 * 62 + 2), 20'h50000, GROUP_BASE + 20'(4 * 62)};
+    write = '{1'b1, 1'b0, 1'b0, 1'b1};
+    size = '{WORD, WORD, WORD, 3'b000};
+    ahb_flush();
+    foreach (address[n]) begin
+      master_hold = 1'b1;
+      request = make_request(address[n], write[n], 32'(random32()));
+      request.size = size[n];
+      request.trans = NONSEQ;
+      ahb_submit(request, id);
+      hresetn = 1'b0;
+      master_hold = 1'b0;
+      fabric_reset(3);
+      ahb_wait(id);
+      rise_edges = (result_finish_ns[id % SLOTS] - fabric_release_ns) / HCLK_PERIOD_NS;
+      if (result_response[id % SLOTS] != ERROR || rise_edges > 12.1) begin
+        error($sformatf("illegal %s of %h size %0d held over a fabric reset ended %s %0.1f hclk cycles after the rise",
+                        write[n] ? "write" : "read", address[n], size[n], result_response[id % SLOTS] == OKAY ? "OKAY" : "in ERROR",
+                        rise_edges));
+      end
+    end
+    read_counters('{reset_counter}, 1'b0);
+    read_word(GROUP_BASE + 20'(4 * 62), request.data);
+  endtask
+
   task automatic test_reset_fabric();
     reset_setup();
     reset_in_traffic(1'b0, 1'b1, 0.0, 3);
     reset_in_traffic(1'b0, 1'b1, 0.0, 10);
     test_held_snapshot();
     reset_sweep(1'b0, 1'b1, "fabric reset");
+    held_illegal_access();
     random_final_checks(1'b1);
   endtask
 
