@@ -2612,7 +2612,58 @@ module iocaste_mra_tb;
     test_credit_reads();
     test_queue_fill();
     test_clear_race();
+    test_slot_seven_merge();
     test_merge_wait();
+  endtask
+
+  // Port-0 merge beside slot 7
+  // A merge adds the packets of its own slot only, while every other slot keeps its deltas. A burst of
+  // 16 copies on distinct rows of one macro of bank 0 brings port 1 down to slot 7 when the walker has
+  // 16 credits (with 11 it stops at slot 8), and copies of the row that lands there merge into it, to three
+  // packets after one same-row pair and five after three. Then a row that port 0 took a cycle earlier merges
+  // again on port 0, into an entry of one packet.
+  task automatic test_slot_seven_merge();
+    int index[$];
+    int port[$];
+    int used[$];
+    int tail[2];
+    int errors_before;
+    errors_before = errors;
+    tail = '{2, 6};
+    for (int n = 0; n < 2; n++) begin
+      index.delete();
+      port.delete();
+      for (int k = 0; k < 16; k++) begin
+        index.push_back(8 * (2 * (20 + k)));
+        port.push_back(k % 8);
+      end
+      for (int k = 0; k < tail[n]; k++) begin
+        index.push_back(index[15]);
+        port.push_back(8 + k);
+      end
+      put_packed_list(530 + n, index, port);
+    end
+    used = index[0:15];
+    put_packed_list(532, '{8 * 160, 8 * 162, 8 * 160, 8 * 164}, '{2, 3, 4, 5});
+    used.push_back(8 * 160);
+    used.push_back(8 * 162);
+    used.push_back(8 * 164);
+    clear_counters(used);
+    ready_percent = 100;
+    for (int n = 0; n < 2; n++) begin
+      send_group(530 + n, 1, -1);
+      drain(3000);
+      send_group(532, 1, -1);
+      drain(3000);
+      read_counters(used, 1'b0);
+    end
+`ifdef QUEUE_PROBE
+
+    // The bench's verdict alone leaves the run's exit status at zero.
+    if (errors > errors_before) begin
+      $error("MERGE COUNT FAIL: bank 0 counted wrong after port-0 merges beside slot 7");
+    end
+`endif
   endtask
 
   // tables, membership and slave
