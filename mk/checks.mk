@@ -28,6 +28,8 @@ reset_x_rtl = $(call sim_command,reset_x_tb,$(1) tests/sim/reset_x_tb.sv,$(SIM_L
 reset_x_netlist = $(call sim_gates_command,reset_x_tb,$(1) tests/sim/reset_x_tb.sv,$(SIM_LIBRARIES))
 latency = $(call sim_command,latency_tb,$(1) tests/sim/latency_tb.sv,$(SIM_LIBRARIES))
 queue_bound = $(call sim_command,$(BENCH_TOP),+define+QUEUE_PROBE $(DESIGN_FILES) $(BENCH_SOURCES),$(SIM_LIBRARIES),$(1))
+# the same debug bench on other design files $(1), with plusarg file $(2)
+queue_bound_on = $(call sim_command,$(BENCH_TOP),+define+QUEUE_PROBE $(1) $(BENCH_SOURCES),$(SIM_LIBRARIES),$(2))
 
 # scan shift through every chain of the netlist
 check-scan: $(CELL_MODELS)
@@ -138,6 +140,11 @@ check-sim-cases: $(CELL_MODELS)
 	@echo "bench case slot_ages_phase_one: the slot-age scenario in phase 1 alone, which misses its arrangement"
 	@$(RUN_CHECK) --name check-queue-bound --log $(CASES_DIR)/slot_ages_phase_one/bench.log --pass 'BENCH PASS' \
 	  --expect-fail 'SLOT AGES FAIL' -- $(call queue_bound,tests/cases/sim/slot_ages_phase_one.f)
+	@$(call patched_rtl,queue_target_seven_stuck)
+	@echo "rtl case queue_target_seven_stuck: bank 0's port-0 add also takes bit 2 of slot 7's packet delta"
+	@$(RUN_CHECK) --name check-queue-bound --log $(CASES_DIR)/queue_target_seven_stuck/bench.log --pass 'BENCH PASS' \
+	  --expect-fail 'BENCH FAIL' \
+	  -- $(call queue_bound_on,$(call case_files,queue_target_seven_stuck),tests/cases/sim/queue_target_seven_stuck.f)
 	@echo "proof case queue_proof_demand_low: a demand bound of $(DEMAND_LOW), one below the proved figure"
 	@$(RUN_CHECK) --name check-queue-proof --log $(CASES_DIR)/queue_proof_demand_low/proof.log --pass 'QUEUE PROOF PASS' \
 	  --expect-fail 'QUEUE PROOF FAIL' -- $(call queue_proof,$(DEMAND_LOW),$(QUEUE_PROOF_LANE),$(CASES_DIR)/queue_proof_demand_low)
@@ -145,7 +152,7 @@ check-sim-cases: $(CELL_MODELS)
 	@$(RUN_CHECK) --name check-queue-proof --log $(CASES_DIR)/queue_proof_lane_low/proof.log --pass 'QUEUE PROOF PASS' \
 	  --expect-fail 'QUEUE PROOF FAIL' -- $(call queue_proof,$(QUEUE_PROOF_DEMAND),$(LANE_LOW),$(CASES_DIR)/queue_proof_lane_low)
 	@echo "check-sim-cases: CASES PASS: scan_enable_open, chain_open, cmpl_valid_no_reset, lanes_relay_stages, queue_bound_six, \
-	slot_ages_phase_one, queue_proof_demand_low and queue_proof_lane_low each failed its check"
+	slot_ages_phase_one, queue_target_seven_stuck, queue_proof_demand_low and queue_proof_lane_low each failed its check"
 
 clean-checks:
 	rm -rf $(CHECKS_DIR)
