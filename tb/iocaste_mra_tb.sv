@@ -2619,7 +2619,7 @@ module iocaste_mra_tb;
   // Port-0 merge beside slot 7
   // A merge adds the packets of its own slot only, while every other slot keeps its deltas. A burst of
   // 16 copies on distinct rows of one macro of bank 0 brings port 1 down to slot 7 when the walker has
-  // 16 credits (with 11 it stops at slot 8), and copies of the row that lands there merge into it, to three
+  // 16 credits (with 11 it stops at slot 9), and copies of the row that lands there merge into it, to three
   // packets after one same-row pair and five after three. Then a row that port 0 took a cycle earlier merges
   // again on port 0, into an entry of one packet.
   task automatic test_slot_seven_merge();
