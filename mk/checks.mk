@@ -141,7 +141,8 @@ check-sim-cases: $(CELL_MODELS)
 	@$(RUN_CHECK) --name check-queue-bound --log $(CASES_DIR)/slot_ages_phase_one/bench.log --pass 'BENCH PASS' \
 	  --expect-fail 'SLOT AGES FAIL' -- $(call queue_bound,tests/cases/sim/slot_ages_phase_one.f)
 	@$(call patched_rtl,queue_target_seven_stuck)
-	@echo "rtl case queue_target_seven_stuck: bank 0's port-0 add also takes bit 2 of slot 7's packet delta"
+	@echo "rtl case queue_target_seven_stuck: bank 0's port-0 add also takes bit 2 of slot 7's packet delta \
+	(with 11 credits no run fills slot 7, and the run fails only on unknown counts)"
 	@$(RUN_CHECK) --name check-queue-bound --log $(CASES_DIR)/queue_target_seven_stuck/bench.log --pass 'BENCH PASS' \
 	  --expect-fail 'BENCH FAIL' \
 	  -- $(call queue_bound_on,$(call case_files,queue_target_seven_stuck),tests/cases/sim/queue_target_seven_stuck.f)
