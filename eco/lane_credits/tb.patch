@@ -8,9 +8,9 @@
    endtask
  
    // Slot 4 against slot 10
-@@ -2531,6 +2532,67 @@
-     read_counters('{bubble}, 1'b0);
-   endtask
+@@ -2603,6 +2604,67 @@
+   endfunction
+ `endif
  
 +  // Read at the deepest fill
 +  // A burst of 24 copies on distinct rows of one macro fills a bank queue as far as the credits allow,
@@ -76,9 +76,9 @@
    task automatic test_directed();
      int all[$];
      chunk_next = 0;
-@@ -2541,6 +2603,68 @@
-     test_queue_fill();
+@@ -2614,6 +2676,68 @@
      test_clear_race();
+     test_slot_seven_merge();
      test_merge_wait();
 +    test_hot_bank();
 +  endtask
@@ -144,8 +144,8 @@
 +    $display("FIGURE hot_bank_updates_per_cycle %0.3f", rate);
    endtask
  
-   // tables, membership and slave
-@@ -4179,33 +4303,50 @@
+   // Port-0 merge beside slot 7
+@@ -4339,33 +4463,50 @@
    int queue_bound;
    int queue_peak[8];
    int queue_peak_lanes[8];
@@ -199,7 +199,7 @@
          if (lanes > queue_peak_lanes[b]) begin
            queue_peak_lanes[b] = lanes;
          end
-@@ -4242,6 +4383,8 @@
+@@ -4402,6 +4543,8 @@
      for (int b = 0; b < 8; b++) begin
        queue_peak[b] = 0;
        queue_peak_lanes[b] = 0;
@@ -208,7 +208,7 @@
        queue_read_slot[b] = -1;
        queue_read_behind[b] = 0;
        queue_update_behind[b] = 0;
-@@ -4251,16 +4394,28 @@
+@@ -4411,16 +4554,28 @@
  
    final begin : queue_probe_report
      int peak_bank;
