@@ -179,6 +179,16 @@ check-sim-cases: $(CELL_MODELS)
 	@echo "bench case queue_bound_six: a bank queue bound of 6, below what queue_order reaches"
 	@$(RUN_CHECK) --name check-queue-bound --log $(CASES_DIR)/queue_bound_six/bench.log --pass 'BENCH PASS' --expect-fail 'QUEUE FAIL' \
 	  -- $(call queue_bound,tests/cases/sim/queue_bound_six.f)
+	@mkdir -p $(CASES_DIR)/slot_ages_phase_one
+	@echo "bench case slot_ages_phase_one: the slot-age scenario in phase 1 alone, which misses its arrangement"
+	@$(RUN_CHECK) --name check-queue-bound --log $(CASES_DIR)/slot_ages_phase_one/bench.log --pass 'BENCH PASS' \
+	  --expect-fail 'SLOT AGES FAIL' -- $(call queue_bound,tests/cases/sim/slot_ages_phase_one.f)
+	@$(call patched_rtl,queue_target_seven_stuck)
+	@echo "rtl case queue_target_seven_stuck: bank 0's port-0 add also takes bit 2 of slot 7's packet delta \
+	(with 11 credits no run fills slot 7, and the run fails only on unknown counts)"
+	@$(RUN_CHECK) --name check-queue-bound --log $(CASES_DIR)/queue_target_seven_stuck/bench.log --pass 'BENCH PASS' \
+	  --expect-fail 'BENCH FAIL' \
+	  -- $(call bench_on,+define+QUEUE_PROBE,$(call case_files,queue_target_seven_stuck),tests/cases/sim/queue_target_seven_stuck.f)
 	@echo "proof case queue_proof_demand_low: a demand bound of $(DEMAND_LOW), one below the proved figure"
 	@$(RUN_CHECK) --name check-queue-proof --log $(CASES_DIR)/queue_proof_demand_low/proof.log --pass 'QUEUE PROOF PASS' \
 	  --expect-fail 'QUEUE PROOF FAIL' -- $(call queue_proof,$(DEMAND_LOW),$(QUEUE_PROOF_LANE),$(CASES_DIR)/queue_proof_demand_low)
@@ -209,7 +219,8 @@ check-sim-cases: $(CELL_MODELS)
 	  -- python3 scripts/sim/gate_runs.py $(foreach name,$(GATES_NEVER_OPEN),--never-open '$(name)') \
 	  --logs $(CASES_DIR)/gate_one_run/tables.log
 	@echo "check-sim-cases: CASES PASS: scan_enable_open, chain_open, cmpl_valid_no_reset, lanes_relay_stages, leave_clear_ignored, \
-	leave_set_lost, leave_clear_wins, merge_ahead_of_read (twice), queue_bound_six, queue_proof_demand_low, queue_proof_lane_low, gate_table_read_idle, \
+	leave_set_lost, leave_clear_wins, merge_ahead_of_read (twice), queue_bound_six, slot_ages_phase_one, queue_target_seven_stuck, \
+	queue_proof_demand_low, queue_proof_lane_low, gate_table_read_idle, \
 	gate_chunk_read_on_write, gate_staging_undispatched, gate_unchecked and gate_one_run each failed its check"
 
 clean-checks:

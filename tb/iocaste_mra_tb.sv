@@ -2690,14 +2690,16 @@ module iocaste_mra_tb;
   // A burst on one macro of bank 3 cycles its entries through the low slots, and a bubble (one copy on bank 5), a
   // chunk of four, a second bubble and a pair then fill slot 4, a lower slot and slot 10 in that order while slot
   // 11 is still taken. If slot 10 is taken as older than slot 4, the three block one another and the macro stops.
-  // Single copies ahead of the first bubble shift the burst over the six phases of the credit loop, of which one
-  // makes this arrangement with the current timing of the lanes.
+  // Single copies ahead of the first bubble shift the burst over the six phases of the credit loop, of which only
+  // some make this arrangement with the current timing of the lanes. The debug build fails the run if none does,
+  // and +slot_age_phase=N runs phase N alone.
   task automatic test_queue_slot_ages();
     int rows[$];
     int index[$];
     int port[$];
     int next;
     int bubble;
+    int only_phase;
     for (int k = 49; k < 100; k++) begin
       rows.push_back(3 + 16 * k);
     end
@@ -2724,7 +2726,16 @@ module iocaste_mra_tb;
     ready_percent = 100;
 
     // one burst per phase, then every count
+`ifdef QUEUE_PROBE
+    slot_ages_open();
+`endif
+    if (!$value$plusargs("slot_age_phase=%d", only_phase)) begin
+      only_phase = -1;
+    end
     for (int phase = 0; phase < 6; phase++) begin
+      if (only_phase >= 0 && phase != only_phase) begin
+        continue;
+      end
       for (int g = 0; g < 4; g++) begin
         send_group(400 + g, 1, -1);
       end
@@ -2739,10 +2750,71 @@ module iocaste_mra_tb;
         send_group(410 + n, 1, -1);
       end
       drain(3000);
+`ifdef QUEUE_PROBE
+      slot_ages_phase(phase);
+`endif
     end
+`ifdef QUEUE_PROBE
+    slot_ages_close();
+`endif
     read_counters(rows, 1'b0);
     read_counters('{bubble}, 1'b0);
   endtask
+`ifdef QUEUE_PROBE
+
+  // Slot-age arrangement
+  // Slots 4, j and 10 of one macro of bank 3 hold entries that entered in that order, and slot 4 waits
+  // through an edge at which the age matrix loads. An age of slot 4 against slot 10 that changes on such an
+  // edge closes a cycle of three ages, so the scenario is worth its time only while this happens.
+  int slot_ages_edges;
+  int slot_ages_mark;
+  string slot_ages_phases;
+
+  always @(posedge clk) begin : slot_ages_probe
+    logic [mra_pkg::QUEUE_DEPTH-1:0] valid;
+    logic [mra_pkg::QUEUE_DEPTH-1:0] same;
+    logic [mra_pkg::QUEUE_DEPTH-1:0][mra_pkg::QUEUE_DEPTH-1:0] older;
+    bit age_load;
+    if (checks_on && rst_n) begin
+      valid = dut.bank[3].u_bank.u_queue.valid_q;
+      older = dut.bank[3].u_bank.u_queue.older;
+      for (int i = 0; i < mra_pkg::QUEUE_DEPTH; i++) begin
+        same[i] = dut.bank[3].u_bank.u_queue.row_q[i][0] == dut.bank[3].u_bank.u_queue.row_q[4][0];
+      end
+      age_load = |dut.bank[3].u_bank.u_queue.upd_valid || dut.bank[3].u_bank.u_queue.ctr_accept_q;
+      if (valid[4] && valid[10] && same[10] && older[10][4] && !dut.bank[3].u_bank.u_queue.issuing[4] && age_load) begin
+        for (int j = 0; j < mra_pkg::QUEUE_DEPTH; j++) begin
+          if (valid[j] && same[j] && older[j][4] && older[10][j]) begin
+            slot_ages_edges++;
+            break;
+          end
+        end
+      end
+    end
+  end
+
+  function automatic void slot_ages_open();
+    slot_ages_mark = slot_ages_edges;
+    slot_ages_phases = "";
+  endfunction
+
+  function automatic void slot_ages_phase(input int phase);
+    if (slot_ages_edges > slot_ages_mark) begin
+      slot_ages_phases = {slot_ages_phases, $sformatf(" %0d", phase)};
+    end
+    slot_ages_mark = slot_ages_edges;
+  endfunction
+
+  function automatic void slot_ages_close();
+    // The bench's verdict alone leaves the run's exit status at zero.
+    if (slot_ages_phases == "") begin
+      error("slot ages: no phase held slots 4, j and 10 of bank 3 in that order across an age load, so the scenario tests nothing");
+      $error("SLOT AGES FAIL: the slot-age scenario missed its arrangement");
+    end else begin
+      $display("slot ages: arrangement held in phases%s", slot_ages_phases);
+    end
+  endfunction
+`endif
 
   task automatic test_directed();
     int all[$];
@@ -2753,7 +2825,58 @@ module iocaste_mra_tb;
     test_credit_reads();
     test_queue_fill();
     test_clear_race();
+    test_slot_seven_merge();
     test_merge_wait();
+  endtask
+
+  // Port-0 merge beside slot 7
+  // A merge adds the packets of its own slot only, while every other slot keeps its deltas. A burst of
+  // 16 copies on distinct rows of one macro of bank 0 brings port 1 down to slot 7 when the walker has
+  // 16 credits (with 11 it stops at slot 9), and copies of the row that lands there merge into it, to three
+  // packets after one same-row pair and five after three. Then a row that port 0 took a cycle earlier merges
+  // again on port 0, into an entry of one packet.
+  task automatic test_slot_seven_merge();
+    int index[$];
+    int port[$];
+    int used[$];
+    int tail[2];
+    int errors_before;
+    errors_before = errors;
+    tail = '{2, 6};
+    for (int n = 0; n < 2; n++) begin
+      index.delete();
+      port.delete();
+      for (int k = 0; k < 16; k++) begin
+        index.push_back(8 * (2 * (20 + k)));
+        port.push_back(k % 8);
+      end
+      for (int k = 0; k < tail[n]; k++) begin
+        index.push_back(index[15]);
+        port.push_back(8 + k);
+      end
+      put_packed_list(530 + n, index, port);
+    end
+    used = index[0:15];
+    put_packed_list(532, '{8 * 160, 8 * 162, 8 * 160, 8 * 164}, '{2, 3, 4, 5});
+    used.push_back(8 * 160);
+    used.push_back(8 * 162);
+    used.push_back(8 * 164);
+    clear_counters(used);
+    ready_percent = 100;
+    for (int n = 0; n < 2; n++) begin
+      send_group(530 + n, 1, -1);
+      drain(3000);
+      send_group(532, 1, -1);
+      drain(3000);
+      read_counters(used, 1'b0);
+    end
+`ifdef QUEUE_PROBE
+
+    // The bench's verdict alone leaves the run's exit status at zero.
+    if (errors > errors_before) begin
+      $error("MERGE COUNT FAIL: bank 0 counted wrong after port-0 merges beside slot 7");
+    end
+`endif
   endtask
 
   // tables, membership and slave
@@ -3703,12 +3826,49 @@ module iocaste_mra_tb;
     random_final_checks(1'b1);
   endtask
 
+  // Illegal access held over a fabric reset
+  // Each kind of illegal address phase comes at the rise of hresetn, so the fabric side takes it in the
+  // last cycles of its reset and holds it. It must then end in ERROR and never reach the core. A legal
+  // access held this way completes within 12 hclk cycles of the rise, and an illegal one needs no core.
+  task automatic held_illegal_access();
+    request_t request;
+    int id;
+    real rise_edges;
+    logic [19:0] address[4];
+    bit write[4];
+    logic [2:0] size[4];
+    address = '{COUNTER_BASE + 20'(8 * reset_counter), GROUP_BASE + 20'(4 * 62 + 2), 20'h50000, GROUP_BASE + 20'(4 * 62)};
+    write = '{1'b1, 1'b0, 1'b0, 1'b1};
+    size = '{WORD, WORD, WORD, 3'b000};
+    ahb_flush();
+    foreach (address[n]) begin
+      master_hold = 1'b1;
+      request = make_request(address[n], write[n], 32'(random32()));
+      request.size = size[n];
+      request.trans = NONSEQ;
+      ahb_submit(request, id);
+      hresetn = 1'b0;
+      master_hold = 1'b0;
+      fabric_reset(3);
+      ahb_wait(id);
+      rise_edges = (result_finish_ns[id % SLOTS] - fabric_release_ns) / HCLK_PERIOD_NS;
+      if (result_response[id % SLOTS] != ERROR || rise_edges > 12.1) begin
+        error($sformatf("illegal %s of %h size %0d held over a fabric reset ended %s %0.1f hclk cycles after the rise",
+                        write[n] ? "write" : "read", address[n], size[n], result_response[id % SLOTS] == OKAY ? "OKAY" : "in ERROR",
+                        rise_edges));
+      end
+    end
+    read_counters('{reset_counter}, 1'b0);
+    read_word(GROUP_BASE + 20'(4 * 62), request.data);
+  endtask
+
   task automatic test_reset_fabric();
     reset_setup();
     reset_in_traffic(1'b0, 1'b1, 0.0, 3);
     reset_in_traffic(1'b0, 1'b1, 0.0, 10);
     test_held_snapshot();
     reset_sweep(1'b0, 1'b1, "fabric reset");
+    held_illegal_access();
     random_final_checks(1'b1);
   endtask
 
