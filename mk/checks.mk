@@ -134,7 +134,9 @@ patched_rtl = rm -rf $(CASES_DIR)/$(1) && mkdir -p $(CASES_DIR)/$(1) && cp --par
   && patch -s -d $(CASES_DIR)/$(1)/$(DESIGN_ROOT) -p1 < tests/cases/sim/$(1).patch
 case_files = $(addprefix $(CASES_DIR)/$(1)/,$(DESIGN_FILES))
 # the bench, without its probe, on the patched copy of case $(1) with plusarg file $(2)
-bench_case = $(call sim_command,$(BENCH_TOP),$(call case_files,$(1)) $(BENCH_SOURCES),$(SIM_LIBRARIES),$(2))
+# With 11 credits no run fills slot 7, so mutant 29's case fails there only on the unknown counts of a
+# slot that was never written. With 16 credits the slot-seven scenario reads a wrong count.
+SLOT_SEVEN_FAIL ?= BENCH FAIL
 DEMAND_LOW = $(shell expr $(QUEUE_PROOF_DEMAND) - 1)
 LANE_LOW = $(shell expr $(QUEUE_PROOF_LANE) - 1)
 
@@ -160,15 +162,15 @@ check-sim-cases: $(CELL_MODELS)
 	@$(call patched_rtl,leave_clear_ignored)
 	@echo "rtl case leave_clear_ignored: a STATUS write of 1 no longer clears LEAVE_AT_ZERO"
 	@$(RUN_CHECK) --name "bench tables" --log $(CASES_DIR)/leave_clear_ignored/bench.log --pass 'BENCH PASS' \
-	  --expect-fail 'LEAVE_AT_ZERO: expected 0, seen 1' -- $(call bench_case,leave_clear_ignored,tests/cases/sim/bench_tables.f)
+	  --expect-fail 'LEAVE_AT_ZERO: expected 0, seen 1' -- $(call bench_on,,$(call case_files,leave_clear_ignored),tests/cases/sim/bench_tables.f)
 	@$(call patched_rtl,leave_set_lost)
 	@echo "rtl case leave_set_lost: a leave at 0 no longer sets LEAVE_AT_ZERO"
 	@$(RUN_CHECK) --name "bench tables" --log $(CASES_DIR)/leave_set_lost/bench.log --pass 'BENCH PASS' \
-	  --expect-fail 'LEAVE_AT_ZERO: expected 1, seen 0' -- $(call bench_case,leave_set_lost,tests/cases/sim/bench_tables.f)
+	  --expect-fail 'LEAVE_AT_ZERO: expected 1, seen 0' -- $(call bench_on,,$(call case_files,leave_set_lost),tests/cases/sim/bench_tables.f)
 	@$(call patched_rtl,leave_clear_wins)
 	@echo "rtl case leave_clear_wins: a clear of LEAVE_AT_ZERO beats a leave at 0 that sets it on the same edge"
 	@$(RUN_CHECK) --name "bench tables" --log $(CASES_DIR)/leave_clear_wins/bench.log --pass 'BENCH PASS' \
-	  --expect-fail "no set on the clear's own edge" -- $(call bench_case,leave_clear_wins,tests/cases/sim/bench_tables.f)
+	  --expect-fail "no set on the clear's own edge" -- $(call bench_on,,$(call case_files,leave_clear_wins),tests/cases/sim/bench_tables.f)
 	@$(call patched_rtl,merge_ahead_of_read)
 	@echo "rtl case merge_ahead_of_read: an update may merge into an entry ahead of a queued read of its row"
 	@$(RUN_CHECK) --name check-queue-bound --log $(CASES_DIR)/merge_ahead_of_read/probe.log --pass 'BENCH PASS' --expect-fail 'MERGE FAIL' \
@@ -184,10 +186,9 @@ check-sim-cases: $(CELL_MODELS)
 	@$(RUN_CHECK) --name check-queue-bound --log $(CASES_DIR)/slot_ages_phase_one/bench.log --pass 'BENCH PASS' \
 	  --expect-fail 'SLOT AGES FAIL' -- $(call queue_bound,tests/cases/sim/slot_ages_phase_one.f)
 	@$(call patched_rtl,queue_target_seven_stuck)
-	@echo "rtl case queue_target_seven_stuck: bank 0's port-0 add also takes bit 2 of slot 7's packet delta \
-	(with 11 credits no run fills slot 7, and the run fails only on unknown counts)"
+	@echo "rtl case queue_target_seven_stuck: bank 0's port-0 add also takes bit 2 of slot 7's packet delta"
 	@$(RUN_CHECK) --name check-queue-bound --log $(CASES_DIR)/queue_target_seven_stuck/bench.log --pass 'BENCH PASS' \
-	  --expect-fail 'BENCH FAIL' \
+	  --expect-fail '$(SLOT_SEVEN_FAIL)' \
 	  -- $(call bench_on,+define+QUEUE_PROBE,$(call case_files,queue_target_seven_stuck),tests/cases/sim/queue_target_seven_stuck.f)
 	@echo "proof case queue_proof_demand_low: a demand bound of $(DEMAND_LOW), one below the proved figure"
 	@$(RUN_CHECK) --name check-queue-proof --log $(CASES_DIR)/queue_proof_demand_low/proof.log --pass 'QUEUE PROOF PASS' \
