@@ -181,6 +181,10 @@ check-sim-cases: $(CELL_MODELS)
 	@echo "bench case queue_bound_six: a bank queue bound of 6, below what queue_order reaches"
 	@$(RUN_CHECK) --name check-queue-bound --log $(CASES_DIR)/queue_bound_six/bench.log --pass 'BENCH PASS' --expect-fail 'QUEUE FAIL' \
 	  -- $(call queue_bound,tests/cases/sim/queue_bound_six.f)
+	@mkdir -p $(CASES_DIR)/read_wait_late
+	@echo "bench case read_wait_late: the held read's sweep starts after its updates have gone"
+	@$(RUN_CHECK) --name check-queue-bound --log $(CASES_DIR)/read_wait_late/bench.log --pass 'BENCH PASS' \
+	  --expect-fail 'READ WAIT FAIL' -- $(call queue_bound,tests/cases/sim/read_wait_late.f)
 	@mkdir -p $(CASES_DIR)/slot_ages_phase_one
 	@echo "bench case slot_ages_phase_one: the slot-age scenario in phase 1 alone, which misses its arrangement"
 	@$(RUN_CHECK) --name check-queue-bound --log $(CASES_DIR)/slot_ages_phase_one/bench.log --pass 'BENCH PASS' \
@@ -220,7 +224,7 @@ check-sim-cases: $(CELL_MODELS)
 	  -- python3 scripts/sim/gate_runs.py $(foreach name,$(GATES_NEVER_OPEN),--never-open '$(name)') \
 	  --logs $(CASES_DIR)/gate_one_run/tables.log
 	@echo "check-sim-cases: CASES PASS: scan_enable_open, chain_open, cmpl_valid_no_reset, lanes_relay_stages, leave_clear_ignored, \
-	leave_set_lost, leave_clear_wins, merge_ahead_of_read (twice), queue_bound_six, slot_ages_phase_one, queue_target_seven_stuck, \
+	leave_set_lost, leave_clear_wins, merge_ahead_of_read (twice), queue_bound_six, read_wait_late, slot_ages_phase_one, queue_target_seven_stuck, \
 	queue_proof_demand_low, queue_proof_lane_low, gate_table_read_idle, \
 	gate_chunk_read_on_write, gate_staging_undispatched, gate_unchecked and gate_one_run each failed its check"
 

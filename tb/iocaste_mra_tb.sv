@@ -2561,6 +2561,11 @@ module iocaste_mra_tb;
     desc_idle_percent = 0;
   endtask
 
+`ifdef QUEUE_PROBE
+  // updates kept out of an entry ahead of a queued read of their row, counted by the merge probe
+  int merge_held_back = 0;
+`endif
+
   // Read-and-clear held behind its macro
   // A read-and-clear of counter X in bank 6 waits behind a burst of twelve copies on distinct rows of X's
   // macro, with copies of X close behind, so that some arrive while the read waits behind an older entry
@@ -2574,6 +2579,14 @@ module iocaste_mra_tb;
     int hot[$];
     int target;
     int other;
+    int first;
+`ifdef QUEUE_PROBE
+    int held_before;
+    held_before = merge_held_back;
+`endif
+    if (!$value$plusargs("read_wait_first=%d", first)) begin
+      first = 14;
+    end
     for (int g = 0; g < 2; g++) begin
       index.delete();
       port.delete();
@@ -2590,7 +2603,7 @@ module iocaste_mra_tb;
     clear_counters(hot);
     clear_counters('{target, other});
     desc_gap = 1;
-    for (int delay = 14; delay < 30; delay++) begin
+    for (int delay = first; delay < first + 16; delay++) begin
       post_read(COUNTER_BASE + 20'(8 * other));
       post_read(CLEAR_BASE + 20'(8 * target));
       post_read(CLEAR_BASE + 20'(8 * target + 4));
@@ -2604,6 +2617,12 @@ module iocaste_mra_tb;
     desc_gap = 0;
     read_counters(hot, 1'b0);
     read_counters('{target, other}, 1'b0);
+`ifdef QUEUE_PROBE
+    if (merge_held_back == held_before) begin
+      error("READ WAIT FAIL: no update met an older entry of its row ahead of the held read");
+    end
+    $display("READ WAIT %0d updates kept out of an entry ahead of the held read", merge_held_back - held_before);
+`endif
   endtask
 
   // Bank queue order and depth
@@ -4682,6 +4701,13 @@ module iocaste_mra_tb;
       bit read_waits;
       if (checks_on && dut.bank[b].u_bank.u_queue.rst === 1'b0) begin
         for (int p = 0; p < 2; p++) begin
+          if (dut.bank[b].u_bank.u_queue.port_valid[p] && dut.bank[b].u_bank.u_queue.read_row_match[p]
+              && |(dut.bank[b].u_bank.u_queue.valid_q & dut.bank[b].u_bank.u_queue.from_ahb_q)
+              && |(dut.bank[b].u_bank.u_queue.valid_q & ~dut.bank[b].u_bank.u_queue.from_ahb_q
+                   & dut.bank[b].u_bank.u_queue.row_match[p] & dut.bank[b].u_bank.u_queue.before_read_q
+                   & dut.bank[b].u_bank.u_queue.room & ~dut.bank[b].u_bank.u_queue.issuing)) begin
+            merge_held_back++;
+          end
           if (dut.bank[b].u_bank.u_queue.merge[p]) begin
             target = -1;
             read_waits = 1'b0;

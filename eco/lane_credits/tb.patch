@@ -1,6 +1,6 @@
 --- a/tb/iocaste_mra_tb.sv
 +++ b/tb/iocaste_mra_tb.sv
-@@ -2684,6 +2684,7 @@
+@@ -2703,6 +2703,7 @@
        read_counters(hot, 1'b0);
      end
      test_queue_slot_ages();
@@ -8,7 +8,7 @@
    endtask
  
    // Slot 4 against slot 10
-@@ -2816,6 +2817,67 @@
+@@ -2835,6 +2836,67 @@
    endfunction
  `endif
  
@@ -76,7 +76,7 @@
    task automatic test_directed();
      int all[$];
      chunk_next = 0;
-@@ -2827,6 +2889,68 @@
+@@ -2846,6 +2908,68 @@
      test_clear_race();
      test_slot_seven_merge();
      test_merge_wait();
@@ -145,7 +145,7 @@
    endtask
  
    // Port-0 merge beside slot 7
-@@ -4733,33 +4857,50 @@
+@@ -4759,33 +4883,50 @@
    int queue_bound;
    int queue_peak[8];
    int queue_peak_lanes[8];
@@ -199,7 +199,7 @@
          if (lanes > queue_peak_lanes[b]) begin
            queue_peak_lanes[b] = lanes;
          end
-@@ -4796,6 +4937,8 @@
+@@ -4822,6 +4963,8 @@
      for (int b = 0; b < 8; b++) begin
        queue_peak[b] = 0;
        queue_peak_lanes[b] = 0;
@@ -208,7 +208,7 @@
        queue_read_slot[b] = -1;
        queue_read_behind[b] = 0;
        queue_update_behind[b] = 0;
-@@ -4805,16 +4948,28 @@
+@@ -4831,16 +4974,28 @@
  
    final begin : queue_probe_report
      int peak_bank;

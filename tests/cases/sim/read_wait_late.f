@@ -1,0 +1,2 @@
++test=queue_order
++read_wait_first=80
