@@ -1,15 +1,16 @@
-// Demand on bank 0's coalescing queue, on the walker's issue stage, the lanes, bank 0 and the
-// AHB-Lite core
+// Demand on the coalescing queue of bank BANK, on the walker's issue stage, the lanes, that bank
+// and the AHB-Lite core
 //
-// The harness closes bank 0's credit loop with the real RTL and leaves every other input free, so
-// it can do all that the block does and more, and a bound proved here holds in the block. Bank 0
-// stands for every bank, since the walker, the lanes and the core treat all banks alike and every
-// bank is the same module. With READS_FROM_CORE the AHB-Lite core makes the counter reads. Without
-// it, the read request, row and clear are free, and a step that bounds the queue assumes instead
-// the read spacing that a step with the core proves.
+// The harness closes one bank's credit loop with the real RTL and leaves every other input free,
+// so it can do all that the block does and more, and a bound proved here holds in the block. The
+// proof runs once for each bank, on that bank's credit counter in the walker, its lane stage and
+// its request line of the core. With READS_FROM_CORE the AHB-Lite core makes the counter reads.
+// Without it, the read request, row and clear are free, and a step that bounds the queue assumes
+// instead the read spacing that a step with the core proves.
 module mra_queue_proof
   import mra_pkg::*;
 #(
+  parameter int BANK = 0,
   parameter int CREDITS = QUEUE_DEPTH - 1,
   parameter int DEMAND_BOUND = QUEUE_DEPTH,
   parameter int LANE_BOUND = QUEUE_DEPTH
@@ -29,9 +30,11 @@ module mra_queue_proof
 
   // The other banks return any count at any cycle, which covers every real return and lets the
   // head chunk wait on another bank's credits for any time.
-  input  logic [BANKS-1:1][CREDIT_BITS-1:0]     other_credit,
+  // The bit of bank BANK is not used.
+  input  logic [BANKS-1:0][CREDIT_BITS-1:0]     other_credit,
 
-  // counter read of bank 0 without the core
+  // Counter read of the bank without the core. With FREE_BANK_REQUEST the request also reaches the
+  // bank beside the core's, a bad input on which the flag group must fail.
   input  logic                                  read_request,
   input  logic [ROW_BITS-1:0]                   read_row,
   input  logic                                  read_clear,
@@ -61,8 +64,8 @@ module mra_queue_proof
   // The other banks accept a read only while the core asks them, and answer it at any cycle from
   // the accept on, or in a reset cycle or the cycle after, in which a read that had reached its
   // write stage still reports. A bank answers a read at most once and no other way.
-  input  logic [BANKS-1:1]                      other_accept,
-  input  logic [BANKS-1:1]                      other_rvalid,
+  input  logic [BANKS-1:0]                      other_accept,
+  input  logic [BANKS-1:0]                      other_rvalid,
 
   // The core reset may come at any cycle after the first, for any number of cycles.
   input  logic                                  core_reset
@@ -116,7 +119,10 @@ module mra_queue_proof
   logic [BANKS-1:0][CREDIT_BITS-1:0]             bank_credit;
   logic [CREDIT_BITS-1:0]                        queue_credit;
 
-  assign bank_credit = {other_credit, queue_credit};
+  always_comb begin
+    bank_credit = other_credit;
+    bank_credit[BANK] = queue_credit;
+  end
 
   mra_lanes u_lanes (
     .clk           (clk),
@@ -132,12 +138,23 @@ module mra_queue_proof
     .walker_credit (walker_credit)
   );
 
-  // bank 0, with a free model of its counter macros
+  // the bank, with a free model of its counter macros
+  localparam logic [BANKS-1:0] OTHERS = ~(BANKS'(1) << BANK);
+
   logic [BANKS-1:0]    ctr_req;
   logic [BANKS-1:0]    ctr_accept;
   logic [BANKS-1:0]    ctr_rvalid;
   logic [ROW_BITS-1:0] ctr_row;
   logic                ctr_clear;
+  logic                bank_request;
+  logic                bank_accept;
+  logic                bank_rvalid;
+
+`ifdef FREE_BANK_REQUEST
+  assign bank_request = ctr_req[BANK] | read_request;
+`else
+  assign bank_request = ctr_req[BANK];
+`endif
 
   mra_bank #(
     .QUEUE_DEPTH  (QUEUE_DEPTH)
@@ -145,32 +162,32 @@ module mra_queue_proof
     .clk        (clk),
     .rst        (rst),
     .scan_en    (1'b0),
-    .upd_valid  (bank_valid[0]),
-    .upd_row    (bank_row[0]),
-    .upd_length (bank_length[0]),
+    .upd_valid  (bank_valid[BANK]),
+    .upd_row    (bank_row[BANK]),
+    .upd_length (bank_length[BANK]),
     .credit     (queue_credit),
-    .ctr_req    (ctr_req[0]),
-    .ctr_accept (ctr_accept[0]),
+    .ctr_req    (bank_request),
+    .ctr_accept (bank_accept),
     .ctr_row    (ctr_row),
     .ctr_clear  (ctr_clear),
-    .ctr_rvalid (ctr_rvalid[0]),
+    .ctr_rvalid (bank_rvalid),
     .ctr_rdata  ()
   );
 
 `ifdef READS_FROM_CORE
   // other banks' reads
-  logic [BANKS-1:1] other_open;
+  logic [BANKS-1:0] other_open;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       other_open <= '0;
     end else begin
-      other_open <= (other_open | ctr_accept[BANKS-1:1]) & ~ctr_rvalid[BANKS-1:1];
+      other_open <= (other_open | ctr_accept) & ~ctr_rvalid & OTHERS;
     end
   end
 
-  assign ctr_accept[BANKS-1:1] = other_accept & ctr_req[BANKS-1:1];
-  assign ctr_rvalid[BANKS-1:1] = other_rvalid & (other_open | {(BANKS - 1){rst | rst_before}});
+  assign ctr_accept = (other_accept & ctr_req & OTHERS) | (BANKS'(bank_accept) << BANK);
+  assign ctr_rvalid = (other_rvalid & (other_open | {BANKS{rst | rst_before}}) & OTHERS) | (BANKS'(bank_rvalid) << BANK);
 
   // AHB-Lite core
   // The fabric raises a request only for an address of its map, and the register page of the map
@@ -226,9 +243,9 @@ module mra_queue_proof
     .ctr_rdata         ('0)
   );
 `else
-  assign ctr_accept[BANKS-1:1] = '0;
-  assign ctr_rvalid[BANKS-1:1] = '0;
-  assign ctr_req = BANKS'(read_request);
+  assign ctr_accept = BANKS'(bank_accept) << BANK;
+  assign ctr_rvalid = BANKS'(bank_rvalid) << BANK;
+  assign ctr_req = BANKS'(read_request) << BANK;
   assign ctr_row = read_row;
   assign ctr_clear = read_clear;
 `endif
@@ -319,8 +336,8 @@ module mra_queue_proof
     lane_copies = '0;
     middle_copies = '0;
     for (int k = 0; k < COPIES; k++) begin
-      lane_copies = lane_copies + 3'(lane_valid[k] && lane_index[k][2:0] == 3'd0);
-      middle_copies = middle_copies + 3'(u_lanes.middle_valid[k] && u_lanes.middle_index[k][2:0] == 3'd0);
+      lane_copies = lane_copies + 3'(lane_valid[k] && lane_index[k][2:0] == 3'(BANK));
+      middle_copies = middle_copies + 3'(u_lanes.middle_valid[k] && u_lanes.middle_index[k][2:0] == 3'(BANK));
     end
   end
 
@@ -331,7 +348,7 @@ module mra_queue_proof
     end
   end
 
-  // Read issues of bank 0 in the last five cycles since the last reset. The core sees a read done
+  // Read issues of the bank in the last five cycles since the last reset. The core sees a read done
   // three cycles after its issue and asks for the next read three cycles after that at the
   // earliest, so a take needs none of them. That, and one read at a time in the queue, is all that
   // the steps which bound the queue know of the core. A read dropped for want of a slot would leave
@@ -361,7 +378,7 @@ module mra_queue_proof
 
 `ifdef READS_FROM_CORE
   // A counter read is one operation of the core, which starts no other operation until it is done.
-  // It is asked for from the dispatch until a bank takes it. Bank 0 then holds it in its read
+  // It is asked for from the dispatch until a bank takes it. The bank then holds it in its read
   // registers and queue until it issues, in the macro's write stage and in its result register, and
   // the core sees it done one cycle later. A core reset clears all but the result register, so a
   // stale result can still be seen one cycle after a reset and be done one more cycle later, while
@@ -375,7 +392,7 @@ module mra_queue_proof
     read_steps = 4'(u_core.dispatch & counter_read) + 4'(u_core.ctr_pending & ~|ctr_accept)
                + 4'(u_bank.u_queue.read_queued_q) + 4'(u_bank.u_pipe_0.read_valid) + 4'(u_bank.u_pipe_1.read_valid)
                + 4'(u_bank.ctr_rvalid_q) + 4'(u_core.counter_done);
-    for (int b = 1; b < BANKS; b++) begin
+    for (int b = 0; b < BANKS; b++) begin
       read_steps = read_steps + 4'(other_open[b]);
     end
   end
@@ -392,9 +409,9 @@ module mra_queue_proof
       `QUEUE_GROUP(READ, chunk_busy, !chk_req || (u_core.busy && !u_core.dispatch && u_core.is_chunk && u_core.chunk_commit))
       `QUEUE_GROUP(READ, member_busy, !mbr_req || (u_core.busy && !u_core.dispatch && u_core.is_member))
       `QUEUE_GROUP(READ, queued_busy, !(u_bank.u_queue.read_queued_q || u_bank.u_pipe_0.read_valid || u_bank.u_pipe_1.read_valid)
-                                      || (u_core.busy && !u_core.dispatch && counter_read && u_core.op_addr[3:1] == 3'd0))
+                                      || (u_core.busy && !u_core.dispatch && counter_read && u_core.op_addr[3:1] == 3'(BANK)))
       `QUEUE_GROUP(READ, result_busy, !u_bank.ctr_rvalid_q || rst_before
-                                      || (u_core.busy && counter_read && u_core.op_addr[3:1] == 3'd0))
+                                      || (u_core.busy && counter_read && u_core.op_addr[3:1] == 3'(BANK)))
       `QUEUE_GROUP(READ, done_busy, !u_core.counter_done || rst_before_two
                                     || (u_core.busy && !u_core.dispatch && counter_read))
       `QUEUE_GROUP(READ, issued_reset, !(rst_before || rst_before_two) || read_issued == '0)
@@ -406,9 +423,32 @@ module mra_queue_proof
     end
   end
 
-  for (genvar b = 1; b < BANKS; b++) begin : other
+  // Mutant 27's flag, rebuilt from the same request and read issues: it drops a queued read one
+  // cycle after the take unless a read issues. The flag only gates the take, so if it agrees with
+  // the design's whenever the bank is asked, the mutant takes the same reads in every cycle, all
+  // its other state follows the design's and its ports can't tell them apart. The core asks only
+  // in the take and accept cycles, and the next dispatch waits for the read to issue.
+  logic short_queued_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      short_queued_q <= 1'b0;
+    end else begin
+      short_queued_q <= (bank_request & ~short_queued_q) | (short_queued_q & |u_bank.u_queue.issue_read);
+    end
+  end
+
+  always_comb begin
+    if (reset_seen) begin
+      `QUEUE_GROUP(FLAG, request_held, !bank_request || u_bank.u_queue.take || u_bank.u_queue.ctr_accept_q)
+      `QUEUE_GROUP(FLAG, short_accept, short_queued_q == u_bank.u_queue.ctr_accept_q)
+      `QUEUE_GROUP(FLAG, short_agrees, !bank_request || short_queued_q == u_bank.u_queue.read_queued_q)
+    end
+  end
+
+  for (genvar b = 0; b < BANKS; b++) begin : other
     always_comb begin
-      if (reset_seen) begin
+      if (reset_seen && b != BANK) begin
         `QUEUE_GROUP(READ, open_busy, !other_open[b] || (u_core.busy && !u_core.dispatch && !u_core.ctr_pending
                                                           && counter_read && u_core.op_addr[3:1] == 3'(b)))
       end
@@ -416,7 +456,7 @@ module mra_queue_proof
   end
 `endif
 
-  // The walker's count of bank 0 credits is read back from its sum with the returned count, at the
+  // The walker's count of the bank's credits is read back from its sum with the returned count, at the
   // width that the credits need, because releases keep the count's register in one piece or in two.
   // The difference gives the register exactly.
   localparam int WALKER_BITS = $clog2(CREDITS + 1);
@@ -424,16 +464,16 @@ module mra_queue_proof
   logic [WALKER_BITS-1:0] walker_register;
   logic [5:0]             walker_count;
 
-  assign walker_register = WALKER_BITS'(u_issue.credit_sum[0]) - WALKER_BITS'(walker_credit[0]);
+  assign walker_register = WALKER_BITS'(u_issue.credit_sum[BANK]) - WALKER_BITS'(walker_credit[BANK]);
   assign walker_count = 6'(walker_register);
 
-  // credits of bank 0: every one is in the walker, on the way to the queue, in the queue or on
+  // credits of the bank: every one is in the walker, on the way to the queue, in the queue or on
   // the way back
   logic [5:0] credit_sum;
 
   always_comb begin
-    credit_sum = walker_count + 6'(lane_copies) + 6'(middle_copies) + 6'(bank_valid[0][0]) + 6'(bank_valid[0][1])
-               + 6'(count_slots(lane_entries)) + 6'(u_bank.u_queue.credit_q) + 6'(walker_credit[0]);
+    credit_sum = walker_count + 6'(lane_copies) + 6'(middle_copies) + 6'(bank_valid[BANK][0]) + 6'(bank_valid[BANK][1])
+               + 6'(count_slots(lane_entries)) + 6'(u_bank.u_queue.credit_q) + 6'(walker_credit[BANK]);
   end
 
   always_comb begin
@@ -442,7 +482,7 @@ module mra_queue_proof
     end
   end
 
-  // Credits of bank 0 that came back three to six cycles ago are still in the walker or on the
+  // Credits of the bank that came back three to six cycles ago are still in the walker or on the
   // lanes, because a returned credit takes that long to become an update again.
   logic [CREDIT_BITS-1:0] returned [3:6];
   logic [5:0] walker_side [3:6];
@@ -452,7 +492,7 @@ module mra_queue_proof
     if (rst) begin
       returned <= '{default: '0};
     end else begin
-      returned[3] <= walker_credit[0];
+      returned[3] <= walker_credit[BANK];
       for (int age = 4; age <= 6; age++) begin
         returned[age] <= returned[age - 1];
       end
@@ -463,7 +503,7 @@ module mra_queue_proof
     walker_side[3] = walker_count;
     walker_side[4] = walker_side[3] + 6'(lane_copies);
     walker_side[5] = walker_side[4] + 6'(middle_copies);
-    walker_side[6] = walker_side[5] + 6'(bank_valid[0][0]) + 6'(bank_valid[0][1]);
+    walker_side[6] = walker_side[5] + 6'(bank_valid[BANK][0]) + 6'(bank_valid[BANK][1]);
     returned_sum[3] = 6'(returned[3]);
     for (int age = 4; age <= 6; age++) begin
       returned_sum[age] = returned_sum[age - 1] + 6'(returned[age]);
@@ -499,6 +539,27 @@ module mra_queue_proof
       `QUEUE_GROUP(FILL, fills_apart, ((u_bank.u_queue.fill[0] & u_bank.u_queue.fill[1])
                                          | (u_bank.u_queue.fill_lane & u_bank.u_queue.fill_ahb)) == '0)
     end
+  end
+
+  // Joint facts of the cycle before. The credit and demand steps each prove their own part and
+  // assume all of them one cycle back, which is sound: in the first cycle that breaks a fact, all
+  // of them held in the cycle before, so the step that proves that fact fails.
+  logic [6:0] joint_facts;
+  logic [6:0] joint_before;
+
+  always_comb begin
+    joint_facts = {credit_sum == 6'(CREDITS), walker_side[3] >= returned_sum[3], walker_side[4] >= returned_sum[4],
+                   walker_side[5] >= returned_sum[5], walker_side[6] >= returned_sum[6],
+                   demand <= COUNT_BITS'(DEMAND_BOUND), count_slots(lane_entries) <= COUNT_BITS'(LANE_BOUND)}
+                | {7{~reset_seen}};
+  end
+
+  always_ff @(posedge clk) begin
+    joint_before <= joint_facts;
+  end
+
+  always_comb begin
+    `QUEUE_GROUP(BEFORE, joint_held, &joint_before)
   end
 
   // peaks: searches for the bounds themselves, which show that they are reached

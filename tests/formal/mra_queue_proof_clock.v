@@ -5,7 +5,7 @@ module mra_queue_proof_clock (
   input  [2:0]   land_order,
   input          land_last,
   input  [15:0]  head_length,
-  input  [20:0]  other_credit,
+  input  [23:0]  other_credit,
   input          read_request,
   input  [7:0]   read_row,
   input          read_clear,
@@ -22,8 +22,8 @@ module mra_queue_proof_clock (
   input          tbl_answer,
   input          chk_answer,
   input          mbr_answer,
-  input  [7:1]   other_accept,
-  input  [7:1]   other_rvalid,
+  input  [7:0]   other_accept,
+  input  [7:0]   other_rvalid,
   input          core_reset
 );
 
