@@ -86,15 +86,22 @@ check-queue-bound: $(CELL_MODELS)
 	test -z "$$failed" || { echo "$@: FAIL in$$failed"; exit 1; }; \
 	echo "$@: QUEUE PASS, every bench run kept its bank queues within bounds"
 
-# greatest demand on bank 0's queue, proved on the walker's issue stage, the lanes, the bank and the
-# AHB-Lite core of the RTL in QUEUE_PROOF_RTL, with the credits of its package
+# greatest demand on each bank's queue, proved on the walker's issue stage, the lanes, the bank and
+# the AHB-Lite core of the RTL in QUEUE_PROOF_RTL, with the credits of its package
 # The bounds are the smallest that prove with release 1.2's 11 credits. The proof shows both reached,
-# and the cases below show that one less is breached.
+# and the cases below show that one less is breached. THREADS bounds the solver processes at any time.
+# Each bank is proved on its own harness rather than by a renaming argument, because the split credit
+# and demand steps keep every step well within its time-out.
 QUEUE_PROOF_DIR := $(CHECKS_DIR)/queue_proof
 QUEUE_PROOF_RTL ?= rtl
 QUEUE_PROOF_DEMAND ?= 8
 QUEUE_PROOF_LANE ?= 7
-queue_proof = python3 tests/formal/queue_proof.py --rtl $(QUEUE_PROOF_RTL) --demand $(1) --lane $(2) --jobs $(THREADS) --out $(3)
+QUEUE_PROOF_BANKS ?= all
+QUEUE_PROOF_STEPS ?= all
+queue_proof = python3 tests/formal/queue_proof.py --rtl $(QUEUE_PROOF_RTL) --demand $(1) --lane $(2) \
+  --banks $(QUEUE_PROOF_BANKS) --steps $(QUEUE_PROOF_STEPS) --jobs $(THREADS) --out $(3)
+queue_flag_case = python3 tests/formal/queue_proof.py --rtl $(QUEUE_PROOF_RTL) --demand $(QUEUE_PROOF_DEMAND) \
+  --lane $(QUEUE_PROOF_LANE) --banks $(QUEUE_PROOF_BANKS) --free-request --jobs $(THREADS) --out $(1)
 
 check-queue-proof:
 	@$(RUN_CHECK) --name $@ --log $(QUEUE_PROOF_DIR)/proof.log --pass 'QUEUE PROOF PASS' \
@@ -140,8 +147,11 @@ check-sim-cases: $(CELL_MODELS)
 	@echo "proof case queue_proof_lane_low: a bound of $(LANE_LOW) lane entries, one below the proved figure"
 	@$(RUN_CHECK) --name check-queue-proof --log $(CASES_DIR)/queue_proof_lane_low/proof.log --pass 'QUEUE PROOF PASS' \
 	  --expect-fail 'QUEUE PROOF FAIL' -- $(call queue_proof,$(QUEUE_PROOF_DEMAND),$(LANE_LOW),$(CASES_DIR)/queue_proof_lane_low)
+	@echo "proof case queue_proof_flag_free: a bank request beside the core's, on which mutant 27's flag parts from the design's"
+	@$(RUN_CHECK) --name check-queue-proof --log $(CASES_DIR)/queue_proof_flag_free/proof.log --pass 'QUEUE PROOF PASS' \
+	  --expect-fail 'QUEUE PROOF FAIL' -- $(call queue_flag_case,$(CASES_DIR)/queue_proof_flag_free)
 	@echo "check-sim-cases: CASES PASS: scan_enable_open, chain_open, cmpl_valid_no_reset, lanes_relay_stages, queue_bound_six, \
-	queue_proof_demand_low and queue_proof_lane_low each failed its check"
+	queue_proof_demand_low, queue_proof_lane_low and queue_proof_flag_free each failed its check"
 
 clean-checks:
 	rm -rf $(CHECKS_DIR)
