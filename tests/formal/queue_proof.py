@@ -285,11 +285,18 @@ def prove(args, rtl, credits, source):
         sys.exit(1)
     reached = "peaks not searched"
     if "peak" in args.steps:
-        reached = "; ".join(f"bank {bank} demand {results['peak', bank][1]['demand_reached']}, "
-                            f"lane entries {results['peak', bank][1]['lane_reached']}" for bank in args.banks)
-    steps = "every step" if len(args.steps) == len(STEPS) else f"steps {', '.join(args.steps)} only"
+        edges = {}
+        for bank in args.banks:
+            peaks = results["peak", bank][1]
+            edges.setdefault(f"demand {peaks['demand_reached']}, lane entries {peaks['lane_reached']}", []).append(bank)
+        reached = "; ".join(f"{text} on banks {', '.join(str(bank) for bank in banks)}" for text, banks in edges.items())
+    if len(args.steps) < len(STEPS):
+        print(f"QUEUE PROOF PASS: steps {', '.join(args.steps)} only, on banks {banks}, with {credits} credits, "
+              f"demand bound {args.demand} and {args.lane} lane entries ({reached}), which alone bound nothing, "
+              f"{len(tasks)} runs in {elapsed:.0f} s")
+        return
     print(f"QUEUE PROOF PASS: with {credits} credits, the queue demand of banks {banks} is at most {args.demand} "
-          f"with at most {args.lane} lane entries held, both reached ({reached}), {steps}, {len(tasks)} runs "
+          f"with at most {args.lane} lane entries held, both reached ({reached}), {len(tasks)} runs "
           f"in {elapsed:.0f} s")
 
 
