@@ -143,10 +143,10 @@ check-sim-cases: $(CELL_MODELS)
 	  -- $(call queue_bound,tests/cases/sim/queue_bound_six.f)
 	@echo "proof case queue_proof_demand_low: a demand bound of $(DEMAND_LOW), one below the proved figure"
 	@$(RUN_CHECK) --name check-queue-proof --log $(CASES_DIR)/queue_proof_demand_low/proof.log --pass 'QUEUE PROOF PASS' \
-	  --expect-fail 'QUEUE PROOF FAIL' -- $(call queue_proof,$(DEMAND_LOW),$(QUEUE_PROOF_LANE),$(CASES_DIR)/queue_proof_demand_low)
+	  --expect-fail 'QUEUE PROOF BREACH' -- $(call queue_proof,$(DEMAND_LOW),$(QUEUE_PROOF_LANE),$(CASES_DIR)/queue_proof_demand_low)
 	@echo "proof case queue_proof_lane_low: a bound of $(LANE_LOW) lane entries, one below the proved figure"
 	@$(RUN_CHECK) --name check-queue-proof --log $(CASES_DIR)/queue_proof_lane_low/proof.log --pass 'QUEUE PROOF PASS' \
-	  --expect-fail 'QUEUE PROOF FAIL' -- $(call queue_proof,$(QUEUE_PROOF_DEMAND),$(LANE_LOW),$(CASES_DIR)/queue_proof_lane_low)
+	  --expect-fail 'QUEUE PROOF BREACH' -- $(call queue_proof,$(QUEUE_PROOF_DEMAND),$(LANE_LOW),$(CASES_DIR)/queue_proof_lane_low)
 	@echo "proof case queue_proof_flag_free: a bank request beside the core's, on which mutant 27's flag parts from the design's"
 	@$(RUN_CHECK) --name check-queue-proof --log $(CASES_DIR)/queue_proof_flag_free/proof.log --pass 'QUEUE PROOF PASS' \
 	  --expect-fail 'QUEUE PROOF FAIL' -- $(call queue_flag_case,$(CASES_DIR)/queue_proof_flag_free)

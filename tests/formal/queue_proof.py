@@ -272,8 +272,15 @@ def prove(args, rtl, credits, source):
     if breached:
         reach_seconds, reach_solvers = run_tasks(args.out, "queue_reach", breached, rtl, credits, args)
         peak_solvers = max(peak_solvers, reach_solvers)
+        seconds.update(reach_seconds)
+        traces = []
         for (name, bank), (status, found) in report_steps(args.out, "queue_reach", breached, reach_seconds).items():
             failures.append(f"reach bank {bank} {status}" + (f" ({describe(found)})" if found else ""))
+            if status == "FAIL" and "trace" in found:
+                traces.append(f"bank {bank} {describe(found)}")
+        # A bad case must show its breach on every bank that did not prove, not only fail.
+        if len(traces) == len(breached):
+            print(f"QUEUE PROOF BREACH: {'; '.join(traces)}")
     longest = max(seconds, key=seconds.get)
     elapsed = time.monotonic() - start
     print(f"longest step {longest} in {seconds[longest]:.0f} s, at most {peak_solvers} solver processes "
