@@ -320,9 +320,9 @@ What the checks did not cover
   at most 8 entries with 11 credits (release 1.2) and 12 with 16 (release
   1.3), own check ``check-queue-proof``. The core's read spacing that the
   bound needs is proved with them. The own check ``check-queue-bound``
-  asserts the bounds on every bench run, on the RTL only. The proof takes
-  bank 0 for every bank, by the symmetry of the walker, the lanes and the
-  core, and leaves the queue's merge assertions to simulation.
+  asserts the bounds on every bench run, on the RTL only. The proof runs on
+  each of the eight banks and leaves the queue's merge assertions to
+  simulation.
 - On release 1.3's RTL, that own check fails in one bench run (``random``,
   seed 2) in the project's simulator: release 1.2's bench expects a sticky
   STATUS bit clear after its clear, where a leave at zero accepted just

@@ -562,17 +562,32 @@ demand at most ``QUEUE_DEPTH`` is exactly the condition that nothing is
 dropped.
 
 The own check ``check-queue-proof`` proves the bound on the RTL of the
-walker's issue stage, the lanes and bank 0's queue, with every other input
-free. Credit conservation (the walker's count, the copies on the lanes, the
-lane entries and the credits on their way back add up to the credit count)
-and the demand bound are proved in one induction step, since with more than
-11 credits neither holds without the other. The counter read arrives as the
+walker's issue stage, the lanes and one bank's queue, with every other input
+free, and runs once for each of the eight banks. Credit conservation (the
+walker's count, the copies on the lanes, the lane entries and the credits on
+their way back add up to the credit count) and the demand bound hold only
+together, since with more than 11 credits neither holds without the other.
+Two induction steps prove them, each its own part while assuming all of
+them in the cycle before. That is sound, because in the first cycle that
+broke a fact all of them held in the cycle before, so the step proving that
+fact would fail. The counter read arrives as the
 AHB-Lite core makes it: a step of its own proves on the core and a whole
 bank that after the queue issues a read, the core raises no counter request
 for five cycles. The fastest spacing, a new request six cycles after the
 issue, comes when a fabric reset has orphaned the request that the read
 belongs to. Without an orphan the acknowledge and the core's delivery window
 come first.
+
+The step with the core also shows why mutant 27 survives. The queue's flag
+for a queued read (``read_queued_q``) only gates the take of a new request,
+and the core asks a bank only in the take cycle and the accept cycle, in
+which the flag is the same whether it is held until the read issues or
+dropped one cycle after the take, as the mutant does. The next request waits
+until the read has issued. The step proves on each bank that a copy of the
+flag built by the mutant's rule equals the design's whenever the bank is
+asked, so the mutant takes the same reads in every cycle and no port can
+tell it from the design. The case ``queue_proof_flag_free`` lets a request
+reach the bank beside the core's, and the step fails on it.
 
 .. list-table::
    :header-rows: 1
