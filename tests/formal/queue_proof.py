@@ -12,6 +12,7 @@ import io
 import os
 import pathlib
 import re
+import signal
 import subprocess
 import sys
 import time
@@ -62,8 +63,9 @@ STEPS = [
 ]
 
 # A search for a breach with the core, run only when the credit or the demand step does not prove,
-# for its trace. A search that finds none proves nothing.
-REACH = ("reach", "core", "bmc", 32, JOINT + ["FILL"], LEMMAS + READS, "smtbmc yices")
+# for its trace. A search that finds none proves nothing. The bit-level search finds the ECO's
+# breach at edge 13 in about a minute, where the SMT search took up to 450 s.
+REACH = ("reach", "core", "bmc", 32, JOINT + ["FILL"], LEMMAS + READS, "abc bmc3")
 
 # start order of the runs
 SLOW_FIRST = ["demand", "credit", "reach", "peak", "issue", "flag_free", "slots_reach", "slots_never"]
@@ -156,7 +158,7 @@ def solver_processes(root_pid):
         names[int(entry.name)] = name
     count = 0
     for pid, name in names.items():
-        if not name.startswith("yices"):
+        if not (name.startswith("yices") or name == "yosys-abc"):
             continue
         parent = parents.get(pid)
         while parent and parent != root_pid:
@@ -367,6 +369,8 @@ def slots(args, rtl, credits):
 
 
 def main():
+    # a terminated script stops its runs too
+    signal.signal(signal.SIGTERM, lambda number, frame: sys.exit(f"QUEUE PROOF FAIL: terminated"))
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--rtl", type=pathlib.Path, default=pathlib.Path("rtl"),
                         help="folder of the design files, relative to the repository or absolute")
