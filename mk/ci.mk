@@ -6,6 +6,11 @@ CI_SIGNOFF_DIR := build/signoff/ci
 
 ci: model-test bench-check check-queue-bound check-queue-proof lane-bench-check ci-flow
 
+# The queue proof takes every step on banks 0 and 1 only, which keeps it under two minutes at
+# THREADS=4, where all eight banks take over six. make signoff proves all eight.
+CI_QUEUE_PROOF_BANKS ?= 0,1
+ci: QUEUE_PROOF_BANKS = $(CI_QUEUE_PROOF_BANKS)
+
 model-test:
 	python3 -m unittest discover -s model -v
 
