@@ -111,15 +111,22 @@ check-gated-clocks: $(CELL_MODELS)
 	@$(RUN_CHECK) --name $@ --log $(GATES_DIR)/gates.log --pass 'GATES PASS' \
 	  -- python3 scripts/sim/gate_runs.py $(foreach name,$(GATES_NEVER_OPEN),--never-open '$(name)') --logs $(GATES_DIR)/runs/*.log
 
-# greatest demand on bank 0's queue, proved on the walker's issue stage, the lanes, the bank and the
-# AHB-Lite core of the RTL in QUEUE_PROOF_RTL, with the credits of its package
+# greatest demand on each bank's queue, proved on the walker's issue stage, the lanes, the bank and
+# the AHB-Lite core of the RTL in QUEUE_PROOF_RTL, with the credits of its package
 # The bounds are the smallest that prove with release 1.2's 11 credits. The proof shows both reached,
-# and the cases below show that one less is breached.
+# and the cases below show that one less is breached. THREADS bounds the solver processes at any time.
+# Each bank is proved on its own harness rather than by a renaming argument, because the split credit
+# and demand steps keep every step well within its time-out.
 QUEUE_PROOF_DIR := $(CHECKS_DIR)/queue_proof
 QUEUE_PROOF_RTL ?= rtl
 QUEUE_PROOF_DEMAND ?= 8
 QUEUE_PROOF_LANE ?= 7
-queue_proof = python3 tests/formal/queue_proof.py --rtl $(QUEUE_PROOF_RTL) --demand $(1) --lane $(2) --jobs $(THREADS) --out $(3)
+QUEUE_PROOF_BANKS ?= all
+QUEUE_PROOF_STEPS ?= all
+queue_proof = python3 tests/formal/queue_proof.py --rtl $(QUEUE_PROOF_RTL) --demand $(1) --lane $(2) \
+  --banks $(QUEUE_PROOF_BANKS) --steps $(QUEUE_PROOF_STEPS) --jobs $(THREADS) --out $(3)
+queue_flag_case = python3 tests/formal/queue_proof.py --rtl $(QUEUE_PROOF_RTL) --demand $(QUEUE_PROOF_DEMAND) \
+  --lane $(QUEUE_PROOF_LANE) --banks $(QUEUE_PROOF_BANKS) --free-request --jobs $(THREADS) --out $(1)
 
 check-queue-proof:
 	@$(RUN_CHECK) --name $@ --log $(QUEUE_PROOF_DIR)/proof.log --pass 'QUEUE PROOF PASS' \
@@ -196,10 +203,13 @@ check-sim-cases: $(CELL_MODELS)
 	  -- $(call bench_on,+define+QUEUE_PROBE,$(call case_files,queue_target_seven_stuck),tests/cases/sim/queue_target_seven_stuck.f)
 	@echo "proof case queue_proof_demand_low: a demand bound of $(DEMAND_LOW), one below the proved figure"
 	@$(RUN_CHECK) --name check-queue-proof --log $(CASES_DIR)/queue_proof_demand_low/proof.log --pass 'QUEUE PROOF PASS' \
-	  --expect-fail 'QUEUE PROOF FAIL' -- $(call queue_proof,$(DEMAND_LOW),$(QUEUE_PROOF_LANE),$(CASES_DIR)/queue_proof_demand_low)
+	  --expect-fail 'QUEUE PROOF BREACH' -- $(call queue_proof,$(DEMAND_LOW),$(QUEUE_PROOF_LANE),$(CASES_DIR)/queue_proof_demand_low)
 	@echo "proof case queue_proof_lane_low: a bound of $(LANE_LOW) lane entries, one below the proved figure"
 	@$(RUN_CHECK) --name check-queue-proof --log $(CASES_DIR)/queue_proof_lane_low/proof.log --pass 'QUEUE PROOF PASS' \
-	  --expect-fail 'QUEUE PROOF FAIL' -- $(call queue_proof,$(QUEUE_PROOF_DEMAND),$(LANE_LOW),$(CASES_DIR)/queue_proof_lane_low)
+	  --expect-fail 'QUEUE PROOF BREACH' -- $(call queue_proof,$(QUEUE_PROOF_DEMAND),$(LANE_LOW),$(CASES_DIR)/queue_proof_lane_low)
+	@echo "proof case queue_proof_flag_free: a bank request beside the core's, on which mutant 27's flag parts from the design's"
+	@$(RUN_CHECK) --name check-queue-proof --log $(CASES_DIR)/queue_proof_flag_free/proof.log --pass 'QUEUE PROOF PASS' \
+	  --expect-fail 'QUEUE PROOF FAIL' -- $(call queue_flag_case,$(CASES_DIR)/queue_proof_flag_free)
 	@$(call patched_rtl,gate_table_read_idle)
 	@echo "rtl case gate_table_read_idle: mutant 102, the group table's read-back gate open in every cycle without a write"
 	@$(RUN_CHECK) --name check-gated-clocks --log $(CASES_DIR)/gate_table_read_idle/bench.log --pass 'GATES ' --expect-fail 'GATE FAIL: ' \
@@ -225,7 +235,7 @@ check-sim-cases: $(CELL_MODELS)
 	  --logs $(CASES_DIR)/gate_one_run/tables.log
 	@echo "check-sim-cases: CASES PASS: scan_enable_open, chain_open, cmpl_valid_no_reset, lanes_relay_stages, leave_clear_ignored, \
 	leave_set_lost, leave_clear_wins, merge_ahead_of_read (twice), queue_bound_six, read_wait_late, slot_ages_phase_one, queue_target_seven_stuck, \
-	queue_proof_demand_low, queue_proof_lane_low, gate_table_read_idle, \
+	queue_proof_demand_low, queue_proof_lane_low, queue_proof_flag_free, gate_table_read_idle, \
 	gate_chunk_read_on_write, gate_staging_undispatched, gate_unchecked and gate_one_run each failed its check"
 
 clean-checks:
