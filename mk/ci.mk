@@ -4,7 +4,7 @@ CI_SIGNOFF_DIR := build/signoff/ci
 
 .PHONY: ci model-test bench-check lane-bench-check
 
-ci: model-test bench-check check-queue-bound check-queue-proof lane-bench-check ci-flow
+ci: model-test bench-check check-queue-bound check-gated-clocks check-queue-proof lane-bench-check ci-flow
 
 # The queue proof takes every step on banks 0 and 1 only, which keeps it under two minutes at
 # THREADS=4, where all eight banks take over six. make signoff proves all eight.
