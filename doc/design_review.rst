@@ -372,8 +372,12 @@ removed or loosened. The comparison found the following.
        without any run failing.
      - low
      - The comment and the run record say that one phase makes it with the
-       present timing. The weakness is listed with the release.
-     - mutant 97 caught by ``queue_order`` (r13)
+       present timing. Since release 1.4 the debug build counts the edges at
+       which slots 4, a lower slot and 10 of one macro hold entries in that
+       order while the age matrix loads, and fails ``queue_order`` with SLOT
+       AGES FAIL when no phase made the arrangement.
+     - mutant 97 caught by ``queue_order`` (r13); ``check-queue-bound``,
+       with the case ``slot_ages_phase_one`` failing it
    * - T3
      - The run record's first text placed two bubbles between the chunk of
        four and the pair, where the bench sends one.
@@ -477,12 +481,10 @@ patched bench.
        reports the bit as wrong twice. The release 1.2 RTL behaves the
        same; the changed traffic timing only meets the case.
      - medium
-     - The check stays as release 1.2 has it, since every check of the old
-       bench must stay. The interface specification now says that such a
-       join or leave may fall before or after the clear. The own check that
-       runs the bench in the simulator fails on that run and is listed as
-       pending; sign-off's bench passes it.
-     - ``check-queue-bound`` on the ECO (listed); sign-off's bench
+     - In release 1.3 the check stayed as release 1.2 has it and the miss
+       was listed. Release 1.4 replaces it with the window of row V1.
+     - ``random +seed=2`` passes on both configurations in both simulators
+       (release 1.4, row V1)
    * - L2
      - The ECO script found the credit tests only as ANDs reading the three
        low bits' nets directly. A repair buffer on one of those nets would
@@ -517,3 +519,97 @@ patched bench.
      - low
      - The integration notes give both releases' chains.
      - own scan shift check on the ECO
+
+
+Release 1.4 review
+------------------
+
+The plan of release 1.4 (plan, Test work of release 1.4) was reviewed
+before the bench and proof changes were made. Each row gives the case that
+broke the first plan and what covers the fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 35 22
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - V1
+     - A window built on a fixed 3 edges from a leave's acceptance to
+       LEAVE_AT_ZERO fails a correct design. A leave at zero that waits one
+       cycle behind a write to the same membership macro sets its bit at
+       4 edges, and if the clear takes effect on that edge the set wins and
+       the bit stays 1 where the bench expects 0.
+     - high
+     - The interface specification gives 3 to 4 edges from acceptance to the
+       bit and 8 to 10 from the clear taking effect to its OKAY. The bench's
+       window ends at the OKAY and starts 14 edges before it, and a set on
+       the clear's own edge is inside it. A join or leave accepted after the
+       OKAY must set the bit, and with nothing in the window the bit reads 0.
+     - ``random +seed=2`` in both simulators on both configurations; a sweep
+       in ``tables`` of joins and leaves at their limit, stalled and not,
+       over 22 offsets around the clear; cases ``leave_clear_ignored``,
+       ``leave_set_lost`` and ``leave_clear_wins``
+   * - V2
+     - A bound of no update of a descriptor accepted after the read's data
+       phase can't fail, because the read has left its queue before its
+       OKAY. Taken from the start of the data phase it fails a correct
+       design, since in back-to-back transfers the read reaches its queue 13
+       to 17 ns after its address phase and a descriptor accepted 3 ns after
+       it is queued ahead of it. A bound for each read alone also miscounts
+       an update that an earlier read took.
+     - high
+     - The specification gives at most 16 ``clk`` cycles from a counter
+       read's address phase to its queue entry. The read-and-clears of one
+       counter are bounded together, and the updates of a descriptor
+       accepted more than 8 cycles after a read's address phase are left out
+       of it. ``queue_order`` holds a read-and-clear behind older entries of
+       its macro while updates of its counter arrive, and the debug build
+       checks every merge against the younger entries of its row and that
+       the held read met such an update.
+     - every bench run (ORDER line); ``check-queue-bound`` (MERGE and READ
+       WAIT lines); cases ``merge_ahead_of_read``, which fails both checks,
+       and ``read_wait_late``
+   * - V3
+     - Mutant 27 (a queued read's flag dropped one cycle after the take) is
+       equivalent at the ports. The flag only gates the take of a new
+       request, the core asks a bank only in the take and accept cycles, in
+       which design and mutant hold the same flag, and the next request
+       waits for the read to issue.
+     - high
+     - The queue proof's step with the AHB-Lite core proves on every bank
+       that the request is high only in those two cycles and that a copy of
+       the flag built by the mutant's rule equals the design's whenever the
+       bank is asked. Mutant 27 stays a listed survivor with that proof.
+     - ``check-queue-proof``, read step, on every bank; case
+       ``queue_proof_flag_free``
+   * - V4
+     - A gate check inside the signed-off bench can't exist: that bench may
+       not reach inside the design and runs on flat netlists too. A rule of
+       no pulse while no register may load also fails correct coarse gates
+       (the age gate on any update or accept, fill gates on a merging
+       update, read-back gates open in and after reset).
+     - high
+     - An own check binds into the bench's debug build and compares every
+       one of the 392 gates' enables with a load condition restated from
+       the design's signals, in every cycle of the twelve runs, and requires
+       each gate seen open and shut. Mutants 102, 107 and 108 stay
+       survivors in sign-off's count.
+     - ``check-gated-clocks`` in ``make signoff`` and CI; cases
+       ``gate_table_read_idle`` (102), ``gate_chunk_read_on_write`` (107),
+       ``gate_staging_undispatched`` (108), ``gate_unchecked`` and
+       ``gate_one_run``
+   * - V5
+     - The proof's joint step took 125, 371 and 487 s against its 600 s
+       limit, and eight banks side by side with their own solvers could put
+       64 solver processes on 15 cores and time the step out.
+     - medium
+     - Every bank is proved on its own harness. The joint step is split in
+       two, each proving its facts while assuming all of them in the cycle
+       before, and a scheduler keeps the solver processes within
+       ``THREADS``. Each step is timed as ``make signoff`` runs it.
+     - ``check-queue-proof`` at ``THREADS=8`` on both configurations, three
+       runs each and the sign-off run (run record r19)
