@@ -84,6 +84,14 @@ module mra_queue_proof
 
   assign rst = ~reset_seen | core_reset;
 
+  // elaborated bank
+  // The run names its bank twice, so that a BANK left at its default stops the elaboration.
+`ifdef PROOF_BANK
+  if (BANK != `PROOF_BANK) begin : bank_check
+    $error("harness elaborated for bank %0d, the run is for bank %0d", BANK, `PROOF_BANK);
+  end
+`endif
+
   // walker issue stage
   logic [COPIES_PER_CHUNK-1:0]                   lane_valid;
   logic [COPIES_PER_CHUNK-1:0][INDEX_BITS-1:0]   lane_index;
