@@ -126,6 +126,8 @@ def write_job(path, tasks, rtl, credits, args):
         defines = ([f"-D PROVE_{group}" for group in proved] + [f"-D ASSUME_{group}" for group in assumed]
                    + (["-D READS_FROM_CORE"] if harness in ("core", "free_request") else [])
                    + (["-D FREE_BANK_REQUEST"] if harness == "free_request" else []))
+        # PROOF_BANK lets the harness stop its elaboration if -G did not set BANK
+        defines.append(f"-D PROOF_BANK={bank}")
         parameters = f"-G BANK={bank} -G CREDITS={credits} -G DEMAND_BOUND={args.demand} -G LANE_BOUND={args.lane}"
         lines.append(f"{name}: read_slang {' '.join(defines)} {parameters} "
                      + " ".join(source.name for source in sources(rtl)) + " --top mra_queue_proof")
@@ -167,6 +169,13 @@ def solver_processes(root_pid):
     return count
 
 
+# Make's jobserver settings are kept from sby, so that its own -j governs its solvers.
+SOLVER_ENV = {name: value for name, value in os.environ.items() if name not in ("MAKEFLAGS", "MFLAGS", "MAKELEVEL")}
+
+# target for the worst time of a step
+STEP_TARGET = 200
+
+
 def run_tasks(out, job_name, tasks, rtl, credits, args):
     """Run the tasks within args.jobs solver processes at any time, and return each task's seconds.
 
@@ -195,7 +204,7 @@ def run_tasks(out, job_name, tasks, rtl, credits, args):
                 log = open(out / f"{job_name}_{name}.out", "w")
                 # A folder of its own keeps each run's status database apart from the others.
                 process = subprocess.Popen(["sby", "-f", "-d", f"{job_name}_{name}", "-j", str(cost), job.name, name],
-                                           cwd=out, stdout=log, stderr=subprocess.STDOUT)
+                                           cwd=out, stdout=log, stderr=subprocess.STDOUT, env=SOLVER_ENV)
                 running[name] = (process, cost, time.monotonic(), log)
             time.sleep(1)
             peak_solvers = max(peak_solvers, solver_processes(os.getpid()))
@@ -246,6 +255,22 @@ def describe(found):
     return ", ".join(f"{name} {found[name]}".strip() for name in names)
 
 
+def step_times(seconds, peak_solvers, args):
+    """Each step's worst time over its banks against the target, and failures for the solver peak."""
+    worst = {}
+    for name, value in seconds.items():
+        step, bank = name.rsplit("_bank", 1)
+        if value >= worst.get(step, (-1, ""))[0]:
+            worst[step] = (value, bank)
+    for step, (value, bank) in sorted(worst.items(), key=lambda item: -item[1][0]):
+        verdict = f"OVER THE {STEP_TARGET} S TARGET" if value > STEP_TARGET else "within target"
+        print(f"step time {step}: worst {value:.0f} s (bank {bank}) of {STEP_TARGET} s, {verdict}")
+    print(f"at most {peak_solvers} solver processes in flight with {args.jobs} jobs")
+    if peak_solvers > args.jobs:
+        return [f"{peak_solvers} solver processes in flight, more than {args.jobs} jobs"]
+    return []
+
+
 def report_steps(out, job_name, tasks, seconds):
     results = {}
     for step, bank in tasks:
@@ -283,10 +308,8 @@ def prove(args, rtl, credits, source):
         # A bad case must show its breach on every bank that did not prove, not only fail.
         if len(traces) == len(breached):
             print(f"QUEUE PROOF BREACH: {'; '.join(traces)}")
-    longest = max(seconds, key=seconds.get)
+    failures += step_times(seconds, peak_solvers, args)
     elapsed = time.monotonic() - start
-    print(f"longest step {longest} in {seconds[longest]:.0f} s, at most {peak_solvers} solver processes "
-          f"in flight with {args.jobs} jobs")
     banks = ", ".join(str(bank) for bank in args.banks)
     if failures:
         print(f"QUEUE PROOF FAIL: {'; '.join(failures)}, with {credits} credits ({source}), "
@@ -314,13 +337,23 @@ def free_request(args, rtl, credits):
     tasks = [(FREE_REQUEST, bank) for bank in args.banks]
     seconds, peak_solvers = run_tasks(args.out, "queue_flag", tasks, rtl, credits, args)
     results = report_steps(args.out, "queue_flag", tasks, seconds)
-    failures = [f"bank {bank} {status} ({describe(found)})" for (name, bank), (status, found) in results.items()
-                if status == "FAIL" and "trace" in found]
-    if len(failures) == len(tasks):
+    parted = [f"bank {bank} short_agrees {found['short_agrees']}, trace {found['trace']}"
+              for (name, bank), (status, found) in results.items()
+              if status == "FAIL" and "trace" in found and found.get("short_agrees", "").startswith("at clock edge")]
+    failures = step_times(seconds, peak_solvers, args)
+    if len(parted) == len(tasks) and not failures:
+        # the line that the bad case expects, so that no other failure satisfies it
+        print(f"QUEUE PROOF FLAG PARTS: {'; '.join(parted)}")
+        print("QUEUE PROOF FAIL: flag group with a free bank request")
+        sys.exit(1)
+    kept = [bank for (name, bank), (status, found) in results.items() if status == "PASS"]
+    failures += [f"bank {bank} {status}" + (f" ({describe(found)})" if found else "")
+                 for (name, bank), (status, found) in results.items()
+                 if status != "PASS" and not (status == "FAIL" and "short_agrees" in found)]
+    if failures:
         print(f"QUEUE PROOF FAIL: flag group with a free bank request: {'; '.join(failures)}")
         sys.exit(1)
-    print(f"QUEUE PROOF PASS: flag group with a free bank request kept on banks "
-          f"{', '.join(str(bank) for (name, bank), result in results.items() if result[0] != 'FAIL')}")
+    print(f"QUEUE PROOF PASS: flag group with a free bank request kept on banks {', '.join(map(str, kept))}")
 
 
 def slot_report(out, bank):
