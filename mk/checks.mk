@@ -209,7 +209,7 @@ check-sim-cases: $(CELL_MODELS)
 	  --expect-fail 'QUEUE PROOF BREACH' -- $(call queue_proof,$(QUEUE_PROOF_DEMAND),$(LANE_LOW),$(CASES_DIR)/queue_proof_lane_low)
 	@echo "proof case queue_proof_flag_free: a bank request beside the core's, on which mutant 27's flag parts from the design's"
 	@$(RUN_CHECK) --name check-queue-proof --log $(CASES_DIR)/queue_proof_flag_free/proof.log --pass 'QUEUE PROOF PASS' \
-	  --expect-fail 'QUEUE PROOF FAIL' -- $(call queue_flag_case,$(CASES_DIR)/queue_proof_flag_free)
+	  --expect-fail 'QUEUE PROOF FLAG PARTS' -- $(call queue_flag_case,$(CASES_DIR)/queue_proof_flag_free)
 	@$(call patched_rtl,gate_table_read_idle)
 	@echo "rtl case gate_table_read_idle: mutant 102, the group table's read-back gate open in every cycle without a write"
 	@$(RUN_CHECK) --name check-gated-clocks --log $(CASES_DIR)/gate_table_read_idle/bench.log --pass 'GATES ' --expect-fail 'GATE FAIL: ' \
