@@ -91,7 +91,8 @@ check-queue-bound: $(CELL_MODELS)
 
 # every clock gate's enable against its load condition, in every cycle of every run of the bench with the
 # gate check bound in, and every gate of the design seen open and shut over the runs
-# The bench's own verdict is left to its own checks, so a run passes here on its gate summary.
+# A run counts only if the bench passed it as well, because a run that the bench failed or cut short
+# covers less than its share.
 GATES_DIR := $(CHECKS_DIR)/gated_clocks
 # With release 1.2's credits no run holds more than 7 entries in a bank queue, whose slots are taken from
 # both ends, so none opens the gates of queue slot 7. They are listed, and every run must show them shut.
@@ -226,6 +227,14 @@ check-sim-cases: $(CELL_MODELS)
 	@echo "rtl case gate_unchecked: a clock gate added to the descriptor input, with no load condition in the check"
 	@$(RUN_CHECK) --name check-gated-clocks --log $(CASES_DIR)/gate_unchecked/bench.log --pass 'GATES ' \
 	  --expect-fail 'GATE FAIL, unpaired gates' -- $(call gated_clocks,$(call case_files,gate_unchecked),tests/cases/sim/gate_tables.f)
+	@mkdir -p $(CASES_DIR)/gate_bench_fail
+	@echo "rtl case gate_bench_fail: leave_clear_wins's copy, which fails the bench but leaves every gate matched"
+	@$(RUN_CHECK) --name check-gated-clocks --log $(CASES_DIR)/gate_bench_fail/tables.log --pass 'GATES ' --quiet \
+	  -- $(call gated_clocks,$(call case_files,leave_clear_wins),tests/cases/sim/gate_tables.f)
+	@$(RUN_CHECK) --name check-gated-clocks --log $(CASES_DIR)/gate_bench_fail/gates.log --pass 'GATES PASS' \
+	  --expect-fail 'no BENCH PASS from the bench (BENCH FAIL' \
+	  -- python3 scripts/sim/gate_runs.py $(foreach name,$(GATES_NEVER_OPEN),--never-open '$(name)') \
+	  --logs $(CASES_DIR)/gate_bench_fail/tables.log
 	@mkdir -p $(CASES_DIR)/gate_one_run
 	@echo "bench case gate_one_run: the tables run alone, which leaves gates that other runs open shut"
 	@$(RUN_CHECK) --name check-gated-clocks --log $(CASES_DIR)/gate_one_run/tables.log --pass 'GATES ' --quiet \
@@ -236,7 +245,7 @@ check-sim-cases: $(CELL_MODELS)
 	@echo "check-sim-cases: CASES PASS: scan_enable_open, chain_open, cmpl_valid_no_reset, lanes_relay_stages, leave_clear_ignored, \
 	leave_set_lost, leave_clear_wins, merge_ahead_of_read (twice), queue_bound_six, read_wait_late, slot_ages_phase_one, queue_target_seven_stuck, \
 	queue_proof_demand_low, queue_proof_lane_low, queue_proof_flag_free, gate_table_read_idle, \
-	gate_chunk_read_on_write, gate_staging_undispatched, gate_unchecked and gate_one_run each failed its check"
+	gate_chunk_read_on_write, gate_staging_undispatched, gate_unchecked, gate_bench_fail and gate_one_run each failed its check"
 
 clean-checks:
 	rm -rf $(CHECKS_DIR)

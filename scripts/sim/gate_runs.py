@@ -1,4 +1,5 @@
-"""Join the clock gate reports of the bench runs: every gate must be checked in every run and seen open and shut."""
+"""Join the clock gate reports of the bench runs: every run must pass the bench, and every gate must be checked in
+every run and seen open and shut."""
 
 import argparse
 import pathlib
@@ -13,7 +14,10 @@ SUMMARY = re.compile(r"^GATES (\d+) clock gates in the design, (\d+) checked ove
 def read_run(log):
     gates = {}
     summary = None
+    verdicts = []
     for line in log.read_text(errors="replace").splitlines():
+        if line.startswith("BENCH "):
+            verdicts.append(line.strip())
         match = GATE.match(line)
         if match:
             name = match.group(1).split("u_gate_check.", 1)[-1]
@@ -26,7 +30,7 @@ def read_run(log):
                 sys.exit(f"{log}: summary line not understood: {line}")
     if summary is None:
         sys.exit(f"{log}: no gate summary")
-    return gates, [int(value) for value in summary.groups()]
+    return gates, [int(value) for value in summary.groups()], verdicts
 
 
 def main():
@@ -43,7 +47,11 @@ def main():
     failures = []
     names = None
     for log in args.logs:
-        gates, (design, checked, clk, hclk, unknown, mismatches) = read_run(log)
+        gates, (design, checked, clk, hclk, unknown, mismatches), verdicts = read_run(log)
+
+        # A run that the bench failed or cut short (an error limit, the watchdog) saw less than its share.
+        if verdicts != ["BENCH PASS"]:
+            failures.append(f"{log.stem}: no BENCH PASS from the bench ({'; '.join(verdicts) or 'no verdict'})")
         if design == 0 or design != checked or len(gates) != design:
             failures.append(f"{log.stem}: {design} gates in the design, {checked} checked, {len(gates)} reported")
         if mismatches:
@@ -87,6 +95,7 @@ def main():
     opened = "each seen open and shut" if not listed_count else \
         f"each seen shut and all but {listed_count} listed ones seen open"
     print(f"GATES PASS: {len(totals)} clock gates matched their load conditions in every cycle of {len(args.logs)} runs "
+          f"that the bench passed "
           f"({clk_cycles} clk and {hclk_cycles} hclk cycles), {opened}, no enable unknown")
 
 
