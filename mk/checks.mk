@@ -29,6 +29,8 @@ reset_x_netlist = $(call sim_gates_command,reset_x_tb,$(1) tests/sim/reset_x_tb.
 latency = $(call sim_command,latency_tb,$(1) tests/sim/latency_tb.sv,$(SIM_LIBRARIES))
 queue_bound = $(call sim_command,$(BENCH_TOP),+define+QUEUE_PROBE $(DESIGN_FILES) $(BENCH_SOURCES),$(SIM_LIBRARIES),$(1))
 gated_clocks = $(call sim_command,$(BENCH_TOP),$(1) $(BENCH_SOURCES) tests/sim/gate_check.sv,$(SIM_LIBRARIES),$(2))
+# the gate check's first known miss of the gate at path $(1) under the design, open where it should be shut
+gate_miss = clock gate iocaste_mra_tb.u_gate_check.$(1): enable 1 and test enable 0, where its load condition gives 0 and 0
 # the bench on design files $(2), built with defines $(1), with plusarg file $(3)
 bench_on = $(call sim_command,$(BENCH_TOP),$(1) $(2) $(BENCH_SOURCES),$(SIM_LIBRARIES),$(3))
 
@@ -213,16 +215,19 @@ check-sim-cases: $(CELL_MODELS)
 	  --expect-fail 'QUEUE PROOF FAIL' -- $(call queue_flag_case,$(CASES_DIR)/queue_proof_flag_free)
 	@$(call patched_rtl,gate_table_read_idle)
 	@echo "rtl case gate_table_read_idle: mutant 102, the group table's read-back gate open in every cycle without a write"
-	@$(RUN_CHECK) --name check-gated-clocks --log $(CASES_DIR)/gate_table_read_idle/bench.log --pass 'GATES ' --expect-fail 'GATE FAIL: ' \
+	@$(RUN_CHECK) --name check-gated-clocks --log $(CASES_DIR)/gate_table_read_idle/bench.log --pass 'GATES ' \
+	  --expect-fail '$(call gate_miss,u_group_table.u_ahb_read_gate)' \
 	  -- $(call gated_clocks,$(call case_files,gate_table_read_idle),tests/cases/sim/gate_tables.f)
 	@$(call patched_rtl,gate_chunk_read_on_write)
 	@echo "rtl case gate_chunk_read_on_write: mutant 107, the walker's chunk read-back gates also open on a chunk write"
 	@$(RUN_CHECK) --name check-gated-clocks --log $(CASES_DIR)/gate_chunk_read_on_write/bench.log --pass 'GATES ' \
-	  --expect-fail 'GATE FAIL: ' -- $(call gated_clocks,$(call case_files,gate_chunk_read_on_write),tests/cases/sim/gate_tables.f)
+	  --expect-fail '$(call gate_miss,u_walker.rdata[0].u_rdata_gate)' \
+	  -- $(call gated_clocks,$(call case_files,gate_chunk_read_on_write),tests/cases/sim/gate_tables.f)
 	@$(call patched_rtl,gate_staging_undispatched)
 	@echo "rtl case gate_staging_undispatched: mutant 108, staging word 0's gate open while a chunk write of word 0 waits"
 	@$(RUN_CHECK) --name check-gated-clocks --log $(CASES_DIR)/gate_staging_undispatched/bench.log --pass 'GATES ' \
-	  --expect-fail 'GATE FAIL: ' -- $(call gated_clocks,$(call case_files,gate_staging_undispatched),tests/cases/sim/gate_tables.f)
+	  --expect-fail '$(call gate_miss,u_ahb.u_core.staging_word[0].u_staging_gate)' \
+	  -- $(call gated_clocks,$(call case_files,gate_staging_undispatched),tests/cases/sim/gate_tables.f)
 	@$(call patched_rtl,gate_unchecked)
 	@echo "rtl case gate_unchecked: a clock gate added to the descriptor input, with no load condition in the check"
 	@$(RUN_CHECK) --name check-gated-clocks --log $(CASES_DIR)/gate_unchecked/bench.log --pass 'GATES ' \

@@ -14,6 +14,8 @@ module mra_gate_watch (
   longint shut_cycles = 0;
   longint unknown_cycles = 0;
   int misses = 0;
+  int known_misses = 0;
+  bit known;
 
   initial begin
     iocaste_mra_tb.u_gate_check.gates++;
@@ -23,13 +25,16 @@ module mra_gate_watch (
   always @(posedge clock) begin
     if (on) begin
       if (enable !== expected || test_enable !== scan_en) begin
-        if (misses == 0) begin
+        // The first miss in known values is also reported, since an unknown one during reset often comes first.
+        known = !$isunknown({enable, test_enable, expected});
+        if (misses == 0 || (known && known_misses == 0)) begin
           iocaste_mra_tb.error($sformatf("clock gate %m: enable %b and test enable %b, where its load condition gives %b and %b",
                                          enable, test_enable, expected, scan_en));
         end
         misses++;
         iocaste_mra_tb.u_gate_check.mismatches++;
-        if (!$isunknown({enable, test_enable, expected})) begin
+        if (known) begin
+          known_misses++;
           iocaste_mra_tb.u_gate_check.known_mismatches++;
         end
       end
