@@ -228,6 +228,11 @@ check-sim-cases: $(CELL_MODELS)
 	@$(RUN_CHECK) --name check-gated-clocks --log $(CASES_DIR)/gate_staging_undispatched/bench.log --pass 'GATES ' \
 	  --expect-fail '$(call gate_miss,u_ahb.u_core.staging_word[0].u_staging_gate)' \
 	  -- $(call gated_clocks,$(call case_files,gate_staging_undispatched),tests/cases/sim/gate_tables.f)
+	@$(call patched_rtl,gate_counter_write_on_issue)
+	@echo "rtl case gate_counter_write_on_issue: the counter macros' write gates also open on an issue"
+	@$(RUN_CHECK) --name check-gated-clocks --log $(CASES_DIR)/gate_counter_write_on_issue/bench.log --pass 'GATES ' \
+	  --expect-fail '$(call gate_miss,bank[3].u_bank.u_pipe_1.u_sram.u_write_gate)' \
+	  -- $(call gated_clocks,$(call case_files,gate_counter_write_on_issue),tests/cases/sim/gate_tables.f)
 	@$(call patched_rtl,gate_unchecked)
 	@echo "rtl case gate_unchecked: a clock gate added to the descriptor input, with no load condition in the check"
 	@$(RUN_CHECK) --name check-gated-clocks --log $(CASES_DIR)/gate_unchecked/bench.log --pass 'GATES ' \
@@ -250,7 +255,8 @@ check-sim-cases: $(CELL_MODELS)
 	@echo "check-sim-cases: CASES PASS: scan_enable_open, chain_open, cmpl_valid_no_reset, lanes_relay_stages, leave_clear_ignored, \
 	leave_set_lost, leave_clear_wins, merge_ahead_of_read (twice), queue_bound_six, read_wait_late, slot_ages_phase_one, queue_target_seven_stuck, \
 	queue_proof_demand_low, queue_proof_lane_low, queue_proof_flag_free, gate_table_read_idle, \
-	gate_chunk_read_on_write, gate_staging_undispatched, gate_unchecked, gate_bench_fail and gate_one_run each failed its check"
+	gate_chunk_read_on_write, gate_staging_undispatched, gate_counter_write_on_issue, gate_unchecked, gate_bench_fail and \
+	gate_one_run each failed its check"
 
 clean-checks:
 	rm -rf $(CHECKS_DIR)

@@ -73,7 +73,9 @@ endmodule
 // Every clock gate of the design, in its hierarchy
 // Each enable is written again from the registers, ports and named results that its unit feeds it with,
 // with the same operators, so that unknown bits also agree. Wires that exist only for a gate (a load
-// condition) are written out in full. A macro's gate follows the macro's chip enable.
+// condition) are written out in full. Where a gate's enable is itself such a signal, it is written from
+// the unit that drives it, or from a register of our own one edge behind, so that no enable is compared
+// with its own net. A macro's gate follows the macro's chip enable.
 module mra_gate_check
   import mra_pkg::*;
 (
@@ -203,11 +205,15 @@ module mra_gate_check
 
   // walker
   if (1) begin : u_walker
+    logic allocate_slot;
+
+    assign allocate_slot = `GATE_DUT.u_walker.walk_start & ~(`GATE_DUT.u_walker.head_read & `GATE_DUT.u_walker.entry_single);
+
     for (genvar s = 0; s < 4; s++) begin : slot
       logic allocate_here;
       logic land_here;
 
-      assign allocate_here = `GATE_DUT.u_walker.allocate_slot & `GATE_DUT.u_walker.allocate[s];
+      assign allocate_here = allocate_slot & `GATE_DUT.u_walker.allocate[s];
       assign land_here = `GATE_DUT.u_walker.inflight_valid & (`GATE_DUT.u_walker.inflight_slot == 2'(s));
 
       mra_gate_watch u_chunk_gate (
@@ -229,7 +235,7 @@ module mra_gate_check
       .clock (clk), .on (checks_on), .scan_en (scan_en),
       .enable      (`GATE_DUT.u_walker.u_allocation_gate.enable),
       .test_enable (`GATE_DUT.u_walker.u_allocation_gate.test_enable),
-      .expected    (`GATE_DUT.u_walker.allocate_slot)
+      .expected    (allocate_slot)
     );
 
     for (genvar h = 0; h < 2; h++) begin : rdata
@@ -413,18 +419,27 @@ module mra_gate_check
 
       // read-modify-write pipelines and their counter macros
       if (1) begin : u_pipe_0
+        logic issue;
+        logic issued_q;
+
+        assign issue = |`GATE_DUT.bank[b].u_bank.u_queue.candidate[0];
+
+        always @(posedge clk) begin
+          issued_q <= `GATE_DUT.bank[b].u_bank.rst ? 1'b0 : issue;
+        end
+
         mra_gate_watch u_issue_gate (
           .clock (clk), .on (checks_on), .scan_en (scan_en),
           .enable      (`GATE_DUT.bank[b].u_bank.u_pipe_0.u_issue_gate.enable),
           .test_enable (`GATE_DUT.bank[b].u_bank.u_pipe_0.u_issue_gate.test_enable),
-          .expected    (`GATE_DUT.bank[b].u_bank.u_pipe_0.issue_valid)
+          .expected    (issue)
         );
 
         mra_gate_watch u_data_gate (
           .clock (clk), .on (checks_on), .scan_en (scan_en),
           .enable      (`GATE_DUT.bank[b].u_bank.u_pipe_0.u_data_gate.enable),
           .test_enable (`GATE_DUT.bank[b].u_bank.u_pipe_0.u_data_gate.test_enable),
-          .expected    (`GATE_DUT.bank[b].u_bank.u_pipe_0.issue_valid | `GATE_DUT.bank[b].u_bank.u_pipe_0.write_valid_q)
+          .expected    (issue | issued_q)
         );
 
         if (1) begin : u_sram
@@ -432,31 +447,40 @@ module mra_gate_check
             .clock (clk), .on (checks_on), .scan_en (scan_en),
             .enable      (`GATE_DUT.bank[b].u_bank.u_pipe_0.u_sram.u_read_gate.enable),
             .test_enable (`GATE_DUT.bank[b].u_bank.u_pipe_0.u_sram.u_read_gate.test_enable),
-            .expected    (`GATE_DUT.bank[b].u_bank.u_pipe_0.u_sram.u_macro.ren_in)
+            .expected    (issue)
           );
 
           mra_gate_watch u_write_gate (
             .clock (clk), .on (checks_on), .scan_en (scan_en),
             .enable      (`GATE_DUT.bank[b].u_bank.u_pipe_0.u_sram.u_write_gate.enable),
             .test_enable (`GATE_DUT.bank[b].u_bank.u_pipe_0.u_sram.u_write_gate.test_enable),
-            .expected    (`GATE_DUT.bank[b].u_bank.u_pipe_0.u_sram.u_macro.wen_in)
+            .expected    (issued_q)
           );
         end
       end
 
       if (1) begin : u_pipe_1
+        logic issue;
+        logic issued_q;
+
+        assign issue = |`GATE_DUT.bank[b].u_bank.u_queue.candidate[1];
+
+        always @(posedge clk) begin
+          issued_q <= `GATE_DUT.bank[b].u_bank.rst ? 1'b0 : issue;
+        end
+
         mra_gate_watch u_issue_gate (
           .clock (clk), .on (checks_on), .scan_en (scan_en),
           .enable      (`GATE_DUT.bank[b].u_bank.u_pipe_1.u_issue_gate.enable),
           .test_enable (`GATE_DUT.bank[b].u_bank.u_pipe_1.u_issue_gate.test_enable),
-          .expected    (`GATE_DUT.bank[b].u_bank.u_pipe_1.issue_valid)
+          .expected    (issue)
         );
 
         mra_gate_watch u_data_gate (
           .clock (clk), .on (checks_on), .scan_en (scan_en),
           .enable      (`GATE_DUT.bank[b].u_bank.u_pipe_1.u_data_gate.enable),
           .test_enable (`GATE_DUT.bank[b].u_bank.u_pipe_1.u_data_gate.test_enable),
-          .expected    (`GATE_DUT.bank[b].u_bank.u_pipe_1.issue_valid | `GATE_DUT.bank[b].u_bank.u_pipe_1.write_valid_q)
+          .expected    (issue | issued_q)
         );
 
         if (1) begin : u_sram
@@ -464,14 +488,14 @@ module mra_gate_check
             .clock (clk), .on (checks_on), .scan_en (scan_en),
             .enable      (`GATE_DUT.bank[b].u_bank.u_pipe_1.u_sram.u_read_gate.enable),
             .test_enable (`GATE_DUT.bank[b].u_bank.u_pipe_1.u_sram.u_read_gate.test_enable),
-            .expected    (`GATE_DUT.bank[b].u_bank.u_pipe_1.u_sram.u_macro.ren_in)
+            .expected    (issue)
           );
 
           mra_gate_watch u_write_gate (
             .clock (clk), .on (checks_on), .scan_en (scan_en),
             .enable      (`GATE_DUT.bank[b].u_bank.u_pipe_1.u_sram.u_write_gate.enable),
             .test_enable (`GATE_DUT.bank[b].u_bank.u_pipe_1.u_sram.u_write_gate.test_enable),
-            .expected    (`GATE_DUT.bank[b].u_bank.u_pipe_1.u_sram.u_macro.wen_in)
+            .expected    (issued_q)
           );
         end
       end
@@ -493,6 +517,14 @@ module mra_gate_check
     logic load;
     logic store_empty;
     logic store_write;
+    logic completed_q;
+
+    always @(posedge clk) begin
+      completed_q <= `GATE_DUT.u_walker.u_order.rst ? 1'b0
+                     : (`GATE_DUT.u_walker.u_order.filled != '0)
+                       & `GATE_DUT.u_walker.u_order.entry_done[`GATE_DUT.u_walker.u_order.head]
+                       & (`GATE_DUT.u_walker.u_order.credits != '0);
+    end
 
     assign load = ~`GATE_DUT.u_cmpl_out.cmpl_valid | (`GATE_DUT.u_cmpl_out.cmpl_valid & `GATE_DUT.u_cmpl_out.cmpl_ready);
     assign store_empty = `GATE_DUT.u_cmpl_out.stored == '0;
@@ -502,7 +534,7 @@ module mra_gate_check
       .clock (clk), .on (checks_on), .scan_en (scan_en),
       .enable      (`GATE_DUT.u_cmpl_out.u_middle_gate.enable),
       .test_enable (`GATE_DUT.u_cmpl_out.u_middle_gate.test_enable),
-      .expected    (`GATE_DUT.u_cmpl_out.in_valid)
+      .expected    (completed_q)
     );
 
     for (genvar e = 0; e < CMPL_FIFO_DEPTH - 1; e++) begin : entry
@@ -528,6 +560,7 @@ module mra_gate_check
     logic ahb_accept;
     logic advance;
     logic write_writes;
+    logic advanced_q;
 
     assign stream_update = `GATE_DUT.u_membership.memb_valid & `GATE_DUT.u_membership.memb_ready
                            & (`GATE_DUT.u_membership.memb_data[16] ^ `GATE_DUT.u_membership.memb_data[17]);
@@ -535,6 +568,10 @@ module mra_gate_check
                         & ~stream_update;
     assign advance = `GATE_DUT.u_membership.issue_valid & ~`GATE_DUT.u_membership.stall;
     assign write_writes = `GATE_DUT.u_membership.write_valid & (`GATE_DUT.u_membership.write_kind != 2'b10);
+
+    always @(posedge clk) begin
+      advanced_q <= `GATE_DUT.u_membership.rst ? 1'b0 : advance;
+    end
 
     mra_gate_watch u_issue_gate (
       .clock (clk), .on (checks_on), .scan_en (scan_en),
@@ -554,7 +591,7 @@ module mra_gate_check
       .clock (clk), .on (checks_on), .scan_en (scan_en),
       .enable      (`GATE_DUT.u_membership.u_last_word_gate.enable),
       .test_enable (`GATE_DUT.u_membership.u_last_word_gate.test_enable),
-      .expected    (`GATE_DUT.u_membership.write_valid)
+      .expected    (advanced_q)
     );
 
     for (genvar m = 0; m < 2; m++) begin : macro
@@ -574,6 +611,12 @@ module mra_gate_check
   if (1) begin : u_ahb
     // core, on clk
     if (1) begin : u_core
+      logic [BANKS-1:0] bank_read;
+
+      for (genvar b = 0; b < BANKS; b++) begin : bank
+        assign bank_read[b] = `GATE_DUT.bank[b].u_bank.ctr_rvalid_q;
+      end
+
       mra_gate_watch u_operation_gate (
         .clock (clk), .on (checks_on), .scan_en (scan_en),
         .enable      (`GATE_DUT.u_ahb.u_core.u_operation_gate.enable),
@@ -596,7 +639,7 @@ module mra_gate_check
         .clock (clk), .on (checks_on), .scan_en (scan_en),
         .enable      (`GATE_DUT.u_ahb.u_core.u_snapshot_gate.enable),
         .test_enable (`GATE_DUT.u_ahb.u_core.u_snapshot_gate.test_enable),
-        .expected    (|`GATE_DUT.u_ahb.u_core.ctr_rvalid)
+        .expected    (|bank_read)
       );
 
       mra_gate_watch u_response_gate (
