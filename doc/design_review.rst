@@ -596,12 +596,13 @@ broke the first plan and what covers the fix.
      - An own check binds into the bench's debug build and compares every
        one of the 392 gates' enables with a load condition restated from
        the design's signals, in every cycle of the twelve runs, and requires
-       each gate seen open and shut. Mutants 102, 107 and 108 stay
-       survivors in sign-off's count.
+       each gate seen open and shut. A run counts only if the bench passes
+       it too. Each mutant case expects a miss of its own gate. Mutants 102,
+       107 and 108 stay survivors in sign-off's count.
      - ``check-gated-clocks`` in ``make signoff`` and CI; cases
        ``gate_table_read_idle`` (102), ``gate_chunk_read_on_write`` (107),
-       ``gate_staging_undispatched`` (108), ``gate_unchecked`` and
-       ``gate_one_run``
+       ``gate_staging_undispatched`` (108), ``gate_counter_write_on_issue``,
+       ``gate_unchecked``, ``gate_bench_fail`` and ``gate_one_run``
    * - V5
      - The proof's joint step took 125, 371 and 487 s against its 600 s
        limit, and eight banks side by side with their own solvers could put
