@@ -29,6 +29,8 @@ reset_x_netlist = $(call sim_gates_command,reset_x_tb,$(1) tests/sim/reset_x_tb.
 latency = $(call sim_command,latency_tb,$(1) tests/sim/latency_tb.sv,$(SIM_LIBRARIES))
 queue_bound = $(call sim_command,$(BENCH_TOP),+define+QUEUE_PROBE $(DESIGN_FILES) $(BENCH_SOURCES),$(SIM_LIBRARIES),$(1))
 gated_clocks = $(call sim_command,$(BENCH_TOP),$(1) $(BENCH_SOURCES) tests/sim/gate_check.sv,$(SIM_LIBRARIES),$(2))
+# the gate check's first known miss of the gate at path $(1) under the design, open where it should be shut
+gate_miss = clock gate iocaste_mra_tb.u_gate_check.$(1): enable 1 and test enable 0, where its load condition gives 0 and 0
 # the bench on design files $(2), built with defines $(1), with plusarg file $(3)
 bench_on = $(call sim_command,$(BENCH_TOP),$(1) $(2) $(BENCH_SOURCES),$(SIM_LIBRARIES),$(3))
 
@@ -91,7 +93,8 @@ check-queue-bound: $(CELL_MODELS)
 
 # every clock gate's enable against its load condition, in every cycle of every run of the bench with the
 # gate check bound in, and every gate of the design seen open and shut over the runs
-# The bench's own verdict is left to its own checks, so a run passes here on its gate summary.
+# A run counts only if the bench passed it as well, because a run that the bench failed or cut short
+# covers less than its share.
 GATES_DIR := $(CHECKS_DIR)/gated_clocks
 # With release 1.2's credits no run holds more than 7 entries in a bank queue, whose slots are taken from
 # both ends, so none opens the gates of queue slot 7. They are listed, and every run must show them shut.
@@ -212,20 +215,36 @@ check-sim-cases: $(CELL_MODELS)
 	  --expect-fail 'QUEUE PROOF FLAG PARTS' -- $(call queue_flag_case,$(CASES_DIR)/queue_proof_flag_free)
 	@$(call patched_rtl,gate_table_read_idle)
 	@echo "rtl case gate_table_read_idle: mutant 102, the group table's read-back gate open in every cycle without a write"
-	@$(RUN_CHECK) --name check-gated-clocks --log $(CASES_DIR)/gate_table_read_idle/bench.log --pass 'GATES ' --expect-fail 'GATE FAIL: ' \
+	@$(RUN_CHECK) --name check-gated-clocks --log $(CASES_DIR)/gate_table_read_idle/bench.log --pass 'GATES ' \
+	  --expect-fail '$(call gate_miss,u_group_table.u_ahb_read_gate)' \
 	  -- $(call gated_clocks,$(call case_files,gate_table_read_idle),tests/cases/sim/gate_tables.f)
 	@$(call patched_rtl,gate_chunk_read_on_write)
 	@echo "rtl case gate_chunk_read_on_write: mutant 107, the walker's chunk read-back gates also open on a chunk write"
 	@$(RUN_CHECK) --name check-gated-clocks --log $(CASES_DIR)/gate_chunk_read_on_write/bench.log --pass 'GATES ' \
-	  --expect-fail 'GATE FAIL: ' -- $(call gated_clocks,$(call case_files,gate_chunk_read_on_write),tests/cases/sim/gate_tables.f)
+	  --expect-fail '$(call gate_miss,u_walker.rdata[0].u_rdata_gate)' \
+	  -- $(call gated_clocks,$(call case_files,gate_chunk_read_on_write),tests/cases/sim/gate_tables.f)
 	@$(call patched_rtl,gate_staging_undispatched)
 	@echo "rtl case gate_staging_undispatched: mutant 108, staging word 0's gate open while a chunk write of word 0 waits"
 	@$(RUN_CHECK) --name check-gated-clocks --log $(CASES_DIR)/gate_staging_undispatched/bench.log --pass 'GATES ' \
-	  --expect-fail 'GATE FAIL: ' -- $(call gated_clocks,$(call case_files,gate_staging_undispatched),tests/cases/sim/gate_tables.f)
+	  --expect-fail '$(call gate_miss,u_ahb.u_core.staging_word[0].u_staging_gate)' \
+	  -- $(call gated_clocks,$(call case_files,gate_staging_undispatched),tests/cases/sim/gate_tables.f)
+	@$(call patched_rtl,gate_counter_write_on_issue)
+	@echo "rtl case gate_counter_write_on_issue: the counter macros' write gates also open on an issue"
+	@$(RUN_CHECK) --name check-gated-clocks --log $(CASES_DIR)/gate_counter_write_on_issue/bench.log --pass 'GATES ' \
+	  --expect-fail '$(call gate_miss,bank[3].u_bank.u_pipe_1.u_sram.u_write_gate)' \
+	  -- $(call gated_clocks,$(call case_files,gate_counter_write_on_issue),tests/cases/sim/gate_tables.f)
 	@$(call patched_rtl,gate_unchecked)
 	@echo "rtl case gate_unchecked: a clock gate added to the descriptor input, with no load condition in the check"
 	@$(RUN_CHECK) --name check-gated-clocks --log $(CASES_DIR)/gate_unchecked/bench.log --pass 'GATES ' \
 	  --expect-fail 'GATE FAIL, unpaired gates' -- $(call gated_clocks,$(call case_files,gate_unchecked),tests/cases/sim/gate_tables.f)
+	@mkdir -p $(CASES_DIR)/gate_bench_fail
+	@echo "rtl case gate_bench_fail: leave_clear_wins's copy, which fails the bench but leaves every gate matched"
+	@$(RUN_CHECK) --name check-gated-clocks --log $(CASES_DIR)/gate_bench_fail/tables.log --pass 'GATES ' --quiet \
+	  -- $(call gated_clocks,$(call case_files,leave_clear_wins),tests/cases/sim/gate_tables.f)
+	@$(RUN_CHECK) --name check-gated-clocks --log $(CASES_DIR)/gate_bench_fail/gates.log --pass 'GATES PASS' \
+	  --expect-fail 'no BENCH PASS from the bench (BENCH FAIL' \
+	  -- python3 scripts/sim/gate_runs.py $(foreach name,$(GATES_NEVER_OPEN),--never-open '$(name)') \
+	  --logs $(CASES_DIR)/gate_bench_fail/tables.log
 	@mkdir -p $(CASES_DIR)/gate_one_run
 	@echo "bench case gate_one_run: the tables run alone, which leaves gates that other runs open shut"
 	@$(RUN_CHECK) --name check-gated-clocks --log $(CASES_DIR)/gate_one_run/tables.log --pass 'GATES ' --quiet \
@@ -236,7 +255,8 @@ check-sim-cases: $(CELL_MODELS)
 	@echo "check-sim-cases: CASES PASS: scan_enable_open, chain_open, cmpl_valid_no_reset, lanes_relay_stages, leave_clear_ignored, \
 	leave_set_lost, leave_clear_wins, merge_ahead_of_read (twice), queue_bound_six, read_wait_late, slot_ages_phase_one, queue_target_seven_stuck, \
 	queue_proof_demand_low, queue_proof_lane_low, queue_proof_flag_free, gate_table_read_idle, \
-	gate_chunk_read_on_write, gate_staging_undispatched, gate_unchecked and gate_one_run each failed its check"
+	gate_chunk_read_on_write, gate_staging_undispatched, gate_counter_write_on_issue, gate_unchecked, gate_bench_fail and \
+	gate_one_run each failed its check"
 
 clean-checks:
 	rm -rf $(CHECKS_DIR)
