@@ -323,7 +323,7 @@ the read.
      - a leave found its count at 0
 
 JOIN_SATURATED and LEAVE_AT_ZERO change at ``clk`` edges. A join at 255 or a
-leave at 0 sets its bit a fixed number of edges after it is accepted, and a
+leave at 0 sets its bit 3 or 4 edges after it is accepted (see the table), and a
 STATUS write clears the bits at the edge where the core carries it out, before
 its OKAY. If a set and a clear come at the same edge, the bit is set.
 
