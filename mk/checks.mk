@@ -60,6 +60,9 @@ check-latency: $(CELL_MODELS)
 QUEUE_DIR := $(CHECKS_DIR)/queue_bound
 # With QUEUE_READ_PEAK set, queue_order must also bring a counter read to that demand, as the ECO's bench does.
 QUEUE_READ_PEAK ?=
+# With SLOT_SEVEN_REACH set, the directed run must also merge on port 0 beside a slot 7 of 4 or more packets
+# in bank 0. Release 1.2's 11 credits never fill slot 7, so only the ECO's 16 credits can meet it.
+SLOT_SEVEN_REACH ?=
 DESIGN_JSON ?= design.json
 bench_setting = $(shell python3 -c 'import json; value = json.load(open("$(DESIGN_JSON)"))["bench"]["$(1)"]; \
   print(value if isinstance(value, str) else " ".join(value))')
@@ -77,6 +80,7 @@ check-queue-bound: $(CELL_MODELS)
 	@runs=$$($(call bench_runs,$(QUEUE_DIR))) && test -n "$$runs" || { echo "$@: no bench runs in design.json"; exit 1; }; \
 	failed=""; \
 	for run in $$runs; do \
+	  if [ -n "$(SLOT_SEVEN_REACH)" ]; then echo +slot_seven_reach >> $(QUEUE_DIR)/$$run.f; fi; \
 	  $(RUN_CHECK) --name "$@ $$run" --log $(QUEUE_DIR)/$$run.log --pass 'BENCH PASS' \
 	    -- $(call queue_bound,$(QUEUE_DIR)/$$run.f) || { failed="$$failed $$run"; continue; }; \
 	  peak=$$(grep -m 1 '^QUEUE greatest occupancy' $(QUEUE_DIR)/$$run.log) && echo "  $$peak" \
@@ -143,7 +147,7 @@ case_files = $(addprefix $(CASES_DIR)/$(1)/,$(DESIGN_FILES))
 # the bench, without its probe, on the patched copy of case $(1) with plusarg file $(2)
 # With 11 credits no run fills slot 7, so mutant 29's case fails there only on the unknown counts of a
 # slot that was never written. With 16 credits the slot-seven scenario reads a wrong count.
-SLOT_SEVEN_FAIL ?= BENCH FAIL
+SLOT_SEVEN_FAIL ?= returned unknown bits
 DEMAND_LOW = $(shell expr $(QUEUE_PROOF_DEMAND) - 1)
 LANE_LOW = $(shell expr $(QUEUE_PROOF_LANE) - 1)
 
@@ -196,6 +200,22 @@ check-sim-cases: $(CELL_MODELS)
 	@echo "bench case slot_ages_phase_one: the slot-age scenario in phase 1 alone, which misses its arrangement"
 	@$(RUN_CHECK) --name check-queue-bound --log $(CASES_DIR)/slot_ages_phase_one/bench.log --pass 'BENCH PASS' \
 	  --expect-fail 'SLOT AGES FAIL' -- $(call queue_bound,tests/cases/sim/slot_ages_phase_one.f)
+	@mkdir -p $(CASES_DIR)/read_wait_late_order
+	@echo "bench case read_wait_late_order: the same sweep, in which no read of the held counter leaves out a later update"
+	@$(RUN_CHECK) --name bench --log $(CASES_DIR)/read_wait_late_order/bench.log --pass 'BENCH PASS' \
+	  --expect-fail 'no read of the held counter left out' -- $(call bench_on,,$(DESIGN_FILES),tests/cases/sim/read_wait_late.f)
+	@mkdir -p $(CASES_DIR)/status_period
+	@echo "bench case status_period: a clk period other than the one the STATUS window was derived for"
+	@$(RUN_CHECK) --name bench --log $(CASES_DIR)/status_period/bench.log --pass 'BENCH PASS' \
+	  --expect-fail 'STATUS window derived for' -- $(call bench_on,,$(DESIGN_FILES),tests/cases/sim/status_period.f)
+	@mkdir -p $(CASES_DIR)/slot_seven_unreached
+	@if [ -z "$(SLOT_SEVEN_REACH)" ]; then \
+	  echo "bench case slot_seven_unreached: the slot-seven reach required where 11 credits never fill slot 7"; \
+	  $(RUN_CHECK) --name check-queue-bound --log $(CASES_DIR)/slot_seven_unreached/bench.log --pass 'BENCH PASS' \
+	    --expect-fail 'SLOT SEVEN REACH FAIL' -- $(call queue_bound,tests/cases/sim/slot_seven_unreached.f); \
+	else \
+	  echo "bench case slot_seven_unreached: not run, these credits fill slot 7"; \
+	fi
 	@$(call patched_rtl,queue_target_seven_stuck)
 	@echo "rtl case queue_target_seven_stuck: bank 0's port-0 add also takes bit 2 of slot 7's packet delta"
 	@$(RUN_CHECK) --name check-queue-bound --log $(CASES_DIR)/queue_target_seven_stuck/bench.log --pass 'BENCH PASS' \
@@ -234,7 +254,8 @@ check-sim-cases: $(CELL_MODELS)
 	  -- python3 scripts/sim/gate_runs.py $(foreach name,$(GATES_NEVER_OPEN),--never-open '$(name)') \
 	  --logs $(CASES_DIR)/gate_one_run/tables.log
 	@echo "check-sim-cases: CASES PASS: scan_enable_open, chain_open, cmpl_valid_no_reset, lanes_relay_stages, leave_clear_ignored, \
-	leave_set_lost, leave_clear_wins, merge_ahead_of_read (twice), queue_bound_six, read_wait_late, slot_ages_phase_one, queue_target_seven_stuck, \
+	leave_set_lost, leave_clear_wins, merge_ahead_of_read (twice), queue_bound_six, read_wait_late, read_wait_late_order, status_period, slot_seven_unreached (release 1.2 only), slot_ages_phase_one, \
+	queue_target_seven_stuck, \
 	queue_proof_demand_low, queue_proof_lane_low, queue_proof_flag_free, gate_table_read_idle, \
 	gate_chunk_read_on_write, gate_staging_undispatched, gate_unchecked and gate_one_run each failed its check"
 

@@ -17,7 +17,7 @@ lane_make = $(MAKE) --no-print-directory FLOW_DIR=$(LANE_FLOW) DESIGN_JSON=$(LAN
   FINAL_FROM=lane-eco REPORTS_DIR=$(LANE_DIR)/reports HANDOFF_DIR=$(LANE_DIR)/handoff CHECKS_DIR=$(LANE_DIR)/checks \
   SIGNOFF_CONFIG=signoff/$(DESIGN_TOP)_lane_credits.toml SIGNOFF_OUT=build/signoff/$(DESIGN_TOP)_lane_credits \
   TARGETS_FLOORPLAN=$(BASE_FLOW)/floorplan/floorplan.def QUEUE_PROOF_RTL=$(LANE_SOURCES)/rtl DESIGN_ROOT=$(LANE_SOURCES) \
-  QUEUE_READ_PEAK=12 SLOT_SEVEN_FAIL='MERGE COUNT FAIL' QUEUE_PROOF_DEMAND=12 QUEUE_PROOF_LANE=11 GATES_NEVER_OPEN=
+  QUEUE_READ_PEAK=12 SLOT_SEVEN_REACH=1 SLOT_SEVEN_FAIL='MERGE COUNT FAIL' QUEUE_PROOF_DEMAND=12 QUEUE_PROOF_LANE=11 GATES_NEVER_OPEN=
 # make, on release 1.2's sources and flow folder, from within the ECO's
 base_make = $(MAKE) --no-print-directory FLOW_DIR=$(BASE_FLOW) DESIGN_JSON=design.json \
   DESIGN_FILES="$(shell DESIGN_JSON=design.json python3 scripts/design_files.py)" FINAL_FROM=eco

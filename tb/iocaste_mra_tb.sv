@@ -174,6 +174,7 @@ module iocaste_mra_tb;
   longint slack_packets[COUNTERS];
   longint slack_bytes[COUNTERS];
   bit     counter_known[COUNTERS];
+  int     packets_wrong = 0;
 
   // Counters power up unknown and hold no defined value until a read-and-clear, so the snapshot
   // of a counter that was never cleared may hold unknown bits.
@@ -1252,6 +1253,8 @@ module iocaste_mra_tb;
         end
         KIND_STATUS: begin
           held_unknown = held_unknown | request.data[SNAPSHOT_HELD];
+          sticky_join_unknown = sticky_join_unknown | request.data[JOIN_SATURATED];
+          sticky_leave_unknown = sticky_leave_unknown | request.data[LEAVE_AT_ZERO];
         end
         default: begin
         end
@@ -1386,6 +1389,9 @@ module iocaste_mra_tb;
     packets_high = counter_packets[index] + bound_packets + slack_packets[index];
     bytes_high = counter_bytes[index] + bound_bytes + slack_bytes[index];
     seen = longint'(data[27:0]);
+    if (!$isunknown(data[27:0]) && (seen < packets_low || seen > packets_high)) begin
+      packets_wrong++;
+    end
     if (packets_low == packets_high) begin
       expect_word(slot, $sformatf("counter %0d low word", index), {counter_bytes[index][3:0], counter_packets[index][27:0]}, data);
     end else if (seen < packets_low || seen > packets_high) begin
@@ -2580,10 +2586,12 @@ module iocaste_mra_tb;
     int target;
     int other;
     int first;
+    longint cut_before;
 `ifdef QUEUE_PROBE
     int held_before;
     held_before = merge_held_back;
 `endif
+    cut_before = order_cut_reads;
     if (!$value$plusargs("read_wait_first=%d", first)) begin
       first = 14;
     end
@@ -2617,6 +2625,9 @@ module iocaste_mra_tb;
     desc_gap = 0;
     read_counters(hot, 1'b0);
     read_counters('{target, other}, 1'b0);
+    if (order_cut_reads == cut_before) begin
+      error("READ WAIT FAIL: no read of the held counter left out a later update");
+    end
 `ifdef QUEUE_PROBE
     if (merge_held_back == held_before) begin
       error("READ WAIT FAIL: no update met an older entry of its row ahead of the held read");
@@ -2848,6 +2859,18 @@ module iocaste_mra_tb;
     test_merge_wait();
   endtask
 
+`ifdef QUEUE_PROBE
+  // port-0 merges into another slot while bank 0's slot 7 holds 4 or more packets
+  int slot_seven_reach = 0;
+
+  always @(posedge clk) begin : slot_seven_probe
+    if (checks_on && rst_n && |dut.bank[0].u_bank.u_queue.target_q[0] && !dut.bank[0].u_bank.u_queue.fresh_q[0]
+        && !dut.bank[0].u_bank.u_queue.target_q[0][7] && dut.bank[0].u_bank.u_queue.packets_q[7][2] === 1'b1) begin
+      slot_seven_reach++;
+    end
+  end
+`endif
+
   // Port-0 merge beside slot 7
   // A merge adds the packets of its own slot only, while every other slot keeps its deltas. A burst of
   // 16 copies on distinct rows of one macro of bank 0 brings port 1 down to slot 7 when the walker has
@@ -2859,8 +2882,12 @@ module iocaste_mra_tb;
     int port[$];
     int used[$];
     int tail[2];
-    int errors_before;
-    errors_before = errors;
+    int wrong_before;
+`ifdef QUEUE_PROBE
+    int reach_before;
+    reach_before = slot_seven_reach;
+`endif
+    wrong_before = packets_wrong;
     tail = '{2, 6};
     for (int n = 0; n < 2; n++) begin
       index.delete();
@@ -2891,9 +2918,15 @@ module iocaste_mra_tb;
     end
 `ifdef QUEUE_PROBE
 
+    // With 11 credits slot 7 is never filled, so the reach is required only where the credits allow it.
+    if ($test$plusargs("slot_seven_reach") && slot_seven_reach == reach_before) begin
+      error("SLOT SEVEN REACH FAIL: no port-0 merge went beside a slot 7 of 4 or more packets in bank 0");
+    end
+    $display("SLOT SEVEN %0d port-0 merges beside a slot 7 of 4 or more packets", slot_seven_reach - reach_before);
+
     // The bench's verdict alone leaves the run's exit status at zero.
-    if (errors > errors_before) begin
-      $error("MERGE COUNT FAIL: bank 0 counted wrong after port-0 merges beside slot 7");
+    if (packets_wrong > wrong_before) begin
+      $error("MERGE COUNT FAIL: bank 0 read a wrong packet count after port-0 merges beside slot 7");
     end
 `endif
   endtask
@@ -3871,7 +3904,7 @@ module iocaste_mra_tb;
       fabric_reset(3);
       ahb_wait(id);
       rise_edges = (result_finish_ns[id % SLOTS] - fabric_release_ns) / HCLK_PERIOD_NS;
-      if (result_response[id % SLOTS] != ERROR || rise_edges > 12.1) begin
+      if (result_response[id % SLOTS] != ERROR || rise_edges > 12.1 || rise_edges < 4.5) begin
         error($sformatf("illegal %s of %h size %0d held over a fabric reset ended %s %0.1f hclk cycles after the rise",
                         write[n] ? "write" : "read", address[n], size[n], result_response[id % SLOTS] == OKAY ? "OKAY" : "in ERROR",
                         rise_edges));
@@ -5000,6 +5033,12 @@ module iocaste_mra_tb;
     end
     if (!$value$plusargs("period_ns=%f", clk_period_ns)) begin
       clk_period_ns = 1.0;
+    end
+
+    // The STATUS window's edge counts hold for a 1.0 ns clk and the 2.5 ns hclk only.
+    if (clk_period_ns != 1.0 || HCLK_PERIOD_NS != 2.5) begin
+      bench_fail($sformatf("STATUS window derived for clk 1.0 ns and hclk 2.5 ns, run with clk %0.3f ns and hclk %0.3f ns",
+                           clk_period_ns, HCLK_PERIOD_NS));
     end
     random_state = 64'h9E37_79B9_7F4A_7C15 ^ (longint'(seed) << 20) ^ longint'(test_name.len());
     for (int i = 0; i < test_name.len(); i++) begin

@@ -1,0 +1,2 @@
++test=directed
++slot_seven_reach
