@@ -195,7 +195,7 @@ check-sim-cases: $(CELL_MODELS)
 	@mkdir -p $(CASES_DIR)/read_wait_late
 	@echo "bench case read_wait_late: the held read's sweep starts after its updates have gone"
 	@$(RUN_CHECK) --name check-queue-bound --log $(CASES_DIR)/read_wait_late/bench.log --pass 'BENCH PASS' \
-	  --expect-fail 'READ WAIT FAIL' -- $(call queue_bound,tests/cases/sim/read_wait_late.f)
+	  --expect-fail 'READ WAIT FAIL: no update met an older entry' -- $(call queue_bound,tests/cases/sim/read_wait_late.f)
 	@mkdir -p $(CASES_DIR)/slot_ages_phase_one
 	@echo "bench case slot_ages_phase_one: the slot-age scenario in phase 1 alone, which misses its arrangement"
 	@$(RUN_CHECK) --name check-queue-bound --log $(CASES_DIR)/slot_ages_phase_one/bench.log --pass 'BENCH PASS' \
