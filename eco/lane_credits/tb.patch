@@ -1,6 +1,6 @@
 --- a/tb/iocaste_mra_tb.sv
 +++ b/tb/iocaste_mra_tb.sv
-@@ -2703,6 +2703,7 @@
+@@ -2714,6 +2714,7 @@
        read_counters(hot, 1'b0);
      end
      test_queue_slot_ages();
@@ -8,7 +8,7 @@
    endtask
  
    // Slot 4 against slot 10
-@@ -2835,6 +2836,67 @@
+@@ -2846,6 +2847,67 @@
    endfunction
  `endif
  
@@ -76,7 +76,7 @@
    task automatic test_directed();
      int all[$];
      chunk_next = 0;
-@@ -2846,6 +2908,68 @@
+@@ -2857,6 +2919,68 @@
      test_clear_race();
      test_slot_seven_merge();
      test_merge_wait();
@@ -144,8 +144,8 @@
 +    $display("FIGURE hot_bank_updates_per_cycle %0.3f", rate);
    endtask
  
-   // Port-0 merge beside slot 7
-@@ -4759,33 +4883,50 @@
+ `ifdef QUEUE_PROBE
+@@ -4792,33 +4916,50 @@
    int queue_bound;
    int queue_peak[8];
    int queue_peak_lanes[8];
@@ -199,7 +199,7 @@
          if (lanes > queue_peak_lanes[b]) begin
            queue_peak_lanes[b] = lanes;
          end
-@@ -4822,6 +4963,8 @@
+@@ -4855,6 +4996,8 @@
      for (int b = 0; b < 8; b++) begin
        queue_peak[b] = 0;
        queue_peak_lanes[b] = 0;
@@ -208,7 +208,7 @@
        queue_read_slot[b] = -1;
        queue_read_behind[b] = 0;
        queue_update_behind[b] = 0;
-@@ -4831,16 +4974,28 @@
+@@ -4864,16 +5007,28 @@
  
    final begin : queue_probe_report
      int peak_bank;
