@@ -614,3 +614,129 @@ broke the first plan and what covers the fix.
        ``THREADS``. Each step is timed as ``make signoff`` runs it.
      - ``check-queue-proof`` at ``THREADS=8`` on both configurations, three
        runs each and the sign-off run (run record r19)
+
+Review of the release 1.4 tests
+-------------------------------
+
+The bench, case and proof changes of release 1.4 were then read against the
+interface specification and the plan, without running them. The reading
+confirmed the STATUS window, the order bound's two figures, the proof's
+split steps (each assumes exactly the facts proved, one cycle earlier) and
+the flag property for mutant 27 against the RTL. The rows below are its
+findings, each answered before the sign-off run r20.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 35 22
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - W1
+     - The slot-seven scenario for mutant 29 had no check that it reached
+       its arrangement, and on the ECO its count message also fired on the
+       unknown counts of a slot that was never written.
+     - medium
+     - The debug build counts port-0 merges into another slot while bank
+       0's slot 7 holds 4 packets or more, and on the ECO (16 credits) the
+       ``directed`` run fails with SLOT SEVEN REACH FAIL when there are
+       none. The count message needs a known but wrong count. Release 1.2
+       never fills slot 7, so the reach is not required there.
+     - ``check-queue-bound`` on the ECO; cases ``slot_seven_unreached``
+       (release 1.2's sources, where the reach must fail) and
+       ``queue_target_seven_stuck``
+   * - W2
+     - Mutant 29's case on release 1.2 expected any failed run, which a
+       watchdog or an unrelated error would also give.
+     - medium
+     - It expects the unknown read-back of the slot that was never
+       written. The message can still come from another unknown read in
+       the same run.
+     - ``queue_target_seven_stuck``
+   * - W3
+     - The flag case of the proof expected any proof failure, which a
+       missing file or a bad bank list also gives, and a failure of another
+       assertion than the flag's.
+     - medium
+     - The proof prints QUEUE PROOF FLAG PARTS only when every bank's trace
+       fails the flag assertion, and the case expects it.
+     - ``queue_proof_flag_free``
+   * - W4
+     - The illegal address phase held over a fabric reset was checked only
+       for its ERROR and an upper time, so a phase that missed the reset
+       and ended normally after 3 cycles passed.
+     - medium
+     - Its ERROR must also end at least 4.5 ``hclk`` cycles after the reset
+       rises, as the held path does. No bad input has yet been seen to
+       fail this bound.
+     - ``reset_fabric`` (listed: no failing case)
+   * - W5
+     - The counter macro gates and four other gates were compared with the
+       very nets that drive their enables, so they could never disagree.
+     - low
+     - They are restated from the queue's candidates, the check's own
+       registers of the write and advance signals, and the banks' read
+       valids.
+     - ``check-gated-clocks``; case ``gate_counter_write_on_issue``
+   * - W6
+     - A gate run passed on its gate summary alone, so a run cut short by a
+       bench failure or the watchdog still counted, with part of its
+       coverage.
+     - low
+     - A run counts only with the bench's BENCH PASS.
+     - case ``gate_bench_fail``
+   * - W7
+     - The order bound's count of reads with later updates to leave out was
+       only printed, so a sweep that cut no read would leave the bound
+       without a test.
+     - low
+     - The held-read sweep fails when no read of its counter left out a
+       later update. This is a port check and runs in sign-off's bench too.
+     - ``queue_order``; case ``read_wait_late_order``
+   * - W8
+     - The solver count was only printed, and the make jobserver could
+       reach the proof tool and change its own scheduling.
+     - low
+     - The proof fails when more solver processes than jobs are seen,
+       starts its runs without the jobserver, and prints each step's worst
+       time against 200 s. The count is sampled once a second, so a burst
+       shorter than that can pass unseen.
+     - ``check-queue-proof`` log (run record r20)
+   * - W9
+     - Nothing showed that each bank's harness was built for its bank, so a
+       lost parameter would have proved bank 0 eight times.
+     - low
+     - The harness stops its elaboration when its bank differs from the
+       bank the run names. Shown once by hand with the parameter removed;
+       there is no committed case.
+     - ``check-queue-proof`` (listed: no committed case)
+   * - W10
+     - The STATUS window's edge counts hold only for the 1.0 ns and 2.5 ns
+       clocks.
+     - low
+     - The bench stops at its start with any other ``clk`` period. The
+       window is not derived from the periods.
+     - case ``status_period``
+   * - W11
+     - A STATUS clear cut off by a fabric reset may still be carried out by
+       the core, but the bench kept its sticky bits expected at 1, so a
+       correct design could fail the next read. No run has been seen to
+       reach this.
+     - low
+     - Such a write leaves the bits it named unknown until they are known
+       again.
+     - reasoning only (listed: no run reaches it)
+   * - W12
+     - The gate mutant cases expected any gate failure.
+     - low
+     - Each expects the first miss of its own gate, named by its path.
+     - cases ``gate_table_read_idle``, ``gate_chunk_read_on_write``,
+       ``gate_staging_undispatched``
+   * - W13
+     - The specification said a sticky bit is set a fixed number of edges
+       after acceptance, where its table gives 3 or 4.
+     - low
+     - The wording follows the table.
+     - interface specification, STATUS
