@@ -258,3 +258,33 @@ each run that decided something.
      - 0
      - 53,954 + 5,067 taps (9,339)
      - ``r16_release_1_3.rst``
+   * - r18 release 1.2 rebuilt
+     - ``ec9f6ff``
+     - final layout, stopped in sign-off
+     - not run
+     - not run
+     - not run
+     - 0
+     - not run
+     - final DEF identical to r16's
+     - ``r20_release_1_4.rst``
+   * - r19 release 1.4 rehearsal
+     - ``4e4ab44``
+     - signoff, SIGNOFF PASS for both; all own checks, status 0
+     - +16.4
+     - 0
+     - +6.8
+     - 0
+     - 0
+     - 53,776 and 53,954 + 5,067 taps
+     - ``r20_release_1_4.rst``
+   * - r20 release 1.4 sign-off
+     - ``7762b9f``
+     - signoff, SIGNOFF PASS for both; all own checks, status 0
+     - +16.4
+     - 0
+     - +6.8
+     - 0
+     - 0
+     - 53,776 and 53,954 + 5,067 taps
+     - ``r20_release_1_4.rst``
