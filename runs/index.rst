@@ -288,3 +288,13 @@ each run that decided something.
      - 0
      - 53,776 and 53,954 + 5,067 taps
      - ``r20_release_1_4.rst``
+   * - r21 release 1.4
+     - ``ea79dc6``
+     - signoff --release, both configurations, SIGNOFF PASS
+     - +16.4
+     - 0
+     - +6.8
+     - 0
+     - 0
+     - 53,954 + 5,067 taps (9,339)
+     - ``r20_release_1_4.rst``

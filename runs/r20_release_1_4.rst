@@ -207,3 +207,23 @@ What was not run
 The W4 lower bound and the W9 bank check have no committed failing case
 (W9 was shown by hand). No run reaches a STATUS clear cut off by a fabric
 reset (W11). Mutant 29's case on release 1.2 fails only on unknown data.
+
+Release runs (r21)
+------------------
+
+``signoff run signoff/iocaste_mra.toml --release`` and ``signoff run
+signoff/iocaste_mra_lane_credits.toml --release``, side by side at 6 jobs
+each, on the release commit ``ea79dc6`` with r20's build (39 and 43
+minutes)::
+
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS iocaste_mra: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+    PASS  frozen       7 of 7 items passed
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS iocaste_mra_lane_credits: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The record checks compared every recorded figure with r20's, which equal
+r16's. ``.ci/run`` on a clean clone of ``ea79dc6`` with an empty HOME exited
+0 in 19.8 minutes (18.9 minutes on ``40dae56``); it now also runs the clock
+gate check and the queue proof on banks 0 and 1.
