@@ -167,39 +167,40 @@ Queue proof times
 ~~~~~~~~~~~~~~~~~
 
 ``make check-queue-proof THREADS=8`` with every bank, as ``make signoff``
-runs it, the worst bank of each step in seconds. Runs 1 to 4 ran the check
-alone, on commits of the proof's development with the same steps (run 4 of
-the ECO on the last of them), r19 and r20 inside ``make signoff``. Other runs
-loaded the machine (load average 9 to 18) in most of them. At most 8 solver
-processes were seen in flight in every run.
+runs it, the worst bank of each step in seconds. Runs 1 to 5 ran the check
+alone, on commits of the proof's development with the same steps (runs 1 to
+4 before the solver count and bank checks were added, run 5 after them),
+r19 and r20 inside ``make signoff``. Other runs loaded the machine (load
+average 9 to 18) in most of them, run 5 the most. At most 8 solver processes
+were seen in flight in every run.
 
 .. list-table::
    :header-rows: 1
 
    * - step
-     - release 1.2: 1, 2, 3, r19, r20
-     - ECO: 1, 2, 3, 4, r19, r20
+     - release 1.2: 1, 2, 3, 5, r19, r20
+     - ECO: 1, 2, 3, 4, 5, r19, r20
    * - issue
-     - 21, 23, 26, 20, 23
-     - 23, 23, 22, 24, 22, 26
+     - 21, 23, 26, 38, 20, 23
+     - 23, 23, 22, 24, 34, 22, 26
    * - credit
-     - 16, 17, 17, 16, 17
-     - 57, 49, 45, 53, 51, 59
+     - 16, 17, 17, 24, 16, 17
+     - 57, 49, 45, 53, 64, 51, 59
    * - demand
-     - 32, 29, 34, 39, 34
-     - 45, 39, 38, 46, 42, 47
+     - 32, 29, 34, 46, 39, 34
+     - 45, 39, 38, 46, 58, 42, 47
    * - peak
-     - 22, 25, 22, 20, 20
-     - 34, 34, 32, 33, 34, 36
+     - 22, 25, 22, 35, 20, 20
+     - 34, 34, 32, 33, 39, 34, 36
    * - walker, age, pair, read, fill
-     - at most 7
-     - at most 7
+     - at most 10
+     - at most 11
    * - whole check
-     - 186, 191, 203, 190, 192
-     - 238, 232, 219, 253, 239, 253
+     - 186, 191, 203, 270, 190, 192
+     - 238, 232, 219, 253, 301, 239, 253
 
-The worst step over all runs is 59 s (the ECO's credit step in r20), against the target of 200 s and the
-limit of 600 s.
+The worst step over these 13 runs is 64 s (the ECO's credit step in run 5),
+against the target of 200 s and the limit of 600 s.
 
 What was not run
 ~~~~~~~~~~~~~~~~
