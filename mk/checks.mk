@@ -60,11 +60,12 @@ check-latency: $(CELL_MODELS)
 # bank queue occupancy on every run of the bench, with its queue probe built in
 # The probe reaches inside the design, so the signed-off bench, which also runs on netlists, leaves it out.
 QUEUE_DIR := $(CHECKS_DIR)/queue_bound
-# With QUEUE_READ_PEAK set, queue_order must also bring a counter read to that demand, as the ECO's bench does.
-QUEUE_READ_PEAK ?=
+# With QUEUE_READ_PEAK set, queue_order must also bring a counter read to that demand. With 16 credits a read
+# taken at the deepest fill brings a bank queue's demand to all 12 entries.
+QUEUE_READ_PEAK ?= 12
 # With SLOT_SEVEN_REACH set, the directed run must also merge on port 0 beside a slot 7 of 4 or more packets
-# in bank 0. Release 1.2's 11 credits never fill slot 7, so only the ECO's 16 credits can meet it.
-SLOT_SEVEN_REACH ?=
+# in bank 0, which the 16 credits allow (11 never fill slot 7).
+SLOT_SEVEN_REACH ?= 1
 DESIGN_JSON ?= design.json
 bench_setting = $(shell python3 -c 'import json; value = json.load(open("$(DESIGN_JSON)"))["bench"]["$(1)"]; \
   print(value if isinstance(value, str) else " ".join(value))')
@@ -100,9 +101,9 @@ check-queue-bound: $(CELL_MODELS)
 # A run counts only if the bench passed it as well, because a run that the bench failed or cut short
 # covers less than its share.
 GATES_DIR := $(CHECKS_DIR)/gated_clocks
-# With release 1.2's credits no run holds more than 7 entries in a bank queue, whose slots are taken from
-# both ends, so none opens the gates of queue slot 7. They are listed, and every run must show them shut.
-GATES_NEVER_OPEN ?= bank[*].u_bank.u_queue.slot[7].*
+# Every gate must be seen open and shut. A gate listed here (none with 16 credits, which fill queue slot 7)
+# must instead be shut in every run.
+GATES_NEVER_OPEN ?=
 
 check-gated-clocks: $(CELL_MODELS)
 	@test -n "$(BENCH_TOP)" -a -n "$(BENCH_SOURCES)" || { echo "$@: design.json names no bench"; exit 1; }
@@ -120,14 +121,14 @@ check-gated-clocks: $(CELL_MODELS)
 
 # greatest demand on each bank's queue, proved on the walker's issue stage, the lanes, the bank and
 # the AHB-Lite core of the RTL in QUEUE_PROOF_RTL, with the credits of its package
-# The bounds are the smallest that prove with release 1.2's 11 credits. The proof shows both reached,
-# and the cases below show that one less is breached. THREADS bounds the solver processes at any time.
+# The bounds are the smallest that prove with the 16 credits: a demand of all 12 entries with at most 11 lane
+# entries held. The proof shows both reached, and the cases below show that one less is breached. THREADS bounds the solver processes at any time.
 # Each bank is proved on its own harness rather than by a renaming argument, because the split credit
 # and demand steps keep every step well within its time-out.
 QUEUE_PROOF_DIR := $(CHECKS_DIR)/queue_proof
 QUEUE_PROOF_RTL ?= rtl
-QUEUE_PROOF_DEMAND ?= 8
-QUEUE_PROOF_LANE ?= 7
+QUEUE_PROOF_DEMAND ?= 12
+QUEUE_PROOF_LANE ?= 11
 QUEUE_PROOF_BANKS ?= all
 QUEUE_PROOF_STEPS ?= all
 queue_proof = python3 tests/formal/queue_proof.py --rtl $(QUEUE_PROOF_RTL) --demand $(1) --lane $(2) \
@@ -148,9 +149,8 @@ patched_rtl = rm -rf $(CASES_DIR)/$(1) && mkdir -p $(CASES_DIR)/$(1) && cp --par
   && patch -s -d $(CASES_DIR)/$(1)/$(DESIGN_ROOT) -p1 < tests/cases/sim/$(1).patch
 case_files = $(addprefix $(CASES_DIR)/$(1)/,$(DESIGN_FILES))
 # the bench, without its probe, on the patched copy of case $(1) with plusarg file $(2)
-# With 11 credits no run fills slot 7, so mutant 29's case fails there only on the unknown counts of a
-# slot that was never written. With 16 credits the slot-seven scenario reads a wrong count.
-SLOT_SEVEN_FAIL ?= returned unknown bits
+# With 16 credits the slot-seven scenario reads a wrong count under mutant 29's case.
+SLOT_SEVEN_FAIL ?= MERGE COUNT FAIL
 DEMAND_LOW = $(shell expr $(QUEUE_PROOF_DEMAND) - 1)
 LANE_LOW = $(shell expr $(QUEUE_PROOF_LANE) - 1)
 
@@ -211,14 +211,11 @@ check-sim-cases: $(CELL_MODELS)
 	@echo "bench case status_period: a clk period other than the one the STATUS window was derived for"
 	@$(RUN_CHECK) --name bench --log $(CASES_DIR)/status_period/bench.log --pass 'BENCH PASS' \
 	  --expect-fail 'STATUS window derived for' -- $(call bench_on,,$(DESIGN_FILES),tests/cases/sim/status_period.f)
-	@mkdir -p $(CASES_DIR)/slot_seven_unreached
-	@if [ -z "$(SLOT_SEVEN_REACH)" ]; then \
-	  echo "bench case slot_seven_unreached: the slot-seven reach required where 11 credits never fill slot 7"; \
-	  $(RUN_CHECK) --name check-queue-bound --log $(CASES_DIR)/slot_seven_unreached/bench.log --pass 'BENCH PASS' \
-	    --expect-fail 'SLOT SEVEN REACH FAIL' -- $(call queue_bound,tests/cases/sim/slot_seven_unreached.f); \
-	else \
-	  echo "bench case slot_seven_unreached: not run, these credits fill slot 7"; \
-	fi
+	@$(call patched_rtl,slot_seven_unreached)
+	@echo "rtl case slot_seven_unreached: the slot-seven reach required of a copy with release 1.2's 11 credits, which never fill slot 7"
+	@$(RUN_CHECK) --name check-queue-bound --log $(CASES_DIR)/slot_seven_unreached/bench.log --pass 'BENCH PASS' \
+	  --expect-fail 'SLOT SEVEN REACH FAIL' \
+	  -- $(call bench_on,+define+QUEUE_PROBE,$(call case_files,slot_seven_unreached),tests/cases/sim/slot_seven_unreached.f)
 	@$(call patched_rtl,queue_target_seven_stuck)
 	@echo "rtl case queue_target_seven_stuck: bank 0's port-0 add also takes bit 2 of slot 7's packet delta"
 	@$(RUN_CHECK) --name check-queue-bound --log $(CASES_DIR)/queue_target_seven_stuck/bench.log --pass 'BENCH PASS' \
@@ -273,7 +270,7 @@ check-sim-cases: $(CELL_MODELS)
 	  -- python3 scripts/sim/gate_runs.py $(foreach name,$(GATES_NEVER_OPEN),--never-open '$(name)') \
 	  --logs $(CASES_DIR)/gate_one_run/tables.log
 	@echo "check-sim-cases: CASES PASS: scan_enable_open, chain_open, cmpl_valid_no_reset, lanes_relay_stages, leave_clear_ignored, \
-	leave_set_lost, leave_clear_wins, merge_ahead_of_read (twice), queue_bound_six, read_wait_late, read_wait_late_order, status_period, slot_seven_unreached (release 1.2 only), slot_ages_phase_one, \
+	leave_set_lost, leave_clear_wins, merge_ahead_of_read (twice), queue_bound_six, read_wait_late, read_wait_late_order, status_period, slot_seven_unreached, slot_ages_phase_one, \
 	queue_target_seven_stuck, \
 	queue_proof_demand_low, queue_proof_lane_low, queue_proof_flag_free, gate_table_read_idle, \
 	gate_chunk_read_on_write, gate_staging_undispatched, gate_counter_write_on_issue, gate_unchecked, gate_bench_fail and \

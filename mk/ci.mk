@@ -2,9 +2,9 @@
 
 CI_SIGNOFF_DIR := build/signoff/ci
 
-.PHONY: ci model-test bench-check lane-bench-check
+.PHONY: ci model-test bench-check
 
-ci: model-test bench-check check-queue-bound check-gated-clocks check-queue-proof lane-bench-check ci-flow
+ci: model-test bench-check check-queue-bound check-gated-clocks check-queue-proof ci-flow
 
 # The queue proof takes every step on banks 0 and 1 only, which keeps it under two minutes at
 # THREADS=4, where all eight banks take over six. make signoff proves all eight.
@@ -16,7 +16,3 @@ model-test:
 
 bench-check:
 	signoff run signoff/$(DESIGN_TOP).toml --only lock,design,bench,coverage,mutants --out $(CI_SIGNOFF_DIR)
-
-# the lane credits ECO's patched RTL and bench
-lane-bench-check: lane-sources
-	signoff run signoff/$(DESIGN_TOP)_lane_credits.toml --only lock,design,bench --out $(CI_SIGNOFF_DIR)_lane_credits

@@ -26,6 +26,10 @@ package mra_pkg;
   localparam int QUEUE_DEPTH = 12;
   localparam int CREDIT_BITS = 3;
 
+  // Walker credits per bank. The queue proof bounds a queue's demand (entries held plus the
+  // entries that the lanes and the counter read allocate in one cycle) at 12 with 16 credits.
+  localparam int LANE_CREDITS = 16;
+
   // completion
   localparam int COPY_COUNT_BITS = 12;
   localparam int CMPL_FIFO_DEPTH = 8;

@@ -44,7 +44,16 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and the twelve chains stitched by the layout flow"
 
-# release 1.1 power target, on the workload with the stated macro power
+# goals: the hot-bank burst at least as the cycle model predicts for 16 credits, no loss on the workload
+# against release 1.2's 4.925, and release 1.1's power target on the workload with the stated macro power
+[[goal]]
+figure = "bench_hot_bank_updates_per_cycle"
+min = 2.0
+
+[[goal]]
+figure = "bench_updates_per_cycle"
+min = 4.925
+
 [[goal]]
 figure = "power_mw"
 max = 48.0
