@@ -57,13 +57,13 @@ pdn: floorplan
 
 place: pdn
 	$(STAGE) place --dir $(FLOW_DIR)/place --tool $(LAYOUT_TOOL) \
-	  --inputs $(FLOW_DIR)/pdn/pdn.odb $(SDC_FILES) $(FLOW_LIBRARY) flow/scan.tcl flow/place.tcl \
+	  --inputs $(FLOW_DIR)/pdn/pdn.odb $(SDC_FILES) $(FLOW_LIBRARY) flow/scan.tcl flow/spares.tcl flow/place.tcl \
 	  --outputs $(FLOW_DIR)/place/place.odb $(PLACED_DEF) $(FLOW_DIR)/place/place.v \
 	  -- $(call layout_command,flow/place.tcl)
 
 cts: place
 	$(STAGE) cts --dir $(FLOW_DIR)/cts --tool $(LAYOUT_TOOL) \
-	  --inputs $(FLOW_DIR)/place/place.odb $(SDC_FILES) $(FLOW_LIBRARY) flow/scan.tcl flow/clock_gates.tcl flow/cts.tcl \
+	  --inputs $(FLOW_DIR)/place/place.odb $(SDC_FILES) $(FLOW_LIBRARY) flow/scan.tcl flow/clock_gates.tcl flow/spares.tcl flow/cts.tcl \
 	  --outputs $(FLOW_DIR)/cts/cts.odb -- $(call layout_command,flow/cts.tcl)
 
 route: cts

@@ -56,6 +56,35 @@ proc place_centred {inst x y} {
   $inst setPlacementStatus PLACED
 }
 
+# macro gates
+# Each macro gate stands just outside the face that holds its macro's clock pin, level with the pin. Left to the
+# placer, one stood 6 um off round the macro's corner, and its output slew reached the clock limit.
+proc place_macro_gates {offset} {
+  set placed 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp {^ICG} [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+      set macro [$iterm getInst]
+      if {![[$macro getMaster] isBlock]} continue
+      set pin [$iterm getBBox]
+      set box [$macro getBBox]
+      set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+      set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+      if {$x - [$box xMin] < [$box xMax] - $x} {
+        set x [expr {[$box xMin] - $offset}]
+      } else {
+        set x [expr {[$box xMax] + $offset}]
+      }
+      place_centred $inst $x $y
+      incr placed
+    }
+  }
+  puts "clock gates: $placed macro gates placed at their macros' clock pins"
+  return $placed
+}
+
 # Cuts a set of clock pins into parts of about equal size, each time across the wider spread, and any part wider
 # than the diameter in two again, as long as each half keeps at least the smallest count.
 proc split_registers {sinks parts diameter {smallest 1}} {

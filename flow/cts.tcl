@@ -3,6 +3,7 @@
 source flow/lib.tcl
 source flow/scan.tcl
 source flow/clock_gates.tcl
+source flow/spares.tcl
 
 start_from_stage place {slow fast}
 read_constraints cts
@@ -18,6 +19,7 @@ estimate_parasitics -placement
 set units [[ord::get_db_block] getDbUnitsPerMicron]
 set gate_figures [place_register_gates $gate_leaf_limit [expr {round($gate_leaf_span * $units)}] \
   [expr {round($gate_region_span * $units)}] $gate_smallest $gate_leaf_buffer]
+place_macro_gates [expr {round($macro_gate_offset * $units)}]
 detailed_placement
 global_connect
 
@@ -31,6 +33,7 @@ detailed_placement
 # the delay behind each gate when it balances the tree. Gates and leaf buffers are sized on the first tree, and
 # the second balances the sizes they took.
 set clock_nets [lmap port {clk hclk} { [[[ord::get_db_block] findBTerm $port] getNet] getName }]
+spare_flops_dont_touch 0
 foreach pass {first second} {
   clock_tree_synthesis -clk_nets $clock_nets -root_buf $clock_root_buffer -buf_list $clock_buffers \
     -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
@@ -43,6 +46,7 @@ foreach pass {first second} {
 }
 report_cts
 check_clock_gates_on_tree
+spare_flops_dont_touch 1
 
 # timing behind the tree
 # Port budgets count from the mean arrival at the registers, so the constraints are read again now.

@@ -27,8 +27,11 @@ set kit_rcx_rules [file join $kit_dir rcx_patterns.rules]
 set kit_layer_tech [file join $kit_dir KLayout asap7.lyt]
 set kit_cell_gds [lmap flavour $kit_flavours { file join $kit_dir gds asap7sc7p5t_28_${flavour}_220121a.gds }]
 set kit_empty_cells {fake(ram|regfile).*}
-# Fill cells come in each threshold flavour, since a filler must match the implant of its neighbours.
-set kit_fill_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+# Fill cells come in each threshold flavour, since a filler must match the implant of its neighbours. The decaps,
+# four to 22 sites wide, fill each gap from the widest that fits, and the single-site filler takes the rest.
+set kit_decap_pattern DECAPx*_ASAP7_75t_*
+set kit_fill_cells {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_* DECAPx2_ASAP7_75t_* DECAPx1_ASAP7_75t_*
+  FILLERxp5_ASAP7_75t_*}
 
 # timing views by corner
 # The macros have one typical view, which every corner reads.

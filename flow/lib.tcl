@@ -203,7 +203,7 @@ proc size_drivers_by_load {aim rounds} {
     set resized 0
     foreach inst [[ord::get_db_block] getInsts] {
       set master [$inst getMaster]
-      if {[$master isBlock] || [$master getType] ne "CORE"} continue
+      if {[$master isBlock] || [$master getType] ne "CORE" || [$inst isDoNotTouch]} continue
       foreach iterm [$inst getITerms] {
         if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
         set net [$iterm getNet]
@@ -298,6 +298,10 @@ proc is_tap {master} {
   expr {[$master getType] eq "CORE_WELLTAP"}
 }
 
+proc is_decap {master} {
+  expr {[$master getType] eq "CORE_SPACER" && [string match $::kit_decap_pattern [$master getName]]}
+}
+
 proc core_area {} {
   set core [[ord::get_db_block] getCoreArea]
   expr {[ord::dbu_to_microns [$core dx]] * [ord::dbu_to_microns [$core dy]]}
@@ -305,7 +309,7 @@ proc core_area {} {
 
 # Cell counts, logic area and threshold flavour shares, with taps and macros counted apart
 proc cell_figures {} {
-  set figures {cells 0 flops 0 taps 0 fillers 0 macros 0 cell_area_um2 0.0}
+  set figures {cells 0 flops 0 spares 0 taps 0 fillers 0 decaps 0 decap_area_um2 0.0 macros 0 cell_area_um2 0.0}
   set flavours {R 0 L 0 SL 0}
   foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
@@ -313,10 +317,17 @@ proc cell_figures {} {
       dict incr figures macros
     } elseif {[is_tap $master]} {
       dict incr figures taps
+    } elseif {[is_decap $master]} {
+      dict incr figures decaps
+      dict set figures decap_area_um2 [expr {[dict get $figures decap_area_um2] +
+        [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
     } elseif {[$master getType] eq "CORE_SPACER"} {
       dict incr figures fillers
     } else {
       dict incr figures cells
+      if {[string match spare_* [$inst getName]]} {
+        dict incr figures spares
+      }
       dict set figures cell_area_um2 [expr {[dict get $figures cell_area_um2] +
         [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
       if {[$master isSequential]} {
@@ -329,6 +340,7 @@ proc cell_figures {} {
   }
   set total [dict get $figures cells]
   dict set figures cell_area_um2 [format %.1f [dict get $figures cell_area_um2]]
+  dict set figures decap_area_um2 [format %.1f [dict get $figures decap_area_um2]]
   foreach {flavour name} {SL slvt_pct L lvt_pct R rvt_pct} {
     dict set figures $name [format %.2f [expr {$total ? 100.0 * [dict get $flavours $flavour] / $total : 0.0}]]
   }

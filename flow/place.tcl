@@ -2,6 +2,7 @@
 
 source flow/lib.tcl
 source flow/scan.tcl
+source flow/spares.tcl
 
 start_from_stage pdn slow
 read_constraints place
@@ -14,8 +15,13 @@ repair_tie_fanout
 # Global placement only moves cells here. The netlist changes in the repair steps below, where they can be counted.
 global_placement -timing_driven -keep_resize_below_overflow 0 -density $place_density
 
+# spare cells
+# The groups are placed and fixed once global placement has spread the logic, so the chains take their flops.
+set spare_figures [insert_spare_groups]
+
 # scan chains
-stitch_scan_chains $scan_core_chains $scan_fabric_chains $sync_first_stage_pattern
+stitch_scan_chains $scan_core_chains $scan_fabric_chains [list $sync_first_stage_pattern spare_*]
+spare_flops_dont_touch 1
 
 # placement again, with port buffers and the chains
 buffer_ports
@@ -52,6 +58,7 @@ set taps [block_area is_tap]
 dict set figures utilization_pct [format %.2f [expr {100 * ([dict get $figures cell_area_um2] + $taps + $macros) / [core_area]}]]
 dict set figures setup_wns_ps [format %.1f [worst_slack -max]]
 dict set figures setup_tns_ps [format %.1f [total_negative_slack -max]]
+set figures [dict merge $figures $spare_figures]
 write_figures place $figures
 unset_case_analysis [get_ports scan_en]
 

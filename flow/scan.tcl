@@ -105,14 +105,22 @@ proc scan_order {flops chains} {
   return $order
 }
 
-# No chain may end on a synchronizer's first stage, whose output would then reach a scan port.
-proc scan_chain_end_clear {chain pattern} {
+# No chain may end on a synchronizer's first stage, whose output would then reach a scan port, or on a spare
+# flop, whose dont_touch keeps the port's buffer off its output.
+proc scan_chain_end_clear {chain patterns} {
   set last [expr {[llength $chain] - 1}]
   for {set index $last} {$index >= 0} {incr index -1} {
-    if {![string match $pattern [[lindex $chain $index] getName]]} break
+    set name [[lindex $chain $index] getName]
+    set matched 0
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} {
+        set matched 1
+      }
+    }
+    if {!$matched} break
   }
   if {$index < 0} {
-    error "scan: a chain holds only synchronizer first stages"
+    error "scan: a chain holds only synchronizer first stages and spare flops"
   }
   if {$index == $last} {
     return $chain
@@ -121,7 +129,7 @@ proc scan_chain_end_clear {chain pattern} {
   concat [lreplace $chain $index $index] [list $keeper]
 }
 
-proc stitch_scan_chains {core_chains fabric_chains sync_pattern} {
+proc stitch_scan_chains {core_chains fabric_chains end_patterns} {
   set block [ord::get_db_block]
   set domains {clk {} hclk {}}
   foreach inst [$block getInsts] {
@@ -137,7 +145,7 @@ proc stitch_scan_chains {core_chains fabric_chains sync_pattern} {
   set lengths {}
   set index 0
   foreach chain $chains {
-    set chain [scan_chain_end_clear $chain $sync_pattern]
+    set chain [scan_chain_end_clear $chain $end_patterns]
     set scan_in [[$block findBTerm "scan_in\[$index\]"] getNet]
     set scan_out [$block findBTerm "scan_out\[$index\]"]
     set previous $scan_in

@@ -50,6 +50,8 @@ set gate_leaf_span 24
 set gate_region_span 60
 set gate_smallest 8
 set gate_leaf_buffer BUFx4_ASAP7_75t_L
+# A macro gate's centre stands this far outside its macro's clock pin face, beyond the halo.
+set macro_gate_offset 1.6
 # in ps, against the 40 ps limit on clock slew and sign-off's 30 ps bound on port registers
 set clock_slew_aim_ps 32
 set clock_skew_limit_ps 25
@@ -71,3 +73,30 @@ set place_density 0.70
 # Drivers are sized up to this slew, 80% of the 75 ps limit, before repair buffers what is left.
 set slew_aim_ps 60
 set sizing_rounds 4
+
+# spare cells
+# Each group holds this mix of kinds and cells of the primary threshold, and groups beside a macro's pin face
+# add the extra delay cells, which a fix that re-sources a macro input needs for hold. Places are in um.
+set spare_flavour R
+set spare_mix {inv INVx1 inv INVx2 nand2 NAND2x1 nor2 NOR2x1 and2 AND2x2 or2 OR2x2 xor2 XOR2x1 xnor2 XNOR2x1
+  aoi22 AOI22x1 oai22 OAI22x1 buf BUFx2 dly HB1xp67 dly HB1xp67 tiehi TIEHIx1 tielo TIELOx1 flop SDFHx1 flop SDFHx1}
+set spare_face_extra {dly HB1xp67 dly HB1xp67 dly HB1xp67}
+set spare_pitch 28
+set spare_end_offset 6
+# A group's centre stands this far from a macro's pin face, which leaves the pin channel to hold buffers.
+set spare_face_offset 6.5
+set spare_side_offset 3
+set spare_search 8
+# Control logic gets groups of its own: a name pattern whose group names the part, the groups for each part, and
+# their clock (empty for the region's).
+set spare_dense {
+  {^u_walker\.u_issue\.()} 2 {}
+  {^bank\\?\[([0-9]+)\\?\]\.u_bank\.u_queue\.} 1 {}
+  {^u_ahb\.u_core\.()} 2 {}
+  {^u_ahb\.u_fabric\.()} 1 hclk
+}
+# Row segment to its nearest group, and row site to the nearest spare of each kind, between cell origins. With
+# columns 25.5 um apart and a pitch of 27 um, a site midway between four groups is 26 um from their centres, and a
+# kind stands up to 2 um from its group's centre.
+set spare_reach 20
+set spare_kind_reach 28

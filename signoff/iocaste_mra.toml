@@ -63,6 +63,10 @@ max = 48.0
 mode = "func"
 workload = "test=workload"
 
+# The spare cells need no entry here. Their gates' inputs are tied low and their outputs are open, which gives
+# the structure check no finding, and an entry that matches no finding fails it. The spare flops' data inputs are
+# tied low, and the equivalence checks pass with them in the final netlist.
+
 # inputs that the interface specification ignores
 [[allow]]
 what = "unread_input"
