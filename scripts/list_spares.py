@@ -1,0 +1,1216 @@
+#!/usr/bin/env python3
+"""Lists the spare cell groups of a layout with their places, clocks, chains and reach, and checks their rules."""
+
+import argparse
+import bisect
+import collections
+import re
+import sys
+
+SPARE = re.compile(r"^spare_g(\d{2,})_([a-z][a-z0-9]*)$")
+PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
+BUFFER = re.compile(r"^(BUF|HB)")
+INVERTER = re.compile(r"^(INV|CKINV)")
+CLOCK_GATE = re.compile(r"^ICG")
+SCAN_FLOP = re.compile(r"^SDF")
+CLOCK_PORTS = ("clk", "hclk")
+SCAN_ENABLE = "scan_en"
+TRACE_LIMIT = 256
+
+
+class InputError(Exception):
+    pass
+
+
+class TraceError(Exception):
+    pass
+
+
+# Tcl settings
+
+def tcl_commands(text, path):
+    """Words of each top-level command, with the outer braces or quotes of a word taken off."""
+    commands = []
+    index, length = 0, len(text)
+    while index < length:
+        while index < length and text[index] in " \t\r\n;":
+            index += 1
+        if index >= length:
+            break
+        if text[index] == "#":
+            while index < length and text[index] != "\n":
+                index += 2 if text[index] == "\\" else 1
+            continue
+        start_line = text.count("\n", 0, index) + 1
+        words = []
+        while index < length and text[index] not in "\n;":
+            char = text[index]
+            if char in " \t\r":
+                index += 1
+            elif text.startswith("\\\n", index):
+                index += 2
+            elif char == "{":
+                depth, start = 1, index + 1
+                index += 1
+                while index < length and depth:
+                    if text[index] == "\\":
+                        index += 1
+                    elif text[index] == "{":
+                        depth += 1
+                    elif text[index] == "}":
+                        depth -= 1
+                    index += 1
+                if depth:
+                    raise InputError(f"{path}: line {start_line}: unbalanced braces")
+                words.append(text[start:index - 1])
+            elif char == '"':
+                start = index + 1
+                index += 1
+                while index < length and text[index] != '"':
+                    index += 2 if text[index] == "\\" else 1
+                if index >= length:
+                    raise InputError(f"{path}: line {start_line}: unclosed quote")
+                index += 1
+                words.append(text[start:index - 1])
+            else:
+                start, brackets = index, 0
+                while index < length and (brackets or text[index] not in " \t\r\n;"):
+                    if text[index] == "\\":
+                        index += 1
+                    elif text[index] == "[":
+                        brackets += 1
+                    elif text[index] == "]" and brackets:
+                        brackets -= 1
+                    index += 1
+                if brackets:
+                    raise InputError(f"{path}: line {start_line}: unbalanced brackets")
+                words.append(text[start:index])
+        commands.append(words)
+    return commands
+
+
+def read_settings(path):
+    try:
+        with open(path) as stream:
+            text = stream.read()
+    except OSError as error:
+        raise InputError(f"cannot read {path}: {error.strerror}")
+    values = {}
+    for words in tcl_commands(text, path):
+        if len(words) == 3 and words[0] == "set":
+            values[words[1]] = words[2]
+
+    def literal(name):
+        if name not in values:
+            raise InputError(f"{path}: no setting {name}")
+        if re.search(r"[$\[\]{}\"\\]", values[name]):
+            raise InputError(f"{path}: {name} is no plain list or number")
+        return values[name].split()
+
+    def pairs(name):
+        words = literal(name)
+        if not words or len(words) % 2:
+            raise InputError(f"{path}: {name} is no list of kind and cell pairs")
+        result = collections.defaultdict(list)
+        for kind, cell in zip(words[::2], words[1::2]):
+            if not re.fullmatch(r"[a-z][a-z0-9]*", kind) or not re.fullmatch(r"[A-Za-z]\w*", cell):
+                raise InputError(f"{path}: {name} has the pair {kind} {cell}")
+            result[kind].append(cell)
+        return dict(result)
+
+    def number(name):
+        words = literal(name)
+        try:
+            value = float(words[0]) if len(words) == 1 else None
+        except ValueError:
+            value = None
+        if value is None or value <= 0:
+            raise InputError(f"{path}: {name} is no positive number")
+        return value
+
+    flavour = literal("spare_flavour") if "spare_flavour" in values else ["R"]
+    if len(flavour) != 1:
+        raise InputError(f"{path}: spare_flavour is no single threshold tag")
+    mix = pairs("spare_mix")
+    extra = pairs("spare_face_extra")
+    unknown = sorted(set(extra) - set(mix))
+    if unknown:
+        raise InputError(f"{path}: spare_face_extra names kinds outside spare_mix: {' '.join(unknown)}")
+    suffix = f"_ASAP7_75t_{flavour[0]}"
+    mix = {kind: [cell + suffix for cell in cells] for kind, cells in mix.items()}
+    extra = {kind: [cell + suffix for cell in cells] for kind, cells in extra.items()}
+    return mix, extra, number("spare_reach"), number("spare_kind_reach")
+
+
+# LEF masters
+
+class Master:
+    def __init__(self, name):
+        self.name = name
+        self.size = None
+        self.kind = None
+        self.pins = {}
+
+
+MACRO_STATEMENTS = {"CLASS", "ORIGIN", "FOREIGN", "SIZE", "SYMMETRY", "SITE", "SOURCE", "EEQ", "LEQ", "POWER",
+                    "PROPERTY", "DENSITY", "FIXEDMASK"}
+PIN_STATEMENTS = {"DIRECTION", "USE", "SHAPE", "TAPERRULE", "MUSTJOIN", "NETEXPR", "SUPPLYSENSITIVITY",
+                  "GROUNDSENSITIVITY", "PROPERTY", "ANTENNAPARTIALMETALAREA", "ANTENNAPARTIALMETALSIDEAREA",
+                  "ANTENNAPARTIALCUTAREA", "ANTENNADIFFAREA", "ANTENNAMODEL", "ANTENNAGATEAREA",
+                  "ANTENNAMAXAREACAR", "ANTENNAMAXSIDEAREACAR", "ANTENNAMAXCUTCAR"}
+SHAPE_STATEMENTS = {"LAYER", "RECT", "POLYGON", "VIA", "WIDTH", "CLASS"}
+
+
+def read_lefs(paths):
+    """Masters by name. Lines outside MACRO blocks (the technology part) are passed over."""
+    masters = {}
+    for path in paths:
+        try:
+            stream = open(path)
+        except OSError as error:
+            raise InputError(f"cannot read {path}: {error.strerror}")
+        with stream:
+            master = pin = None
+            block = None
+            pending = []
+            definitions = False
+            for number, line in enumerate(stream, 1):
+                fields = line.split("#", 1)[0].split()
+                if not fields:
+                    continue
+                if master is None:
+                    if fields[0] == "PROPERTYDEFINITIONS" or definitions:
+                        definitions = fields != ["END", "PROPERTYDEFINITIONS"]
+                    elif fields[0] == "MACRO":
+                        if len(fields) != 2:
+                            raise InputError(f"{path}: line {number}: cannot parse '{line.strip()}'")
+                        master = Master(fields[1])
+                        masters[master.name] = master
+                    continue
+                fields = pending + fields
+                where = f"{path}: line {number}"
+                if fields[0] == "END":
+                    if len(fields) == 1 and block in ("PORT", "OBS"):
+                        block = None
+                    elif len(fields) == 2 and pin is not None and fields[1] == pin and block is None:
+                        pin = None
+                    elif len(fields) == 2 and pin is None and block is None and fields[1] == master.name:
+                        if master.size is None or master.kind is None:
+                            raise InputError(f"{where}: macro {master.name} has no SIZE or CLASS")
+                        master = None
+                    else:
+                        raise InputError(f"{where}: unexpected '{line.strip()}'")
+                    continue
+                if fields[0] in ("PORT", "OBS") and len(fields) == 1:
+                    if block is not None or (fields[0] == "PORT") != (pin is not None):
+                        raise InputError(f"{where}: unexpected {fields[0]}")
+                    block = fields[0]
+                    continue
+                if fields[0] == "PIN" and len(fields) == 2 and pin is None and block is None:
+                    pin = fields[1]
+                    master.pins[pin] = {"direction": None, "use": "SIGNAL"}
+                    continue
+                if fields[-1] != ";":
+                    pending = fields
+                    continue
+                pending = []
+                keyword = fields[0]
+                if block is not None:
+                    allowed = SHAPE_STATEMENTS
+                elif pin is not None:
+                    allowed = PIN_STATEMENTS
+                else:
+                    allowed = MACRO_STATEMENTS
+                if keyword not in allowed:
+                    raise InputError(f"{where}: cannot parse '{line.strip()}'")
+                if block is None and pin is not None and keyword in ("DIRECTION", "USE"):
+                    master.pins[pin][keyword.lower()] = fields[1]
+                elif block is None and pin is None and keyword == "CLASS":
+                    master.kind = fields[1]
+                elif block is None and pin is None and keyword == "SIZE":
+                    if len(fields) != 5 or fields[2] != "BY":
+                        raise InputError(f"{where}: cannot parse '{line.strip()}'")
+                    try:
+                        master.size = (float(fields[1]), float(fields[3]))
+                    except ValueError:
+                        raise InputError(f"{where}: cannot parse '{line.strip()}'")
+            if master is not None or pending:
+                raise InputError(f"{path}: ends inside macro {master.name if master else ''}")
+    if not masters:
+        raise InputError("no MACRO in the LEFs")
+    for master in masters.values():
+        for name, pin in master.pins.items():
+            if pin["direction"] is None and pin["use"] not in ("POWER", "GROUND"):
+                raise InputError(f"pin {name} of {master.name} has no DIRECTION")
+    return masters
+
+
+def signal_pins(master, direction):
+    return [name for name, pin in master.pins.items()
+            if pin["direction"] == direction and pin["use"] not in ("POWER", "GROUND")]
+
+
+# DEF
+
+class Layout:
+    def __init__(self):
+        self.design = None
+        self.units = None
+        self.rows = []
+        self.components = {}
+        self.nets = {}
+
+
+ORIENTS = {"N", "S", "E", "W", "FN", "FS", "FE", "FW"}
+SECTIONS = {"VIAS", "NONDEFAULTRULES", "REGIONS", "COMPONENTS", "PINS", "BLOCKAGES", "SPECIALNETS", "NETS",
+            "GROUPS", "FILLS", "STYLES", "COMPONENTMASKSHIFT", "PINPROPERTIES", "SLOTS", "SCANCHAINS"}
+HEADER_STATEMENTS = {"VERSION", "DIVIDERCHAR", "BUSBITCHARS", "DESIGN", "UNITS", "DIEAREA", "TRACKS", "GCELLGRID",
+                     "TECHNOLOGY", "HISTORY", "ROW"}
+NUMBER = r"-?\d+"
+ROUTE_POINT = rf"\(\s+(?:{NUMBER}|\*)\s+(?:{NUMBER}|\*)(?:\s+{NUMBER})?\s+\)"
+ROUTE_ITEM = (rf"(?:{ROUTE_POINT}|MASK\s+\d+|RECT\s+\(\s+{NUMBER}\s+{NUMBER}\s+{NUMBER}\s+{NUMBER}\s+\)"
+              rf"|VIRTUAL\s+\(\s+{NUMBER}\s+{NUMBER}\s+\)|[A-Za-z_][^\s();]*(?:\s+(?:N|S|E|W|FN|FS|FE|FW)(?=\s|$))?)")
+ROUTE_LINE = re.compile(rf"^\s*(?:\+\s+(?:ROUTED|FIXED|COVER|NOSHIELD)|NEW)\s+[A-Za-z]\w*"
+                        rf"(?:\s+TAPER|\s+TAPERRULE\s+\S+)?(?:\s+STYLE\s+\d+)?(?:\s+{ROUTE_ITEM})*(\s+;)?\s*$")
+NET_ATTRIBUTES = {"USE": 1, "SOURCE": 1, "WEIGHT": 1, "NONDEFAULTRULE": 1, "ESTCAP": 1, "PATTERN": 1,
+                  "ORIGINAL": 1, "FIXEDBUMP": 0}
+COMPONENT_ATTRIBUTES = {"SOURCE": 1, "WEIGHT": 1, "REGION": 1, "EEQMASTER": 1, "UNPLACED": 0, "PROPERTY": 2,
+                        "MASKSHIFT": 1}
+
+
+def def_name(token):
+    return re.sub(r"\\(.)", r"\1", token) if "\\" in token else token
+
+
+def def_integer(token, where):
+    try:
+        return int(token)
+    except ValueError:
+        raise InputError(f"{where}: '{token}' is no integer")
+
+
+def parse_row(fields, where):
+    # ROW name site x y orient [DO nx BY ny [STEP sx sy]] [+ PROPERTY ...] ;
+    if len(fields) < 7 or fields[5] not in ORIENTS:
+        raise InputError(f"{where}: cannot parse the ROW")
+    x, y = def_integer(fields[3], where), def_integer(fields[4], where)
+    across, up, step_x, step_y = 1, 1, 0, 0
+    rest = fields[6:-1]
+    if rest[:1] == ["DO"]:
+        if len(rest) < 4 or rest[2] != "BY":
+            raise InputError(f"{where}: cannot parse the ROW")
+        across, up = def_integer(rest[1], where), def_integer(rest[3], where)
+        rest = rest[4:]
+        if rest[:1] == ["STEP"]:
+            if len(rest) < 3:
+                raise InputError(f"{where}: cannot parse the ROW")
+            step_x, step_y = def_integer(rest[1], where), def_integer(rest[2], where)
+            rest = rest[3:]
+    if rest and rest[0] != "+":
+        raise InputError(f"{where}: cannot parse the ROW")
+    if across < 1 or up < 1 or (across > 1 and step_x <= 0) or (up > 1 and step_y <= 0):
+        raise InputError(f"{where}: ROW {fields[1]} has no usable site array")
+    return [(fields[1], y + level * step_y, x, across, step_x) for level in range(up)]
+
+
+def parse_component(tokens, where):
+    if len(tokens) < 4 or tokens[0] != "-":
+        raise InputError(f"{where}: cannot parse the component")
+    name, master = def_name(tokens[1]), tokens[2]
+    status, x, y, orient = None, None, None, None
+    index = 3
+    while index < len(tokens) - 1:
+        if tokens[index] != "+" or index + 1 >= len(tokens):
+            raise InputError(f"{where}: cannot parse component {name}")
+        keyword = tokens[index + 1]
+        if keyword in ("PLACED", "FIXED", "COVER"):
+            part = tokens[index + 2:index + 7]
+            if len(part) != 5 or part[0] != "(" or part[3] != ")" or part[4] not in ORIENTS:
+                raise InputError(f"{where}: cannot parse the place of component {name}")
+            status, x, y, orient = keyword, def_integer(part[1], where), def_integer(part[2], where), part[4]
+            index += 7
+        elif keyword == "HALO":
+            index += 2
+            if tokens[index:index + 1] == ["SOFT"]:
+                index += 1
+            index += 4
+        elif keyword in COMPONENT_ATTRIBUTES:
+            if keyword == "UNPLACED":
+                status = "UNPLACED"
+            index += 2 + COMPONENT_ATTRIBUTES[keyword]
+        else:
+            raise InputError(f"{where}: component {name} has the unknown attribute {keyword}")
+    if index != len(tokens) - 1:
+        raise InputError(f"{where}: cannot parse component {name}")
+    return name, (master, status, x, y, orient)
+
+
+def parse_net(tokens, where):
+    if len(tokens) < 3 or tokens[0] != "-":
+        raise InputError(f"{where}: cannot parse the net")
+    name = def_name(tokens[1])
+    connections = []
+    index = 2
+    while index < len(tokens) and tokens[index] == "(":
+        close = index + 3
+        if close >= len(tokens):
+            raise InputError(f"{where}: cannot parse net {name}")
+        if tokens[close] == "+" and tokens[close + 1:close + 3] == ["SYNTHESIZED", ")"]:
+            close += 2
+        if tokens[close] != ")":
+            raise InputError(f"{where}: cannot parse a connection of net {name}")
+        if tokens[index + 1] != "PIN":
+            connections.append((def_name(tokens[index + 1]), tokens[index + 2]))
+        index = close + 1
+    while index < len(tokens) - 1:
+        keyword = tokens[index + 1] if tokens[index] == "+" and index + 1 < len(tokens) else None
+        if keyword not in NET_ATTRIBUTES:
+            raise InputError(f"{where}: net {name} has the unknown part '{' '.join(tokens[index:index + 3])}'")
+        index += 2 + NET_ATTRIBUTES[keyword]
+    if index != len(tokens) - 1:
+        raise InputError(f"{where}: cannot parse net {name}")
+    return name, connections
+
+
+def read_def(path):
+    """ROWs, COMPONENTS and the connections of NETS. Other sections are checked for their statement form and count."""
+    layout = Layout()
+    try:
+        stream = open(path)
+    except OSError as error:
+        raise InputError(f"cannot read {path}: {error.strerror}")
+    section, declared, count = None, 0, 0
+    statement, start = [], 0
+    ended = False
+    with stream:
+        for number, line in enumerate(stream, 1):
+            if section == "NETS" and statement and ROUTE_LINE.match(line):
+                if line.rstrip().endswith(";"):
+                    layout_net(layout, statement + [";"], f"{path}: line {start}")
+                    count += 1
+                    statement = []
+                continue
+            fields = line.split()
+            if not fields or fields[0].startswith("#"):
+                continue
+            where = f"{path}: line {number}"
+            if ended:
+                raise InputError(f"{where}: text after END DESIGN")
+            if section is None:
+                if fields[0] == "END" and fields[1:] == ["DESIGN"]:
+                    ended = True
+                elif fields[0] in SECTIONS and len(fields) == 3 and fields[2] == ";":
+                    section, declared, count = fields[0], def_integer(fields[1], where), 0
+                elif fields[0] == "PROPERTYDEFINITIONS" and len(fields) == 1:
+                    section = fields[0]
+                elif fields[0] in HEADER_STATEMENTS and fields[-1] == ";":
+                    if fields[0] == "DESIGN":
+                        layout.design = fields[1]
+                    elif fields[0] == "UNITS":
+                        if fields[1:3] != ["DISTANCE", "MICRONS"] or len(fields) != 5:
+                            raise InputError(f"{where}: cannot parse the UNITS")
+                        layout.units = def_integer(fields[3], where)
+                    elif fields[0] == "ROW":
+                        layout.rows += parse_row(fields, where)
+                else:
+                    raise InputError(f"{where}: cannot parse '{line.strip()[:80]}'")
+                continue
+            if fields[:2] == ["END", section] and not statement:
+                if section != "PROPERTYDEFINITIONS" and count != declared:
+                    raise InputError(f"{where}: {section} declares {declared} statements and holds {count}")
+                section = None
+                continue
+            if section == "PROPERTYDEFINITIONS":
+                continue
+            if not statement:
+                if fields[0] != "-":
+                    raise InputError(f"{where}: cannot parse '{line.strip()[:80]}' in {section}")
+                start = number
+            statement += fields
+            if statement[-1] != ";":
+                continue
+            if section == "COMPONENTS":
+                name, component = parse_component(statement, f"{path}: line {start}")
+                if name in layout.components:
+                    raise InputError(f"{path}: line {start}: component {name} appears twice")
+                layout.components[name] = component
+            elif section == "NETS":
+                layout_net(layout, statement, f"{path}: line {start}")
+            count += 1
+            statement = []
+    if not ended or section is not None:
+        raise InputError(f"{path}: ends before END DESIGN")
+    if layout.units is None or layout.design is None:
+        raise InputError(f"{path}: no UNITS or DESIGN")
+    if not layout.rows:
+        raise InputError(f"{path}: no ROW")
+    return layout
+
+
+def layout_net(layout, statement, where):
+    name, connections = parse_net(statement, where)
+    if name in layout.nets:
+        raise InputError(f"{where}: net {name} appears twice")
+    layout.nets[name] = connections
+
+
+# flat Verilog netlist
+
+VERILOG_TOKEN = re.compile(r"""(?P<skip>\s+|//[^\n]*|/\*.*?\*/|\(\*.*?\*\))
+    |(?P<name>\\\S+|[A-Za-z_][\w$]*)
+    |(?P<number>\d*'[sS]?[bBoOdDhH][0-9a-fA-FxXzZ_?]+|\d+)
+    |(?P<symbol>[()\[\],;.:={}#])
+    |(?P<bad>.)""", re.S | re.X)
+
+
+class Netlist:
+    def __init__(self):
+        self.ports = {}
+        self.instances = {}
+        self.parent = {}
+
+    def root(self, net):
+        path = []
+        while self.parent.get(net, net) != net:
+            path.append(net)
+            net = self.parent[net]
+        for step in path:
+            self.parent[step] = net
+        return net
+
+    def join(self, first, second):
+        first, second = self.root(first), self.root(second)
+        if first != second:
+            # a port or constant stays the name of its group
+            if second in self.ports or second[0].isdigit() or second.startswith("'"):
+                first, second = second, first
+            self.parent[second] = first
+
+
+def read_netlist(path, top):
+    try:
+        with open(path) as stream:
+            text = stream.read()
+    except OSError as error:
+        raise InputError(f"cannot read {path}: {error.strerror}")
+    tokens = []
+    for match in VERILOG_TOKEN.finditer(text):
+        kind = match.lastgroup
+        if kind == "skip":
+            continue
+        if kind == "bad":
+            line = text.count("\n", 0, match.start()) + 1
+            raise InputError(f"{path}: line {line}: cannot parse '{match.group()}'")
+        tokens.append((kind, match.group(), match.start()))
+    tokens.append(("end", "", len(text)))
+
+    position = 0
+
+    def fail(message):
+        line = text.count("\n", 0, tokens[position][2]) + 1
+        raise InputError(f"{path}: line {line}: {message}")
+
+    def take(expected=None, kind=None):
+        nonlocal position
+        token_kind, value, _ = tokens[position]
+        if (expected is not None and value != expected) or (kind is not None and token_kind != kind):
+            fail(f"expected {expected or kind}, found '{value}'")
+        position += 1
+        return value
+
+    def name():
+        value = take(kind="name")
+        return value[1:] if value.startswith("\\") else value
+
+    def net_reference():
+        if tokens[position][0] == "number" and "'" in tokens[position][1]:
+            return take()
+        value = name()
+        if tokens[position][1] == "[":
+            take("[")
+            bit = take(kind="number")
+            if tokens[position][1] == ":":
+                fail("part selects are not supported")
+            take("]")
+            value = f"{value}[{bit}]"
+        return value
+
+    modules = {}
+    while tokens[position][0] != "end":
+        take("module")
+        netlist = Netlist()
+        modules[name()] = netlist
+        take("(")
+        while tokens[position][1] != ")":
+            name()
+            if tokens[position][1] == ",":
+                take(",")
+        take(")")
+        take(";")
+        while True:
+            keyword = tokens[position][1]
+            if keyword == "endmodule":
+                take()
+                break
+            if keyword in ("input", "output", "inout", "wire"):
+                take()
+                if tokens[position][1] in ("wire", "reg"):
+                    take()
+                bits = None
+                if tokens[position][1] == "[":
+                    take("[")
+                    high = int(take(kind="number"))
+                    take(":")
+                    low = int(take(kind="number"))
+                    take("]")
+                    bits = range(min(high, low), max(high, low) + 1)
+                while True:
+                    declared = name()
+                    if keyword != "wire":
+                        for bit in (bits if bits is not None else [None]):
+                            netlist.ports[declared if bit is None else f"{declared}[{bit}]"] = keyword
+                    if tokens[position][1] != ",":
+                        break
+                    take(",")
+                take(";")
+            elif keyword == "assign":
+                take()
+                left = net_reference()
+                take("=")
+                right = net_reference()
+                take(";")
+                netlist.join(left, right)
+            elif tokens[position][0] == "name":
+                cell = name()
+                if tokens[position][1] == "#":
+                    fail("parameters on cell instances are not supported")
+                instance = name()
+                take("(")
+                pins = {}
+                while tokens[position][1] != ")":
+                    take(".")
+                    pin = name()
+                    take("(")
+                    if tokens[position][1] == ")":
+                        pins[pin] = None
+                    elif tokens[position][1] == "{":
+                        take("{")
+                        parts = [net_reference()]
+                        while tokens[position][1] == ",":
+                            take(",")
+                            parts.append(net_reference())
+                        take("}")
+                        pins[pin] = parts
+                    else:
+                        pins[pin] = net_reference()
+                    take(")")
+                    if tokens[position][1] == ",":
+                        take(",")
+                    elif tokens[position][1] != ")":
+                        fail(f"expected ',' or ')', found '{tokens[position][1]}'")
+                take(")")
+                take(";")
+                if instance in netlist.instances:
+                    fail(f"instance {instance} appears twice")
+                netlist.instances[instance] = (cell, pins)
+            else:
+                fail(f"cannot parse '{keyword}'")
+    if top in modules:
+        return modules[top]
+    if len(modules) == 1 and top is None:
+        return next(iter(modules.values()))
+    raise InputError(f"{path}: no module {top}")
+
+
+def expand_bus(master, instance, pin, net):
+    """(pin, net) for each bit of a connection, a concatenation taken from its most significant bit."""
+    if pin in master.pins and not isinstance(net, list):
+        return [(pin, net)]
+    bits = sorted((int(match.group(1)) for match in
+                   (re.fullmatch(re.escape(pin) + r"\[(\d+)\]", name) for name in master.pins) if match), reverse=True)
+    if not bits:
+        raise InputError(f"netlist pin {pin} of {instance} is no pin of {master.name}")
+    parts = []
+    for part in (net if isinstance(net, list) else [net]):
+        width = re.match(r"(\d+)'", part) if part else None
+        if part and "'" in part and not width:
+            raise InputError(f"netlist constant {part} on {instance} {pin} has no width")
+        parts += [part] * (int(width.group(1)) if width else 1)
+    if len(parts) != len(bits):
+        raise InputError(f"netlist pin {pin} of {instance} has {len(parts)} bits for the {len(bits)} of {master.name}")
+    return [(f"{pin}[{bit}]", part) for bit, part in zip(bits, parts)]
+
+
+class Connectivity:
+    """Pins on each net of the netlist, with their directions from the LEFs."""
+
+    def __init__(self, netlist, masters):
+        self.netlist = netlist
+        self.masters = masters
+        self.pins = collections.defaultdict(list)
+        self.connections = {}
+        for instance, (cell, pins) in netlist.instances.items():
+            master = masters.get(cell)
+            if master is None:
+                raise InputError(f"netlist cell {cell} of {instance} is in no LEF")
+            self.connections[instance] = connected = {}
+            for pin, net in pins.items():
+                for bit, bit_net in expand_bus(master, instance, pin, net):
+                    connected[bit] = bit_net
+                    if bit_net is not None:
+                        self.pins[netlist.root(bit_net)].append((instance, bit, master.pins[bit]["direction"]))
+        self.port_of = collections.defaultdict(list)
+        for port, direction in netlist.ports.items():
+            self.port_of[netlist.root(port)].append((port, direction))
+
+    def raw(self, instance, pin):
+        return self.connections[instance].get(pin)
+
+    def net(self, instance, pin):
+        net = self.connections[instance].get(pin)
+        return None if net is None else self.netlist.root(net)
+
+    def driver(self, net):
+        """The input port or the (instance, pin) that drives a net."""
+        if "'" in net:
+            raise TraceError(f"it is tied to the constant {net}")
+        ports = [port for port, direction in self.port_of.get(net, []) if direction == "input"]
+        drivers = [(instance, pin) for instance, pin, direction in self.pins.get(net, []) if direction == "OUTPUT"]
+        if len(ports) + len(drivers) != 1:
+            raise TraceError(f"net {net} has {len(ports) + len(drivers)} drivers")
+        return ports[0] if ports else drivers[0]
+
+    def cell(self, instance):
+        return self.netlist.instances[instance][0]
+
+    def trace_root(self, instance, pin, gates):
+        """Input port behind a pin through buffers and inverters, and clock gates where gates is set, with the
+        count of inversions."""
+        net, inversions = self.net(instance, pin), 0
+        if net is None:
+            raise TraceError(f"{instance} {pin} is unconnected")
+        for _ in range(TRACE_LIMIT):
+            found = self.driver(net)
+            if isinstance(found, str):
+                return found, inversions
+            source, _ = found
+            cell = self.cell(source)
+            if BUFFER.match(cell) or INVERTER.match(cell):
+                inversions += 1 if INVERTER.match(cell) else 0
+                net = self.net(source, "A")
+            elif gates and CLOCK_GATE.match(cell):
+                net = self.net(source, "CLK")
+            else:
+                raise TraceError(f"it passes through {cell} {source}")
+            if net is None:
+                raise TraceError(f"{source} has an open input")
+        raise TraceError("it is too deep to trace")
+
+    def chain(self, index):
+        """Flops of chain index in order from scan_in, or the reason why the chain is not whole with the flops
+        traced back from scan_out."""
+        flops = []
+        port_in, port_out = f"scan_in[{index}]", f"scan_out[{index}]"
+        net = self.netlist.root(port_out)
+        try:
+            for _ in range(len(self.netlist.instances) + 1):
+                found = self.driver(net)
+                if isinstance(found, str):
+                    if found != port_in:
+                        raise TraceError(f"it starts at port {found}")
+                    flops.reverse()
+                    return flops, None
+                source, pin = found
+                cell = self.cell(source)
+                if BUFFER.match(cell) or INVERTER.match(cell):
+                    net = self.net(source, "A")
+                elif SCAN_FLOP.match(cell):
+                    flops.append(source)
+                    net = self.net(source, "SI")
+                else:
+                    raise TraceError(f"it passes through {cell} {source} {pin}")
+                if net is None:
+                    raise TraceError(f"it is open at {source}")
+            raise TraceError("it loops")
+        except TraceError as error:
+            flops.reverse()
+            return flops, f"chain {index} is cut, {error}"
+
+
+# distances, in database units between cell origins
+
+def row_farthest(points, y, start, count, step):
+    """Largest distance from a site of the row line to the nearest point, the site and that point's name."""
+    kept = []
+    for x, point_y, name in points:
+        height = abs(point_y - y)
+        if kept:
+            last_x, last_height, _ = kept[-1]
+            if height >= last_height + x - last_x:
+                continue
+            while kept and kept[-1][1] >= height + x - kept[-1][0]:
+                kept.pop()
+        kept.append((x, height, name))
+    if not kept:
+        return None
+    places = [entry[0] for entry in kept]
+    last = start + (count - 1) * step
+    candidates = {start, last}
+    for (left_x, left_height, _), (right_x, right_height, _) in zip(kept, kept[1:]):
+        # peak of the two cones at (left_x + right_x + right_height - left_height) / 2
+        twice = left_x + right_x + right_height - left_height - 2 * start
+        site = twice // (2 * step) if step else 0
+        for candidate in (site, site + 1):
+            if 0 <= candidate < count:
+                candidates.add(start + candidate * step)
+    best = None
+    for x in candidates:
+        after = bisect.bisect_right(places, x)
+        nearest = min((kept[index][1] + abs(x - kept[index][0]), kept[index][2])
+                      for index in (after - 1, after) if 0 <= index < len(kept))
+        if best is None or nearest[0] > best[0] or (nearest[0] == best[0] and x < best[1]):
+            best = (nearest[0], x, nearest[1])
+    return best
+
+
+def kind_reach(rows, points):
+    """Per row line the farthest site from the nearest point, and the largest of them."""
+    points = sorted(points)
+    per_row = [row_farthest(points, y, start, count, step) for _, y, start, count, step in rows]
+    worst = None
+    for row, found in zip(rows, per_row):
+        if found and (worst is None or found[0] > worst[0]):
+            worst = (found[0], row[0], found[1], row[1], found[2])
+    return per_row, worst
+
+
+def row_group_reach(rows, cells):
+    """For each ROW the nearest group, from any of its sites to any cell origin."""
+    cells = sorted((y, x, group) for x, y, group in cells)
+    heights = [cell[0] for cell in cells]
+    nearest = {}
+    for name, y, start, count, step in rows:
+        best = nearest.get(name)
+        last = start + (count - 1) * step
+        middle = bisect.bisect_left(heights, y)
+        for direction in (-1, 1):
+            index = middle if direction == 1 else middle - 1
+            while 0 <= index < len(cells):
+                cell_y, cell_x, group = cells[index]
+                rise = abs(cell_y - y)
+                if best is not None and rise >= best[0]:
+                    break
+                if cell_x <= start:
+                    across = start - cell_x
+                elif cell_x >= last:
+                    across = cell_x - last
+                else:
+                    offset = (cell_x - start) % step
+                    across = min(offset, step - offset)
+                if best is None or rise + across < best[0]:
+                    best = (rise + across, group)
+                index += direction
+        nearest[name] = best
+    return nearest
+
+
+# spares
+
+class Spare:
+    def __init__(self, name, group, kind, index, master, status, x, y, orient):
+        self.name, self.group, self.kind, self.index = name, group, kind, index
+        self.master, self.status, self.x, self.y, self.orient = master, status, x, y, orient
+
+
+def find_spares(layout, netlist, kinds, failures):
+    spares = {}
+    names = set(name for name in layout.components if name.startswith("spare_"))
+    names |= set(name for name in netlist.instances if name.startswith("spare_"))
+    for name in sorted(names):
+        match = SPARE.match(name)
+        found = []
+        if match:
+            found = [kind for kind in kinds if match.group(2).startswith(kind) and match.group(2)[len(kind):].isdigit()]
+        if len(found) != 1:
+            failures.add("naming", f"{name} names no single kind of the mix with an index")
+            continue
+        kind = found[0]
+        index = int(match.group(2)[len(kind):])
+        component = layout.components.get(name)
+        if component is None:
+            failures.add("layout and netlist", f"{name} is in the netlist and not in the DEF")
+            continue
+        master, status, x, y, orient = component
+        if name not in netlist.instances:
+            failures.add("layout and netlist", f"{name} is in the DEF and not in the netlist")
+        elif netlist.instances[name][0] != master:
+            failures.add("layout and netlist",
+                         f"{name} is {master} in the DEF and {netlist.instances[name][0]} in the netlist")
+        spares[name] = Spare(name, f"g{match.group(1)}", kind, index, master, status, x, y, orient)
+    return spares
+
+
+class Failures:
+    def __init__(self):
+        self.items = collections.OrderedDict()
+
+    def add(self, category, message):
+        self.items.setdefault(category, []).append(message)
+
+    def __bool__(self):
+        return bool(self.items)
+
+    def lines(self):
+        return [f"{category}: {message}" for category, messages in self.items.items() for message in messages]
+
+    def verdict(self):
+        parts = []
+        for category, messages in self.items.items():
+            shown = "; ".join(messages[:2])
+            more = f" (and {len(messages) - 2} more)" if len(messages) > 2 else ""
+            parts.append(f"{category}: {shown}{more}")
+        return "SPARES FAIL: " + " | ".join(parts)
+
+
+def um(value, units):
+    return f"{value / units:.3f}"
+
+
+def check_groups(spares, mix, extra, failures):
+    groups = collections.defaultdict(list)
+    for spare in spares.values():
+        groups[spare.group].append(spare)
+    face = {}
+    for group, members in sorted(groups.items()):
+        by_kind = collections.defaultdict(list)
+        for spare in members:
+            by_kind[spare.kind].append(spare)
+        plain = all(sorted(spare.master for spare in by_kind.get(kind, [])) == sorted(cells)
+                    for kind, cells in mix.items())
+        with_extra = all(sorted(spare.master for spare in by_kind.get(kind, [])) ==
+                         sorted(cells + extra.get(kind, [])) for kind, cells in mix.items())
+        face[group] = with_extra and not plain
+        if not plain and not with_extra:
+            for kind, cells in mix.items():
+                have = sorted(spare.master for spare in by_kind.get(kind, []))
+                if have not in (sorted(cells), sorted(cells + extra.get(kind, []))):
+                    wanted = len(cells) if not extra.get(kind) else f"{len(cells)} or {len(cells) + len(extra[kind])}"
+                    failures.add("group mix", f"{group} has {len(have)} {kind} ({' '.join(have) or 'none'}), "
+                                 f"the mix lists {wanted} ({' '.join(sorted(set(cells + extra.get(kind, []))))})")
+        for kind, spares_of_kind in by_kind.items():
+            indices = sorted(spare.index for spare in spares_of_kind)
+            if indices != list(range(len(indices))):
+                failures.add("naming", f"{group} numbers its {kind} cells {' '.join(map(str, indices))}")
+    return groups, face
+
+
+def check_ties(spares, connectivity, masters, failures):
+    netlist = connectivity.netlist
+    present = [spare for spare in spares.values() if spare.name in netlist.instances]
+    by_group = collections.defaultdict(list)
+    for spare in present:
+        by_group[spare.group].append(spare)
+    for group, members in sorted(by_group.items()):
+        low_name = f"spare_{group}_low"
+        low = netlist.root(low_name)
+        allowed = set()
+        for spare in members:
+            master = masters[spare.master]
+            if spare.kind == "tielo":
+                allowed.add((spare.name, "L"))
+                if connectivity.net(spare.name, "L") != low:
+                    failures.add("tie-low", f"{spare.name} L is not on {low_name}")
+                continue
+            if spare.kind == "flop":
+                inputs = ["D"]
+            elif spare.kind == "tiehi":
+                inputs = []
+            else:
+                inputs = signal_pins(master, "INPUT")
+            for pin in inputs:
+                allowed.add((spare.name, pin))
+                if connectivity.net(spare.name, pin) != low:
+                    net = connectivity.raw(spare.name, pin)
+                    failures.add("tie-low", f"{spare.name} {pin} is on {net or 'no net'}, not on {low_name}")
+            if spare.kind == "flop":
+                continue
+            for pin in signal_pins(master, "OUTPUT"):
+                net = connectivity.net(spare.name, pin)
+                if net is None:
+                    continue
+                others = [f"{instance} {other}" for instance, other, _ in connectivity.pins.get(net, [])
+                          if (instance, other) != (spare.name, pin)]
+                others += [f"port {port}" for port, _ in connectivity.port_of.get(net, [])]
+                if others:
+                    failures.add("open output", f"{spare.name} {pin} drives {', '.join(sorted(others)[:3])}")
+        if not any(spare.kind == "tielo" for spare in members):
+            continue
+        foreign = [f"{instance} {pin}" for instance, pin, _ in connectivity.pins.get(low, [])
+                   if (instance, pin) not in allowed]
+        foreign += [f"port {port}" for port, _ in connectivity.port_of.get(low, [])]
+        for item in sorted(foreign):
+            failures.add("tie-low", f"{low_name} reaches {item}, which is no spare input of {group}")
+
+
+def check_flops(spares, connectivity, failures):
+    netlist = connectivity.netlist
+    chains = sorted(int(match.group(1)) for match in
+                    (re.fullmatch(r"scan_out\[(\d+)\]", port) for port, direction in netlist.ports.items()
+                     if direction == "output") if match)
+    positions, cuts, partial = {}, [], {}
+    for index in chains:
+        flops, cut = connectivity.chain(index)
+        if cut:
+            cuts.append(cut)
+            for flop in flops:
+                partial[flop] = cut
+        else:
+            for place, flop in enumerate(flops):
+                positions[flop] = (index, place + 1, len(flops))
+    rows = []
+    for spare in sorted((spare for spare in spares.values() if spare.kind == "flop"), key=lambda item: item.name):
+        if spare.name not in netlist.instances:
+            continue
+        pins = connectivity.connections[spare.name]
+        clock_net = pins.get("CLK") or "-"
+        try:
+            clock, _ = connectivity.trace_root(spare.name, "CLK", gates=True)
+            if clock not in CLOCK_PORTS:
+                failures.add("clock", f"{spare.name} CLK traces to port {clock}")
+        except TraceError as error:
+            clock = "-"
+            failures.add("clock", f"{spare.name} CLK is traced to no clock port, {error}")
+        try:
+            enable, inversions = connectivity.trace_root(spare.name, "SE", gates=False)
+            if enable != SCAN_ENABLE or inversions % 2:
+                inverted = "inverted " if inversions % 2 else ""
+                failures.add("scan enable", f"{spare.name} SE traces to {inverted}{enable}")
+        except TraceError as error:
+            failures.add("scan enable", f"{spare.name} SE is traced to no port, {error}")
+        if spare.name in positions:
+            index, place, length = positions[spare.name]
+            chain = f"{index}", f"{place} of {length}"
+        else:
+            chain = "-", "-"
+            reason = partial.get(spare.name)
+            failures.add("scan chain", f"{spare.name} is on no scan chain" + (f" ({reason})" if reason else ""))
+        rows.append((spare.name, spare.group, clock_net, clock, chain[0], chain[1], pins.get("D") or "-"))
+    return rows, cuts, len(chains)
+
+
+def compare_layout(spares, layout, connectivity, failures):
+    """Spare pins must sit on the same nets in the DEF as in the netlist."""
+    netlist = connectivity.netlist
+    in_layout = collections.defaultdict(dict)
+    for net, connections in layout.nets.items():
+        for component, pin in connections:
+            if component in spares:
+                in_layout[component][pin] = net
+    for name in sorted(spares):
+        if name not in netlist.instances:
+            continue
+        pins = {pin: net for pin, net in connectivity.connections[name].items() if net is not None}
+        for pin in sorted(set(pins) | set(in_layout.get(name, {}))):
+            layout_net_name = in_layout.get(name, {}).get(pin)
+            netlist_net = pins.get(pin)
+            same = (layout_net_name is not None and netlist_net is not None and
+                    netlist.root(layout_net_name) == netlist.root(netlist_net))
+            if not same:
+                failures.add("layout and netlist", f"{name} {pin} is on {layout_net_name or 'no net'} in the DEF "
+                             f"and on {netlist_net or 'no net'} in the netlist")
+
+
+def cell_size(master, orient, units):
+    width, height = (round(value * units) for value in master.size)
+    return (height, width) if orient in ("E", "W", "FE", "FW") else (width, height)
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--def", dest="def_path", required=True)
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--lefs", nargs="+", required=True)
+    parser.add_argument("--settings", required=True, help="layout settings that hold spare_mix and the reaches")
+    parser.add_argument("--out", required=True, help="file for the full listing")
+    parser.add_argument("--excerpt", help="file for the totals, the reach of each kind and a few groups and flops")
+
+    def refuse(message):
+        print(f"SPARES FAIL: {message}")
+        sys.exit(1)
+
+    parser.error = refuse
+    options = parser.parse_args()
+
+    failures = Failures()
+    listing = [f"Spare cells of {options.def_path} and {options.netlist}", ""]
+    excerpt = []
+    summary = None
+    try:
+        summary = report(options, failures, listing, excerpt)
+    except InputError as error:
+        failures.add("input", str(error))
+    verdict = failures.verdict() if failures else f"SPARES PASS: {summary}"
+    if failures:
+        listing += ["Failures", *failures.lines(), ""]
+    listing.append(verdict)
+    excerpt.append(verdict)
+    try:
+        with open(options.out, "w") as stream:
+            stream.write("\n".join(listing) + "\n")
+        if options.excerpt:
+            with open(options.excerpt, "w") as stream:
+                stream.write("\n".join(excerpt) + "\n")
+    except OSError as error:
+        verdict = f"SPARES FAIL: cannot write the listing: {error}"
+        failures.add("output", str(error))
+    print(verdict)
+    sys.exit(1 if failures else 0)
+
+
+def report(options, failures, listing, excerpt):
+    mix, extra, reach, reach_kind = read_settings(options.settings)
+    masters = read_lefs(options.lefs)
+    for kind, cells in list(mix.items()) + list(extra.items()):
+        for cell in cells:
+            if cell not in masters:
+                raise InputError(f"the {kind} cell {cell} of the settings is in no LEF")
+    layout = read_def(options.def_path)
+    units = layout.units
+    netlist = read_netlist(options.netlist, layout.design)
+    connectivity = Connectivity(netlist, masters)
+    for name, (master, status, *_rest) in layout.components.items():
+        if master not in masters:
+            raise InputError(f"DEF component {name} is of {master}, which is in no LEF")
+
+    spares = find_spares(layout, netlist, list(mix), failures)
+    if not spares:
+        failures.add("no spare found", f"no component named spare_* in {options.def_path}")
+        return
+    for spare in sorted(spares.values(), key=lambda item: item.name):
+        if spare.status != "FIXED":
+            failures.add("not fixed", f"{spare.name} is {spare.status or 'without a place'}")
+    placed = {name: spare for name, spare in spares.items() if spare.x is not None}
+
+    groups, face = check_groups(spares, mix, extra, failures)
+    check_ties(spares, connectivity, masters, failures)
+    flop_rows, cuts, chain_count = check_flops(spares, connectivity, failures)
+    compare_layout(spares, layout, connectivity, failures)
+
+    # group lines
+    clocks = collections.defaultdict(set)
+    for name, _group, _net, clock, *_rest in flop_rows:
+        clocks[spares[name].group].add(clock)
+    kinds = list(mix)
+    group_lines = [f"{'group':6} {'x um':>8} {'y um':>8} {'clock':6} {'cells':>5} " +
+                   " ".join(f"{kind:>{max(len(kind), 2)}}" for kind in kinds) + "  face"]
+    for group, members in sorted(groups.items()):
+        boxes = []
+        for spare in members:
+            if spare.x is not None:
+                width, height = cell_size(masters[spare.master], spare.orient, units)
+                boxes.append((spare.x, spare.y, spare.x + width, spare.y + height))
+        if boxes:
+            centre_x = (min(box[0] for box in boxes) + max(box[2] for box in boxes)) / 2
+            centre_y = (min(box[1] for box in boxes) + max(box[3] for box in boxes)) / 2
+            place = f"{um(centre_x, units):>8} {um(centre_y, units):>8}"
+        else:
+            place = f"{'-':>8} {'-':>8}"
+        group_clocks = sorted(clocks.get(group, set()) - {"-"})
+        if len(group_clocks) > 1:
+            failures.add("clock", f"{group} mixes the clocks {' and '.join(group_clocks)}")
+        clock = "/".join(group_clocks) or "-"
+        counts = collections.Counter(spare.kind for spare in members)
+        group_lines.append(f"{group:6} {place} {clock:6} {len(members):5d} " +
+                           " ".join(f"{counts.get(kind, 0):>{max(len(kind), 2)}}" for kind in kinds) +
+                           f"  {'yes' if face[group] else 'no'}")
+
+    flop_lines = [f"{'flop':24} {'clock net':28} {'root':5} {'chain':>5} {'position':>12}  D net"]
+    for name, _group, net, clock, chain, position, data in flop_rows:
+        flop_lines.append(f"{name:24} {net:28} {clock:5} {chain:>5} {position:>12}  {data}")
+
+    # reach of each kind
+    rows = layout.rows
+    kind_lines = [f"{'kind':6} {'largest um':>10}  {'row':12} {'site x um':>9} {'site y um':>9}  nearest"]
+    worst_kinds = {}
+    for kind in kinds:
+        points = [(spare.x, spare.y, spare.name) for spare in placed.values() if spare.kind == kind]
+        _per_row, worst = kind_reach(rows, points)
+        worst_kinds[kind] = worst
+        if worst is None:
+            kind_lines.append(f"{kind:6} {'-':>10}  no placed {kind}")
+            failures.add("kind reach", f"no {kind} is placed")
+            continue
+        distance, row, x, y, nearest = worst
+        kind_lines.append(f"{kind:6} {um(distance, units):>10}  {row:12} {um(x, units):>9} {um(y, units):>9}  "
+                          f"{nearest}")
+        if distance > round(reach_kind * units):
+            failures.add("kind reach", f"{kind} is {um(distance, units)} um from the site at ({um(x, units)}, "
+                         f"{um(y, units)}) of {row}, over spare_kind_reach {reach_kind:g} um")
+
+    nearest = row_group_reach(rows, [(spare.x, spare.y, spare.group) for spare in placed.values()])
+    nearest = {name: found for name, found in nearest.items() if found is not None}
+    far_rows = [(distance, name, group) for name, (distance, group) in nearest.items()
+                if distance > round(reach * units)]
+    for distance, name, group in sorted(far_rows, reverse=True):
+        failures.add("row reach", f"{name} is {um(distance, units)} um from its nearest group {group}, "
+                     f"over spare_reach {reach:g} um")
+    row_worst = max(((distance, name, group) for name, (distance, group) in nearest.items()), default=None)
+    if row_worst is None:
+        failures.add("row reach", "no spare is placed")
+
+    # totals
+    cells, area, spare_area = 0, 0.0, 0.0
+    for name, (master, status, *_rest) in layout.components.items():
+        if status not in ("PLACED", "FIXED") or PHYSICAL.match(master) or masters[master].kind == "BLOCK":
+            continue
+        width, height = masters[master].size
+        cells += 1
+        area += width * height
+        if name in placed:
+            spare_area += width * height
+    if not cells:
+        raise InputError(f"{options.def_path} places no standard cell")
+    face_count = sum(1 for group in groups if face[group])
+    cell_share, area_share = 100.0 * len(placed) / cells, 100.0 * spare_area / area
+    totals = [f"{'groups':22} {len(groups)} ({face_count} beside a macro pin face)",
+              f"{'spare cells':22} {len(spares)}, {spare_area:.2f} um2",
+              f"{'placed standard cells':22} {cells}, {area:.2f} um2 (no taps, fillers, decaps or macros)",
+              f"{'spare share':22} {cell_share:.2f}% of the cells, {area_share:.2f}% of the cell area"]
+    if row_worst:
+        row_line = (f"Row segments to the nearest group: largest {um(row_worst[0], units)} um, {row_worst[1]} to "
+                    f"{row_worst[2]}, spare_reach {reach:g} um")
+    else:
+        row_line = "Row segments to the nearest group: no placed spare"
+
+    listing += ["Groups", *group_lines, "", "Flops", *flop_lines, ""]
+    if cuts:
+        listing += ["Scan chains not traced whole", *cuts, ""]
+    listing += [f"Row sites to the nearest spare of each kind, spare_kind_reach {reach_kind:g} um", *kind_lines, "",
+                row_line, "", "Totals", *totals, ""]
+
+    # excerpt
+    excerpt += ["Totals", *("  " + line for line in totals), row_line,
+                f"Row sites to the nearest spare of each kind, largest in um, spare_kind_reach {reach_kind:g} um:"]
+    reached = [f"{kind} {um(worst_kinds[kind][0], units) if worst_kinds[kind] else '-'}" for kind in kinds]
+    excerpt += ["  " + ", ".join(reached[start:start + 5]) for start in range(0, len(reached), 5)]
+    excerpt += [f"Groups, {min(5, len(group_lines) - 1)} of {len(group_lines) - 1}:", "  " + group_lines[0]]
+    excerpt += ["  " + line for line in spread(group_lines[1:], 5)]
+    excerpt += [f"Flops, {min(5, len(flop_lines) - 1)} of {len(flop_lines) - 1}, on {chain_count} chains:",
+                "  " + flop_lines[0]]
+    excerpt += ["  " + line for line in spread(flop_lines[1:], 5)]
+
+    worst_kind = max(((worst[0], kind) for kind, worst in worst_kinds.items() if worst), default=(0, "-"))
+    return (f"{len(groups)} groups ({face_count} at pin faces), {len(spares)} spare cells, {cell_share:.2f}% of the "
+            f"cells and {area_share:.2f}% of the cell area, row reach {um(row_worst[0], units) if row_worst else '-'} "
+            f"of {reach:g} um, kind reach {um(worst_kind[0], units)} um ({worst_kind[1]}) of {reach_kind:g} um, "
+            f"{len(flop_rows)} flops on {chain_count} chains")
+
+
+def spread(lines, count):
+    if len(lines) <= count:
+        return lines
+    return [lines[round(step * (len(lines) - 1) / (count - 1))] for step in range(count)]
+
+
+if __name__ == "__main__":
+    main()
