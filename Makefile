@@ -31,7 +31,7 @@ kit = $(shell echo 'source flow/kit.tcl; puts "$(1)"' | tclsh)
 export SYNTH_NETLIST
 
 .PHONY: all synth floorplan pdn place picture check-targets check-cases equiv early ci-flow report \
-	cts route eco final handoff timing-reports idle-power idle-power-measure power-parts clock-layers check-layout signoff signoff-one \
+	cts route eco final handoff timing-reports idle-power idle-power-measure power-parts clock-layers spares check-layout signoff signoff-one \
 	clean
 
 all: place picture check-targets equiv report
@@ -110,12 +110,18 @@ own_cases_check = $(MAKE) --no-print-directory $(CELL_MODELS) && KIT_LEFS='$(KIT
 TARGETS_FLOORPLAN = $(FLOW_DIR)/floorplan/floorplan.def
 targets_check = python3 scripts/check_targets.py --floorplan $(TARGETS_FLOORPLAN) --placed $(1) \
   --settings flow/settings.tcl --frozen-pins flow/frozen_pins.tcl --lefs $(KIT_LEFS)
+# spare cells of the final layout: groups, flops' clocks and chains, and the reach of each kind
+spares_check = mkdir -p $(REPORTS_DIR) && python3 scripts/list_spares.py --def $(FINAL_DEF) --netlist $(FINAL_NETLIST) --lefs $(KIT_ALL_LEFS) \
+  --settings flow/settings.tcl --out $(REPORTS_DIR)/spares.txt --excerpt $(REPORTS_DIR)/spares_excerpt.txt
+spare_cases_check = python3 scripts/spare_cases.py --def $(FINAL_DEF) --netlist $(FINAL_NETLIST) --lefs $(KIT_ALL_LEFS) \
+  --settings flow/settings.tcl --out $(LAYOUT_CHECKS)/spare_cases
 # simulation checks of mk/checks.mk on the final netlist, with their logs beside the other checks
 final_sim_check = $(MAKE) --no-print-directory SIM_NETLIST=$(FINAL_NETLIST) CHECKS_DIR=$(LAYOUT_CHECKS)/sim $(1)
 LAYOUT_CHECK_LIST = --check "clock slew=$(clock_slew_check)" --check "clock layers=$(clock_layers_check)" \
   --check "slvt share=$(slvt_check)" --check "gated share=$(gated_share_check)" \
   --check "idle power=$(idle_power_check)" \
   --check "targets=$(call targets_check,$(FINAL_DEF))" \
+  --check "spares=$(spares_check)" --check "spare cases=$(spare_cases_check)" \
   --check "scan shift=$(call final_sim_check,check-scan)" \
   --check "reset X netlist=$(call final_sim_check,check-reset-x-netlist)" \
   --check "reset X rtl=$(call final_sim_check,check-reset-x)" --check "latency rtl=$(call final_sim_check,check-latency)" \
@@ -187,6 +193,11 @@ idle-power-measure: $(CELL_MODELS)
 	  && test -n "$$window" && env IDLE_NETLIST=$(FINAL_NETLIST) IDLE_SPEF=$(FINAL_SPEF) IDLE_VCD=$(IDLE_DIR)/idle.vcd \
 	  IDLE_SCOPE=idle_tb/dut IDLE_WINDOW_NS="$$window" IDLE_MACRO_MW="$(stated_macro_mw)" \
 	  IDLE_REPORT=$(REPORTS_DIR)/idle_power.txt $(call layout_command,flow/idle_power.tcl)
+
+# spare cell listing of the final layout
+spares: final
+	@mkdir -p $(REPORTS_DIR)
+	$(spares_check)
 
 # clock-net layer listing of the final layout
 clock-layers: final
