@@ -737,6 +737,106 @@ The queue proof covers every bank, and each of its steps must finish within
 three runs), against its limit of 600 s, with no more solver processes in
 flight than the machine has cores.
 
+Spare cells and decoupling fill (release 1.5)
+---------------------------------------------
+
+Release 1.3's layout has no spare cells and no decap, and neither can be
+added without moving cells. Release 1.5 therefore lays the block out anew,
+with release 1.3's lane credits in the sources, and signs it off at every
+target. A fix after tape-out can then be made in the metal layers alone,
+with the spares, and the gaps between cells hold charge beside the logic
+that switches.
+
+The lane credits patch goes into ``rtl/`` and the ECO's bench patch into
+``tb/``, so the ECO's configuration, patches and make targets leave main.
+Releases 1.3 and 1.4 are still built from their own commits. The own checks
+that assumed 11 credits now assume 16: a queue demand of at most 12 entries
+with at most 11 lane entries held, every clock gate of queue slot 7 seen
+open, a read brought to a demand of 12, and a port-0 merge beside a full
+slot 7. The ECO's goals move into the block's configuration.
+
+Spare groups
+~~~~~~~~~~~~
+
+The spares stand in groups of the primary threshold (RVT) at small drive:
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - cells in a group
+   * - inverters
+     - INVx1, INVx2
+   * - NAND2, NOR2, AND2, OR2
+     - one of each
+   * - XOR2, XNOR2
+     - one of each
+   * - AOI22, OAI22 (also used as muxes)
+     - one of each
+   * - buffer
+     - BUFx2
+   * - hold delay
+     - two HB1xp67, five beside a macro's pin face
+   * - tie-high, tie-low
+     - one of each
+   * - scan flops
+     - two SDFHx1, the chains' own kind
+
+That is 17 cells in a group, and 20 beside a pin face. A fix that re-sources
+a counter macro's input needs about five delay cells there, since a macro
+input needs 50 ps of hold at every corner and the FF hold margin is a few
+picoseconds. The tie-high cell lets an OAI22 serve as an OAI21 without an
+inverter.
+
+The groups stand on a grid. In the bank slices there are three columns, one
+6.5 um from each counter macro's pin face, which leaves the pin channel free
+for hold buffers, and one on the middle line, staggered against the side
+columns. Their pitch is about 27 um up the block. The walker region has a
+column in each channel between its macros, and each strip has a group at
+both ends and in the middle. On top of the grid, the walker's issue stage
+and the AHB-Lite core get two groups each, and each bank queue and the
+AHB-Lite fabric one, at the centre of their cells after global placement. A
+group that lands in a macro or its pin channel moves out sideways. About 60
+groups make about 1,100 cells, 1.5 to 2% of the block's. Every row segment
+then has a group within 20 um, and every row site a spare of each kind
+within 28 um, both measured between cell origins: a site midway between
+four groups of the grid is 26 um from their centres, and a kind stands up
+to 2 um from its group's centre.
+
+The groups are placed after the first global placement and locked there,
+so that legalization, repair and the clock tree move none of them. The gates
+and the tie nets are dont_touch. Each group's gate inputs and flop data
+inputs hang on its tie-low cell, and the gate outputs stay open. A spare
+flop must be a timed and tested register from the start, because a
+metal-only fix can neither grow the clock tree nor add a chain. Its clock
+pin goes on the clock of most of the flops around it (``hclk`` for the
+fabric's group) before the tree is built, so the tree balances it, and the
+chains are stitched after the spares are placed, so they take the spare
+flops like any flop. No chain ends on a spare flop, since its dont_touch
+would keep the scan output's buffer off it. The spare flops count in the
+gated share, the scan checks and the chains' lengths. Names are
+``spare_g<group>_<kind><index>``, and a group's tie net is
+``spare_g<group>_low``.
+
+Decoupling fill
+~~~~~~~~~~~~~~~
+
+Every fill step takes the kit's decaps first, from the widest (DECAPx10, 22
+sites) down to DECAPx1 (four sites), each of its neighbours' threshold, and
+the single-site filler closes what is left. The ECO stage removes fill
+before its repair and fills again from the same list. The decaps have no
+Liberty view, so power and static drop leave them out, and no dynamic drop
+is analysed. A metal-only change after this release runs no fill removal,
+detailed placement or refill.
+
+Macro clock gates
+~~~~~~~~~~~~~~~~~
+
+The layout from the new sources first missed the 40 ps clock limit by
+0.3 ps at a membership macro's clock gate, which the placer had put 6 um
+round the macro's corner from the clock pin. Each of the 40 macro gates is
+now placed at its macro's clock pin before the tree is built.
+
 Targets measured by the project
 -------------------------------
 
@@ -747,6 +847,7 @@ the leaf level only on M5 to M7 apart from pin access, at least 80% of the
 ``clk`` flops behind register gates of eight flops or more, a scan shift
 simulation through every chain, a short four-state simulation in which no
 control output is unknown after reset, and the frozen outline with its
-starting utilization. They also measure the idle power of the final layout.
+starting utilization. They also measure the idle power of the final layout,
+and list the spare cells with their clocks, chains and reach.
 Sign-off's configuration holds the workload's power to at most 48.0 mW, the
 target of release 1.1.
