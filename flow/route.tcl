@@ -36,7 +36,8 @@ set drc_count [detailed_route_num_drvs]
 set antennas [check_antennas -report_file [file join $stage_dir antennas.rpt]]
 
 # fill
-# Every row is filled, the single-site filler closing the gaps that the wider one leaves. Taps stay.
+# Every gap takes the kit's decaps from the widest that fits, and the single-site filler closes what is left.
+# Taps stay.
 filler_placement $kit_fill_cells
 global_connect
 check_placement

@@ -86,6 +86,9 @@ set spare_end_offset 6
 # A group's centre stands this far from a macro's pin face, which leaves the pin channel to hold buffers.
 set spare_face_offset 6.5
 set spare_side_offset 3
+# The rows between two banks' counter macros are 3.4 um high, so a place this close to a macro's top or bottom
+# counts as beside it.
+set spare_stack_gap 2.5
 set spare_search 8
 # Control logic gets groups of its own: a name pattern whose group names the part, the groups for each part, and
 # their clock (empty for the region's).

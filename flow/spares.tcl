@@ -25,13 +25,15 @@ proc spare_macros {} {
 
 # group places
 # A place inside a macro or its pin channel moves out sideways, to spare_face_offset from a pin face or just
-# clear of another side. A group that ends up beside a pin face takes the extra delay cells.
+# clear of another side. A place within spare_stack_gap above or below a macro counts as beside it, so the side
+# columns keep to the counter macros' faces across the narrow rows between the banks. A group that ends up beside
+# a pin face takes the extra delay cells.
 proc spare_clear_place {x y macros left right} {
-  global spare_face_offset spare_side_offset
+  global spare_face_offset spare_side_offset spare_stack_gap spare_pitch
   set blocked {}
   foreach macro $macros {
     lassign $macro x1 y1 x2 y2 face
-    if {$y < $y1 - 1.0 || $y > $y2 + 1.0} continue
+    if {$y < $y1 - $spare_stack_gap || $y > $y2 + $spare_stack_gap} continue
     set west_gap [expr {$face eq "west" ? $spare_face_offset : $spare_side_offset}]
     set east_gap [expr {$face eq "east" ? $spare_face_offset : $spare_side_offset}]
     lappend blocked [list [expr {$x1 - $west_gap}] [expr {$x2 + $east_gap}]]
@@ -47,10 +49,13 @@ proc spare_clear_place {x y macros left right} {
       lappend merged $span
     }
   }
+  # A place near the middle of a span takes the west and east sides in turn up the block, so that both pin faces
+  # of macros standing back to back get groups.
   foreach span $merged {
     lassign $span low high
     if {$x <= $low || $x >= $high} continue
-    if {$low < $left || ($high <= $right && $high - $x < $x - $low)} {
+    set east [expr {abs(($high - $x) - ($x - $low)) < 2.0 ? round($y / $spare_pitch) % 2 : $high - $x < $x - $low}]
+    if {$low < $left || ($high <= $right && $east)} {
       set x $high
     } else {
       set x $low
@@ -60,7 +65,7 @@ proc spare_clear_place {x y macros left right} {
   set face_group 0
   foreach macro $macros {
     lassign $macro x1 y1 x2 y2 face
-    if {$y < $y1 - 1.0 || $y > $y2 + 1.0} continue
+    if {$y < $y1 - $spare_stack_gap || $y > $y2 + $spare_stack_gap} continue
     if {($face eq "west" && abs($x - $x1) <= $spare_face_offset + 1.0) ||
         ($face eq "east" && abs($x - $x2) <= $spare_face_offset + 1.0)} {
       set face_group 1
