@@ -740,3 +740,155 @@ findings, each answered before the sign-off run r20.
      - low
      - The wording follows the table.
      - interface specification, STATUS
+
+Release 1.5 review
+------------------
+
+The plan of release 1.5 (plan, Spare cells and decoupling fill) was
+reviewed by reading the plan, the requirements, the flow, the own checks
+and configuration, the kit's views and sign-off's documentation, before the
+flow was changed. Each row gives the case that broke the first plan and what
+covers the fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 35 22
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - K1
+     - A spare flop with its clock pin on the group's tie-low cell is an
+       unclocked register, which the flow's constraint check and sign-off's
+       ``constrained`` check fail. Hung on a leaf net later, in metal, it
+       loads a tree whose worst pin was already at 38.8 of 40 ps.
+     - high
+     - Each spare flop's clock pin goes on its region's clock port net
+       before the tree is built (``hclk`` for the fabric's group), so the
+       tree balances it and closes its slew. Its data input is tied low.
+     - sign-off's ``constrained``, ``clocks`` and ``electrical`` checks
+       and the own ``clock slew`` check on the final layout; the spare
+       listing traces each spare flop's clock net to its port
+   * - K2
+     - Spare scan flops outside the chains fail the placed-design target
+       check and the scan trace, which both require every scan flop on a
+       chain.
+     - high
+     - The spares are placed before the chains are stitched, so each
+       spare flop joins a chain like any flop. No chain ends on a spare
+       flop.
+     - own checks ``targets`` and ``scan shift`` on the final layout; the
+       spare listing's chain trace and its case ``flop_off_chain``
+   * - K3
+     - With the 11-credit settings and 16 credits in the RTL, the clock
+       gate check fails on queue slot 7's gates opening, and two bad-input
+       cases fail.
+     - medium
+     - The commit that applies the patches restates every setting for 16
+       credits: demand 12 with 11 lane entries, slot 7's gates seen open,
+       a read at a demand of 12, the slot-seven reach, and the slot-seven
+       fail case, which now runs on a copy reset to 11 credits.
+     - ``check-gated-clocks``, ``check-queue-bound``, ``check-queue-proof``
+       and ``check-sim-cases`` on the new sources; ``make ci`` and ``make
+       signoff``
+   * - K4
+     - A fix that re-sources a counter macro's input from a spare needs
+       about five hold-delay cells, since a macro input needs 50 ps of hold
+       at every corner, and a group without them has none. Without a
+       tie-high cell an OAI22 used as an OAI21 costs an inverter.
+     - medium
+     - Each group holds two hold-delay cells and a tie-high cell, and a
+       group beside a macro's pin face holds five delay cells.
+     - the spare listing's kinds by group and its reach of each kind
+   * - K5
+     - The ECO stage's repair round removes every fill cell, decaps
+       included, and refilled from plain fillers only, so a layout that
+       needed the round would sign off without decap. A metal-only script
+       modelled on that stage would remove and refill too.
+     - medium
+     - Every fill step, the ECO stage's included, fills from one list with
+       the decaps first. The decaps are counted on the final DEF. A
+       metal-only change runs no fill removal, detailed placement or refill
+       (integration notes, Metal-only fixes).
+     - the decap count of the final layout in the layout figures of the
+       sign-off run
+
+Review of the release 1.5 layout changes
+----------------------------------------
+
+The spare, decap and flow changes of release 1.5 were read against the plan
+and rows K1 to K5, without running anything, once the first layout with
+spares was built. Each finding came with its case on that layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 35 22
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - A side place in the 3.4 um rows between two banks' counter macros
+       was within 1 um of neither macro, so it stayed at the core's edge
+       with the plain mix. Bank 4's macro inputs were 30 um from a group
+       with five delay cells.
+     - medium
+     - A place within 2.5 um above or below a macro counts as beside it,
+       so the side columns keep to the counter macros' faces.
+     - the spare listing's pin-face rule and its distance from each
+       macro's farthest pin to a pin-face group
+   * - S2
+     - Both middle places beside the membership macros moved to their
+       west side, leaving the east pin face without a group. The block's
+       worst reach of most kinds was just east of it.
+     - low
+     - Places near the middle of a span of back-to-back macros take the
+       two sides in turn up the block.
+     - the spare listing (groups g04 and g07 on either side)
+   * - S3
+     - The spare listing accepted either mix for any group, so a layout
+       whose pin-face groups lost their extra delay cells passed.
+     - medium
+     - The listing works out the macros' pin faces from the DEF and LEFs,
+       requires the pin-face mix beside a face and the plain mix
+       elsewhere, and gives each macro's farthest pin's distance to a
+       pin-face group.
+     - spare case ``face_extras_removed``
+   * - S4
+     - Only two of the listing's failures were seen to fail on a bad
+       input, and K1's own case (a spare flop clocked from its tie net)
+       was not one of them.
+     - medium
+     - Cases for a flop clocked from the tie net, a gate input off the
+       tie net, a spare not fixed, a group without its tie-high cell and a
+       loaded gate output.
+     - ``spare cases`` among the own checks
+   * - S5
+     - The listing traced a spare flop's clock through clock gates and
+       inverters, so a gated or inverted spare clock passed.
+     - low
+     - The trace allows buffers and pairs of inverters only.
+     - the spare listing's flop trace
+   * - S6
+     - Nothing checked the decap fill: with the decaps lost from the fill
+       list, every check would still pass.
+     - low
+     - An own check on the final DEF fails where a fill run holds four or
+       more single-site fillers, where a decap's threshold differs from
+       both neighbours', or where there is no decap.
+     - own check ``fill`` and its case
+   * - S7
+     - The metal-only rule of K5 was stated only in the plan.
+     - low
+     - The integration notes give it, with the spares' places, kinds,
+       ties and flops (Metal-only fixes).
+     - integration notes
+   * - S8
+     - The routing script's comment still described plain filler only.
+     - low
+     - The comment names the decaps.
+     - ``flow/route.tcl``

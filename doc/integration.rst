@@ -257,6 +257,77 @@ mode, where each gate follows its own enable. After a scan test, both
 resets must be applied before functional use, as after power-up: the gated
 registers keep whatever was shifted in until their next load.
 
+Metal-only fixes
+----------------
+
+Release 1.5 carries 60 groups of spare cells (1,107 cells) for a fix made
+in the metal layers alone. The groups stand on a grid over the
+standard-cell area: three columns up the bank slices, one 6.5 um from each
+counter macro's pin face and one on the middle line, a column in each
+channel of the walker region, three groups in each strip, and extra groups
+over the walker's issue stage, each bank queue and the AHB-Lite core and
+fabric. Every row segment has a group within 14 um, and every row site a
+spare of each kind within 28 um (run r22). ``make spares`` writes the
+listing ``build/reports/spares.txt`` with each group's centre, clock and
+kinds, each spare flop's clock net and place in its chain, and the largest
+distance of each kind.
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - cell (RVT)
+     - in a group
+   * - ``inv``
+     - INVx1, INVx2
+     - 2
+   * - ``nand2``, ``nor2``, ``and2``, ``or2``
+     - NAND2x1, NOR2x1, AND2x2, OR2x2
+     - 1 each
+   * - ``xor2``, ``xnor2``
+     - XOR2x1, XNOR2x1
+     - 1 each
+   * - ``aoi22``, ``oai22``
+     - AOI22x1, OAI22x1
+     - 1 each
+   * - ``buf``
+     - BUFx2
+     - 1
+   * - ``dly``
+     - HB1xp67
+     - 2, or 5 in the 29 groups beside a macro's pin face
+   * - ``tiehi``, ``tielo``
+     - TIEHIx1, TIELOx1
+     - 1 each
+   * - ``flop``
+     - SDFHx1
+     - 2
+
+A spare is named ``spare_g<group>_<kind><index>``, for example
+``spare_g07_nand20`` or ``spare_g33_dly4``. Every gate input and every
+spare flop's D input is on the group's tie net ``spare_g<group>_low``,
+driven by pin L of ``spare_g<group>_tielo0``, and the gate outputs and the
+tie-high output (pin H of ``spare_g<group>_tiehi0``) are open. To use a
+gate, cut the wire from the tie net to each input that the fix needs and
+route the new signals to them, then route its output to its loads. Inputs
+that the fix leaves unused stay on the tie net, or move to the tie-high
+output where the function needs a 1 (an AOI22 used as an AOI21, or an AND2
+used as a buffer). The spares are locked and dont_touch in the database.
+
+A spare flop is already a timed and tested register. Its clock pin is on a
+leaf net of the tree (``clk``, or ``hclk`` for the two flops of group g59
+over the AHB-Lite fabric), the tree balanced it with the other registers,
+and it sits in a scan chain with SE on ``scan_en``. A fix rewires only its
+D input and takes its QN output, which also feeds the next flop of its
+chain, so a chain that passes through a used spare flop still shifts. The
+scan flop has no reset and only an inverted output, so the fix's logic
+must bring its reset value in through D.
+
+A metal-only change must keep every cell, decap and filler where it is:
+run no fill removal, no detailed placement and no refill, and route only
+the nets that the fix touches. The gaps hold the kit's decaps (45,024 cells
+in run r22) and single-site fillers.
+
 Hand-off views
 --------------
 
