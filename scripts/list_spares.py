@@ -89,6 +89,10 @@ def tcl_commands(text, path):
     return commands
 
 
+class Settings:
+    pass
+
+
 def read_settings(path):
     try:
         with open(path) as stream:
@@ -137,9 +141,14 @@ def read_settings(path):
     if unknown:
         raise InputError(f"{path}: spare_face_extra names kinds outside spare_mix: {' '.join(unknown)}")
     suffix = f"_ASAP7_75t_{flavour[0]}"
-    mix = {kind: [cell + suffix for cell in cells] for kind, cells in mix.items()}
-    extra = {kind: [cell + suffix for cell in cells] for kind, cells in extra.items()}
-    return mix, extra, number("spare_reach"), number("spare_kind_reach")
+    settings = Settings()
+    settings.mix = {kind: [cell + suffix for cell in cells] for kind, cells in mix.items()}
+    settings.extra = {kind: [cell + suffix for cell in cells] for kind, cells in extra.items()}
+    settings.reach = number("spare_reach")
+    settings.kind_reach = number("spare_kind_reach")
+    settings.face_offset = number("spare_face_offset")
+    settings.stack_gap = number("spare_stack_gap")
+    return settings
 
 
 # LEF masters
@@ -150,6 +159,7 @@ class Master:
         self.size = None
         self.kind = None
         self.pins = {}
+        self.shapes = collections.defaultdict(list)
 
 
 MACRO_STATEMENTS = {"CLASS", "ORIGIN", "FOREIGN", "SIZE", "SYMMETRY", "SITE", "SOURCE", "EEQ", "LEQ", "POWER",
@@ -223,7 +233,9 @@ def read_lefs(paths):
                     allowed = MACRO_STATEMENTS
                 if keyword not in allowed:
                     raise InputError(f"{where}: cannot parse '{line.strip()}'")
-                if block is None and pin is not None and keyword in ("DIRECTION", "USE"):
+                if block == "PORT" and keyword in ("RECT", "POLYGON"):
+                    master.shapes[pin].append(shape_box(fields, where, line))
+                elif block is None and pin is not None and keyword in ("DIRECTION", "USE"):
                     master.pins[pin][keyword.lower()] = fields[1]
                 elif block is None and pin is None and keyword == "CLASS":
                     master.kind = fields[1]
@@ -243,6 +255,21 @@ def read_lefs(paths):
             if pin["direction"] is None and pin["use"] not in ("POWER", "GROUND"):
                 raise InputError(f"pin {name} of {master.name} has no DIRECTION")
     return masters
+
+
+def shape_box(fields, where, line):
+    """Bounding box of a RECT or POLYGON, in um."""
+    values = fields[1:-1]
+    if values[:1] == ["MASK"]:
+        values = values[2:]
+    try:
+        numbers = [float(value) for value in values]
+    except ValueError:
+        raise InputError(f"{where}: cannot parse '{line.strip()}'")
+    if len(numbers) < 4 or len(numbers) % 2 or (fields[0] == "RECT" and len(numbers) != 4):
+        raise InputError(f"{where}: cannot parse '{line.strip()}'")
+    xs, ys = numbers[::2], numbers[1::2]
+    return min(xs), min(ys), max(xs), max(ys)
 
 
 def signal_pins(master, direction):
@@ -452,6 +479,64 @@ def layout_net(layout, statement, where):
     if name in layout.nets:
         raise InputError(f"{where}: net {name} appears twice")
     layout.nets[name] = connections
+
+
+# macro pin faces
+
+class Macro:
+    def __init__(self, name, master, box, pins):
+        self.name, self.master, self.box, self.pins = name, master, box, pins
+        middle = (box[0] + box[2]) / 2
+        mean = sum(x for x, _ in pins.values()) / len(pins)
+        self.side = "east" if mean > middle else "west"
+        self.face_x = box[2] if self.side == "east" else box[0]
+
+
+def place_point(x, y, orient, width, height, origin_x, origin_y):
+    """A point of a master, in database units from its origin, where the component puts it."""
+    moved = {"N": (x, y), "S": (width - x, height - y), "FN": (width - x, y), "FS": (x, height - y),
+             "W": (height - y, x), "E": (y, width - x), "FW": (y, x), "FE": (height - y, width - x)}[orient]
+    return origin_x + moved[0], origin_y + moved[1]
+
+
+def find_macros(layout, masters):
+    """Placed BLOCK components with their signal pin centres, each the centre of the box round the pin's shapes."""
+    units = layout.units
+    macros = []
+    for name, (master_name, status, x, y, orient) in sorted(layout.components.items()):
+        master = masters[master_name]
+        if master.kind != "BLOCK":
+            continue
+        if x is None:
+            raise InputError(f"macro {name} has no place")
+        width, height = (round(value * units) for value in master.size)
+        placed_width, placed_height = (height, width) if orient in ("E", "W", "FE", "FW") else (width, height)
+        pins = {}
+        for pin, attributes in master.pins.items():
+            if attributes["use"] in ("POWER", "GROUND") or attributes["direction"] not in ("INPUT", "OUTPUT", "INOUT"):
+                continue
+            shapes = master.shapes.get(pin)
+            if not shapes:
+                raise InputError(f"pin {pin} of {master_name} has no shape")
+            centre_x = (min(box[0] for box in shapes) + max(box[2] for box in shapes)) / 2 * units
+            centre_y = (min(box[1] for box in shapes) + max(box[3] for box in shapes)) / 2 * units
+            pins[pin] = place_point(centre_x, centre_y, orient, width, height, x, y)
+        if not pins:
+            raise InputError(f"{master_name} of macro {name} has no signal pin")
+        macros.append(Macro(name, master_name, (x, y, x + placed_width, y + placed_height), pins))
+    return macros
+
+
+def beside_face(macros, centre, settings, units):
+    """The macro whose pin face a group centre stands beside, by the rule that flow/spares.tcl applies to the
+    group's place, or None."""
+    x, y = centre
+    reach = (settings.face_offset + 1) * units
+    gap = settings.stack_gap * units
+    for macro in macros:
+        if macro.box[1] - gap <= y <= macro.box[3] + gap and abs(x - macro.face_x) <= reach:
+            return macro
+    return None
 
 
 # flat Verilog netlist
@@ -683,9 +768,8 @@ class Connectivity:
     def cell(self, instance):
         return self.netlist.instances[instance][0]
 
-    def trace_root(self, instance, pin, gates):
-        """Input port behind a pin through buffers and inverters, and clock gates where gates is set, with the
-        count of inversions."""
+    def trace_root(self, instance, pin):
+        """Input port behind a pin through buffers and inverters, with the count of inversions."""
         net, inversions = self.net(instance, pin), 0
         if net is None:
             raise TraceError(f"{instance} {pin} is unconnected")
@@ -698,8 +782,8 @@ class Connectivity:
             if BUFFER.match(cell) or INVERTER.match(cell):
                 inversions += 1 if INVERTER.match(cell) else 0
                 net = self.net(source, "A")
-            elif gates and CLOCK_GATE.match(cell):
-                net = self.net(source, "CLK")
+            elif CLOCK_GATE.match(cell):
+                raise TraceError(f"it passes through the clock gate {cell} {source}")
             else:
                 raise TraceError(f"it passes through {cell} {source}")
             if net is None:
@@ -876,32 +960,69 @@ def um(value, units):
     return f"{value / units:.3f}"
 
 
-def check_groups(spares, mix, extra, failures):
-    groups = collections.defaultdict(list)
-    for spare in spares.values():
-        groups[spare.group].append(spare)
-    face = {}
+def group_centres(groups, masters, units):
+    """Centre of the box round each group's placed cells."""
+    centres = {}
+    for group, members in groups.items():
+        boxes = []
+        for spare in members:
+            if spare.x is not None:
+                width, height = cell_size(masters[spare.master], spare.orient, units)
+                boxes.append((spare.x, spare.y, spare.x + width, spare.y + height))
+        if boxes:
+            centres[group] = ((min(box[0] for box in boxes) + max(box[2] for box in boxes)) / 2,
+                              (min(box[1] for box in boxes) + max(box[3] for box in boxes)) / 2)
+    return centres
+
+
+def check_groups(groups, beside, mix, extra, failures):
+    """Each group must hold the pin-face mix where it stands beside a macro's pin face and the plain mix elsewhere.
+    Returns the mix that each group holds."""
+    held = {}
     for group, members in sorted(groups.items()):
         by_kind = collections.defaultdict(list)
         for spare in members:
             by_kind[spare.kind].append(spare)
-        plain = all(sorted(spare.master for spare in by_kind.get(kind, [])) == sorted(cells)
-                    for kind, cells in mix.items())
-        with_extra = all(sorted(spare.master for spare in by_kind.get(kind, [])) ==
-                         sorted(cells + extra.get(kind, [])) for kind, cells in mix.items())
-        face[group] = with_extra and not plain
-        if not plain and not with_extra:
-            for kind, cells in mix.items():
-                have = sorted(spare.master for spare in by_kind.get(kind, []))
-                if have not in (sorted(cells), sorted(cells + extra.get(kind, []))):
-                    wanted = len(cells) if not extra.get(kind) else f"{len(cells)} or {len(cells) + len(extra[kind])}"
-                    failures.add("group mix", f"{group} has {len(have)} {kind} ({' '.join(have) or 'none'}), "
-                                 f"the mix lists {wanted} ({' '.join(sorted(set(cells + extra.get(kind, []))))})")
+        have = {kind: sorted(spare.master for spare in by_kind.get(kind, [])) for kind in mix}
+        plain = {kind: sorted(cells) for kind, cells in mix.items()}
+        face = {kind: sorted(cells + extra.get(kind, [])) for kind, cells in mix.items()}
+        held[group] = "pin-face" if have == face else "plain" if have == plain else "other"
+        if group not in beside:
+            failures.add("group mix", f"{group} has no placed cell, so its place sets no mix")
+        elif beside[group] is not None and have != face:
+            macro = beside[group]
+            for kind in mix:
+                if have[kind] != face[kind]:
+                    failures.add("group mix", f"{group} beside the {macro.side} pin face of {macro.name} has "
+                                 f"{len(have[kind])} {kind} ({' '.join(have[kind]) or 'none'}), the pin-face mix "
+                                 f"lists {len(face[kind])}")
+        elif beside[group] is None and have != plain:
+            for kind in mix:
+                if have[kind] != plain[kind]:
+                    failures.add("group mix", f"{group} beside no pin face has {len(have[kind])} {kind} "
+                                 f"({' '.join(have[kind]) or 'none'}), the plain mix lists {len(plain[kind])}")
         for kind, spares_of_kind in by_kind.items():
             indices = sorted(spare.index for spare in spares_of_kind)
             if indices != list(range(len(indices))):
                 failures.add("naming", f"{group} numbers its {kind} cells {' '.join(map(str, indices))}")
-    return groups, face
+    return held
+
+
+def face_reach(macros, centres, held):
+    """For each macro the signal pin farthest from its nearest pin-face group, as (distance, pin, group)."""
+    face_groups = [(centre, group) for group, centre in sorted(centres.items()) if held.get(group) == "pin-face"]
+    reach = {}
+    for macro in macros:
+        worst = None
+        for pin, (x, y) in sorted(macro.pins.items()):
+            nearest = min(((abs(x - centre[0]) + abs(y - centre[1]), group) for centre, group in face_groups),
+                          default=None)
+            if nearest is None:
+                break
+            if worst is None or nearest[0] > worst[0]:
+                worst = (nearest[0], pin, nearest[1])
+        reach[macro.name] = worst
+    return reach
 
 
 def check_ties(spares, connectivity, masters, failures):
@@ -974,14 +1095,17 @@ def check_flops(spares, connectivity, failures):
         pins = connectivity.connections[spare.name]
         clock_net = pins.get("CLK") or "-"
         try:
-            clock, _ = connectivity.trace_root(spare.name, "CLK", gates=True)
+            clock, inversions = connectivity.trace_root(spare.name, "CLK")
             if clock not in CLOCK_PORTS:
                 failures.add("clock", f"{spare.name} CLK traces to port {clock}")
+            elif inversions % 2:
+                failures.add("clock", f"{spare.name} CLK reaches {clock} inverted, through {inversions} inverter"
+                             f"{'s' if inversions > 1 else ''}")
         except TraceError as error:
             clock = "-"
             failures.add("clock", f"{spare.name} CLK is traced to no clock port, {error}")
         try:
-            enable, inversions = connectivity.trace_root(spare.name, "SE", gates=False)
+            enable, inversions = connectivity.trace_root(spare.name, "SE")
             if enable != SCAN_ENABLE or inversions % 2:
                 inverted = "inverted " if inversions % 2 else ""
                 failures.add("scan enable", f"{spare.name} SE traces to {inverted}{enable}")
@@ -1068,7 +1192,8 @@ def main():
 
 
 def report(options, failures, listing, excerpt):
-    mix, extra, reach, reach_kind = read_settings(options.settings)
+    settings = read_settings(options.settings)
+    mix, extra, reach, reach_kind = settings.mix, settings.extra, settings.reach, settings.kind_reach
     masters = read_lefs(options.lefs)
     for kind, cells in list(mix.items()) + list(extra.items()):
         for cell in cells:
@@ -1081,6 +1206,7 @@ def report(options, failures, listing, excerpt):
     for name, (master, status, *_rest) in layout.components.items():
         if master not in masters:
             raise InputError(f"DEF component {name} is of {master}, which is in no LEF")
+    macros = find_macros(layout, masters)
 
     spares = find_spares(layout, netlist, list(mix), failures)
     if not spares:
@@ -1091,7 +1217,12 @@ def report(options, failures, listing, excerpt):
             failures.add("not fixed", f"{spare.name} is {spare.status or 'without a place'}")
     placed = {name: spare for name, spare in spares.items() if spare.x is not None}
 
-    groups, face = check_groups(spares, mix, extra, failures)
+    groups = collections.defaultdict(list)
+    for spare in spares.values():
+        groups[spare.group].append(spare)
+    centres = group_centres(groups, masters, units)
+    beside = {group: beside_face(macros, centre, settings, units) for group, centre in centres.items()}
+    held = check_groups(groups, beside, mix, extra, failures)
     check_ties(spares, connectivity, masters, failures)
     flop_rows, cuts, chain_count = check_flops(spares, connectivity, failures)
     compare_layout(spares, layout, connectivity, failures)
@@ -1102,17 +1233,10 @@ def report(options, failures, listing, excerpt):
         clocks[spares[name].group].add(clock)
     kinds = list(mix)
     group_lines = [f"{'group':6} {'x um':>8} {'y um':>8} {'clock':6} {'cells':>5} " +
-                   " ".join(f"{kind:>{max(len(kind), 2)}}" for kind in kinds) + "  face"]
+                   " ".join(f"{kind:>{max(len(kind), 2)}}" for kind in kinds) + f"  {'mix':8}  beside pin face"]
     for group, members in sorted(groups.items()):
-        boxes = []
-        for spare in members:
-            if spare.x is not None:
-                width, height = cell_size(masters[spare.master], spare.orient, units)
-                boxes.append((spare.x, spare.y, spare.x + width, spare.y + height))
-        if boxes:
-            centre_x = (min(box[0] for box in boxes) + max(box[2] for box in boxes)) / 2
-            centre_y = (min(box[1] for box in boxes) + max(box[3] for box in boxes)) / 2
-            place = f"{um(centre_x, units):>8} {um(centre_y, units):>8}"
+        if group in centres:
+            place = f"{um(centres[group][0], units):>8} {um(centres[group][1], units):>8}"
         else:
             place = f"{'-':>8} {'-':>8}"
         group_clocks = sorted(clocks.get(group, set()) - {"-"})
@@ -1120,9 +1244,19 @@ def report(options, failures, listing, excerpt):
             failures.add("clock", f"{group} mixes the clocks {' and '.join(group_clocks)}")
         clock = "/".join(group_clocks) or "-"
         counts = collections.Counter(spare.kind for spare in members)
+        macro = beside.get(group)
         group_lines.append(f"{group:6} {place} {clock:6} {len(members):5d} " +
                            " ".join(f"{counts.get(kind, 0):>{max(len(kind), 2)}}" for kind in kinds) +
-                           f"  {'yes' if face[group] else 'no'}")
+                           f"  {held[group]:8}  {f'{macro.side} {macro.name}' if macro else '-'}")
+
+    # macro pins to the nearest pin-face group
+    pin_reach = face_reach(macros, centres, held)
+    macro_lines = [f"{'macro':44} {'face':5} {'face x um':>9} {'pins':>4} {'largest um':>10}  {'group':6} pin"]
+    for macro in sorted(macros, key=lambda item: (-(pin_reach[item.name] or (0,))[0], item.name)):
+        worst = pin_reach[macro.name]
+        found = f"{um(worst[0], units):>10}  {worst[2]:6} {worst[1]}" if worst else f"{'-':>10}  no pin-face group"
+        macro_lines.append(f"{macro.name:44} {macro.side:5} {um(macro.face_x, units):>9} {len(macro.pins):4d} "
+                           f"{found}")
 
     flop_lines = [f"{'flop':24} {'clock net':28} {'root':5} {'chain':>5} {'position':>12}  D net"]
     for name, _group, net, clock, chain, position, data in flop_rows:
@@ -1170,9 +1304,11 @@ def report(options, failures, listing, excerpt):
             spare_area += width * height
     if not cells:
         raise InputError(f"{options.def_path} places no standard cell")
-    face_count = sum(1 for group in groups if face[group])
+    face_count = sum(1 for group in groups if beside.get(group))
+    held_count = sum(1 for group in groups if held[group] == "pin-face")
     cell_share, area_share = 100.0 * len(placed) / cells, 100.0 * spare_area / area
-    totals = [f"{'groups':22} {len(groups)} ({face_count} beside a macro pin face)",
+    totals = [f"{'groups':22} {len(groups)} ({face_count} beside a macro pin face, {held_count} with the pin-face "
+              f"mix)",
               f"{'spare cells':22} {len(spares)}, {spare_area:.2f} um2",
               f"{'placed standard cells':22} {cells}, {area:.2f} um2 (no taps, fillers, decaps or macros)",
               f"{'spare share':22} {cell_share:.2f}% of the cells, {area_share:.2f}% of the cell area"]
@@ -1183,6 +1319,8 @@ def report(options, failures, listing, excerpt):
         row_line = "Row segments to the nearest group: no placed spare"
 
     listing += ["Groups", *group_lines, "", "Flops", *flop_lines, ""]
+    listing += ["Macro signal pins to the nearest group with the pin-face mix, farthest pin of each macro",
+                *(macro_lines if macros else ["no macro"]), ""]
     if cuts:
         listing += ["Scan chains not traced whole", *cuts, ""]
     listing += [f"Row sites to the nearest spare of each kind, spare_kind_reach {reach_kind:g} um", *kind_lines, "",
@@ -1193,6 +1331,9 @@ def report(options, failures, listing, excerpt):
                 f"Row sites to the nearest spare of each kind, largest in um, spare_kind_reach {reach_kind:g} um:"]
     reached = [f"{kind} {um(worst_kinds[kind][0], units) if worst_kinds[kind] else '-'}" for kind in kinds]
     excerpt += ["  " + ", ".join(reached[start:start + 5]) for start in range(0, len(reached), 5)]
+    farthest = macro_lines[1:6] if macros else ["no macro"]
+    excerpt += [f"Macro signal pins to the nearest pin-face group, the {len(farthest)} farthest of "
+                f"{len(macros)} macros:", *("  " + line for line in macro_lines[:1] + farthest)]
     excerpt += [f"Groups, {min(5, len(group_lines) - 1)} of {len(group_lines) - 1}:", "  " + group_lines[0]]
     excerpt += ["  " + line for line in spread(group_lines[1:], 5)]
     excerpt += [f"Flops, {min(5, len(flop_lines) - 1)} of {len(flop_lines) - 1}, on {chain_count} chains:",
@@ -1200,10 +1341,12 @@ def report(options, failures, listing, excerpt):
     excerpt += ["  " + line for line in spread(flop_lines[1:], 5)]
 
     worst_kind = max(((worst[0], kind) for kind, worst in worst_kinds.items() if worst), default=(0, "-"))
+    worst_pin = max(((worst[0], name) for name, worst in pin_reach.items() if worst), default=None)
+    pin_text = f"macro pins within {um(worst_pin[0], units)} um of a pin-face group, " if worst_pin else ""
     return (f"{len(groups)} groups ({face_count} at pin faces), {len(spares)} spare cells, {cell_share:.2f}% of the "
             f"cells and {area_share:.2f}% of the cell area, row reach {um(row_worst[0], units) if row_worst else '-'} "
             f"of {reach:g} um, kind reach {um(worst_kind[0], units)} um ({worst_kind[1]}) of {reach_kind:g} um, "
-            f"{len(flop_rows)} flops on {chain_count} chains")
+            f"{pin_text}{len(flop_rows)} flops on {chain_count} chains")
 
 
 def spread(lines, count):
