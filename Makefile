@@ -31,7 +31,7 @@ kit = $(shell echo 'source flow/kit.tcl; puts "$(1)"' | tclsh)
 export SYNTH_NETLIST
 
 .PHONY: all synth floorplan pdn place picture check-targets check-cases equiv early ci-flow report \
-	cts route eco final handoff timing-reports idle-power idle-power-measure power-parts clock-layers spares check-layout signoff signoff-one \
+	cts route eco final handoff timing-reports idle-power idle-power-measure power-parts clock-layers spares fill check-layout signoff signoff-one \
 	clean
 
 all: place picture check-targets equiv report
@@ -115,6 +115,10 @@ spares_check = mkdir -p $(REPORTS_DIR) && python3 scripts/list_spares.py --def $
   --settings flow/settings.tcl --out $(REPORTS_DIR)/spares.txt --excerpt $(REPORTS_DIR)/spares_excerpt.txt
 spare_cases_check = python3 scripts/spare_cases.py --def $(FINAL_DEF) --netlist $(FINAL_NETLIST) --lefs $(KIT_ALL_LEFS) \
   --settings flow/settings.tcl --out $(LAYOUT_CHECKS)/spare_cases
+# decaps and fillers of the final layout by size and flavour
+fill_check = mkdir -p $(REPORTS_DIR) && python3 scripts/check_fill.py --def $(FINAL_DEF) --lefs $(KIT_ALL_LEFS) \
+  --out $(REPORTS_DIR)/fill.txt
+fill_cases_check = python3 scripts/fill_cases.py --def $(FINAL_DEF) --lefs $(KIT_ALL_LEFS) --out $(LAYOUT_CHECKS)/fill_cases
 # simulation checks of mk/checks.mk on the final netlist, with their logs beside the other checks
 final_sim_check = $(MAKE) --no-print-directory SIM_NETLIST=$(FINAL_NETLIST) CHECKS_DIR=$(LAYOUT_CHECKS)/sim $(1)
 LAYOUT_CHECK_LIST = --check "clock slew=$(clock_slew_check)" --check "clock layers=$(clock_layers_check)" \
@@ -122,6 +126,7 @@ LAYOUT_CHECK_LIST = --check "clock slew=$(clock_slew_check)" --check "clock laye
   --check "idle power=$(idle_power_check)" \
   --check "targets=$(call targets_check,$(FINAL_DEF))" \
   --check "spares=$(spares_check)" --check "spare cases=$(spare_cases_check)" \
+  --check "fill=$(fill_check)" --check "fill cases=$(fill_cases_check)" \
   --check "scan shift=$(call final_sim_check,check-scan)" \
   --check "reset X netlist=$(call final_sim_check,check-reset-x-netlist)" \
   --check "reset X rtl=$(call final_sim_check,check-reset-x)" --check "latency rtl=$(call final_sim_check,check-latency)" \
@@ -198,6 +203,10 @@ idle-power-measure: $(CELL_MODELS)
 spares: final
 	@mkdir -p $(REPORTS_DIR)
 	$(spares_check)
+
+# decap fill of the final layout
+fill: final
+	$(fill_check)
 
 # clock-net layer listing of the final layout
 clock-layers: final

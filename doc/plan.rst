@@ -823,11 +823,13 @@ Decoupling fill
 
 Every fill step takes the kit's decaps first, from the widest (DECAPx10, 22
 sites) down to DECAPx1 (four sites), each of its neighbours' threshold, and
-the single-site filler closes what is left. The ECO stage removes fill
-before its repair and fills again from the same list. The decaps have no
-Liberty view, so power and static drop leave them out, and no dynamic drop
-is analysed. A metal-only change after this release runs no fill removal,
-detailed placement or refill.
+the single-site filler closes what is left. A run of fill between two cells
+therefore holds at most three sites of single-site filler and no other
+filler, and a decap whose neighbours share a threshold takes it. The ECO
+stage removes fill before its repair and fills again from the same list. The
+decaps have no Liberty view, so power and static drop leave them out, and no
+dynamic drop is analysed. A metal-only change after this release runs no
+fill removal, detailed placement or refill.
 
 Macro clock gates
 ~~~~~~~~~~~~~~~~~
@@ -848,6 +850,7 @@ the leaf level only on M5 to M7 apart from pin access, at least 80% of the
 simulation through every chain, a short four-state simulation in which no
 control output is unknown after reset, and the frozen outline with its
 starting utilization. They also measure the idle power of the final layout,
-and list the spare cells with their clocks, chains and reach.
+list the spare cells with their clocks, chains and reach, and count the
+decaps by size and threshold.
 Sign-off's configuration holds the workload's power to at most 48.0 mW, the
 target of release 1.1.
