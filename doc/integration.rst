@@ -7,24 +7,14 @@ These notes give the chip team what it needs to place, power, clock and time
 the block, and the software its start-up and recovery steps. Formats and
 registers are in *Iocaste-MRA interface specification*. Each figure names
 the sign-off run that measured it, and the run records give the details.
-Release 1.2 changed only the testbench and the project's own checks, so its
-layout and figures are release 1.1's: its sign-off run r13 repeated r09's
-figures exactly.
-
-Release 1.3 gives the walker 16 lane credits per bank in place of 11, as a
-functional ECO on release 1.2's routed layout (plan, Lane credits). Its
-outline, pins, pin order and power grid are release 1.2's, every cell of
-release 1.2 keeps its place, and the clock tree only gains 8 sinks. It adds
-178 cells beside the walker's credit counters. ``make signoff`` and ``make
-lane-views`` build its views into ``build/lane_credits/handoff``, with the
-same names as release 1.2's in ``build/handoff``, and its timing reports and
-clock-net listing into ``build/lane_credits/reports``. In its sign-off run r16
-the clock arrival (258 ps at SS), skew (23.6 ps), setup (+16.4 ps) and hold
-(+6.8 ps) slack equal release 1.2's to 0.1 ps, the workload power is 39.87 mW
-against 39.85 mW and the static drop 0.67% for both, so the chip can take
-either release in the same place with the figures given below. A counter
-read can wait longer in a busy bank with 16 credits (interface
-specification, AHB-Lite registers).
+Release 1.5 is a new layout of the block, with the 16 lane credits of
+release 1.3 in the RTL, spare cells and decap fill (*Iocaste-MRA plan*,
+Spare cells and decoupling fill). Its outline, pins, pin order, power grid
+and macro places are those of releases 1.0 to 1.4, so the chip takes it in
+the same place. Placement, the clock tree and routing are new, and the
+figures below are those of its sign-off run r24. A counter read can wait
+longer in a busy bank with 16 credits (interface specification, AHB-Lite
+registers).
 
 Outline
 -------
@@ -87,13 +77,14 @@ Rails run on M1 and M2. Straps run on M5 and M6 at a 5.4 um pitch, on M7 at
 join the M5 straps. ``VDD`` and ``VSS`` are the block's M9 straps, 1.6 um
 wide and 20 um apart, ``VDD`` at x = 7.1, 27.1, 47.1 and 67.1 um and ``VSS``
 2.6 um west of each. The static drop was analysed with the grid fed along
-the whole length of these straps. In run r09 it was 0.67% (4.7 mV) at
-39.85 mW on the workload, of the 3% allowed per rail (release 1.0: 0.73% at
+the whole length of these straps. In run r24 it was 0.67% (4.7 mV) at
+40.36 mW on the workload, of the 3% allowed per rail (release 1.0: 0.73% at
 56.2 mW). The chip's grid adds its own drop down to the straps, so its share
 of the budget is what remains, about 2.3%, and it should reach each strap at
 several points along the block's height. With the clocks running and no
-traffic the block draws 37.0 mW, 29.0 mW of it the stated macro power
-(own measurement ``make idle-power``, r09).
+traffic the block draws 37.5 mW, 29.0 mW of it the stated macro power
+(own measurement ``make idle-power``, r24). The decaps have no Liberty
+view, so neither figure counts them, and no dynamic drop was analysed.
 
 Clocks
 ------
@@ -109,19 +100,19 @@ Clocks
    * - ``clk``
      - west edge, y = 199.8 um, M6
      - 1.0 ns
-     - 258 / 191 / 154 ps
-     - 24 ps
+     - 257 / 191 / 154 ps
+     - 27 ps
    * - ``hclk``
      - west edge, y = 207.6 um, M6
      - 2.5 ns
-     - 140 / 103 / 82 ps
-     - 4 ps
+     - 111 / 82 / 66 ps
+     - 3 ps
 
-The arrivals and the ``clk`` skew are sign-off's figures of run r09, and the
-``hclk`` skew is the layout flow's last report. Release 1.1 put most
-registers behind clock gates, and each gate and its leaf buffers add to the
-tree, so ``clk`` arrives about 15 ps later than in release 1.0 (243 ps at
-SS) and ``hclk`` about 48 ps later (92 ps).
+The arrivals are sign-off's mean arrivals at the port registers in run r24,
+and the skews are the layout flow's last report of that run. Release 1.1
+put most registers behind clock gates, and each gate and its leaf buffers
+add to the tree, so ``clk`` arrives about 15 ps later than in release 1.0
+(243 ps at SS).
 
 The two clocks are asynchronous. The chip's clock tree should balance
 ``clk`` at the block's pin against the arrivals above, since the port
@@ -242,14 +233,12 @@ the snapshot. A read that ends with OKAY leaves SNAPSHOT_HELD clear.
 Scan
 ----
 
-Every flop is a scan flop in one of twelve chains. Chains 0 to 10 hold the
-``clk`` flops (854 or 855 each, run r09) and chain 11 the 115 ``hclk``
-flops. Chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``. ASAP7's scan
-flop has only an inverted output, so a chain of odd length inverts. In r09
-chains 2, 5, 8, 10 and 11 do, and the scan shift check lists them for each
-layout. Release 1.3 puts each bank's new credit flop into the chain of its
-counter, so chains 3, 4 and 5 hold 856, 857 and 858 flops, and chains 2, 4,
-8, 10 and 11 invert. In ``shift`` mode ``scan_en`` is 1 and both clocks run at 100 MHz.
+Every flop is a scan flop in one of twelve chains, the 120 spare flops
+included. Chains 0 to 10 hold the ``clk`` flops (865 or 866 each, run r24)
+and chain 11 the 117 ``hclk`` flops. Chain ``n`` runs from ``scan_in[n]``
+to ``scan_out[n]``. ASAP7's scan flop has only an inverted output, so a
+chain of odd length inverts. In r24 chains 0, 5 and 11 do, and the scan
+shift check lists them for each layout. In ``shift`` mode ``scan_en`` is 1 and both clocks run at 100 MHz.
 ``scan_en`` drives the test enable of every clock gate, the 40 macro gates
 and, since release 1.1, the 356 register gates, so in ``shift`` every gate
 is open and every flop shifts on each edge. ``scan_en`` is 0 in ``func``
@@ -260,14 +249,14 @@ registers keep whatever was shifted in until their next load.
 Metal-only fixes
 ----------------
 
-Release 1.5 carries 60 groups of spare cells (1,107 cells) for a fix made
+Release 1.5 carries 60 groups of spare cells (1,113 cells) for a fix made
 in the metal layers alone. The groups stand on a grid over the
 standard-cell area: three columns up the bank slices, one 6.5 um from each
 counter macro's pin face and one on the middle line, a column in each
 channel of the walker region, three groups in each strip, and extra groups
 over the walker's issue stage, each bank queue and the AHB-Lite core and
-fabric. Every row segment has a group within 14 um, and every row site a
-spare of each kind within 28 um (run r22). ``make spares`` writes the
+fabric. Every row segment has a group within 13.8 um, and every row site
+a spare of each kind within 27.2 um (run r24). ``make spares`` writes the
 listing ``build/reports/spares.txt`` with each group's centre, clock and
 kinds, each spare flop's clock net and place in its chain, and the largest
 distance of each kind.
@@ -295,7 +284,7 @@ distance of each kind.
      - 1
    * - ``dly``
      - HB1xp67
-     - 2, or 5 in the 29 groups beside a macro's pin face
+     - 2, or 5 in the 31 groups beside a macro's pin face
    * - ``tiehi``, ``tielo``
      - TIEHIx1, TIELOx1
      - 1 each
@@ -325,8 +314,8 @@ must bring its reset value in through D.
 
 A metal-only change must keep every cell, decap and filler where it is:
 run no fill removal, no detailed placement and no refill, and route only
-the nets that the fix touches. The gaps hold the kit's decaps (45,024 cells
-in run r22) and single-site fillers.
+the nets that the fix touches. The gaps hold the kit's decaps (45,462 cells
+in run r24) and single-site fillers.
 
 Hand-off views
 --------------
@@ -380,26 +369,19 @@ What the checks did not cover
   the Liberty views' arcs through them.
 - The block was signed off alone. Hold inside the block can read a few ps
   worse in the chip's flat timing, and the chip should check it there.
-- Under the draw of release 1.1's RTL, release 1.2's bench catches 15 of 20
-  control mutants (bar 70%) and 27 of 30 in all (bar 85%). Three control
-  survivors are register gate enables stuck at 1, whose equivalence proof
-  stays undecided. Two act only through a counter read in slot 6 or through
-  slot 7 of a bank queue. The run record of r12 gives each survivor's cause.
-  Release 1.3's figures are in its run record (r16).
+- Sign-off's draw of mutants on release 1.5's RTL: the bench catches 29 of
+  30 (bar 85%) and 17 of 20 in control logic (bar 70%). Mutant 27 is proved
+  invisible at the ports by the queue proof, and the three control
+  survivors are clock gate enables stuck at 1, which the own clock gate
+  check fails (run record r20).
 - The bank queues' demand is proved on the RTL of the walker's issue stage,
   the lanes, one bank and the AHB-Lite core, with every other input free:
-  at most 8 entries with 11 credits (release 1.2) and 12 with 16 (release
-  1.3), own check ``check-queue-proof``. The core's read spacing that the
-  bound needs is proved with them. The own check ``check-queue-bound``
-  asserts the bounds on every bench run, on the RTL only. The proof runs on
-  each of the eight banks and leaves the queue's merge assertions to
-  simulation.
-- On release 1.3's RTL, that own check fails in one bench run (``random``,
-  seed 2) in the project's simulator: release 1.2's bench expects a sticky
-  STATUS bit clear after its clear, where a leave at zero accepted just
-  before the clear took effect has set it again. The specification leaves
-  that order free; the bench is kept as it is, and sign-off's run of the
-  same bench passes.
+  at most 12 entries with 16 credits, own check ``check-queue-proof`` on
+  each of the eight banks. The own check ``check-queue-bound`` asserts the
+  bound on every bench run, on the RTL only. The proof leaves the queue's
+  merge assertions to simulation.
+- The decaps have no Liberty view, so power and static drop leave them
+  out, and no dynamic drop was analysed.
 - Sign-off's DRC runs the kit's deck on a sample of the die's windows, and
   ASAP7 has no LVS deck, so LVS traces the metal and vias to the cells' pins
   without extracting devices.

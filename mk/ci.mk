@@ -6,8 +6,8 @@ CI_SIGNOFF_DIR := build/signoff/ci
 
 ci: model-test bench-check check-queue-bound check-gated-clocks check-queue-proof ci-flow
 
-# The queue proof takes every step on banks 0 and 1 only, which keeps it under two minutes at
-# THREADS=4, where all eight banks take over six. make signoff proves all eight.
+# The queue proof takes every step on banks 0 and 1 only, about two and a half minutes at THREADS=4 with 16
+# credits, where all eight banks take over seven. make signoff proves all eight.
 CI_QUEUE_PROOF_BANKS ?= 0,1
 ci: QUEUE_PROOF_BANKS = $(CI_QUEUE_PROOF_BANKS)
 

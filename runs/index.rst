@@ -298,3 +298,33 @@ each run that decided something.
      - 0
      - 53,954 + 5,067 taps (9,339)
      - ``r20_release_1_4.rst``
+   * - r22 release 1.5 layout trials
+     - ``c576cfe`` to ``1ab7ded``
+     - final, six layouts; sign-off's structure, equiv and rtl on t3
+     - +5.5 to +16.0 (flow)
+     - 0
+     - +5.4 to +8.0 (flow)
+     - 0
+     - 0
+     - 54,885 to 56,496
+     - ``r22_release_1_5_layout.rst``
+   * - r23 release 1.5 first sign-off
+     - ``1ab7ded``
+     - signoff, SIGNOFF PASS; own checks
+     - +7.6
+     - 0
+     - +6.1
+     - 0
+     - 0
+     - 56,406 + 5,067 taps (9,410)
+     - ``r24_release_1_5.rst``
+   * - r24 release 1.5 sign-off
+     - ``1e2b79d``
+     - signoff, SIGNOFF PASS; all own checks, status 0
+     - +7.6
+     - 0
+     - +6.1
+     - 0
+     - 0
+     - 56,406 + 5,067 taps (9,410)
+     - ``r24_release_1_5.rst``
