@@ -328,3 +328,13 @@ each run that decided something.
      - 0
      - 56,406 + 5,067 taps (9,410)
      - ``r24_release_1_5.rst``
+   * - r25 release 1.5
+     - ``e71f78c``
+     - signoff --release, SIGNOFF PASS (record 21 of 21)
+     - +7.6
+     - 0
+     - +6.1
+     - 0
+     - 0
+     - 56,406 + 5,067 taps (9,410)
+     - ``r24_release_1_5.rst``

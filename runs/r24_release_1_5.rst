@@ -118,6 +118,18 @@ The power split by part, in mW::
     stated macro power               29.000
     total                            40.363
 
+r25: the release bars
+---------------------
+
+``signoff run signoff/iocaste_mra.toml --release -j 8`` on the release
+commit ``e71f78c``, on r24's build, took 29 minutes::
+
+    SIGNOFF PASS iocaste_mra: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The record check passed 21 of 21 figures against r24's. Continuous
+integration (``.ci/run`` on a clean clone with an empty home folder)
+exited 0 on ``1ab7ded`` in 18.1 minutes and on ``e71f78c`` in 13.4 minutes.
+
 What was not run: a metal-only fix with the spares (release 1.6), a
 dynamic drop analysis, and a DRC of the whole die (sign-off's deck ran on
 74 of its 369 windows).
