@@ -663,7 +663,9 @@ same two-copies rule binds at 2.0 updates per cycle.
 How the ECO is built
 ~~~~~~~~~~~~~~~~~~~~
 
-Release 1.2's RTL, scripts and bench stay as they are, and ``make`` still
+This held for releases 1.3 and 1.4. From release 1.5 on, the change is in
+the sources and the block is laid out anew. Release 1.2's RTL, scripts and
+bench stay as they are, and ``make`` still
 rebuilds its routed database exactly. The RTL change and the bench change
 are patches in ``eco/lane_credits/``, which ``make lane-sources`` applies to a
 copy of the sources in the build folder, and the copy is synthesized on its
