@@ -112,9 +112,9 @@ targets_check = python3 scripts/check_targets.py --floorplan $(TARGETS_FLOORPLAN
   --settings flow/settings.tcl --frozen-pins flow/frozen_pins.tcl --lefs $(KIT_LEFS)
 # spare cells of the final layout: groups, flops' clocks and chains, and the reach of each kind
 spares_check = mkdir -p $(REPORTS_DIR) && python3 scripts/list_spares.py --def $(FINAL_DEF) --netlist $(FINAL_NETLIST) --lefs $(KIT_ALL_LEFS) \
-  --settings flow/settings.tcl --out $(REPORTS_DIR)/spares.txt --excerpt $(REPORTS_DIR)/spares_excerpt.txt
+  --settings flow/settings.tcl --out $(REPORTS_DIR)/spares.txt --excerpt $(REPORTS_DIR)/spares_excerpt.txt $(if $(SPARES_BASE_DEF),--base-def $(SPARES_BASE_DEF))
 spare_cases_check = python3 scripts/spare_cases.py --def $(FINAL_DEF) --netlist $(FINAL_NETLIST) --lefs $(KIT_ALL_LEFS) \
-  --settings flow/settings.tcl --out $(LAYOUT_CHECKS)/spare_cases
+  --settings flow/settings.tcl --out $(LAYOUT_CHECKS)/spare_cases $(if $(SPARES_BASE_DEF),--base-def $(SPARES_BASE_DEF))
 # decaps and fillers of the final layout by size and flavour
 fill_check = mkdir -p $(REPORTS_DIR) && python3 scripts/check_fill.py --def $(FINAL_DEF) --lefs $(KIT_ALL_LEFS) \
   --out $(REPORTS_DIR)/fill.txt
@@ -213,8 +213,10 @@ clock-layers: final
 	python3 scripts/check_clock_layers.py --def $(FINAL_DEF) --lefs $(KIT_ALL_LEFS) --out $(REPORTS_DIR)/clock_layers.txt \
 	  --excerpt $(REPORTS_DIR)/clock_layers_excerpt.txt
 
-# sign-off of the block
-signoff: signoff-one
+# sign-off of release 1.5 and of the user access ECO on its layout, the second whatever the first gives
+signoff:
+	status=0; $(MAKE) --no-print-directory signoff-one || status=1; \
+	$(MAKE) --no-print-directory user-access-signoff || status=1; exit $$status
 
 # sign-off of one final layout, then the own checks, all run whatever the others give
 SIGNOFF_CONFIG = signoff/$(DESIGN_TOP).toml
