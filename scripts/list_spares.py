@@ -1025,7 +1025,71 @@ def face_reach(macros, centres, held):
     return reach
 
 
-def check_ties(spares, connectivity, masters, failures):
+# spare use
+
+class Use:
+    def __init__(self, kind):
+        self.kind = kind
+        self.inputs, self.outputs = [], []
+        self.tied, self.opened, self.foreign = [], [], []
+        self.free = True
+        self.whole = False
+
+    def loaded(self):
+        return any(loads for _pin, _net, loads in self.outputs)
+
+    def text(self):
+        parts = [f"{pin} on {net or 'no net'}" for pin, net in self.inputs]
+        for pin, net, loads in self.outputs:
+            shown = ", ".join(loads[:3]) + (f" and {len(loads) - 3} more" if len(loads) > 3 else "")
+            parts.append(f"{pin} on {net} to {shown}" if loads else f"{pin} on {net or 'no net'}")
+        return ", ".join(parts)
+
+
+def spare_uses(spares, connectivity, masters):
+    """How each gate, flop and tie-high spare of the netlist is connected. A spare is free while every input is on
+    its group's tie-low net, or for a tie-high cell while its output drives nothing. It is wholly in use when no
+    input is left tied low or open."""
+    netlist = connectivity.netlist
+    lows = {netlist.root(f"spare_{spare.group}_low") for spare in spares.values()}
+    uses = {}
+    for spare in spares.values():
+        if spare.name not in netlist.instances or spare.kind == "tielo":
+            continue
+        master = masters[spare.master]
+        low = netlist.root(f"spare_{spare.group}_low")
+        if spare.kind == "flop":
+            inputs, outputs = ["D"], ["QN"]
+        else:
+            inputs, outputs = signal_pins(master, "INPUT"), signal_pins(master, "OUTPUT")
+        use = Use(spare.kind)
+        for pin in inputs:
+            net = connectivity.net(spare.name, pin)
+            use.inputs.append((pin, connectivity.raw(spare.name, pin)))
+            if net is None:
+                use.opened.append(pin)
+            elif net == low:
+                use.tied.append(pin)
+            elif net in lows:
+                use.foreign.append(pin)
+        for pin in outputs:
+            net = connectivity.net(spare.name, pin)
+            loads = []
+            if net is not None:
+                loads = sorted(f"{instance} {other}" for instance, other, _ in connectivity.pins.get(net, [])
+                               if (instance, other) != (spare.name, pin))
+                loads += [f"port {port}" for port, _ in connectivity.port_of.get(net, [])]
+            use.outputs.append((pin, connectivity.raw(spare.name, pin), loads))
+        use.free = not use.loaded() if spare.kind == "tiehi" else len(use.tied) == len(inputs)
+        use.whole = (not use.free and not (use.tied or use.opened or use.foreign) and
+                     (spare.kind == "flop" or use.loaded()))
+        uses[spare.name] = use
+    return uses
+
+
+def check_ties(spares, connectivity, masters, uses, eco, failures):
+    """Free spares keep their inputs tied low and their outputs open. A spare in use is left to check_uses, and
+    without a base layout so is one wholly in use."""
     netlist = connectivity.netlist
     present = [spare for spare in spares.values() if spare.name in netlist.instances]
     by_group = collections.defaultdict(list)
@@ -1048,22 +1112,19 @@ def check_ties(spares, connectivity, masters, failures):
                 inputs = []
             else:
                 inputs = signal_pins(master, "INPUT")
+            allowed.update((spare.name, pin) for pin in inputs)
+            use = uses[spare.name]
+            if not use.free and (eco or use.whole):
+                continue
             for pin in inputs:
-                allowed.add((spare.name, pin))
                 if connectivity.net(spare.name, pin) != low:
                     net = connectivity.raw(spare.name, pin)
                     failures.add("tie-low", f"{spare.name} {pin} is on {net or 'no net'}, not on {low_name}")
             if spare.kind == "flop":
                 continue
-            for pin in signal_pins(master, "OUTPUT"):
-                net = connectivity.net(spare.name, pin)
-                if net is None:
-                    continue
-                others = [f"{instance} {other}" for instance, other, _ in connectivity.pins.get(net, [])
-                          if (instance, other) != (spare.name, pin)]
-                others += [f"port {port}" for port, _ in connectivity.port_of.get(net, [])]
-                if others:
-                    failures.add("open output", f"{spare.name} {pin} drives {', '.join(sorted(others)[:3])}")
+            for pin, _net, loads in use.outputs:
+                if loads:
+                    failures.add("open output", f"{spare.name} {pin} drives {', '.join(loads[:3])}")
         if not any(spare.kind == "tielo" for spare in members):
             continue
         foreign = [f"{instance} {pin}" for instance, pin, _ in connectivity.pins.get(low, [])
@@ -1071,6 +1132,81 @@ def check_ties(spares, connectivity, masters, failures):
         foreign += [f"port {port}" for port, _ in connectivity.port_of.get(low, [])]
         for item in sorted(foreign):
             failures.add("tie-low", f"{low_name} reaches {item}, which is no spare input of {group}")
+
+
+def check_uses(spares, uses, connectivity, eco, failures):
+    """Without a base layout no spare may be in use. On an ECO layout a spare in use has every input on a driven
+    net, none left tied low, and a gate or tie-high cell drives a load."""
+    for name, use in sorted(uses.items()):
+        if use.free:
+            continue
+        if not eco:
+            if use.whole:
+                failures.add("used spare", f"{name} is in use ({use.text()}), and no base layout is given to "
+                             f"check it against")
+            continue
+        low_name = f"spare_{spares[name].group}_low"
+        nets = dict(use.inputs)
+        if use.tied:
+            others = [f"{pin} on {net or 'no net'}" for pin, net in use.inputs if pin not in use.tied]
+            failures.add("partly used", f"{name} keeps {' '.join(use.tied)} on {low_name}, its other inputs in use "
+                         f"({', '.join(others)})")
+        for pin in use.opened:
+            failures.add("open input", f"{name} {pin} is on no net")
+        for pin in use.foreign:
+            failures.add("tie-low", f"{name} {pin} is on {nets[pin]}, not on {low_name}")
+        for pin, net in use.inputs:
+            if pin in use.opened or pin in use.tied or pin in use.foreign:
+                continue
+            try:
+                connectivity.driver(connectivity.net(name, pin))
+            except TraceError as error:
+                failures.add("input net", f"{name} {pin} is on {net}, {error}")
+        if use.kind != "flop" and not use.loaded():
+            pins = " ".join(pin for pin, _net, _loads in use.outputs)
+            failures.add("unloaded output", f"{name} {pins} drives no load")
+
+
+def check_base(spares, uses, base, masters, units, failures):
+    """Each spare in use on an ECO layout must be a free spare of the base layout, of the same master and at the
+    same place."""
+    base_pins = collections.defaultdict(dict)
+    others = collections.defaultdict(int)
+    for net, connections in base.nets.items():
+        for component, pin in connections:
+            if component.startswith("spare_"):
+                base_pins[component][pin] = net
+        others[net] = len(connections)
+    lows = collections.defaultdict(set)
+    for component, pins in base_pins.items():
+        match = SPARE.match(component)
+        if match and re.fullmatch(r"tielo\d+", match.group(2)) and "L" in pins:
+            lows[f"g{match.group(1)}"].add(pins["L"])
+    for name, use in sorted(uses.items()):
+        if use.free:
+            continue
+        spare = spares[name]
+        if name not in base.components:
+            failures.add("base", f"{name} is no cell of the base layout")
+            continue
+        master, _status, x, y, orient = base.components[name]
+        if master != spare.master:
+            failures.add("base", f"{name} is {spare.master} here and {master} in the base layout")
+            continue
+        if (x, y, orient) != (spare.x, spare.y, spare.orient):
+            here = f"({um(spare.x, units)}, {um(spare.y, units)}) {spare.orient}" if spare.x is not None else "unplaced"
+            there = f"({um(x, units)}, {um(y, units)}) {orient}" if x is not None else "unplaced"
+            failures.add("base", f"{name} is at {here} here and at {there} in the base layout")
+        pins = base_pins.get(name, {})
+        if spare.kind == "flop":
+            inputs, outputs = ["D"], []
+        else:
+            inputs = signal_pins(masters[master], "INPUT")
+            outputs = signal_pins(masters[master], "OUTPUT")
+        busy = [f"{pin} on {pins.get(pin, 'no net')}" for pin in inputs if pins.get(pin) not in lows[spare.group]]
+        busy += [f"{pin} on {pins[pin]}" for pin in outputs if pin in pins and others[pins[pin]] > 1]
+        if busy:
+            failures.add("base", f"{name} was no free spare in the base layout ({', '.join(busy)})")
 
 
 def check_flops(spares, connectivity, failures):
@@ -1157,6 +1293,8 @@ def main():
     parser.add_argument("--settings", required=True, help="layout settings that hold spare_mix and the reaches")
     parser.add_argument("--out", required=True, help="file for the full listing")
     parser.add_argument("--excerpt", help="file for the totals, the reach of each kind and a few groups and flops")
+    parser.add_argument("--base-def", help="DEF of the base layout, which makes this an ECO layout whose spares may "
+                        "be in use")
 
     def refuse(message):
         print(f"SPARES FAIL: {message}")
@@ -1166,7 +1304,8 @@ def main():
     options = parser.parse_args()
 
     failures = Failures()
-    listing = [f"Spare cells of {options.def_path} and {options.netlist}", ""]
+    listing = [f"Spare cells of {options.def_path} and {options.netlist}" +
+               (f", an ECO layout of {options.base_def}" if options.base_def else ""), ""]
     excerpt = []
     summary = None
     try:
@@ -1207,6 +1346,8 @@ def report(options, failures, listing, excerpt):
         if master not in masters:
             raise InputError(f"DEF component {name} is of {master}, which is in no LEF")
     macros = find_macros(layout, masters)
+    eco = options.base_def is not None
+    base = read_def(options.base_def) if eco else None
 
     spares = find_spares(layout, netlist, list(mix), failures)
     if not spares:
@@ -1223,7 +1364,12 @@ def report(options, failures, listing, excerpt):
     centres = group_centres(groups, masters, units)
     beside = {group: beside_face(macros, centre, settings, units) for group, centre in centres.items()}
     held = check_groups(groups, beside, mix, extra, failures)
-    check_ties(spares, connectivity, masters, failures)
+    uses = spare_uses(spares, connectivity, masters)
+    check_ties(spares, connectivity, masters, uses, eco, failures)
+    check_uses(spares, uses, connectivity, eco, failures)
+    if eco:
+        check_base(spares, uses, base, masters, units, failures)
+    used = sorted(name for name, use in uses.items() if not use.free)
     flop_rows, cuts, chain_count = check_flops(spares, connectivity, failures)
     compare_layout(spares, layout, connectivity, failures)
 
@@ -1262,22 +1408,30 @@ def report(options, failures, listing, excerpt):
     for name, _group, net, clock, chain, position, data in flop_rows:
         flop_lines.append(f"{name:24} {net:28} {clock:5} {chain:>5} {position:>12}  {data}")
 
+    use_lines = [f"{'spare':24} {'cell':22} connections"]
+    for name in used:
+        use_lines.append(f"{name:24} {spares[name].master:22} {uses[name].text()}")
+
     # reach of each kind
+    # spare_kind_reach holds for the base layout, and an ECO layout reports the reach of its free spares.
     rows = layout.rows
     kind_lines = [f"{'kind':6} {'largest um':>10}  {'row':12} {'site x um':>9} {'site y um':>9}  nearest"]
     worst_kinds = {}
+    free = "free " if eco else ""
     for kind in kinds:
-        points = [(spare.x, spare.y, spare.name) for spare in placed.values() if spare.kind == kind]
+        points = [(spare.x, spare.y, spare.name) for spare in placed.values()
+                  if spare.kind == kind and not (eco and spare.name in used)]
         _per_row, worst = kind_reach(rows, points)
         worst_kinds[kind] = worst
         if worst is None:
-            kind_lines.append(f"{kind:6} {'-':>10}  no placed {kind}")
-            failures.add("kind reach", f"no {kind} is placed")
+            kind_lines.append(f"{kind:6} {'-':>10}  no placed {free}{kind}")
+            if not eco:
+                failures.add("kind reach", f"no {kind} is placed")
             continue
         distance, row, x, y, nearest = worst
         kind_lines.append(f"{kind:6} {um(distance, units):>10}  {row:12} {um(x, units):>9} {um(y, units):>9}  "
                           f"{nearest}")
-        if distance > round(reach_kind * units):
+        if not eco and distance > round(reach_kind * units):
             failures.add("kind reach", f"{kind} is {um(distance, units)} um from the site at ({um(x, units)}, "
                          f"{um(y, units)}) of {row}, over spare_kind_reach {reach_kind:g} um")
 
@@ -1323,12 +1477,20 @@ def report(options, failures, listing, excerpt):
                 *(macro_lines if macros else ["no macro"]), ""]
     if cuts:
         listing += ["Scan chains not traced whole", *cuts, ""]
-    listing += [f"Row sites to the nearest spare of each kind, spare_kind_reach {reach_kind:g} um", *kind_lines, "",
+    if used or eco:
+        listing += [f"Spares in use, {len(used)}", *(use_lines if used else ["none"]), ""]
+    bound = (f"not bounded on an ECO layout (spare_kind_reach {reach_kind:g} um holds for the base)" if eco else
+             f"spare_kind_reach {reach_kind:g} um")
+    listing += [f"Row sites to the nearest {free}spare of each kind, {bound}", *kind_lines, "",
                 row_line, "", "Totals", *totals, ""]
 
     # excerpt
-    excerpt += ["Totals", *("  " + line for line in totals), row_line,
-                f"Row sites to the nearest spare of each kind, largest in um, spare_kind_reach {reach_kind:g} um:"]
+    excerpt += ["Totals", *("  " + line for line in totals), row_line]
+    if used or eco:
+        excerpt += [f"Spares in use, {len(used)}{':' if used else ''}", *("  " + line for line in use_lines[:13])]
+        if len(use_lines) > 13:
+            excerpt.append(f"  and {len(use_lines) - 13} more")
+    excerpt += [f"Row sites to the nearest {free}spare of each kind, largest in um, {bound}:"]
     reached = [f"{kind} {um(worst_kinds[kind][0], units) if worst_kinds[kind] else '-'}" for kind in kinds]
     excerpt += ["  " + ", ".join(reached[start:start + 5]) for start in range(0, len(reached), 5)]
     farthest = macro_lines[1:6] if macros else ["no macro"]
@@ -1343,10 +1505,14 @@ def report(options, failures, listing, excerpt):
     worst_kind = max(((worst[0], kind) for kind, worst in worst_kinds.items() if worst), default=(0, "-"))
     worst_pin = max(((worst[0], name) for name, worst in pin_reach.items() if worst), default=None)
     pin_text = f"macro pins within {um(worst_pin[0], units)} um of a pin-face group, " if worst_pin else ""
+    if eco:
+        kind_text = (f"{len(used)} spares in use, free spares' kind reach {um(worst_kind[0], units)} um "
+                     f"({worst_kind[1]}), not bounded")
+    else:
+        kind_text = f"kind reach {um(worst_kind[0], units)} um ({worst_kind[1]}) of {reach_kind:g} um"
     return (f"{len(groups)} groups ({face_count} at pin faces), {len(spares)} spare cells, {cell_share:.2f}% of the "
             f"cells and {area_share:.2f}% of the cell area, row reach {um(row_worst[0], units) if row_worst else '-'} "
-            f"of {reach:g} um, kind reach {um(worst_kind[0], units)} um ({worst_kind[1]}) of {reach_kind:g} um, "
-            f"{pin_text}{len(flop_rows)} flops on {chain_count} chains")
+            f"of {reach:g} um, {kind_text}, {pin_text}{len(flop_rows)} flops on {chain_count} chains")
 
 
 def spread(lines, count):

@@ -89,13 +89,14 @@ def removal_effects(layout, places, kinds, groups):
 # edits
 
 class Edit:
-    """Changes to make in both views. moves puts a pin on the net of a reference pin, or on a new net named
-    as a string."""
+    """Changes to make in both views. moves puts a pin on the net of a reference pin, on a net named as a string,
+    or on no net for None. master changes the cell of a component, in the DEF only."""
 
     def __init__(self):
         self.drop = set()
         self.status = {}
         self.shift = {}
+        self.master = {}
         self.moves = {}
         self.new_instances = []
 
@@ -148,6 +149,8 @@ def write_def(source, target, layout, edit):
     for pin, destination in edit.moves.items():
         if pin in net_of:
             removed[net_of[pin]].add(pin)
+        if destination is None:
+            continue
         if isinstance(destination, tuple):
             if destination not in net_of:
                 raise CaseError(f"{' '.join(destination)} is on no net of {source}")
@@ -188,6 +191,10 @@ def write_def(source, target, layout, edit):
                 if name in edit.status:
                     lines = [re.sub(r"\+\s+(FIXED|PLACED)\b", f"+ {edit.status[name]}", line) for line in lines]
                     written["status"] += 1
+                if name in edit.master:
+                    lines = [re.sub(r"^(\s*-\s+\S+\s+)\S+", lambda match: match.group(1) + edit.master[name], line,
+                                    count=1) if index == 0 else line for index, line in enumerate(lines)]
+                    written["master"] += 1
                 if name in edit.shift:
                     lines = [re.sub(r"(\+\s+(?:FIXED|PLACED)\s+\(\s+)(-?\d+)",
                                     lambda match: f"{match.group(1)}{int(match.group(2)) + edit.shift[name]}", line)
@@ -202,7 +209,8 @@ def write_def(source, target, layout, edit):
                 written["nets"] += 1
             out.writelines(lines)
     changed = (set(removed) | set(added)) - emptied - set(new_nets)
-    wanted = {"dropped": len(edit.drop), "status": len(edit.status), "shift": len(edit.shift), "nets": len(changed)}
+    wanted = {"dropped": len(edit.drop), "status": len(edit.status), "shift": len(edit.shift),
+              "master": len(edit.master), "nets": len(changed)}
     if any(written[part] != count for part, count in wanted.items()):
         raise CaseError(f"{source}: the edit found {dict(written)} of the statements, not {wanted}")
 
@@ -255,8 +263,10 @@ def write_netlist(source, target, connectivity, edit):
         match = instance_span(instance)
         body = match.group(1)
         for pin, net in pins.items():
-            reference = verilog_name(net) if "'" not in net else net
-            body, count = re.subn(r"\.\s*" + re.escape(pin) + r"\s*\(\s*[^()]*?\s*\)", f".{pin}({reference})", body)
+            reference = "" if net is None else net if "'" in net else verilog_name(net)
+            # The text goes in through a function because an escaped name would read as a template.
+            body, count = re.subn(r"\.\s*" + re.escape(pin) + r"\s*\(\s*[^()]*?\s*\)",
+                                  lambda match: f".{pin}({reference})", body)
             if count == 0:
                 body = f"{body},\n    .{pin}({reference})" if body.strip() else f".{pin}({reference})"
             elif count > 1:
@@ -277,7 +287,7 @@ def write_netlist(source, target, connectivity, edit):
 
 # choices
 
-def chained_flop(connectivity, netlist):
+def chained_flop(connectivity, netlist, free):
     on_chains = set()
     for index in range(len([port for port in netlist.ports if port.startswith("scan_out[")])):
         flops, cut = connectivity.chain(index)
@@ -285,9 +295,9 @@ def chained_flop(connectivity, netlist):
             on_chains.update(flops)
     flops = sorted(name for name in netlist.instances if re.fullmatch(r"spare_g\d+_flop\d+", name))
     for flop in flops:
-        if flop in on_chains:
+        if flop in on_chains and flop in free:
             return flop
-    raise CaseError("no spare flop lies on a whole scan chain")
+    raise CaseError("no free spare flop lies on a whole scan chain")
 
 
 def bridge_chains(connectivity, dropped):
@@ -330,8 +340,14 @@ def chain_reader(connectivity, flop):
     raise CaseError(f"no flop outside the spares reads {flop} QN")
 
 
+class Case:
+    def __init__(self, def_path, netlist, expected, also, base):
+        self.def_path, self.netlist, self.expected, self.also, self.base = def_path, netlist, expected, also, base
+
+
 def build(options, cases):
-    """Each case as (name, def, netlist, expected line, allowed categories, files to delete)."""
+    """Each case by name, with its copies, the line it must list, the other categories it may list and the base
+    layout its listing is given, if any."""
     settings = list_spares.read_settings(options.settings)
     masters = list_spares.read_lefs(options.lefs)
     layout = list_spares.read_def(options.def_path)
@@ -355,6 +371,11 @@ def build(options, cases):
     centres = list_spares.group_centres(members, masters, units)
     beside = {group: list_spares.beside_face(macros, centre, settings, units) for group, centre in centres.items()}
 
+    # On an ECO layout the cases take only free spares and groups that hold no spare in use.
+    uses = list_spares.spare_uses(spares, connectivity, masters)
+    free = {name for name in names if name not in uses or uses[name].free}
+    free_groups = {group for group, cells in groups.items() if set(cells) <= free}
+
     def member(group, kind, index=0):
         name = f"spare_{group}_{kind}{index}"
         if name not in names:
@@ -362,20 +383,26 @@ def build(options, cases):
         return name
 
     built = {}
+    base_source = options.base_def or options.def_path
 
-    def add(case, edit, description, **values):
+    def add(case, edit, description, copies=None, **values):
         if case not in cases:
             raise CaseError(f"{CASES} has no case {case}")
-        def_copy = os.path.join(options.out, f"{case}.def")
-        netlist_copy = os.path.join(options.out, f"{case}.v")
-        write_def(options.def_path, def_copy, layout, edit)
-        write_netlist(options.netlist, netlist_copy, connectivity, edit)
+        if copies is None:
+            copies = os.path.join(options.out, f"{case}.def"), os.path.join(options.out, f"{case}.v")
+            write_def(options.def_path, copies[0], layout, edit)
+            write_netlist(options.netlist, copies[1], connectivity, edit)
+        mode = cases[case].get("base", "given")
+        if mode == "copy":
+            base = values.pop("base")
+        else:
+            base = {"none": None, "given": options.base_def, "eco": base_source}[mode]
         line = cases[case]["expect"].format(**values)
-        built[case] = (def_copy, netlist_copy, line, set(cases[case].get("also", [])))
+        built[case] = Case(*copies, line, set(cases[case].get("also", [])), base)
         print(f"{case}: {description}")
 
     # group removal
-    interior = interior_groups(places, units)
+    interior = [group for group in interior_groups(places, units) if group in free_groups]
     if options.drop_group:
         if options.drop_group not in groups:
             raise CaseError(f"{options.def_path} has no group {options.drop_group}")
@@ -396,7 +423,7 @@ def build(options, cases):
         kind=kind, distance=list_spares.um(distance, units))
 
     # flops
-    flop = options.flop or chained_flop(connectivity, netlist)
+    flop = options.flop or chained_flop(connectivity, netlist, free)
     flop_group = group_of(flop)
     low = f"spare_{flop_group}_low"
     low_pin = (member(flop_group, "tielo"), "L")
@@ -429,8 +456,8 @@ def build(options, cases):
         clock=clock_root)
 
     # gates and ties
-    plain_groups = sorted(group for group in groups if beside.get(group) is None and group in centres)
-    face_groups = sorted(group for group in groups if beside.get(group) is not None)
+    plain_groups = sorted(group for group in free_groups if beside.get(group) is None and group in centres)
+    face_groups = sorted(group for group in free_groups if beside.get(group) is not None)
     if not plain_groups or not face_groups:
         raise CaseError(f"{options.def_path} needs groups both beside a pin face and away from one")
     gate_group = plain_groups[0]
@@ -481,6 +508,67 @@ def build(options, cases):
     edit.shift = {spare.name: distance if macro.side == "east" else -distance for spare in members[face_group]}
     add("face_group_moved", edit, f"{face_group} moved {list_spares.um(distance, units)} um away from the "
         f"{macro.side} pin face of {macro.name}", group=face_group, total=total)
+
+    # spares in use
+    # The OR2 takes both inputs from a flop's data net and drives that data input, as an ECO would.
+    used = member(gate_group, "or2")
+    low = f"spare_{gate_group}_low"
+    data = (load, "D")
+    output = f"{used}_y"
+    use = {(used, "A"): data, (used, "B"): data, (used, "Y"): output, data: output}
+    edit = Edit()
+    edit.moves = use
+    copies = os.path.join(options.out, "spare_in_use.def"), os.path.join(options.out, "spare_in_use.v")
+    write_def(options.def_path, copies[0], layout, edit)
+    write_netlist(options.netlist, copies[1], connectivity, edit)
+    data_net = connectivity.raw(*data)
+    add("used_without_base", None, f"{used} A and B on {data_net}, Y driving {load} D, listed with no base layout",
+        copies, spare=used)
+
+    edit = Edit()
+    edit.moves = {**use, (used, "B"): None}
+    add("eco_open_input", edit, f"{used} in use with B on no net", spare=used)
+
+    edit = Edit()
+    edit.moves = {pin: net for pin, net in use.items() if pin != (used, "B")}
+    add("eco_partly_used", edit, f"{used} in use with B left on {low}", spare=used, low=low, net=data_net)
+
+    edit = Edit()
+    edit.moves = {(used, "A"): data, (used, "B"): data}
+    add("eco_unloaded", edit, f"{used} A and B on {data_net}, Y on no net", spare=used)
+
+    undriven = f"{used}_a"
+    edit = Edit()
+    edit.moves = {**use, (used, "A"): undriven}
+    add("eco_undriven_input", edit, f"{used} in use with A on the new net {undriven}, which nothing drives",
+        spare=used, net=undriven)
+
+    other_group = min(group for group in free_groups if group != gate_group)
+    other_low = f"spare_{other_group}_low"
+    edit = Edit()
+    edit.moves = {**use, (used, "A"): (member(other_group, "tielo"), "L")}
+    add("eco_other_tie", edit, f"{used} in use with A on {other_low}", spare=used, net=other_low, low=low)
+
+    # base layouts that do not hold the spare in use as a free spare
+    base_layout = layout if base_source == options.def_path else list_spares.read_def(base_source)
+    if used not in base_layout.components:
+        raise CaseError(f"{base_source} has no {used}")
+    cell = base_layout.components[used][0]
+    other = next(cells[0] for cells in settings.mix.values() if cells[0] != cell)
+    site = next(step for _name, _y, _x, count, step in layout.rows if count > 1)
+    base_edits = {
+        "eco_not_in_base": ("taken out", "drop", {used}, {}),
+        "eco_moved": (f"{site} units to the east", "shift", {used: site}, {}),
+        "eco_master_changed": (f"made {other}", "master", {used: other}, {"cell": cell, "other": other}),
+        "eco_used_in_base": (f"with A on {data_net}", "moves", {(used, "A"): data}, {}),
+    }
+    for case, (change, field, value, extra) in base_edits.items():
+        edit = Edit()
+        setattr(edit, field, value)
+        base_copy = os.path.join(options.out, f"{case}_base.def")
+        write_def(base_source, base_copy, base_layout, edit)
+        add(case, None, f"{used} in use as in used_without_base, against a base layout with {used} {change}",
+            copies, spare=used, base=base_copy, **extra)
     return built
 
 
@@ -497,12 +585,12 @@ def failure_lines(path):
     return lines
 
 
-def run_listing(options, name, def_path, netlist_path):
+def run_listing(options, name, def_path, netlist_path, base):
     listing = os.path.join(options.out, f"{name}.txt")
     if os.path.exists(listing):
         os.remove(listing)
     command = [sys.executable, LISTER, "--def", def_path, "--netlist", netlist_path, "--lefs", *options.lefs,
-               "--settings", options.settings, "--out", listing]
+               "--settings", options.settings, "--out", listing] + (["--base-def", base] if base else [])
     result = subprocess.run(command, capture_output=True, text=True)
     verdict = next((line for line in result.stdout.splitlines() if line.startswith("SPARES ")), "")
     return result.returncode, verdict, failure_lines(listing), result.stderr.strip()
@@ -515,54 +603,73 @@ def main():
     parser.add_argument("--lefs", nargs="+", required=True)
     parser.add_argument("--settings", required=True)
     parser.add_argument("--out", required=True, help="folder for the bad copies and their listings")
+    parser.add_argument("--base-def", help="DEF of the base layout, given for an ECO layout")
     parser.add_argument("--drop-group", help="group to remove, in place of the one that raises a reach the most")
     parser.add_argument("--flop", help="spare flop for the flop cases, in place of the first one on a chain")
     parser.add_argument("--jobs", type=int, default=4, help="listings run at once")
     parser.add_argument("--keep", action="store_true", help="keep the bad copies of the cases that pass")
     options = parser.parse_args()
 
+    # The unchanged layout is listed with no base and against a base, the given one or else itself, so that each
+    # case is compared with the listing that it differs from by its edit alone.
+    references = {"unchanged": None, "unchanged_eco": options.base_def or options.def_path}
     try:
         with open(CASES) as stream:
             cases = json.load(stream)
         os.makedirs(options.out, exist_ok=True)
-        with concurrent.futures.ThreadPoolExecutor(max_workers=1) as pool:
-            base = pool.submit(run_listing, options, "unchanged", options.def_path, options.netlist)
+        with concurrent.futures.ThreadPoolExecutor(max_workers=2) as pool:
+            runs = {name: pool.submit(run_listing, options, name, options.def_path, options.netlist, base)
+                    for name, base in references.items()}
             built = build(options, cases)
-        status, verdict, base_lines, error = base.result()
+        unchanged = {name: run.result() for name, run in runs.items()}
     except (CaseError, list_spares.InputError, list_spares.TraceError, OSError, ValueError, KeyError) as error:
         print(f"SPARE CASES FAIL: cannot build the cases: {error}")
         sys.exit(1)
-    if status not in (0, 1) or not verdict:
-        print(f"SPARE CASES FAIL: the listing of the unchanged layout ended with status {status}: {error[-300:]}")
-        sys.exit(1)
+    for name, (status, verdict, _lines, error) in unchanged.items():
+        if status not in (0, 1) or not verdict:
+            print(f"SPARE CASES FAIL: the listing of the unchanged layout ({name}) ended with status {status}: "
+                  f"{error[-300:]}")
+            sys.exit(1)
+        base = references[name]
+        print(f"{name}, {'against ' + base if base else 'no base layout'}: {verdict[:160]}")
+    given = "unchanged_eco" if options.base_def else "unchanged"
+    if unchanged[given][0] != 0:
+        print("note: the unchanged layout fails its own listing, and the cases count only the failures they add")
     missing = sorted(set(cases) - set(built))
     if missing:
         print(f"SPARE CASES FAIL: no copy built for {', '.join(missing)}")
         sys.exit(1)
-    print(f"unchanged: {verdict[:160]}")
 
     passed, failed = [], []
     with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, options.jobs)) as pool:
-        runs = {name: pool.submit(run_listing, options, name, def_path, netlist_path)
-                for name, (def_path, netlist_path, _line, _also) in built.items()}
-        for name, (def_path, netlist_path, expected, also) in built.items():
+        runs = {name: pool.submit(run_listing, options, name, case.def_path, case.netlist, case.base)
+                for name, case in built.items()}
+        for name, case in built.items():
             status, verdict, lines, error = runs[name].result()
-            new = [line for line in lines if line not in base_lines]
-            category = expected.split(":")[0]
-            others = sorted({line.split(":")[0] for line in new} - {category} - also)
-            seen = any(line.startswith(expected) for line in new)
+            reference = unchanged["unchanged" if case.base is None else "unchanged_eco"][2]
+            new = [line for line in lines if line not in reference]
+            category = case.expected.split(":")[0]
+            others = sorted({line.split(":")[0] for line in new} - {category} - case.also)
+            seen = any(line.startswith(case.expected) for line in new)
             if status == 1 and verdict.startswith("SPARES FAIL:") and seen and not others:
                 passed.append(name)
-                print(f"ok  {name}: {expected}")
-                if not options.keep:
-                    os.remove(def_path)
-                    os.remove(netlist_path)
+                print(f"ok  {name}: {case.expected}")
             else:
                 failed.append(name)
-                problem = f"'{expected}' {'listed' if seen else 'not listed'}"
+                problem = f"'{case.expected}' {'listed' if seen else 'not listed'}"
                 if others:
                     problem += f", failures outside the case: {', '.join(others)}"
                 print(f"BAD {name}: status {status}, {problem}, {verdict[:300]} {error[-300:]}")
+
+    # Copies shared by several cases go once none of them is needed.
+    if not options.keep:
+        needed = {path for name in failed for path in (built[name].def_path, built[name].netlist, built[name].base)}
+        for name in passed:
+            case = built[name]
+            for path in (case.def_path, case.netlist, case.base):
+                inside = path and os.path.dirname(os.path.abspath(path)) == os.path.abspath(options.out)
+                if inside and path not in needed and os.path.exists(path):
+                    os.remove(path)
     if failed:
         print(f"SPARE CASES FAIL: {', '.join(failed)} did not fail as expected")
         sys.exit(1)
