@@ -15,8 +15,8 @@ dir=$(realpath "$dir")
 # The golden design is synthesis's word-level reading of the RTL. Both designs lose the scan outputs,
 # which the RTL ties low and the layout drives from the chains.
 python3 scripts/drop_port.py "$words" scan_out > "$dir/in/golden.v"
-# The layout's spare cells leave its copy too, each chain joined across its spare flops, so that the
-# check still pairs every register one to one.
+# The layout's unused spare cells leave its copy too, each chain joined across its spare flops, so that the
+# check still pairs every register one to one. Spares that an ECO uses stay.
 python3 scripts/drop_port.py "$netlist" scan_out > "$dir/ports.v"
 python3 scripts/drop_spares.py "$dir/ports.v" > "$dir/in/netlist.v"
 
