@@ -892,3 +892,94 @@ spares was built. Each finding came with its case on that layout.
      - low
      - The comment names the decaps.
      - ``flow/route.tcl``
+
+Release 1.6 plan: user accesses refused where they would change state, as a metal-only ECO
+-------------------------------------------------------------------------------------------
+
+The first plan of release 1.6 (plan, Release 1.6) was read against the
+interface specification, the AHB-Lite RTL, the equivalence flow, the bench
+and release 1.5's layout before the ECO was built. Each row gives the case
+that broke the first plan and what covers the fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 35 22
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - U1
+     - A user COUNTER_LOW read, which the first plan allowed, replaces the
+       snapshot, SNAPSHOT_INDEX and SNAPSHOT_HELD. When ``hresetn`` cuts
+       off a privileged CLEAR_LOW of counter i, its cleared counts are held
+       in the snapshot, and a user COUNTER_LOW of counter j then overwrites
+       them for good. Between a privileged CLEAR_LOW and its CLEAR_HIGH the
+       same read makes CLEAR_HIGH return counter j's high word.
+     - high
+     - Every user counter low-word read is refused, COUNTER_LOW as well as
+       CLEAR_LOW, by the term ``haddr[17] & ~haddr[16] & ~haddr[2]``,
+       which among the legal addresses marks exactly those low words.
+     - ``user_access`` of the ECO bench: a user low-word read while
+       SNAPSHOT_HELD is set leaves the snapshot intact, and a user
+       COUNTER_LOW is refused
+   * - U2
+     - The equivalence check of the placed netlist took every ``spare_*``
+       instance out before proving. The spares that the ECO uses keep their
+       names, so the patch logic would leave the checked copy too and the
+       new ``legal`` net would have no driver. Keeping every spare instead
+       leaves the 120 spare flops without partners.
+     - high
+     - The check drops only unused spares, those with every input on their
+       group's tie-low net and no load on their outputs, and fails where a
+       spare that drives a load would be dropped.
+     - a bad-input case of the spare-dropping step; the ECO stage's
+       equivalence (``make user-access-eco``)
+   * - U3
+     - The bench drew ``ahb_hprot`` for each transfer, so about half of its
+       own writes and read-and-clears would be refused. The STATUS-clear
+       sweep would see refused clears, with shorter ERROR transfers, and
+       fail a correct design. The snapshot recovery clears SNAPSHOT_HELD
+       with a write whose response it ignores, so a bit left set fails the
+       next SNAPSHOT_INDEX check. On some seeds the read-and-clear
+       scenarios would be skipped.
+     - high
+     - Each request carries a privilege. The bench's own requests are
+       privileged (bit 1 set, the other bits random). User accesses come
+       only in new directed cases and in a user branch of the random
+       operations and of the error accesses, each predicted by the
+       reference model.
+     - the ECO bench on the patched RTL (every run) and on release 1.5's
+       RTL, where it must fail (``make user-access-before``)
+   * - U4
+     - An incremental reroute moves untouched neighbours and clock trunks,
+       and the frozen clock tree compares cells, places and sinks, not
+       wires. With +6.1 ps of FF hold, +7.6 ps of setup and 38.7 of 40 ps
+       at a clock pin in release 1.5 (run r24), a moved wire could fail
+       timing with no cell left to repair it.
+     - medium
+     - Only the changed nets are routed, in a scratch session read from
+       the DEF in which every other net is held as special wiring, and
+       their wiring is spliced back. Sign-off's count of rerouted nets must
+       equal the ECO script's list, and a worst setup, hold or clock slew
+       worse than r24's is explained by its path and cause.
+     - frozen ``nets_rerouted`` against the ECO's list of changed nets;
+       timing and clock slew against r24
+   * - U5
+     - Copying the resynthesized cone means adding cells. ``legal`` has no
+       name in the netlist, and the fabric state's next-state logic may
+       hold a copy of its own. The term as first written needs about nine
+       gates, where group g59 holds one gate of each two-input kind. The
+       ``ahb_hprot[1]`` pin is frozen at y = 144 um, about 115 um south of
+       the fabric's decode, so the port needs an input buffer and likely a
+       repeater.
+     - medium
+     - The patch is written at the existing nets found by their function:
+       the net on ``phase_legal``'s data pin and each copy in the
+       next-state logic. The term uses the region that ``legal`` already
+       implies (about five cells). Free spares are counted by kind and
+       group first. The port takes a spare buffer of the nearest group in
+       the west column as its input buffer, and a repeater on the way.
+     - the ECO's mapping list; the spare listing of the ECO's layout;
+       sign-off's electrical and slew checks

@@ -7,6 +7,16 @@ These notes give the chip team what it needs to place, power, clock and time
 the block, and the software its start-up and recovery steps. Formats and
 registers are in *Iocaste-MRA interface specification*. Each figure names
 the sign-off run that measured it, and the run records give the details.
+
+Release 1.6 is the block handed over. It is release 1.5's layout with one
+change made in the metal layers alone: the AHB-Lite slave refuses a user
+access that would change state (interface specification, AHB-Lite
+registers). Every cell, pin and clock-tree buffer stays where release 1.5
+has it, so the chip takes the block in the same place, and the one new
+condition at the chip level is the drive of ``ahb_hprot`` (AHB-Lite
+connection, below). Until its sign-off run is recorded, the figures below
+are those of release 1.5.
+
 Release 1.5 is a new layout of the block, with the 16 lane credits of
 release 1.3 in the RTL, spare cells and decap fill (*Iocaste-MRA plan*,
 Spare cells and decoupling fill). Its outline, pins, pin order, power grid
@@ -160,6 +170,21 @@ The minimum delay is 0 on every port, and the block's inputs are timed
 with a BUFx4 driver and 4 fF on every output. ``rst_n`` and ``hresetn`` are
 asynchronous and enter two-flop synchronizers. Their wire to the first stage
 is bounded to one ``clk`` period.
+
+AHB-Lite connection
+-------------------
+
+The slave reads bit 1 of ``ahb_hprot`` and refuses a user write or a user
+counter low-word read with ERROR. The chip must therefore drive
+``ahb_hprot`` from its master. Where the master has no protection signal,
+tie the port to 0011 (a privileged data access), as the AHB-Lite protocol
+advises. Tied low, it makes every write end in ERROR, so software can't
+even set up the tables. Bits 0, 2 and 3 are ignored. Every software step in
+these notes (start-up, list changes, counter reads and their recovery)
+needs privileged accesses, while a user master may still read the tables,
+STATUS, the snapshot registers and the counter high words. Releases 1.5 and
+earlier ignore ``ahb_hprot``, so a chip wired for release 1.6 suits them
+too.
 
 Resets and start-up
 -------------------
@@ -316,6 +341,14 @@ A metal-only change must keep every cell, decap and filler where it is:
 run no fill removal, no detailed placement and no refill, and route only
 the nets that the fix touches. The gaps hold the kit's decaps (45,462 cells
 in run r24) and single-site fillers.
+
+Release 1.6 is the first such change. Its new term of the fabric's address
+decode is built from gates of group g59 beside the decode. The
+``ahb_hprot[1]`` pin, about 115 um south of the decode, takes the buffer of
+the nearest group in the west column as its input buffer, with a spare
+buffer as a repeater on the way where the slew limit needs one. No cell was added,
+removed, moved or resized, and only the changed nets were routed, with
+every other net keeping its wiring.
 
 Hand-off views
 --------------

@@ -55,11 +55,16 @@ ports are synchronous to ``hclk``. The two clocks are asynchronous.
      - 1, 32, 1
      - membership join and leave stream
    * - ``ahb_hsel``, ``ahb_haddr``, ``ahb_htrans``, ``ahb_hwrite``,
-       ``ahb_hsize``, ``ahb_hburst``, ``ahb_hprot``, ``ahb_hwdata``,
-       ``ahb_hready``
+       ``ahb_hsize``, ``ahb_hburst``, ``ahb_hwdata``, ``ahb_hready``
      - in
-     - 1, 20, 2, 1, 3, 3, 4, 32, 1
+     - 1, 20, 2, 1, 3, 3, 32, 1
      - AHB-Lite slave inputs
+   * - ``ahb_hprot``
+     - in
+     - 4
+     - AHB-Lite protection. Bit 1 is 1 for a privileged access and 0 for a
+       user access, and bits 0, 2 and 3 are ignored. Release 1.5 and
+       earlier ignore the whole port.
    * - ``ahb_hreadyout``, ``ahb_hresp``, ``ahb_hrdata``
      - out
      - 1, 1, 32
@@ -217,9 +222,10 @@ AHB-Lite registers
 
 The slave accepts single 32-bit accesses. ``ahb_hsize`` must be word (010)
 and ``ahb_haddr[1:0]`` zero. IDLE and BUSY transfers get a zero-wait OKAY.
-SEQ is treated as NONSEQ, and ``ahb_hburst`` and ``ahb_hprot`` are ignored.
-Every other access waits with ``ahb_hreadyout`` low until the core has done
-it, and then ends with OKAY or with the two-cycle ERROR response.
+SEQ is treated as NONSEQ, and ``ahb_hburst`` and ``ahb_hprot`` bits 0, 2
+and 3 are ignored. Every other legal access waits with ``ahb_hreadyout`` low
+until the core has done it, and then ends with OKAY or with the two-cycle
+ERROR response.
 
 A counter low-word read enters its bank's queue at most 16 ``clk`` cycles
 after its address phase, and about 8 cycles after it when the slave was idle.
@@ -246,51 +252,63 @@ the read.
 
    * - address
      - name
-     - access
+     - privileged access
+     - user access
      - contents
    * - 0x00000 + 4g
      - GROUP[g], g = 0 to 1,023
      - read, write
+     - read
      - group entry
    * - 0x10000 + 16c + 4w
      - CHUNK[c] word w, c = 0 to 511, w = 0 to 3
      - read, write
+     - read
      - bits 32w+31 : 32w of chunk c
    * - 0x20000 + 8i
      - COUNTER_LOW[i], i = 0 to 2,047
      - read
+     - refused
      - takes a snapshot of counter i and returns its bits 31:0
    * - 0x20004 + 8i
      - COUNTER_HIGH[i]
+     - read
      - read
      - bits 63:32 of the snapshot
    * - 0x24000 + 8i
      - CLEAR_LOW[i]
      - read
+     - refused
      - takes a snapshot of counter i, clears the counter and returns bits
        31:0
    * - 0x24004 + 8i
      - CLEAR_HIGH[i]
      - read
+     - read
      - bits 63:32 of the snapshot
    * - 0x30000 + 4w
      - MEMBERSHIP[w], w = 0 to 511
      - read, write
+     - read
      - counts of entries 4w to 4w+3, entry 4w+k in bits 8k+7 : 8k
    * - 0x40000
      - STATUS
      - read, write
+     - read
      - see below
    * - 0x40004
      - SNAPSHOT_LOW
+     - read
      - read
      - bits 31:0 of the snapshot
    * - 0x40008
      - SNAPSHOT_HIGH
      - read
+     - read
      - bits 63:32 of the snapshot
    * - 0x4000C
      - SNAPSHOT_INDEX
+     - read
      - read
      - bits 10:0 the counter index of the snapshot, bit 16 set if it was a
        read-and-clear
@@ -351,8 +369,23 @@ follows its address phase.
 Other STATUS bits read as zero and ignore writes. The response is ERROR for
 an address outside the table above, a write to a read-only location (the
 counter ranges, SNAPSHOT_LOW, SNAPSHOT_HIGH, SNAPSHOT_INDEX), a size other
-than a word, an unaligned address, and any access while the core is in reset.
-An access that ends in ERROR changes nothing.
+than a word, an unaligned address, a user access that would change state
+(below), and any access while the core is in reset. An access that ends in
+ERROR changes nothing.
+
+An access with ``ahb_hprot[1]`` low is a user access. A user may read the
+group, chunk and membership tables, STATUS, SNAPSHOT_LOW, SNAPSHOT_HIGH,
+SNAPSHOT_INDEX and the counter high words (COUNTER_HIGH, CLEAR_HIGH). Every
+user write is refused, and so is every user counter low-word read
+(COUNTER_LOW as well as CLEAR_LOW), because a low-word read replaces the
+snapshot, SNAPSHOT_INDEX and SNAPSHOT_HELD even when it does not clear the
+counter. A user could otherwise overwrite a held result that privileged
+software has not yet recovered. A refused access is answered by the fabric
+side alone, like an access to an unmapped address, and never reaches the
+core. Table set-up, counter reads and the recovery below are therefore the
+work of privileged software. A master that drives no protection information
+drives ``ahb_hprot`` as 0011 (a privileged data access), as the AHB-Lite
+protocol advises, and sees no change.
 
 Chunk writes go through a 128-bit staging register. A write of word 0, 1 or 2
 only fills that word of the staging register. A write of word 3 of chunk ``c``

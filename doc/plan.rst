@@ -663,8 +663,8 @@ same two-copies rule binds at 2.0 updates per cycle.
 How the ECO is built
 ~~~~~~~~~~~~~~~~~~~~
 
-This held for releases 1.3 and 1.4. From release 1.5 on, the change is in
-the sources and the block is laid out anew. Release 1.2's RTL, scripts and
+This held for releases 1.3 and 1.4. In release 1.5 the change is in the
+sources and the block is laid out anew. Release 1.2's RTL, scripts and
 bench stay as they are, and ``make`` still
 rebuilds its routed database exactly. The RTL change and the bench change
 are patches in ``eco/lane_credits/``, which ``make lane-sources`` applies to a
@@ -840,6 +840,119 @@ The layout from the new sources first missed the 40 ps clock limit by
 0.3 ps at a membership macro's clock gate, which the placer had put 6 um
 round the macro's corner from the clock pin. Each of the 40 macro gates is
 now placed at its macro's clock pin before the tree is built.
+
+Release 1.6: user accesses refused where they would change state, as a metal-only ECO
+--------------------------------------------------------------------------------------
+
+Up to release 1.5 the AHB-Lite slave ignores ``ahb_hprot``, so a master at
+any privilege can rewrite the tables, clear STATUS bits, clear counters and
+replace a snapshot that privileged software has not yet taken. Release 1.6
+refuses a user access wherever it would change state. The change is made in
+the metal layers of release 1.5's routed database, with its spare cells, and
+nothing else of the design changes.
+
+The change
+~~~~~~~~~~
+
+An access with ``ahb_hprot[1]`` low is a user access. Every user write ends
+in the two-cycle ERROR response and changes nothing, and so does every user
+counter low-word read (COUNTER_LOW and CLEAR_LOW). A low-word read replaces
+the snapshot, SNAPSHOT_INDEX and SNAPSHOT_HELD even when it does not clear
+the counter, so a user COUNTER_LOW could overwrite a held result for good
+(design review U1). A user may still read the tables, STATUS, the snapshot
+registers and the counter high words. In the fabric side's decode,
+``legal`` gains one term::
+
+    ahb_hprot[1] | ~(ahb_hwrite | (ahb_haddr[17] & ~ahb_haddr[16] & ~ahb_haddr[2]))
+
+Among the legal addresses, only counter space has ``haddr[17]`` set and
+``haddr[16]`` clear, so the term needs no full decode of the counter
+ranges. There is no new register and no change to the clocks or scan.
+``ahb_hprot[1]`` leaves the list of unread inputs, and bits 0, 2 and 3 stay
+ignored. A master without protection information drives 0011, as the
+AHB-Lite protocol advises, and sees no change. A chip that ties the port
+low sees every write refused, which is the one new condition at the chip
+level (integration notes, AHB-Lite connection). The reference model's
+``ahb_read`` and ``ahb_write`` take a privilege that defaults to
+privileged, so the shared case files stay as they are.
+
+How the ECO is built
+~~~~~~~~~~~~~~~~~~~~
+
+``rtl/`` stays at release 1.5. The RTL and bench changes are patches in
+``eco/user_access/``, which ``make user-access-sources`` applies to a copy
+of the sources in the build folder, and the copy is synthesized on its own.
+The ECO starts from release 1.5's final DEF, which ``make user-access-base``
+rebuilds with release 1.5's own flow, and ``make user-access-eco`` runs the
+mapping, the routing, the splice and the equivalence check below.
+
+The script ``flow/user_access.tcl`` writes the change at existing nets
+found by their function, because copying the resynthesized cone would add
+cells. ``legal`` has no name in the netlist. It is found as the net on
+``phase_legal``'s data pin, and each copy of it in the next-state logic of
+the fabric state is found and changed as well. Written with the region that
+``legal`` already implies, the term takes about five cells (design review
+U5). The script counts the free spares of each kind in each group before
+it takes any, and the gates come from the group nearest the driver of
+``legal`` that has them all free. That is g26, 7 um from the decode, where
+g59 over the fabric side lies 7.4 um away. The ``ahb_hprot[1]`` pin is
+frozen at y = 144 um on the west edge, about 115 um south of the decode, so
+the port takes the spare buffer of the west group nearest its pin as its
+input buffer. Repeaters split the wire from there wherever a stage would be
+longer than 55 um, because a spare buffer drove 81 um of wire with 78 ps
+at the far pin against the 75 ps slew limit. dont_touch
+is cleared on the spares used and on their tie net. No cell is added,
+removed, moved or resized, and the ECO runs no fill removal, detailed
+placement, refill or repair that inserts cells.
+
+Only the changed nets are routed. The mapping writes the patched DEF with
+those nets unrouted, and their list. The router then works in a scratch
+session read from that DEF, in which every other net is held as special
+wiring, so it can move neither an untouched neighbour nor a clock trunk.
+The changed nets' wiring is spliced into the patched DEF, and that DEF is
+the ECO's layout (design review U4).
+
+The ECO's netlist must prove equal to the netlist synthesized from the
+patched RTL before the final stages take it. The copy given to the check
+drops only unused spares, those with every input on their group's tie-low
+net and no load on their outputs, and the step fails where a spare that
+drives a load would be dropped (design review U2). The final stages,
+reports, views and checks are those of release 1.5, run on the ECO's flow
+folder by the other ``make user-access-*`` targets.
+
+Configuration
+~~~~~~~~~~~~~
+
+The ECO has its own sign-off configuration,
+``signoff/iocaste_mra_user_access.toml``. Its frozen table starts from
+release 1.5's final DEF and keeps the base layers, placement, clock tree,
+ports, pins, pin order and outline, so every cell stays in its place, fill
+included, and the change lies in the metal alone. Sign-off's count of
+rerouted nets must equal the ECO script's list of changed nets. Worst
+setup, hold and clock slew are compared with release 1.5's run r24, and any
+figure worse than r24's is explained by its path and cause. The list of
+unread inputs keeps ``ahb_hprot`` bits 0, 2 and 3.
+
+Testbench
+~~~~~~~~~
+
+Release 1.5's bench draws ``ahb_hprot`` at random for every transfer, so on
+the new RTL about half of its own writes and read-and-clears would be
+refused and a correct design would fail (design review U3). In the patched
+bench (``eco/user_access/tb.patch``) each request carries a privilege. The
+bench's own requests are privileged, with bit 1 set and the other bits
+random. User accesses come only in new directed cases and in a user branch
+of the random operations and of the error accesses, and the reference model
+predicts each response. The STATUS-clear sweep and the snapshot recovery
+keep privileged writes. The run ``user_access`` holds the directed cases,
+among them a user low-word read while SNAPSHOT_HELD is set, after which
+the held snapshot must still be intact.
+
+The patched bench must pass on the patched RTL in every run and fail on
+release 1.5's RTL (``make user-access-before``), which shows that it sees
+the change. With the equivalence of the ECO's netlist to the patched RTL
+and the frozen table, this shows that the block handed over is release
+1.5's layout carrying the patched logic.
 
 Targets measured by the project
 -------------------------------

@@ -188,12 +188,17 @@ class MraModel:
             return None
         return self._decode(address & 0xFFFFF)
 
-    def ahb_read(self, address, size=2):
-        """(response, data) of a read."""
+    def ahb_read(self, address, size=2, privileged=True):
+        """(response, data) of a read; a user read is one with ahb_hprot[1] low."""
         decoded = self._checked(address, size)
         if decoded is None:
             return ERROR, 0
         kind, index, word = decoded
+
+        # refused for a user, since a low-word read replaces the snapshot even where it does not clear
+        if not privileged and kind in ("counter", "clear") and word == 0:
+            return ERROR, 0
+
         if kind == "group":
             return OKAY, self.groups[index]
         if kind == "chunk":
@@ -214,10 +219,10 @@ class MraModel:
             return OKAY, self.snapshot >> 32
         return OKAY, self.snapshot_index | (int(self.snapshot_clear) << 16)
 
-    def ahb_write(self, address, data, size=2):
-        """The response of a write."""
+    def ahb_write(self, address, data, size=2, privileged=True):
+        """The response of a write; every user write is refused."""
         decoded = self._checked(address, size)
-        if decoded is None:
+        if decoded is None or not privileged:
             return ERROR
         kind, index, word = decoded
         data &= 0xFFFFFFFF

@@ -149,5 +149,85 @@ class Registers(unittest.TestCase):
         self.assertEqual(self.model.ahb_read(m.SNAPSHOT_INDEX_ADDRESS)[1], 1 << 16 | 300)
 
 
+def state(model):
+    return {name: list(value) if isinstance(value, list) else value for name, value in vars(model).items()}
+
+
+class UserAccesses(unittest.TestCase):
+    def setUp(self):
+        self.model = m.MraModel()
+        self.model.groups[7] = m.group_entry(3, 2)
+        self.model.chunks[3] = m.chunk_word([(10, 1), (11, 2)], 4)
+        self.model.membership[8:12] = [1, 2, 3, 4]
+        self.model.counters[10] = m.counter_value(3, 0x123456789)
+        self.model.counters[11] = m.counter_value(9, 0xABCDEF012)
+        self.model.staging = [5, 6, 7]
+        self.model.status = m.SNAPSHOT_HELD | m.JOIN_SATURATED | m.LEAVE_AT_ZERO
+        self.model.counter_read_kept(11, True)
+
+    def assert_refused_write(self, address):
+        before = state(self.model)
+        self.assertEqual(self.model.ahb_write(address, 0xFFFFFFFF, privileged=False), m.ERROR)
+        self.assertEqual(state(self.model), before)
+
+    def assert_refused_read(self, address):
+        before = state(self.model)
+        self.assertEqual(self.model.ahb_read(address, privileged=False), (m.ERROR, 0))
+        self.assertEqual(state(self.model), before)
+
+    def test_table_writes_refused(self):
+        self.assert_refused_write(m.GROUP_BASE + 4 * 7)
+        self.assert_refused_write(m.MEMBERSHIP_BASE + 4 * 2)
+        for word in range(4):
+            self.assert_refused_write(m.CHUNK_BASE + 16 * 3 + 4 * word)
+
+    def test_status_clear_refused(self):
+        self.assert_refused_write(m.STATUS_ADDRESS)
+        self.assertEqual(self.model.ahb_read(m.STATUS_ADDRESS, privileged=False)[1], m.SNAPSHOT_HELD | m.JOIN_SATURATED | m.LEAVE_AT_ZERO)
+
+    def test_read_only_writes_refused(self):
+        for address in (m.COUNTER_BASE + 8 * 10, m.CLEAR_BASE + 8 * 10 + 4, m.SNAPSHOT_LOW_ADDRESS, m.SNAPSHOT_INDEX_ADDRESS):
+            self.assert_refused_write(address)
+
+    def test_counter_low_read_refused(self):
+        self.assert_refused_read(m.COUNTER_BASE + 8 * 10)
+
+    def test_clear_low_read_refused(self):
+        self.assert_refused_read(m.CLEAR_BASE + 8 * 10)
+        self.assertEqual(self.model.counters[10], m.counter_value(3, 0x123456789))
+
+    def test_user_reads_return_what_a_privileged_read_returns(self):
+        addresses = [m.GROUP_BASE + 4 * 7, m.CHUNK_BASE + 16 * 3 + 12, m.MEMBERSHIP_BASE + 4 * 2, m.STATUS_ADDRESS,
+                     m.SNAPSHOT_LOW_ADDRESS, m.SNAPSHOT_HIGH_ADDRESS, m.SNAPSHOT_INDEX_ADDRESS,
+                     m.COUNTER_BASE + 8 * 10 + 4, m.CLEAR_BASE + 8 * 10 + 4]
+        for address in addresses:
+            with self.subTest(address=hex(address)):
+                before = state(self.model)
+                privileged = self.model.ahb_read(address)
+                self.assertEqual(self.model.ahb_read(address, privileged=False), privileged)
+                self.assertEqual(privileged[0], m.OKAY)
+                self.assertEqual(state(self.model), before)
+
+    def test_user_low_read_leaves_a_held_snapshot(self):
+        for address in (m.COUNTER_BASE + 8 * 10, m.CLEAR_BASE + 8 * 10):
+            self.assert_refused_read(address)
+        self.assertEqual(self.model.ahb_read(m.STATUS_ADDRESS, privileged=False)[1] & m.SNAPSHOT_HELD, m.SNAPSHOT_HELD)
+        self.assertEqual(self.model.ahb_read(m.SNAPSHOT_INDEX_ADDRESS), (m.OKAY, 1 << 16 | 11))
+        self.assertEqual(self.model.ahb_read(m.SNAPSHOT_LOW_ADDRESS)[1], m.counter_value(9, 0xABCDEF012) & 0xFFFFFFFF)
+        self.assertEqual(self.model.ahb_read(m.SNAPSHOT_HIGH_ADDRESS)[1], m.counter_value(9, 0xABCDEF012) >> 32)
+
+    def test_user_low_read_between_a_clear_and_its_high_word(self):
+        self.model.counters[12] = m.counter_value(4, 0x876543210)
+        self.model.ahb_read(m.CLEAR_BASE + 8 * 12)
+        self.assertEqual(self.model.ahb_read(m.COUNTER_BASE + 8 * 10, privileged=False)[0], m.ERROR)
+        self.assertEqual(self.model.ahb_read(m.CLEAR_BASE + 8 * 12 + 4), (m.OKAY, m.counter_value(4, 0x876543210) >> 32))
+
+    def test_privileged_accesses_unchanged(self):
+        self.assertEqual(self.model.ahb_write(m.GROUP_BASE + 4 * 7, 0x80010002, privileged=True), m.OKAY)
+        self.assertEqual(self.model.groups[7], 0x80010002)
+        self.assertEqual(self.model.ahb_read(m.CLEAR_BASE + 8 * 10, privileged=True), (m.OKAY, m.counter_value(3, 0x123456789) & 0xFFFFFFFF))
+        self.assertEqual(self.model.counters[10], 0)
+
+
 if __name__ == "__main__":
     unittest.main()
