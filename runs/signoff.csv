@@ -18,22 +18,3 @@ iocaste_mra,setup_slack_ns,0.007644
 iocaste_mra,synth_cells,43568
 iocaste_mra,timed_endpoints,42954
 iocaste_mra,wire_length_um,452171
-iocaste_mra_lane_credits,bench_completion_latency_cycles,10
-iocaste_mra_lane_credits,bench_cycles,174338
-iocaste_mra_lane_credits,bench_hot_bank_updates_per_cycle,2
-iocaste_mra_lane_credits,bench_updates_per_cycle,4.943
-iocaste_mra_lane_credits,bench_workload_end_ns,82078.5
-iocaste_mra_lane_credits,bench_workload_start_ns,72078.5
-iocaste_mra_lane_credits,cell_area_um2,9339.07
-iocaste_mra_lane_credits,core_area_um2,32673.9
-iocaste_mra_lane_credits,die_area_um2,33199.8
-iocaste_mra_lane_credits,excepted_endpoints,356
-iocaste_mra_lane_credits,exceptions,8
-iocaste_mra_lane_credits,hold_slack_ns,0.006832
-iocaste_mra_lane_credits,max_delays_ns,1
-iocaste_mra_lane_credits,period_ns,1
-iocaste_mra_lane_credits,power_mw,39.8671
-iocaste_mra_lane_credits,setup_slack_ns,0.016361
-iocaste_mra_lane_credits,synth_cells,43568
-iocaste_mra_lane_credits,timed_endpoints,42714
-iocaste_mra_lane_credits,wire_length_um,453362
