@@ -249,7 +249,7 @@ check-cases: place
 
 equiv: place
 	$(STAGE) equiv --dir $(FLOW_DIR)/equiv --tool $(EQUIV_TOOL) \
-	  --inputs $(FLOW_DIR)/place/place.v $(FLOW_DIR)/synth/words.v $(EQUIV_SCRIPT) scripts/drop_port.py scripts/drop_spares.py \
+	  --inputs $(FLOW_DIR)/place/place.v $(FLOW_DIR)/synth/words.v $(EQUIV_SCRIPT) scripts/drop_port.py scripts/drop_spares.py scripts/netlist_reader.py \
 	  --outputs $(FLOW_DIR)/equiv/run/job.yaml \
 	  -- $(call equiv_command,$(FLOW_DIR)/equiv/run,$(FLOW_DIR)/place/place.v,$(FLOW_DIR)/synth/words.v)
 

@@ -68,7 +68,7 @@ user-access-eco: user-access-synth user-access-base
 	  -- env ECO_STEP=save ECO_START_DEF=$(UA_ECO)/splice/eco.def ECO_CHANGED=$(UA_ECO)/map/changed_nets.txt \
 	  ECO_DIR=$(UA_ECO) FLOW_DIR=$(UA_FLOW) $(call layout_command,flow/user_access.tcl)
 	$(STAGE) user-access-equiv --dir $(UA_FLOW)/eco_equiv --tool $(EQUIV_TOOL) \
-	  --inputs $(UA_ECO)/eco.v $(UA_FLOW)/synth/words.v $(EQUIV_SCRIPT) scripts/drop_port.py scripts/drop_spares.py \
+	  --inputs $(UA_ECO)/eco.v $(UA_FLOW)/synth/words.v $(EQUIV_SCRIPT) scripts/drop_port.py scripts/drop_spares.py scripts/netlist_reader.py \
 	  --outputs $(UA_FLOW)/eco_equiv/run/job.yaml \
 	  -- env EQUIV_CLONED_GATES=allow $(call equiv_command,$(UA_FLOW)/eco_equiv/run,$(UA_ECO)/eco.v,$(UA_FLOW)/synth/words.v)
 

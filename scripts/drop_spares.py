@@ -11,146 +11,12 @@ import collections
 import re
 import sys
 
+import netlist_reader
+
 SPARE = re.compile(r"^spare_(g\d+)_\w+$")
 OUTPUT_PINS = {"Y", "QN", "Q", "L", "H", "CON", "SN", "GCLK"}
 SCAN_BUFFER = re.compile(r"^(BUF|HB|INV|CKINV)")
 TRACE_LIMIT = 256
-TOKEN = re.compile(r"""(?P<skip>\s+|//[^\n]*|/\*.*?\*/|\(\*.*?\*\))
-    |(?P<name>\\\S+|[A-Za-z_][\w$]*)
-    |(?P<number>\d*'[sS]?[bBoOdDhH][0-9a-fA-FxXzZ_?]+|\d+)
-    |(?P<symbol>[()\[\],;.:={}#])
-    |(?P<bad>.)""", re.S | re.X)
-
-
-class ParseError(Exception):
-    pass
-
-
-class Instance:
-    def __init__(self, cell, name, start, end):
-        self.cell, self.name, self.start, self.end = cell, name, start, end
-        # pin to [(net, raw text, start, end)], one entry for each bit of a concatenation
-        self.pins = {}
-
-    def net(self, pin):
-        references = self.pins.get(pin) or []
-        return references[0][0] if len(references) == 1 else None
-
-    def raw(self, pin):
-        return self.pins[pin][0][1]
-
-
-def parse(text, path):
-    tokens = []
-    for match in TOKEN.finditer(text):
-        if match.lastgroup == "skip":
-            continue
-        if match.lastgroup == "bad":
-            line = text.count("\n", 0, match.start()) + 1
-            raise ParseError(f"{path}: line {line}: cannot parse '{match.group()}'")
-        tokens.append((match.lastgroup, match.group(), match.start(), match.end()))
-    tokens.append(("end", "", len(text), len(text)))
-    position = 0
-
-    def fail(message):
-        line = text.count("\n", 0, tokens[position][2]) + 1
-        raise ParseError(f"{path}: line {line}: {message}")
-
-    def take(expected=None, kind=None):
-        nonlocal position
-        token = tokens[position]
-        if (expected is not None and token[1] != expected) or (kind is not None and token[0] != kind):
-            fail(f"expected {expected or kind}, found '{token[1]}'")
-        position += 1
-        return token
-
-    def plain(value):
-        return value[1:] if value.startswith("\\") else value
-
-    def reference():
-        """(net, raw text, start, end) of a name, a bit of a bus or a constant."""
-        kind, value, start, end = tokens[position]
-        if kind == "number":
-            take()
-            return value, value, start, end
-        take(kind="name")
-        net = plain(value)
-        if tokens[position][1] == "[":
-            take("[")
-            bit = take(kind="number")[1]
-            end = take("]")[3]
-            net = f"{net}[{bit}]"
-        return net, text[start:end], start, end
-
-    instances, outputs, assigned = [], set(), set()
-    take("module")
-    take(kind="name")
-    take("(")
-    while tokens[position][1] != ")":
-        take(kind="name")
-        if tokens[position][1] == ",":
-            take(",")
-    take(")")
-    take(";")
-    while tokens[position][1] != "endmodule":
-        keyword = tokens[position][1]
-        if keyword in ("input", "output", "inout", "wire"):
-            take()
-            bits = [None]
-            if tokens[position][1] == "[":
-                take("[")
-                high = int(take(kind="number")[1])
-                take(":")
-                low = int(take(kind="number")[1])
-                take("]")
-                bits = range(min(high, low), max(high, low) + 1)
-            while True:
-                name = plain(take(kind="name")[1])
-                if keyword in ("output", "inout"):
-                    outputs.update(name if bit is None else f"{name}[{bit}]" for bit in bits)
-                if tokens[position][1] != ",":
-                    break
-                take(",")
-            take(";")
-        elif keyword == "assign":
-            take()
-            reference()
-            take("=")
-            assigned.add(reference()[0])
-            take(";")
-        elif tokens[position][0] == "name":
-            start = tokens[position][2]
-            cell = take()[1]
-            name = plain(take(kind="name")[1])
-            instance = Instance(cell, name, start, None)
-            take("(")
-            while tokens[position][1] != ")":
-                take(".")
-                pin = take(kind="name")[1]
-                take("(")
-                parts = []
-                if tokens[position][1] == "{":
-                    take("{")
-                    parts.append(reference())
-                    while tokens[position][1] == ",":
-                        take(",")
-                        parts.append(reference())
-                    take("}")
-                elif tokens[position][1] != ")":
-                    parts.append(reference())
-                take(")")
-                instance.pins[pin] = parts
-                if tokens[position][1] == ",":
-                    take(",")
-            take(")")
-            instance.end = take(";")[3]
-            instances.append(instance)
-        else:
-            fail(f"cannot parse '{keyword}'")
-    take("endmodule")
-    if tokens[position][0] != "end":
-        fail("holds more than one module")
-    return instances, outputs, assigned
 
 
 def main():
@@ -158,9 +24,12 @@ def main():
     with open(path) as stream:
         text = stream.read()
     try:
-        instances, outputs, assigned = parse(text, path)
-    except ParseError as error:
+        module = netlist_reader.read_modules(text, path, single=True)[0]
+    except netlist_reader.ReadError as error:
         sys.exit(f"drop_spares: {error}")
+    instances = module.instances
+    outputs = {port for port, direction in module.ports.items() if direction in ("output", "inout")}
+    assigned = {right.net for _left, right in module.assigns}
 
     # loads of each net
     by_name = {instance.name: instance for instance in instances}

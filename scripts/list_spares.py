@@ -7,6 +7,8 @@ import collections
 import re
 import sys
 
+import netlist_reader
+
 SPARE = re.compile(r"^spare_g(\d{2,})_([a-z][a-z0-9]*)$")
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 BUFFER = re.compile(r"^(BUF|HB)")
@@ -541,13 +543,6 @@ def beside_face(macros, centre, settings, units):
 
 # flat Verilog netlist
 
-VERILOG_TOKEN = re.compile(r"""(?P<skip>\s+|//[^\n]*|/\*.*?\*/|\(\*.*?\*\))
-    |(?P<name>\\\S+|[A-Za-z_][\w$]*)
-    |(?P<number>\d*'[sS]?[bBoOdDhH][0-9a-fA-FxXzZ_?]+|\d+)
-    |(?P<symbol>[()\[\],;.:={}#])
-    |(?P<bad>.)""", re.S | re.X)
-
-
 class Netlist:
     def __init__(self):
         self.ports = {}
@@ -578,132 +573,27 @@ def read_netlist(path, top):
             text = stream.read()
     except OSError as error:
         raise InputError(f"cannot read {path}: {error.strerror}")
-    tokens = []
-    for match in VERILOG_TOKEN.finditer(text):
-        kind = match.lastgroup
-        if kind == "skip":
-            continue
-        if kind == "bad":
-            line = text.count("\n", 0, match.start()) + 1
-            raise InputError(f"{path}: line {line}: cannot parse '{match.group()}'")
-        tokens.append((kind, match.group(), match.start()))
-    tokens.append(("end", "", len(text)))
+    try:
+        modules = netlist_reader.read_modules(text, path)
+    except netlist_reader.ReadError as error:
+        raise InputError(str(error))
 
-    position = 0
-
-    def fail(message):
-        line = text.count("\n", 0, tokens[position][2]) + 1
-        raise InputError(f"{path}: line {line}: {message}")
-
-    def take(expected=None, kind=None):
-        nonlocal position
-        token_kind, value, _ = tokens[position]
-        if (expected is not None and value != expected) or (kind is not None and token_kind != kind):
-            fail(f"expected {expected or kind}, found '{value}'")
-        position += 1
-        return value
-
-    def name():
-        value = take(kind="name")
-        return value[1:] if value.startswith("\\") else value
-
-    def net_reference():
-        if tokens[position][0] == "number" and "'" in tokens[position][1]:
-            return take()
-        value = name()
-        if tokens[position][1] == "[":
-            take("[")
-            bit = take(kind="number")
-            if tokens[position][1] == ":":
-                fail("part selects are not supported")
-            take("]")
-            value = f"{value}[{bit}]"
-        return value
-
-    modules = {}
-    while tokens[position][0] != "end":
-        take("module")
-        netlist = Netlist()
-        modules[name()] = netlist
-        take("(")
-        while tokens[position][1] != ")":
-            name()
-            if tokens[position][1] == ",":
-                take(",")
-        take(")")
-        take(";")
-        while True:
-            keyword = tokens[position][1]
-            if keyword == "endmodule":
-                take()
-                break
-            if keyword in ("input", "output", "inout", "wire"):
-                take()
-                if tokens[position][1] in ("wire", "reg"):
-                    take()
-                bits = None
-                if tokens[position][1] == "[":
-                    take("[")
-                    high = int(take(kind="number"))
-                    take(":")
-                    low = int(take(kind="number"))
-                    take("]")
-                    bits = range(min(high, low), max(high, low) + 1)
-                while True:
-                    declared = name()
-                    if keyword != "wire":
-                        for bit in (bits if bits is not None else [None]):
-                            netlist.ports[declared if bit is None else f"{declared}[{bit}]"] = keyword
-                    if tokens[position][1] != ",":
-                        break
-                    take(",")
-                take(";")
-            elif keyword == "assign":
-                take()
-                left = net_reference()
-                take("=")
-                right = net_reference()
-                take(";")
-                netlist.join(left, right)
-            elif tokens[position][0] == "name":
-                cell = name()
-                if tokens[position][1] == "#":
-                    fail("parameters on cell instances are not supported")
-                instance = name()
-                take("(")
-                pins = {}
-                while tokens[position][1] != ")":
-                    take(".")
-                    pin = name()
-                    take("(")
-                    if tokens[position][1] == ")":
-                        pins[pin] = None
-                    elif tokens[position][1] == "{":
-                        take("{")
-                        parts = [net_reference()]
-                        while tokens[position][1] == ",":
-                            take(",")
-                            parts.append(net_reference())
-                        take("}")
-                        pins[pin] = parts
-                    else:
-                        pins[pin] = net_reference()
-                    take(")")
-                    if tokens[position][1] == ",":
-                        take(",")
-                    elif tokens[position][1] != ")":
-                        fail(f"expected ',' or ')', found '{tokens[position][1]}'")
-                take(")")
-                take(";")
-                if instance in netlist.instances:
-                    fail(f"instance {instance} appears twice")
-                netlist.instances[instance] = (cell, pins)
-            else:
-                fail(f"cannot parse '{keyword}'")
-    if top in modules:
-        return modules[top]
-    if len(modules) == 1 and top is None:
-        return next(iter(modules.values()))
+    found = {}
+    for module in modules:
+        netlist = found[module.name] = Netlist()
+        netlist.ports = dict(module.ports)
+        for left, right in module.assigns:
+            netlist.join(left.net, right.net)
+        for instance in module.instances:
+            pins = {}
+            for pin, references in instance.pins.items():
+                nets = [reference.net for reference in references]
+                pins[pin] = nets if pin in instance.concatenated else (nets[0] if nets else None)
+            netlist.instances[instance.name] = (instance.cell, pins)
+    if top in found:
+        return found[top]
+    if len(found) == 1 and top is None:
+        return next(iter(found.values()))
     raise InputError(f"{path}: no module {top}")
 
 

@@ -1,0 +1,21 @@
+// A spare NAND2 with both inputs tied low whose output still drives a flop
+module spares_loaded (a, clk, scan_en, scan_in, q);
+  input a;
+  input clk;
+  input scan_en;
+  input scan_in;
+  output q;
+  wire f0_qn;
+  wire spare_g01_low;
+  wire spare_g01_nand20_y;
+  wire spare_g01_flop0_qn;
+
+  SDFHx1_ASAP7_75t_R u_f0 (.CLK(clk), .D(a), .SE(scan_en), .SI(scan_in), .QN(f0_qn));
+  SDFHx1_ASAP7_75t_R u_f1 (.CLK(clk), .D(spare_g01_nand20_y), .SE(scan_en), .SI(spare_g01_flop0_qn), .QN(q));
+
+  TIELOx1_ASAP7_75t_R spare_g01_tielo0 (.L(spare_g01_low));
+  NAND2x1_ASAP7_75t_R spare_g01_nand20 (.A(spare_g01_low), .B(spare_g01_low), .Y(spare_g01_nand20_y));
+  INVx1_ASAP7_75t_R spare_g01_inv0 (.A(spare_g01_low));
+  SDFHx1_ASAP7_75t_R spare_g01_flop0 (.CLK(clk), .D(spare_g01_low), .SE(scan_en), .SI(f0_qn),
+    .QN(spare_g01_flop0_qn));
+endmodule
