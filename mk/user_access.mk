@@ -104,5 +104,5 @@ user-access-before:
 	-signoff run signoff/$(DESIGN_TOP)_user_access.toml -D sources=before --only bench -j $(THREADS) --out $(UA_BEFORE_OUT)
 	@python3 -c 'import json, sys; bench = json.load(open("$(UA_BEFORE_OUT)/report.json"))["checks"]["bench"]; \
 	  misses = [item for item in bench["items"] if item["status"] != "pass"]; \
-	  [print(f"release 1.5 RTL, ECO bench: {item[\"name\"]} {item[\"status\"]}: {item[\"text\"]}") for item in misses]; \
+	  [print("release 1.5 RTL, ECO bench: %s %s: %s" % (item["name"], item["status"], item["text"])) for item in misses]; \
 	  sys.exit(0 if bench["status"] == "fail" and misses else "user-access-before: the ECO bench passed release 1.5 RTL")'
