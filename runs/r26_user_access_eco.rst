@@ -1,0 +1,137 @@
+Release 1.6: the user access ECO on release 1.5's layout
+========================================================
+
+Run r26 is the series of ECO trials that shaped ``flow/user_access.tcl``,
+each the script's three sessions and the splice run by hand on release
+1.5's final DEF (MD5 ``45e0ea30...``, rebuilt by ``make`` from the
+sources), and judged on the save session's timing (slow corner for setup,
+fast for hold, ``func`` mode) and on the slew at every pin of a changed net.
+The last trial is what ``make user-access-eco`` runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - mapping
+     - nets changed
+     - setup WNS (ps)
+     - hold WNS (ps)
+     - slew misses
+     - worst slew on a changed net
+   * - release 1.5
+     - none
+     - 0
+     - +5.5
+     - +5.7
+     - 0
+     -
+   * - t1
+     - gates in g26, input buffer in g11, one repeater (g20)
+     - 17
+     - +5.5
+     - +6.2
+     - 2
+     - 78.0 ps at ``spare_g20_buf0/A``, after 81 um
+   * - t2
+     - repeaters where a stage passes 55 um (g17, g23)
+     - 19
+     - +5.5
+     - +6.2
+     - 0
+     - 53.6 ps at ``spare_g23_buf0/A``, after 54 um
+
+Each trial took about 15 seconds: 1 for the mapping, 5 for the routing
+session, 5 for the splice and 5 for the saved database with its
+extraction.
+
+Mapping
+-------
+
+The script finds ``legal`` as ``_45204_``, the net on ``phase_legal``'s
+data pin, driven by an inverter from ``_44983_``. Following buffers and
+inverters from there gives two readers: ``phase_legal``'s D, of ``legal``,
+and ``_78627_/B``, an AND with the take whose output reaches the D pin of
+``state[0]`` seven cells on, of its complement. The two states that
+``legal`` chooses between, ISSUE (0010) and ERROR_FIRST (0011), differ
+only in that bit. So the term feeds an AND2 for the first reader and a
+NAND2 for the second, and the nearest group to the decode with a free
+NOR2, AOI22, OR2, AND2 and NAND2 is g26, 7.2 um from the inverter (g59, over
+the fabric side, is 7.4 um away). The mapping, from the script's list::
+
+    spare_g11_buf0   BUFx2   A=ahb_hprot[1], Y=eco_hprot1
+    spare_g17_buf0   BUFx2   A=eco_hprot1, Y=eco_hprot1_1
+    spare_g23_buf0   BUFx2   A=eco_hprot1_1, Y=eco_hprot1_2
+    spare_g26_nor20  NOR2x1  A=net96642 (haddr[16]), B=net96647 (haddr[2]), Y=eco_low_word_bits
+    spare_g26_aoi220 AOI22x1 A1=net96643 (haddr[17]), A2=eco_low_word_bits, B1=B2=net96693 (hwrite), Y=eco_user_allowed
+    spare_g26_or20   OR2x2   A=eco_hprot1_2, B=eco_user_allowed, Y=eco_permitted
+    spare_g26_and20  AND2x2  A=_45204_, B=eco_permitted, Y=eco_legal to phase_legal D
+    spare_g26_nand20 NAND2x1 A=_45204_, B=eco_permitted, Y=eco_illegal to _78627_ B
+
+Each group used held one free spare of each two-input kind and a buffer
+before the ECO, as the script counts them first. The address and write
+nets are the ones that the input buffers drive, found from the ports.
+
+t1 put one repeater in g20, nearest the middle of the 134.7 um from g11 to
+g26. The 81 um stage from g11 to g20 reached its far pin with 78.0 ps
+(75.2 ps at the driver) against the 75 ps limit, and the 54 um stage from
+g20 to g26 with 69.4 ps. From t2 on the script walks from the input buffer
+to the gates and takes, at each step, the group with a free buffer that
+brings the wire nearest the gates within 55 um. That gave g17 and g23, with
+three stages of 54, 54 and 27 um, and a worst changed-net slew of 53.6 ps.
+The same 54 um gave 69.4 ps in t1 and 52.4 ps in t2, since the router
+laid the stages on other layers, which the script's bound of 55 um allows
+for.
+
+Routing
+-------
+
+The routing session reads the patched DEF, turns the wire of each of the
+57,447 other nets into special wiring (1,314,054 shapes), and then runs
+global and detailed routing, which see only the 19 changed nets::
+
+    user access ECO: 57447 nets held with 1314054 shapes, 19 to route
+    global route: overflow 0
+    user access ECO: detailed route left 0 violations
+
+The splice replaced the 19 nets' entries of the patched DEF and kept every
+other line. A ``diff`` of release 1.5's final DEF against the spliced DEF
+changes only the NETS count and the entries of the 19 nets. The splice was
+seen to fail on a list that names a net that was not changed (``_44984_ is
+already routed in the patched DEF``) and on a routed DEF with a connection
+missing (``eco_hprot1_2 has other connections in the routed DEF``).
+
+Equivalence
+-----------
+
+The first ``make user-access-eco`` stopped at the equivalence check:
+without pairing, the tree's cloned copies of four register gates of the
+AHB-Lite core had no partner (``unmatched-registers``). With
+``EQUIV_CLONED_GATES=allow``, as release 1.3's ECO check had it, the ECO's
+netlist proved equal to the netlist synthesized from the patched RTL in
+8 s. Release 1.5's final netlist against the same patched RTL is not
+proved (exit 2), with the data of ``phase_legal`` and ``state[0]`` among the
+points that differ.
+
+Sign-off's checks of t2
+-----------------------
+
+With ``--only`` and an out folder of their own, on t2's final layout::
+
+    PASS  frozen       7 of 7 items passed, 124 s
+    PASS  equiv        6 of 6 items passed, 124 s
+    PASS  rtl          6 of 6 items passed, 160 s
+    PASS  electrical   13 of 13 items passed, 161 s
+    PASS  slack        36 of 36 items passed, 165 s
+    PASS  routing      6 of 6 items passed, 362 s
+
+``frozen`` gave 0 cells added, removed, resized and moved, and 19 nets
+rerouted, the script's 19. Setup at SS in ``func`` mode was +8.95 ps
+against r24's +7.64 ps, on the same path (``memb_data[16]`` to
+``u_membership.memb_ready``), and FF hold +6.075 ps on r24's path. The
+setup path's cells and wires are unchanged. Sign-off's input budget for
+the ``clk`` ports takes a reference register, and that changed from
+``bank[3].u_bank.u_queue.bytes_q[175]`` to
+``bank[6].u_bank.u_pipe_1.write_data_q[19]``, whose clock arrives 1.3 ps
+earlier in sign-off's timing. The mean clock arrival moved by less than
+0.01 ps, and the flow's own timing puts both registers' arrivals within
+0.003 ps of release 1.5's.
