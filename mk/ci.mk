@@ -4,7 +4,7 @@ CI_SIGNOFF_DIR := build/signoff/ci
 
 .PHONY: ci model-test bench-check user-access-bench-check
 
-ci: model-test bench-check check-queue-bound check-gated-clocks check-queue-proof user-access-bench-check ci-flow
+ci: model-test bench-check check-queue-bound check-gated-clocks check-queue-proof user-access-bench-check user-access-term-cases ci-flow
 
 # The queue proof takes every step on banks 0 and 1 only, about two and a half minutes at THREADS=4 with 16
 # credits, where all eight banks take over seven. make signoff proves all eight.

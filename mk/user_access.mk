@@ -106,3 +106,26 @@ user-access-before:
 	  misses = [item for item in bench["items"] if item["status"] != "pass"]; \
 	  [print("release 1.5 RTL, ECO bench: %s %s: %s" % (item["name"], item["status"], item["text"])) for item in misses]; \
 	  sys.exit(0 if bench["status"] == "fail" and misses else "user-access-before: the ECO bench passed release 1.5 RTL")'
+
+# The ECO's term, each part of it broken in one case, under the bench's tables run, which must catch each.
+# Sign-off's draw of mutants holds none in the term, so these stand in for its mutants there.
+USER_TERM_CASES := user_term_no_privilege:'expected OKAY, seen ERROR' user_term_writes_allowed:'expected ERROR, seen OKAY' \
+  user_term_low_words_allowed:'expected ERROR, seen OKAY' user_term_high_words_refused:'expected OKAY, seen ERROR' \
+  user_term_membership_refused:'expected OKAY, seen ERROR'
+
+.PHONY: user-access-term-cases check-user-term-cases
+
+user-access-term-cases: user-access-sources
+	$(ua_make) check-user-term-cases
+
+check-user-term-cases: $(CELL_MODELS)
+	@failed=""; \
+	for entry in $(USER_TERM_CASES); do \
+	  name=$${entry%%:*}; expected=$${entry#*:}; \
+	  $(call patched_rtl,$$name) || { failed="$$failed $$name"; continue; }; \
+	  $(RUN_CHECK) --name "bench tables $$name" --log $(CASES_DIR)/$$name/bench.log --pass 'BENCH PASS' \
+	    --expect-fail "$$expected" -- $(call bench_on,,$(call case_files,$$name),tests/cases/sim/bench_tables.f) \
+	    || failed="$$failed $$name"; \
+	done; \
+	test -z "$$failed" || { echo "$@: FAIL in$$failed"; exit 1; }; \
+	echo "$@: TERM CASES PASS, the tables run caught each broken part of the term"
