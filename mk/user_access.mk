@@ -91,7 +91,8 @@ user-access-checks: user-access-eco
 	$(ua_make) check-layout
 
 user-access-signoff: user-access-eco user-access-picture
-	$(ua_make) signoff-one
+	status=0; $(ua_make) signoff-one || status=1; \
+	$(MAKE) --no-print-directory user-access-rerouted || status=1; exit $$status
 
 # The ECO's bench on release 1.5's RTL, which must fail: it shows that the bench sees the change.
 UA_BEFORE := $(UA_DIR)/before
@@ -107,13 +108,17 @@ user-access-before:
 	  [print("release 1.5 RTL, ECO bench: %s %s: %s" % (item["name"], item["status"], item["text"])) for item in misses]; \
 	  sys.exit(0 if bench["status"] == "fail" and misses else "user-access-before: the ECO bench passed release 1.5 RTL")'
 
-# The ECO's term, each part of it broken in one case, under the bench's tables run, which must catch each.
-# Sign-off's draw of mutants holds none in the term, so these stand in for its mutants there.
-USER_TERM_CASES := user_term_no_privilege:'expected OKAY, seen ERROR' user_term_writes_allowed:'expected ERROR, seen OKAY' \
-  user_term_low_words_allowed:'expected ERROR, seen OKAY' user_term_high_words_refused:'expected OKAY, seen ERROR' \
-  user_term_membership_refused:'expected OKAY, seen ERROR'
+# The ECO's term, each part of it broken in one case, under the bench run that must catch it: tables for the
+# decode, and reset_fabric for an address phase held over a fabric reset, whose register must take the gated
+# legal too. Sign-off's draw of mutants holds none in the term, so these stand in for its mutants there.
+USER_TERM_CASES := user_term_no_privilege:tables:'expected OKAY, seen ERROR' \
+  user_term_writes_allowed:tables:'expected ERROR, seen OKAY' \
+  user_term_low_words_allowed:tables:'expected ERROR, seen OKAY' \
+  user_term_high_words_refused:tables:'expected OKAY, seen ERROR' \
+  user_term_membership_refused:tables:'expected OKAY, seen ERROR' \
+  user_term_held_phase_ungated:reset_fabric:'held over a fabric reset ended with OKAY'
 
-.PHONY: user-access-term-cases check-user-term-cases
+.PHONY: user-access-term-cases check-user-term-cases user-access-rerouted
 
 user-access-term-cases: user-access-sources
 	$(ua_make) check-user-term-cases
@@ -121,11 +126,29 @@ user-access-term-cases: user-access-sources
 check-user-term-cases: $(CELL_MODELS)
 	@failed=""; \
 	for entry in $(USER_TERM_CASES); do \
-	  name=$${entry%%:*}; expected=$${entry#*:}; \
+	  name=$${entry%%:*}; rest=$${entry#*:}; run=$${rest%%:*}; expected=$${rest#*:}; \
 	  $(call patched_rtl,$$name) || { failed="$$failed $$name"; continue; }; \
-	  $(RUN_CHECK) --name "bench tables $$name" --log $(CASES_DIR)/$$name/bench.log --pass 'BENCH PASS' \
-	    --expect-fail "$$expected" -- $(call bench_on,,$(call case_files,$$name),tests/cases/sim/bench_tables.f) \
+	  $(RUN_CHECK) --name "bench $$run $$name" --log $(CASES_DIR)/$$name/bench.log --pass 'BENCH PASS' \
+	    --expect-fail "$$expected" -- $(call bench_on,,$(call case_files,$$name),tests/cases/sim/bench_$$run.f) \
 	    || failed="$$failed $$name"; \
 	done; \
 	test -z "$$failed" || { echo "$@: FAIL in$$failed"; exit 1; }; \
-	echo "$@: TERM CASES PASS, the tables run caught each broken part of the term"
+	echo "$@: TERM CASES PASS, the bench caught each broken part of the term"
+
+# The nets whose DEF entries changed from release 1.5's final layout must be the ECO's list, and sign-off's
+# count of rerouted nets its length. The check must also fail on the list less its first net and on the list
+# with a net that did not change.
+UA_REROUTED = python3 scripts/check_rerouted.py --start $(BASE_DEF) --final $(UA_FLOW)/final/$(DESIGN_TOP).def
+UA_CHANGED = $(UA_ECO)/map/changed_nets.txt
+
+user-access-rerouted:
+	$(UA_REROUTED) --nets $(UA_CHANGED) --report build/signoff/$(DESIGN_TOP)_user_access/report.json
+	@mkdir -p $(UA_DIR)/rerouted_cases
+	@tail -n +2 $(UA_CHANGED) > $(UA_DIR)/rerouted_cases/short.txt
+	@{ cat $(UA_CHANGED); echo no_such_net; } > $(UA_DIR)/rerouted_cases/long.txt
+	@for list in short long; do \
+	  if $(UA_REROUTED) --nets $(UA_DIR)/rerouted_cases/$$list.txt > $(UA_DIR)/rerouted_cases/$$list.log 2>&1; then \
+	    echo "user-access-rerouted: the check passed the $$list list"; exit 1; \
+	  fi; \
+	  grep -m 1 '^rerouted nets:' $(UA_DIR)/rerouted_cases/$$list.log | sed "s/^/  $$list list fails as it should: /"; \
+	done
