@@ -921,9 +921,10 @@ that broke the first plan and what covers the fix.
      - Every user counter low-word read is refused, COUNTER_LOW as well as
        CLEAR_LOW, by the term ``haddr[17] & ~haddr[16] & ~haddr[2]``,
        which among the legal addresses marks exactly those low words.
-     - ``user_access`` of the ECO bench: a user low-word read while
-       SNAPSHOT_HELD is set leaves the snapshot intact, and a user
-       COUNTER_LOW is refused
+     - the ECO bench's ``reset_fabric`` run: user low-word reads while
+       SNAPSHOT_HELD is set leave the snapshot intact; its ``tables`` run:
+       a user COUNTER_LOW and CLEAR_LOW are refused; the term case
+       ``user_term_low_words_allowed`` (``make user-access-term-cases``)
    * - U2
      - The equivalence check of the placed netlist took every ``spare_*``
        instance out before proving. The spares that the ECO uses keep their
@@ -934,8 +935,8 @@ that broke the first plan and what covers the fix.
      - The check drops only unused spares, those with every input on their
        group's tie-low net and no load on their outputs, and fails where a
        spare that drives a load would be dropped.
-     - a bad-input case of the spare-dropping step; the ECO stage's
-       equivalence (``make user-access-eco``)
+     - the own check cases ``spare drop`` (five bad netlists and one
+       good); the ECO stage's equivalence (``make user-access-eco``)
    * - U3
      - The bench drew ``ahb_hprot`` for each transfer, so about half of its
        own writes and read-and-clears would be refused. The STATUS-clear

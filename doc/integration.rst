@@ -14,8 +14,10 @@ access that would change state (interface specification, AHB-Lite
 registers). Every cell, pin and clock-tree buffer stays where release 1.5
 has it, so the chip takes the block in the same place, and the one new
 condition at the chip level is the drive of ``ahb_hprot`` (AHB-Lite
-connection, below). Until its sign-off run is recorded, the figures below
-are those of release 1.5.
+connection, below). The figures below are release 1.5's (run r24) unless
+they name run r27, the sign-off of release 1.6. The ECO kept every cell,
+the clock tree's wires and the power grid, and its timing, power and drop
+figures stand beside release 1.5's in the README.
 
 Release 1.5 is a new layout of the block, with the 16 lane credits of
 release 1.3 in the RTL, spare cells and decap fill (*Iocaste-MRA plan*,
@@ -342,12 +344,14 @@ run no fill removal, no detailed placement and no refill, and route only
 the nets that the fix touches. The gaps hold the kit's decaps (45,462 cells
 in run r24) and single-site fillers.
 
-Release 1.6 is the first such change. Its new term of the fabric's address
-decode is built from gates of group g59 beside the decode. The
-``ahb_hprot[1]`` pin, about 115 um south of the decode, takes the buffer of
-the nearest group in the west column as its input buffer, with a spare
-buffer as a repeater on the way where the slew limit needs one. No cell was added,
-removed, moved or resized, and only the changed nets were routed, with
+Release 1.6 is the first such change (run records r26 and r27). It used
+eight spares: the NOR2, AOI22, OR2, AND2 and NAND2 of group g26 beside the
+fabric's decode for the new term, the buffer of g11 as the input buffer of
+``ahb_hprot[1]``, and the buffers of g17 and g23 as repeaters on the way to
+g26. Every other spare is free, and the spare listing of release 1.6's
+layout (``make user-access-signoff``, "Spares in use") names the eight with
+their nets. Group g59 over the fabric side is untouched. No cell was added,
+removed, moved or resized, and only the 19 changed nets were routed, with
 every other net keeping its wiring.
 
 Hand-off views

@@ -944,9 +944,14 @@ bench's own requests are privileged, with bit 1 set and the other bits
 random. User accesses come only in new directed cases and in a user branch
 of the random operations and of the error accesses, and the reference model
 predicts each response. The STATUS-clear sweep and the snapshot recovery
-keep privileged writes. The run ``user_access`` holds the directed cases,
-among them a user low-word read while SNAPSHOT_HELD is set, after which
-the held snapshot must still be intact.
+keep privileged writes. The design's checks allow twelve bench runs, all
+taken, so the directed cases join existing runs: the refused kinds and the
+allowed user reads run in ``tables``, the user low-word reads while
+SNAPSHOT_HELD is set and the refused phases held over a fabric reset in
+``reset_fabric``, and the user writes across a core reset in
+``reset_core``. Sign-off's draw of mutants holds none in the new term, so
+five broken forms of it stand in, each of which the ``tables`` run must
+catch (``make user-access-term-cases``, in continuous integration).
 
 The patched bench must pass on the patched RTL in every run and fail on
 release 1.5's RTL (``make user-access-before``), which shows that it sees

@@ -38,7 +38,7 @@ The last trial is what ``make user-access-eco`` runs.
      - +5.5
      - +6.2
      - 0
-     - 53.6 ps at ``spare_g23_buf0/A``, after 54 um
+     - 54.4 ps at ``spare_g26_aoi220/B1``; 53.6 ps on the port's wire
 
 Each trial took about 15 seconds: 1 for the mapping, 5 for the routing
 session, 5 for the splice and 5 for the saved database with its
@@ -77,7 +77,10 @@ g26. The 81 um stage from g11 to g20 reached its far pin with 78.0 ps
 g20 to g26 with 69.4 ps. From t2 on the script walks from the input buffer
 to the gates and takes, at each step, the group with a free buffer that
 brings the wire nearest the gates within 55 um. That gave g17 and g23, with
-three stages of 54, 54 and 27 um, and a worst changed-net slew of 53.6 ps.
+three stages of 54, 54 and 27 um and at most 53.6 ps at their far pins. The
+worst slew on a changed net is then 54.4 ps on ``net96693``, the write
+strobe's buffered net, which gained the AOI22's two inputs (54.0 ps at its
+driver).
 The same 54 um gave 69.4 ps in t1 and 52.4 ps in t2, since the router
 laid the stages on other layers, which the script's bound of 55 um allows
 for.
@@ -93,8 +96,16 @@ global and detailed routing, which see only the 19 changed nets::
     global route: overflow 0
     user access ECO: detailed route left 0 violations
 
-The splice replaced the 19 nets' entries of the patched DEF and kept every
-other line. A ``diff`` of release 1.5's final DEF against the spliced DEF
+The 19 nets are the eight new ones (``eco_hprot1``, ``eco_hprot1_1``,
+``eco_hprot1_2``, ``eco_low_word_bits``, ``eco_user_allowed``,
+``eco_permitted``, ``eco_legal``, ``eco_illegal``), the port net
+``ahb_hprot[1]``, the four address and write nets that gained loads
+(``net96642``, ``net96643``, ``net96647``, ``net96693``), ``legal`` and its
+complement (``_45204_``, ``_44983_``), and the tie-low nets of the four
+groups used (``spare_g11_low``, ``spare_g17_low``, ``spare_g23_low``,
+``spare_g26_low``), which lost the inputs that the ECO freed. The splice
+replaced the 19 nets' entries of the patched DEF and kept every other
+line. A ``diff`` of release 1.5's final DEF against the spliced DEF
 changes only the NETS count and the entries of the 19 nets. The splice was
 seen to fail on a list that names a net that was not changed (``_44984_ is
 already routed in the patched DEF``) and on a routed DEF with a connection
@@ -135,3 +146,18 @@ the ``clk`` ports takes a reference register, and that changed from
 earlier in sign-off's timing. The mean clock arrival moved by less than
 0.01 ps, and the flow's own timing puts both registers' arrivals within
 0.003 ps of release 1.5's.
+
+The flow's hold WNS went from +5.7 to +6.2 ps. Its worst path in release
+1.5 was ``ahb_haddr[17]`` to ``u_ahb.u_fabric.phase_addr[14]`` (5.67 ps),
+through ``net96643``, which the ECO rerouted with the AOI22's input on it,
+and that path now has 9.60 ps. The worst is now the clk scan path to
+``u_walker.slot_valid[3]`` (6.19 ps), as in sign-off's FF hold, which is
+unchanged.
+
+Not run in r26: the bench, coverage and mutants of sign-off on t2 (they
+ran on the bench patch's own out folder, and in r27), power, drop, DRC,
+LVS and the goals (r27 runs them), and the own checks of the ECO with the
+patched bench. A first pass of the ECO's own checks ran before the bench
+patch existed and failed the three that run the bench (queue bound, gate
+check, simulation cases) on writes that the old bench made at random
+privilege. r27 runs them all with the patched bench.
