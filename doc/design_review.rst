@@ -984,3 +984,82 @@ that broke the first plan and what covers the fix.
        the west column as its input buffer, and a repeater on the way.
      - the ECO's mapping list; the spare listing of the ECO's layout;
        sign-off's electrical and slew checks
+
+Release 1.6: the ECO as built
+-----------------------------
+
+The ECO script, the bench patch and the trial record (r26) were then read
+against the plan and rows U1 to U5, with nothing run. The gate mapping was
+worked by hand and found to give the RTL term on both readers of
+``legal``, and a comparison of release 1.5's final DEF with the ECO's gave
+exactly the 19 listed nets. The faults found:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 35 22
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - The integration notes said that the term was built from group g59
+       and one repeater. The ECO used g26's gates and the buffers of g11,
+       g17 and g23, so a team planning the next fix would count the wrong
+       spares as free.
+     - medium
+     - The notes name the eight spares in use and point to the spare
+       listing's "Spares in use".
+     - the notes against the spare listing of run r27
+   * - P2
+     - The only run of the ECO's own checks came before the bench patch,
+       and three of them failed on writes that the old bench made at
+       random privilege. Nothing showed them passing.
+     - medium
+     - Run them all on the patched bench.
+     - run r27 (``make signoff`` from a clean checkout)
+   * - P3
+     - Nothing held sign-off's count of rerouted nets to the script's
+       list. A run with a 20th changed net would still pass.
+     - medium
+     - ``scripts/check_rerouted.py`` requires the nets whose DEF entries
+       changed to be exactly the list, and sign-off's count its length.
+     - ``make user-access-rerouted``, after the ECO's sign-off, with the
+       list less a net and with a net that did not change, both failing
+   * - P4
+     - On release 1.5's RTL the bench stops at ten errors, and in every
+       failing run the first ten come from the random user branch. The
+       directed cases (the refused kinds in ``tables``, the held snapshot
+       and held phases in ``reset_fabric``, the core reset in
+       ``reset_core``) are not seen to fail there, and no bad input
+       reaches the held address phase.
+     - medium
+     - The term case ``user_term_held_phase_ungated`` lets the held
+       phase's register take ``legal`` without the term, which only the
+       directed held-over-reset case sees. The other directed cases were
+       seen to fail one by one only in a scratch build with the random
+       user branch off. That is not committed.
+     - ``make user-access-term-cases`` (in CI); the rest is open
+   * - P5
+     - The trial record gave 53.6 ps as the worst slew on a changed net.
+       It is 54.4 ps on ``net96693``, the write strobe's buffered net, at
+       the AOI22's inputs.
+     - low
+     - Corrected, with the net named.
+     - run record r26
+   * - P6
+     - The trial record left out what r26 did not run (power, drop, DRC,
+       LVS, the goals, the own checks with the patched bench), five of the
+       19 nets, and why the flow's hold moved from 5.7 to 6.2 ps.
+     - low
+     - Added: the full list, what was not run, and the hold path through
+       the rerouted ``haddr[17]`` net.
+     - run record r26
+   * - P7
+     - The plan and row U1 named a bench run ``user_access``. The design's
+       checks allow twelve runs, all taken, so the directed cases are in
+       ``tables``, ``reset_fabric`` and ``reset_core``.
+     - low
+     - Corrected.
+     - the plan's Testbench paragraph
