@@ -338,3 +338,13 @@ each run that decided something.
      - 0
      - 56,406 + 5,067 taps (9,410)
      - ``r24_release_1_5.rst``
+   * - r26 release 1.6 ECO trials
+     - ``c50ff12``
+     - ECO map, route, splice; sign-off checks with ``--only``
+     - +9.0 (sign-off)
+     - 0
+     - +6.1 (sign-off, FF)
+     - 0
+     - 0
+     - 56,406 + 5,067 taps (9,410), 8 spares in use
+     - ``r26_user_access_eco.rst``

@@ -161,3 +161,16 @@ patched bench. A first pass of the ECO's own checks ran before the bench
 patch existed and failed the three that run the bench (queue bound, gate
 check, simulation cases) on writes that the old bench made at random
 privilege. r27 runs them all with the patched bench.
+
+A first ``make signoff THREADS=8`` from a clean checkout of ``cd75c0c``,
+before the bench patch, ended with status 2. It rebuilt release 1.5's
+final DEF exactly (MD5 ``45e0ea30...``) and gave::
+
+    SIGNOFF PASS iocaste_mra: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+with every own check of release 1.5 passing, and the same ECO layout as t2
+(MD5 ``ff86550d...``). The ECO's configuration failed the bench, gatesim,
+coverage, mutants, power, drop and goals, all on the old bench's writes at
+random privilege (``write of 10004 size 2: expected OKAY, seen ERROR``),
+and its record check, since ``runs/signoff.csv`` had no row for it. Its
+frozen, equivalence, structure, routing, DRC and LVS checks passed.
