@@ -348,3 +348,23 @@ each run that decided something.
      - 0
      - 56,406 + 5,067 taps (9,410), 8 spares in use
      - ``r26_user_access_eco.rst``
+   * - r27 release 1.6 sign-off
+     - ``f61753f``
+     - signoff, SIGNOFF PASS for both configurations; all own checks, status 0
+     - +9.0 (ECO), +7.6 (release 1.5)
+     - 0
+     - +6.1
+     - 0
+     - 0
+     - 56,406 + 5,067 taps (9,410), 8 spares in use
+     - ``r27_release_1_6.rst``
+   * - r28 release 1.6
+     - ``d57c2f9``
+     - signoff --release for both configurations, SIGNOFF PASS (record 21 of 21 each)
+     - +9.0 (ECO), +7.6 (release 1.5)
+     - 0
+     - +6.1
+     - 0
+     - 0
+     - 56,406 + 5,067 taps (9,410), 8 spares in use
+     - ``r27_release_1_6.rst``
