@@ -168,5 +168,6 @@ commit ``d57c2f9`` with r27's build, took 47 and 59 minutes::
 
 The record check passed 21 of 21 figures for each against r27's.
 Continuous integration (``.ci/run`` on a clean clone with an empty home
-folder) exited 0 on ``94a5f64`` in 21.3 minutes, with the ECO's bench
-check and five of the six term cases.
+folder) exited 0 on ``94a5f64`` in 21.3 minutes, beside r27, with the ECO's
+bench check and five of the six term cases, and on ``d57c2f9`` in 31.1
+minutes, beside the two release runs, with all six.
