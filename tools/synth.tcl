@@ -34,6 +34,9 @@ read_rtl -top $top -ignore_assertions -undefined fixed {*}$files
 # constraints
 # scan_en stays free here, as in the layout flow. Sign-off holds it in each mode.
 set ::scan_en_free 1
+if {[info exists ::env(CLK_PERIOD_PS)]} {
+  set ::clk_period_ps $::env(CLK_PERIOD_PS)
+}
 read_sdc -read_dir /opt/signoff constraints/func.sdc
 
 # The word-level reading of the RTL, with the netlist's flops under their names, is the golden design of the
