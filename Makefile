@@ -19,6 +19,13 @@ KIT_LEFS := $(shell echo 'source flow/kit.tcl; puts [concat $$kit_cell_lefs $$ki
 
 STAGE := python3 scripts/stage.py
 SDC_FILES := $(wildcard constraints/*.sdc)
+# A trial at another core clock period (CLK_PERIOD_PS, in ps) keys every stage on a file that holds it.
+ifdef CLK_PERIOD_PS
+export CLK_PERIOD_PS
+CLK_PERIOD_FILE := $(FLOW_DIR)/clk_period_ps.txt
+$(shell mkdir -p $(FLOW_DIR) && echo $(CLK_PERIOD_PS) > $(CLK_PERIOD_FILE))
+SDC_FILES += $(CLK_PERIOD_FILE)
+endif
 FLOW_LIBRARY := flow/lib.tcl flow/kit.tcl flow/settings.tcl $(LAYOUT_HOOKS)
 SYNTH_NETLIST := $(FLOW_DIR)/synth/$(DESIGN_TOP).v
 PLACED_DEF := $(FLOW_DIR)/place/place.def

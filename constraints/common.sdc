@@ -75,19 +75,24 @@ set_input_delay {*}$fabric_outside -min 0 $fabric_scan_inputs
 set_output_delay {*}$fabric_outside -max 200 $fabric_scan_outputs
 set_output_delay {*}$fabric_outside -min 0 $fabric_scan_outputs
 
+# one functional clk period, in both modes
+if {![info exists ::clk_period_ps]} {
+  set ::clk_period_ps 1000
+}
+
 # reset synchronizers
 # rst_n and hresetn are asynchronous and each enters only the first stage of a two-flop synchronizer, so the wire is bounded to one clk period.
-set_max_delay -ignore_clock_latency 1000 -from [get_ports {rst_n hresetn}]
+set_max_delay -ignore_clock_latency $::clk_period_ps -from [get_ports {rst_n hresetn}]
 # A reset edge is asynchronous to both clocks, so it has no hold check.
 set_false_path -hold -from [get_ports {rst_n hresetn}]
 
 # clk and hclk handshake
 # The only paths between the clocks are the request and acknowledge lines and the reset states, each into a two-flop
 # synchronizer, and the request and response words that the handshake holds stable. Both directions are bounded to one clk period.
-set_max_delay -ignore_clock_latency 1000 -from [get_clocks hclk] -to [get_clocks clk]
+set_max_delay -ignore_clock_latency $::clk_period_ps -from [get_clocks hclk] -to [get_clocks clk]
 # The fabric to core crossings are asynchronous, so they have no hold check.
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
 # The core to fabric crossings have the same bound.
-set_max_delay -ignore_clock_latency 1000 -from [get_clocks clk] -to [get_clocks hclk]
+set_max_delay -ignore_clock_latency $::clk_period_ps -from [get_clocks clk] -to [get_clocks hclk]
 # The core to fabric crossings are asynchronous, so they have no hold check.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]

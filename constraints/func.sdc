@@ -1,7 +1,12 @@
 # Iocaste-MRA functional mode
 
 # clocks
-create_clock -name clk -period 1000 [get_ports clk]
+# clk_period_ps is the core clock's period. The layout flow sets it for a trial of a faster grade, and every
+# other reader takes the released 1.0 ns.
+if {![info exists ::clk_period_ps]} {
+  set ::clk_period_ps 1000
+}
+create_clock -name clk -period $::clk_period_ps [get_ports clk]
 create_clock -name hclk -period 2500 [get_ports hclk]
 
 # scan held off

@@ -231,6 +231,9 @@ proc read_constraints {stage {tree_built 0} {files {constraints/func.sdc}}} {
   global kit_rc kit_dont_use
   set ::scan_en_free 1
   set ::clock_tree_built $tree_built
+  if {[info exists ::env(CLK_PERIOD_PS)]} {
+    set ::clk_period_ps $::env(CLK_PERIOD_PS)
+  }
   set text [capture_log $stage read_sdc {
     foreach file $files {
       read_sdc $file
