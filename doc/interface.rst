@@ -28,7 +28,7 @@ ports are synchronous to ``hclk``. The two clocks are asynchronous.
    * - ``clk``
      - in
      - 1
-     - core clock, 1.0 GHz
+     - core clock, period T_clk (1.0 ns in this release)
    * - ``rst_n``
      - in
      - 1
@@ -36,7 +36,7 @@ ports are synchronous to ``hclk``. The two clocks are asynchronous.
    * - ``hclk``
      - in
      - 1
-     - fabric clock, 400 MHz
+     - fabric clock, period T_hclk (2.5 ns)
    * - ``hresetn``
      - in
      - 1
@@ -192,7 +192,9 @@ Without contention, the last counter write of a descriptor comes at most 12
 ``clk`` cycles after the descriptor is accepted. Without contention means a
 packed list of up to six copies, no walk or queued update ahead of it, at most
 two copies in any bank (counter index bits 2:0) and at most one copy on any
-counter macro (index bits 3:0).
+counter macro (index bits 3:0). This latency is a fixed requirement of the
+block. It holds for every ``clk`` period and pipeline, unlike the figures of
+Port timing.
 
 Membership
 ----------
@@ -227,25 +229,21 @@ and 3 are ignored. Every other legal access waits with ``ahb_hreadyout`` low
 until the core has done it, and then ends with OKAY or with the two-cycle
 ERROR response.
 
-A counter low-word read enters its bank's queue at most 16 ``clk`` cycles
-after its address phase, and about 8 cycles after it when the slave was idle.
-The fabric side raises the request one ``hclk`` cycle after the address
-phase, or, right behind another transfer, once it has seen the acknowledge of
-that transfer fall, up to 4 ``hclk`` cycles after the address phase. The core
-then enters the read into the queue within 6 ``clk`` cycles. Right behind a
-counter low-word read, the core also waits for that read's delivery window
-(see Counter reads and resets), which can hold the queue entry until 15
-``clk`` cycles after the address phase. The 16 cycles (6 ``clk`` and 4
-``hclk`` cycles) do not hold for a read that waits for an operation cut off
-by a fabric reset.
+A counter low-word read enters its bank's queue soon after its address phase
+(Port timing gives the bounds). The fabric side raises the request at the
+next ``hclk`` edge after the address phase, or, right behind another
+transfer, once it has seen the acknowledge of that transfer fall. The core
+then enters the read into the queue. Right behind a counter low-word read,
+the core also waits for that read's delivery window (see Counter reads and
+resets). The bounds do not hold for a read that waits for an operation cut
+off by a fabric reset.
 
 A counter read waits in its bank's queue behind the older entries of its
 counter macro, one ``clk`` cycle each. With the walker's 16 lane credits of
 release 1.3, at most 11 entries are ahead of a read when it enters the queue,
-so a busy bank adds up to 11 ``clk`` cycles (about 5 ``hclk`` cycles) to the
-read. Release 1.2, with 11 credits, has at most 7 ahead, about 3 ``hclk``
-cycles. The completion times below are for a bank with no entry ahead of
-the read.
+so a busy bank adds up to 11 ``clk`` cycles to the read. Release 1.2, with 11
+credits, has at most 7 ahead. The completion times in Port timing are for a
+bank with no entry ahead of the read.
 
 .. list-table::
    :header-rows: 1
@@ -341,30 +339,15 @@ the read.
      - a leave found its count at 0
 
 JOIN_SATURATED and LEAVE_AT_ZERO change at ``clk`` edges. A join at 255 or a
-leave at 0 sets its bit 3 or 4 edges after it is accepted (see the table), and a
-STATUS write clears the bits at the edge where the core carries it out, before
-its OKAY. If a set and a clear come at the same edge, the bit is set.
-
-.. list-table:: Sticky bit timing
-   :header-rows: 1
-
-   * - from
-     - to
-     - ``clk`` edges
-   * - a join or leave accepted (``memb_valid`` and ``memb_ready`` high)
-     - its bit set
-     - 3, or 4 if it waits a cycle because the update ahead of it (a join,
-       leave or AHB write) writes another word of the same membership macro
-       (entries 0 to 1,023 or 1,024 to 2,047)
-   * - a STATUS write clearing its bits
-     - the first ``clk`` edge after its OKAY
-     - 8 to 10
-
-The OKAY comes at the fourth rising edge of ``hclk`` after the clear: two
-edges for the acknowledge synchronizer, one to raise ``ahb_hreadyout`` and one
-to end the data phase. That is 7.5 to 10 ns after the clear. A STATUS read
-samples the bits 4 or more ``clk`` edges after the first ``clk`` edge that
-follows its address phase.
+leave at 0 sets its bit a fixed number of edges after it is accepted, one
+more if it waits a cycle because the update ahead of it (a join, leave or AHB
+write) writes another word of the same membership macro (entries 0 to 1,023
+or 1,024 to 2,047). A STATUS write clears the bits at the edge where the core
+carries it out, which is also the edge where the core raises its
+acknowledge, so the clear comes before the OKAY. A STATUS read returns the
+bits as they stand before the edge where the core raises its acknowledge. If
+a set and a clear come at the same edge, the bit is set. Port timing gives
+these times.
 
 Other STATUS bits read as zero and ignore writes. The response is ERROR for
 an address outside the table above, a write to a read-only location (the
@@ -414,10 +397,11 @@ Where requests meet
        an update still in the walker when the read is made, whether it falls
        before or after the read is free. Every update of a descriptor whose
        completion was seen before the read is in the snapshot. An update
-       enters its bank's queue 8 ``clk`` cycles after its descriptor is
-       accepted at the earliest, so no update of a descriptor accepted more
-       than 8 ``clk`` cycles after the read's address phase is in the
-       snapshot (16 cycles to the read's queue entry, less 8).
+       enters its bank's queue ``UPDATE_QUEUE_DEPTH`` ``clk`` cycles after
+       its descriptor is accepted at the earliest, so no update of a
+       descriptor accepted later than L - ``UPDATE_QUEUE_DEPTH`` * T_clk
+       after the read's address phase is in the snapshot. L is the read's
+       latest queue entry (Port timing), so this is 8 ns at 1.0 ns.
    * - back-to-back updates to one counter
      - all count, in any mix with reads and read-and-clears
    * - table writes against walks
@@ -427,7 +411,8 @@ Where requests meet
        the write's OKAY sees the new group entry.
    * - AHB table access against the walker
      - The walker has priority on the group and chunk macros. An AHB access
-       takes a free macro cycle and wins after 16 cycles of waiting.
+       takes a free macro cycle and wins after ``TABLE_WAIT_LIMIT`` ``clk``
+       cycles of waiting.
    * - back-to-back membership updates to one entry or word
      - applied in acceptance order
    * - AHB membership access against the stream
@@ -438,15 +423,20 @@ Where requests meet
    * - AHB read of a table word just written
      - returns the written value
    * - STATUS read against joins and leaves
-     - A read returns every join or leave at its limit accepted up to the
-       first ``clk`` edge after the read's address phase. Whether a later one
-       is in it is free.
+     - A read returns every join or leave at its limit accepted up to ``clk``
+       edge floor(``FABRIC_ISSUE_DEPTH`` * T_hclk / T_clk) + ``SYNC_STAGES``
+       + ``REGISTER_ACK_DEPTH`` - ``MEMBER_STATUS_DEPTH`` - 2 after the
+       read's address phase, the first edge at 1.0 ns. Whether a later one is
+       in it is free.
    * - STATUS clear against joins and leaves
-     - A join or leave at its limit accepted within 14 ``clk`` cycles before
-       the write's OKAY (4 edges to set the bit and 10 from the clear to the
-       OKAY) may set its bit before or after the clear, so the bit may read
-       either way after it. One accepted earlier is cleared. One accepted
-       after the write's OKAY always sets the bit.
+     - A join or leave at its limit accepted within ``MEMBER_STATUS_DEPTH`` +
+       1 + ceil((``SYNC_STAGES`` + ``FABRIC_RESPONSE_DEPTH`` + 1) * T_hclk /
+       T_clk) ``clk`` cycles before the first ``clk`` edge after the write's
+       OKAY may set its bit before or after the clear, so the bit may read
+       either way after it. That is the latest edge of its set plus the
+       latest time from the clear to that edge (Port timing), 14 cycles at
+       1.0 ns. One accepted earlier is cleared. One accepted after the
+       write's OKAY always sets the bit.
 
 Changing lists under traffic
 ----------------------------
@@ -475,13 +465,13 @@ them after power-up, as described in the integration notes.
      - clears
      - keeps
    * - ``rst_n``
-     - 8 ``clk`` cycles and 3 ``hclk`` cycles
+     - ``RESET_CLK_CYCLES`` * T_clk and ``RESET_HCLK_CYCLES`` * T_hclk
      - descriptors, walks, queued updates, completions and membership
        updates in flight, STATUS bits 0, 2 and 3
      - counters, tables, membership counts, snapshot, SNAPSHOT_INDEX,
        SNAPSHOT_HELD, staging register
    * - ``hresetn``
-     - 3 ``hclk`` cycles
+     - ``RESET_HCLK_CYCLES`` * T_hclk
      - the AHB-Lite transfer in progress
      - all core state; a counter read started by the core finishes
 
@@ -501,15 +491,14 @@ started.
 An access that ends in ERROR because of a core reset may or may not have
 taken effect. A table or membership write can simply be repeated. After
 ``rst_n`` rises, accesses that need the core get ERROR until the fabric side
-has seen the core leave reset, at most about 5 ``hclk`` cycles. After
-``hresetn`` rises, an address phase is taken at once and held with
-``ahb_hreadyout`` low. With the core idle, it completes 9 to 12 ``hclk``
-cycles after the rise, and a counter low-word read, which passes its bank's
-queue, 9 to 13. An operation that the core was still finishing when the
-reset came, or a table macro that the walker holds (up to 16 ``clk``
-cycles), comes on top of that, with up to one more ``hclk`` cycle for the
-handshake. ``desc_ready`` rises one cycle after the
-core's reset ends and ``memb_ready`` within 4 cycles.
+has seen the core leave reset. After ``hresetn`` rises, an address phase is
+taken at once and held with ``ahb_hreadyout`` low. With the core idle, it
+completes like any other transfer once the fabric side has left reset. An
+operation that the core was still finishing when the reset came, or a table
+macro that the walker holds (up to ``TABLE_WAIT_LIMIT`` ``clk`` cycles),
+comes on top of that, with up to one more ``hclk`` edge for the handshake.
+``desc_ready`` and ``memb_ready`` rise one cycle after the core's
+synchronized reset ends. Port timing gives each of these times.
 
 Counter reads and resets
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -521,9 +510,11 @@ or its old value is in SNAPSHOT_LOW and SNAPSHOT_HIGH, with SNAPSHOT_INDEX
 naming it. SNAPSHOT_HELD is set in the cycle of the copy and cleared when the
 master takes the low word with OKAY. If ``hresetn`` is low at the last edge
 of that data phase, the master does not take the data and SNAPSHOT_HELD stays
-set. If ``hresetn`` stays high for 3 ``hclk`` cycles after that edge, it is
-cleared. Between the two, either may happen, because the core waits 8
-``clk`` cycles after the request falls for a fabric reset to reach it.
+set. If ``hresetn`` stays high for floor(``DELIVERY_WINDOW`` * T_clk /
+T_hclk) ``hclk`` cycles after that edge (3 at 1.0 ns), it is cleared.
+Between the two, either may happen, because the core waits
+``DELIVERY_WINDOW`` ``clk`` cycles after it sees the request fall for a
+fabric reset to reach it.
 Neither reset clears the snapshot, SNAPSHOT_INDEX or SNAPSHOT_HELD.
 
 Software clears SNAPSHOT_HELD after power-up. A read that ends with OKAY
@@ -542,3 +533,201 @@ The minimum lengths cover the two-flop synchronizers and the four-phase
 handshake between the clocks, so that each side sees every reset of the
 other and the handshake returns to idle. Both resets may be asserted
 together, in any order and in any cycle of a transfer.
+
+Port timing
+-----------
+
+The times at the ports follow from the two clock periods, T_clk and T_hclk,
+and from register depths of the block. The first table gives the depths of
+this release, and the second gives each time as a formula in the periods and
+the depths. A grade with other clocks or another pipeline puts its own values
+into the same formulas. The examples are at T_clk = 1.0 ns and T_hclk =
+2.5 ns.
+
+Edge n after an event is the n-th rising edge of the named clock after the
+event. When the event is itself an edge of that clock, it is edge 0. A signal
+that one side changes at an edge is seen at the next edge of the other side.
+So an event at ``clk`` edge k after an ``hclk`` edge is first seen at ``hclk``
+edge m after it, with floor((k - 1) * T_clk / T_hclk) + 1 <= m <= ceil(k *
+T_clk / T_hclk), and likewise with the clocks swapped. The formulas assume
+that no edges of the two clocks coincide. They give the timing of the RTL, in
+which a synchronizer always takes ``SYNC_STAGES`` edges. In silicon a
+synchronizer that resolves late adds one edge of its clock to a crossing.
+
+.. list-table:: Depths
+   :header-rows: 1
+
+   * - depth
+     - value
+     - counts
+   * - ``SYNC_STAGES``
+     - 2
+     - flops of each synchronizer (request, acknowledge, reset states, reset
+       inputs)
+   * - ``FABRIC_ISSUE_DEPTH``
+     - 1
+     - ``hclk`` edges from an address phase, or from the acknowledge seen
+       low, to the request
+   * - ``FABRIC_RESPONSE_DEPTH``
+     - 1
+     - ``hclk`` edges from the acknowledge seen high to ``ahb_hreadyout``
+       high. The data phase ends at the next edge.
+   * - ``RESET_STATE_DEPTH``
+     - 1
+     - the reset state register of either side
+   * - ``RESET_ECHO_DEPTH``
+     - 1
+     - the fabric side's echo of the core's reset state
+   * - ``RESET_WAIT_DEPTH``
+     - 1
+     - the core's wait for its acknowledge to fall before it leaves reset
+   * - ``ACK_RELEASE_DEPTH``
+     - 1
+     - ``clk`` edges from the request seen low to the acknowledge low
+   * - ``REGISTER_ACK_DEPTH``
+     - 2
+     - ``clk`` edges from the request seen high to the acknowledge, for
+       STATUS, SNAPSHOT_LOW, SNAPSHOT_HIGH, SNAPSHOT_INDEX, the counter high
+       words and chunk words 0 to 2. The first edge that sees the request
+       after its synchronizer is edge 1.
+   * - ``TABLE_ACK_DEPTH``
+     - 5
+     - the same for a group or chunk table access that finds its macro free
+   * - ``MEMBER_ACK_DEPTH``
+     - 6
+     - the same for a MEMBERSHIP access with no stream update in its way
+   * - ``COUNTER_ACK_DEPTH``
+     - 8
+     - the same for a counter low-word read with no entry ahead of it in its
+       bank
+   * - ``READ_ENTRY_DEPTH``
+     - 4
+     - the same up to the entry of a counter low-word read in its bank's
+       queue
+   * - ``DELIVERY_WINDOW``
+     - 8
+     - ``clk`` cycles in which the core looks for a fabric reset after a
+       counter low-word read's request falls
+   * - ``MEMBER_STATUS_DEPTH``
+     - 3
+     - ``clk`` edges from a join or leave's acceptance to its STATUS bit
+   * - ``UPDATE_QUEUE_DEPTH``
+     - 8
+     - ``clk`` edges from a descriptor's acceptance to its first update in a
+       bank's queue
+   * - ``READY_DEPTH``
+     - 1
+     - the ``desc_ready`` and ``memb_ready`` registers
+   * - ``TABLE_WAIT_LIMIT``
+     - 16
+     - ``clk`` cycles an AHB table access waits before it wins its macro
+   * - ``RESET_CLK_CYCLES``, ``RESET_HCLK_CYCLES``
+     - 8, 3
+     - minimum reset lengths (Resets), a requirement rather than a register
+       count
+
+Two figures recur in the timing table. R is the last ``hclk`` edge after an
+address phase at which the fabric side raises the request right behind
+another transfer, once the acknowledge of that transfer has fallen:
+
+   R = ceil((``SYNC_STAGES`` + ``ACK_RELEASE_DEPTH``) * T_clk / T_hclk) +
+   ``SYNC_STAGES`` + ``FABRIC_ISSUE_DEPTH`` - 1
+
+L is the latest queue entry of a counter low-word read after its address
+phase. It is the later of the handshake behind another transfer and the
+delivery window behind another counter low-word read:
+
+   L = max(R * T_hclk + (``SYNC_STAGES`` + ``READ_ENTRY_DEPTH``) * T_clk,
+   (``SYNC_STAGES`` + ``ACK_RELEASE_DEPTH`` + ``DELIVERY_WINDOW`` +
+   ``READ_ENTRY_DEPTH``) * T_clk)
+
+At 1.0 ns, R is edge 4 and L is 16 ns. For a transfer, X stands for the depth
+of its access, which is ``REGISTER_ACK_DEPTH``, ``TABLE_ACK_DEPTH``,
+``MEMBER_ACK_DEPTH`` or ``COUNTER_ACK_DEPTH``. Short names are S for
+``SYNC_STAGES``, FI for ``FABRIC_ISSUE_DEPTH`` and FR for
+``FABRIC_RESPONSE_DEPTH``.
+
+.. list-table:: Port timing
+   :header-rows: 1
+
+   * - from
+     - to
+     - earliest
+     - latest
+   * - a join at 255 or a leave at 0 accepted at ``clk`` edge A
+     - its STATUS bit set
+     - ``clk`` edge ``MEMBER_STATUS_DEPTH`` after A (3)
+     - ``clk`` edge ``MEMBER_STATUS_DEPTH`` + 1 after A, when it waits a
+       cycle (4)
+   * - the clear of a STATUS write
+     - its OKAY, which is ``hclk`` edge S + FR + 1 after the clear
+     - (S + FR) * T_hclk (7.5 ns)
+     - (S + FR + 1) * T_hclk (10 ns)
+   * - the clear of a STATUS write
+     - the first ``clk`` edge after its OKAY
+     - ``clk`` edge floor((S + FR) * T_hclk / T_clk) + 1 (8)
+     - ``clk`` edge ceil((S + FR + 1) * T_hclk / T_clk) (10)
+   * - the address phase of a STATUS read, slave idle
+     - the edge where the core takes the STATUS bits as they stand before
+       it
+     - ``clk`` edge floor(FI * T_hclk / T_clk) + S + ``REGISTER_ACK_DEPTH``
+       (6, which takes the bits of edge 5, 4 edges after the first ``clk``
+       edge that follows the address phase)
+     - later behind other transfers
+   * - a descriptor accepted at ``clk`` edge A
+     - its first update in a bank's queue
+     - ``clk`` edge ``UPDATE_QUEUE_DEPTH`` after A (8)
+     - later with contention
+   * - the address phase of a counter low-word read, slave idle
+     - the read in its bank's queue
+     - FI * T_hclk + (S + ``READ_ENTRY_DEPTH`` - 1) * T_clk (7.5 ns)
+     - FI * T_hclk + (S + ``READ_ENTRY_DEPTH``) * T_clk (8.5 ns)
+   * - the address phase of a counter low-word read, right behind other
+       transfers
+     - the read in its bank's queue
+     - as above
+     - L (16 ns)
+   * - an address phase, slave idle and no wait in the core
+     - its OKAY
+     - ``hclk`` edge FI + floor((S + X - 1) * T_clk / T_hclk) + 1 + S + FR
+     - ``hclk`` edge FI + ceil((S + X) * T_clk / T_hclk) + S + FR
+   * - ``hresetn`` rising after ``hclk`` edge H, with an address phase taken
+       at once
+     - its request
+     - ``hclk`` edge 2 * S + ``RESET_STATE_DEPTH`` + FI after H (6)
+     - ``hclk`` edge Q = ceil(S * T_clk / T_hclk) + 2 * S +
+       ``RESET_STATE_DEPTH`` + FI - 1 after H (6)
+   * - ``hresetn`` rising after ``hclk`` edge H, with an address phase taken
+       at once and the core idle
+     - its OKAY
+     - ``hclk`` edge 2 * S + ``RESET_STATE_DEPTH`` + FI + floor((S + X - 1)
+       * T_clk / T_hclk) + 1 + S + FR after H
+     - ``hclk`` edge Q + ceil((S + X) * T_clk / T_hclk) + S + FR after H
+   * - ``rst_n`` rising after a pulse of length D
+     - the fabric side has seen the core leave reset
+     - (S + ``RESET_WAIT_DEPTH`` + ``RESET_STATE_DEPTH`` - 1) * T_clk + (S -
+       1) * T_hclk (5.5 ns)
+     - max((S + ``RESET_WAIT_DEPTH`` + ``RESET_STATE_DEPTH``) * T_clk, 2 * (S
+       + ``RESET_STATE_DEPTH``) * T_clk + (S + ``RESET_ECHO_DEPTH``) *
+       T_hclk - D) + S * T_hclk (10.5 ns after a reset of minimum length,
+       9 ns after a long one)
+   * - ``rst_n`` rising
+     - ``desc_ready`` and ``memb_ready`` high
+     - ``clk`` edge S + ``READY_DEPTH`` (3)
+     - the same
+   * - the last edge of a counter low-word read's data phase
+     - SNAPSHOT_HELD cleared, unless a fabric reset has reached the core
+     - ``clk`` edge S + ``ACK_RELEASE_DEPTH`` + ``DELIVERY_WINDOW`` (11)
+     - the same
+
+At 1.0 ns an idle transfer ends at ``hclk`` edge 6 after its address phase
+for a register, 7 for a table, 7 or 8 for MEMBERSHIP and 8 for a counter
+low-word read. After ``hresetn`` rises they end at edges 11, 12, 12 or 13
+and 13. Each figure above changes only with the periods or with the depths.
+A table macro that the walker holds delays a transfer by up to
+``TABLE_WAIT_LIMIT`` ``clk`` cycles.
+
+The rule that SNAPSHOT_HELD stays set when ``hresetn`` is low at the last
+edge of the data phase needs ``DELIVERY_WINDOW`` >= ceil(S * T_hclk / T_clk)
++ 1 - ``ACK_RELEASE_DEPTH``, so that the fabric side's reset reaches the
+core within the window. A window of 8 covers T_clk down to 0.625 ns.

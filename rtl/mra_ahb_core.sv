@@ -72,8 +72,12 @@ module mra_ahb_core
   // The group table and walker hold far fewer descriptors than this counts.
   localparam int OUTSTANDING_BITS = 5;
 
-  // Covers the fabric's reset synchronizer and the crossing back to us.
-  localparam int DELIVERY_WINDOW = 8;
+  // Depths of the port timing. A register access takes start and ack, any other the start
+  // edge, a unit request and, after the unit, ack. A counter result adds the snapshot edge.
+  if (REGISTER_ACK_DEPTH != 2 || UNIT_REQUEST_DEPTH != 2 || CORE_ACK_DEPTH != 1 || SNAPSHOT_DEPTH != 1
+      || ACK_RELEASE_DEPTH != 1 || RESET_WAIT_DEPTH != 1 || RESET_STATE_DEPTH != 1 || STICKY_DEPTH != 1) begin : depth_check
+    $error("mra_pkg core depths differ from the registers built here");
+  end
 
   // handshake
   logic armed;

@@ -190,6 +190,12 @@ module mra_ahb_fabric (
   assign ahb_hresp = state[0];
   assign req = state[2];
 
+  // depths of the port timing: ISSUE to WAIT, WAIT to RESPOND, the reset state and the echo
+  if (mra_pkg::FABRIC_ISSUE_DEPTH != 1 || mra_pkg::FABRIC_RESPONSE_DEPTH != 1
+      || mra_pkg::RESET_STATE_DEPTH != 1 || mra_pkg::RESET_ECHO_DEPTH != 1) begin : depth_check
+    $error("mra_pkg fabric depths differ from the registers built here");
+  end
+
   // request fields change only when req rises
   logic request_clk;
 

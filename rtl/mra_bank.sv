@@ -121,4 +121,9 @@ module mra_bank
   assign ctr_rvalid = ctr_rvalid_q;
   assign ctr_rdata = ctr_rdata_q;
 
+  // depth: the pipeline's write stage and the read valid
+  if (mra_pkg::BANK_READ_DEPTH != 2) begin : depth_check
+    $error("mra_pkg::BANK_READ_DEPTH differs from the registers built here");
+  end
+
 endmodule

@@ -421,6 +421,11 @@ module mra_bank_queue
   assign credit = credit_q;
   assign ctr_accept = ctr_accept_q;
 
+  // depths: read taken, queue slot
+  if (mra_pkg::READ_TAKE_DEPTH != 1 || mra_pkg::QUEUE_SLOT_DEPTH != 1) begin : depth_check
+    $error("mra_pkg queue depths differ from the registers built here");
+  end
+
   // one merge target per row, and a free slot for every new entry
   assert property (@(posedge clk) disable iff (rst !== 1'b0) (hit[0] & (hit[0] - 1'b1)) == '0);
   assert property (@(posedge clk) disable iff (rst !== 1'b0) (hit[1] & (hit[1] - 1'b1)) == '0);

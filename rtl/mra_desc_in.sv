@@ -46,6 +46,11 @@ module mra_desc_in
     end
   end
 
+  // depth: desc_ready
+  if (READY_DEPTH != 1) begin : depth_check
+    $error("mra_pkg::READY_DEPTH differs from the desc_ready register");
+  end
+
   // output fields
   // They load only when out_valid will be high, and the skid fields only with
   // a descriptor taken into an empty skid, because neither is read otherwise.

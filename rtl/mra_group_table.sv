@@ -115,6 +115,11 @@ module mra_group_table
 
   assign lookup = landing;
 
+  // depths: landing and output buffer, busy and ack, the urgent wait bit
+  if (LOOKUP_DEPTH != 2 || TABLE_ACCESS_DEPTH != 2 || TABLE_WAIT_LIMIT != 16) begin : depth_check
+    $error("mra_pkg group table depths differ from the registers built here");
+  end
+
   // read in flight
   // Loaded only with a read, because the fields are used only while landing
   // is high.

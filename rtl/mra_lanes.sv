@@ -123,6 +123,11 @@ module mra_lanes
     assign bank_length[b][1] = length;
   end
 
+  // depth: middle and bank stages
+  if (LANE_DEPTH != 2) begin : depth_check
+    $error("mra_pkg::LANE_DEPTH differs from the stages built here");
+  end
+
   // credit return
   always_ff @(posedge clk) begin
     if (rst) begin

@@ -216,6 +216,11 @@ module mra_membership
 
   assign mbr_rdata = last_word;
 
+  // depths: issue, write and ack, write and clipped flag, memb_ready
+  if (MEMBER_ACCESS_DEPTH != 3 || MEMBER_FLAG_DEPTH != 2 || READY_DEPTH != 1) begin : depth_check
+    $error("mra_pkg membership depths differ from the registers built here");
+  end
+
   // macros, word w in macro w[8]
   for (genvar m = 0; m < 2; m++) begin : macro
     logic       write_enable;

@@ -18,4 +18,8 @@ module mra_sync #(
 
   assign q = second;
 
+  if (mra_pkg::SYNC_STAGES != 2) begin : stage_check
+    $error("mra_pkg::SYNC_STAGES differs from the two stages built here");
+  end
+
 endmodule

@@ -323,6 +323,11 @@ module mra_walker
 
   assign land_chunk = macro_rdata[inflight_macro];
 
+  // depths: read in flight, busy and ack, the urgent wait bit
+  if (CHUNK_READ_DEPTH != 1 || TABLE_ACCESS_DEPTH != 2 || TABLE_WAIT_LIMIT != 16) begin : depth_check
+    $error("mra_pkg walker depths differ from the registers built here");
+  end
+
   // AHB takes a macro the walker leaves free
   assign chunk_idle = ~chunk_busy & ~chk_ack;
   assign chunk_urgent = chunk_wait[4];

@@ -224,6 +224,11 @@ module mra_walker_issue
 
   assign pop = head_valid & ((remaining & ~allowed) == '0);
 
+  // depth: buffer entry and lanes
+  if (LANE_ISSUE_DEPTH != 2) begin : depth_check
+    $error("mra_pkg::LANE_ISSUE_DEPTH differs from the registers built here");
+  end
+
   // Credits taken and returned. The returned counts go straight into the
   // counters, which are the third register of the credit return, so a credit
   // that a bank frees at edge 9 serves the lanes of edge 12.
