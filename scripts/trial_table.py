@@ -13,7 +13,6 @@ STAGE_NAMES = {"place": "after placement", "cts": "after the clock tree"}
 FIRST_GROUPS = ("counter read-modify-write", "bank queue merge", "membership input", "completion handshake",
                 "clock-gate enables")
 MACROS = ("fakeregfile_128x64", "fakeram_256x128", "fakeram7_256x32")
-TAP = "TAPCELL_ASAP7_75t_R"
 
 
 def plain(name):
@@ -43,6 +42,8 @@ def read_tsv(path):
 
 
 def flavour(master):
+    if master.startswith("TAPCELL"):
+        return None
     match = re.search(r"_ASAP7_75t_(R|L|SL)$", master)
     return match.group(1) if match else None
 
@@ -117,7 +118,8 @@ def main():
     control_ps = runs["control"]["period"]
     grade_ps = runs["grade"]["period"]
 
-    lines = [f"Timing trial, clk {control_ps} ps (control) against {grade_ps} ps (grade), slow corner, functional mode",
+    lines = ["Written by scripts/trial_table.py (make trial) from the two runs' endpoint and path listings.",
+             f"Timing trial, clk {control_ps} ps (control) against {grade_ps} ps (grade), slow corner, functional mode",
              "Slack in ps. Figures through a counter, chunk, group or membership macro are estimates (typical-only views).",
              ""]
     names = set()
