@@ -9,17 +9,19 @@ diff -ru a/tb/iocaste_mra_tb.sv b/tb/iocaste_mra_tb.sv
    } request_t;
  
    request_t request_queue[$];
-@@ -779,6 +780,9 @@
+@@ -779,6 +780,11 @@
    int          issue_log[SLOTS];
    int          issue_pending[SLOTS];
  
 +  int       user_refused;
 +  int       user_allowed;
++  string    user_case;
++  bit       user_case_seen;
 +
    bit       address_busy;
    request_t address_request;
    int       address_id;
-@@ -809,6 +813,15 @@
+@@ -809,6 +815,15 @@
      request.other_wait = 0;
      request.init = 1'b0;
      request.resync = 1'b0;
@@ -35,7 +37,7 @@ diff -ru a/tb/iocaste_mra_tb.sv b/tb/iocaste_mra_tb.sv
      return request;
    endfunction
  
-@@ -823,6 +836,7 @@
+@@ -823,6 +838,7 @@
    endfunction
  
    function automatic void present_next();
@@ -43,7 +45,7 @@ diff -ru a/tb/iocaste_mra_tb.sv b/tb/iocaste_mra_tb.sv
      if (!address_busy && !master_hold && request_queue.size() > 0) begin
        address_request = request_queue.pop_front();
        address_id = request_ids.pop_front();
-@@ -833,7 +847,9 @@
+@@ -833,7 +849,9 @@
        ahb_hwrite <= address_request.write;
        ahb_hsize <= address_request.size;
        ahb_hburst <= random32();
@@ -54,7 +56,7 @@ diff -ru a/tb/iocaste_mra_tb.sv b/tb/iocaste_mra_tb.sv
      end else if (!address_busy) begin
        drive_idle();
      end
-@@ -1055,6 +1071,16 @@
+@@ -1055,6 +1073,16 @@
      ahb_submit(make_request(address, 1'b0, 0), id);
    endtask
  
@@ -71,7 +73,7 @@ diff -ru a/tb/iocaste_mra_tb.sv b/tb/iocaste_mra_tb.sv
    // register scoreboard
  
    function automatic void pending_bound(int index, output longint packets, output longint bytes);
-@@ -1226,7 +1252,7 @@
+@@ -1226,7 +1254,7 @@
      int index;
      int word;
      kind_t kind;
@@ -80,7 +82,7 @@ diff -ru a/tb/iocaste_mra_tb.sv b/tb/iocaste_mra_tb.sv
        return;
      end
      kind = decode(request.address, index, word);
-@@ -1287,7 +1313,7 @@
+@@ -1287,7 +1315,7 @@
      issue_pending[slot] = pending.size();
      issue_log[slot] = member_log.size();
      issue_ns[slot] = $realtime;
@@ -89,7 +91,7 @@ diff -ru a/tb/iocaste_mra_tb.sv b/tb/iocaste_mra_tb.sv
        return;
      end
      kind = decode(request.address, index, word);
-@@ -1503,6 +1529,25 @@
+@@ -1503,6 +1531,25 @@
      return 1'b0;
    endfunction
  
@@ -115,7 +117,7 @@ diff -ru a/tb/iocaste_mra_tb.sv b/tb/iocaste_mra_tb.sv
    function automatic void scoreboard_response(int id, request_t request);
      int slot;
      int index;
-@@ -1514,6 +1559,13 @@
+@@ -1514,6 +1561,13 @@
      slot = id % SLOTS;
      response = result_response[slot];
      data = result_data[slot];
@@ -129,7 +131,7 @@ diff -ru a/tb/iocaste_mra_tb.sv b/tb/iocaste_mra_tb.sv
      if (result_in_core_reset[slot] && response == OKAY) begin
        error($sformatf("access to %h, whose address phase came while rst_n was low or within one hclk cycle after it rose, ended with OKAY",
                        request.address));
-@@ -1524,7 +1576,7 @@
+@@ -1524,7 +1578,7 @@
      // dropped.
      if (result_affected[slot]) begin
        kind = decode(request.address, index, word);
@@ -138,7 +140,7 @@ diff -ru a/tb/iocaste_mra_tb.sv b/tb/iocaste_mra_tb.sv
            || (response == OKAY && (kind inside {KIND_GROUP, KIND_CHUNK} || (request.write && kind == KIND_STATUS)))) begin
          result_affected[slot] = 1'b0;
        end else begin
-@@ -1537,10 +1589,10 @@
+@@ -1537,10 +1591,10 @@
          return;
        end
      end
@@ -152,7 +154,7 @@ diff -ru a/tb/iocaste_mra_tb.sv b/tb/iocaste_mra_tb.sv
      end
      if (response == OKAY && !request.write && $isunknown(data) && !read_may_be_unknown(request)) begin
        error($sformatf("read of %h returned unknown bits %h", request.address, data));
-@@ -2133,6 +2185,7 @@
+@@ -2133,6 +2187,7 @@
      int response;
      logic [31:0] data;
      int roll;
@@ -160,7 +162,7 @@ diff -ru a/tb/iocaste_mra_tb.sv b/tb/iocaste_mra_tb.sv
      logic [19:0] valid_address[6];
      valid_address[0] = GROUP_BASE + 20'(4 * random_below(48));
      valid_address[1] = CHUNK_BASE + 20'(16 * (480 + random_below(32)));
-@@ -2140,8 +2193,9 @@
+@@ -2140,8 +2195,9 @@
      valid_address[3] = CLEAR_BASE + 20'(8 * random_pool[random_below(random_pool.size())]);
      valid_address[4] = MEMBERSHIP_BASE + 20'(4 * random_below(16));
      valid_address[5] = STATUS_ADDRESS;
@@ -171,7 +173,7 @@ diff -ru a/tb/iocaste_mra_tb.sv b/tb/iocaste_mra_tb.sv
      if (roll == 0) begin
        request.size = random_below(2) ? 3'(random_below(2)) : 3'(3 + random_below(5));
      end else if (roll == 1) begin
-@@ -2155,17 +2209,55 @@
+@@ -2155,17 +2211,55 @@
          4: request.address = 20'h40010 + 20'(4 * random_below(1000));
          default: request.address = 20'h50000 + 20'(4 * random_below(45056));
        endcase
@@ -228,7 +230,7 @@ diff -ru a/tb/iocaste_mra_tb.sv b/tb/iocaste_mra_tb.sv
    task automatic random_ahb_operation();
      int roll;
      int group;
-@@ -2176,8 +2268,10 @@
+@@ -2176,8 +2270,10 @@
      logic [63:0] value;
      logic [127:0] chunk;
      request_t request;
@@ -241,7 +243,7 @@ diff -ru a/tb/iocaste_mra_tb.sv b/tb/iocaste_mra_tb.sv
        group = random_below(8);
        write_word(GROUP_BASE + 20'(4 * group), switch_entry[group][random_below(3)] | (32'(random32()) & 32'h7C00_FE00));
      end else if (roll < 34) begin
-@@ -2211,6 +2305,7 @@
+@@ -2211,6 +2307,7 @@
        read_word(SNAPSHOT_LOW_ADDRESS + 20'(4 * random_below(3)), data);
      end else if (roll < 94) begin
        request = make_request(GROUP_BASE + 20'(4 * random_below(48)), random32(), random32());
@@ -249,11 +251,27 @@ diff -ru a/tb/iocaste_mra_tb.sv b/tb/iocaste_mra_tb.sv
        case (random_below(3))
          0: request.trans = IDLE;
          1: request.trans = BUSY;
-@@ -3592,11 +3687,185 @@
+@@ -3592,11 +3689,226 @@
      drain(5000);
    endtask
  
 +  // user accesses
++
++  // run of each directed user case, which +user_case=NAME runs alone
++  function automatic string user_case_run(string name);
++    case (name)
++      "group_write", "membership_write", "chunk_write", "status_write", "counter_low_read", "clear_low_read", "high_reads",
++      "table_reads", "register_reads", "back_to_back": return "tables";
++      "core_reset_writes": return "reset_core";
++      "held_low_reads", "held_status_write", "held_reads", "held_over_reset": return "reset_fabric";
++      default: return "";
++    endcase
++  endfunction
++
++  function automatic bit user_case_on(string name);
++    user_case_seen |= user_case == name;
++    return user_case == "" || user_case == name;
++  endfunction
 +
 +  function automatic void check_kept(string what, string name, logic [31:0] seen, logic [31:0] old_value);
 +    if (seen !== old_value) begin
@@ -319,12 +337,16 @@ diff -ru a/tb/iocaste_mra_tb.sv b/tb/iocaste_mra_tb.sv
 +    drain(2000);
 +
 +    // table writes
-+    user_do(GROUP_BASE + 20'(4 * 224), 1'b1, 32'h8000_0000 | random32(), response, data);
-+    read_word(GROUP_BASE + 20'(4 * 224), data);
-+    check_kept("user write of GROUP[224]", "GROUP[224]", data, 32'h0000_0224);
-+    user_do(MEMBERSHIP_BASE + 20'(4 * 33), 1'b1, 32'h1234_5678, response, data);
-+    read_word(MEMBERSHIP_BASE + 20'(4 * 33), data);
-+    check_kept("user write of MEMBERSHIP[33]", "MEMBERSHIP[33]", data, 32'h00FF_00FF);
++    if (user_case_on("group_write")) begin
++      user_do(GROUP_BASE + 20'(4 * 224), 1'b1, 32'h8000_0000 | random32(), response, data);
++      read_word(GROUP_BASE + 20'(4 * 224), data);
++      check_kept("user write of GROUP[224]", "GROUP[224]", data, 32'h0000_0224);
++    end
++    if (user_case_on("membership_write")) begin
++      user_do(MEMBERSHIP_BASE + 20'(4 * 33), 1'b1, 32'h1234_5678, response, data);
++      read_word(MEMBERSHIP_BASE + 20'(4 * 33), data);
++      check_kept("user write of MEMBERSHIP[33]", "MEMBERSHIP[33]", data, 32'h00FF_00FF);
++    end
 +
 +    // chunk words, after privileged writes of words 0 to 2 to the staging register
 +    for (int w = 0; w < 4; w++) begin
@@ -334,8 +356,10 @@ diff -ru a/tb/iocaste_mra_tb.sv b/tb/iocaste_mra_tb.sv
 +      post_write(CHUNK_BASE + 20'(16 * 313 + 4 * w), staged[w]);
 +    end
 +    ahb_flush();
-+    for (int w = 0; w < 4; w++) begin
-+      user_do(CHUNK_BASE + 20'(16 * 313 + 4 * w), 1'b1, ~staged[w], response, data);
++    if (user_case_on("chunk_write")) begin
++      for (int w = 0; w < 4; w++) begin
++        user_do(CHUNK_BASE + 20'(16 * 313 + 4 * w), 1'b1, ~staged[w], response, data);
++      end
 +    end
 +    for (int w = 0; w < 4; w++) begin
 +      read_word(CHUNK_BASE + 20'(16 * 313 + 4 * w), data);
@@ -357,19 +381,25 @@ diff -ru a/tb/iocaste_mra_tb.sv b/tb/iocaste_mra_tb.sv
 +      error($sformatf("testbench: a join at 255 and a leave at 0 left STATUS at %h, so the user STATUS write clears nothing",
 +                      old_value));
 +    end
-+    user_do(STATUS_ADDRESS, 1'b1, 32'hF, response, data);
-+    status_read(data);
-+    check_kept("user write of STATUS", "STATUS", data, old_value);
++    if (user_case_on("status_write")) begin
++      user_do(STATUS_ADDRESS, 1'b1, 32'hF, response, data);
++      status_read(data);
++      check_kept("user write of STATUS", "STATUS", data, old_value);
++    end
 +    write_word(STATUS_ADDRESS, 32'hC);
 +
 +    // counter low-word reads, against the snapshot of another counter
 +    read_counter(other, 1'b0, kept);
 +    index_word = {15'b0, 1'b0, 5'b0, 11'(other)};
 +    value = model_value(counter);
-+    user_do(COUNTER_BASE + 20'(8 * counter), 1'b0, 0, response, data);
-+    check_snapshot($sformatf("user read of COUNTER_LOW[%0d]", counter), kept, index_word);
-+    user_do(CLEAR_BASE + 20'(8 * counter), 1'b0, 0, response, data);
-+    check_snapshot($sformatf("user read of CLEAR_LOW[%0d]", counter), kept, index_word);
++    if (user_case_on("counter_low_read")) begin
++      user_do(COUNTER_BASE + 20'(8 * counter), 1'b0, 0, response, data);
++      check_snapshot($sformatf("user read of COUNTER_LOW[%0d]", counter), kept, index_word);
++    end
++    if (user_case_on("clear_low_read")) begin
++      user_do(CLEAR_BASE + 20'(8 * counter), 1'b0, 0, response, data);
++      check_snapshot($sformatf("user read of CLEAR_LOW[%0d]", counter), kept, index_word);
++    end
 +    status_read(data);
 +    read_counter(counter, 1'b0, now);
 +    if (now != value) begin
@@ -378,50 +408,63 @@ diff -ru a/tb/iocaste_mra_tb.sv b/tb/iocaste_mra_tb.sv
 +
 +    // allowed reads: high words of both aliases, after privileged low words
 +    read_word(COUNTER_BASE + 20'(8 * counter), data);
-+    user_read(COUNTER_BASE + 20'(8 * counter + 4), data);
-+    check_read($sformatf("user read of COUNTER_HIGH[%0d]", counter), data, value[63:32]);
-+    user_read(COUNTER_BASE + 20'(8 * other + 4), data);
-+    check_read($sformatf("user read of COUNTER_HIGH[%0d] after a low word of counter %0d", other, counter), data, value[63:32]);
++    if (user_case_on("high_reads")) begin
++      user_read(COUNTER_BASE + 20'(8 * counter + 4), data);
++      check_read($sformatf("user read of COUNTER_HIGH[%0d]", counter), data, value[63:32]);
++      user_read(COUNTER_BASE + 20'(8 * other + 4), data);
++      check_read($sformatf("user read of COUNTER_HIGH[%0d] after a low word of counter %0d", other, counter), data, value[63:32]);
++    end
 +    read_word(CLEAR_BASE + 20'(8 * counter), data);
-+    user_read(CLEAR_BASE + 20'(8 * counter + 4), data);
-+    check_read($sformatf("user read of CLEAR_HIGH[%0d]", counter), data, value[63:32]);
++    if (user_case_on("high_reads")) begin
++      user_read(CLEAR_BASE + 20'(8 * counter + 4), data);
++      check_read($sformatf("user read of CLEAR_HIGH[%0d]", counter), data, value[63:32]);
++    end else begin
++      // The bench expects the high word after a read-and-clear, so a privileged read takes it here.
++      read_word(CLEAR_BASE + 20'(8 * counter + 4), data);
++    end
 +
 +    // allowed reads: tables
-+    user_read(GROUP_BASE + 20'(4 * 224), data);
-+    check_read("user read of GROUP[224]", data, 32'h0000_0224);
-+    user_read(GROUP_BASE + 20'(4 * 223), data);
-+    check_read("user read of GROUP[223]", data, group_shadow[223]);
-+    for (int w = 0; w < 4; w++) begin
-+      user_read(CHUNK_BASE + 20'(16 * 313 + 4 * w), data);
-+      check_read($sformatf("user read of CHUNK[313] word %0d", w), data, staged[w]);
++    if (user_case_on("table_reads")) begin
++      user_read(GROUP_BASE + 20'(4 * 224), data);
++      check_read("user read of GROUP[224]", data, 32'h0000_0224);
++      user_read(GROUP_BASE + 20'(4 * 223), data);
++      check_read("user read of GROUP[223]", data, group_shadow[223]);
++      for (int w = 0; w < 4; w++) begin
++        user_read(CHUNK_BASE + 20'(16 * 313 + 4 * w), data);
++        check_read($sformatf("user read of CHUNK[313] word %0d", w), data, staged[w]);
++      end
++      user_read(MEMBERSHIP_BASE + 20'(4 * 33), data);
++      check_read("user read of MEMBERSHIP[33]", data, member_word(33));
++      user_read(MEMBERSHIP_BASE + 20'(4 * 14), data);
++      check_read("user read of MEMBERSHIP[14]", data, member_word(14));
 +    end
-+    user_read(MEMBERSHIP_BASE + 20'(4 * 33), data);
-+    check_read("user read of MEMBERSHIP[33]", data, member_word(33));
-+    user_read(MEMBERSHIP_BASE + 20'(4 * 14), data);
-+    check_read("user read of MEMBERSHIP[14]", data, member_word(14));
 +
 +    // allowed reads: registers, with the read-and-clear above in the snapshot
 +    status_read(old_value);
-+    user_read(STATUS_ADDRESS, data);
-+    check_read("user read of STATUS", data, old_value);
-+    user_read(SNAPSHOT_LOW_ADDRESS, data);
-+    check_read("user read of SNAPSHOT_LOW", data, value[31:0]);
-+    user_read(SNAPSHOT_HIGH_ADDRESS, data);
-+    check_read("user read of SNAPSHOT_HIGH", data, value[63:32]);
-+    user_read(SNAPSHOT_INDEX_ADDRESS, data);
-+    check_read("user read of SNAPSHOT_INDEX", data, {15'b0, 1'b1, 5'b0, 11'(counter)});
++    if (user_case_on("register_reads")) begin
++      user_read(STATUS_ADDRESS, data);
++      check_read("user read of STATUS", data, old_value);
++      user_read(SNAPSHOT_LOW_ADDRESS, data);
++      check_read("user read of SNAPSHOT_LOW", data, value[31:0]);
++      user_read(SNAPSHOT_HIGH_ADDRESS, data);
++      check_read("user read of SNAPSHOT_HIGH", data, value[63:32]);
++      user_read(SNAPSHOT_INDEX_ADDRESS, data);
++      check_read("user read of SNAPSHOT_INDEX", data, {15'b0, 1'b1, 5'b0, 11'(counter)});
++    end
 +    read_counter(counter, 1'b0, now);
 +
 +    // user and privileged accesses back to back
-+    ahb_submit(user_request(GROUP_BASE + 20'(4 * 224), 1'b1, 32'h0000_0000), id);
-+    ahb_submit(make_request(GROUP_BASE + 20'(4 * 224), 1'b0, 0), id);
-+    ahb_submit(user_request(CLEAR_BASE + 20'(8 * other), 1'b0, 0), id);
-+    ahb_submit(user_request(SNAPSHOT_INDEX_ADDRESS, 1'b0, 0), id);
-+    ahb_submit(user_request(MEMBERSHIP_BASE + 20'(4 * 33), 1'b1, 32'h0101_0101), id);
-+    ahb_submit(make_request(MEMBERSHIP_BASE + 20'(4 * 33), 1'b0, 0), id);
-+    ahb_submit(user_request(COUNTER_BASE + 20'(8 * other + 4), 1'b0, 0), id);
-+    ahb_submit(user_request(STATUS_ADDRESS, 1'b1, 32'hF), id);
-+    ahb_submit(user_request(STATUS_ADDRESS, 1'b0, 0), id);
++    if (user_case_on("back_to_back")) begin
++      ahb_submit(user_request(GROUP_BASE + 20'(4 * 224), 1'b1, 32'h0000_0000), id);
++      ahb_submit(make_request(GROUP_BASE + 20'(4 * 224), 1'b0, 0), id);
++      ahb_submit(user_request(CLEAR_BASE + 20'(8 * other), 1'b0, 0), id);
++      ahb_submit(user_request(SNAPSHOT_INDEX_ADDRESS, 1'b0, 0), id);
++      ahb_submit(user_request(MEMBERSHIP_BASE + 20'(4 * 33), 1'b1, 32'h0101_0101), id);
++      ahb_submit(make_request(MEMBERSHIP_BASE + 20'(4 * 33), 1'b0, 0), id);
++      ahb_submit(user_request(COUNTER_BASE + 20'(8 * other + 4), 1'b0, 0), id);
++      ahb_submit(user_request(STATUS_ADDRESS, 1'b1, 32'hF), id);
++      ahb_submit(user_request(STATUS_ADDRESS, 1'b0, 0), id);
++    end
 +    ahb_flush();
 +    read_counters('{counter, other}, 1'b0);
 +  endtask
@@ -435,7 +478,7 @@ diff -ru a/tb/iocaste_mra_tb.sv b/tb/iocaste_mra_tb.sv
      test_membership();
      test_status_clear_race();
      test_group_pending();
-@@ -3993,12 +4262,59 @@
+@@ -3993,12 +4305,62 @@
      member_uncertain_to = member_log.size();
    endtask
  
@@ -459,6 +502,9 @@ diff -ru a/tb/iocaste_mra_tb.sv b/tb/iocaste_mra_tb.sv
 +    logic [31:0] member_before;
 +    logic [31:0] data;
 +    int accesses;
++    if (!user_case_on("core_reset_writes")) begin
++      return;
++    end
 +    drain(2000);
 +    ahb_flush();
 +    read_word(GROUP_BASE + 20'(4 * 62), group_before);
@@ -495,7 +541,7 @@ diff -ru a/tb/iocaste_mra_tb.sv b/tb/iocaste_mra_tb.sv
      random_final_checks(1'b1);
    endtask
  
-@@ -4038,6 +4354,131 @@
+@@ -4038,6 +4400,163 @@
      read_word(GROUP_BASE + 20'(4 * 62), request.data);
    endtask
  
@@ -556,27 +602,33 @@ diff -ru a/tb/iocaste_mra_tb.sv b/tb/iocaste_mra_tb.sv
 +    check_snapshot("the read-and-clear cut off by hresetn", value, held_index);
 +
 +    // refused while held
-+    user_do(COUNTER_BASE + 20'(8 * other), 1'b0, 0, response, data);
-+    check_held($sformatf("user read of COUNTER_LOW[%0d] with a held snapshot", other), value, held_index);
-+    user_do(CLEAR_BASE + 20'(8 * other), 1'b0, 0, response, data);
-+    check_held($sformatf("user read of CLEAR_LOW[%0d] with a held snapshot", other), value, held_index);
-+    user_do(CLEAR_BASE + 20'(8 * reset_counter), 1'b0, 0, response, data);
-+    check_held($sformatf("user read of CLEAR_LOW[%0d] with a held snapshot", reset_counter), value, held_index);
-+    user_do(STATUS_ADDRESS, 1'b1, 32'(1 << SNAPSHOT_HELD), response, data);
-+    check_held("user write of SNAPSHOT_HELD", value, held_index);
++    if (user_case_on("held_low_reads")) begin
++      user_do(COUNTER_BASE + 20'(8 * other), 1'b0, 0, response, data);
++      check_held($sformatf("user read of COUNTER_LOW[%0d] with a held snapshot", other), value, held_index);
++      user_do(CLEAR_BASE + 20'(8 * other), 1'b0, 0, response, data);
++      check_held($sformatf("user read of CLEAR_LOW[%0d] with a held snapshot", other), value, held_index);
++      user_do(CLEAR_BASE + 20'(8 * reset_counter), 1'b0, 0, response, data);
++      check_held($sformatf("user read of CLEAR_LOW[%0d] with a held snapshot", reset_counter), value, held_index);
++    end
++    if (user_case_on("held_status_write")) begin
++      user_do(STATUS_ADDRESS, 1'b1, 32'(1 << SNAPSHOT_HELD), response, data);
++      check_held("user write of SNAPSHOT_HELD", value, held_index);
++    end
 +
 +    // allowed while held
-+    user_read(SNAPSHOT_LOW_ADDRESS, data);
-+    check_read("user read of SNAPSHOT_LOW with a held snapshot", data, value[31:0]);
-+    user_read(SNAPSHOT_HIGH_ADDRESS, data);
-+    check_read("user read of SNAPSHOT_HIGH with a held snapshot", data, value[63:32]);
-+    user_read(SNAPSHOT_INDEX_ADDRESS, data);
-+    check_read("user read of SNAPSHOT_INDEX with a held snapshot", data, held_index);
-+    user_read(CLEAR_BASE + 20'(8 * other + 4), data);
-+    check_read($sformatf("user read of CLEAR_HIGH[%0d] with a held snapshot", other), data, value[63:32]);
-+    user_read(STATUS_ADDRESS, data);
-+    if (!data[SNAPSHOT_HELD]) begin
-+      error($sformatf("user read of STATUS with a held snapshot returned %h, with SNAPSHOT_HELD clear", data));
++    if (user_case_on("held_reads")) begin
++      user_read(SNAPSHOT_LOW_ADDRESS, data);
++      check_read("user read of SNAPSHOT_LOW with a held snapshot", data, value[31:0]);
++      user_read(SNAPSHOT_HIGH_ADDRESS, data);
++      check_read("user read of SNAPSHOT_HIGH with a held snapshot", data, value[63:32]);
++      user_read(SNAPSHOT_INDEX_ADDRESS, data);
++      check_read("user read of SNAPSHOT_INDEX with a held snapshot", data, held_index);
++      user_read(CLEAR_BASE + 20'(8 * other + 4), data);
++      check_read($sformatf("user read of CLEAR_HIGH[%0d] with a held snapshot", other), data, value[63:32]);
++      user_read(STATUS_ADDRESS, data);
++      if (!data[SNAPSHOT_HELD]) begin
++        error($sformatf("user read of STATUS with a held snapshot returned %h, with SNAPSHOT_HELD clear", data));
++      end
 +    end
 +
 +    // held over a fabric reset
@@ -589,22 +641,24 @@ diff -ru a/tb/iocaste_mra_tb.sv b/tb/iocaste_mra_tb.sv
 +    name = '{"GROUP[62]", "MEMBERSHIP[3]", "STATUS", $sformatf("CLEAR_LOW[%0d]", other),
 +             $sformatf("COUNTER_LOW[%0d]", reset_counter)};
 +    ahb_flush();
-+    foreach (address[n]) begin
-+      request = user_request(address[n], write[n], write_data[n]);
-+      what = $sformatf("%s of %s held over a fabric reset", access_name(request), name[n]);
-+      master_hold = 1'b1;
-+      request.trans = NONSEQ;
-+      ahb_submit(request, id);
-+      hresetn = 1'b0;
-+      master_hold = 1'b0;
-+      fabric_reset(3);
-+      ahb_wait(id);
-+      rise_edges = (result_finish_ns[id % SLOTS] - fabric_release_ns) / HCLK_PERIOD_NS;
-+      if (result_response[id % SLOTS] != ERROR || rise_edges > 12.1 || rise_edges < 4.5) begin
-+        error($sformatf("%s ended with %s %0.1f hclk cycles after the rise, expected ERROR once the fabric side is out of reset",
-+                        what, response_name(result_response[id % SLOTS]), rise_edges));
++    if (user_case_on("held_over_reset")) begin
++      foreach (address[n]) begin
++        request = user_request(address[n], write[n], write_data[n]);
++        what = $sformatf("%s of %s held over a fabric reset", access_name(request), name[n]);
++        master_hold = 1'b1;
++        request.trans = NONSEQ;
++        ahb_submit(request, id);
++        hresetn = 1'b0;
++        master_hold = 1'b0;
++        fabric_reset(3);
++        ahb_wait(id);
++        rise_edges = (result_finish_ns[id % SLOTS] - fabric_release_ns) / HCLK_PERIOD_NS;
++        if (result_response[id % SLOTS] != ERROR || rise_edges > 12.1 || rise_edges < 4.5) begin
++          error($sformatf("%s ended with %s %0.1f hclk cycles after the rise, expected ERROR once the fabric side is out of reset",
++                          what, response_name(result_response[id % SLOTS]), rise_edges));
++        end
++        check_held(what, value, held_index);
 +      end
-+      check_held(what, value, held_index);
 +    end
 +    read_word(GROUP_BASE + 20'(4 * 62), data);
 +    check_kept("user write of GROUP[62] held over a fabric reset", "GROUP[62]", data, group_before);
@@ -624,10 +678,34 @@ diff -ru a/tb/iocaste_mra_tb.sv b/tb/iocaste_mra_tb.sv
 +    end
 +  endtask
 +
++  // one directed user case after its run's setup, with nothing else of the run
++  task automatic test_user_case();
++    void'($value$plusargs("user_case=%s", user_case));
++    if (user_case_run(user_case) != test_name) begin
++      bench_fail($sformatf("no user case %s in test %s", user_case, test_name));
++    end else if (test_name == "tables") begin
++      chunk_next = 0;
++      random_setup();
++      ahb_writes_on = 1'b0;
++      test_user_access();
++    end else begin
++      reset_setup();
++      if (test_name == "reset_core") begin
++        user_core_reset();
++      end else begin
++        user_held_snapshot();
++      end
++      random_final_checks(1'b1);
++    end
++    if (!user_case_seen) begin
++      bench_fail($sformatf("user case %s never ran", user_case));
++    end
++  endtask
++
    task automatic test_reset_fabric();
      reset_setup();
      reset_in_traffic(1'b0, 1'b1, 0.0, 3);
-@@ -4045,6 +4486,7 @@
+@@ -4045,6 +4564,7 @@
      test_held_snapshot();
      reset_sweep(1'b0, 1'b1, "fabric reset");
      held_illegal_access();
@@ -635,7 +713,7 @@ diff -ru a/tb/iocaste_mra_tb.sv b/tb/iocaste_mra_tb.sv
      random_final_checks(1'b1);
    endtask
  
-@@ -5058,6 +5500,8 @@
+@@ -5058,6 +5578,8 @@
      next_id = 0;
      posted_count = 0;
      finished_count = 0;
@@ -644,7 +722,18 @@ diff -ru a/tb/iocaste_mra_tb.sv b/tb/iocaste_mra_tb.sv
      address_busy = 1'b0;
      data_busy = 1'b0;
      data_affected = 1'b0;
-@@ -5286,6 +5730,7 @@
+@@ -5266,7 +5788,9 @@
+     end
+     checks_on = 1'b1;
+ 
+-    case (test_name)
++    if ($test$plusargs("user_case")) begin
++      test_user_case();
++    end else case (test_name)
+       "workload": test_workload();
+       "random": test_random();
+       "directed": test_directed();
+@@ -5286,6 +5810,7 @@
      $display("FIGURE cycles %0d", cycle);
      $display("%s: %0d descriptors, %0d completions, %0d AHB transfers, %0d notes", test_name, accepted_descriptors,
               completed_descriptors, finished_count, notes);

@@ -1,0 +1,2 @@
++test=reset_core
++user_case=core_reset_writes

@@ -1,0 +1,2 @@
++test=tables
++user_case=group_write

@@ -1,0 +1,2 @@
++test=reset_fabric
++user_case=held_reads

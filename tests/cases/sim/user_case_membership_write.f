@@ -1,0 +1,2 @@
++test=tables
++user_case=membership_write
