@@ -10,7 +10,7 @@ SIM_LIBRARIES := $(CELL_MODELS) $(MACRO_MODELS)
 RUN_CHECK := python3 scripts/sim/run_check.py
 
 .PHONY: check-sim check-scan check-reset-x check-reset-x-netlist check-latency check-queue-bound check-queue-proof check-gated-clocks \
-	check-sim-cases clean-checks
+	check-sim-cases check-period-cases check-bench-periods bench-short-period clean-checks
 
 check-sim: check-scan check-reset-x check-reset-x-netlist check-latency check-queue-bound check-queue-proof check-gated-clocks
 
@@ -96,6 +96,49 @@ check-queue-bound: $(CELL_MODELS)
 	test -z "$$failed" || { echo "$@: FAIL in$$failed"; exit 1; }; \
 	echo "$@: QUEUE PASS, every bench run kept its bank queues within bounds"
 
+# every run of the bench at other clk periods, with hclk at 2.5 ns
+# The runs go THREADS at a time on one simulator thread each. BENCH_PERIOD_RUNS, when set, names the runs
+# to make (as bench_runs names them), else all of design.json's.
+PERIODS_DIR = $(CHECKS_DIR)/bench_periods
+BENCH_PERIODS ?= 0.80 0.91 1.0 1.24
+BENCH_PERIOD_RUNS ?=
+# the short set for continuous integration: the STATUS window and the clock crossings (tables), a fabric
+# reset against a transfer in the core (reset_late_ack), a core reset against a read-and-clear
+# (reset_snapshot) and both resets together (reset_both)
+BENCH_SHORT_PERIOD := 0.91
+BENCH_SHORT_RUNS := test=tables test=reset_late_ack test=reset_snapshot test=reset_both
+period_run = $(RUN_CHECK) --name "bench {}" --log $(PERIODS_DIR)/{}.log --pass "BENCH PASS" \
+  -- $(call bench_on,,$(DESIGN_FILES),$(PERIODS_DIR)/{}.f)
+
+check-bench-periods: SIM_THREADS = 1
+check-bench-periods: $(CELL_MODELS)
+	@test -n "$(BENCH_TOP)" -a -n "$(BENCH_SOURCES)" || { echo "$@: design.json names no bench"; exit 1; }
+	@test -n "$(BENCH_PERIODS)" || { echo "$@: no periods given"; exit 1; }
+	@rm -rf $(PERIODS_DIR) && mkdir -p $(PERIODS_DIR)
+	@runs=$$($(call bench_runs,$(PERIODS_DIR))) && test -n "$$runs" || { echo "$@: no bench runs in design.json"; exit 1; }; \
+	if [ -n "$(BENCH_PERIOD_RUNS)" ]; then \
+	  for run in $(BENCH_PERIOD_RUNS); do \
+	    echo " $$runs " | grep -q " $$run " || { echo "$@: no run $$run in design.json"; exit 1; }; \
+	  done; \
+	  runs="$(BENCH_PERIOD_RUNS)"; \
+	fi; \
+	for period in $(BENCH_PERIODS); do \
+	  mkdir -p $(PERIODS_DIR)/$$period; \
+	  for run in $$runs; do \
+	    { cat $(PERIODS_DIR)/$$run.f; echo +period_ns=$$period; } > $(PERIODS_DIR)/$$period/$$run.f; \
+	    echo $$period/$$run; \
+	  done; \
+	done > $(PERIODS_DIR)/runs.txt; \
+	xargs -P $(THREADS) -I {} sh -c '$(period_run)' < $(PERIODS_DIR)/runs.txt; status=$$?; \
+	failed=$$(for name in $$(cat $(PERIODS_DIR)/runs.txt); do \
+	  grep -q '^BENCH PASS' $(PERIODS_DIR)/$$name.log 2>/dev/null || echo $$name; done); \
+	test $$status -eq 0 -a -z "$$failed" || { echo "$@: FAIL in" $$failed "(see $(PERIODS_DIR))"; exit 1; }; \
+	echo "$@: BENCH PASS in all $$(wc -l < $(PERIODS_DIR)/runs.txt) runs, at clk periods $(BENCH_PERIODS) ns"
+
+bench-short-period:
+	@$(MAKE) --no-print-directory check-bench-periods BENCH_PERIODS=$(BENCH_SHORT_PERIOD) BENCH_PERIOD_RUNS="$(BENCH_SHORT_RUNS)" \
+	  PERIODS_DIR=$(CHECKS_DIR)/bench_short
+
 # every clock gate's enable against its load condition, in every cycle of every run of the bench with the
 # gate check bound in, and every gate of the design seen open and shut over the runs
 # A run counts only if the bench passed it as well, because a run that the bench failed or cut short
@@ -154,7 +197,74 @@ SLOT_SEVEN_FAIL ?= MERGE COUNT FAIL
 DEMAND_LOW = $(shell expr $(QUEUE_PROOF_DEMAND) - 1)
 LANE_LOW = $(shell expr $(QUEUE_PROOF_LANE) - 1)
 
-check-sim-cases: $(CELL_MODELS)
+# bad inputs of the bounds that follow the clocks, each at every period of BENCH_PERIODS, and of the start
+# guard, at a period on each side of its range and at the 2:1 lock
+# The STATUS window, the order of updates against a read and the read's late entry are RTL and bench cases.
+# The reset cases ask for a reset one picosecond shorter than the minimum at their period, so each names
+# its period in its file.
+PERIOD_CASES_DIR = $(CASES_DIR)/periods
+comma := ,
+# plusarg files $(1) from tests/cases/sim, at the period of the loop below
+period_plusargs = $(addprefix tests/cases/sim/,$(1)) $(PERIOD_CASES_DIR)/$$period.f
+# case $(2) under check $(1), with log $(3), which must fail with text $(4), as command $(5)
+period_case = $(RUN_CHECK) --name "$(1) $$period" --log $(CASES_DIR)/$(2)/$(3)_$$period.log --pass 'BENCH PASS' \
+  --expect-fail $(4) -- $(5) || failed="$$failed $(2)@$$period";
+# the bench, with or without its probe ($(1)), on the patched copy of case $(2) or the design, with plusarg files $(3)
+period_rtl_bench = $(call bench_on,$(1),$(call case_files,$(2)),$(call period_plusargs,$(3)))
+period_bench = $(call bench_on,,$(DESIGN_FILES),$(call period_plusargs,$(1)))
+leave_text = 'LEAVE_AT_ZERO: expected $(1)$(comma) seen $(2)'
+
+check-period-cases: $(CELL_MODELS)
+	@$(call patched_rtl,leave_clear_ignored)
+	@$(call patched_rtl,leave_set_lost)
+	@$(call patched_rtl,leave_clear_wins)
+	@$(call patched_rtl,merge_ahead_of_read)
+	@rm -rf $(PERIOD_CASES_DIR) $(CASES_DIR)/read_wait_late $(CASES_DIR)/read_wait_late_order $(CASES_DIR)/core_reset_short \
+	  $(CASES_DIR)/fabric_reset_short $(CASES_DIR)/guard
+	@mkdir -p $(PERIOD_CASES_DIR) $(CASES_DIR)/read_wait_late $(CASES_DIR)/read_wait_late_order $(CASES_DIR)/core_reset_short \
+	  $(CASES_DIR)/fabric_reset_short $(CASES_DIR)/guard
+	@echo "rtl case leave_clear_ignored: a STATUS write of 1 no longer clears LEAVE_AT_ZERO"
+	@echo "rtl case leave_set_lost: a leave at 0 no longer sets LEAVE_AT_ZERO"
+	@echo "rtl case leave_clear_wins: a clear of LEAVE_AT_ZERO beats a leave at 0 that sets it on the same edge"
+	@echo "rtl case merge_ahead_of_read: an update may merge into an entry ahead of a queued read of its row"
+	@echo "bench case read_wait_late: the held read's sweep starts after its updates have gone"
+	@echo "bench case read_wait_late_order: the same sweep, in which no read of the held counter leaves out a later update"
+	@echo "bench cases core_reset_short and fabric_reset_short: a reset one step shorter than the minimum at its period"
+	@failed=""; \
+	for period in $(BENCH_PERIODS); do \
+	  echo +period_ns=$$period > $(PERIOD_CASES_DIR)/$$period.f; \
+	  test -f tests/cases/sim/core_reset_short_$$period.f || { echo "$@: no core reset case for $$period ns"; exit 1; }; \
+	  $(call period_case,bench tables,leave_clear_ignored,bench,$(call leave_text,0,1),$(call \
+	    period_rtl_bench,,leave_clear_ignored,bench_tables.f)) \
+	  $(call period_case,bench tables,leave_set_lost,bench,$(call leave_text,1,0),$(call \
+	    period_rtl_bench,,leave_set_lost,bench_tables.f)) \
+	  $(call period_case,bench tables,leave_clear_wins,bench,"no set on the clear's own edge",$(call \
+	    period_rtl_bench,,leave_clear_wins,bench_tables.f)) \
+	  $(call period_case,check-queue-bound,merge_ahead_of_read,probe,'MERGE FAIL',$(call \
+	    period_rtl_bench,+define+QUEUE_PROBE,merge_ahead_of_read,merge_ahead_of_read.f)) \
+	  $(call period_case,bench,merge_ahead_of_read,bench,'ORDER FAIL',$(call \
+	    period_rtl_bench,,merge_ahead_of_read,merge_ahead_of_read.f)) \
+	  $(call period_case,check-queue-bound,read_wait_late,bench,'READ WAIT FAIL: no update met an older entry',$(call \
+	    queue_bound,$(call period_plusargs,read_wait_late.f))) \
+	  $(call period_case,bench,read_wait_late_order,bench,'no read of the held counter left out',$(call \
+	    period_bench,read_wait_late.f)) \
+	  $(call period_case,bench,core_reset_short,bench,'ns asked$(comma) shorter than the minimum',$(call \
+	    period_bench,core_reset_short_$$period.f)) \
+	  $(call period_case,bench,fabric_reset_short,bench,'hclk cycles asked$(comma) shorter than the minimum',$(call \
+	    period_bench,fabric_reset_short.f)) \
+	done; \
+	for guard in below:'is outside the range of 0.800 to 1.250 ns' lock:'the clocks are locked at 2:1' \
+	  above:'is outside the range of 0.800 to 1.250 ns'; do \
+	  name=$${guard%%:*}; expected=$${guard#*:}; \
+	  $(RUN_CHECK) --name "bench guard_$$name" --log $(CASES_DIR)/guard/$$name.log --pass 'BENCH PASS' --expect-fail "$$expected" \
+	    -- $(call bench_on,,$(DESIGN_FILES),tests/cases/sim/guard_$$name.f) || failed="$$failed guard_$$name"; \
+	done; \
+	test -z "$$failed" || { echo "$@: FAIL in$$failed"; exit 1; }; \
+	echo "$@: CASES PASS: leave_clear_ignored, leave_set_lost, leave_clear_wins, merge_ahead_of_read (twice), read_wait_late, \
+	read_wait_late_order, core_reset_short and fabric_reset_short each failed its check at $(BENCH_PERIODS) ns, and guard_below, \
+	guard_lock and guard_above failed the start guard"
+
+check-sim-cases: $(CELL_MODELS) check-period-cases
 	@$(call netlist_present,$(SIM_NETLIST),$@)
 	@mkdir -p $(CASES_DIR)/scan_enable_open $(CASES_DIR)/chain_open
 	@$(call scan_case,scan_enable_open)
@@ -173,44 +283,14 @@ check-sim-cases: $(CELL_MODELS)
 	@echo "rtl case lanes_relay_stages: three more register stages on the update lanes"
 	@$(RUN_CHECK) --name check-latency --log $(CASES_DIR)/lanes_relay_stages/rtl.log --pass 'LATENCY PASS' --expect-fail 'LATENCY FAIL' \
 	  -- $(call latency,$(call case_files,lanes_relay_stages))
-	@$(call patched_rtl,leave_clear_ignored)
-	@echo "rtl case leave_clear_ignored: a STATUS write of 1 no longer clears LEAVE_AT_ZERO"
-	@$(RUN_CHECK) --name "bench tables" --log $(CASES_DIR)/leave_clear_ignored/bench.log --pass 'BENCH PASS' \
-	  --expect-fail 'LEAVE_AT_ZERO: expected 0, seen 1' -- $(call bench_on,,$(call case_files,leave_clear_ignored),tests/cases/sim/bench_tables.f)
-	@$(call patched_rtl,leave_set_lost)
-	@echo "rtl case leave_set_lost: a leave at 0 no longer sets LEAVE_AT_ZERO"
-	@$(RUN_CHECK) --name "bench tables" --log $(CASES_DIR)/leave_set_lost/bench.log --pass 'BENCH PASS' \
-	  --expect-fail 'LEAVE_AT_ZERO: expected 1, seen 0' -- $(call bench_on,,$(call case_files,leave_set_lost),tests/cases/sim/bench_tables.f)
-	@$(call patched_rtl,leave_clear_wins)
-	@echo "rtl case leave_clear_wins: a clear of LEAVE_AT_ZERO beats a leave at 0 that sets it on the same edge"
-	@$(RUN_CHECK) --name "bench tables" --log $(CASES_DIR)/leave_clear_wins/bench.log --pass 'BENCH PASS' \
-	  --expect-fail "no set on the clear's own edge" -- $(call bench_on,,$(call case_files,leave_clear_wins),tests/cases/sim/bench_tables.f)
-	@$(call patched_rtl,merge_ahead_of_read)
-	@echo "rtl case merge_ahead_of_read: an update may merge into an entry ahead of a queued read of its row"
-	@$(RUN_CHECK) --name check-queue-bound --log $(CASES_DIR)/merge_ahead_of_read/probe.log --pass 'BENCH PASS' --expect-fail 'MERGE FAIL' \
-	  -- $(call bench_on,+define+QUEUE_PROBE,$(call case_files,merge_ahead_of_read),tests/cases/sim/merge_ahead_of_read.f)
-	@$(RUN_CHECK) --name bench --log $(CASES_DIR)/merge_ahead_of_read/bench.log --pass 'BENCH PASS' --expect-fail 'ORDER FAIL' \
-	  -- $(call bench_on,,$(call case_files,merge_ahead_of_read),tests/cases/sim/merge_ahead_of_read.f)
 	@mkdir -p $(CASES_DIR)/queue_bound_six
 	@echo "bench case queue_bound_six: a bank queue bound of 6, below what queue_order reaches"
 	@$(RUN_CHECK) --name check-queue-bound --log $(CASES_DIR)/queue_bound_six/bench.log --pass 'BENCH PASS' --expect-fail 'QUEUE FAIL' \
 	  -- $(call queue_bound,tests/cases/sim/queue_bound_six.f)
-	@mkdir -p $(CASES_DIR)/read_wait_late
-	@echo "bench case read_wait_late: the held read's sweep starts after its updates have gone"
-	@$(RUN_CHECK) --name check-queue-bound --log $(CASES_DIR)/read_wait_late/bench.log --pass 'BENCH PASS' \
-	  --expect-fail 'READ WAIT FAIL: no update met an older entry' -- $(call queue_bound,tests/cases/sim/read_wait_late.f)
 	@mkdir -p $(CASES_DIR)/slot_ages_phase_one
 	@echo "bench case slot_ages_phase_one: the slot-age scenario in phase 1 alone, which misses its arrangement"
 	@$(RUN_CHECK) --name check-queue-bound --log $(CASES_DIR)/slot_ages_phase_one/bench.log --pass 'BENCH PASS' \
 	  --expect-fail 'SLOT AGES FAIL' -- $(call queue_bound,tests/cases/sim/slot_ages_phase_one.f)
-	@mkdir -p $(CASES_DIR)/read_wait_late_order
-	@echo "bench case read_wait_late_order: the same sweep, in which no read of the held counter leaves out a later update"
-	@$(RUN_CHECK) --name bench --log $(CASES_DIR)/read_wait_late_order/bench.log --pass 'BENCH PASS' \
-	  --expect-fail 'no read of the held counter left out' -- $(call bench_on,,$(DESIGN_FILES),tests/cases/sim/read_wait_late.f)
-	@mkdir -p $(CASES_DIR)/status_period
-	@echo "bench case status_period: a clk period other than the one the STATUS window was derived for"
-	@$(RUN_CHECK) --name bench --log $(CASES_DIR)/status_period/bench.log --pass 'BENCH PASS' \
-	  --expect-fail 'STATUS window derived for' -- $(call bench_on,,$(DESIGN_FILES),tests/cases/sim/status_period.f)
 	@$(call patched_rtl,slot_seven_unreached)
 	@echo "rtl case slot_seven_unreached: the slot-seven reach required of a copy with release 1.2's 11 credits, which never fill slot 7"
 	@$(RUN_CHECK) --name check-queue-bound --log $(CASES_DIR)/slot_seven_unreached/bench.log --pass 'BENCH PASS' \
@@ -269,9 +349,8 @@ check-sim-cases: $(CELL_MODELS)
 	@$(RUN_CHECK) --name check-gated-clocks --log $(CASES_DIR)/gate_one_run/gates.log --pass 'GATES PASS' --expect-fail 'GATES FAIL' \
 	  -- python3 scripts/sim/gate_runs.py $(foreach name,$(GATES_NEVER_OPEN),--never-open '$(name)') \
 	  --logs $(CASES_DIR)/gate_one_run/tables.log
-	@echo "check-sim-cases: CASES PASS: scan_enable_open, chain_open, cmpl_valid_no_reset, lanes_relay_stages, leave_clear_ignored, \
-	leave_set_lost, leave_clear_wins, merge_ahead_of_read (twice), queue_bound_six, read_wait_late, read_wait_late_order, status_period, slot_seven_unreached, slot_ages_phase_one, \
-	queue_target_seven_stuck, \
+	@echo "check-sim-cases: CASES PASS: the cases of check-period-cases, scan_enable_open, chain_open, cmpl_valid_no_reset, \
+	lanes_relay_stages, queue_bound_six, slot_seven_unreached, slot_ages_phase_one, queue_target_seven_stuck, \
 	queue_proof_demand_low, queue_proof_lane_low, queue_proof_flag_free, gate_table_read_idle, \
 	gate_chunk_read_on_write, gate_staging_undispatched, gate_counter_write_on_issue, gate_unchecked, gate_bench_fail and \
 	gate_one_run each failed its check"

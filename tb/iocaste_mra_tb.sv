@@ -4,29 +4,21 @@
 module iocaste_mra_tb;
   import mra_tb_pkg::*;
 
-  // hclk starts 0.37 ns late, so that no edge of it comes within 0.1 ns of a clk edge
-  localparam real HCLK_PERIOD_NS = 2.5;
-  localparam real HCLK_PHASE_NS = 0.37;
+  // Both clocks toggle on whole picoseconds. hclk starts 377 ps late, which is no multiple of 5 ps, so
+  // its edges stay off the clk edges at 0.80, 0.91, 1.0 and 1.24 ns (the start guard checks the period
+  // that a run asks for).
+  localparam int HCLK_HALF_PS = 1250;
+  localparam int HCLK_OFFSET_PS = 377;
   localparam int SLOTS = 256;
   localparam int MAX_OUTSTANDING = 64;
   localparam int MAX_CANDIDATES = 8;
   localparam int AHB_TIMEOUT_EDGES = 4000;
-  localparam int CORE_SETTLE_EDGES = 12;
-  localparam int MEMBER_LOSS_CYCLES = 24;
-  localparam int STICKY_SETTLE_CYCLES = 64;
-
-  // sticky STATUS bits against clears and reads
-  // A join or leave at its limit sets its bit 3 or 4 clk edges after it is accepted, and a STATUS clear's
-  // OKAY comes 8 to 10 clk edges after the clear takes effect, counting to the first clk edge after it.
-  // A STATUS read samples the bits no earlier than 4 edges after the first clk edge of its address phase.
-  localparam int STICKY_SET_EDGES = 4;
-  localparam int CLEAR_OKAY_EDGES = 10;
-  localparam int STICKY_CLEAR_WINDOW = STICKY_SET_EDGES + CLEAR_OKAY_EDGES;
-  localparam int STATUS_SAMPLE_EDGES = 4;
   localparam int MAX_ERRORS = 10;
 
   // clocks and resets
-  real clk_period_ns;
+  int   clk_half_ps;
+  real  clk_period_ns;
+  real  hclk_period_ns;
   logic clk;
   logic hclk;
   logic rst_n;
@@ -131,6 +123,264 @@ module iocaste_mra_tb;
     $display("NOTE %s cycle %0d: %s", test_name, cycle, message);
   endfunction
 
+  // port timing at the applied clock periods
+  // Every bound that depends on a clock period or on a depth of the design is worked out here, once, from
+  // the applied periods and the depths of mra_pkg, and printed at the start of the run. Counts of edges
+  // are taken in whole picoseconds, so that a ratio of the periods rounds the same way in every simulator.
+  int  clk_period_ps;
+  int  hclk_period_ps;
+  int  pattern_ps;
+  int  align_phase_ps;
+  int  early_phase_ps;
+  int  late_phase_ps;
+  int  early_okay_edges;
+  int  late_okay_edges;
+  int  sticky_set_edges;
+  int  clear_okay_edges;
+  int  sticky_clear_window;
+  int  status_sample_edges;
+  int  sticky_settle_cycles;
+  int  queue_entry_cycles;
+  int  queued_loss_cycles;
+  int  member_loss_cycles;
+  real read_entry_ns;
+  real order_settle_ns;
+  real held_window_ns;
+  real core_reach_ns;
+  real fabric_leave_ns;
+  int  link_up_edges;
+  int  rise_earliest_edges;
+  int  rise_table_edges;
+  int  rise_counter_edges;
+  int  table_wait_edges;
+  int  illegal_rise_edges;
+  int  request_reach_cycles;
+  int  core_settle_edges;
+  int  reset_reach_edges;
+  int  desc_ready_edges;
+  int  memb_ready_edges;
+  int  ready_wait_edges;
+  int  reset_done_cycles;
+  real core_reset_minimum_ns;
+  int  fabric_reset_minimum_edges;
+  real core_reset_ns;
+  int  fabric_reset_edges;
+
+  // A read within this many hclk cycles of a reset may wait for an operation that the reset cut off. It is
+  // a margin over the slowest completion after a fabric reset with a held table macro, which the start
+  // checks.
+  localparam int ORDER_SETTLE_HCLK = 40;
+
+  function automatic int ceil_div(int numerator, int denominator);
+    return (numerator + denominator - 1) / denominator;
+  endfunction
+
+  // hclk edges from hresetn rising to the end of the data phase of an address phase held over it, for an
+  // access whose acknowledge comes ack_depth clk edges after the core takes its request
+  function automatic int rise_edges_for(int ack_depth);
+    return link_up_edges + ceil_div((mra_pkg::SYNC_STAGES + ack_depth) * clk_period_ps, hclk_period_ps)
+           + mra_pkg::SYNC_STAGES + mra_pkg::FABRIC_RESPONSE_DEPTH;
+  endfunction
+
+  // clk edges from a STATUS clear to the first clk edge after its OKAY, for a clear whose address phase
+  // the master presents at the hclk rising edge after a falling edge at phase_ps after a clk rising edge
+  // The slave takes the address phase at the next rising edge, the core clears the bits at its
+  // acknowledge, and the OKAY comes at the end of the data phase.
+  function automatic int clear_okay_for(int phase_ps);
+    int request_ps;
+    int clear_ps;
+    int first_rise_ps;
+    int okay_ps;
+    request_ps = phase_ps + 3 * HCLK_HALF_PS + mra_pkg::FABRIC_ISSUE_DEPTH * hclk_period_ps;
+    clear_ps = (request_ps / clk_period_ps + mra_pkg::SYNC_STAGES + mra_pkg::REGISTER_ACK_DEPTH) * clk_period_ps;
+    first_rise_ps = phase_ps + HCLK_HALF_PS + ((clear_ps - phase_ps - HCLK_HALF_PS) / hclk_period_ps + 1) * hclk_period_ps;
+    okay_ps = first_rise_ps + (mra_pkg::SYNC_STAGES + mra_pkg::FABRIC_RESPONSE_DEPTH) * hclk_period_ps;
+    return (okay_ps - clear_ps) / clk_period_ps + 1;
+  endfunction
+
+  // The edges of both clocks repeat after pattern_ps. Over that time the start guard looks for an edge of
+  // one clock on the time step of an edge of the other, and for the hclk phases that align_phase and the
+  // STATUS clear race wait for: a rising edge in the first half of a clk cycle, and falling edges in each
+  // half. Each phase is one exact time after a clk rising edge, so that a sweep that waits for it meets
+  // the same timing every time.
+  function automatic string clock_refusal();
+    int a;
+    int b;
+    int time_ps;
+    int phase_ps;
+    int phases;
+    bit rising;
+    if (clk_period_ps < 800 || clk_period_ps > 1250) begin
+      return $sformatf("clk period %0.3f ns is outside the range of 0.800 to 1.250 ns that the bench derives its bounds for",
+                       clk_period_ns);
+    end
+    if (hclk_period_ps != 2500) begin
+      return $sformatf("hclk period %0.3f ns, where the bench derives its bounds for 2.500 ns", hclk_period_ns);
+    end
+    a = clk_period_ps;
+    b = hclk_period_ps;
+    while (b != 0) begin
+      time_ps = a % b;
+      a = b;
+      b = time_ps;
+    end
+    pattern_ps = clk_period_ps / a * hclk_period_ps;
+    align_phase_ps = -1;
+    early_phase_ps = -1;
+    late_phase_ps = -1;
+    phases = 0;
+    for (int n = 1; n <= pattern_ps / HCLK_HALF_PS; n++) begin
+      time_ps = HCLK_OFFSET_PS + n * HCLK_HALF_PS;
+      rising = n % 2 == 1;
+      if (time_ps % clk_half_ps == 0) begin
+        return $sformatf("an hclk edge at %0.3f ns falls on the time step of a clk edge, so the order of the two decides the phase",
+                         time_ps / 1000.0);
+      end
+      phase_ps = (time_ps - clk_half_ps) % clk_period_ps;
+      if (rising) begin
+        phases++;
+        if (phase_ps < clk_half_ps && (align_phase_ps < 0 || quarter_distance(phase_ps, 1) < quarter_distance(align_phase_ps, 1))) begin
+          align_phase_ps = phase_ps;
+        end
+      end else if (phase_ps < clk_half_ps && (early_phase_ps < 0 || quarter_distance(phase_ps, 1) < quarter_distance(early_phase_ps, 1))) begin
+        early_phase_ps = phase_ps;
+      end else if (phase_ps > clk_half_ps && (late_phase_ps < 0 || quarter_distance(phase_ps, 3) < quarter_distance(late_phase_ps, 3))) begin
+        late_phase_ps = phase_ps;
+      end
+    end
+    if (align_phase_ps < 0 || early_phase_ps < 0 || late_phase_ps < 0) begin
+      return $sformatf("%s, which %s waits for (%s)",
+                       align_phase_ps < 0 ? "no hclk rising edge comes in the first half of a clk cycle"
+                       : $sformatf("no hclk falling edge comes in the %s half of a clk cycle", early_phase_ps < 0 ? "first" : "second"),
+                       align_phase_ps < 0 ? "align_phase" : "the STATUS clear race",
+                       phases == 1 ? $sformatf("the clocks are locked at %0d:%0d", hclk_period_ps / a, clk_period_ps / a)
+                       : $sformatf("over the %0d hclk cycles of the pattern", phases));
+    end
+    return "";
+  endfunction
+
+  // Of the phases in one half of a clk cycle, the searches take the one nearest its middle, which keeps
+  // the chosen hclk edge as far from the clk edges as the pattern allows.
+  function automatic int quarter_distance(int phase_ps, int quarters);
+    int distance;
+    distance = 2 * phase_ps - quarters * clk_half_ps;
+    return distance < 0 ? -distance : distance;
+  endfunction
+
+  task automatic derive_bounds();
+    string refusal;
+
+    // clocks
+    refusal = clock_refusal();
+    if (refusal != "") begin
+      bench_fail(refusal);
+    end
+
+    // sticky STATUS bits
+    // A join or leave at its limit sets its bit after the membership pipeline, one edge later when it waits
+    // a cycle. A clear's OKAY ends its data phase, after the acknowledge synchronizer and the response
+    // stage. A read samples the bits at its acknowledge, and the count of sample edges starts at the first
+    // clk edge after the address phase and ends before the acknowledge's own edge.
+    sticky_set_edges = mra_pkg::MEMBER_STATUS_DEPTH + 1;
+    clear_okay_edges = ceil_div((mra_pkg::SYNC_STAGES + mra_pkg::FABRIC_RESPONSE_DEPTH + 1) * hclk_period_ps, clk_period_ps);
+    sticky_clear_window = sticky_set_edges + clear_okay_edges;
+    status_sample_edges = mra_pkg::FABRIC_ISSUE_DEPTH * hclk_period_ps / clk_period_ps + mra_pkg::SYNC_STAGES
+                          + mra_pkg::REGISTER_ACK_DEPTH - 2;
+    sticky_settle_cycles = 16 * sticky_set_edges;
+    early_okay_edges = clear_okay_for(early_phase_ps);
+    late_okay_edges = clear_okay_for(late_phase_ps);
+
+    // updates against a counter read
+    // The longest way from a counter read's address phase to its queue entry is behind another transfer,
+    // whose acknowledge must fall before the fabric side raises the request, or behind a counter read,
+    // whose delivery window holds the core.
+    queue_entry_cycles = mra_pkg::UPDATE_QUEUE_DEPTH;
+    read_entry_ns = real'((ceil_div((mra_pkg::SYNC_STAGES + mra_pkg::ACK_RELEASE_DEPTH) * clk_period_ps, hclk_period_ps)
+                           + mra_pkg::SYNC_STAGES + mra_pkg::FABRIC_ISSUE_DEPTH - 1) * hclk_period_ps
+                          + (mra_pkg::SYNC_STAGES + mra_pkg::READ_ENTRY_DEPTH) * clk_period_ps) / 1000.0;
+    if (read_entry_ns < real'((mra_pkg::SYNC_STAGES + mra_pkg::ACK_RELEASE_DEPTH + mra_pkg::DELIVERY_WINDOW
+                               + mra_pkg::READ_ENTRY_DEPTH) * clk_period_ps) / 1000.0) begin
+      read_entry_ns = real'((mra_pkg::SYNC_STAGES + mra_pkg::ACK_RELEASE_DEPTH + mra_pkg::DELIVERY_WINDOW
+                             + mra_pkg::READ_ENTRY_DEPTH) * clk_period_ps) / 1000.0;
+    end
+
+    // Losses at a core reset. Completed updates may still wait in a bank queue, taken at twice the queue's
+    // depth, and membership updates in their pipeline, taken four times over. Either is behind the reset's
+    // synchronizer.
+    queued_loss_cycles = 2 * mra_pkg::QUEUE_DEPTH + mra_pkg::SYNC_STAGES + 1;
+    member_loss_cycles = 4 * (mra_pkg::SYNC_STAGES + mra_pkg::MEMBER_STATUS_DEPTH + 1);
+
+    // resets
+    // A core reset must last RESET_CLK_CYCLES clk and RESET_HCLK_CYCLES hclk cycles, a fabric reset
+    // RESET_HCLK_CYCLES hclk cycles. After hresetn rises the fabric side leaves its reset state, the core
+    // sees that and its echo comes back, and only then is a held address phase passed on.
+    core_reset_minimum_ns = real'(mra_pkg::RESET_CLK_CYCLES * clk_period_ps) / 1000.0;
+    if (core_reset_minimum_ns < real'(mra_pkg::RESET_HCLK_CYCLES * hclk_period_ps) / 1000.0) begin
+      core_reset_minimum_ns = real'(mra_pkg::RESET_HCLK_CYCLES * hclk_period_ps) / 1000.0;
+    end
+    fabric_reset_minimum_edges = mra_pkg::RESET_HCLK_CYCLES;
+    link_up_edges = mra_pkg::SYNC_STAGES + mra_pkg::RESET_STATE_DEPTH + ceil_div(mra_pkg::SYNC_STAGES * clk_period_ps, hclk_period_ps)
+                    + mra_pkg::SYNC_STAGES - 1 + mra_pkg::FABRIC_ISSUE_DEPTH;
+    rise_earliest_edges = link_up_edges + mra_pkg::SYNC_STAGES + mra_pkg::FABRIC_RESPONSE_DEPTH;
+    rise_table_edges = rise_edges_for(mra_pkg::TABLE_ACK_DEPTH);
+    rise_counter_edges = rise_edges_for(mra_pkg::COUNTER_ACK_DEPTH);
+    table_wait_edges = ceil_div(mra_pkg::TABLE_WAIT_LIMIT * clk_period_ps, hclk_period_ps) + 1;
+    illegal_rise_edges = mra_pkg::SYNC_STAGES + mra_pkg::FABRIC_ISSUE_DEPTH + 2;
+    fabric_leave_ns = real'((mra_pkg::SYNC_STAGES + mra_pkg::RESET_STATE_DEPTH) * hclk_period_ps) / 1000.0;
+    core_reach_ns = real'((mra_pkg::SYNC_STAGES - mra_pkg::FABRIC_ISSUE_DEPTH) * hclk_period_ps) / 1000.0;
+    request_reach_cycles = ceil_div(mra_pkg::FABRIC_ISSUE_DEPTH * hclk_period_ps, clk_period_ps) + mra_pkg::SYNC_STAGES;
+    core_settle_edges = rise_table_edges;
+    held_window_ns = real'(mra_pkg::DELIVERY_WINDOW * clk_period_ps / hclk_period_ps * hclk_period_ps) / 1000.0;
+    order_settle_ns = real'(ORDER_SETTLE_HCLK * hclk_period_ps) / 1000.0;
+    if (ORDER_SETTLE_HCLK < rise_counter_edges + table_wait_edges) begin
+      bench_fail($sformatf("reads within %0d hclk cycles of a reset are left out of the order check, fewer than the %0d that a completion after a fabric reset with a held table macro may take",
+                           ORDER_SETTLE_HCLK, rise_counter_edges + table_wait_edges));
+    end
+
+    // A reset reaches the registered outputs of its side after its synchronizer and one stage, seen at the
+    // edge after. The ready signals rise within their stage after the synchronized reset, memb_ready also
+    // behind a membership access in the AHB-Lite path, each seen up to two edges late from the release
+    // between edges.
+    reset_reach_edges = mra_pkg::SYNC_STAGES + mra_pkg::READY_DEPTH + 1;
+    desc_ready_edges = mra_pkg::SYNC_STAGES + mra_pkg::READY_DEPTH + 2;
+    memb_ready_edges = mra_pkg::SYNC_STAGES + mra_pkg::READY_DEPTH + mra_pkg::MEMBER_ACCESS_DEPTH + 2;
+    ready_wait_edges = memb_ready_edges + reset_reach_edges;
+    reset_done_cycles = int'($ceil(core_reset_minimum_ns * 1000.0 / clk_period_ps - 0.001)) + desc_ready_edges - 1;
+
+    // resets of other lengths
+    if (!$value$plusargs("core_reset_ns=%f", core_reset_ns)) begin
+      core_reset_ns = core_reset_minimum_ns;
+    end
+    if (!$value$plusargs("fabric_reset_edges=%d", fabric_reset_edges)) begin
+      fabric_reset_edges = fabric_reset_minimum_edges;
+    end
+    if (core_reset_ns < core_reset_minimum_ns - 0.0005) begin
+      bench_fail($sformatf("core reset of %0.3f ns asked, shorter than the minimum of %0.3f ns (%0d clk and %0d hclk cycles)",
+                           core_reset_ns, core_reset_minimum_ns, mra_pkg::RESET_CLK_CYCLES, mra_pkg::RESET_HCLK_CYCLES));
+    end
+    if (fabric_reset_edges < fabric_reset_minimum_edges) begin
+      bench_fail($sformatf("fabric reset of %0d hclk cycles asked, shorter than the minimum of %0d", fabric_reset_edges,
+                           fabric_reset_minimum_edges));
+    end
+  endtask
+
+  task automatic print_bounds();
+    $display("clocks: clk %0.3f ns applied, hclk %0.3f ns from %0.3f ns, edges repeat every %0.3f ns, phases %0.3f ns (hclk rising), %0.3f and %0.3f ns (hclk falling)",
+             clk_period_ns, hclk_period_ns, HCLK_OFFSET_PS / 1000.0, pattern_ps / 1000.0, align_phase_ps / 1000.0,
+             early_phase_ps / 1000.0, late_phase_ps / 1000.0);
+    $display("bounds: sticky set %0d clk edges, clear to OKAY %0d (%0d and %0d at the two phases), clear window %0d, STATUS sample %0d, settle %0d cycles",
+             sticky_set_edges, clear_okay_edges, early_okay_edges, late_okay_edges, sticky_clear_window, status_sample_edges,
+             sticky_settle_cycles);
+    $display("bounds: queue entry %0d cycles, read entry %0.3f ns, order settle %0.3f ns, queued loss %0d cycles, membership loss %0d cycles",
+             queue_entry_cycles, read_entry_ns, order_settle_ns, queued_loss_cycles, member_loss_cycles);
+    $display("bounds: resets at least %0.3f ns (core) and %0d hclk cycles (fabric), run at %0.3f ns and %0d, link up %0d hclk edges, completion %0d to %0d hclk edges (%0d for a counter read), held macro %0d more, illegal %0d",
+             core_reset_minimum_ns, fabric_reset_minimum_edges, core_reset_ns, fabric_reset_edges, link_up_edges,
+             rise_earliest_edges, rise_table_edges, rise_counter_edges, table_wait_edges, illegal_rise_edges);
+    $display("bounds: held window %0.3f ns, core reset reach %0.3f ns, fabric leave %0.3f ns, request reach %0d cycles, core settle %0d hclk edges, reset reach %0d edges, ready %0d and %0d edges (wait %0d), reset done %0d cycles",
+             held_window_ns, core_reach_ns, fabric_leave_ns, request_reach_cycles, core_settle_edges, reset_reach_edges,
+             desc_ready_edges, memb_ready_edges, ready_wait_edges, reset_done_cycles);
+  endtask
+
   function automatic int unsigned random32();
     random_state ^= random_state << 13;
     random_state ^= random_state >> 7;
@@ -182,9 +432,7 @@ module iocaste_mra_tb;
   bit     snapshot_undefined;
 
   // A core reset clears queued updates, and a completion leaves once its updates are queued, so
-  // the updates of descriptors completed up to QUEUE_DEPTH + 3 cycles before a core reset may be
-  // lost. The window takes the largest allowed depth, 24.
-  localparam int QUEUED_LOSS_CYCLES = 24 + 3;
+  // the updates of descriptors completed up to queued_loss_cycles before a core reset may be lost.
   typedef struct {
     longint cycle;
     int result;
@@ -195,21 +443,21 @@ module iocaste_mra_tb;
   longint risk_bytes[COUNTERS];
 
   // Updates against a counter read
-  // An update enters its bank queue 8 clk cycles after its descriptor's acceptance at the earliest,
-  // so a snapshot holds no update of a descriptor accepted later than the read's longest queue entry
-  // less 8 cycles after its address phase. The bound is taken over all read-and-clears of a counter
-  // together, because an update that an earlier read took must not count against a later one.
-  // A read within 40 hclk cycles of a reset may wait for an operation that the reset cut off, and is
-  // left out.
-  localparam int QUEUE_ENTRY_CYCLES = 8;
-  localparam real ORDER_SETTLE_NS = 40.0 * HCLK_PERIOD_NS;
+  // An update enters its bank queue queue_entry_cycles after its descriptor's acceptance at the
+  // earliest, so a snapshot holds no update of a descriptor accepted later than the read's longest
+  // queue entry less that time after its address phase. Acceptance times are the simulation times of
+  // the accepting edges. The bound is taken over all read-and-clears of a counter together, because an
+  // update that an earlier read took must not count against a later one. A read within order_settle_ns
+  // of a reset may wait for an operation that the reset cut off, and is left out.
   localparam longint ORDER_LOG_CYCLES = 65536;
   typedef struct {
     longint accept_cycle;
+    real accept_ns;
     int result;
     int length;
   } accepted_t;
   accepted_t order_log[$];
+  real    order_dropped_ns = -1.0;
   real    issue_ns[SLOTS];
   bit     order_due = 1'b0;
   longint order_bytes_limit;
@@ -218,7 +466,6 @@ module iocaste_mra_tb;
   int     order_failures = 0;
 
   // resets
-  real    core_reset_minimum_ns;
   longint core_reset_cycle;
   real    core_release_ns;
   real    fabric_release_ns;
@@ -275,6 +522,7 @@ module iocaste_mra_tb;
   // may not see a table write.
   typedef struct {
     longint accept_cycle;
+    real accept_ns;
     int group;
     int length;
     int tag;
@@ -430,6 +678,7 @@ module iocaste_mra_tb;
     logic [127:0] saved;
     group = int'(word[9:0]);
     entry.accept_cycle = cycle;
+    entry.accept_ns = $realtime;
     entry.group = group;
     entry.length = int'(word[31:16]);
     entry.tag = int'(word[47:32]);
@@ -542,12 +791,12 @@ module iocaste_mra_tb;
       case_completion_next++;
     end
     apply_result(entry.candidate[match], entry.length);
-    order_completed(entry.candidate[match], entry.length, entry.accept_cycle);
+    order_completed(entry.candidate[match], entry.length, entry.accept_cycle, entry.accept_ns);
     recent.cycle = cycle;
     recent.result = entry.candidate[match];
     recent.length = entry.length;
     recent_completions.push_back(recent);
-    while (recent_completions[0].cycle < cycle - 2 * QUEUED_LOSS_CYCLES) begin
+    while (recent_completions[0].cycle < cycle - 2 * queued_loss_cycles) begin
       void'(recent_completions.pop_front());
     end
     if (window_open) begin
@@ -579,7 +828,7 @@ module iocaste_mra_tb;
       if (completion_held && rst_n && core_recent_edges == 0 && !(cmpl_valid === 1'b1 && cmpl_data == completion_held_data)) begin
         error($sformatf("completion %h was taken back or changed before its transfer", completion_held_data));
       end
-      if (core_low_edges >= 4 && (desc_ready !== 1'b0 || memb_ready !== 1'b0 || cmpl_valid !== 1'b0)) begin
+      if (core_low_edges >= reset_reach_edges && (desc_ready !== 1'b0 || memb_ready !== 1'b0 || cmpl_valid !== 1'b0)) begin
         error("desc_ready, memb_ready or cmpl_valid is high while the core is in reset");
       end
     end
@@ -588,7 +837,7 @@ module iocaste_mra_tb;
     cmpl_ready <= !ready_stall && chance(ready_percent);
     if (!rst_n) begin
       core_low_edges++;
-      core_recent_edges = 4;
+      core_recent_edges = reset_reach_edges;
     end else begin
       core_low_edges = 0;
       if (core_recent_edges > 0) begin
@@ -853,14 +1102,15 @@ module iocaste_mra_tb;
     finished_count++;
   endfunction
 
-  // An address phase taken while rst_n is low, or in the hclk cycle after it rises, meets the core in
-  // reset before its request can reach it, so the access needs the core and ends in ERROR. Address
-  // phases that the fabric side holds while it leaves its own reset are done after it.
+  // An address phase taken while rst_n is low, or within core_reach_ns after it rises, meets the core
+  // in reset before its request can reach it, so the access needs the core and ends in ERROR. The fabric
+  // side decides at its issue stage on a synchronized copy of the core's reset state. Address phases
+  // that the fabric side holds while it leaves its own reset are done after it.
   function automatic bit in_core_reset();
-    if (!checks_on || !hresetn || $realtime - fabric_release_ns < 3.0 * HCLK_PERIOD_NS) begin
+    if (!checks_on || !hresetn || $realtime - fabric_release_ns < fabric_leave_ns) begin
       return 1'b0;
     end
-    return !rst_n || $realtime - core_release_ns <= HCLK_PERIOD_NS;
+    return !rst_n || $realtime - core_release_ns <= core_reach_ns;
   endfunction
 
   function automatic void abort_transfers();
@@ -884,13 +1134,13 @@ module iocaste_mra_tb;
     bit ready;
     ready = ahb_hready;
     if (!rst_n) begin
-      core_recent_hclk = CORE_SETTLE_EDGES;
+      core_recent_hclk = core_settle_edges;
     end else if (core_recent_hclk > 0) begin
       core_recent_hclk--;
     end
     if (fabric_reset_left > 0) begin
       fabric_low_edges++;
-      if (checks_on && fabric_low_edges > 4 && (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0)) begin
+      if (checks_on && fabric_low_edges > reset_reach_edges && (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0)) begin
         error("ahb_hreadyout low or ahb_hresp high while the fabric side is in reset");
       end
       abort_transfers();
@@ -1084,27 +1334,15 @@ module iocaste_mra_tb;
 
   // order of updates against a counter read
 
-  // Longest time from a counter read's address phase to its queue entry (interface specification,
-  // AHB-Lite registers), 6 clk and 4 hclk cycles at the nominal clocks. The request waits for the
-  // acknowledge of the transfer before to fall, or the core for a low-word read's delivery window.
-  function automatic real read_entry_ns();
-    real handshake_ns;
-    handshake_ns = ($floor(3.0 * clk_period_ns / HCLK_PERIOD_NS) + 3.0) * HCLK_PERIOD_NS + 6.0 * clk_period_ns;
-    return handshake_ns > 15.0 * clk_period_ns ? handshake_ns : 15.0 * clk_period_ns;
-  endfunction
-
-  // The clocks start low and clk rises first at half its period, so cycle c is the edge at (c + 0.5) periods.
-  function automatic real accept_ns(longint accept_cycle);
-    return (real'(accept_cycle) + 0.5) * clk_period_ns;
-  endfunction
-
-  function automatic void order_completed(int result, int length, longint accept_cycle);
+  function automatic void order_completed(int result, int length, longint accept_cycle, real accept_ns);
     accepted_t entry;
     entry.accept_cycle = accept_cycle;
+    entry.accept_ns = accept_ns;
     entry.result = result;
     entry.length = length;
     order_log.push_back(entry);
     while (order_log.size() > 0 && order_log[0].accept_cycle < cycle - ORDER_LOG_CYCLES) begin
+      order_dropped_ns = order_log[0].accept_ns;
       void'(order_log.pop_front());
     end
   endfunction
@@ -1126,12 +1364,12 @@ module iocaste_mra_tb;
     int best;
     packets = 0;
     bytes = 0;
-    for (int n = order_log.size() - 1; n >= 0 && accept_ns(order_log[n].accept_cycle) > cutoff_ns; n--) begin
+    for (int n = order_log.size() - 1; n >= 0 && order_log[n].accept_ns > cutoff_ns; n--) begin
       hits = copies_on(order_log[n].result, index);
       packets += hits;
       bytes += longint'(hits) * order_log[n].length;
     end
-    for (int n = pending.size() - 1; n >= 0 && accept_ns(pending[n].accept_cycle) > cutoff_ns; n--) begin
+    for (int n = pending.size() - 1; n >= 0 && pending[n].accept_ns > cutoff_ns; n--) begin
       best = 0;
       for (int c = 0; c < pending[n].candidates; c++) begin
         hits = copies_on(pending[n].candidate[c], index);
@@ -1149,11 +1387,11 @@ module iocaste_mra_tb;
     real cutoff_ns;
     longint later_packets;
     longint later_bytes;
-    if (issue_ns[slot] - core_release_ns < ORDER_SETTLE_NS || issue_ns[slot] - fabric_release_ns < ORDER_SETTLE_NS) begin
+    if (issue_ns[slot] - core_release_ns < order_settle_ns || issue_ns[slot] - fabric_release_ns < order_settle_ns) begin
       return;
     end
-    cutoff_ns = issue_ns[slot] + read_entry_ns() - real'(QUEUE_ENTRY_CYCLES) * clk_period_ns;
-    if (cutoff_ns < accept_ns(cycle - ORDER_LOG_CYCLES)) begin
+    cutoff_ns = issue_ns[slot] + read_entry_ns - real'(queue_entry_cycles) * clk_period_ns;
+    if (cutoff_ns < order_dropped_ns) begin
       error($sformatf("testbench: counter %0d read at %0.2f ns is older than the completions kept", index, issue_ns[slot]));
       return;
     end
@@ -1337,8 +1575,8 @@ module iocaste_mra_tb;
     end
   endfunction
 
-  // The master has taken a counter's low word. SNAPSHOT_HELD clears, unless hresetn falls within the
-  // next three hclk cycles, when it may stay set.
+  // The master has taken a counter's low word. SNAPSHOT_HELD clears, unless hresetn falls within
+  // held_window_ns, when it may stay set.
   function automatic void low_word_taken(int slot);
     held_expected = 1'b0;
     held_unknown = 1'b0;
@@ -1346,7 +1584,7 @@ module iocaste_mra_tb;
   endfunction
 
   function automatic bit held_window(real taken_ns);
-    return fabric_assert_ns > taken_ns && fabric_assert_ns - taken_ns < 3.0 * HCLK_PERIOD_NS;
+    return fabric_assert_ns > taken_ns && fabric_assert_ns - taken_ns < held_window_ns;
   endfunction
 
   function automatic void counter_low_check(int slot, request_t request, int index, bit clear, logic [31:0] data);
@@ -1398,7 +1636,7 @@ module iocaste_mra_tb;
       error($sformatf("counter %0d packets: expected %0d to %0d, seen %0d", index, packets_low, packets_high, seen));
     end else if (seen < issue_packets[slot]) begin
       note($sformatf("counter %0d lost %0d updates of descriptors completed within %0d cycles of the core reset in cycle %0d",
-                     index, issue_packets[slot] - seen, QUEUED_LOSS_CYCLES, core_reset_cycle));
+                     index, issue_packets[slot] - seen, queued_loss_cycles, core_reset_cycle));
     end
     order_low_check(slot, index, packets_high, bytes_high, seen);
     snapshot_tracked = 1'b1;
@@ -1451,7 +1689,7 @@ module iocaste_mra_tb;
     bit join_open;
     bit leave_open;
     longint settled;
-    settled = result_issue[slot] + STATUS_SAMPLE_EDGES - STICKY_SET_EDGES;
+    settled = result_issue[slot] + status_sample_edges - sticky_set_edges;
     join_open = sticky_join_cycle > settled;
     leave_open = sticky_leave_cycle > settled;
     if (data[31:4] != 0) begin
@@ -1515,8 +1753,8 @@ module iocaste_mra_tb;
     response = result_response[slot];
     data = result_data[slot];
     if (result_in_core_reset[slot] && response == OKAY) begin
-      error($sformatf("access to %h, whose address phase came while rst_n was low or within one hclk cycle after it rose, ended with OKAY",
-                      request.address));
+      error($sformatf("access to %h, whose address phase came while rst_n was low or within %0.3f ns after it rose, ended with OKAY",
+                      request.address, core_reach_ns));
     end
 
     // An access near a core reset that still ends with OKAY was finished by the core. Table accesses
@@ -1589,15 +1827,15 @@ module iocaste_mra_tb;
             held_expected = 1'b0;
             held_unknown = 1'b0;
           end
-          // A join or leave at its limit accepted within STICKY_CLEAR_WINDOW cycles before the OKAY may set
+          // A join or leave at its limit accepted within sticky_clear_window cycles before the OKAY may set
           // its bit on or after the clear's edge, and a set on that edge wins.
           if (request.data[JOIN_SATURATED]) begin
             sticky_join = 1'b0;
-            sticky_join_unknown = sticky_join_cycle >= result_finish[slot] - STICKY_CLEAR_WINDOW;
+            sticky_join_unknown = sticky_join_cycle >= result_finish[slot] - sticky_clear_window;
           end
           if (request.data[LEAVE_AT_ZERO]) begin
             sticky_leave = 1'b0;
-            sticky_leave_unknown = sticky_leave_cycle >= result_finish[slot] - STICKY_CLEAR_WINDOW;
+            sticky_leave_unknown = sticky_leave_cycle >= result_finish[slot] - sticky_clear_window;
           end
           if (request.data[JOIN_SATURATED] && request.data[LEAVE_AT_ZERO]) begin
             sticky_unknown = 1'b0;
@@ -1676,7 +1914,7 @@ module iocaste_mra_tb;
     started = $realtime;
     rst_n = 1'b0;
     if (reset_stream_words) begin
-      repeat (4) @(posedge clk);
+      repeat (reset_reach_edges) @(posedge clk);
       desc_queue.push_back(descriptor_word(random_below(8), random_below(65536), int'(next_tag)));
       next_tag++;
       reset_member_entry = random_below(64);
@@ -1696,24 +1934,24 @@ module iocaste_mra_tb;
     edges = 0;
     desc_seen = 1'b0;
     memb_seen = 1'b0;
-    while (edges < 12 && !(desc_seen && memb_seen)) begin
+    while (edges < ready_wait_edges && !(desc_seen && memb_seen)) begin
       @(posedge clk);
       edges++;
       if (!desc_seen && desc_ready === 1'b1) begin
         desc_seen = 1'b1;
-        if (edges > 5) begin
+        if (edges > desc_ready_edges) begin
           error($sformatf("%s: desc_ready rose %0d cycles after rst_n", what, edges));
         end
       end
       if (!memb_seen && memb_ready === 1'b1) begin
         memb_seen = 1'b1;
-        if (edges > 8) begin
+        if (edges > memb_ready_edges) begin
           error($sformatf("%s: memb_ready rose %0d cycles after rst_n", what, edges));
         end
       end
     end
     if (!desc_seen || !memb_seen) begin
-      error($sformatf("%s: desc_ready or memb_ready still low 12 cycles after rst_n", what));
+      error($sformatf("%s: desc_ready or memb_ready still low %0d cycles after rst_n", what, ready_wait_edges));
     end
   endtask
 
@@ -1721,7 +1959,7 @@ module iocaste_mra_tb;
     int index;
     core_reset_flush();
     foreach (recent_completions[n]) begin
-      if (recent_completions[n].cycle >= core_reset_cycle - QUEUED_LOSS_CYCLES) begin
+      if (recent_completions[n].cycle >= core_reset_cycle - queued_loss_cycles) begin
         for (int k = 0; k < result_copies[recent_completions[n].result]; k++) begin
           index = copy_index[result_first[recent_completions[n].result] + k];
           risk_packets[index] += 1;
@@ -1733,7 +1971,7 @@ module iocaste_mra_tb;
     member_resync_pending = 1'b1;
     member_uncertain_from = member_log.size();
     for (int n = member_log.size() - 1; n >= 0; n--) begin
-      if (member_log[n].cycle >= core_reset_cycle - MEMBER_LOSS_CYCLES) begin
+      if (member_log[n].cycle >= core_reset_cycle - member_loss_cycles) begin
         member_uncertain_from = n;
       end
     end
@@ -3265,14 +3503,14 @@ module iocaste_mra_tb;
     member_queue.push_back(membership_word(120, JOIN));
     member_queue.push_back(membership_word(120, JOIN));
     drain(1000);
-    wait_cycles(STICKY_SETTLE_CYCLES);
+    wait_cycles(sticky_settle_cycles);
     status_read(data);
     write_word(STATUS_ADDRESS, 32'(1 << JOIN_SATURATED));
     status_read(data);
     member_queue.push_back(membership_word(121, LEAVE));
     member_queue.push_back(membership_word(123, LEAVE));
     drain(1000);
-    wait_cycles(STICKY_SETTLE_CYCLES);
+    wait_cycles(sticky_settle_cycles);
     status_read(data);
     read_membership('{30}, 1'b0);
     write_word(STATUS_ADDRESS, 32'hFFFF_FFF0);
@@ -3284,42 +3522,94 @@ module iocaste_mra_tb;
   // V1 sticky bits against a clear
   // A join at 255 or a leave at 0 is accepted at swept offsets from the OKAY of a STATUS clear of its
   // bit, after an update to another word of its own macro (which holds it a cycle in the membership
-  // pipeline) or of the other macro. The clear's address phase comes on either phase of hclk against
-  // clk, alone or behind a counter read, whose delivery window holds the clear in the core. The latest
-  // offset at which the clear still wins must come one edge earlier behind the held update. An update
-  // kept from the window's first offset set its bit on the clear's own edge, where set wins, and some
-  // arrangement must show it.
+  // pipeline) or of the other macro. The clear's address phase comes at an early or a late phase of hclk
+  // against clk, alone or behind a counter read, whose delivery window holds the clear in the core. The
+  // latest offset at which the clear still wins must come one edge earlier behind the held update. Alone,
+  // an update held a cycle from the first offset that keeps its bit set it on the clear's own edge, where
+  // set wins, and that offset follows from the clear's timing at its phase.
+  // Each arrangement first pushes its updates with the clear, which gives its earliest offset, and the
+  // sweep then starts just before the window. Where that first offset is too late, the clear's address
+  // phase waits whole hclk cycles after the phase search, so that the updates can go ahead of it.
+  bit status_helper_join;
+
+  task automatic status_clear_trial(input int kind, input int target, input int helper, input bit phase, input bit behind_read,
+                                    input int lead, input int pushes, output int offset, output bit kept);
+    int flag;
+    int id;
+    int phase_ps;
+    logic [31:0] data;
+    flag = kind == 0 ? LEAVE_AT_ZERO : JOIN_SATURATED;
+    phase_ps = ((phase ? late_phase_ps : early_phase_ps) - lead * hclk_period_ps) % clk_period_ps;
+    if (phase_ps < 0) begin
+      phase_ps += clk_period_ps;
+    end
+    wait_phase(1'b0, phase_ps, "STATUS clear race");
+    fork
+      begin
+        repeat (lead) @(negedge hclk);
+        if (behind_read) begin
+          post_read(COUNTER_BASE + 20'(8 * random_pool[0]));
+        end
+        ahb_submit(make_request(STATUS_ADDRESS, 1'b1, 32'(1 << flag)), id);
+      end
+      begin
+        repeat (pushes) @(negedge clk);
+        member_queue.push_back(membership_word(helper, status_helper_join ? JOIN : LEAVE));
+        member_queue.push_back(membership_word(target, kind == 0 ? LEAVE : JOIN));
+        status_helper_join = !status_helper_join;
+      end
+    join
+    ahb_wait(id);
+    while (member_queue.size() > 0 || memb_valid) begin
+      @(posedge clk);
+    end
+    repeat (2 * sticky_set_edges) @(posedge clk);
+    status_read(data);
+
+    // acceptance against the OKAY, in clk edges
+    offset = int'((kind == 0 ? sticky_leave_cycle : sticky_join_cycle) - result_finish[id % SLOTS]);
+    kept = data[flag];
+  endtask
+
+  function automatic void status_clear_record(input int offset, input bit kept, inout int lowest, inout int highest,
+                                              inout int kept_from, inout int cleared_to);
+    lowest = offset < lowest ? offset : lowest;
+    highest = offset > highest ? offset : highest;
+    if (kept) begin
+      kept_from = offset < kept_from ? offset : kept_from;
+    end else begin
+      cleared_to = offset > cleared_to ? offset : cleared_to;
+    end
+  endfunction
+
   task automatic test_status_clear_race();
-    localparam int SWEEP = 22;
-    localparam int READ_SHIFT = 26;
     string name;
     string where;
     string wait_text;
-    int flag;
     int target;
     int helper;
     int offset;
-    int id;
+    int lead;
+    int start;
+    int sweep;
     int kept_from[2][4][2];
     int cleared_to[2][4][2];
     int lowest;
     int highest;
-    int earliest;
+    int own_edge;
     bit phase;
     bit behind_read;
-    bit helper_join;
-    bit late;
+    bit kept;
     logic [31:0] data;
     member_idle_percent = 0;
     write_word(MEMBERSHIP_BASE + 20'(4 * 40), 32'h5A5A_FF00);
     write_word(MEMBERSHIP_BASE + 20'(4 * 41), 32'h8080_8080);
     write_word(MEMBERSHIP_BASE + 20'(4 * 296), 32'h8080_8080);
-    helper_join = 1'b1;
+    status_helper_join = 1'b1;
+    sweep = sticky_clear_window + 8;
     for (int kind = 0; kind < 2; kind++) begin
-      flag = kind == 0 ? LEAVE_AT_ZERO : JOIN_SATURATED;
       target = kind == 0 ? 160 : 161;
       name = kind == 0 ? "LEAVE_AT_ZERO" : "JOIN_SATURATED";
-      earliest = 1000;
       for (int arrangement = 0; arrangement < 4; arrangement++) begin
         phase = arrangement[0];
         behind_read = arrangement[1];
@@ -3337,38 +3627,27 @@ module iocaste_mra_tb;
           if (held) begin
             wait_text = ", held a cycle";
           end
-          for (int k = 0; k < SWEEP; k++) begin
 
-            // address phases two hclk edges after a falling edge of the chosen phase
-            do begin
-              @(negedge hclk);
-              late = $realtime - clk_edge_ns > 0.5 * clk_period_ns;
-            end while (late != phase);
-            if (behind_read) begin
-              post_read(COUNTER_BASE + 20'(8 * random_pool[0]));
+          // earliest offset, then the sweep from just before the window
+          status_clear_trial(kind, target, helper, phase, behind_read, 0, 0, offset, kept);
+          status_clear_record(offset, kept, lowest, highest, kept_from[kind][arrangement][held], cleared_to[kind][arrangement][held]);
+          lead = 0;
+          if (offset > -(sticky_clear_window + 1)) begin
+            lead = ceil_div((offset + sticky_clear_window + 3) * clk_period_ps, hclk_period_ps) + 1;
+            status_clear_trial(kind, target, helper, phase, behind_read, lead, 0, offset, kept);
+            status_clear_record(offset, kept, lowest, highest, kept_from[kind][arrangement][held], cleared_to[kind][arrangement][held]);
+            if (offset > -(sticky_clear_window + 1)) begin
+              error($sformatf("%s against a clear, arrangement %0d%s: updates reach offset %0d at the earliest, %0d hclk cycles ahead of the clear",
+                              name, arrangement, wait_text, offset, lead));
             end
-            ahb_submit(make_request(STATUS_ADDRESS, 1'b1, 32'(1 << flag)), id);
-            repeat (k + (behind_read ? READ_SHIFT : 0)) @(negedge clk);
-            member_queue.push_back(membership_word(helper, helper_join ? JOIN : LEAVE));
-            member_queue.push_back(membership_word(target, kind == 0 ? LEAVE : JOIN));
-            helper_join = !helper_join;
-            ahb_wait(id);
-            while (member_queue.size() > 0 || memb_valid) begin
-              @(posedge clk);
-            end
-            repeat (8) @(posedge clk);
-            status_read(data);
-
-            // acceptance against the OKAY, in clk edges
-            offset = int'((kind == 0 ? sticky_leave_cycle : sticky_join_cycle) - result_finish[id % SLOTS]);
-            lowest = offset < lowest ? offset : lowest;
-            highest = offset > highest ? offset : highest;
-            if (data[flag]) begin
-              kept_from[kind][arrangement][held] = offset < kept_from[kind][arrangement][held] ? offset
-                                                   : kept_from[kind][arrangement][held];
-            end else begin
-              cleared_to[kind][arrangement][held] = offset > cleared_to[kind][arrangement][held] ? offset
-                                                    : cleared_to[kind][arrangement][held];
+          end
+          start = -(sticky_clear_window + 3) - offset;
+          start = start > 0 ? start : 0;
+          for (int k = start; k < start + sweep; k++) begin
+            if (k > 0 || lead > 0) begin
+              status_clear_trial(kind, target, helper, phase, behind_read, lead, k, offset, kept);
+              status_clear_record(offset, kept, lowest, highest, kept_from[kind][arrangement][held],
+                                  cleared_to[kind][arrangement][held]);
             end
           end
           if (cleared_to[kind][arrangement][held] == -1000 || kept_from[kind][arrangement][held] == 1000
@@ -3384,18 +3663,22 @@ module iocaste_mra_tb;
           error($sformatf("%s against a clear, arrangement %0d: kept from offset %0d when held a cycle, %0d when not", name,
                           arrangement, kept_from[kind][arrangement][1], kept_from[kind][arrangement][0]));
         end
-        if (lowest >= -STICKY_CLEAR_WINDOW || highest < 0) begin
+        if (lowest >= -sticky_clear_window || highest < 0) begin
           error($sformatf("%s against a clear, arrangement %0d: offsets %0d to %0d do not reach both sides of the window", name,
                           arrangement, lowest, highest));
+        end
+
+        // Alone, the held update that sets its bit on the clear's own edge is sticky_set_edges ahead of it.
+        if (!behind_read) begin
+          own_edge = -(sticky_set_edges + (phase ? late_okay_edges : early_okay_edges));
+          if (kept_from[kind][arrangement][1] != own_edge) begin
+            error($sformatf("%s against a clear, arrangement %0d: kept from offset %0d when held a cycle, where a set on the clear's own edge comes at %0d, so no set on the clear's own edge was seen to win",
+                            name, arrangement, kept_from[kind][arrangement][1], own_edge));
+          end
         end
         $display("status clear race: %s %s, hclk phase %0d, offsets %0d to %0d, kept from %0d when held a cycle and %0d when not",
                  name, where, phase, lowest, highest,
                  kept_from[kind][arrangement][1], kept_from[kind][arrangement][0]);
-        earliest = kept_from[kind][arrangement][1] < earliest ? kept_from[kind][arrangement][1] : earliest;
-      end
-      if (earliest != -STICKY_CLEAR_WINDOW) begin
-        error($sformatf("%s against a clear: kept from offset %0d at the earliest, so no set on the clear's own edge was seen to win",
-                        name, earliest));
       end
     end
     read_membership('{40, 41, 296}, 1'b0);
@@ -3571,8 +3854,8 @@ module iocaste_mra_tb;
       end
     end
 
-    // The streamed macro may wait 16 clk cycles, and the handshake adds up to one hclk cycle.
-    bound = idle_edges + int'($ceil(16.0 * clk_period_ns / HCLK_PERIOD_NS)) + 1;
+    // The streamed macro may wait TABLE_WAIT_LIMIT clk cycles, and the handshake adds up to one hclk cycle.
+    bound = idle_edges + table_wait_edges;
     streamed_edges = 0;
     for (int n = 0; n < 8; n++) begin
       timed_read(GROUP_BASE + 20'(4 * (300 + n)), edges);
@@ -3717,22 +4000,17 @@ module iocaste_mra_tb;
   endtask
 
   // completion after hresetn rises
-  // An access presented at the rise completes 9 to 12 hclk cycles later with the core idle, a counter
-  // low-word read 9 to 13. A first access cut off by the reset may still run in the core and comes on
-  // top, for at most what it had left of its time alone when hresetn fell.
+  // An access presented at the rise completes rise_earliest_edges to rise_table_edges hclk cycles later
+  // with the core idle, a counter low-word read up to rise_counter_edges. A first access cut off by the
+  // reset may still run in the core and comes on top, for at most what it had left of its time alone
+  // when hresetn fell.
   function automatic real rise_bound_edges(bit counter_read, int first, int length, int offset);
     real bound;
-    bound = counter_read ? 13.0 : 12.0;
+    bound = counter_read ? real'(rise_counter_edges) : real'(rise_table_edges);
     if ((result_aborted[first % SLOTS] || result_response[first % SLOTS] != OKAY) && offset < length) begin
-      bound += $ceil(real'(length - offset) * clk_period_ns / HCLK_PERIOD_NS);
+      bound += real'(ceil_div((length - offset) * clk_period_ps, hclk_period_ps));
     end
     return bound;
-  endfunction
-
-  // The walker may hold a table macro for 16 clk cycles, and the handshake adds up to one hclk cycle,
-  // as for any table access.
-  function automatic real held_macro_edges();
-    return $ceil(16.0 * clk_period_ns / HCLK_PERIOD_NS) + 1.0;
   endfunction
 
   // first access after a reset
@@ -3752,10 +4030,10 @@ module iocaste_mra_tb;
     if (must_okay && result_response[id % SLOTS] != OKAY) begin
       error($sformatf("%s: a transfer whose address phase came while the fabric side left reset ended in ERROR", what));
     end
-    rise_edges = (result_finish_ns[id % SLOTS] - fabric_release_ns) / HCLK_PERIOD_NS;
-    if (must_okay && (rise_edges > bound_edges + 0.1 || rise_edges < 8.9)) begin
-      error($sformatf("%s: the first transfer after hresetn rose completed %0.1f hclk cycles after the rise, not 9 to %0.0f", what,
-                      rise_edges, bound_edges));
+    rise_edges = (result_finish_ns[id % SLOTS] - fabric_release_ns) / hclk_period_ns;
+    if (must_okay && (rise_edges > bound_edges + 0.1 || rise_edges < rise_earliest_edges - 0.1)) begin
+      error($sformatf("%s: the first transfer after hresetn rose completed %0.1f hclk cycles after the rise, not %0d to %0.0f", what,
+                      rise_edges, rise_earliest_edges, bound_edges));
     end
     write_word(GROUP_BASE + 20'(4 * 62), new_value);
   endtask
@@ -3782,14 +4060,14 @@ module iocaste_mra_tb;
     read_word(CLEAR_BASE + 20'(8 * reset_counter + 4), data);
     $display("%s: a read-and-clear takes %0d clk cycles", what, length);
 
-    // Fabric resets go on past the data phase, through the three hclk cycles in which SNAPSHOT_HELD
-    // may or may not clear.
+    // Fabric resets go on past the data phase, through the window in which SNAPSHOT_HELD may or may
+    // not clear.
     outcome_none = 0;
     outcome_held = 0;
     outcome_okay = 0;
     outcome_window = 0;
     reset_stream_words = core;
-    for (int k = 0; k <= length + (fabric ? 10 : 2); k++) begin
+    for (int k = 0; k <= length + 2 + (fabric ? int'($ceil(held_window_ns / clk_period_ns - 0.001)) : 0); k++) begin
       prepare_counter(initial_value);
       request = make_request(CLEAR_BASE + 20'(8 * reset_counter), 1'b0, 0);
       ahb_submit(request, id);
@@ -3814,24 +4092,24 @@ module iocaste_mra_tb;
             if (!core_first) begin
               #(offset * 0.5);
             end
-            core_reset(core_reset_minimum_ns);
+            core_reset(core_reset_ns);
           end
           begin
             if (core_first) begin
               #(offset * 0.5);
             end
-            fabric_reset(3);
+            fabric_reset(fabric_reset_edges);
           end
         join
         master_hold = 1'b0;
       end else if (core) begin
-        core_reset(core_reset_minimum_ns);
+        core_reset(core_reset_ns);
         master_hold = 1'b0;
         check_ready_after_reset($sformatf("%s at cycle %0d", what, k));
       end else begin
         hresetn = 1'b0;
         master_hold = 1'b0;
-        fabric_reset(3);
+        fabric_reset(fabric_reset_edges);
       end
 
       ahb_wait(id);
@@ -3995,9 +4273,9 @@ module iocaste_mra_tb;
 
   task automatic test_reset_core();
     reset_setup();
-    reset_in_traffic(1'b1, 1'b0, core_reset_minimum_ns, 0);
+    reset_in_traffic(1'b1, 1'b0, core_reset_ns, 0);
     reset_in_traffic(1'b1, 1'b0, 120.0, 0);
-    reset_in_traffic(1'b1, 1'b0, core_reset_minimum_ns, 0);
+    reset_in_traffic(1'b1, 1'b0, core_reset_ns, 0);
     reset_sweep(1'b1, 1'b0, "core reset");
     random_final_checks(1'b1);
   endtask
@@ -4005,7 +4283,8 @@ module iocaste_mra_tb;
   // Illegal access held over a fabric reset
   // Each kind of illegal address phase comes at the rise of hresetn, so the fabric side takes it in the
   // last cycles of its reset and holds it. It must then end in ERROR and never reach the core. A legal
-  // access held this way completes within 12 hclk cycles of the rise, and an illegal one needs no core.
+  // access held this way completes within rise_table_edges hclk cycles of the rise, and an illegal one
+  // needs no core, so it ends with the two-cycle ERROR once the fabric side has left its reset.
   task automatic held_illegal_access();
     request_t request;
     int id;
@@ -4025,10 +4304,10 @@ module iocaste_mra_tb;
       ahb_submit(request, id);
       hresetn = 1'b0;
       master_hold = 1'b0;
-      fabric_reset(3);
+      fabric_reset(fabric_reset_edges);
       ahb_wait(id);
-      rise_edges = (result_finish_ns[id % SLOTS] - fabric_release_ns) / HCLK_PERIOD_NS;
-      if (result_response[id % SLOTS] != ERROR || rise_edges > 12.1 || rise_edges < 4.5) begin
+      rise_edges = (result_finish_ns[id % SLOTS] - fabric_release_ns) / hclk_period_ns;
+      if (result_response[id % SLOTS] != ERROR || rise_edges > rise_table_edges + 0.1 || rise_edges < illegal_rise_edges - 0.5) begin
         error($sformatf("illegal %s of %h size %0d held over a fabric reset ended %s %0.1f hclk cycles after the rise",
                         write[n] ? "write" : "read", address[n], size[n], result_response[id % SLOTS] == OKAY ? "OKAY" : "in ERROR",
                         rise_edges));
@@ -4040,7 +4319,7 @@ module iocaste_mra_tb;
 
   task automatic test_reset_fabric();
     reset_setup();
-    reset_in_traffic(1'b0, 1'b1, 0.0, 3);
+    reset_in_traffic(1'b0, 1'b1, 0.0, fabric_reset_edges);
     reset_in_traffic(1'b0, 1'b1, 0.0, 10);
     test_held_snapshot();
     reset_sweep(1'b0, 1'b1, "fabric reset");
@@ -4050,8 +4329,8 @@ module iocaste_mra_tb;
 
   task automatic test_reset_both();
     reset_setup();
-    reset_in_traffic(1'b1, 1'b1, core_reset_minimum_ns, 3);
-    reset_in_traffic(1'b1, 1'b1, core_reset_minimum_ns, 3);
+    reset_in_traffic(1'b1, 1'b1, core_reset_ns, fabric_reset_edges);
+    reset_in_traffic(1'b1, 1'b1, core_reset_ns, fabric_reset_edges);
     reset_sweep(1'b1, 1'b1, "both resets");
     random_final_checks(1'b1);
   endtask
@@ -4071,9 +4350,25 @@ module iocaste_mra_tb;
   // Each sweep starts at an hclk edge with the same clk phase, so that an offset in clk cycles names
   // the same cycle of the core's operation every time.
   task automatic align_phase();
+    wait_phase(1'b1, align_phase_ps, "align_phase");
+  endtask
+
+  // Waits for an hclk edge that comes phase_ps after a clk rising edge. The edges repeat within
+  // pattern_ps, so a phase that the start guard found comes within that time.
+  task automatic wait_phase(input bit rising, input int phase_ps, input string what);
+    int waited;
+    waited = 0;
     do begin
-      @(posedge hclk);
-    end while ($realtime - clk_edge_ns > 0.5 * clk_period_ns);
+      if (rising) begin
+        @(posedge hclk);
+      end else begin
+        @(negedge hclk);
+      end
+      waited++;
+      if (waited > pattern_ps / hclk_period_ps + 1) begin
+        bench_fail($sformatf("%s: no hclk edge came %0.3f ns after a clk edge in %0d hclk cycles", what, phase_ps / 1000.0, waited));
+      end
+    end while (int'(($realtime - clk_edge_ns) * 1000.0) != phase_ps);
   endtask
 
   task automatic late_setup();
@@ -4218,16 +4513,16 @@ module iocaste_mra_tb;
       ahb_submit(request, second);
       hresetn = 1'b0;
       master_hold = 1'b0;
-      fabric_reset(3);
+      fabric_reset(fabric_reset_edges);
       ahb_wait(first);
       ahb_wait(second);
 
       // the second access returns its own result
-      rise_edges = (result_finish_ns[second % SLOTS] - fabric_release_ns) / HCLK_PERIOD_NS;
+      rise_edges = (result_finish_ns[second % SLOTS] - fabric_release_ns) / hclk_period_ns;
       if (result_aborted[second % SLOTS] || result_response[second % SLOTS] != OKAY) begin
         error($sformatf("%s at cycle %0d: the access presented as hresetn rose did not end with OKAY", what, k));
       end
-      if (rise_edges < 8.9) begin
+      if (rise_edges < rise_earliest_edges - 0.1) begin
         error($sformatf("%s at cycle %0d: the access presented as hresetn rose completed %0.1f hclk cycles after the rise, before the handshake allows",
                         what, k, rise_edges));
       end
@@ -4239,7 +4534,7 @@ module iocaste_mra_tb;
       first_done = !result_aborted[first % SLOTS] && result_response[first % SLOTS] == OKAY;
       bound_edges = rise_bound_edges(read_second, first, length, k);
       if (same_group && !read_second) begin
-        bound_edges += held_macro_edges();
+        bound_edges += real'(table_wait_edges);
       end
       if (rise_edges > bound_edges + 0.1) begin
         late_count++;
@@ -4256,9 +4551,9 @@ module iocaste_mra_tb;
         idle_edges_max = rise_edges > idle_edges_max ? rise_edges : idle_edges_max;
       end
 
-      // The first access finished in the core. Two hclk cycles after its address phase its request has
-      // reached the core, which then finishes it. A reset before that may also leave it without effect.
-      started = k >= 5;
+      // The first access finished in the core. request_reach_cycles after its address phase its request
+      // has reached the core, which then finishes it. A reset before that may also leave it without effect.
+      started = k >= request_reach_cycles;
       if (!counter_first) begin
         if (read_second || !same_group) begin
           group_known[late_table_group] = 1'b0;
@@ -4402,7 +4697,7 @@ module iocaste_mra_tb;
     end
     repeat (k) @(posedge clk);
     #(0.3 * clk_period_ns);
-    core_reset(core_reset_minimum_ns);
+    core_reset(core_reset_ns);
     ahb_wait(id);
     ahb_wait(next);
     if (result_in_core_reset[next % SLOTS]) begin
@@ -4553,8 +4848,8 @@ module iocaste_mra_tb;
         if (!tag_accept_cycle.exists(tags[n])) begin
           error($sformatf("%s: the update of %0d bytes was counted, but its descriptor was never taken", where, lengths[n]));
         end
-      end else if (tag_accept_cycle.exists(tags[n]) && (tag_accept_cycle[tags[n]] > core_reset_cycle + 12
-               || (tag_complete_cycle.exists(tags[n]) && tag_complete_cycle[tags[n]] < core_reset_cycle - QUEUED_LOSS_CYCLES))) begin
+      end else if (tag_accept_cycle.exists(tags[n]) && (tag_accept_cycle[tags[n]] > core_reset_cycle + reset_done_cycles
+               || (tag_complete_cycle.exists(tags[n]) && tag_complete_cycle[tags[n]] < core_reset_cycle - queued_loss_cycles))) begin
         error($sformatf("%s: the update of %0d bytes (descriptor taken in cycle %0d, reset in cycle %0d) is missing", where,
                         lengths[n], tag_accept_cycle[tags[n]], core_reset_cycle));
       end
@@ -4600,10 +4895,10 @@ module iocaste_mra_tb;
       @(posedge hclk);
     end
     #0.4;
-    fabric_reset(3);
+    fabric_reset(fabric_reset_edges);
     ahb_wait(id);
     wait_cycles(40);
-    core_reset(core_reset_minimum_ns);
+    core_reset(core_reset_ns);
     wait_cycles(20);
     read_retried(STATUS_ADDRESS, data);
     if (!data[SNAPSHOT_HELD]) begin
@@ -4764,7 +5059,7 @@ module iocaste_mra_tb;
         bench_fail("the case's traffic does not drain");
       end
     end
-    while (cycle - last_stream_cycle < STICKY_SETTLE_CYCLES) begin
+    while (cycle - last_stream_cycle < sticky_settle_cycles) begin
       @(posedge clk);
     end
   endtask
@@ -5046,6 +5341,7 @@ module iocaste_mra_tb;
 
   initial begin : main
     int seed;
+    real asked_ns;
     real core_ns;
     int fabric_edges;
 
@@ -5186,22 +5482,24 @@ module iocaste_mra_tb;
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
     end
-    if (!$value$plusargs("period_ns=%f", clk_period_ns)) begin
-      clk_period_ns = 1.0;
+    if (!$value$plusargs("period_ns=%f", asked_ns)) begin
+      asked_ns = 1.0;
     end
 
-    // The STATUS window's edge counts hold for a 1.0 ns clk and the 2.5 ns hclk only.
-    if (clk_period_ns != 1.0 || HCLK_PERIOD_NS != 2.5) begin
-      bench_fail($sformatf("STATUS window derived for clk 1.0 ns and hclk 2.5 ns, run with clk %0.3f ns and hclk %0.3f ns",
-                           clk_period_ns, HCLK_PERIOD_NS));
-    end
+    // applied periods, half-periods rounded to whole picoseconds
+    clk_half_ps = (int'(asked_ns * 1000.0) + 1) / 2;
+    clk_period_ps = 2 * clk_half_ps;
+    hclk_period_ps = 2 * HCLK_HALF_PS;
+    clk_period_ns = real'(clk_period_ps) / 1000.0;
+    hclk_period_ns = real'(hclk_period_ps) / 1000.0;
+    $display("test %s, seed %0d, clk period %0.3f ns", test_name, seed, clk_period_ns);
+    derive_bounds();
+    print_bounds();
     random_state = 64'h9E37_79B9_7F4A_7C15 ^ (longint'(seed) << 20) ^ longint'(test_name.len());
     for (int i = 0; i < test_name.len(); i++) begin
       random_state = random_state * 31 + longint'(test_name[i]);
     end
     void'(random32());
-    core_reset_minimum_ns = 8.0 * clk_period_ns > 3.0 * HCLK_PERIOD_NS ? 8.0 * clk_period_ns : 3.0 * HCLK_PERIOD_NS;
-    $display("test %s, seed %0d, clk period %0.3f ns", test_name, seed, clk_period_ns);
 
     // ports at rest, both resets asserted
     rst_n = 1'b0;
@@ -5227,13 +5525,13 @@ module iocaste_mra_tb;
     // clocks, clk first
     fork
       forever begin
-        #(clk_period_ns / 2.0);
+        #(real'(clk_half_ps) / 1000.0);
         clk = ~clk;
       end
       begin
-        #(HCLK_PHASE_NS);
+        #(real'(HCLK_OFFSET_PS) / 1000.0);
         forever begin
-          #(HCLK_PERIOD_NS / 2.0);
+          #(real'(HCLK_HALF_PS) / 1000.0);
           hclk = ~hclk;
         end
       end
@@ -5241,8 +5539,8 @@ module iocaste_mra_tb;
 
     // power-on resets
     if (test_name == "reset_both") begin
-      core_ns = core_reset_minimum_ns;
-      fabric_edges = 3;
+      core_ns = core_reset_ns;
+      fabric_edges = fabric_reset_edges;
     end else begin
       core_ns = 40.0 * clk_period_ns;
       fabric_edges = 16;

@@ -17,12 +17,12 @@ module fakeregfile_128x64 (
   logic [63:0] read_data;
   logic        read_enabled;
   logic [6:0]  read_address;
-  time         read_time;
+  realtime     read_time;
 
   // write port
   logic        write_enabled;
   logic [6:0]  write_address;
-  time         write_time;
+  realtime     write_time;
 
   initial begin
     read_enabled = 1'b0;
@@ -35,14 +35,14 @@ module fakeregfile_128x64 (
     read_data <= memory[raddr_in];
     read_enabled <= ren_in;
     read_address <= raddr_in;
-    read_time <= $time;
+    read_time <= $realtime;
   end
 
   // An unknown enable or address corrupts the whole array.
   always @(posedge wclk) begin
     write_enabled <= wen_in;
     write_address <= waddr_in;
-    write_time <= $time;
+    write_time <= $realtime;
     if ((^{wen_in, waddr_in}) === 1'bx) begin
       for (int row = 0; row < 128; row++) begin
         memory[row] <= 'x;

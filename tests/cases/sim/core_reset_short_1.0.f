@@ -1,0 +1,2 @@
++test=reset_core
++core_reset_ns=7.999

@@ -1,0 +1,2 @@
++test=reset_fabric
++fabric_reset_edges=2
