@@ -139,6 +139,7 @@ LAYOUT_CHECK_LIST = --check "clock slew=$(clock_slew_check)" --check "clock laye
   --check "reset X rtl=$(call final_sim_check,check-reset-x)" --check "latency rtl=$(call final_sim_check,check-latency)" \
   --check "queue bound rtl=$(call final_sim_check,check-queue-bound)" \
   --check "gated clocks rtl=$(call final_sim_check,check-gated-clocks)" \
+  --check "bench periods rtl=$(call final_sim_check,check-bench-periods)" \
   --check "queue proof=$(call final_sim_check,check-queue-proof)" \
   --check "own check cases=$(own_cases_check)" --check "sim check cases=$(call final_sim_check,check-sim-cases)"
 
