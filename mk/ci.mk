@@ -18,8 +18,11 @@ ci: QUEUE_PROOF_BANKS = $(CI_QUEUE_PROOF_BANKS)
 model-test:
 	python3 -m unittest discover -s model -v
 
+# Sign-off's bench, coverage and mutants take ten of the machine's cores, beside the four of the other job.
+CI_SIGNOFF_JOBS ?= 10
+
 bench-check:
-	signoff run signoff/$(DESIGN_TOP).toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI_SIGNOFF_DIR)
+	signoff run signoff/$(DESIGN_TOP).toml --only lock,design,bench,coverage,mutants -j $(CI_SIGNOFF_JOBS) --out $(CI_SIGNOFF_DIR)
 
 # The user access ECO's lock and design checks. Sign-off's run of its bench takes twelve minutes, so it runs in
 # make signoff alone, and here the simulator runs the patched bench's twelve runs on the patched RTL.
