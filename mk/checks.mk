@@ -198,8 +198,9 @@ DEMAND_LOW = $(shell expr $(QUEUE_PROOF_DEMAND) - 1)
 LANE_LOW = $(shell expr $(QUEUE_PROOF_LANE) - 1)
 
 # bad inputs of the bounds that follow the clocks, each at every period of BENCH_PERIODS, and of the start
-# guard, at a period on each side of its range and at the 2:1 lock
-# The STATUS window, the order of updates against a read and the read's late entry are RTL and bench cases.
+# guard, at a period on each side of its range, at the 2:1 lock and at a period where an hclk edge meets a clk edge
+# The STATUS window, the order of updates against a read, the read's late entry and the ready signals after a
+# core reset are RTL and bench cases.
 # The reset cases ask for a reset one picosecond shorter than the minimum at their period, so each names
 # its period in its file.
 PERIOD_CASES_DIR = $(CASES_DIR)/periods
@@ -219,6 +220,7 @@ check-period-cases: $(CELL_MODELS)
 	@$(call patched_rtl,leave_set_lost)
 	@$(call patched_rtl,leave_clear_wins)
 	@$(call patched_rtl,merge_ahead_of_read)
+	@$(call patched_rtl,memb_ready_late)
 	@rm -rf $(PERIOD_CASES_DIR) $(CASES_DIR)/read_wait_late $(CASES_DIR)/read_wait_late_order $(CASES_DIR)/core_reset_short \
 	  $(CASES_DIR)/fabric_reset_short $(CASES_DIR)/guard
 	@mkdir -p $(PERIOD_CASES_DIR) $(CASES_DIR)/read_wait_late $(CASES_DIR)/read_wait_late_order $(CASES_DIR)/core_reset_short \
@@ -227,6 +229,7 @@ check-period-cases: $(CELL_MODELS)
 	@echo "rtl case leave_set_lost: a leave at 0 no longer sets LEAVE_AT_ZERO"
 	@echo "rtl case leave_clear_wins: a clear of LEAVE_AT_ZERO beats a leave at 0 that sets it on the same edge"
 	@echo "rtl case merge_ahead_of_read: an update may merge into an entry ahead of a queued read of its row"
+	@echo "rtl case memb_ready_late: memb_ready rises one cycle later after a core reset"
 	@echo "bench case read_wait_late: the held read's sweep starts after its updates have gone"
 	@echo "bench case read_wait_late_order: the same sweep, in which no read of the held counter leaves out a later update"
 	@echo "bench cases core_reset_short and fabric_reset_short: a reset one step shorter than the minimum at its period"
@@ -252,17 +255,19 @@ check-period-cases: $(CELL_MODELS)
 	    period_bench,core_reset_short_$$period.f)) \
 	  $(call period_case,bench,fabric_reset_short,bench,'hclk cycles asked$(comma) shorter than the minimum',$(call \
 	    period_bench,fabric_reset_short.f)) \
+	  $(call period_case,bench reset_core,memb_ready_late,bench,'memb_ready rose 5 cycles after rst_n',$(call \
+	    period_rtl_bench,,memb_ready_late,bench_reset_core.f)) \
 	done; \
 	for guard in below:'is outside the range of 0.800 to 1.250 ns' lock:'the clocks are locked at 2:1' \
-	  above:'is outside the range of 0.800 to 1.250 ns'; do \
+	  above:'is outside the range of 0.800 to 1.250 ns' meet:'an hclk edge at 331.627 ns falls on the time step of a clk edge'; do \
 	  name=$${guard%%:*}; expected=$${guard#*:}; \
 	  $(RUN_CHECK) --name "bench guard_$$name" --log $(CASES_DIR)/guard/$$name.log --pass 'BENCH PASS' --expect-fail "$$expected" \
 	    -- $(call bench_on,,$(DESIGN_FILES),tests/cases/sim/guard_$$name.f) || failed="$$failed guard_$$name"; \
 	done; \
 	test -z "$$failed" || { echo "$@: FAIL in$$failed"; exit 1; }; \
 	echo "$@: CASES PASS: leave_clear_ignored, leave_set_lost, leave_clear_wins, merge_ahead_of_read (twice), read_wait_late, \
-	read_wait_late_order, core_reset_short and fabric_reset_short each failed its check at $(BENCH_PERIODS) ns, and guard_below, \
-	guard_lock and guard_above failed the start guard"
+	read_wait_late_order, core_reset_short, fabric_reset_short and memb_ready_late each failed its check at $(BENCH_PERIODS) ns, \
+	and guard_below, guard_lock, guard_above and guard_meet failed the start guard"
 
 check-sim-cases: $(CELL_MODELS) check-period-cases
 	@$(call netlist_present,$(SIM_NETLIST),$@)

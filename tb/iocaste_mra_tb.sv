@@ -147,9 +147,12 @@ module iocaste_mra_tb;
   real order_settle_ns;
   real held_window_ns;
   real core_reach_ns;
+  real reach_idle_ns;
+  real reach_held_ns;
   real fabric_leave_ns;
   int  link_up_edges;
-  int  rise_earliest_edges;
+  int  rise_table_earliest_edges;
+  int  rise_counter_earliest_edges;
   int  rise_table_edges;
   int  rise_counter_edges;
   int  table_wait_edges;
@@ -175,10 +178,18 @@ module iocaste_mra_tb;
     return (numerator + denominator - 1) / denominator;
   endfunction
 
-  // hclk edges from hresetn rising to the end of the data phase of an address phase held over it, for an
-  // access whose acknowledge comes ack_depth clk edges after the core takes its request
+  // hclk edges from the edge after which hresetn rises to the end of the data phase of an address phase
+  // held over it, for an access whose acknowledge comes ack_depth clk edges after the core takes its request
   function automatic int rise_edges_for(int ack_depth);
     return link_up_edges + ceil_div((mra_pkg::SYNC_STAGES + ack_depth) * clk_period_ps, hclk_period_ps)
+           + mra_pkg::SYNC_STAGES + mra_pkg::FABRIC_RESPONSE_DEPTH;
+  endfunction
+
+  // the earliest of the same, with the request at the first edge that the reset handshake allows and the
+  // acknowledge as early in its hclk cycle as the periods allow
+  function automatic int rise_earliest_for(int ack_depth);
+    return 2 * mra_pkg::SYNC_STAGES + mra_pkg::RESET_STATE_DEPTH + mra_pkg::FABRIC_ISSUE_DEPTH
+           + (mra_pkg::SYNC_STAGES + ack_depth - 1) * clk_period_ps / hclk_period_ps + 1
            + mra_pkg::SYNC_STAGES + mra_pkg::FABRIC_RESPONSE_DEPTH;
   endfunction
 
@@ -321,13 +332,23 @@ module iocaste_mra_tb;
     fabric_reset_minimum_edges = mra_pkg::RESET_HCLK_CYCLES;
     link_up_edges = mra_pkg::SYNC_STAGES + mra_pkg::RESET_STATE_DEPTH + ceil_div(mra_pkg::SYNC_STAGES * clk_period_ps, hclk_period_ps)
                     + mra_pkg::SYNC_STAGES - 1 + mra_pkg::FABRIC_ISSUE_DEPTH;
-    rise_earliest_edges = link_up_edges + mra_pkg::SYNC_STAGES + mra_pkg::FABRIC_RESPONSE_DEPTH;
+    rise_table_earliest_edges = rise_earliest_for(mra_pkg::TABLE_ACK_DEPTH);
+    rise_counter_earliest_edges = rise_earliest_for(mra_pkg::COUNTER_ACK_DEPTH);
     rise_table_edges = rise_edges_for(mra_pkg::TABLE_ACK_DEPTH);
     rise_counter_edges = rise_edges_for(mra_pkg::COUNTER_ACK_DEPTH);
     table_wait_edges = ceil_div(mra_pkg::TABLE_WAIT_LIMIT * clk_period_ps, hclk_period_ps) + 1;
     illegal_rise_edges = mra_pkg::SYNC_STAGES + mra_pkg::FABRIC_ISSUE_DEPTH + 2;
     fabric_leave_ns = real'((mra_pkg::SYNC_STAGES + mra_pkg::RESET_STATE_DEPTH) * hclk_period_ps) / 1000.0;
-    core_reach_ns = real'((mra_pkg::SYNC_STAGES - mra_pkg::FABRIC_ISSUE_DEPTH) * hclk_period_ps) / 1000.0;
+    // The fabric side sees the core leave reset no earlier than reach_idle_ns after rst_n rises. When the
+    // core had raised its acknowledge for a transfer before the reset, its reset state may clear on the echo
+    // while the core is still in reset, and is set again for a single clk cycle once the transfer ends, which
+    // the hclk synchronizer can miss. After such a reset the fabric side can see the core leave reset
+    // reach_held_ns after rst_n fell, so the window is that less the reset's length when it is shorter.
+    reach_idle_ns = real'((mra_pkg::SYNC_STAGES + mra_pkg::RESET_WAIT_DEPTH + mra_pkg::RESET_STATE_DEPTH - 1) * clk_period_ps
+                          + (mra_pkg::SYNC_STAGES - 1) * hclk_period_ps) / 1000.0;
+    reach_held_ns = real'(2 * (mra_pkg::SYNC_STAGES + mra_pkg::RESET_STATE_DEPTH - 1) * clk_period_ps
+                          + (2 * mra_pkg::SYNC_STAGES - 2 + mra_pkg::RESET_ECHO_DEPTH) * hclk_period_ps) / 1000.0;
+    core_reach_ns = reach_idle_ns;
     request_reach_cycles = ceil_div(mra_pkg::FABRIC_ISSUE_DEPTH * hclk_period_ps, clk_period_ps) + mra_pkg::SYNC_STAGES;
     core_settle_edges = rise_table_edges;
     held_window_ns = real'(mra_pkg::DELIVERY_WINDOW * clk_period_ps / hclk_period_ps * hclk_period_ps) / 1000.0;
@@ -338,12 +359,12 @@ module iocaste_mra_tb;
     end
 
     // A reset reaches the registered outputs of its side after its synchronizer and one stage, seen at the
-    // edge after. The ready signals rise within their stage after the synchronized reset, memb_ready also
-    // behind a membership access in the AHB-Lite path, each seen up to two edges late from the release
-    // between edges.
+    // edge after. Both ready signals rise in their stage right after the synchronized reset ends, and the
+    // bench sees them at the edge after that. The core reset clears any AHB-Lite membership request, so
+    // none can hold memb_ready back.
     reset_reach_edges = mra_pkg::SYNC_STAGES + mra_pkg::READY_DEPTH + 1;
-    desc_ready_edges = mra_pkg::SYNC_STAGES + mra_pkg::READY_DEPTH + 2;
-    memb_ready_edges = mra_pkg::SYNC_STAGES + mra_pkg::READY_DEPTH + mra_pkg::MEMBER_ACCESS_DEPTH + 2;
+    desc_ready_edges = mra_pkg::SYNC_STAGES + mra_pkg::READY_DEPTH + 1;
+    memb_ready_edges = mra_pkg::SYNC_STAGES + mra_pkg::READY_DEPTH + 1;
     ready_wait_edges = memb_ready_edges + reset_reach_edges;
     reset_done_cycles = int'($ceil(core_reset_minimum_ns * 1000.0 / clk_period_ps - 0.001)) + desc_ready_edges - 1;
 
@@ -373,11 +394,12 @@ module iocaste_mra_tb;
              sticky_settle_cycles);
     $display("bounds: queue entry %0d cycles, read entry %0.3f ns, order settle %0.3f ns, queued loss %0d cycles, membership loss %0d cycles",
              queue_entry_cycles, read_entry_ns, order_settle_ns, queued_loss_cycles, member_loss_cycles);
-    $display("bounds: resets at least %0.3f ns (core) and %0d hclk cycles (fabric), run at %0.3f ns and %0d, link up %0d hclk edges, completion %0d to %0d hclk edges (%0d for a counter read), held macro %0d more, illegal %0d",
+    $display("bounds: resets at least %0.3f ns (core) and %0d hclk cycles (fabric), run at %0.3f ns and %0d, link up %0d hclk edges, completion %0d to %0d hclk edges (%0d to %0d for a counter read), held macro %0d more, illegal %0d",
              core_reset_minimum_ns, fabric_reset_minimum_edges, core_reset_ns, fabric_reset_edges, link_up_edges,
-             rise_earliest_edges, rise_table_edges, rise_counter_edges, table_wait_edges, illegal_rise_edges);
-    $display("bounds: held window %0.3f ns, core reset reach %0.3f ns, fabric leave %0.3f ns, request reach %0d cycles, core settle %0d hclk edges, reset reach %0d edges, ready %0d and %0d edges (wait %0d), reset done %0d cycles",
-             held_window_ns, core_reach_ns, fabric_leave_ns, request_reach_cycles, core_settle_edges, reset_reach_edges,
+             rise_table_earliest_edges, rise_table_edges, rise_counter_earliest_edges, rise_counter_edges, table_wait_edges,
+             illegal_rise_edges);
+    $display("bounds: held window %0.3f ns, core reset reach %0.3f ns (%0.3f ns less the reset after a transfer held over it), fabric leave %0.3f ns, request reach %0d cycles, core settle %0d hclk edges, reset reach %0d edges, ready at edge %0d and %0d (wait %0d), reset done %0d cycles",
+             held_window_ns, core_reach_ns, reach_held_ns, fabric_leave_ns, request_reach_cycles, core_settle_edges, reset_reach_edges,
              desc_ready_edges, memb_ready_edges, ready_wait_edges, reset_done_cycles);
   endtask
 
@@ -468,6 +490,7 @@ module iocaste_mra_tb;
   // resets
   longint core_reset_cycle;
   real    core_release_ns;
+  bit     core_reset_held;
   real    fabric_release_ns;
   bit     reset_stream_words;
   int     reset_member_entry;
@@ -1040,7 +1063,8 @@ module iocaste_mra_tb;
   bit       other_phase;
   bit       other_ready;
   int       other_left;
-  int       fabric_reset_left;
+  bit       fabric_resetting;
+  real      fabric_due_ns;
   int       fabric_low_edges;
   int       core_recent_hclk;
   bit       master_hold;
@@ -1113,6 +1137,10 @@ module iocaste_mra_tb;
     return !rst_n || $realtime - core_release_ns <= core_reach_ns;
   endfunction
 
+  function automatic bit core_phase_open();
+    return data_busy && data_request.select && data_request.trans[1];
+  endfunction
+
   function automatic void abort_transfers();
     if (address_busy) begin
       finish(address_id, ERROR, '0, 1'b1, 1'b1);
@@ -1133,12 +1161,13 @@ module iocaste_mra_tb;
   always @(posedge hclk) begin : ahb_master
     bit ready;
     ready = ahb_hready;
+    core_reset_held |= !rst_n && core_phase_open();
     if (!rst_n) begin
       core_recent_hclk = core_settle_edges;
     end else if (core_recent_hclk > 0) begin
       core_recent_hclk--;
     end
-    if (fabric_reset_left > 0) begin
+    if (fabric_resetting) begin
       fabric_low_edges++;
       if (checks_on && fabric_low_edges > reset_reach_edges && (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0)) begin
         error("ahb_hreadyout low or ahb_hresp high while the fabric side is in reset");
@@ -1146,8 +1175,8 @@ module iocaste_mra_tb;
       abort_transfers();
       other_phase <= 1'b0;
       other_ready <= 1'b1;
-      fabric_reset_left--;
-      if (fabric_reset_left == 0) begin
+      if ($realtime >= fabric_due_ns - 0.0005) begin
+        fabric_resetting = 1'b0;
         hresetn <= 1'b1;
         fabric_release_ns = $realtime;
         present_next();
@@ -1233,6 +1262,7 @@ module iocaste_mra_tb;
 
       present_next();
     end
+    core_reset_held |= !rst_n && core_phase_open();
   end
 
   task automatic ahb_submit(input request_t request, output int id);
@@ -1913,6 +1943,7 @@ module iocaste_mra_tb;
     core_reset_cycle = cycle;
     started = $realtime;
     rst_n = 1'b0;
+    core_reset_held = 1'b0;
     if (reset_stream_words) begin
       repeat (reset_reach_edges) @(posedge clk);
       desc_queue.push_back(descriptor_word(random_below(8), random_below(65536), int'(next_tag)));
@@ -1923,6 +1954,10 @@ module iocaste_mra_tb;
     #(length_ns - ($realtime - started));
     rst_n = 1'b1;
     core_release_ns = $realtime;
+    core_reach_ns = reach_idle_ns;
+    if (core_reset_held && reach_held_ns - (core_release_ns - started) < core_reach_ns) begin
+      core_reach_ns = reach_held_ns - (core_release_ns - started);
+    end
     core_reset_release();
   endtask
 
@@ -1939,14 +1974,14 @@ module iocaste_mra_tb;
       edges++;
       if (!desc_seen && desc_ready === 1'b1) begin
         desc_seen = 1'b1;
-        if (edges > desc_ready_edges) begin
-          error($sformatf("%s: desc_ready rose %0d cycles after rst_n", what, edges));
+        if (edges != desc_ready_edges) begin
+          error($sformatf("%s: desc_ready rose %0d cycles after rst_n, where it is seen at edge %0d", what, edges, desc_ready_edges));
         end
       end
       if (!memb_seen && memb_ready === 1'b1) begin
         memb_seen = 1'b1;
-        if (edges > memb_ready_edges) begin
-          error($sformatf("%s: memb_ready rose %0d cycles after rst_n", what, edges));
+        if (edges != memb_ready_edges) begin
+          error($sformatf("%s: memb_ready rose %0d cycles after rst_n, where it is seen at edge %0d", what, edges, memb_ready_edges));
         end
       end
     end
@@ -1983,11 +2018,17 @@ module iocaste_mra_tb;
     sticky_unknown = 1'b1;
   endfunction
 
-  // The master releases hresetn at the last of the given hclk edges, and presents its next address
-  // phase at the same edge.
+  // The master releases hresetn at the first hclk rising edge at or after the given number of hclk
+  // cycles, and presents its next address phase at the same edge. The release is timed rather than
+  // counted in edges, so that a fall between edges still gives a pulse of the full length.
+  function automatic void fabric_reset_start(input int edges);
+    fabric_due_ns = $realtime + edges * hclk_period_ns;
+    fabric_resetting = 1'b1;
+  endfunction
+
   task automatic fabric_reset(input int edges);
     hresetn = 1'b0;
-    fabric_reset_left = edges;
+    fabric_reset_start(edges);
     while (!hresetn) begin
       @(posedge hclk);
     end
@@ -3948,8 +3989,8 @@ module iocaste_mra_tb;
         outcome_window++;
       end
       if (status[SNAPSHOT_HELD] && !held_free) begin
-        error($sformatf("%s: SNAPSHOT_HELD is set, but the read-and-clear had ended OKAY with hresetn high for 3 hclk cycles after it",
-                        what));
+        error($sformatf("%s: SNAPSHOT_HELD is set, but the read-and-clear had ended OKAY with hresetn high for %0.3f ns after it",
+                        what, held_window_ns));
       end
       if (low != initial_value[31:0]) begin
         error($sformatf("%s: read-and-clear returned %h with OKAY, counter held %h", what, low, initial_value));
@@ -4000,10 +4041,10 @@ module iocaste_mra_tb;
   endtask
 
   // completion after hresetn rises
-  // An access presented at the rise completes rise_earliest_edges to rise_table_edges hclk cycles later
-  // with the core idle, a counter low-word read up to rise_counter_edges. A first access cut off by the
-  // reset may still run in the core and comes on top, for at most what it had left of its time alone
-  // when hresetn fell.
+  // An access presented at the rise completes rise_table_earliest_edges to rise_table_edges hclk cycles
+  // later with the core idle, a counter low-word read rise_counter_earliest_edges to rise_counter_edges.
+  // A first access cut off by the reset may still run in the core and comes on top, for at most what it
+  // had left of its time alone when hresetn fell.
   function automatic real rise_bound_edges(bit counter_read, int first, int length, int offset);
     real bound;
     bound = counter_read ? real'(rise_counter_edges) : real'(rise_table_edges);
@@ -4031,9 +4072,9 @@ module iocaste_mra_tb;
       error($sformatf("%s: a transfer whose address phase came while the fabric side left reset ended in ERROR", what));
     end
     rise_edges = (result_finish_ns[id % SLOTS] - fabric_release_ns) / hclk_period_ns;
-    if (must_okay && (rise_edges > bound_edges + 0.1 || rise_edges < rise_earliest_edges - 0.1)) begin
+    if (must_okay && (rise_edges > bound_edges + 0.1 || rise_edges < rise_table_earliest_edges - 0.1)) begin
       error($sformatf("%s: the first transfer after hresetn rose completed %0.1f hclk cycles after the rise, not %0d to %0.0f", what,
-                      rise_edges, rise_earliest_edges, bound_edges));
+                      rise_edges, rise_table_earliest_edges, bound_edges));
     end
     write_word(GROUP_BASE + 20'(4 * 62), new_value);
   endtask
@@ -4207,9 +4248,49 @@ module iocaste_mra_tb;
     end
   endtask
 
+  // A reset that changes on a clock edge leaves the order of the two to the simulator, so the bench keeps
+  // each change of rst_n and hresetn at least EDGE_CLEARANCE_PS away from every edge of both clocks.
+  localparam int EDGE_CLEARANCE_PS = 20;
+  localparam int OFFSET_TRIES = 1000;
+
+  function automatic bit clear_of_edges(longint at_ps);
+    int clk_offset;
+    int hclk_offset;
+    clk_offset = int'(at_ps % clk_half_ps);
+    hclk_offset = int'((at_ps + HCLK_HALF_PS - HCLK_OFFSET_PS) % HCLK_HALF_PS);
+    return clk_offset >= EDGE_CLEARANCE_PS && clk_half_ps - clk_offset >= EDGE_CLEARANCE_PS
+           && hclk_offset >= EDGE_CLEARANCE_PS && HCLK_HALF_PS - hclk_offset >= EDGE_CLEARANCE_PS;
+  endfunction
+
+  // random delays to the fall of rst_n, and from there to the fall of hresetn, that keep the fall and
+  // release of rst_n and the fall of hresetn off the clock edges
+  task automatic reset_offsets(input bit core, input bit fabric, input real core_ns, output int offset_ps,
+                               output int fabric_delay_ps);
+    longint now_ps;
+    longint fall_ps;
+    bit clear;
+    now_ps = longint'($realtime * 1000.0);
+    for (int tries = 0; tries < OFFSET_TRIES; tries++) begin
+      offset_ps = random_below(clk_period_ps);
+      fabric_delay_ps = core && fabric ? 700 * random_below(3) : 0;
+      fall_ps = now_ps + offset_ps;
+      clear = clear_of_edges(fall_ps + fabric_delay_ps);
+      if (core) begin
+        clear &= clear_of_edges(fall_ps) && clear_of_edges(fall_ps + longint'(core_ns * 1000.0));
+      end
+      if (clear) begin
+        return;
+      end
+    end
+    bench_fail($sformatf("no reset offset in %0d tries keeps the resets %0d ps off the clock edges", OFFSET_TRIES,
+                         EDGE_CLEARANCE_PS));
+  endtask
+
   // reset in mid-traffic
   task automatic reset_in_traffic(input bit core, input bit fabric, input real core_ns, input int fabric_edges);
     int words[$];
+    int offset_ps;
+    int fabric_delay_ps;
     logic [31:0] data;
     int response;
     int id;
@@ -4225,12 +4306,13 @@ module iocaste_mra_tb;
     member_idle_percent = random_below(50);
     ready_percent = 50 + random_below(51);
     wait_cycles(500 + random_below(1500));
-    #(random_below(1000) * 0.001 * clk_period_ns);
+    reset_offsets(core, fabric, core_ns, offset_ps, fabric_delay_ps);
+    #(offset_ps / 1000.0);
     if (core && fabric) begin
       fork
         core_reset(core_ns);
         begin
-          #(random_below(3) * 0.7);
+          #(fabric_delay_ps / 1000.0);
           fabric_reset(fabric_edges);
         end
       join
@@ -4522,9 +4604,9 @@ module iocaste_mra_tb;
       if (result_aborted[second % SLOTS] || result_response[second % SLOTS] != OKAY) begin
         error($sformatf("%s at cycle %0d: the access presented as hresetn rose did not end with OKAY", what, k));
       end
-      if (rise_edges < rise_earliest_edges - 0.1) begin
-        error($sformatf("%s at cycle %0d: the access presented as hresetn rose completed %0.1f hclk cycles after the rise, before the handshake allows",
-                        what, k, rise_edges));
+      if (rise_edges < (read_second ? rise_counter_earliest_edges : rise_table_earliest_edges) - 0.1) begin
+        error($sformatf("%s at cycle %0d: the access presented as hresetn rose completed %0.1f hclk cycles after the rise, before the %0d that the handshake allows",
+                        what, k, rise_edges, read_second ? rise_counter_earliest_edges : rise_table_earliest_edges));
       end
       if (int'($ceil(rise_edges - 0.01)) > late_rise_edges_max) begin
         late_rise_edges_max = int'($ceil(rise_edges - 0.01));
@@ -5042,7 +5124,8 @@ module iocaste_mra_tb;
              length, snap_first - 1, snap_pattern.sum() with (int'(item == SNAP_HELD)), snap_pattern.sum() with (int'(item == SNAP_OKAY)));
     $display("reset snapshot: %0d counters read at up to %h (%0d bytes); with updates around the read, %0d were counted, %0d of them in the value taken by the read, and %0d dropped by the reset",
              big.size(), snap_largest, snap_largest[63:28], snap_counted, snap_in_snapshot, snap_dropped);
-    $display("reset snapshot: %0d following accesses had their address phase while rst_n was low or in the hclk cycle after", snap_followers);
+    $display("reset snapshot: %0d following accesses had their address phase while rst_n was low or before the fabric side could see the core leave reset",
+             snap_followers);
   endtask
 
   // case from the reference model
@@ -5552,7 +5635,7 @@ module iocaste_mra_tb;
         rst_n = 1'b1;
       end
       begin
-        fabric_reset_left = fabric_edges;
+        fabric_reset_start(fabric_edges);
         while (!hresetn) begin
           @(posedge hclk);
         end

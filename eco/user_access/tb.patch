@@ -1,7 +1,7 @@
 diff -ru a/tb/iocaste_mra_tb.sv b/tb/iocaste_mra_tb.sv
 --- a/tb/iocaste_mra_tb.sv
 +++ b/tb/iocaste_mra_tb.sv
-@@ -1000,6 +1000,7 @@
+@@ -1023,6 +1023,7 @@
      int          other_wait;
      bit          init;
      bit          resync;
@@ -9,7 +9,7 @@ diff -ru a/tb/iocaste_mra_tb.sv b/tb/iocaste_mra_tb.sv
    } request_t;
  
    request_t request_queue[$];
-@@ -1028,6 +1029,11 @@
+@@ -1051,6 +1052,11 @@
    int          issue_log[SLOTS];
    int          issue_pending[SLOTS];
  
@@ -21,7 +21,7 @@ diff -ru a/tb/iocaste_mra_tb.sv b/tb/iocaste_mra_tb.sv
    bit       address_busy;
    request_t address_request;
    int       address_id;
-@@ -1058,6 +1064,15 @@
+@@ -1082,6 +1088,15 @@
      request.other_wait = 0;
      request.init = 1'b0;
      request.resync = 1'b0;
@@ -37,7 +37,7 @@ diff -ru a/tb/iocaste_mra_tb.sv b/tb/iocaste_mra_tb.sv
      return request;
    endfunction
  
-@@ -1072,6 +1087,7 @@
+@@ -1096,6 +1111,7 @@
    endfunction
  
    function automatic void present_next();
@@ -45,7 +45,7 @@ diff -ru a/tb/iocaste_mra_tb.sv b/tb/iocaste_mra_tb.sv
      if (!address_busy && !master_hold && request_queue.size() > 0) begin
        address_request = request_queue.pop_front();
        address_id = request_ids.pop_front();
-@@ -1082,7 +1098,9 @@
+@@ -1106,7 +1122,9 @@
        ahb_hwrite <= address_request.write;
        ahb_hsize <= address_request.size;
        ahb_hburst <= random32();
@@ -56,7 +56,7 @@ diff -ru a/tb/iocaste_mra_tb.sv b/tb/iocaste_mra_tb.sv
      end else if (!address_busy) begin
        drive_idle();
      end
-@@ -1305,6 +1323,16 @@
+@@ -1335,6 +1353,16 @@
      ahb_submit(make_request(address, 1'b0, 0), id);
    endtask
  
@@ -73,7 +73,7 @@ diff -ru a/tb/iocaste_mra_tb.sv b/tb/iocaste_mra_tb.sv
    // register scoreboard
  
    function automatic void pending_bound(int index, output longint packets, output longint bytes);
-@@ -1464,7 +1492,7 @@
+@@ -1494,7 +1522,7 @@
      int index;
      int word;
      kind_t kind;
@@ -82,7 +82,7 @@ diff -ru a/tb/iocaste_mra_tb.sv b/tb/iocaste_mra_tb.sv
        return;
      end
      kind = decode(request.address, index, word);
-@@ -1525,7 +1553,7 @@
+@@ -1555,7 +1583,7 @@
      issue_pending[slot] = pending.size();
      issue_log[slot] = member_log.size();
      issue_ns[slot] = $realtime;
@@ -91,7 +91,7 @@ diff -ru a/tb/iocaste_mra_tb.sv b/tb/iocaste_mra_tb.sv
        return;
      end
      kind = decode(request.address, index, word);
-@@ -1741,6 +1769,25 @@
+@@ -1771,6 +1799,25 @@
      return 1'b0;
    endfunction
  
@@ -117,7 +117,7 @@ diff -ru a/tb/iocaste_mra_tb.sv b/tb/iocaste_mra_tb.sv
    function automatic void scoreboard_response(int id, request_t request);
      int slot;
      int index;
-@@ -1752,6 +1799,13 @@
+@@ -1782,6 +1829,13 @@
      slot = id % SLOTS;
      response = result_response[slot];
      data = result_data[slot];
@@ -131,7 +131,7 @@ diff -ru a/tb/iocaste_mra_tb.sv b/tb/iocaste_mra_tb.sv
      if (result_in_core_reset[slot] && response == OKAY) begin
        error($sformatf("access to %h, whose address phase came while rst_n was low or within %0.3f ns after it rose, ended with OKAY",
                        request.address, core_reach_ns));
-@@ -1762,7 +1816,7 @@
+@@ -1792,7 +1846,7 @@
      // dropped.
      if (result_affected[slot]) begin
        kind = decode(request.address, index, word);
@@ -140,7 +140,7 @@ diff -ru a/tb/iocaste_mra_tb.sv b/tb/iocaste_mra_tb.sv
            || (response == OKAY && (kind inside {KIND_GROUP, KIND_CHUNK} || (request.write && kind == KIND_STATUS)))) begin
          result_affected[slot] = 1'b0;
        end else begin
-@@ -1775,10 +1829,10 @@
+@@ -1805,10 +1859,10 @@
          return;
        end
      end
@@ -154,7 +154,7 @@ diff -ru a/tb/iocaste_mra_tb.sv b/tb/iocaste_mra_tb.sv
      end
      if (response == OKAY && !request.write && $isunknown(data) && !read_may_be_unknown(request)) begin
        error($sformatf("read of %h returned unknown bits %h", request.address, data));
-@@ -2371,6 +2425,7 @@
+@@ -2412,6 +2466,7 @@
      int response;
      logic [31:0] data;
      int roll;
@@ -162,7 +162,7 @@ diff -ru a/tb/iocaste_mra_tb.sv b/tb/iocaste_mra_tb.sv
      logic [19:0] valid_address[6];
      valid_address[0] = GROUP_BASE + 20'(4 * random_below(48));
      valid_address[1] = CHUNK_BASE + 20'(16 * (480 + random_below(32)));
-@@ -2378,8 +2433,9 @@
+@@ -2419,8 +2474,9 @@
      valid_address[3] = CLEAR_BASE + 20'(8 * random_pool[random_below(random_pool.size())]);
      valid_address[4] = MEMBERSHIP_BASE + 20'(4 * random_below(16));
      valid_address[5] = STATUS_ADDRESS;
@@ -173,7 +173,7 @@ diff -ru a/tb/iocaste_mra_tb.sv b/tb/iocaste_mra_tb.sv
      if (roll == 0) begin
        request.size = random_below(2) ? 3'(random_below(2)) : 3'(3 + random_below(5));
      end else if (roll == 1) begin
-@@ -2393,17 +2449,55 @@
+@@ -2434,17 +2490,55 @@
          4: request.address = 20'h40010 + 20'(4 * random_below(1000));
          default: request.address = 20'h50000 + 20'(4 * random_below(45056));
        endcase
@@ -230,7 +230,7 @@ diff -ru a/tb/iocaste_mra_tb.sv b/tb/iocaste_mra_tb.sv
    task automatic random_ahb_operation();
      int roll;
      int group;
-@@ -2414,8 +2508,10 @@
+@@ -2455,8 +2549,10 @@
      logic [63:0] value;
      logic [127:0] chunk;
      request_t request;
@@ -243,7 +243,7 @@ diff -ru a/tb/iocaste_mra_tb.sv b/tb/iocaste_mra_tb.sv
        group = random_below(8);
        write_word(GROUP_BASE + 20'(4 * group), switch_entry[group][random_below(3)] | (32'(random32()) & 32'h7C00_FE00));
      end else if (roll < 34) begin
-@@ -2449,6 +2545,7 @@
+@@ -2490,6 +2586,7 @@
        read_word(SNAPSHOT_LOW_ADDRESS + 20'(4 * random_below(3)), data);
      end else if (roll < 94) begin
        request = make_request(GROUP_BASE + 20'(4 * random_below(48)), random32(), random32());
@@ -251,7 +251,7 @@ diff -ru a/tb/iocaste_mra_tb.sv b/tb/iocaste_mra_tb.sv
        case (random_below(3))
          0: request.trans = IDLE;
          1: request.trans = BUSY;
-@@ -3875,11 +3972,226 @@
+@@ -3916,11 +4013,226 @@
      drain(5000);
    endtask
  
@@ -478,7 +478,7 @@ diff -ru a/tb/iocaste_mra_tb.sv b/tb/iocaste_mra_tb.sv
      test_membership();
      test_status_clear_race();
      test_group_pending();
-@@ -4271,12 +4583,62 @@
+@@ -4353,12 +4665,62 @@
      member_uncertain_to = member_log.size();
    endtask
  
@@ -541,7 +541,7 @@ diff -ru a/tb/iocaste_mra_tb.sv b/tb/iocaste_mra_tb.sv
      random_final_checks(1'b1);
    endtask
  
-@@ -4317,6 +4679,163 @@
+@@ -4399,6 +4761,163 @@
      read_word(GROUP_BASE + 20'(4 * 62), request.data);
    endtask
  
@@ -705,7 +705,7 @@ diff -ru a/tb/iocaste_mra_tb.sv b/tb/iocaste_mra_tb.sv
    task automatic test_reset_fabric();
      reset_setup();
      reset_in_traffic(1'b0, 1'b1, 0.0, fabric_reset_edges);
-@@ -4324,6 +4843,7 @@
+@@ -4406,6 +4925,7 @@
      test_held_snapshot();
      reset_sweep(1'b0, 1'b1, "fabric reset");
      held_illegal_access();
@@ -713,7 +713,7 @@ diff -ru a/tb/iocaste_mra_tb.sv b/tb/iocaste_mra_tb.sv
      random_final_checks(1'b1);
    endtask
  
-@@ -5354,6 +5874,8 @@
+@@ -5437,6 +5957,8 @@
      next_id = 0;
      posted_count = 0;
      finished_count = 0;
@@ -722,7 +722,7 @@ diff -ru a/tb/iocaste_mra_tb.sv b/tb/iocaste_mra_tb.sv
      address_busy = 1'b0;
      data_busy = 1'b0;
      data_affected = 1'b0;
-@@ -5564,7 +6086,9 @@
+@@ -5647,7 +6169,9 @@
      end
      checks_on = 1'b1;
  
@@ -733,7 +733,7 @@ diff -ru a/tb/iocaste_mra_tb.sv b/tb/iocaste_mra_tb.sv
        "workload": test_workload();
        "random": test_random();
        "directed": test_directed();
-@@ -5584,6 +6108,7 @@
+@@ -5667,6 +6191,7 @@
      $display("FIGURE cycles %0d", cycle);
      $display("%s: %0d descriptors, %0d completions, %0d AHB transfers, %0d notes", test_name, accepted_descriptors,
               completed_descriptors, finished_count, notes);

@@ -1,0 +1,2 @@
++test=tables
++period_ns=0.802
