@@ -716,9 +716,17 @@ findings, each answered before the sign-off run r20.
      - The STATUS window's edge counts hold only for the 1.0 ns and 2.5 ns
        clocks.
      - low
-     - The bench stops at its start with any other ``clk`` period. The
-       window is not derived from the periods.
-     - case ``status_period``
+     - Until release 1.6 the bench stopped at its start with any other
+       ``clk`` period. Since release 1.7 the window is derived from the
+       applied periods and the package's depths (rows C1 to C4), and its
+       case of a set on the clear's own edge (``leave_clear_wins``) fails
+       at 0.80, 0.910, 1.0 and 1.24 ns. The start guard refuses a period
+       outside 0.80 to 1.25 ns, the 2:1 lock at 1.25 ns and every period
+       at which edges of the two clocks meet (such as 0.802 ns). Accepted
+       periods other than the four are not run.
+     - the guard cases ``guard_below``, ``guard_lock``, ``guard_above``
+       and ``guard_meet``; ``make check-bench-periods``; ``make
+       check-period-cases``
    * - W11
      - A STATUS clear cut off by a fabric reset may still be carried out by
        the core, but the bench kept its sticky bits expected at 1, so a
@@ -1037,10 +1045,13 @@ exactly the 19 listed nets. The faults found:
      - medium
      - The term case ``user_term_held_phase_ungated`` lets the held
        phase's register take ``legal`` without the term, which only the
-       directed held-over-reset case sees. The other directed cases were
-       seen to fail one by one only in a scratch build with the random
-       user branch off. That is not committed.
-     - ``make user-access-term-cases`` (in CI); the rest is open
+       directed held-over-reset case sees. Since release 1.7 each of the
+       15 directed cases runs alone under ``+user_case`` and fails with
+       its own first error on its own bad input: release 1.5's RTL for the
+       eleven refused kinds, and a broken term for the four cases of
+       allowed reads, which release 1.5 answers as the ECO does.
+     - ``make user-access-term-cases`` and ``make
+       user-access-case-inputs`` (both in CI)
    * - P5
      - The trial record gave 53.6 ps as the worst slew on a changed net.
        It is 54.4 ps on ``net96693``, the write strobe's buffered net, at
@@ -1063,3 +1074,200 @@ exactly the 19 listed nets. The faults found:
      - low
      - Corrected.
      - the plan's Testbench paragraph
+
+Release 1.7 plan: the bench at other core clocks, and a timing trial of a faster grade
+-------------------------------------------------------------------------------------
+
+The plan for release 1.7 was read against the bench and the RTL, and each
+fault below was worked through with its failing case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 35 22
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - The bench builds ``clk`` from two half-periods under a 1 ns/1 ps
+       timescale, so a 0.909 ns clock runs at 0.910 ns, while it rebuilt
+       acceptance times from cycle counts at the nominal period. By cycle
+       10,000 they fall 11 cycles early, and about 190 by the end of the
+       workload run, so the port order check would pass an update merged
+       ahead of a queued read, and a simulator that rounds the other way
+       would fail correct RTL.
+     - high
+     - The bench states the periods that it applies and derives every
+       bound from them, and it records each acceptance as the simulation
+       time of its edge. Every bad input of a clock-dependent bound runs
+       at each of the four periods.
+     - ``make check-sim-cases`` (STATUS window, merge ahead of a read, late
+       read entry, reset lengths at 0.80, 0.910, 1.0 and 1.24 ns)
+   * - C2
+     - At 1.25 ns ``hclk`` is exactly twice ``clk``, so the phase that
+       ``align_phase`` and the STATUS-clear race wait for never comes, and
+       ``tables``, ``reset_late_ack``, ``reset_snapshot`` and the ECO's
+       held-snapshot case would run into the 2 ms watchdog on correct RTL.
+       At 0.910 ns with ``hclk`` starting 0.37 ns late, edges of both
+       clocks fall on one time step every 91st ``hclk`` edge, so the phase
+       chosen depends on the simulator's process order.
+     - high
+     - The guard accepts only periods at which every phase searched for
+       occurs and no edges coincide, and refuses 1.25 ns. Each phase
+       search ends in a bench failure after a bounded wait. 1.24 ns is
+       run instead of 1.25 ns.
+     - the guard's bad inputs; ``make check-bench-periods``
+   * - C3
+     - A first version of the plan let the bench announce a bound that
+       can't be stated at a ratio and go on. At a locked ratio the check
+       that a set wins on the clear's own edge and the second phase of the
+       late-acknowledge sweep would be skipped, and ``tables`` would still
+       end in BENCH PASS, the only line sign-off reads.
+     - high
+     - A bound that can't be stated at a period fails the run. The guard's
+       range holds only periods at which every bound is stated.
+     - the guard's bad inputs
+   * - C4
+     - The specification gave its port timing as fixed counts (a clear's
+       OKAY 8 to 10 ``clk`` edges after it, a read's queue entry at most 16
+       ``clk`` cycles after its address phase), and the bench held
+       ``STICKY_SET_EDGES = 4`` and ``QUEUE_ENTRY_CYCLES = 8``. At 0.80 ns
+       the OKAY lands 10 to 13 edges after the clear, so a bench derived
+       from the periods would accept what the specification forbids. A
+       register on the membership input for the faster grade would move a
+       join's STATUS set from 3 or 4 edges to 4 or 5, and a held bench
+       would fail correct RTL.
+     - high
+     - Each clock- or depth-dependent port figure is stated once in the
+       specification as a formula in the periods and named depths, which
+       the RTL package defines and the bench imports. The specification's
+       table gives this release's depths. The 12-cycle latency stays a
+       fixed bound.
+     - the specification's Port timing; ``make check-bench-periods``;
+       synthesis giving release 1.5's netlist byte for byte
+   * - C5
+     - The trial reported the flow's own slack after placement and after
+       the tree, while the margins it would be read against are
+       sign-off's after routing. The two differ by about 10 ps (r03: +2.1
+       against +13.6, r05: +6.2 against +11.9) on groups 60 ps apart, and
+       repair buys slack with larger and SLVT cells, which a count of
+       added cells would not show.
+     - medium
+     - The trial runs the same flow at 1.0 ns as a control and gives both
+       columns for each group: slack, failing endpoints, cells added and
+       resized, SLVT share. Each change's recovery is the difference, and
+       figures through a macro are marked as estimates.
+     - run record r29
+
+Release 1.7: the bench and the formulas as built
+------------------------------------------------
+
+The bench's period derivation, its guard and phase searches, the ECO's
+bench patch and the specification's Port timing were then read against
+the plan and rows C1 to C5, with nothing run, and every bound was worked
+by hand at 0.80, 0.910, 1.0 and 1.24 ns. Rows C1 to C3 were found to hold,
+and the formulas to match the RTL stage by stage. The faults found:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 35 22
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - After ``hresetn`` rises, the bench's earliest completion was 9
+       ``hclk`` edges for every access and period, where the
+       specification's formula gives 11, 12, 12 and 12 for a group write
+       at the four periods and 12, 13, 13 and 14 for a counter read. RTL
+       that raised the request before the fabric side's echo fell would
+       finish two edges early and pass.
+     - medium
+     - The earliest completion comes from the specification's formula for the access's depth, in the held group write and the late-acknowledge sweep.
+     - ``reset_fabric`` and ``reset_late_ack`` at the four periods (``make check-bench-periods``); at 0.910 and 1.0 ns the earliest equals the latest, and the RTL ends there. No bad input (listed)
+   * - R2
+     - After ``rst_n`` rises, the bench took ``desc_ready`` up to one edge
+       and ``memb_ready`` up to four edges later than the specification's
+       ``SYNC_STAGES`` + ``READY_DEPTH``, with no earliest edge. Its
+       allowance for a waiting membership access can't arise, since the
+       core's reset clears that request.
+     - medium
+     - Both must first be seen at exactly edge ``SYNC_STAGES`` + ``READY_DEPTH`` + 1 after ``rst_n`` rises, as the bench sees a registered output, and the end of a core reset's wait loses the same slack.
+     - RTL case ``memb_ready_late`` (``reset_core`` at each of the four periods, ``make check-period-cases``)
+   * - R3
+     - The window after ``rst_n`` rises in which an access must still end
+       in ERROR was a fixed 2.5 ns, where the specification's earliest
+       time at which the fabric side sees the core out of reset is 4.9,
+       5.23, 5.5 and 6.22 ns at the four periods.
+     - low
+     - The bench uses the specification's earliest time. Running it showed the RTL earlier than that where the core's acknowledge of a transfer was high during the reset (R10), so after such a reset the bench takes the earlier bound, which the specification now states.
+     - ``reset_core`` and ``reset_snapshot`` at the four periods. No bad input (listed)
+   * - R4
+     - The guard's refusal of a period at which edges meet had no bad
+       input, and some clock-dependent bounds have none at any period:
+       the STATUS read's sample point, the completion after ``hresetn``
+       rises, the SNAPSHOT_HELD window and the table wait.
+     - medium
+     - Guard case ``guard_meet`` at 0.802 ns. The STATUS read's sample point, the SNAPSHOT_HELD window and the table wait still have no bad input of their own.
+     - ``make check-period-cases``; the rest listed: no case
+   * - R5
+     - The held-snapshot message said "3 hclk cycles" where the window is
+       2 cycles at 0.80 and 0.910 ns. The check itself used the derived
+       window.
+     - low
+     - The message prints the derived window.
+     - read, not run (no run makes it fire)
+   * - R6
+     - The bench's shortest fabric reset released ``hresetn`` at the third
+       ``hclk`` edge after an off-edge fall, a pulse of 5.0 to 7.5 ns,
+       below the specification's minimum of 3 ``hclk`` cycles (7.5 ns).
+       The design still saw three low samples.
+     - low
+     - ``hresetn`` is released at the first ``hclk`` edge at or after the fall plus 3 ``hclk`` periods, and so is the power-on reset.
+     - ``reset_fabric`` and ``reset_both`` at the four periods; the shortest pulse was seen to be 7.5 ns over 12 runs in a scratch monitor, which is not committed
+   * - R7
+     - The specification lets a core reset drop the updates of
+       completions up to ``QUEUE_DEPTH`` + 3 cycles before it, but the
+       bench allows 2 * ``QUEUE_DEPTH`` + ``SYNC_STAGES`` + 1 = 27, and the
+       "+ 3" has no named depth.
+     - low
+     - None in release 1.7. The figure is listed as open.
+     - listed: no case
+   * - R8
+     - Outside Port timing the specification still said "two-flop
+       synchronizer" and "the next hclk edge", gave the delivery window's
+       rule with ``SYNC_STAGES`` where the stage count is ``SYNC_STAGES``
+       + ``RESET_STATE_DEPTH`` - 1, and gave no latest edge for a STATUS
+       read on an idle slave.
+     - low
+     - Restated in the named depths, with the latest edge ceil(FI *
+       T_hclk / T_clk) + S + ``REGISTER_ACK_DEPTH`` added.
+     - the specification (read, not run)
+   * - R9
+     - The random offsets of the resets in traffic can put ``rst_n``'s
+       release or ``hresetn``'s fall on a clock edge, where process order
+       decides the synchronizer's sample. No tight bound depends on these
+       runs.
+     - low
+     - The offsets are drawn until ``rst_n``'s fall and release and ``hresetn``'s fall are each at least 20 ps from every edge of both clocks, and the run fails after 1,000 draws.
+     - ``reset_core`` and ``reset_both`` at the four periods
+   * - R10
+     - Found by running R3's bound at 0.80 ns: where the core's
+       acknowledge was high while ``rst_n`` was low, the core's reset state
+       is cleared once the fabric side's echo arrives, with the reset
+       still asserted, so the fabric side saw the core out of reset
+       4.787 ns after ``rst_n`` rose, where the formula gave 4.9 ns. The
+       core's reset state is then set again for one ``clk`` cycle, which
+       fell between two ``hclk`` edges and was not seen. The write behind
+       it completed correctly.
+     - low
+     - The RTL is frozen in release 1.7. The specification's row states
+       the earlier time. Whether the fabric side can sample the one-cycle
+       pulse at some phase, and end an access in ERROR there, is not
+       shown either way.
+     - ``reset_core`` at 0.80 ns with seed 1, traced in a scratch run that
+       is not committed; the pulse is listed: no case

@@ -193,6 +193,8 @@ Resets and start-up
 
 Hold ``rst_n`` low for at least 8 ``clk`` cycles and 3 ``hclk`` cycles, and
 ``hresetn`` low for at least 3 ``hclk`` cycles, with both clocks running.
+These are the interface specification's ``RESET_CLK_CYCLES`` and
+``RESET_HCLK_CYCLES`` (Port timing), which hold at any clock period.
 They may be released in any order and may each come alone later, in any
 cycle. The memories come up with random contents, and no reset clears them,
 so software initializes everything it relies on before traffic starts:

@@ -230,8 +230,8 @@ until the core has done it, and then ends with OKAY or with the two-cycle
 ERROR response.
 
 A counter low-word read enters its bank's queue soon after its address phase
-(Port timing gives the bounds). The fabric side raises the request at the
-next ``hclk`` edge after the address phase, or, right behind another
+(Port timing gives the bounds). The fabric side raises the request at
+``hclk`` edge ``FABRIC_ISSUE_DEPTH`` after the address phase, or, right behind another
 transfer, once it has seen the acknowledge of that transfer fall. The core
 then enters the read into the queue. Right behind a counter low-word read,
 the core also waits for that read's delivery window (see Counter reads and
@@ -453,7 +453,8 @@ Resets
 ------
 
 ``rst_n`` resets the core and ``hresetn`` the fabric side of the AHB-Lite
-slave. Each enters its domain through a two-flop synchronizer. Counter, table
+slave. Each enters its domain through a synchronizer of ``SYNC_STAGES``
+flops. Counter, table
 and membership contents are kept through every reset. Software initializes
 them after power-up, as described in the integration notes.
 
@@ -497,8 +498,8 @@ completes like any other transfer once the fabric side has left reset. An
 operation that the core was still finishing when the reset came, or a table
 macro that the walker holds (up to ``TABLE_WAIT_LIMIT`` ``clk`` cycles),
 comes on top of that, with up to one more ``hclk`` edge for the handshake.
-``desc_ready`` and ``memb_ready`` rise one cycle after the core's
-synchronized reset ends. Port timing gives each of these times.
+``desc_ready`` and ``memb_ready`` rise ``READY_DEPTH`` ``clk`` cycles after
+the core's synchronized reset ends. Port timing gives each of these times.
 
 Counter reads and resets
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -529,7 +530,7 @@ SNAPSHOT_HELD. If SNAPSHOT_HELD is clear, the read had no effect and is
 repeated. A high-word read only returns the snapshot, so it is repeated after
 an ERROR.
 
-The minimum lengths cover the two-flop synchronizers and the four-phase
+The minimum lengths cover the synchronizers and the four-phase
 handshake between the clocks, so that each side sees every reset of the
 other and the handshake returns to idle. Both resets may be asserted
 together, in any order and in any cycle of a transfer.
@@ -673,7 +674,9 @@ of its access, which is ``REGISTER_ACK_DEPTH``, ``TABLE_ACK_DEPTH``,
      - ``clk`` edge floor(FI * T_hclk / T_clk) + S + ``REGISTER_ACK_DEPTH``
        (6, which takes the bits of edge 5, 4 edges after the first ``clk``
        edge that follows the address phase)
-     - later behind other transfers
+     - ``clk`` edge ceil(FI * T_hclk / T_clk) + S + ``REGISTER_ACK_DEPTH``
+       (6 or 7, with the phase of the clocks), later behind other
+       transfers
    * - a descriptor accepted at ``clk`` edge A
      - its first update in a bank's queue
      - ``clk`` edge ``UPDATE_QUEUE_DEPTH`` after A (8)
@@ -706,7 +709,12 @@ of its access, which is ``REGISTER_ACK_DEPTH``, ``TABLE_ACK_DEPTH``,
    * - ``rst_n`` rising after a pulse of length D
      - the fabric side has seen the core leave reset
      - (S + ``RESET_WAIT_DEPTH`` + ``RESET_STATE_DEPTH`` - 1) * T_clk + (S -
-       1) * T_hclk (5.5 ns)
+       1) * T_hclk (5.5 ns). Where the core's acknowledge of a transfer was
+       high while ``rst_n`` was low, the core leaves its reset state once
+       the fabric side's echo arrives, and the time is the smaller of that
+       and 2 * (S + ``RESET_STATE_DEPTH`` - 1) * T_clk + (2 * S - 2 +
+       ``RESET_ECHO_DEPTH``) * T_hclk - D (3.5 ns after a reset of minimum
+       length).
      - max((S + ``RESET_WAIT_DEPTH`` + ``RESET_STATE_DEPTH``) * T_clk, 2 * (S
        + ``RESET_STATE_DEPTH``) * T_clk + (S + ``RESET_ECHO_DEPTH``) *
        T_hclk - D) + S * T_hclk (10.5 ns after a reset of minimum length,
@@ -728,6 +736,6 @@ A table macro that the walker holds delays a transfer by up to
 ``TABLE_WAIT_LIMIT`` ``clk`` cycles.
 
 The rule that SNAPSHOT_HELD stays set when ``hresetn`` is low at the last
-edge of the data phase needs ``DELIVERY_WINDOW`` >= ceil(S * T_hclk / T_clk)
-+ 1 - ``ACK_RELEASE_DEPTH``, so that the fabric side's reset reaches the
+edge of the data phase needs ``DELIVERY_WINDOW`` >= ceil((S + ``RESET_STATE_DEPTH`` - 1) *
+T_hclk / T_clk) + 1 - ``ACK_RELEASE_DEPTH``, so that the fabric side's reset reaches the
 core within the window. A window of 8 covers T_clk down to 0.625 ns.

@@ -959,6 +959,75 @@ the change. With the equivalence of the ECO's netlist to the patched RTL
 and the frozen table, this shows that the block handed over is release
 1.5's layout carrying the patched logic.
 
+Release 1.7: the bench at other core clocks, and a timing trial of a faster grade
+----------------------------------------------------------------------------------
+
+Release 1.6 closes ``clk`` at 1.0 GHz with about 9 ps of setup slack, and
+the counter read-modify-write, the bank queues' merge, the membership
+input, the completion handshake and the clock-gate enables all lie within
+80 ps of the period. The next grade runs ``clk`` about 10% faster, at
+909 ps in the constraints, with the same derates, uncertainties and
+absolute port budgets, and it will change the pipeline. Its testbench is
+to be held fixed while the RTL changes, so the bench must first run at the
+grade's clock and follow a pipeline change without edits. Release 1.7 is
+that test work and a trial that measures the grade's shortfall. The RTL's
+function, the netlist and both layouts stay as released, and ``make``
+rebuilds both final DEFs exactly.
+
+Port timing by formula
+~~~~~~~~~~~~~~~~~~~~~~
+
+The interface specification gave its port timing as counts that hold at
+1.0 and 2.5 ns only, such as 8 to 10 ``clk`` edges from a STATUS clear to
+the edge after its OKAY, which is 10 to 13 edges at 0.80 ns. Now every
+figure at the ports that depends on the clocks or on a pipeline's depth is
+stated once, in the specification's Port timing section, as a formula in
+the two periods and in named depths. The depths are constants of the RTL
+package. Each module that builds a depth's registers stops its elaboration
+when the package differs from what it builds, and the bench imports the
+package, as it already imported the queue depth. A pipeline change then
+moves the bench's bounds only through the package. The descriptor-to-last-
+write latency of 12 cycles stays a fixed requirement.
+
+The bench at other clocks
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bench makes ``clk`` from two half-periods of whole picoseconds, so
+0.909 ns runs at 0.910 ns. It states the periods that it applies at the
+start and derives every bound from them in one place, and it records each
+acceptance as the simulation time of its edge rather than rebuilding it
+from a cycle count. Its start guard accepts a ``clk`` period from 0.80 to
+1.25 ns with ``hclk`` at 2.5 ns only where every phase between the clocks
+that a case waits for occurs, and where no edges of the two clocks fall on
+one time step, and it fails the run with the reason otherwise. At 1.25 ns
+``hclk`` is exactly twice ``clk``, so that period is refused. Every wait
+for a phase ends in a bench failure after a bounded time, and a bound that
+can't be stated at a period fails the run. The user access ECO's bench
+patch gets the same changes.
+
+The twelve runs pass at 0.80, 0.910, 1.0 and 1.24 ns on release 1.5's RTL
+and on the patched RTL (``make check-bench-periods``). The committed bad
+inputs of the clock-dependent bounds (the STATUS window, an update merged
+ahead of a read, a late read entry and the reset lengths) fail at each of
+those periods, and the guard has bad inputs at each end of the range and
+at the 2:1 lock. Continuous integration runs a short set at 0.910 ns.
+Each directed user-access case of release 1.6 also has a bad input that
+fails on release 1.5's RTL with that case alone (design review P4).
+
+Timing trial
+~~~~~~~~~~~~
+
+The core clock's period is a variable of the constraints, 1.0 ns unless a
+trial sets it. ``make trial`` runs the release flow through placement and
+the clock tree at 1.0 ns as the control and at 909 ps, each in a flow
+folder of its own, and tabulates for each path group after both stages
+the worst slack at the slow corner, the failing endpoints, the cells that
+repair added or resized on the group's worst paths and their SLVT share.
+The flow's slack differs from sign-off's after routing by about 10 ps, so
+the trial reads the difference between the columns (design review C5).
+Figures through a macro rest on typical-only views and are estimates. The
+trial is a measurement, and nothing of the release is tuned on it.
+
 Targets measured by the project
 -------------------------------
 
