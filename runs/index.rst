@@ -368,3 +368,33 @@ each run that decided something.
      - 0
      - 56,406 + 5,067 taps (9,410), 8 spares in use
      - ``r27_release_1_6.rst``
+   * - r29 timing trial
+     - ``657cdc6``
+     - clock tree at 1.0 ns and at 909 ps (``make trial``)
+     - +5.8 (flow, 1.0 ns), -4.8 (flow, 909 ps)
+     - 0, -3.5
+     - +5.5, +5.3 (flow)
+     - not run
+     - not run
+     - 54,845 and 60,287 + 5,067 taps
+     - ``r29_timing_trial.rst``
+   * - r30 constraints with a period variable
+     - ``657cdc6``
+     - signoff of release 1.5's layout, SIGNOFF PASS; stopped in the own checks
+     - +7.6
+     - 0
+     - +6.1
+     - 0
+     - 0
+     - 56,406 + 5,067 taps (9,410)
+     - ``r32_release_1_7.rst``
+   * - r31 continuous integration alone
+     - ``9b7ac23``, ``1ef6e35``
+     - placement; 21.5 and 8.2 minutes
+     - +21.4 (flow)
+     - 0
+     - not run
+     - not run
+     - not run
+     - 51,737 + 5,067 taps
+     - ``r32_release_1_7.rst``

@@ -123,9 +123,10 @@ runs below the flow's.
        register, behind an input budget of 500 ps that leaves 409 ps of the
        grade's period against 500.
      - 31.4 ps (4.8 ps to close)
-     - a join's or leave's STATUS set and the STATUS clear window, each
-       by one ``clk`` cycle through the membership depth; ``memb_ready``'s
-       rise after the core's reset by one cycle
+     - ``MEMBER_STATUS_DEPTH`` rises by one, which moves a join's or
+       leave's STATUS set and the STATUS clear window by one ``clk``
+       cycle. If AHB membership accesses pass the same register,
+       ``MEMBER_ACK_DEPTH`` and their OKAY move by one cycle too.
    * - Take the read-and-clear select out of the counter macro's write
        data path: the issue stage registers whether the entry clears, so
        the write data stage only chooses between the sum and zero. The
@@ -134,8 +135,8 @@ runs below the flow's.
      - 5.3 ps (the grade's flow already spent SLVT on it)
      - none, if it adds no stage. With a stage in the bank pipe, the
        descriptor-to-last-write latency (10 cycles measured, against the
-       fixed 12) and a counter read's return each take one ``clk`` cycle
-       more.
+       fixed 12) and ``COUNTER_ACK_DEPTH`` (through ``BANK_READ_DEPTH``),
+       with a counter read's OKAY, each take one ``clk`` cycle more.
    * - Take ``cmpl_ready`` off the completion buffer's clock-gate enables:
        the entries and the output register load through a data-side
        enable on ``cmpl_ready``, and their gates open on the buffer's
