@@ -1271,3 +1271,22 @@ and the formulas to match the RTL stage by stage. The faults found:
        shown either way.
      - ``reset_core`` at 0.80 ns with seed 1, traced in a scratch run that
        is not committed; the pulse is listed: no case
+   * - R11
+     - Sign-off's mutant 6, ``~taken`` stuck at 0 in ``fabric_reset_seen``
+       (``mra_ahb_core``), survives the release 1.7 bench, where release
+       1.6's caught it in ``reset_late_ack``. The mutant forgets a fabric
+       reset once its synchronized state falls, so it differs only where
+       that state falls within the delivery window after a take. Release
+       1.6's bench released ``hresetn`` at the third ``hclk`` edge after an
+       off-edge fall (R6), a pulse that the design samples low exactly three
+       times, and since R6 the sweep's reset lasts up to one ``hclk`` cycle
+       longer and outlasts the window. The mutant passes ``reset_fabric``,
+       ``reset_snapshot``, ``reset_both`` and ``reset_late_ack`` at each of
+       the four periods.
+     - medium
+     - None in release 1.7, whose sign-off ran on this bench. A test that
+       should catch it, not yet written or run, is a late-acknowledge step
+       with a fabric reset of exactly the minimum length whose fall comes
+       just after an ``hclk`` edge, which is legal and is sampled low three
+       times.
+     - sign-off's mutants (listed: survivor)
