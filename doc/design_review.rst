@@ -1279,8 +1279,9 @@ and the formulas to match the RTL stage by stage. The faults found:
        that state falls within the delivery window after a take. Release
        1.6's bench released ``hresetn`` at the third ``hclk`` edge after an
        off-edge fall (R6), a pulse that the design samples low exactly three
-       times, and since R6 the sweep's reset lasts up to one ``hclk`` cycle
-       longer and outlasts the window. The mutant passes ``reset_fabric``,
+       times. Since R6 the sweep's reset lasts up to one ``hclk`` cycle
+       longer, which by reasoning, not shown in a trace, outlasts the
+       window. The mutant passes ``reset_fabric``,
        ``reset_snapshot``, ``reset_both`` and ``reset_late_ack`` at each of
        the four periods.
      - medium

@@ -398,3 +398,23 @@ each run that decided something.
      - not run
      - 51,737 + 5,067 taps
      - ``r32_release_1_7.rst``
+   * - r32 release 1.7 sign-off
+     - ``33862b9``
+     - signoff, SIGNOFF PASS for both configurations; all own checks, status 0
+     - +9.0 (ECO), +7.6 (release 1.5)
+     - 0
+     - +6.1
+     - 0
+     - 0
+     - 56,406 + 5,067 taps (9,410), 8 spares in use
+     - ``r32_release_1_7.rst``
+   * - r33 release 1.7
+     - ``5cb4510``
+     - signoff --release for both configurations, SIGNOFF PASS (record 21 of 21 each)
+     - +9.0 (ECO), +7.6 (release 1.5)
+     - 0
+     - +6.1
+     - 0
+     - 0
+     - 56,406 + 5,067 taps (9,410), 8 spares in use
+     - ``r32_release_1_7.rst``
