@@ -1076,7 +1076,7 @@ exactly the 19 listed nets. The faults found:
      - the plan's Testbench paragraph
 
 Release 1.7 plan: the bench at other core clocks, and a timing trial of a faster grade
--------------------------------------------------------------------------------------
+--------------------------------------------------------------------------------------
 
 The plan for release 1.7 was read against the bench and the RTL, and each
 fault below was worked through with its failing case.
