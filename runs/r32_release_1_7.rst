@@ -25,9 +25,9 @@ cases, which were cut off.
 r31: continuous integration alone
 ---------------------------------
 
-``.ci/run`` from a clean clone with an empty HOME. The first two ran with
-nothing else on the machine, and the second gives the figure against the
-20-minute aim:
+``.ci/run`` from a clean clone with an empty HOME. All but the third ran
+with nothing else on the machine, and the second gives the figure against
+the 20-minute aim:
 
 .. list-table::
    :header-rows: 1
@@ -52,6 +52,11 @@ nothing else on the machine, and the second gives the figure against the
      - 0
      - 476 s (7.9 min), beside the ECO's release run of r33
      - sign-off's bench, coverage and mutants, 474 s
+   * - ``c8e655e``
+     - 2, 10
+     - 0
+     - 641 s (10.7 min), alone
+     - sign-off's bench, coverage and mutants, 637 s
 
 Sign-off's bench run of the ECO's configuration (twelve minutes) left
 continuous integration for ``make signoff``, where it ran already, and the
