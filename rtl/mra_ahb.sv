@@ -20,7 +20,8 @@ module mra_ahb
   input  logic [1:0]                          ahb_htrans,
   input  logic                                ahb_hwrite,
   input  logic [2:0]                          ahb_hsize,
-  // burst and protection carry no meaning for this slave
+  // burst carries no meaning for this slave, and of the protection bits only
+  // the privilege bit (1) does
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [2:0]                          ahb_hburst,
   input  logic [3:0]                          ahb_hprot,
@@ -123,6 +124,7 @@ module mra_ahb
     .ahb_haddr      (ahb_haddr),
     .ahb_htrans     (ahb_htrans),
     .ahb_hwrite     (ahb_hwrite),
+    .ahb_hprivileged (ahb_hprot[1]),
     .ahb_hsize      (ahb_hsize),
     .ahb_hwdata     (ahb_hwdata),
     .ahb_hready     (ahb_hready),

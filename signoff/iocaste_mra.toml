@@ -70,7 +70,7 @@ workload = "test=workload"
 # inputs that the interface specification ignores
 [[allow]]
 what = "unread_input"
-names = ["ahb_hburst", "ahb_hprot", "ahb_htrans[0]", "desc_data[10]", "desc_data[11]",
+names = ["ahb_hburst", "ahb_hprot[0]", "ahb_hprot[2]", "ahb_hprot[3]", "ahb_htrans[0]", "desc_data[10]", "desc_data[11]",
          "desc_data[12]", "desc_data[13]", "desc_data[14]", "desc_data[15]", "desc_data[48]",
          "desc_data[49]", "desc_data[50]", "desc_data[51]", "desc_data[52]", "desc_data[53]",
          "desc_data[54]", "desc_data[55]", "desc_data[56]", "desc_data[57]", "desc_data[58]",
@@ -79,7 +79,7 @@ names = ["ahb_hburst", "ahb_hprot", "ahb_htrans[0]", "desc_data[10]", "desc_data
          "memb_data[18]", "memb_data[19]", "memb_data[20]", "memb_data[21]", "memb_data[22]",
          "memb_data[23]", "memb_data[24]", "memb_data[25]", "memb_data[26]", "memb_data[27]",
          "memb_data[28]", "memb_data[29]", "memb_data[30]", "memb_data[31]"]
-reason = "AHB-Lite burst and protection are ignored, IDLE and BUSY are answered alike, and reserved descriptor and membership bits are ignored (interface specification, Descriptors, Membership, AHB-Lite registers)"
+reason = "AHB-Lite burst and the protection bits other than the privilege bit are ignored, IDLE and BUSY are answered alike, and reserved descriptor and membership bits are ignored (interface specification, Descriptors, Membership, AHB-Lite registers)"
 
 # clock-domain crossings of the AHB-Lite handshake and the resets
 [[crossing]]

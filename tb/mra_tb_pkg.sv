@@ -96,8 +96,18 @@ package mra_tb_pkg;
     endcase
   endfunction
 
+  // A user access (ahb_hprot[1] low) may not change state: every write, and every counter low-word read,
+  // which replaces the snapshot even when it does not clear.
+  function automatic bit changes_state(logic [19:0] address, bit write);
+    int index;
+    int word;
+    kind_t kind;
+    kind = decode(address, index, word);
+    return write || ((kind == KIND_COUNTER || kind == KIND_CLEAR) && word == 0);
+  endfunction
+
   // ERROR whatever the core's state
-  function automatic bit access_is_error(logic [19:0] address, bit write, logic [2:0] size);
+  function automatic bit access_is_error(logic [19:0] address, bit write, logic [2:0] size, bit privileged);
     int index;
     int word;
     kind_t kind;
@@ -109,6 +119,9 @@ package mra_tb_pkg;
       return 1'b1;
     end
     if (write && kind inside {KIND_COUNTER, KIND_CLEAR, KIND_SNAPSHOT_LOW, KIND_SNAPSHOT_HIGH, KIND_SNAPSHOT_INDEX}) begin
+      return 1'b1;
+    end
+    if (!privileged && changes_state(address, write)) begin
       return 1'b1;
     end
     return 1'b0;
