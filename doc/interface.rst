@@ -233,10 +233,8 @@ A counter low-word read enters its bank's queue soon after its address phase
 (Port timing gives the bounds). The fabric side raises the request at
 ``hclk`` edge ``FABRIC_ISSUE_DEPTH`` after the address phase, or, right behind another
 transfer, once it has seen the acknowledge of that transfer fall. The core
-then enters the read into the queue. Right behind a counter low-word read,
-the core also waits for that read's delivery window (see Counter reads and
-resets). The bounds do not hold for a read that waits for an operation cut
-off by a fabric reset.
+then enters the read into the queue. The bounds do not hold for a read that
+waits for an operation cut off by a fabric reset.
 
 A counter read waits in its bank's queue behind the older entries of its
 counter macro, one ``clk`` cycle each. With the walker's 16 lane credits of
@@ -482,8 +480,9 @@ reset can also drop the updates of a descriptor whose completion left up to
 
 While the core is in reset, ``desc_ready``, ``memb_ready`` and ``cmpl_valid``
 are low, and the AHB-Lite slave answers every access that needs the core with
-ERROR, including one that was waiting when the reset came, unless the core
-had already finished it. Such an access ends with OKAY and its data. While
+ERROR, including one that was waiting when the reset came, unless the fabric
+side saw the core's acknowledge of it before the core's reset state. Such an
+access ends with OKAY and its data. While
 the fabric side is in reset, ``ahb_hreadyout`` is high and ``ahb_hresp`` low.
 A transfer whose address phase comes while the fabric side is still leaving
 reset waits and is then done. The core finishes an operation that it had
@@ -509,14 +508,13 @@ pipeline step that clears it (for CLEAR_LOW), and that step is finished
 whatever reset comes once it has begun. So either the counter is unchanged,
 or its old value is in SNAPSHOT_LOW and SNAPSHOT_HIGH, with SNAPSHOT_INDEX
 naming it. SNAPSHOT_HELD is set in the cycle of the copy and cleared when the
-master takes the low word with OKAY. If ``hresetn`` is low at the last edge
-of that data phase, the master does not take the data and SNAPSHOT_HELD stays
-set. If ``hresetn`` stays high for floor(``DELIVERY_WINDOW`` * T_clk /
-T_hclk) ``hclk`` cycles after that edge (3 at 1.0 ns), it is cleared.
-Between the two, either may happen, because the core waits
-``DELIVERY_WINDOW`` ``clk`` cycles after it sees the request fall for a
-fabric reset to reach it.
-Neither reset clears the snapshot, SNAPSHOT_INDEX or SNAPSHOT_HELD.
+master takes the low word with OKAY, that is when the data phase ends with
+OKAY and ``hresetn`` is high at its last edge. After an ERROR, or with
+``hresetn`` low at that edge, it stays set. The fabric side samples
+``hresetn`` at that edge through its synchronizer and passes the outcome to
+the core with the fall of the request, so neither reset nor the order of the
+crossings can change it. Neither reset clears the snapshot, SNAPSHOT_INDEX or
+SNAPSHOT_HELD.
 
 Software clears SNAPSHOT_HELD after power-up. A read that ends with OKAY
 leaves it clear, so it is only set while a result waits to be recovered, and
@@ -579,12 +577,17 @@ synchronizer that resolves late adds one edge of its clock to a crossing.
    * - ``RESET_ECHO_DEPTH``
      - 1
      - the fabric side's echo of the core's reset state
-   * - ``RESET_WAIT_DEPTH``
-     - 1
-     - the core's wait for its acknowledge to fall before it leaves reset
+   * - ``OUTCOME_DEPTH``
+     - 2
+     - ``hclk`` edges from the last edge of an acknowledged transfer's data
+       phase to the fall of its request, which carries the outcome. It is
+       ``SYNC_STAGES``, the way of ``hresetn`` at that edge.
    * - ``ACK_RELEASE_DEPTH``
      - 1
      - ``clk`` edges from the request seen low to the acknowledge low
+   * - ``HELD_CLEAR_DEPTH``
+     - 1
+     - ``clk`` edges from the acknowledge low to SNAPSHOT_HELD cleared
    * - ``REGISTER_ACK_DEPTH``
      - 2
      - ``clk`` edges from the request seen high to the acknowledge, for
@@ -605,10 +608,6 @@ synchronizer that resolves late adds one edge of its clock to a crossing.
      - 4
      - the same up to the entry of a counter low-word read in its bank's
        queue
-   * - ``DELIVERY_WINDOW``
-     - 8
-     - ``clk`` cycles in which the core looks for a fabric reset after a
-       counter low-word read's request falls
    * - ``MEMBER_STATUS_DEPTH``
      - 3
      - ``clk`` edges from a join or leave's acceptance to its STATUS bit
@@ -629,20 +628,18 @@ synchronizer that resolves late adds one edge of its clock to a crossing.
 
 Two figures recur in the timing table. R is the last ``hclk`` edge after an
 address phase at which the fabric side raises the request right behind
-another transfer, once the acknowledge of that transfer has fallen:
+another transfer, once the request of that transfer has fallen and its
+acknowledge after it:
 
-   R = ceil((``SYNC_STAGES`` + ``ACK_RELEASE_DEPTH``) * T_clk / T_hclk) +
-   ``SYNC_STAGES`` + ``FABRIC_ISSUE_DEPTH`` - 1
+   R = ``OUTCOME_DEPTH`` + ceil((``SYNC_STAGES`` + ``ACK_RELEASE_DEPTH``) *
+   T_clk / T_hclk) + ``SYNC_STAGES`` + ``FABRIC_ISSUE_DEPTH`` - 1
 
 L is the latest queue entry of a counter low-word read after its address
-phase. It is the later of the handshake behind another transfer and the
-delivery window behind another counter low-word read:
+phase, behind another transfer:
 
-   L = max(R * T_hclk + (``SYNC_STAGES`` + ``READ_ENTRY_DEPTH``) * T_clk,
-   (``SYNC_STAGES`` + ``ACK_RELEASE_DEPTH`` + ``DELIVERY_WINDOW`` +
-   ``READ_ENTRY_DEPTH``) * T_clk)
+   L = R * T_hclk + (``SYNC_STAGES`` + ``READ_ENTRY_DEPTH``) * T_clk
 
-At 1.0 ns, R is edge 4 and L is 16 ns. For a transfer, X stands for the depth
+At 1.0 ns, R is edge 6 and L is 21 ns. For a transfer, X stands for the depth
 of its access, which is ``REGISTER_ACK_DEPTH``, ``TABLE_ACK_DEPTH``,
 ``MEMBER_ACK_DEPTH`` or ``COUNTER_ACK_DEPTH``. Short names are S for
 ``SYNC_STAGES``, FI for ``FABRIC_ISSUE_DEPTH`` and FR for
@@ -708,25 +705,33 @@ of its access, which is ``REGISTER_ACK_DEPTH``, ``TABLE_ACK_DEPTH``,
      - ``hclk`` edge Q + ceil((S + X) * T_clk / T_hclk) + S + FR after H
    * - ``rst_n`` rising after a pulse of length D
      - the fabric side has seen the core leave reset
-     - (S + ``RESET_WAIT_DEPTH`` + ``RESET_STATE_DEPTH`` - 1) * T_clk + (S -
-       1) * T_hclk (5.5 ns). Where the core's acknowledge of a transfer was
-       high while ``rst_n`` was low, the core leaves its reset state once
-       the fabric side's echo arrives, and the time is the smaller of that
-       and 2 * (S + ``RESET_STATE_DEPTH`` - 1) * T_clk + (2 * S - 2 +
-       ``RESET_ECHO_DEPTH``) * T_hclk - D (3.5 ns after a reset of minimum
-       length).
-     - max((S + ``RESET_WAIT_DEPTH`` + ``RESET_STATE_DEPTH``) * T_clk, 2 * (S
-       + ``RESET_STATE_DEPTH``) * T_clk + (S + ``RESET_ECHO_DEPTH``) *
-       T_hclk - D) + S * T_hclk (10.5 ns after a reset of minimum length,
-       9 ns after a long one)
+     - (S + ``RESET_STATE_DEPTH`` - 1) * T_clk + (S - 1) * T_hclk (4.5 ns)
+     - max((S + ``RESET_STATE_DEPTH``) * T_clk, 2 * (S +
+       ``RESET_STATE_DEPTH``) * T_clk + (S + ``RESET_ECHO_DEPTH``) * T_hclk -
+       D) + S * T_hclk (10.5 ns after a reset of minimum length, 8 ns after
+       a long one)
+   * - ``rst_n`` falling
+     - ``desc_ready`` and ``memb_ready`` low, so that no word is taken at
+       ``clk`` edge S + 1 or later
+     - after ``clk`` edge S (2)
+     - the same
+   * - ``rst_n`` falling
+     - ``cmpl_valid`` low; a completion may still leave at edge S + 1
+     - after ``clk`` edge S + 1 (3)
+     - the same
    * - ``rst_n`` rising
      - ``desc_ready`` and ``memb_ready`` high
      - ``clk`` edge S + ``READY_DEPTH`` (3)
      - the same
-   * - the last edge of a counter low-word read's data phase
-     - SNAPSHOT_HELD cleared, unless a fabric reset has reached the core
-     - ``clk`` edge S + ``ACK_RELEASE_DEPTH`` + ``DELIVERY_WINDOW`` (11)
-     - the same
+   * - the last edge of a counter low-word read's data phase, with OKAY and
+       ``hresetn`` high at it
+     - SNAPSHOT_HELD cleared, at ``clk`` edge S + ``ACK_RELEASE_DEPTH`` +
+       ``HELD_CLEAR_DEPTH`` after the request falls at ``hclk`` edge
+       ``OUTCOME_DEPTH``
+     - ``OUTCOME_DEPTH`` * T_hclk + (S + ``ACK_RELEASE_DEPTH`` +
+       ``HELD_CLEAR_DEPTH`` - 1) * T_clk (8 ns)
+     - ``OUTCOME_DEPTH`` * T_hclk + (S + ``ACK_RELEASE_DEPTH`` +
+       ``HELD_CLEAR_DEPTH``) * T_clk (9 ns)
 
 At 1.0 ns an idle transfer ends at ``hclk`` edge 6 after its address phase
 for a register, 7 for a table, 7 or 8 for MEMBERSHIP and 8 for a counter
@@ -734,8 +739,3 @@ low-word read. After ``hresetn`` rises they end at edges 11, 12, 12 or 13
 and 13. Each figure above changes only with the periods or with the depths.
 A table macro that the walker holds delays a transfer by up to
 ``TABLE_WAIT_LIMIT`` ``clk`` cycles.
-
-The rule that SNAPSHOT_HELD stays set when ``hresetn`` is low at the last
-edge of the data phase needs ``DELIVERY_WINDOW`` >= ceil((S + ``RESET_STATE_DEPTH`` - 1) *
-T_hclk / T_clk) + 1 - ``ACK_RELEASE_DEPTH``, so that the fabric side's reset reaches the
-core within the window. A window of 8 covers T_clk down to 0.625 ns.

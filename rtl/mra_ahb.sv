@@ -2,9 +2,11 @@
 // crossings between them
 //
 // The request and acknowledge lines and each side's reset state cross through
-// two-flop synchronizers. The request fields and the read data cross
-// without synchronizers, because they are written only while the line that
-// qualifies them is low and read only after its synchronized copy is high.
+// two-flop synchronizers. The request fields, the outcome and the read data
+// cross without synchronizers: the request fields and the read data are
+// written only while the line that qualifies them is low and read only after
+// its synchronized copy is high, and the outcome is written only as the
+// request falls and read only after its synchronized copy is low.
 module mra_ahb
   import mra_pkg::*;
 (
@@ -77,6 +79,7 @@ module mra_ahb
   logic [15:0] req_addr;
   logic        req_write;
   logic [31:0] req_wdata;
+  logic        outcome;
   logic        ack;
   logic        ack_sync;
   logic [31:0] response_data;
@@ -135,6 +138,7 @@ module mra_ahb
     .req_addr       (req_addr),
     .req_write      (req_write),
     .req_wdata      (req_wdata),
+    .outcome        (outcome),
     .fabric_reset_state (fabric_reset_state),
     .core_reset_echo    (core_reset_echo),
     .ack_sync           (ack_sync),
@@ -147,13 +151,13 @@ module mra_ahb
     .clk              (clk),
     .core_rst         (core_rst),
     .scan_en          (scan_en),
-    .fabric_reset_sync (fabric_reset_sync),
     .core_echo_sync   (core_echo_sync),
     .core_reset_state (core_reset_state),
     .req_sync         (req_sync),
     .req_addr         (req_addr),
     .req_write        (req_write),
     .req_wdata        (req_wdata),
+    .outcome          (outcome),
     .ack              (ack),
     .response_data        (response_data),
     .grp_lookup       (grp_lookup),

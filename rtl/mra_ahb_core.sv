@@ -8,8 +8,8 @@
 // echoes it, and a request is taken only after that and after the request
 // line has been seen low, so a request the fabric raised before it saw our
 // reset is never taken. A counter read marks its snapshot held when it takes
-// it, and the mark goes only once the master has taken the data, so a result
-// cut off by either reset can be recovered.
+// it, and the mark goes only when the request falls with the outcome that the
+// master took the data, so a result cut off by either reset can be recovered.
 module mra_ahb_core
   import mra_pkg::*;
 (
@@ -18,7 +18,6 @@ module mra_ahb_core
   input  logic                                scan_en,
 
   // reset states, ours held until the fabric echoes it
-  input  logic                                fabric_reset_sync,
   input  logic                                core_echo_sync,
   output logic                                core_reset_state,
 
@@ -27,6 +26,8 @@ module mra_ahb_core
   input  logic [15:0]                         req_addr,
   input  logic                                req_write,
   input  logic [31:0]                         req_wdata,
+  // stable while req_sync is low after an acknowledged request
+  input  logic                                outcome,
   output logic                                ack,
   output logic [31:0]                         response_data,
 
@@ -75,7 +76,8 @@ module mra_ahb_core
   // Depths of the port timing. A register access takes start and ack, any other the start
   // edge, a unit request and, after the unit, ack. A counter result adds the snapshot edge.
   if (REGISTER_ACK_DEPTH != 2 || UNIT_REQUEST_DEPTH != 2 || CORE_ACK_DEPTH != 1 || SNAPSHOT_DEPTH != 1
-      || ACK_RELEASE_DEPTH != 1 || RESET_WAIT_DEPTH != 1 || RESET_STATE_DEPTH != 1 || STICKY_DEPTH != 1) begin : depth_check
+      || ACK_RELEASE_DEPTH != 1 || RESET_STATE_DEPTH != 1 || STICKY_DEPTH != 1
+      || HELD_CLEAR_DEPTH != 1) begin : depth_check
     $error("mra_pkg core depths differ from the registers built here");
   end
 
@@ -85,31 +87,19 @@ module mra_ahb_core
   logic orphan;
   logic start;
   logic done;
-  logic reset_waiting;
-  logic taken;
-  logic window_open;
 
-  // A new operation also waits for the delivery window of a counter read, so
-  // that a STATUS read after it sees SNAPSHOT_HELD settled.
-  assign start = armed & req_sync & ~busy & ~taken & ~window_open;
+  assign start = armed & req_sync & ~busy;
 
-  // An ack already raised is kept through our reset until the request falls,
-  // and our reset state waits for it. The fabric then ends that transfer with
-  // OKAY and never aborts a result that the core has already returned.
+  // An ack already raised is kept through our reset until the request falls.
+  // Whether the fabric ends that transfer with OKAY or, having seen our reset
+  // state first, with ERROR, the outcome tells us.
   always_ff @(posedge clk) begin
     ack <= req_sync & (ack | (done & ~orphan));
   end
 
+  // one reset state for each reset, from the reset until the echo after it
   always_ff @(posedge clk) begin
     if (core_rst) begin
-      reset_waiting <= 1'b1;
-    end else if (~ack) begin
-      reset_waiting <= 1'b0;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if ((core_rst | reset_waiting) & ~ack) begin
       core_reset_state <= 1'b1;
     end else if (core_echo_sync) begin
       core_reset_state <= 1'b0;
@@ -121,7 +111,7 @@ module mra_ahb_core
       armed <= 1'b0;
       busy <= 1'b0;
     end else begin
-      armed <= ~core_reset_state & ~reset_waiting & (~req_sync | (armed & ~start));
+      armed <= ~core_reset_state & (~req_sync | (armed & ~start));
       busy <= start | (busy & ~done);
     end
   end
@@ -290,25 +280,30 @@ module mra_ahb_core
 
   // counter read delivery
   //
-  // The fabric drops the request at the edge where the data phase ends, so a
-  // request falling after a counter read's ack means the master took the
-  // data. A fabric reset also drops it, and one that reaches us within the
-  // window may have met the data phase's last cycle, so the result then stays
-  // held. These registers have no reset, because a core reset must not undo
-  // a delivery that has happened.
-  logic [DELIVERY_WINDOW-1:0] taken_delay;
-  logic                       fabric_reset_seen;
-  logic                       delivered;
+  // The fabric drops the request with the outcome of the transfer beside it,
+  // which says whether the master took the data with OKAY. It is loaded when
+  // the request is seen low after our ack, and a counter low-word read whose
+  // data the master took clears SNAPSHOT_HELD. Any other end, an ERROR or a
+  // fabric reset, leaves it set. These registers have no reset, because a core
+  // reset must not undo a delivery that has happened.
+  logic ending;
+  logic ended;
+  logic outcome_seen;
+  logic delivered;
 
-  assign taken = ack & ~req_sync & is_counter & ~counter_high;
+  assign ending = ack & ~req_sync;
 
   always_ff @(posedge clk) begin
-    taken_delay <= {taken_delay[DELIVERY_WINDOW-2:0], taken};
-    fabric_reset_seen <= fabric_reset_sync | (fabric_reset_seen & ~taken);
+    if (ending) begin
+      outcome_seen <= outcome;
+    end
   end
 
-  assign window_open = |taken_delay;
-  assign delivered = taken_delay[DELIVERY_WINDOW-1] & ~fabric_reset_seen & ~fabric_reset_sync;
+  always_ff @(posedge clk) begin
+    ended <= ending & is_counter & ~counter_high;
+  end
+
+  assign delivered = ended & outcome_seen;
 
   // SNAPSHOT_HELD is set in the cycle the snapshot is taken, which is the
   // cycle after the counter's clear, and both resets keep it.

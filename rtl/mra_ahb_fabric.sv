@@ -3,12 +3,15 @@
 // Decodes each address phase, answers IDLE and BUSY with zero wait and illegal
 // accesses with a two-cycle ERROR, and passes every legal access to the core
 // over a four-phase request and acknowledge, holding the data phase with
-// hreadyout low. Our reset state is held toward the core until the core echoes
+// hreadyout low. The request falls with the transfer's outcome beside it, so
+// the core learns whether the master took the data. Our reset state is held toward the core until the core echoes
 // it, and no request is raised until that echo has fallen again, so no
 // acknowledge from before the reset can be taken for a new request. An address
 // phase seen in the last cycles of the synchronized reset is held and
 // processed once the link is up.
-module mra_ahb_fabric (
+module mra_ahb_fabric
+  import mra_pkg::*;
+(
   input  logic        hclk,
   input  logic        fabric_rst,
   input  logic        scan_en,
@@ -35,6 +38,9 @@ module mra_ahb_fabric (
   output logic [15:0] req_addr,
   output logic        req_write,
   output logic [31:0] req_wdata,
+  // how the transfer ended, written as the request falls: 1 if the master
+  // took the data with OKAY
+  output logic        outcome,
 
   // reset states, ours held until the core echoes it
   output logic        fabric_reset_state,
@@ -47,7 +53,8 @@ module mra_ahb_fabric (
   input  logic [31:0] response_data
 );
 
-  // state bits: [0] hresp, [1] wait (hreadyout low), [2] req, [3] held over reset
+  // state bits: [0] hresp, [1] wait (hreadyout low), [2] request acknowledged
+  // or awaited, [3] held over reset
   typedef enum logic [3:0] {
     READY       = 4'b0000,
     ERROR_LAST  = 4'b0001,
@@ -136,7 +143,7 @@ module mra_ahb_fabric (
   // transfer state
   logic raise;
 
-  assign raise = (state == ISSUE) & ~core_reset_sync & link_up & ~ack_sync;
+  assign raise = (state == ISSUE) & ~core_reset_sync & link_up & ~ack_sync & ~req;
 
   always_comb begin
     state_next = state;
@@ -154,9 +161,6 @@ module mra_ahb_fabric (
           state_next = WAIT;
         end
       end
-      // The request stays high through the last cycle of the data phase and
-      // falls at the edge where the master takes the data, so the core can
-      // tell a delivered read from one cut off by our reset.
       WAIT: begin
         if (ack_sync) begin
           state_next = RESPOND;
@@ -198,11 +202,47 @@ module mra_ahb_fabric (
 
   assign ahb_hreadyout = ~state[1];
   assign ahb_hresp = state[0];
-  assign req = state[2];
 
-  // depths of the port timing: ISSUE to WAIT, WAIT to RESPOND, the reset state and the echo
-  if (mra_pkg::FABRIC_ISSUE_DEPTH != 1 || mra_pkg::FABRIC_RESPONSE_DEPTH != 1
-      || mra_pkg::RESET_STATE_DEPTH != 1 || mra_pkg::RESET_ECHO_DEPTH != 1) begin : depth_check
+  // request and outcome
+  //
+  // The data phase of an acknowledged transfer ends at the edge that leaves
+  // RESPOND. The master takes the data there unless hresetn is low at that
+  // edge, which the synchronized reset shows OUTCOME_DEPTH edges later. The
+  // request stays high until then and falls with outcome 1, or with 0 when our
+  // reset comes first. A transfer that the core's reset ends with ERROR drops
+  // the request at once with outcome 0. The outcome changes only at a fall,
+  // so it is stable while the core looks at it.
+  logic [OUTCOME_DEPTH-1:0] closing;
+  logic                     abort;
+  logic                     request_end;
+
+  always_ff @(posedge hclk) begin
+    closing <= {closing[OUTCOME_DEPTH-2:0], state == RESPOND};
+  end
+
+  assign abort = (state == WAIT) & ~ack_sync & core_reset_sync;
+  assign request_end = req & (fabric_rst | abort | closing[OUTCOME_DEPTH-1]);
+
+  always_ff @(posedge hclk) begin
+    if (fabric_rst) begin
+      req <= 1'b0;
+    end else if (raise) begin
+      req <= 1'b1;
+    end else if (abort | closing[OUTCOME_DEPTH-1]) begin
+      req <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge hclk) begin
+    if (request_end) begin
+      outcome <= closing[OUTCOME_DEPTH-1] & ~fabric_rst;
+    end
+  end
+
+  // depths of the port timing: ISSUE to WAIT, WAIT to RESPOND, the reset state and the echo, and the
+  // outcome, which must wait for hresetn at the data phase's last edge through its synchronizer
+  if (FABRIC_ISSUE_DEPTH != 1 || FABRIC_RESPONSE_DEPTH != 1
+      || RESET_STATE_DEPTH != 1 || RESET_ECHO_DEPTH != 1 || OUTCOME_DEPTH != SYNC_STAGES) begin : depth_check
     $error("mra_pkg fabric depths differ from the registers built here");
   end
 

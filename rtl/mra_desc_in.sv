@@ -27,6 +27,7 @@ module mra_desc_in
   logic                  skid_next;
   logic [FIELD_BITS-1:0] in_fields;
   logic [FIELD_BITS-1:0] skid_fields;
+  logic                  ready_q;
 
   assign in_fields = {desc_data[47:32], desc_data[31:16], desc_data[9:0]};
   assign accept = desc_valid & desc_ready;
@@ -38,13 +39,18 @@ module mra_desc_in
     if (rst) begin
       out_valid <= 1'b0;
       skid_valid <= 1'b0;
-      desc_ready <= 1'b0;
+      ready_q <= 1'b0;
     end else begin
       out_valid <= skid_valid | accept | (out_valid & ~pop);
       skid_valid <= skid_next;
-      desc_ready <= ~skid_next;
+      ready_q <= ~skid_next;
     end
   end
+
+  // The register falls only at the edge where the reset takes effect, so the
+  // port is also low while the synchronized reset is high, and no descriptor
+  // is taken at that edge.
+  assign desc_ready = ready_q & ~rst;
 
   // depth: desc_ready
   if (READY_DEPTH != 1) begin : depth_check

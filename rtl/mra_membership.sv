@@ -131,7 +131,7 @@ module mra_membership
     write_bypass <= same_word;
   end
 
-  // memb_ready is registered, so predict the next cycle's stall
+  // The ready register predicts the next cycle's stall
   logic       issue_valid_next;
   logic [1:0] issue_kind_next;
   logic [8:0] issue_word_next;
@@ -149,13 +149,20 @@ module mra_membership
                     & (issue_word[8] == issue_word_next[8]);
   assign ahb_waiting = mbr_req & ~taken & ~ahb_accept;
 
+  logic ready_q;
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      memb_ready <= 1'b0;
+      ready_q <= 1'b0;
     end else begin
-      memb_ready <= ~stall_next & ~ahb_waiting;
+      ready_q <= ~stall_next & ~ahb_waiting;
     end
   end
+
+  // The register falls only at the edge where the reset takes effect, so the
+  // port is also low while the synchronized reset is high, and no word is
+  // taken at that edge.
+  assign memb_ready = ready_q & ~rst;
 
   // write stage: modify one count, or take the AHB word
   logic [1:0][31:0] read_data;

@@ -53,6 +53,8 @@ package mra_pkg;
   localparam int FABRIC_RESPONSE_DEPTH = 1;   // acknowledge seen to hreadyout
   localparam int RESET_STATE_DEPTH = 1;       // reset state register, either side
   localparam int RESET_ECHO_DEPTH = 1;        // fabric echo of the core reset
+  localparam int OUTCOME_DEPTH = SYNC_STAGES; // data phase's last edge to the request's fall, hresetn at
+                                              // that edge through its synchronizer
 
   // core side, clk, from the first edge that sees the request high
   localparam int REGISTER_ACK_DEPTH = 2;      // start, acknowledge
@@ -60,12 +62,8 @@ package mra_pkg;
   localparam int CORE_ACK_DEPTH = 1;          // acknowledge behind a unit
   localparam int SNAPSHOT_DEPTH = 1;          // counter result taken
   localparam int ACK_RELEASE_DEPTH = 1;       // request low to acknowledge low
-  localparam int RESET_WAIT_DEPTH = 1;        // core reset wait
   localparam int STICKY_DEPTH = 1;            // sticky STATUS bits
-
-  // The delivery window must cover a fabric reset's way to the core, so it needs at least
-  // SYNC_STAGES * T_hclk / T_clk cycles, which 8 gives for a clk period down to 0.625 ns.
-  localparam int DELIVERY_WINDOW = 8;
+  localparam int HELD_CLEAR_DEPTH = 1;        // outcome taken to SNAPSHOT_HELD clear
 
   // units behind the core
   localparam int TABLE_ACCESS_DEPTH = 2;      // busy, table acknowledge

@@ -99,7 +99,7 @@ reason = "asynchronous fabric reset into its two-flop synchronizer"
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_ahb.u_core.ack", "u_ahb.u_core.core_reset_state", "u_ahb.u_fabric.core_reset_echo", "u_ahb.u_fabric.fabric_reset_state",
-        "u_ahb.u_fabric.state[2]", "u_ahb.u_fabric_state_to_core.second[1]"]
+        "u_ahb.u_fabric.req", "u_ahb.u_fabric_state_to_core.second[1]"]
 reason = "four-phase request and acknowledge, each side's reset state and its echo, each into a two-flop synchronizer"
 
 [[crossing]]
@@ -107,6 +107,12 @@ scheme = "qualified"
 from = ["u_ahb.u_fabric.req_addr", "u_ahb.u_fabric.req_write", "u_ahb.u_fabric.req_wdata"]
 to = ["u_ahb.u_core.op_addr", "u_ahb.u_core.op_write", "u_ahb.u_core.op_wdata"]
 reason = "request words held stable from before the request rises until the acknowledge returns; the core loads them on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb.u_fabric.outcome"]
+to = ["u_ahb.u_core.outcome_seen"]
+reason = "transfer outcome written only as the request falls and held until the next fall; the core loads it on the synchronized fall after its acknowledge"
 
 [[crossing]]
 scheme = "qualified"

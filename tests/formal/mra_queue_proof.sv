@@ -39,13 +39,13 @@ module mra_queue_proof
   input  logic [ROW_BITS-1:0]                   read_row,
   input  logic                                  read_clear,
 
-  // The fabric side of the core is free, request fields, echoes and its reset included, so it
+  // The fabric side of the core is free, request fields, outcome and echo included, so it
   // covers every fabric, fabric resets that orphan a request among them.
   input  logic                                  req_sync,
   input  logic [15:0]                           req_addr,
   input  logic                                  req_write,
   input  logic [31:0]                           req_wdata,
-  input  logic                                  fabric_reset_sync,
+  input  logic                                  outcome,
   input  logic                                  core_echo_sync,
 
   // The descriptor count and the sticky flags only feed the status word.
@@ -212,7 +212,7 @@ module mra_queue_proof
     .clk               (clk),
     .core_rst          (rst),
     .scan_en           (1'b0),
-    .fabric_reset_sync (fabric_reset_sync),
+    .outcome           (outcome),
     .core_echo_sync    (core_echo_sync),
     .core_reset_state  (),
     .req_sync          (req_sync),

@@ -621,8 +621,7 @@ module mra_gate_check
         .clock (clk), .on (checks_on), .scan_en (scan_en),
         .enable      (`GATE_DUT.u_ahb.u_core.u_operation_gate.enable),
         .test_enable (`GATE_DUT.u_ahb.u_core.u_operation_gate.test_enable),
-        .expected    (`GATE_DUT.u_ahb.u_core.armed & `GATE_DUT.u_ahb.u_core.req_sync & ~`GATE_DUT.u_ahb.u_core.busy
-                      & ~`GATE_DUT.u_ahb.u_core.taken & ~`GATE_DUT.u_ahb.u_core.window_open)
+        .expected    (`GATE_DUT.u_ahb.u_core.armed & `GATE_DUT.u_ahb.u_core.req_sync & ~`GATE_DUT.u_ahb.u_core.busy)
       );
 
       for (genvar k = 0; k < 3; k++) begin : staging_word
@@ -671,7 +670,7 @@ module mra_gate_check
         .test_enable (`GATE_DUT.u_ahb.u_fabric.u_request_gate.test_enable),
         .expected    ((`GATE_DUT.u_ahb.u_fabric.state == 4'b0010) & ~`GATE_DUT.u_ahb.u_fabric.core_reset_sync
                       & (~`GATE_DUT.u_ahb.u_fabric.fabric_reset_state & ~`GATE_DUT.u_ahb.u_fabric.fabric_echo_sync)
-                      & ~`GATE_DUT.u_ahb.u_fabric.ack_sync)
+                      & ~`GATE_DUT.u_ahb.u_fabric.ack_sync & ~`GATE_DUT.u_ahb.u_fabric.req)
       );
 
       mra_gate_watch u_read_data_gate (
