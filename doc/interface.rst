@@ -399,7 +399,7 @@ Where requests meet
        its descriptor is accepted at the earliest, so no update of a
        descriptor accepted later than L - ``UPDATE_QUEUE_DEPTH`` * T_clk
        after the read's address phase is in the snapshot. L is the read's
-       latest queue entry (Port timing), so this is 8 ns at 1.0 ns.
+       latest queue entry (Port timing), so this is 13 ns at 1.0 ns.
    * - back-to-back updates to one counter
      - all count, in any mix with reads and read-and-clears
    * - table writes against walks
