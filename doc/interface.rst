@@ -184,8 +184,8 @@ Completions
 Exactly one completion leaves for each descriptor, in descriptor order. A
 descriptor with status 1 or 2 updates no counter and reports a mask and count
 of zero. A completion leaves only once every update of its descriptor has
-been queued at its counter bank, so a counter read that is issued after the
-completion has been seen includes that descriptor. ``cmpl_ready`` may be held
+been queued at its counter bank, so a counter read whose address phase comes
+after the completion's transfer includes that descriptor. ``cmpl_ready`` may be held
 low for any time. The block then stops taking descriptors and loses nothing.
 
 Without contention, the last counter write of a descriptor comes at most 12
@@ -307,7 +307,7 @@ bank with no entry ahead of the read.
      - read
      - read
      - bits 10:0 the counter index of the snapshot, bit 16 set if it was a
-       read-and-clear
+       read-and-clear, other bits read as zero
 
 .. list-table:: STATUS
    :header-rows: 1
@@ -320,7 +320,8 @@ bank with no entry ahead of the read.
      - GROUP_PENDING
      - read only
      - a group write has been made and some descriptor whose group entry was
-       read before that write has not completed yet
+       read before that write has not finished its walk yet (read its last
+       chunk). Its completion may leave later.
    * - 1
      - SNAPSHOT_HELD
      - write 1 to clear
@@ -343,7 +344,8 @@ write) writes another word of the same membership macro (entries 0 to 1,023
 or 1,024 to 2,047). A STATUS write clears the bits at the edge where the core
 carries it out, which is also the edge where the core raises its
 acknowledge, so the clear comes before the OKAY. A STATUS read returns the
-bits as they stand before the edge where the core raises its acknowledge. If
+bits as they stand before the edge where the core raises its acknowledge, and
+its OKAY is ``hclk`` edge S + FR + 1 after that edge, as for a write. If
 a set and a clear come at the same edge, the bit is set. Port timing gives
 these times.
 
@@ -351,8 +353,8 @@ Other STATUS bits read as zero and ignore writes. The response is ERROR for
 an address outside the table above, a write to a read-only location (the
 counter ranges, SNAPSHOT_LOW, SNAPSHOT_HIGH, SNAPSHOT_INDEX), a size other
 than a word, an unaligned address, a user access that would change state
-(below), and any access while the core is in reset. An access that ends in
-ERROR changes nothing.
+(below), and any access while the core is in reset. An access refused for its
+address, size, alignment or protection changes nothing.
 
 An access with ``ahb_hprot[1]`` low is a user access. A user may read the
 group, chunk and membership tables, STATUS, SNAPSHOT_LOW, SNAPSHOT_HIGH,
@@ -394,7 +396,8 @@ Where requests meet
        later updates count from zero. No update is lost or counted twice. For
        an update still in the walker when the read is made, whether it falls
        before or after the read is free. Every update of a descriptor whose
-       completion was seen before the read is in the snapshot. An update
+       completion was transferred before the read's address phase is in the
+       snapshot. An update
        enters its bank's queue ``UPDATE_QUEUE_DEPTH`` ``clk`` cycles after
        its descriptor is accepted at the earliest, so no update of a
        descriptor accepted later than L - ``UPDATE_QUEUE_DEPTH`` * T_clk
@@ -406,7 +409,7 @@ Where requests meet
      - A walk reads its group entry once and each chunk once. It sees a
        whole group entry and a whole chunk, old or new. Whether a walk in
        flight sees a write is free, except that a descriptor accepted after
-       the write's OKAY sees the new group entry.
+       the write's OKAY sees the new group entry and the new chunk.
    * - AHB table access against the walker
      - The walker has priority on the group and chunk macros. An AHB access
        takes a free macro cycle and wins after ``TABLE_WAIT_LIMIT`` ``clk``
@@ -417,7 +420,9 @@ Where requests meet
      - A read returns every stream update accepted before the read was made
        at the macro. A write replaces all four counts of the word. Whether a
        stream update accepted while the access waits falls before or after it
-       is free, but it is applied exactly once.
+       is free, but it is applied exactly once. ``memb_ready`` is low while
+       an AHB-Lite access waits, and the access waits at most 3 ``clk``
+       cycles for the stream.
    * - AHB read of a table word just written
      - returns the written value
    * - STATUS read against joins and leaves
@@ -427,14 +432,13 @@ Where requests meet
        read's address phase, the first edge at 1.0 ns. Whether a later one is
        in it is free.
    * - STATUS clear against joins and leaves
-     - A join or leave at its limit accepted within ``MEMBER_STATUS_DEPTH`` +
+     - A join or leave at its limit accepted from ``MEMBER_STATUS_DEPTH`` +
        1 + ceil((``SYNC_STAGES`` + ``FABRIC_RESPONSE_DEPTH`` + 1) * T_hclk /
-       T_clk) ``clk`` cycles before the first ``clk`` edge after the write's
-       OKAY may set its bit before or after the clear, so the bit may read
-       either way after it. That is the latest edge of its set plus the
-       latest time from the clear to that edge (Port timing), 14 cycles at
-       1.0 ns. One accepted earlier is cleared. One accepted after the
-       write's OKAY always sets the bit.
+       T_clk) to ``MEMBER_STATUS_DEPTH`` + floor((``SYNC_STAGES`` +
+       ``FABRIC_RESPONSE_DEPTH``) * T_hclk / T_clk) + 2 ``clk`` cycles before
+       the first ``clk`` edge after the write's OKAY (14 to 12 at 1.0 ns)
+       may set its bit before or after the clear. One accepted earlier is
+       cleared, and one accepted later sets the bit.
 
 Changing lists under traffic
 ----------------------------
@@ -476,29 +480,34 @@ them after power-up, as described in the integration notes.
 
 A completion leaves once its updates are queued at their banks, so a core
 reset can also drop the updates of a descriptor whose completion left up to
-``QUEUE_DEPTH`` + 3 cycles before the reset.
+``QUEUE_DEPTH`` + 3 cycles before the reset. A core reset may drop the
+membership updates accepted after ``rst_n`` falls, and applies every earlier
+one.
 
 While the core is in reset, ``desc_ready``, ``memb_ready`` and ``cmpl_valid``
 are low, and the AHB-Lite slave answers every access that needs the core with
 ERROR, including one that was waiting when the reset came, unless the fabric
 side saw the core's acknowledge of it before the core's reset state. Such an
-access ends with OKAY and its data. While
-the fabric side is in reset, ``ahb_hreadyout`` is high and ``ahb_hresp`` low.
-A transfer whose address phase comes while the fabric side is still leaving
-reset waits and is then done. The core finishes an operation that it had
-started.
+access ends with OKAY and its data. From ``hclk`` edge ``SYNC_STAGES`` + 1
+after ``hresetn`` falls until it rises, ``ahb_hreadyout`` is high and
+``ahb_hresp`` low. A transfer whose address phase comes while the fabric side
+is still leaving reset waits and is then done. The core finishes an operation
+that it had started.
 
-An access that ends in ERROR because of a core reset may or may not have
-taken effect. A table or membership write can simply be repeated. After
-``rst_n`` rises, accesses that need the core get ERROR until the fabric side
-has seen the core leave reset. After ``hresetn`` rises, an address phase is
-taken at once and held with ``ahb_hreadyout`` low. With the core idle, it
-completes like any other transfer once the fabric side has left reset. An
-operation that the core was still finishing when the reset came, or a table
-macro that the walker holds (up to ``TABLE_WAIT_LIMIT`` ``clk`` cycles),
-comes on top of that, with up to one more ``hclk`` edge for the handshake.
-``desc_ready`` and ``memb_ready`` rise ``READY_DEPTH`` ``clk`` cycles after
-the core's synchronized reset ends. Port timing gives each of these times.
+An access that ends in ERROR because of a core reset may or may not have taken
+effect. A table or membership write can simply be repeated. After ``rst_n``
+rises, an access that needs the core gets ERROR if its request edge (``hclk``
+edge ``FABRIC_ISSUE_DEPTH`` after its address phase, or the edge where it
+raises its request behind another transfer) comes before the fabric side has
+seen the core leave reset, and is done otherwise. After ``hresetn`` rises, an
+address phase is taken at once and held with ``ahb_hreadyout`` low. With the
+core idle, it completes like any other transfer once the fabric side has left
+reset. An operation that the core was still finishing when the reset came, or
+a table macro that the walker holds (up to ``TABLE_WAIT_LIMIT`` ``clk``
+cycles), comes on top of that, with up to one more ``hclk`` edge for the
+handshake. ``desc_ready`` and ``memb_ready`` rise ``READY_DEPTH`` ``clk``
+cycles after the core's synchronized reset ends. Port timing gives each of
+these times.
 
 Counter reads and resets
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -541,7 +550,9 @@ and from register depths of the block. The first table gives the depths of
 this release, and the second gives each time as a formula in the periods and
 the depths. A grade with other clocks or another pipeline puts its own values
 into the same formulas. The examples are at T_clk = 1.0 ns and T_hclk =
-2.5 ns.
+2.5 ns. The release is rated at that pair. The block and the formulas hold,
+and the testbench checks them, for T_clk from 0.80 to 1.24 ns at T_hclk =
+2.5 ns. Other pairs are not supported.
 
 Edge n after an event is the n-th rising edge of the named clock after the
 event. When the event is itself an edge of that clock, it is edge 0. A signal
@@ -710,6 +721,10 @@ of its access, which is ``REGISTER_ACK_DEPTH``, ``TABLE_ACK_DEPTH``,
        ``RESET_STATE_DEPTH``) * T_clk + (S + ``RESET_ECHO_DEPTH``) * T_hclk -
        D) + S * T_hclk (10.5 ns after a reset of minimum length, 8 ns after
        a long one)
+   * - ``hresetn`` falling
+     - ``ahb_hreadyout`` high and ``ahb_hresp`` low
+     - ``hclk`` edge S + 1 (3)
+     - the same
    * - ``rst_n`` falling
      - ``desc_ready`` and ``memb_ready`` low, so that no word is taken at
        ``clk`` edge S + 1 or later
