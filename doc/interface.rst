@@ -326,8 +326,8 @@ bank with no entry ahead of the read.
      - SNAPSHOT_HELD
      - write 1 to clear
      - the snapshot holds the result of a counter low-word read that the
-       master has not been seen to take (see Resets); kept through both
-       resets and undefined after power-up
+       master has not taken with OKAY (see Counter reads and resets); kept
+       through both resets and undefined after power-up
    * - 2
      - JOIN_SATURATED
      - write 1 to clear
