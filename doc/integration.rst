@@ -238,7 +238,7 @@ Read the low word and then the high word of one counter. The low-word read
 takes the snapshot (and clears the counter in the read-and-clear alias), and
 the high-word read returns the rest of that snapshot. There is one snapshot,
 so a second master must not interleave its counter reads with the first.
-Every update of a descriptor whose completion has been seen is in a later
+Every update of a descriptor whose completion was transferred is in a later
 counter read, and a read-and-clear never loses an update or counts one
 twice.
 

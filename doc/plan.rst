@@ -1028,6 +1028,69 @@ the trial reads the difference between the columns (design review C5).
 Figures through a macro rest on typical-only views and are estimates. The
 trial is a measurement, and nothing of the release is tuned on it.
 
+Release 1.8: counter results across resets, the core's reset state and the stream readies
+-----------------------------------------------------------------------------------------
+
+Four faults at the ports of release 1.6 need RTL changes. A read-and-clear
+could lose its value or be counted twice across a reset, an access could get
+ERROR after the stated time when a core reset met a high acknowledge, and a
+descriptor and a membership word could be taken at the edge where the core
+enters reset. The block is laid out anew from RTL, so release 1.6's privilege
+term, which was a metal-only ECO, becomes part of the sources. The floorplan,
+pins, macro places, spare groups and flow are release 1.5's. The ECO's
+scripts and patches stay in ``eco/user_access`` and run at the commit that
+the README names.
+
+The outcome of a transfer
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The core cleared SNAPSHOT_HELD when the request fell after its acknowledge
+and no fabric reset reached it within a window of 8 ``clk`` cycles. That
+guess failed two ways. When the core's reset state crossed to the fabric one
+``hclk`` edge before the acknowledge, the fabric ended a finished read with
+ERROR while the core took the fall as delivery. When ``hresetn`` fell just
+after an OKAY, its reset reached the core within the window and the result
+stayed held, so software that restarts and recovers added it twice.
+
+Only the fabric side knows how a data phase ended, so it now tells the core.
+It keeps the request high for ``OUTCOME_DEPTH`` ``hclk`` edges after the
+last edge of the data phase, until ``hresetn`` at that edge has passed its
+synchronizer, and drops it with an outcome bit beside it. The bit is 1 when
+the master took the data with OKAY and ``hresetn`` was high at the last
+edge. An ERROR that a core reset causes, or a fabric reset, drops the request
+with 0. The bit is written only as the request falls and held until the next
+fall, so it crosses like the request fields: the core loads it on the
+synchronized fall after its acknowledge and clears SNAPSHOT_HELD only on 1.
+No reset and no order of the two crossings can change the result, and the
+window goes.
+
+The request now falls two ``hclk`` edges later, so an access right behind
+another is raised at edge 6 of its address phase instead of 4 at 1.0 ns, and
+a counter read right behind another transfer enters its queue by 21 ns
+instead of 16. An idle transfer's times do not change.
+
+The core's reset state
+~~~~~~~~~~~~~~~~~~~~~~
+
+The core held back its reset state while its acknowledge was high, so that a
+finished read would end with OKAY. The fabric's echo could then end the
+state while the core still waited, and the state came back for one ``clk``
+cycle when the acknowledge fell, which refused accesses after the stated
+leave time. With the outcome the wait is no longer needed: a read that the
+fabric ends with ERROR keeps its result held. The state now runs from the
+core reset until the echo after it, once for each reset, and the leave time
+has one formula.
+
+The stream readies
+~~~~~~~~~~~~~~~~~~
+
+``desc_ready`` and ``memb_ready`` are registers that fall at the edge where
+the synchronized core reset takes effect, so they were still high before it
+and a word was taken at that edge and dropped. Each port is now gated with
+the synchronized reset, so none is taken from edge ``SYNC_STAGES`` + 1 after
+``rst_n`` falls. ``cmpl_valid`` falls at that edge, and a completion may
+still leave there.
+
 Targets measured by the project
 -------------------------------
 
