@@ -141,7 +141,9 @@ LAYOUT_CHECK_LIST = --check "clock slew=$(clock_slew_check)" --check "clock laye
   --check "gated clocks rtl=$(call final_sim_check,check-gated-clocks)" \
   --check "bench periods rtl=$(call final_sim_check,check-bench-periods)" \
   --check "queue proof=$(call final_sim_check,check-queue-proof)" \
-  --check "own check cases=$(own_cases_check)" --check "sim check cases=$(call final_sim_check,check-sim-cases)"
+  --check "own check cases=$(own_cases_check)" --check "sim check cases=$(call final_sim_check,check-sim-cases)" \
+  --check "user term cases=$(call final_sim_check,check-user-term-cases)" \
+  --check "user case inputs=$(call final_sim_check,check-user-case-inputs)"
 
 check-layout: final
 	python3 scripts/run_checks.py --logs $(LAYOUT_CHECKS) $(LAYOUT_CHECK_LIST)

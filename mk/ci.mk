@@ -1,5 +1,5 @@
-# Continuous integration: model, bench, coverage and mutants, the bench at the faster grade's period, the ECO's
-# bench checks, then the flow through placement
+# Continuous integration: model, bench, coverage and mutants, the bench at the faster grade's period, the user
+# access term's cases, the ECO's bench checks, then the flow through placement
 #
 # .ci/run makes ci with two jobs, so sign-off's bench, coverage and mutants run beside the rest.
 
@@ -7,7 +7,8 @@ CI_SIGNOFF_DIR := build/signoff/ci
 
 .PHONY: ci model-test bench-check ci-user-access user-access-bench-check user-access-bench-runs
 
-ci: bench-check model-test check-queue-bound check-gated-clocks check-queue-proof bench-short-period ci-user-access ci-flow
+ci: bench-check model-test check-queue-bound check-gated-clocks check-queue-proof bench-short-period \
+  check-user-term-cases check-user-case-inputs ci-user-access ci-flow
 bench-short-period: $(CELL_MODELS)
 
 # The queue proof takes every step on banks 0 and 1 only, about two and a half minutes at THREADS=4 with 16
@@ -36,5 +37,3 @@ user-access-bench-runs: user-access-sources
 ci-user-access: user-access-sources
 	$(MAKE) --no-print-directory user-access-bench-check
 	$(MAKE) --no-print-directory user-access-bench-runs
-	$(MAKE) --no-print-directory user-access-term-cases
-	$(MAKE) --no-print-directory user-access-case-inputs

@@ -26,7 +26,7 @@ base_make = $(MAKE) --no-print-directory FLOW_DIR=$(BASE_FLOW) DESIGN_JSON=desig
   DESIGN_FILES="$(shell DESIGN_JSON=design.json python3 scripts/design_files.py)" FINAL_FROM=eco
 
 .PHONY: user-access-sources user-access-synth user-access-base user-access-eco user-access-final user-access-picture user-access-views \
-	user-access-checks user-access-signoff user-access-before
+	user-access-checks user-access-signoff user-access-before user-access-rerouted
 
 user-access-sources:
 	$(STAGE) user-access-sources --dir $(UA_DIR)/sources --inputs design.json $(DESIGN_FILES) $(BENCH_FILES) $(UA_PATCHES) \
@@ -107,88 +107,6 @@ user-access-before:
 	  misses = [item for item in bench["items"] if item["status"] != "pass"]; \
 	  [print("release 1.5 RTL, ECO bench: %s %s: %s" % (item["name"], item["status"], item["text"])) for item in misses]; \
 	  sys.exit(0 if bench["status"] == "fail" and misses else "user-access-before: the ECO bench passed release 1.5 RTL")'
-
-# The ECO's term, each part of it broken in one case, under the bench run that must catch it: tables for the
-# decode, and reset_fabric for an address phase held over a fabric reset, whose register must take the gated
-# legal too. Sign-off's draw of mutants holds none in the term, so these stand in for its mutants there.
-USER_TERM_CASES := user_term_no_privilege:tables:'expected OKAY, seen ERROR' \
-  user_term_writes_allowed:tables:'expected ERROR, seen OKAY' \
-  user_term_low_words_allowed:tables:'expected ERROR, seen OKAY' \
-  user_term_high_words_refused:tables:'expected OKAY, seen ERROR' \
-  user_term_membership_refused:tables:'expected OKAY, seen ERROR' \
-  user_term_held_phase_ungated:reset_fabric:'held over a fabric reset ended with OKAY'
-
-.PHONY: user-access-term-cases check-user-term-cases user-access-rerouted
-
-user-access-term-cases: user-access-sources
-	$(ua_make) check-user-term-cases
-
-check-user-term-cases: $(CELL_MODELS)
-	@failed=""; \
-	for entry in $(USER_TERM_CASES); do \
-	  name=$${entry%%:*}; rest=$${entry#*:}; run=$${rest%%:*}; expected=$${rest#*:}; \
-	  $(call patched_rtl,$$name) || { failed="$$failed $$name"; continue; }; \
-	  $(RUN_CHECK) --name "bench $$run $$name" --log $(CASES_DIR)/$$name/bench.log --pass 'BENCH PASS' \
-	    --expect-fail "$$expected" -- $(call bench_on,,$(call case_files,$$name),tests/cases/sim/bench_$$run.f) \
-	    || failed="$$failed $$name"; \
-	done; \
-	test -z "$$failed" || { echo "$@: FAIL in$$failed"; exit 1; }; \
-	echo "$@: TERM CASES PASS, the bench caught each broken part of the term"
-
-# Each directed user case of the ECO's bench, run alone under tests/cases/sim/user_case_NAME.f, must fail on its
-# bad input with its own first error and pass on the patched RTL. A refused access has release 1.5's RTL as its bad
-# input. Release 1.5 answers a user read as it answers a privileged one, so a case of allowed reads takes instead
-# the broken term that refuses some of them: the membership words in table_reads, the high words in high_reads
-# and held_reads, and STATUS and the snapshot registers in register_reads.
-USER_CASES := group_write:release_1.5:'user write of 00380 size 2: expected ERROR, seen OKAY' \
-  membership_write:release_1.5:'user write of 30084 size 2: expected ERROR, seen OKAY' \
-  chunk_write:release_1.5:'user write of 11390 size 2: expected ERROR, seen OKAY' \
-  status_write:release_1.5:'user write of 40000 size 2: expected ERROR, seen OKAY' \
-  counter_low_read:release_1.5:'user read of 215f0 size 2: expected ERROR, seen OKAY' \
-  clear_low_read:release_1.5:'user read of 255f0 size 2: expected ERROR, seen OKAY' \
-  back_to_back:release_1.5:'user write of 00380 size 2: expected ERROR, seen OKAY' \
-  high_reads:user_term_high_words_refused:'user read of 215f4 size 2: expected OKAY, seen ERROR' \
-  table_reads:user_term_membership_refused:'user read of 30038 size 2: expected OKAY, seen ERROR' \
-  register_reads:user_term_register_reads_refused:'user read of 40000 size 2: expected OKAY, seen ERROR' \
-  core_reset_writes:release_1.5:'user write of 3000c size 2: expected ERROR, seen OKAY' \
-  held_low_reads:release_1.5:'user read of 23ba8 size 2: expected ERROR, seen OKAY' \
-  held_status_write:release_1.5:'user write of 40000 size 2: expected ERROR, seen OKAY' \
-  held_reads:user_term_high_words_refused:'user read of 27bac size 2: expected OKAY, seen ERROR' \
-  held_over_reset:release_1.5:'user write of 000f8 size 2: expected ERROR, seen OKAY'
-USER_CASE_TARGETS := $(addprefix user-case-,$(shell for entry in $(USER_CASES); do echo $${entry%%:*}; done))
-USER_CASES_UNCAUGHT := $(patsubst %:none:'',%,$(filter %:none:'',$(USER_CASES)))
-release_rtl = $(shell DESIGN_JSON=design.json python3 scripts/design_files.py)
-
-.PHONY: user-access-case-inputs check-user-case-inputs $(USER_CASE_TARGETS)
-
-# A single-thread run of the simulator keeps a second thread busy for its output, so the cases run THREADS / 2
-# at a time.
-user-access-case-inputs: user-access-sources
-	$(ua_make) -k -j $(shell expr $(THREADS) / 2 \| 1) SIM_THREADS=1 check-user-case-inputs
-
-check-user-case-inputs: $(USER_CASE_TARGETS)
-	@echo "$@: USER CASES PASS, each case failed alone on its bad input and passed on the patched RTL"
-	@echo "$@: cases with no bad input: $(or $(USER_CASES_UNCAUGHT),none)"
-
-$(USER_CASE_TARGETS): user-case-%: $(CELL_MODELS)
-	@for entry in $(USER_CASES); do test "$${entry%%:*}" = $* && break; done; \
-	rest=$${entry#*:}; bad=$${rest%%:*}; expected=$${rest#*:}; dir=$(CASES_DIR)/user_case_$*; start=$$(date +%s); \
-	rm -rf $$dir && mkdir -p $$dir; \
-	case $$bad in \
-	  none) echo "user case $*: no bad input, neither release 1.5 nor any broken term refuses its reads";; \
-	  release_1.5) files="$(release_rtl)";; \
-	  *) cp --parents $(DESIGN_FILES) $$dir && patch -s -d $$dir/$(DESIGN_ROOT) -p1 < tests/cases/sim/$$bad.patch || exit 1; \
-	    files="$(addprefix $$dir/,$(DESIGN_FILES))";; \
-	esac; \
-	if test $$bad != none; then \
-	  $(RUN_CHECK) --name "user case $* on $$bad" --log $$dir/bad.log --pass 'BENCH PASS' --expect-fail "$$expected" \
-	    -- $(call bench_on,,$$files,tests/cases/sim/user_case_$*.f) || exit 1; \
-	  first=$$(grep -m 1 '^ERROR [a-z_]* cycle' $$dir/bad.log); \
-	  case "$$first" in *"$$expected"*) ;; *) echo "user case $*: FAIL, the first error on $$bad is another: $$first"; exit 1;; esac; \
-	fi; \
-	$(RUN_CHECK) --name "user case $* on the patched RTL" --log $$dir/patched.log --pass 'BENCH PASS' \
-	  -- $(call bench_on,,$(DESIGN_FILES),tests/cases/sim/user_case_$*.f) || exit 1; \
-	echo "user case $*: done in $$(( $$(date +%s) - start )) s"
 
 # The nets whose DEF entries changed from release 1.5's final layout must be the ECO's list, and sign-off's
 # count of rerouted nets its length. The check must also fail on the list less its first net and on the list
