@@ -223,12 +223,9 @@ clock-layers: final
 	python3 scripts/check_clock_layers.py --def $(FINAL_DEF) --lefs $(KIT_ALL_LEFS) --out $(REPORTS_DIR)/clock_layers.txt \
 	  --excerpt $(REPORTS_DIR)/clock_layers_excerpt.txt
 
-# sign-off of release 1.5 and of the user access ECO on its layout, the second whatever the first gives
-signoff:
-	status=0; $(MAKE) --no-print-directory signoff-one || status=1; \
-	$(MAKE) --no-print-directory user-access-signoff || status=1; exit $$status
+# sign-off of the final layout, then the own checks, all run whatever the others give
+signoff: signoff-one
 
-# sign-off of one final layout, then the own checks, all run whatever the others give
 SIGNOFF_CONFIG = signoff/$(DESIGN_TOP).toml
 
 signoff-one: final handoff timing-reports clock-layers

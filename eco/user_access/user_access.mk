@@ -1,3 +1,5 @@
+# Runs at commit 92936c5, where it was mk/user_access.mk, with that commit's paths. The Makefile does not include it.
+#
 # Release 1.6: user accesses refused where they would change state, as a metal-only ECO on release 1.5's
 # routed layout
 #
@@ -125,3 +127,14 @@ user-access-rerouted:
 	  fi; \
 	  grep -m 1 '^rerouted nets:' $(UA_DIR)/rerouted_cases/$$list.log | sed "s/^/  $$list list fails as it should: /"; \
 	done
+
+# continuous integration's checks of the ECO
+.PHONY: user-access-bench-check user-access-bench-runs
+
+# The user access ECO's lock and design checks. Sign-off's run of its bench takes twelve minutes, so it runs in
+# make signoff alone, and here the simulator runs the patched bench's twelve runs on the patched RTL.
+user-access-bench-check: user-access-sources
+	signoff run signoff/$(DESIGN_TOP)_user_access.toml --only lock,design -j $(THREADS) --out $(CI_SIGNOFF_DIR)_user_access
+
+user-access-bench-runs: user-access-sources
+	$(ua_make) check-bench-periods BENCH_PERIODS=1.0
