@@ -141,7 +141,9 @@ LAYOUT_CHECK_LIST = --check "clock slew=$(clock_slew_check)" --check "clock laye
   --check "gated clocks rtl=$(call final_sim_check,check-gated-clocks)" \
   --check "bench periods rtl=$(call final_sim_check,check-bench-periods)" \
   --check "queue proof=$(call final_sim_check,check-queue-proof)" \
-  --check "own check cases=$(own_cases_check)" --check "sim check cases=$(call final_sim_check,check-sim-cases)"
+  --check "own check cases=$(own_cases_check)" --check "sim check cases=$(call final_sim_check,check-sim-cases)" \
+  --check "user term cases=$(call final_sim_check,check-user-term-cases)" \
+  --check "user case inputs=$(call final_sim_check,check-user-case-inputs)"
 
 check-layout: final
 	python3 scripts/run_checks.py --logs $(LAYOUT_CHECKS) $(LAYOUT_CHECK_LIST)
@@ -221,12 +223,9 @@ clock-layers: final
 	python3 scripts/check_clock_layers.py --def $(FINAL_DEF) --lefs $(KIT_ALL_LEFS) --out $(REPORTS_DIR)/clock_layers.txt \
 	  --excerpt $(REPORTS_DIR)/clock_layers_excerpt.txt
 
-# sign-off of release 1.5 and of the user access ECO on its layout, the second whatever the first gives
-signoff:
-	status=0; $(MAKE) --no-print-directory signoff-one || status=1; \
-	$(MAKE) --no-print-directory user-access-signoff || status=1; exit $$status
+# sign-off of the final layout, then the own checks, all run whatever the others give
+signoff: signoff-one
 
-# sign-off of one final layout, then the own checks, all run whatever the others give
 SIGNOFF_CONFIG = signoff/$(DESIGN_TOP).toml
 
 signoff-one: final handoff timing-reports clock-layers
