@@ -1039,7 +1039,10 @@ enters reset. The block is laid out anew from RTL, so release 1.6's privilege
 term, which was a metal-only ECO, becomes part of the sources. The floorplan,
 pins, macro places, spare groups and flow are release 1.5's. The ECO's
 scripts and patches stay in ``eco/user_access`` and run at the commit that
-the README names.
+the README names, with the ``user-access-*`` targets that the sections on
+releases 1.6 and 1.7 name. The checks of the privilege term against its bad
+inputs now run on the main sources (``check-user-term-cases`` and
+``check-user-case-inputs``), where the term's absence is a committed patch.
 
 The outcome of a transfer
 ~~~~~~~~~~~~~~~~~~~~~~~~~
