@@ -575,8 +575,8 @@ AHB-Lite core makes it: a step of its own proves on the core and a whole
 bank that after the queue issues a read, the core raises no counter request
 for five cycles. The fastest spacing, a new request six cycles after the
 issue, comes when a fabric reset has orphaned the request that the read
-belongs to. Without an orphan the acknowledge and the core's delivery window
-come first.
+belongs to. Without an orphan the acknowledge and the request's fall come
+first.
 
 The step with the core also shows why mutant 27 survives. The queue's flag
 for a queued read (``read_queued_q``) only gates the take of a new request,
