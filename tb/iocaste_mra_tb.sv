@@ -145,10 +145,11 @@ module iocaste_mra_tb;
   int  member_loss_cycles;
   real read_entry_ns;
   real order_settle_ns;
-  real held_window_ns;
+  real held_clear_ns;
   real core_reach_ns;
   real reach_idle_ns;
-  real reach_held_ns;
+  int  behind_request_edges;
+  int  late_ack_edges;
   real fabric_leave_ns;
   int  link_up_edges;
   int  rise_table_earliest_edges;
@@ -191,6 +192,17 @@ module iocaste_mra_tb;
     return 2 * mra_pkg::SYNC_STAGES + mra_pkg::RESET_STATE_DEPTH + mra_pkg::FABRIC_ISSUE_DEPTH
            + (mra_pkg::SYNC_STAGES + ack_depth - 1) * clk_period_ps / hclk_period_ps + 1
            + mra_pkg::SYNC_STAGES + mra_pkg::FABRIC_RESPONSE_DEPTH;
+  endfunction
+
+  // the latest time after rst_n rises at which the fabric side sees the core leave a reset of length_ns
+  function automatic real core_leave_ns(real length_ns);
+    real leave_ps;
+    leave_ps = real'(2 * (mra_pkg::SYNC_STAGES + mra_pkg::RESET_STATE_DEPTH) * clk_period_ps
+                     + (mra_pkg::SYNC_STAGES + mra_pkg::RESET_ECHO_DEPTH) * hclk_period_ps) - length_ns * 1000.0;
+    if (leave_ps < real'((mra_pkg::SYNC_STAGES + mra_pkg::RESET_STATE_DEPTH) * clk_period_ps)) begin
+      leave_ps = real'((mra_pkg::SYNC_STAGES + mra_pkg::RESET_STATE_DEPTH) * clk_period_ps);
+    end
+    return (leave_ps + real'(mra_pkg::SYNC_STAGES * hclk_period_ps)) / 1000.0;
   endfunction
 
   // clk edges from a STATUS clear to the first clk edge after its OKAY, for a clear whose address phase
@@ -281,6 +293,8 @@ module iocaste_mra_tb;
   task automatic derive_bounds();
     string refusal;
 
+    late_ack_edges = 0;
+
     // clocks
     refusal = clock_refusal();
     if (refusal != "") begin
@@ -302,18 +316,15 @@ module iocaste_mra_tb;
     late_okay_edges = clear_okay_for(late_phase_ps);
 
     // updates against a counter read
-    // The longest way from a counter read's address phase to its queue entry is behind another transfer,
-    // whose acknowledge must fall before the fabric side raises the request, or behind a counter read,
-    // whose delivery window holds the core.
+    // The longest way from a counter read's address phase to its queue entry is behind another transfer.
+    // That transfer's request falls with its outcome, and the fabric side raises ours once it has seen
+    // the acknowledge fall after it (R of Port timing).
     queue_entry_cycles = mra_pkg::UPDATE_QUEUE_DEPTH;
-    read_entry_ns = real'((ceil_div((mra_pkg::SYNC_STAGES + mra_pkg::ACK_RELEASE_DEPTH) * clk_period_ps, hclk_period_ps)
-                           + mra_pkg::SYNC_STAGES + mra_pkg::FABRIC_ISSUE_DEPTH - 1) * hclk_period_ps
+    behind_request_edges = mra_pkg::OUTCOME_DEPTH
+                           + ceil_div((mra_pkg::SYNC_STAGES + mra_pkg::ACK_RELEASE_DEPTH) * clk_period_ps, hclk_period_ps)
+                           + mra_pkg::SYNC_STAGES + late_ack_edges + mra_pkg::FABRIC_ISSUE_DEPTH - 1;
+    read_entry_ns = real'(behind_request_edges * hclk_period_ps
                           + (mra_pkg::SYNC_STAGES + mra_pkg::READ_ENTRY_DEPTH) * clk_period_ps) / 1000.0;
-    if (read_entry_ns < real'((mra_pkg::SYNC_STAGES + mra_pkg::ACK_RELEASE_DEPTH + mra_pkg::DELIVERY_WINDOW
-                               + mra_pkg::READ_ENTRY_DEPTH) * clk_period_ps) / 1000.0) begin
-      read_entry_ns = real'((mra_pkg::SYNC_STAGES + mra_pkg::ACK_RELEASE_DEPTH + mra_pkg::DELIVERY_WINDOW
-                             + mra_pkg::READ_ENTRY_DEPTH) * clk_period_ps) / 1000.0;
-    end
 
     // Losses at a core reset. Completed updates may still wait in a bank queue, taken at twice the queue's
     // depth, and membership updates in their pipeline, taken four times over. Either is behind the reset's
@@ -339,19 +350,15 @@ module iocaste_mra_tb;
     table_wait_edges = ceil_div(mra_pkg::TABLE_WAIT_LIMIT * clk_period_ps, hclk_period_ps) + 1;
     illegal_rise_edges = mra_pkg::SYNC_STAGES + mra_pkg::FABRIC_ISSUE_DEPTH + 2;
     fabric_leave_ns = real'((mra_pkg::SYNC_STAGES + mra_pkg::RESET_STATE_DEPTH) * hclk_period_ps) / 1000.0;
-    // The fabric side sees the core leave reset no earlier than reach_idle_ns after rst_n rises. When the
-    // core had raised its acknowledge for a transfer before the reset, its reset state may clear on the echo
-    // while the core is still in reset, and is set again for a single clk cycle once the transfer ends, which
-    // the hclk synchronizer can miss. After such a reset the fabric side can see the core leave reset
-    // reach_held_ns after rst_n fell, so the window is that less the reset's length when it is shorter.
-    reach_idle_ns = real'((mra_pkg::SYNC_STAGES + mra_pkg::RESET_WAIT_DEPTH + mra_pkg::RESET_STATE_DEPTH - 1) * clk_period_ps
+    // The fabric side sees the core leave reset no earlier than reach_idle_ns after rst_n rises, and no
+    // later than core_leave_ns() gives for the reset's length, whatever transfer the reset met.
+    reach_idle_ns = real'((mra_pkg::SYNC_STAGES + mra_pkg::RESET_STATE_DEPTH - 1) * clk_period_ps
                           + (mra_pkg::SYNC_STAGES - 1) * hclk_period_ps) / 1000.0;
-    reach_held_ns = real'(2 * (mra_pkg::SYNC_STAGES + mra_pkg::RESET_STATE_DEPTH - 1) * clk_period_ps
-                          + (2 * mra_pkg::SYNC_STAGES - 2 + mra_pkg::RESET_ECHO_DEPTH) * hclk_period_ps) / 1000.0;
     core_reach_ns = reach_idle_ns;
     request_reach_cycles = ceil_div(mra_pkg::FABRIC_ISSUE_DEPTH * hclk_period_ps, clk_period_ps) + mra_pkg::SYNC_STAGES;
     core_settle_edges = rise_table_edges;
-    held_window_ns = real'(mra_pkg::DELIVERY_WINDOW * clk_period_ps / hclk_period_ps * hclk_period_ps) / 1000.0;
+    held_clear_ns = real'(mra_pkg::OUTCOME_DEPTH * hclk_period_ps
+                          + (mra_pkg::SYNC_STAGES + mra_pkg::ACK_RELEASE_DEPTH + mra_pkg::HELD_CLEAR_DEPTH) * clk_period_ps) / 1000.0;
     order_settle_ns = real'(ORDER_SETTLE_HCLK * hclk_period_ps) / 1000.0;
     if (ORDER_SETTLE_HCLK < rise_counter_edges + table_wait_edges) begin
       bench_fail($sformatf("reads within %0d hclk cycles of a reset are left out of the order check, fewer than the %0d that a completion after a fabric reset with a held table macro may take",
@@ -398,8 +405,9 @@ module iocaste_mra_tb;
              core_reset_minimum_ns, fabric_reset_minimum_edges, core_reset_ns, fabric_reset_edges, link_up_edges,
              rise_table_earliest_edges, rise_table_edges, rise_counter_earliest_edges, rise_counter_edges, table_wait_edges,
              illegal_rise_edges);
-    $display("bounds: held window %0.3f ns, core reset reach %0.3f ns (%0.3f ns less the reset after a transfer held over it), fabric leave %0.3f ns, request reach %0d cycles, core settle %0d hclk edges, reset reach %0d edges, ready at edge %0d and %0d (wait %0d), reset done %0d cycles",
-             held_window_ns, core_reach_ns, reach_held_ns, fabric_leave_ns, request_reach_cycles, core_settle_edges, reset_reach_edges,
+    $display("bounds: request behind a transfer by hclk edge %0d, held clear %0.3f ns, core reset reach %0.3f ns, leave %0.3f ns after the shortest reset, fabric leave %0.3f ns, request reach %0d cycles, core settle %0d hclk edges, reset reach %0d edges, ready at edge %0d and %0d (wait %0d), reset done %0d cycles",
+             behind_request_edges, held_clear_ns, core_reach_ns, core_leave_ns(core_reset_minimum_ns), fabric_leave_ns, request_reach_cycles,
+             core_settle_edges, reset_reach_edges,
              desc_ready_edges, memb_ready_edges, ready_wait_edges, reset_done_cycles);
   endtask
 
@@ -490,7 +498,7 @@ module iocaste_mra_tb;
   // resets
   longint core_reset_cycle;
   real    core_release_ns;
-  bit     core_reset_held;
+  real    core_leave_after_ns;
   real    fabric_release_ns;
   bit     reset_stream_words;
   int     reset_member_entry;
@@ -519,8 +527,6 @@ module iocaste_mra_tb;
   bit     sticky_leave_unknown;
   bit     held_expected;
   bit     held_unknown;
-  real    held_taken_ns;
-  real    fabric_assert_ns;
   bit     snapshot_low_known;
   bit     snapshot_high_known;
   bit     snapshot_index_known;
@@ -1155,10 +1161,6 @@ module iocaste_mra_tb;
     return !rst_n || $realtime - core_release_ns <= core_reach_ns;
   endfunction
 
-  function automatic bit core_phase_open();
-    return data_busy && data_request.select && data_request.trans[1];
-  endfunction
-
   function automatic void abort_transfers();
     if (address_busy) begin
       finish(address_id, ERROR, '0, 1'b1, 1'b1);
@@ -1179,7 +1181,6 @@ module iocaste_mra_tb;
   always @(posedge hclk) begin : ahb_master
     bit ready;
     ready = ahb_hready;
-    core_reset_held |= !rst_n && core_phase_open();
     if (!rst_n) begin
       core_recent_hclk = core_settle_edges;
     end else if (core_recent_hclk > 0) begin
@@ -1280,7 +1281,6 @@ module iocaste_mra_tb;
 
       present_next();
     end
-    core_reset_held |= !rst_n && core_phase_open();
   end
 
   task automatic ahb_submit(input request_t request, output int id);
@@ -1633,16 +1633,11 @@ module iocaste_mra_tb;
     end
   endfunction
 
-  // The master has taken a counter's low word. SNAPSHOT_HELD clears, unless hresetn falls within
-  // held_window_ns, when it may stay set.
+  // The master has taken a counter's low word with OKAY and hresetn high, so SNAPSHOT_HELD clears, whatever
+  // reset follows.
   function automatic void low_word_taken(int slot);
     held_expected = 1'b0;
     held_unknown = 1'b0;
-    held_taken_ns = result_finish_ns[slot];
-  endfunction
-
-  function automatic bit held_window(real taken_ns);
-    return fabric_assert_ns > taken_ns && fabric_assert_ns - taken_ns < held_window_ns;
   endfunction
 
   function automatic void counter_low_check(int slot, request_t request, int index, bit clear, logic [31:0] data);
@@ -1997,7 +1992,6 @@ module iocaste_mra_tb;
     core_reset_cycle = cycle;
     started = $realtime;
     rst_n = 1'b0;
-    core_reset_held = 1'b0;
     if (reset_stream_words) begin
       repeat (reset_reach_edges) @(posedge clk);
       desc_queue.push_back(descriptor_word(random_below(8), random_below(65536), int'(next_tag)));
@@ -2009,9 +2003,7 @@ module iocaste_mra_tb;
     rst_n = 1'b1;
     core_release_ns = $realtime;
     core_reach_ns = reach_idle_ns;
-    if (core_reset_held && reach_held_ns - (core_release_ns - started) < core_reach_ns) begin
-      core_reach_ns = reach_held_ns - (core_release_ns - started);
-    end
+    core_leave_after_ns = core_leave_ns(core_release_ns - started);
     core_reset_release();
   endtask
 
@@ -2087,13 +2079,6 @@ module iocaste_mra_tb;
       @(posedge hclk);
     end
   endtask
-
-  always @(negedge hresetn) begin : fabric_reset_watch
-    fabric_assert_ns = $realtime;
-    if (held_window(held_taken_ns)) begin
-      held_unknown = 1'b1;
-    end
-  end
 
   // set-up through AHB-Lite
 
@@ -2954,7 +2939,9 @@ module iocaste_mra_tb;
   // of X. Those must take a new entry behind the read. The read follows a counter read of another bank
   // back to back, which brings it to its queue as late after its address phase as it can come, and
   // copies of X accepted after the bound then arrive one to three cycles after it. The burst is swept
-  // over the read, and the walker has a free cycle between descriptors to keep its latency short.
+  // over the read, and the walker has a free cycle between descriptors to keep its latency short. The
+  // sweep takes 16 cycles and the OUTCOME_DEPTH hclk cycles for which the first read's request stays
+  // up, since the held read's entry moves with them.
   task automatic test_read_wait();
     int index[$];
     int port[$];
@@ -2962,6 +2949,7 @@ module iocaste_mra_tb;
     int target;
     int other;
     int first;
+    int sweep;
     longint cut_before;
 `ifdef QUEUE_PROBE
     int held_before;
@@ -2987,7 +2975,8 @@ module iocaste_mra_tb;
     clear_counters(hot);
     clear_counters('{target, other});
     desc_gap = 1;
-    for (int delay = first; delay < first + 16; delay++) begin
+    sweep = 16 + ceil_div(mra_pkg::OUTCOME_DEPTH * hclk_period_ps, clk_period_ps);
+    for (int delay = first; delay < first + sweep; delay++) begin
       post_read(COUNTER_BASE + 20'(8 * other));
       post_read(CLEAR_BASE + 20'(8 * target));
       post_read(CLEAR_BASE + 20'(8 * target + 4));
@@ -3661,7 +3650,9 @@ module iocaste_mra_tb;
   // A join at 255 or a leave at 0 is accepted at swept offsets from the OKAY of a STATUS clear of its
   // bit, after an update to another word of its own macro (which holds it a cycle in the membership
   // pipeline) or of the other macro. The clear's address phase comes at an early or a late phase of hclk
-  // against clk, alone or behind a counter read, whose delivery window holds the clear in the core. The
+  // against clk, alone or behind a counter read, whose request falls with its outcome only OUTCOME_DEPTH
+  // hclk edges after its data phase and so holds the clear back. Alone means that the slave has had time
+  // to take down the request of the transfer before, since it would otherwise hold the clear back too. The
   // latest offset at which the clear still wins must come one edge earlier behind the held update. Alone,
   // an update held a cycle from the first offset that keeps its bit set it on the clear's own edge, where
   // set wins, and that offset follows from the clear's timing at its phase.
@@ -3681,6 +3672,7 @@ module iocaste_mra_tb;
     if (phase_ps < 0) begin
       phase_ps += clk_period_ps;
     end
+    repeat (behind_request_edges) @(posedge hclk);
     wait_phase(1'b0, phase_ps, "STATUS clear race");
     fork
       begin
@@ -4262,7 +4254,6 @@ module iocaste_mra_tb;
   int outcome_none;
   int outcome_held;
   int outcome_okay;
-  int outcome_window;
 
   // no count lost
   task automatic check_cleared_counter(input logic [63:0] initial_value, input int id, input string what);
@@ -4270,8 +4261,6 @@ module iocaste_mra_tb;
     logic [31:0] low;
     bit okay_seen;
     bit aborted;
-    bit held_free;
-    bit earlier_free;
     string ending;
     logic [63:0] now;
     logic [31:0] kept_low;
@@ -4285,8 +4274,6 @@ module iocaste_mra_tb;
     ending = aborted ? "unanswered" : (response == OKAY ? "OKAY" : "in ERROR");
 
     // SNAPSHOT_HELD is judged here, from the counter's state
-    held_free = okay_seen && held_window(result_finish_ns[id % SLOTS]);
-    earlier_free = !okay_seen && held_window(held_taken_ns);
     held_unknown = 1'b1;
     snapshot_tracked = 1'b0;
     read_retried(STATUS_ADDRESS, status);
@@ -4297,12 +4284,8 @@ module iocaste_mra_tb;
     read_counter(reset_counter, 1'b0, now);
     if (okay_seen) begin
       outcome_okay++;
-      if (status[SNAPSHOT_HELD] && held_free) begin
-        outcome_window++;
-      end
-      if (status[SNAPSHOT_HELD] && !held_free) begin
-        error($sformatf("%s: SNAPSHOT_HELD is set, but the read-and-clear had ended OKAY with hresetn high for %0.3f ns after it",
-                        what, held_window_ns));
+      if (status[SNAPSHOT_HELD]) begin
+        error($sformatf("%s: SNAPSHOT_HELD is set, but the read-and-clear had ended OKAY, so software would count it twice", what));
       end
       if (low != initial_value[31:0]) begin
         error($sformatf("%s: read-and-clear returned %h with OKAY, counter held %h", what, low, initial_value));
@@ -4312,7 +4295,7 @@ module iocaste_mra_tb;
       end
     end else if (now == initial_value) begin
       outcome_none++;
-      if (status[SNAPSHOT_HELD] && !earlier_free) begin
+      if (status[SNAPSHOT_HELD]) begin
         error($sformatf("%s: read-and-clear ended %s and left counter %0d unchanged, but SNAPSHOT_HELD is set", what, ending,
                         reset_counter));
       end
@@ -4413,14 +4396,12 @@ module iocaste_mra_tb;
     read_word(CLEAR_BASE + 20'(8 * reset_counter + 4), data);
     $display("%s: a read-and-clear takes %0d clk cycles", what, length);
 
-    // Fabric resets go on past the data phase, through the window in which SNAPSHOT_HELD may or may
-    // not clear.
+    // Fabric resets go on past the data phase until SNAPSHOT_HELD has cleared, which none of them may undo.
     outcome_none = 0;
     outcome_held = 0;
     outcome_okay = 0;
-    outcome_window = 0;
     reset_stream_words = core;
-    for (int k = 0; k <= length + 2 + (fabric ? int'($ceil(held_window_ns / clk_period_ns - 0.001)) : 0); k++) begin
+    for (int k = 0; k <= length + 2 + (fabric ? int'($ceil(held_clear_ns / clk_period_ns - 0.001)) : 0); k++) begin
       prepare_counter(initial_value);
       request = make_request(CLEAR_BASE + 20'(8 * reset_counter), 1'b0, 0);
       ahb_submit(request, id);
@@ -4479,8 +4460,8 @@ module iocaste_mra_tb;
       end
     end
     reset_stream_words = 1'b0;
-    $display("%s: %0d offsets, the read-and-clear had no effect in %0d, was held in %0d and ended OKAY in %0d, %0d of them still held",
-             what, outcome_none + outcome_held + outcome_okay, outcome_none, outcome_held, outcome_okay, outcome_window);
+    $display("%s: %0d offsets, the read-and-clear had no effect in %0d, was held in %0d and ended OKAY in %0d",
+             what, outcome_none + outcome_held + outcome_okay, outcome_none, outcome_held, outcome_okay);
   endtask
 
   // R8 held snapshot
@@ -4950,8 +4931,10 @@ module iocaste_mra_tb;
   int late_rise_edges_max;
 
   // Each sweep starts at an hclk edge with the same clk phase, so that an offset in clk cycles names
-  // the same cycle of the core's operation every time.
+  // the same cycle of the core's operation every time. The slave must be idle by then, so the search
+  // starts once the request of a transfer that has just ended can have fallen with its acknowledge.
   task automatic align_phase();
+    repeat (behind_request_edges) @(posedge hclk);
     wait_phase(1'b1, align_phase_ps, "align_phase");
   endtask
 
@@ -6001,8 +5984,6 @@ module iocaste_mra_tb;
     sticky_leave_unknown = 1'b0;
     held_expected = 1'b0;
     held_unknown = 1'b1;
-    held_taken_ns = -1.0e9;
-    fabric_assert_ns = -1.0e9;
     snapshot_low_known = 1'b0;
     snapshot_high_known = 1'b0;
     snapshot_index_known = 1'b0;
