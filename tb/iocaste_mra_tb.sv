@@ -150,6 +150,7 @@ module iocaste_mra_tb;
   real reach_idle_ns;
   int  behind_request_edges;
   int  late_ack_edges;
+  string late_sync_name;
   real fabric_leave_ns;
   int  link_up_edges;
   int  rise_table_earliest_edges;
@@ -183,7 +184,7 @@ module iocaste_mra_tb;
   // held over it, for an access whose acknowledge comes ack_depth clk edges after the core takes its request
   function automatic int rise_edges_for(int ack_depth);
     return link_up_edges + ceil_div((mra_pkg::SYNC_STAGES + ack_depth) * clk_period_ps, hclk_period_ps)
-           + mra_pkg::SYNC_STAGES + mra_pkg::FABRIC_RESPONSE_DEPTH;
+           + mra_pkg::SYNC_STAGES + late_ack_edges + mra_pkg::FABRIC_RESPONSE_DEPTH;
   endfunction
 
   // the earliest of the same, with the request at the first edge that the reset handshake allows and the
@@ -217,7 +218,7 @@ module iocaste_mra_tb;
     request_ps = phase_ps + 3 * HCLK_HALF_PS + mra_pkg::FABRIC_ISSUE_DEPTH * hclk_period_ps;
     clear_ps = (request_ps / clk_period_ps + mra_pkg::SYNC_STAGES + mra_pkg::REGISTER_ACK_DEPTH) * clk_period_ps;
     first_rise_ps = phase_ps + HCLK_HALF_PS + ((clear_ps - phase_ps - HCLK_HALF_PS) / hclk_period_ps + 1) * hclk_period_ps;
-    okay_ps = first_rise_ps + (mra_pkg::SYNC_STAGES + mra_pkg::FABRIC_RESPONSE_DEPTH) * hclk_period_ps;
+    okay_ps = first_rise_ps + (mra_pkg::SYNC_STAGES + late_ack_edges + mra_pkg::FABRIC_RESPONSE_DEPTH) * hclk_period_ps;
     return (okay_ps - clear_ps) / clk_period_ps + 1;
   endfunction
 
@@ -293,7 +294,24 @@ module iocaste_mra_tb;
   task automatic derive_bounds();
     string refusal;
 
+    // late synchronizer
+    // In silicon a synchronizer that resolves late adds one edge of its clock to a crossing. A build with
+    // the late synchronizer model (LATE_SYNC) adds it in the instance that +late_sync names, and the bench
+    // then widens every bound that the acknowledge's crossing takes part in by one hclk edge.
     late_ack_edges = 0;
+    late_sync_name = "";
+    if ($value$plusargs("late_sync=%s", late_sync_name)) begin
+`ifdef LATE_SYNC
+      if (late_sync_name != "u_acknowledge_to_fabric" && late_sync_name != "u_ahb.u_acknowledge_to_fabric"
+          && late_sync_name != "dut.u_ahb.u_acknowledge_to_fabric") begin
+        bench_fail($sformatf("a late synchronizer %s, where the bench widens its bounds for the acknowledge's (u_ahb.u_acknowledge_to_fabric) alone",
+                             late_sync_name));
+      end
+      late_ack_edges = 1;
+`else
+      bench_fail("+late_sync asks for the late synchronizer model, which this build leaves out (LATE_SYNC)");
+`endif
+    end
 
     // clocks
     refusal = clock_refusal();
@@ -307,7 +325,8 @@ module iocaste_mra_tb;
     // stage. A read samples the bits at its acknowledge, and the count of sample edges starts at the first
     // clk edge after the address phase and ends before the acknowledge's own edge.
     sticky_set_edges = mra_pkg::MEMBER_STATUS_DEPTH + 1;
-    clear_okay_edges = ceil_div((mra_pkg::SYNC_STAGES + mra_pkg::FABRIC_RESPONSE_DEPTH + 1) * hclk_period_ps, clk_period_ps);
+    clear_okay_edges = ceil_div((mra_pkg::SYNC_STAGES + late_ack_edges + mra_pkg::FABRIC_RESPONSE_DEPTH + 1) * hclk_period_ps,
+                                clk_period_ps);
     sticky_clear_window = sticky_set_edges + clear_okay_edges;
     status_sample_edges = mra_pkg::FABRIC_ISSUE_DEPTH * hclk_period_ps / clk_period_ps + mra_pkg::SYNC_STAGES
                           + mra_pkg::REGISTER_ACK_DEPTH - 2;
@@ -393,9 +412,9 @@ module iocaste_mra_tb;
   endtask
 
   task automatic print_bounds();
-    $display("clocks: clk %0.3f ns applied, hclk %0.3f ns from %0.3f ns, edges repeat every %0.3f ns, phases %0.3f ns (hclk rising), %0.3f and %0.3f ns (hclk falling)",
+    $display("clocks: clk %0.3f ns applied, hclk %0.3f ns from %0.3f ns, edges repeat every %0.3f ns, phases %0.3f ns (hclk rising), %0.3f and %0.3f ns (hclk falling), %0d more hclk edges for the acknowledge",
              clk_period_ns, hclk_period_ns, HCLK_OFFSET_PS / 1000.0, pattern_ps / 1000.0, align_phase_ps / 1000.0,
-             early_phase_ps / 1000.0, late_phase_ps / 1000.0);
+             early_phase_ps / 1000.0, late_phase_ps / 1000.0, late_ack_edges);
     $display("bounds: sticky set %0d clk edges, clear to OKAY %0d (%0d and %0d at the two phases), clear window %0d, STATUS sample %0d, settle %0d cycles",
              sticky_set_edges, clear_okay_edges, early_okay_edges, late_okay_edges, sticky_clear_window, status_sample_edges,
              sticky_settle_cycles);
@@ -497,7 +516,9 @@ module iocaste_mra_tb;
 
   // resets
   longint core_reset_cycle;
+  real    core_fall_ns;
   real    core_release_ns;
+  int     leave_checked;
   real    core_leave_after_ns;
   real    fabric_release_ns;
   bit     reset_stream_words;
@@ -766,7 +787,6 @@ module iocaste_mra_tb;
   bit          ready_stall;
   bit          completion_held;
   logic [63:0] completion_held_data;
-  int          core_low_edges;
   int          core_recent_edges;
   longint      old_completion_last;
   int          old_completion_count;
@@ -857,21 +877,79 @@ module iocaste_mra_tb;
       if (completion_held && rst_n && core_recent_edges == 0 && !(cmpl_valid === 1'b1 && cmpl_data == completion_held_data)) begin
         error($sformatf("completion %h was taken back or changed before its transfer", completion_held_data));
       end
-      if (core_low_edges >= reset_reach_edges && (desc_ready !== 1'b0 || memb_ready !== 1'b0 || cmpl_valid !== 1'b0)) begin
-        error("desc_ready, memb_ready or cmpl_valid is high while the core is in reset");
-      end
     end
     completion_held = cmpl_valid === 1'b1 && !cmpl_ready;
     completion_held_data = cmpl_data;
     cmpl_ready <= !ready_stall && chance(ready_percent);
     if (!rst_n) begin
-      core_low_edges++;
       core_recent_edges = reset_reach_edges;
     end else begin
-      core_low_edges = 0;
       if (core_recent_edges > 0) begin
         core_recent_edges--;
       end
+    end
+  end
+
+  // stream ports around a core reset
+  // desc_ready and memb_ready are low after clk edge SYNC_STAGES after rst_n falls, until they rise at
+  // edge SYNC_STAGES + READY_DEPTH after it rises, so no word is taken in between. cmpl_valid is low after
+  // edge SYNC_STAGES + 1 until a descriptor has been taken again. This holds in every reset of every run,
+  // the power-up reset too, which counts as a fall at time 0.
+  int edges_after_fall = 0;
+  int edges_after_rise = -1;
+  bit completions_quiet = 1'b0;
+  int resets_desc_flowing = 0;
+  int resets_memb_flowing = 0;
+
+  always @(negedge rst_n) begin : reset_fall_watch
+    edges_after_fall = 0;
+    edges_after_rise = -1;
+  end
+
+  always @(posedge rst_n) begin : reset_rise_watch
+    edges_after_rise = 0;
+  end
+
+  function automatic void stream_reset_miss(string name, bit taken);
+    if (edges_after_rise < 0) begin
+      error($sformatf("STREAM RESET FAIL: %s not low at clk edge %0d after rst_n fell, where it is low after edge %0d%s", name,
+                      edges_after_fall, mra_pkg::SYNC_STAGES, taken ? ", with a word offered" : ""));
+    end else begin
+      error($sformatf("STREAM RESET FAIL: %s not low at clk edge %0d after rst_n rose, where it rises at edge %0d%s", name,
+                      edges_after_rise, mra_pkg::SYNC_STAGES + mra_pkg::READY_DEPTH, taken ? ", with a word offered" : ""));
+    end
+  endfunction
+
+  always @(posedge clk) begin : stream_reset_check
+    bit readies_low;
+    edges_after_fall++;
+    if (edges_after_rise >= 0) begin
+      edges_after_rise++;
+    end
+    readies_low = edges_after_fall > mra_pkg::SYNC_STAGES
+                  && (edges_after_rise < 0 || edges_after_rise <= mra_pkg::SYNC_STAGES + mra_pkg::READY_DEPTH);
+
+    // streams still flowing at the last edge that may take a word
+    if (edges_after_rise < 0 && edges_after_fall == mra_pkg::SYNC_STAGES) begin
+      resets_desc_flowing += int'(desc_valid && desc_ready === 1'b1);
+      resets_memb_flowing += int'(memb_valid && memb_ready === 1'b1);
+    end
+
+    if (readies_low && desc_ready !== 1'b0) begin
+      stream_reset_miss("desc_ready", desc_valid);
+    end
+    if (readies_low && memb_ready !== 1'b0) begin
+      stream_reset_miss("memb_ready", memb_valid);
+    end
+    if (edges_after_rise < 0 && edges_after_fall == mra_pkg::SYNC_STAGES + 2) begin
+      completions_quiet = 1'b1;
+    end
+    if (completions_quiet && cmpl_valid !== 1'b0) begin
+      error($sformatf("STREAM RESET FAIL: cmpl_valid not low at clk edge %0d after rst_n fell, where it is low after edge %0d until a descriptor is taken",
+                      edges_after_fall, mra_pkg::SYNC_STAGES + 1));
+    end
+    if (!readies_low && rst_n && desc_valid && desc_ready === 1'b1) begin
+      completions_quiet = 1'b0;
     end
   end
 
@@ -1836,6 +1914,24 @@ module iocaste_mra_tb;
                       request.address, core_reach_ns));
     end
 
+    // Once the fabric side has seen the core leave reset, it refuses no access that needs the core until
+    // the next core reset. It refuses at the edge before the two-cycle ERROR response, which must therefore
+    // come no later than the latest leave time. An access whose issue stage, FABRIC_ISSUE_DEPTH hclk edges
+    // after its address phase, comes after that time must end with OKAY, and those are counted. A fabric
+    // reset since the core reset began leaves the access out, since the leave time is stated for the core
+    // reset alone.
+    if (!access_is_error(request.address, request.write, request.size, request.privileged) && !result_aborted[slot]
+        && core_release_ns > core_fall_ns && fabric_release_ns < core_fall_ns) begin
+      if (issue_ns[slot] + real'(mra_pkg::FABRIC_ISSUE_DEPTH) * hclk_period_ns > core_release_ns + core_leave_after_ns) begin
+        leave_checked++;
+      end
+      if (response != OKAY && $realtime - 2.0 * hclk_period_ns > core_release_ns + core_leave_after_ns) begin
+        error($sformatf("RESET LEAVE FAIL: %s of %h with its address phase at %0.3f ns was refused at the hclk edge at %0.3f ns, after rst_n had risen at %0.3f ns from a reset of %0.3f ns, and the fabric side sees the core leave reset %0.3f ns after that at the latest",
+                        access_name(request), request.address, issue_ns[slot], $realtime - 2.0 * hclk_period_ns, core_release_ns,
+                        core_release_ns - core_fall_ns, core_leave_after_ns));
+      end
+    end
+
     // An access near a core reset that still ends with OKAY was finished by the core. Table accesses
     // and STATUS writes are then checked as usual, and other results may miss updates that the reset
     // dropped.
@@ -1991,6 +2087,7 @@ module iocaste_mra_tb;
     real started;
     core_reset_cycle = cycle;
     started = $realtime;
+    core_fall_ns = started;
     rst_n = 1'b0;
     if (reset_stream_words) begin
       repeat (reset_reach_edges) @(posedge clk);
@@ -4546,13 +4643,17 @@ module iocaste_mra_tb;
   localparam int EDGE_CLEARANCE_PS = 20;
   localparam int OFFSET_TRIES = 1000;
 
-  function automatic bit clear_of_edges(longint at_ps);
+  function automatic bit off_edges(longint at_ps, int clearance_ps);
     int clk_offset;
     int hclk_offset;
     clk_offset = int'(at_ps % clk_half_ps);
     hclk_offset = int'((at_ps + HCLK_HALF_PS - HCLK_OFFSET_PS) % HCLK_HALF_PS);
-    return clk_offset >= EDGE_CLEARANCE_PS && clk_half_ps - clk_offset >= EDGE_CLEARANCE_PS
-           && hclk_offset >= EDGE_CLEARANCE_PS && HCLK_HALF_PS - hclk_offset >= EDGE_CLEARANCE_PS;
+    return clk_offset >= clearance_ps && clk_half_ps - clk_offset >= clearance_ps
+           && hclk_offset >= clearance_ps && HCLK_HALF_PS - hclk_offset >= clearance_ps;
+  endfunction
+
+  function automatic bit clear_of_edges(longint at_ps);
+    return off_edges(at_ps, EDGE_CLEARANCE_PS);
   endfunction
 
   // random delays to the fall of rst_n, and from there to the fall of hresetn, that keep the fall and
@@ -4695,6 +4796,138 @@ module iocaste_mra_tb;
     $display("user writes across a core reset: %0d made, from within the reset to 20 hclk cycles after it", accesses);
   endtask
 
+  // descriptors of groups 56 and 57 and joins and leaves of membership word 0, offered in every cycle
+  task automatic stream_feeder();
+    int n;
+    n = 0;
+    traffic_threads++;
+    while (!traffic_stop) begin
+      if (desc_queue.size() < 4) begin
+        desc_queue.push_back(descriptor_word(56 + n % 2, random_below(65536), int'(next_tag)));
+        next_tag++;
+      end
+      if (member_queue.size() < 4) begin
+        member_queue.push_back(membership_word(n % 4, (n / 4) % 2 == 0 ? JOIN : LEAVE));
+      end
+      n++;
+      @(posedge clk);
+    end
+    traffic_threads--;
+  endtask
+
+  // Streams against a core reset
+  // desc_valid and memb_valid are high in every cycle with legal words and cmpl_ready is high, while rst_n
+  // falls between clk edges for the shortest reset. The stream check must see no word taken from edge
+  // SYNC_STAGES + 1 after the fall until the readies rise again. The membership updates all go to one word,
+  // and the lists are short, so that neither stream stalls and both are still taking words at edge
+  // SYNC_STAGES in some of the resets, without which the rounds would prove nothing.
+  localparam int STREAM_RESETS = 24;
+
+  task automatic stream_resets();
+    int offset_ps;
+    int fabric_delay_ps;
+    int desc_before;
+    int memb_before;
+    put_packed_list(56, '{random_pool[0]}, '{1});
+    put_packed_list(57, '{random_pool[1], random_pool[2]}, '{2, 3});
+    ahb_flush();
+    desc_before = resets_desc_flowing;
+    memb_before = resets_memb_flowing;
+    desc_idle_percent = 0;
+    member_idle_percent = 0;
+    ready_percent = 100;
+    for (int round = 0; round < STREAM_RESETS; round++) begin
+      traffic_stop = 1'b0;
+      fork
+        stream_feeder();
+      join_none
+      wait_cycles(20 + random_below(40));
+      reset_offsets(1'b1, 1'b0, core_reset_ns, offset_ps, fabric_delay_ps);
+      #(offset_ps / 1000.0);
+      core_reset(core_reset_ns);
+      wait_cycles(20 + random_below(20));
+      stop_traffic();
+      drain(2000);
+      read_counters('{random_pool[0], random_pool[1], random_pool[2]}, 1'b1);
+      read_membership('{0}, 1'b1);
+      member_resync_pending = 1'b0;
+    end
+    $display("streams against a core reset: %0d resets, descriptors taken at edge %0d in %0d and membership words in %0d",
+             STREAM_RESETS, mra_pkg::SYNC_STAGES, resets_desc_flowing - desc_before, resets_memb_flowing - memb_before);
+    if (resets_desc_flowing == desc_before || resets_memb_flowing == memb_before) begin
+      error("STREAM RESET FAIL: no reset met a stream still taking words at its last edge");
+    end
+  endtask
+
+  // Back-to-back STATUS reads against a core reset
+  // Eight privileged STATUS reads follow one another, and rst_n falls for the shortest reset while the
+  // core's acknowledge of the third is up, 4.8 to 9.2 ns before its OKAY. With hclk at 2.5 ns that OKAY
+  // comes 7.5 to 10 ns after the acknowledge, so the synchronized reset reaches the core around the
+  // acknowledge's rise or while it is up. Each round first makes the reads alone from the same hclk phase,
+  // which gives the OKAY's time. The scoreboard's leave check must then see no read refused after the
+  // stated leave time, and some reads must have their issue stage after it.
+  localparam int LEAVE_READS = 8;
+  localparam int LEAVE_ROUNDS = 16;
+  localparam int LEAVE_TARGET = 2;
+
+  task automatic leave_reads_submit(input int phase_ps, output int ids[LEAVE_READS]);
+    request_t request;
+    repeat (behind_request_edges) @(posedge hclk);
+    wait_phase(1'b1, phase_ps, "leave reads");
+    for (int n = 0; n < LEAVE_READS; n++) begin
+      request = make_request(STATUS_ADDRESS, 1'b0, 0);
+      request.trans = NONSEQ;
+      ahb_submit(request, ids[n]);
+    end
+    while (!result_issued[ids[0] % SLOTS]) begin
+      @(posedge clk);
+    end
+  endtask
+
+  task automatic leave_reads();
+    int ids[LEAVE_READS];
+    int phase_ps;
+    int errors_seen;
+    int checked;
+    int checked_before;
+    real okay_after_ns;
+    real fall_ns;
+    longint fall_ps;
+    checked = 0;
+    errors_seen = 0;
+    for (int round = 0; round < LEAVE_ROUNDS; round++) begin
+      repeat (1 + random_below(8)) @(posedge hclk);
+      phase_ps = int'(($realtime - clk_edge_ns) * 1000.0);
+
+      // alone
+      leave_reads_submit(phase_ps, ids);
+      ahb_flush();
+      okay_after_ns = result_finish_ns[ids[LEAVE_TARGET] % SLOTS] - issue_ns[ids[0] % SLOTS];
+
+      // against the reset
+      checked_before = leave_checked;
+      leave_reads_submit(phase_ps, ids);
+      fall_ps = longint'((issue_ns[ids[0] % SLOTS] + okay_after_ns) * 1000.0) - 4800 - random_below(4401);
+      while (!(clear_of_edges(fall_ps) && clear_of_edges(fall_ps + longint'(core_reset_ns * 1000.0)))) begin
+        fall_ps += 7;
+      end
+      fall_ns = real'(fall_ps) / 1000.0;
+      #(fall_ns - $realtime);
+      core_reset(core_reset_ns);
+      ahb_flush();
+      for (int n = 0; n < LEAVE_READS; n++) begin
+        errors_seen += int'(result_response[ids[n] % SLOTS] != OKAY);
+      end
+      checked += leave_checked - checked_before;
+      drain(2000);
+    end
+    $display("STATUS reads against a core reset: %0d rounds of %0d reads, %0d ended in ERROR, %0d had their issue stage after the leave time",
+             LEAVE_ROUNDS, LEAVE_READS, errors_seen, checked);
+    if (checked == 0) begin
+      error("RESET LEAVE FAIL: no STATUS read had its issue stage after the leave time");
+    end
+  endtask
+
   task automatic test_reset_core();
     reset_setup();
     reset_in_traffic(1'b1, 1'b0, core_reset_ns, 0);
@@ -4702,6 +4935,8 @@ module iocaste_mra_tb;
     reset_in_traffic(1'b1, 1'b0, core_reset_ns, 0);
     reset_sweep(1'b1, 1'b0, "core reset");
     user_core_reset();
+    stream_resets();
+    leave_reads();
     random_final_checks(1'b1);
   endtask
 
@@ -4899,12 +5134,124 @@ module iocaste_mra_tb;
     end
   endtask
 
+  // Fabric reset at the end of a read-and-clear
+  // A privileged CLEAR_LOW of the reset counter ends at hclk edge E, with its CLEAR_HIGH presented right
+  // behind it, and hresetn falls after E for 3 to 5 hclk cycles, 0.01 to 2.49 ns after it in one round of
+  // three and up to the latest clear of SNAPSHOT_HELD in another. The master took the low word with hresetn
+  // high at E, so after the restart software reads the high word again, adds the value, and then finds
+  // SNAPSHOT_HELD clear when it reads STATUS. In the third round hresetn falls 0.01 to 1.24 ns before E
+  // instead, so the master never takes the word, SNAPSHOT_HELD stays set and software takes the value from
+  // the snapshot registers. Either way the value is counted once. These falls keep 10 ps off every clock
+  // edge, closer than EDGE_CLEARANCE_PS, so that they can come as close to E as 0.01 ns.
+  localparam int HELD_ROUNDS = 48;
+
+  task automatic held_at_data_end();
+    request_t request;
+    logic [63:0] value;
+    logic [63:0] taken;
+    logic [63:0] now;
+    logic [31:0] status;
+    logic [31:0] low;
+    logic [31:0] high;
+    logic [31:0] kept_index;
+    int id;
+    int high_id;
+    int waited;
+    int held_rounds;
+    bit early;
+    bit okay;
+    longint end_ps;
+    longint fall_ps;
+    real fall_ns;
+    held_rounds = 0;
+    for (int round = 0; round < HELD_ROUNDS; round++) begin
+      early = round % 3 == 2;
+      prepare_counter(value);
+      request = make_request(CLEAR_BASE + 20'(8 * reset_counter), 1'b0, 0);
+      ahb_submit(request, id);
+      request = make_request(CLEAR_BASE + 20'(8 * reset_counter + 4), 1'b0, 0);
+      ahb_submit(request, high_id);
+
+      // the last cycle of the data phase
+      waited = 0;
+      do begin
+        @(negedge hclk);
+        waited++;
+        if (waited > AHB_TIMEOUT_EDGES) begin
+          bench_fail("the read-and-clear before a fabric reset never ends");
+        end
+      end while (!(data_busy && data_id == id && ahb_hreadyout === 1'b1 && ahb_hresp === 1'b0));
+      end_ps = longint'($realtime * 1000.0) + HCLK_HALF_PS;
+      case (round % 3)
+        0: fall_ps = end_ps + 10 + random_below(2 * HCLK_HALF_PS - 19);
+        1: fall_ps = end_ps + 2 * HCLK_HALF_PS + random_below(int'(held_clear_ns * 1000.0) - 2 * HCLK_HALF_PS);
+        default: fall_ps = end_ps - 10 - random_below(HCLK_HALF_PS - 19);
+      endcase
+      while (!off_edges(fall_ps, 10)) begin
+        fall_ps += early ? -3 : 3;
+      end
+      fall_ns = real'(fall_ps - end_ps) / 1000.0;
+      #(real'(fall_ps) / 1000.0 - $realtime);
+      fabric_reset(3 + random_below(3));
+      ahb_wait(id);
+      ahb_wait(high_id);
+      okay = !result_aborted[id % SLOTS] && result_response[id % SLOTS] == OKAY;
+      if (okay == early) begin
+        error($sformatf("testbench: hresetn fell %0.3f ns from the last edge of a read-and-clear's data phase, which ended %s",
+                        fall_ns, okay ? "OKAY" : "without OKAY"));
+      end
+
+      // software after the restart
+      taken = '0;
+      if (okay) begin
+        read_retried(CLEAR_BASE + 20'(8 * reset_counter + 4), high);
+        taken = {high, result_data[id % SLOTS]};
+      end
+      read_retried(STATUS_ADDRESS, status);
+      if (status[SNAPSHOT_HELD]) begin
+        held_rounds++;
+        read_retried(SNAPSHOT_INDEX_ADDRESS, kept_index);
+        read_retried(SNAPSHOT_LOW_ADDRESS, low);
+        read_retried(SNAPSHOT_HIGH_ADDRESS, high);
+        if (kept_index != {15'b0, 1'b1, 5'b0, 11'(reset_counter)}) begin
+          error($sformatf("HELD AT DATA END FAIL: SNAPSHOT_INDEX %h after a fabric reset %0.3f ns from the end of a read-and-clear of counter %0d",
+                          kept_index, fall_ns, reset_counter));
+        end
+        taken += {high, low};
+        write_word(STATUS_ADDRESS, 32'(1 << SNAPSHOT_HELD));
+      end else if (!okay) begin
+        read_retried(CLEAR_BASE + 20'(8 * reset_counter), low);
+        read_retried(CLEAR_BASE + 20'(8 * reset_counter + 4), high);
+        taken += {high, low};
+      end
+      counter_known[reset_counter] = 1'b0;
+      read_counter(reset_counter, 1'b0, now);
+
+      if (okay && status[SNAPSHOT_HELD]) begin
+        error($sformatf("HELD AT DATA END FAIL: hresetn fell %0.3f ns after the OKAY of a read-and-clear, with hresetn high at its last edge, and SNAPSHOT_HELD is set, so software counts %h twice",
+                        fall_ns, value));
+      end
+      if (!okay && !status[SNAPSHOT_HELD]) begin
+        error($sformatf("HELD AT DATA END FAIL: hresetn fell %0.3f ns before the last edge of a read-and-clear's data phase, and SNAPSHOT_HELD is clear",
+                        -fall_ns));
+      end
+      if (taken != value || now != 0) begin
+        error($sformatf("HELD AT DATA END FAIL: hresetn fell %0.3f ns from the last edge of a read-and-clear: software took %h from counter %0d, which held %h and now holds %h",
+                        fall_ns, taken, reset_counter, value, now));
+      end
+      clear_counters('{reset_counter});
+    end
+    $display("fabric reset at the end of a read-and-clear: %0d rounds, %0d with hresetn low at the last edge, %0d found SNAPSHOT_HELD set",
+             HELD_ROUNDS, HELD_ROUNDS / 3, held_rounds);
+  endtask
+
   task automatic test_reset_fabric();
     reset_setup();
     reset_in_traffic(1'b0, 1'b1, 0.0, fabric_reset_edges);
     reset_in_traffic(1'b0, 1'b1, 0.0, 10);
     test_held_snapshot();
     reset_sweep(1'b0, 1'b1, "fabric reset");
+    held_at_data_end();
     held_illegal_access();
     user_held_snapshot();
     random_final_checks(1'b1);
@@ -5528,6 +5875,87 @@ module iocaste_mra_tb;
     drain(400000);
   endtask
 
+  // Core reset at the acknowledge of a read-and-clear
+  // A CLEAR_LOW of the quiet counter, with the slave idle, meets the shortest core reset, whose fall is
+  // swept in 0.1 ns steps from 4.0 ns after the address phase to COUNTER_ACK_DEPTH + 2 clk cycles after the
+  // request. Each round starts a random number of hclk cycles after the last transfer, so that hclk's phase
+  // against clk varies. The core raises its acknowledge at clk edge SYNC_STAGES + COUNTER_ACK_DEPTH after
+  // the request. A fall between its clk edges j and j + 1 brings the synchronized reset up at edge
+  // SYNC_STAGES + j and the core's reset state at edge SYNC_STAGES + RESET_STATE_DEPTH + j, and the rounds
+  // must meet the acknowledge's edge with both. Software must recover the value exactly once: from an OKAY
+  // with SNAPSHOT_HELD clear, from the snapshot after an ERROR with SNAPSHOT_HELD set, or by repeating a
+  // read that had no effect.
+  task automatic snap_ack_sweep(input int index);
+    request_t request;
+    logic [63:0] value;
+    logic [63:0] taken;
+    logic [63:0] now;
+    int id;
+    int outcome;
+    int rounds;
+    int fall_edge;
+    int meet_reset[3];
+    int meet_state[3];
+    int last_ps;
+    longint address_ps;
+    longint request_ps;
+    longint fall_ps;
+    string where;
+    rounds = 0;
+    meet_reset = '{0, 0, 0};
+    meet_state = '{0, 0, 0};
+    last_ps = mra_pkg::FABRIC_ISSUE_DEPTH * hclk_period_ps + (mra_pkg::COUNTER_ACK_DEPTH + 2) * clk_period_ps;
+    for (int offset_ps = 4000; offset_ps < last_ps; offset_ps += 100) begin
+      send_group(390, 3, 60000);
+      drain(2000);
+      value = model_value(index);
+      repeat (behind_request_edges + random_below(8)) @(posedge hclk);
+      request = make_request(CLEAR_BASE + 20'(8 * index), 1'b0, 0);
+      request.trans = NONSEQ;
+      ahb_submit(request, id);
+      while (!result_issued[id % SLOTS]) begin
+        @(posedge clk);
+      end
+      address_ps = longint'(issue_ns[id % SLOTS] * 1000.0 + 0.5);
+      fall_ps = address_ps + offset_ps;
+      while (!(clear_of_edges(fall_ps) && clear_of_edges(fall_ps + longint'(core_reset_ns * 1000.0)))) begin
+        fall_ps += 7;
+      end
+
+      // the last clk edge after the request that comes before the fall
+      request_ps = address_ps + mra_pkg::FABRIC_ISSUE_DEPTH * hclk_period_ps;
+      fall_edge = int'((fall_ps - clk_half_ps) / clk_period_ps - (request_ps - clk_half_ps) / clk_period_ps);
+
+      #(real'(fall_ps) / 1000.0 - $realtime);
+      core_reset(core_reset_ns);
+      ahb_wait(id);
+      where = $sformatf("rst_n %0.3f ns after the address phase of a read-and-clear, after clk edge %0d of its request", 
+                        real'(fall_ps - address_ps) / 1000.0, fall_edge);
+      snap_recover(index, id, 1'b1, where, outcome, taken);
+      snap_peek(index, now);
+      if (taken != value || now != 0) begin
+        error($sformatf("ACK RESET FAIL: %s: software took %h from counter %0d, which held %h and now holds %h (%s)", where, taken,
+                        index, value, now, outcome_name(outcome)));
+      end
+      counter_packets[index] = longint'(now[27:0]);
+      counter_bytes[index] = longint'(now[63:28]);
+      counter_known[index] = 1'b1;
+      rounds++;
+      if (fall_edge == mra_pkg::COUNTER_ACK_DEPTH) begin
+        meet_reset[outcome]++;
+      end
+      if (fall_edge + mra_pkg::RESET_STATE_DEPTH == mra_pkg::COUNTER_ACK_DEPTH) begin
+        meet_state[outcome]++;
+      end
+    end
+    $display("core reset at the acknowledge: %0d rounds; with the synchronized reset at the acknowledge's edge %0d ended OKAY, %0d held the result and %0d had no effect; with the reset state at that edge %0d, %0d and %0d",
+             rounds, meet_reset[SNAP_OKAY], meet_reset[SNAP_HELD], meet_reset[SNAP_NONE], meet_state[SNAP_OKAY], meet_state[SNAP_HELD],
+             meet_state[SNAP_NONE]);
+    if (meet_reset.sum() == 0 || meet_state.sum() == 0) begin
+      error("ACK RESET FAIL: no core reset met the acknowledge's edge with its synchronized reset, or none with its reset state");
+    end
+  endtask
+
   task automatic test_reset_snapshot();
     int index[$];
     int port[$];
@@ -5614,6 +6042,9 @@ module iocaste_mra_tb;
         end
       end
     end
+
+    // a core reset at the acknowledge
+    snap_ack_sweep(quiet);
 
     // updates around the read
     snap_counted = 0;
@@ -5963,7 +6394,6 @@ module iocaste_mra_tb;
     ready_percent = 100;
     ready_stall = 1'b0;
     completion_held = 1'b0;
-    core_low_edges = 0;
     core_recent_edges = 0;
     accepted_descriptors = 0;
     completed_descriptors = 0;
@@ -5997,7 +6427,10 @@ module iocaste_mra_tb;
     sticky_unknown = 1'b0;
     core_reset_cycle = -1;
     fabric_release_ns = 0.0;
+    core_fall_ns = 0.0;
     core_release_ns = 0.0;
+    core_leave_after_ns = 0.0;
+    leave_checked = 0;
     reset_stream_words = 1'b0;
     reset_member_entry = 0;
     traffic_stop = 1'b0;
@@ -6136,6 +6569,8 @@ module iocaste_mra_tb;
       begin
         #(core_ns);
         rst_n = 1'b1;
+        core_release_ns = $realtime;
+        core_leave_after_ns = core_leave_ns(core_ns);
       end
       begin
         fabric_reset_start(fabric_edges);
@@ -6148,6 +6583,12 @@ module iocaste_mra_tb;
     while (core_recent_hclk > 0) begin
       @(posedge hclk);
     end
+`ifdef LATE_SYNC
+    if (late_ack_edges > 0 && mra_sync_late_pkg::late_instances != 1) begin
+      bench_fail($sformatf("+late_sync=%s named %0d synchronizers of the design, not one", late_sync_name,
+                           mra_sync_late_pkg::late_instances));
+    end
+`endif
     checks_on = 1'b1;
 
     if ($test$plusargs("user_case")) begin
