@@ -10,9 +10,10 @@ SIM_LIBRARIES := $(CELL_MODELS) $(MACRO_MODELS)
 RUN_CHECK := python3 scripts/sim/run_check.py
 
 .PHONY: check-sim check-scan check-reset-x check-reset-x-netlist check-latency check-queue-bound check-queue-proof check-gated-clocks \
-	check-sim-cases check-period-cases check-bench-periods bench-short-period clean-checks
+	check-sim-cases check-period-cases check-reset-cases check-late-sync check-bench-periods bench-short-period clean-checks
 
-check-sim: check-scan check-reset-x check-reset-x-netlist check-latency check-queue-bound check-queue-proof check-gated-clocks
+check-sim: check-scan check-reset-x check-reset-x-netlist check-latency check-queue-bound check-queue-proof check-gated-clocks \
+  check-late-sync
 
 # cell models in every threshold flavour
 $(CELL_MODELS): scripts/sim/cell_models.py
@@ -138,6 +139,39 @@ check-bench-periods: $(CELL_MODELS)
 bench-short-period:
 	@$(MAKE) --no-print-directory check-bench-periods BENCH_PERIODS=$(BENCH_SHORT_PERIOD) BENCH_PERIOD_RUNS="$(BENCH_SHORT_RUNS)" \
 	  PERIODS_DIR=$(CHECKS_DIR)/bench_short
+
+# bench runs with the acknowledge's synchronizer one hclk edge late
+# An RTL simulation takes SYNC_STAGES edges in every synchronizer, where in silicon one that resolves late
+# adds an edge of its clock. The model in tests/sim takes the RTL's place in this build and adds the edge in
+# the instance that +late_sync names, and the bench widens the bounds that this crossing takes part in.
+# reset_snapshot meets a read-and-clear's acknowledge with a core reset, which the late edge turns into an
+# ERROR with the result held. tables, reset_fabric and reset_late_ack hold the widened bounds of the OKAY.
+LATE_SYNC_DIR = $(CHECKS_DIR)/late_sync
+LATE_SYNC_MODEL := tests/sim/mra_sync_late.sv
+LATE_SYNC_NAME := u_ahb.u_acknowledge_to_fabric
+LATE_SYNC_PERIOD := 1.0
+LATE_SYNC_RUNS := test=reset_snapshot test=tables test=reset_fabric test=reset_late_ack
+# design files $(1) with the late synchronizer model in place of mra_sync.sv
+late_sync_files = $(patsubst %/mra_sync.sv,$(LATE_SYNC_MODEL),$(1))
+# the bench on design files $(1) with the model, with plusarg files $(2)
+late_sync_bench = $(call bench_on,+define+LATE_SYNC,$(call late_sync_files,$(1)),$(2))
+late_sync_args = printf '+%s\n+period_ns=%s\n+late_sync=$(LATE_SYNC_NAME)\n' $(1) $(2)
+late_sync_run = $(RUN_CHECK) --name "late sync {}" --log $(LATE_SYNC_DIR)/{}.log --pass "BENCH PASS" \
+  -- $(call late_sync_bench,$(DESIGN_FILES),$(LATE_SYNC_DIR)/{}.f)
+
+check-late-sync: SIM_THREADS = 1
+check-late-sync: $(CELL_MODELS)
+	@test -n "$(BENCH_TOP)" -a -n "$(BENCH_SOURCES)" || { echo "$@: design.json names no bench"; exit 1; }
+	@test -f $(LATE_SYNC_MODEL) || { echo "$@: no synchronizer model $(LATE_SYNC_MODEL)"; exit 1; }
+	@echo " $(DESIGN_FILES) " | grep -q '/mra_sync.sv ' || { echo "$@: no mra_sync.sv among the design files"; exit 1; }
+	@rm -rf $(LATE_SYNC_DIR) && mkdir -p $(LATE_SYNC_DIR)
+	@for run in $(LATE_SYNC_RUNS); do $(call late_sync_args,$$run,$(LATE_SYNC_PERIOD)) > $(LATE_SYNC_DIR)/$$run.f; done
+	@echo $(LATE_SYNC_RUNS) | tr ' ' '\n' | xargs -P $(THREADS) -I {} sh -c '$(late_sync_run)'; status=$$?; \
+	failed=$$(for run in $(LATE_SYNC_RUNS); do \
+	  grep -q '^late synchronizer: .*$(LATE_SYNC_NAME) takes one more edge' $(LATE_SYNC_DIR)/$$run.log 2>/dev/null \
+	    && grep -q '^BENCH PASS' $(LATE_SYNC_DIR)/$$run.log || echo $$run; done); \
+	test $$status -eq 0 -a -z "$$failed" || { echo "$@: FAIL in" $$failed "(see $(LATE_SYNC_DIR))"; exit 1; }; \
+	echo "$@: LATE SYNC PASS in $(words $(LATE_SYNC_RUNS)) runs at $(LATE_SYNC_PERIOD) ns with $(LATE_SYNC_NAME) one hclk edge late"
 
 # every clock gate's enable against its load condition, in every cycle of every run of the bench with the
 # gate check bound in, and every gate of the design seen open and shut over the runs
@@ -269,7 +303,54 @@ check-period-cases: $(CELL_MODELS)
 	read_wait_late_order, core_reset_short, fabric_reset_short and memb_ready_late each failed its check at $(BENCH_PERIODS) ns, \
 	and guard_below, guard_lock, guard_above and guard_meet failed the start guard"
 
-check-sim-cases: $(CELL_MODELS) check-period-cases
+# bad inputs of the reset checks, each a patch that brings back one behaviour of release 1.7's RTL
+# A fabric reset just after a read-and-clear's OKAY reaches the core within release 1.7's delivery window only
+# where that window is long, so held_delivery_window's fabric case runs at 0.91, 1.0 and 1.24 ns. At 0.80 ns
+# the window closes before the reset arrives. Its case of a core reset at the acknowledge needs the build of
+# check-late-sync.
+RESET_CASES_DIR = $(CASES_DIR)/reset
+RESET_WINDOW_PERIODS ?= 0.91 1.0 1.24
+# case $(2) under check $(1) at the period of the loop below, with log $(3), which must fail with text $(4), as
+# command $(5)
+reset_case = $(RUN_CHECK) --name "$(1) $$period" --log $(RESET_CASES_DIR)/$(3)_$$period.log --pass 'BENCH PASS' \
+  --expect-fail $(4) -- $(5) || failed="$$failed $(2)@$$period";
+# plusarg file of run $(1) at the period of the loop below
+reset_plusargs = $(RESET_CASES_DIR)/$(1)_$$period.f
+reset_bench = $(call bench_on,,$(call case_files,$(1)),$(call reset_plusargs,$(2)))
+
+check-reset-cases: $(CELL_MODELS)
+	@$(call patched_rtl,readies_ungated)
+	@$(call patched_rtl,reset_state_wait)
+	@$(call patched_rtl,held_delivery_window)
+	@$(call patched_rtl,outcome_ignores_reset)
+	@rm -rf $(RESET_CASES_DIR) && mkdir -p $(RESET_CASES_DIR)
+	@echo "rtl case readies_ungated: desc_ready and memb_ready come straight from their registers, which fall one clk edge after the synchronized core reset"
+	@echo "rtl case reset_state_wait: the core's reset state waits for a raised acknowledge to fall"
+	@echo "rtl case held_delivery_window: the request falls as the data phase ends, and SNAPSHOT_HELD clears after a delivery window unless a fabric reset reaches the core within it"
+	@echo "rtl case outcome_ignores_reset: the request falls with outcome 1 after every data phase that reached its end, whatever hresetn was at its last edge"
+	@failed=""; \
+	for period in $(BENCH_PERIODS); do \
+	  for run in reset_core reset_fabric; do printf '+test=%s\n+period_ns=%s\n' $$run $$period > $(call reset_plusargs,$${run}); done; \
+	  $(call reset_case,bench reset_core,readies_ungated,readies_ungated,'STREAM RESET FAIL: memb_ready not low at clk edge 3 after rst_n fell$(comma) where it is low after edge 2$(comma) with a word offered',$(call \
+	    reset_bench,readies_ungated,reset_core)) \
+	  $(call reset_case,bench reset_core,reset_state_wait,reset_state_wait,'RESET LEAVE FAIL',$(call reset_bench,reset_state_wait,reset_core)) \
+	  $(call reset_case,bench reset_fabric,outcome_ignores_reset,outcome_ignores_reset,'data phase$(comma) and SNAPSHOT_HELD is clear',$(call \
+	    reset_bench,outcome_ignores_reset,reset_fabric)) \
+	done; \
+	for period in $(RESET_WINDOW_PERIODS); do \
+	  printf '+test=reset_fabric\n+period_ns=%s\n' $$period > $(call reset_plusargs,reset_fabric); \
+	  $(call reset_case,bench reset_fabric,held_delivery_window,held_delivery_window,'SNAPSHOT_HELD is set$(comma) so software counts',$(call \
+	    reset_bench,held_delivery_window,reset_fabric)) \
+	done; \
+	period=$(LATE_SYNC_PERIOD); \
+	$(call late_sync_args,test=reset_snapshot,$$period) > $(call reset_plusargs,late_reset_snapshot); \
+	$(call reset_case,check-late-sync reset_snapshot,held_delivery_window,held_delivery_window_late,'ACK RESET FAIL',$(call \
+	  late_sync_bench,$(call case_files,held_delivery_window),$(call reset_plusargs,late_reset_snapshot))) \
+	test -z "$$failed" || { echo "$@: FAIL in$$failed"; exit 1; }; \
+	echo "$@: CASES PASS: readies_ungated, reset_state_wait and outcome_ignores_reset each failed its check at $(BENCH_PERIODS) ns, \
+	held_delivery_window failed the held check at $(RESET_WINDOW_PERIODS) ns and check-late-sync's reset_snapshot at $(LATE_SYNC_PERIOD) ns"
+
+check-sim-cases: $(CELL_MODELS) check-period-cases check-reset-cases
 	@$(call netlist_present,$(SIM_NETLIST),$@)
 	@mkdir -p $(CASES_DIR)/scan_enable_open $(CASES_DIR)/chain_open
 	@$(call scan_case,scan_enable_open)
