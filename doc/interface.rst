@@ -487,27 +487,27 @@ one.
 While the core is in reset, ``desc_ready``, ``memb_ready`` and ``cmpl_valid``
 are low, and the AHB-Lite slave answers every access that needs the core with
 ERROR, including one that was waiting when the reset came, unless the fabric
-side saw the core's acknowledge of it before the core's reset state. Such an
-access ends with OKAY and its data. From ``hclk`` edge ``SYNC_STAGES`` + 1
-after ``hresetn`` falls until it rises, ``ahb_hreadyout`` is high and
+side saw the core's acknowledge of it no later than the core's reset state.
+Such an access ends with OKAY and its data. From ``hclk`` edge
+``SYNC_STAGES`` + 1 after ``hresetn`` falls until it rises, ``ahb_hreadyout`` is high and
 ``ahb_hresp`` low. A transfer whose address phase comes while the fabric side
 is still leaving reset waits and is then done. The core finishes an operation
 that it had started.
 
 An access that ends in ERROR because of a core reset may or may not have taken
 effect. A table or membership write can simply be repeated. After ``rst_n``
-rises, an access that needs the core gets ERROR if its request edge (``hclk``
-edge ``FABRIC_ISSUE_DEPTH`` after its address phase, or the edge where it
-raises its request behind another transfer) comes before the fabric side has
-seen the core leave reset, and is done otherwise. After ``hresetn`` rises, an
-address phase is taken at once and held with ``ahb_hreadyout`` low. With the
-core idle, it completes like any other transfer once the fabric side has left
-reset. An operation that the core was still finishing when the reset came, or
-a table macro that the walker holds (up to ``TABLE_WAIT_LIMIT`` ``clk``
-cycles), comes on top of that, with up to one more ``hclk`` edge for the
-handshake. ``desc_ready`` and ``memb_ready`` rise ``READY_DEPTH`` ``clk``
-cycles after the core's synchronized reset ends. Port timing gives each of
-these times.
+rises, an access that needs the core gets ERROR if ``hclk`` edge
+``FABRIC_ISSUE_DEPTH`` after its address phase comes before the fabric side
+has seen the core leave reset, and is done otherwise. An access that waits
+there behind another transfer gets ERROR at any edge at which the fabric side
+sees the core in reset. After ``hresetn`` rises, an address phase is taken at
+once and held with ``ahb_hreadyout`` low. With the core idle, it completes
+like any other transfer once the fabric side has left reset. An operation that
+the core was still finishing when the reset came, or a table macro that the
+walker holds (up to ``TABLE_WAIT_LIMIT`` ``clk`` cycles), comes on top of
+that, with up to one more ``hclk`` edge for the handshake. ``desc_ready`` and
+``memb_ready`` rise ``READY_DEPTH`` ``clk`` cycles after the core's
+synchronized reset ends. Port timing gives each of these times.
 
 Counter reads and resets
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -697,7 +697,7 @@ of its access, which is ``REGISTER_ACK_DEPTH``, ``TABLE_ACK_DEPTH``,
        transfers
      - the read in its bank's queue
      - as above
-     - L (16 ns)
+     - L (21 ns)
    * - an address phase, slave idle and no wait in the core
      - its OKAY
      - ``hclk`` edge FI + floor((S + X - 1) * T_clk / T_hclk) + 1 + S + FR
@@ -714,7 +714,7 @@ of its access, which is ``REGISTER_ACK_DEPTH``, ``TABLE_ACK_DEPTH``,
      - ``hclk`` edge 2 * S + ``RESET_STATE_DEPTH`` + FI + floor((S + X - 1)
        * T_clk / T_hclk) + 1 + S + FR after H
      - ``hclk`` edge Q + ceil((S + X) * T_clk / T_hclk) + S + FR after H
-   * - ``rst_n`` rising after a pulse of length D
+   * - ``rst_n`` rising after a pulse of length D, ``hresetn`` high
      - the fabric side has seen the core leave reset
      - (S + ``RESET_STATE_DEPTH`` - 1) * T_clk + (S - 1) * T_hclk (4.5 ns)
      - max((S + ``RESET_STATE_DEPTH``) * T_clk, 2 * (S +
