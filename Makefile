@@ -140,6 +140,7 @@ LAYOUT_CHECK_LIST = --check "clock slew=$(clock_slew_check)" --check "clock laye
   --check "queue bound rtl=$(call final_sim_check,check-queue-bound)" \
   --check "gated clocks rtl=$(call final_sim_check,check-gated-clocks)" \
   --check "bench periods rtl=$(call final_sim_check,check-bench-periods)" \
+  --check "late sync rtl=$(call final_sim_check,check-late-sync)" \
   --check "queue proof=$(call final_sim_check,check-queue-proof)" \
   --check "own check cases=$(own_cases_check)" --check "sim check cases=$(call final_sim_check,check-sim-cases)" \
   --check "user term cases=$(call final_sim_check,check-user-term-cases)" \

@@ -1,5 +1,5 @@
-# Continuous integration: model, bench, coverage and mutants, the bench at the faster grade's period, the user
-# access term's cases, then the flow through placement
+# Continuous integration: model, bench, coverage and mutants, the bench at the faster grade's period and with a
+# late acknowledge, the reset checks' and the user access term's cases, then the flow through placement
 #
 # .ci/run makes ci with two jobs, so sign-off's bench, coverage and mutants run beside the rest.
 
@@ -8,7 +8,7 @@ CI_SIGNOFF_DIR := build/signoff/ci
 .PHONY: ci model-test bench-check
 
 ci: bench-check model-test check-queue-bound check-gated-clocks check-queue-proof bench-short-period \
-  check-user-term-cases check-user-case-inputs ci-flow
+  check-late-sync check-reset-cases check-user-term-cases check-user-case-inputs ci-flow
 bench-short-period: $(CELL_MODELS)
 
 # The queue proof takes every step on banks 0 and 1 only, about two and a half minutes at THREADS=4 with 16

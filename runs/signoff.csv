@@ -18,22 +18,3 @@ iocaste_mra,setup_slack_ns,0.007644
 iocaste_mra,synth_cells,43568
 iocaste_mra,timed_endpoints,42954
 iocaste_mra,wire_length_um,452171
-iocaste_mra_user_access,bench_completion_latency_cycles,10
-iocaste_mra_user_access,bench_cycles,174338
-iocaste_mra_user_access,bench_hot_bank_updates_per_cycle,2
-iocaste_mra_user_access,bench_updates_per_cycle,4.943
-iocaste_mra_user_access,bench_workload_end_ns,82078.5
-iocaste_mra_user_access,bench_workload_start_ns,72078.5
-iocaste_mra_user_access,cell_area_um2,9410.06
-iocaste_mra_user_access,core_area_um2,32673.9
-iocaste_mra_user_access,die_area_um2,33199.8
-iocaste_mra_user_access,excepted_endpoints,356
-iocaste_mra_user_access,exceptions,8
-iocaste_mra_user_access,hold_slack_ns,0.006075
-iocaste_mra_user_access,max_delays_ns,1
-iocaste_mra_user_access,period_ns,1
-iocaste_mra_user_access,power_mw,40.3636
-iocaste_mra_user_access,setup_slack_ns,0.00895
-iocaste_mra_user_access,synth_cells,43669
-iocaste_mra_user_access,timed_endpoints,42954
-iocaste_mra_user_access,wire_length_um,452386
