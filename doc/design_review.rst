@@ -1291,3 +1291,142 @@ and the formulas to match the RTL stage by stage. The faults found:
        just after an ``hclk`` edge, which is legal and is sampled low three
        times.
      - sign-off's mutants (listed: survivor)
+
+Release 1.8: counter results across resets, the core's reset state and the stream readies
+------------------------------------------------------------------------------------------
+
+Four faults at the ports of release 1.6, each with its failing case at
+T_clk = 1.0 ns and T_hclk = 2.5 ns, legal inputs and resets of at least the
+minimum length.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 35 22
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - A CLEAR_LOW that the core has finished: the synchronized core reset
+       is first high at the edge where the core raises its acknowledge, so
+       its reset state rises at the same edge. If the reset state reaches
+       the fabric side one ``hclk`` edge before the acknowledge, which the
+       crossing bound or a late synchronizer allows, the fabric ends the
+       read with ERROR and drops the request. The core takes the fall
+       after its acknowledge as delivery and clears SNAPSHOT_HELD, so
+       software repeats the read and the cleared value is lost.
+     - high
+     - The fabric side drops the request with the transfer's outcome
+       beside it, and the core clears SNAPSHOT_HELD only on an OKAY that
+       the master took (plan, Release 1.8).
+     - ``reset_snapshot``'s sweep of the core reset over the acknowledge,
+       with the acknowledge's synchronizer one ``hclk`` edge late
+       (``make check-late-sync``); bad input ``held_delivery_window``
+       (``make check-reset-cases``)
+   * - F2
+     - A CLEAR_LOW ends with OKAY with ``hresetn`` high at its last edge,
+       and ``hresetn`` falls 0.01 to 2.5 ns later for 3 to 5 ``hclk``
+       cycles. The fabric reset reaches the core within its 8-cycle
+       delivery window, so SNAPSHOT_HELD stays set, and software that
+       restarts and recovers as documented adds the value twice (24 of 300
+       rounds; 110 of 300 at T_clk = 2.5 ns and T_hclk = 1.0 ns, where the
+       window spans 20 ``hclk`` cycles).
+     - high
+     - As F1. The fabric side judges the last edge with ``hresetn`` at it,
+       through its synchronizer, and the window goes from the RTL and the
+       specification.
+     - ``reset_fabric``'s falls of ``hresetn`` after the OKAY and before
+       the last edge, at the four periods; bad inputs
+       ``held_delivery_window`` (fails at 0.910, 1.0 and 1.24 ns; at
+       0.80 ns the old window covers the way of the fabric reset) and
+       ``outcome_ignores_reset``
+   * - F3
+     - Back-to-back STATUS reads, ``rst_n`` falling while the core's
+       acknowledge of one is high, 4.8 to 9.2 ns before its OKAY. The
+       core held back its reset state while the acknowledge was high, the
+       fabric's echo ended the state while the core still waited, and the
+       state came back for one ``clk`` cycle when the acknowledge fell.
+       The fabric side sampled it and refused reads 11.8 to 17.2 ns after
+       ``rst_n`` rose, where the specification gives 10.5 ns (R10).
+     - medium
+     - The core's reset state runs from the core reset to the echo after
+       it, once for each reset, without waiting for the acknowledge,
+       which the outcome makes safe. The leave time has one formula.
+     - ``reset_core``'s leave check in every core reset, with rounds of
+       back-to-back reads timed against a high acknowledge; bad input
+       ``reset_state_wait``
+   * - F4
+     - ``desc_valid`` and ``memb_valid`` high in every cycle and ``rst_n``
+       falling between ``clk`` edges 0 and 1: the synchronized reset is
+       high after edge 2, but the ready registers fall only at edge 3, so
+       a descriptor and a membership word are taken at edge 3 and dropped
+       with the registers that should hold them.
+     - medium
+     - Both ports are gated with the synchronized core reset.
+       ``cmpl_valid`` falls at edge 3, which the specification now states.
+     - the stream check in every reset of every run, and 24 resets against
+       streams that offer a word in every cycle in ``reset_core``; bad
+       input ``readies_ungated``. The ``cmpl_valid`` part has no committed
+       bad input (listed)
+
+Rows R10 and R11 of release 1.7 close with this change: the one-cycle
+reset state is gone, and so is the logic of sign-off's mutant 6
+(``fabric_reset_seen``), with the delivery window.
+
+A read-only review of the change, against the requirements, the plan and
+the specification, worked cases through the RTL in a scratch bench of the
+AHB-Lite unit with stand-ins for the table and counter bank (not committed),
+over 93,240 reset placements at five ``clk`` periods and 357,336 runs with
+one synchronizer bit resolving an edge late. It found no fault in the RTL
+and three in the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 35 22
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F5
+     - ``hresetn`` falls 37 ps after the ``hclk`` edge before a
+       CLEAR_LOW's last data edge E, and a synchronizer model that is always
+       one edge late sees it high at E. The request falls with outcome 1 and
+       SNAPSHOT_HELD clears, while the master, in reset at E, did not take
+       the data. A real first stage can only mistake a change within its
+       sampling window at E, where the master is ambiguous too, but the
+       specification claimed an exact rule.
+     - medium
+     - The specification says that ``hresetn`` is judged as its
+       synchronizer samples it at E, and that a change within the sampling
+       window may go either way, like the master's.
+     - the specification (read, not run)
+   * - F6
+     - "Slave idle" was not defined, and an access a few edges after an
+       OKAY had no bound: at 1.0 ns a STATUS read one cycle after another's
+       OKAY ended at edge 9 or 10, where the idle row gives 6.
+     - low
+     - The slave is idle R - FI edges after the last edge of the previous
+       data phase, and a new row bounds an access g edges after it by edge
+       max(FI, R - g) + ceil((S + X) * T_clk / T_hclk) + S + FR.
+     - the review's scratch sweep; the bench does not check the new row
+       (listed)
+   * - F7
+     - An access whose edge FI is the edge at which the fabric side's
+       copy of the core's reset state falls got ERROR (196 of 1,740
+       placements), where the text said that only an earlier edge does.
+     - low
+     - The text says "no later than", and that the fabric side acts on its
+       synchronizer's output from the next edge.
+     - ``reset_core``'s leave check, which fails a refusal after the latest
+       leave time
+   * - F8
+     - Two ``rst_n`` pulses less than about one ``clk`` cycle apart give
+       one reset state, since the second ends on the first's echo.
+     - low
+     - None. Over 31,320 double resets in the scratch sweep nothing changed
+       at the ports, and the leave time stayed within its row.
+     - the review's scratch sweep (listed)

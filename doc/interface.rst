@@ -497,10 +497,12 @@ that it had started.
 An access that ends in ERROR because of a core reset may or may not have taken
 effect. A table or membership write can simply be repeated. After ``rst_n``
 rises, an access that needs the core gets ERROR if ``hclk`` edge
-``FABRIC_ISSUE_DEPTH`` after its address phase comes before the fabric side
-has seen the core leave reset, and is done otherwise. An access that waits
-there behind another transfer gets ERROR at any edge at which the fabric side
-sees the core in reset. After ``hresetn`` rises, an address phase is taken at
+``FABRIC_ISSUE_DEPTH`` after its address phase comes no later than the edge
+at which the fabric side has seen the core leave reset, and is done
+otherwise. The fabric side acts on its synchronizer's output from the edge
+after the one at which that output changes, and an access that waits there
+behind another transfer gets ERROR at any edge at which the output still
+shows the core in reset. After ``hresetn`` rises, an address phase is taken at
 once and held with ``ahb_hreadyout`` low. With the core idle, it completes
 like any other transfer once the fabric side has left reset. An operation that
 the core was still finishing when the reset came, or a table macro that the
@@ -521,8 +523,9 @@ master takes the low word with OKAY, that is when the data phase ends with
 OKAY and ``hresetn`` is high at its last edge. After an ERROR, or with
 ``hresetn`` low at that edge, it stays set. The fabric side samples
 ``hresetn`` at that edge through its synchronizer and passes the outcome to
-the core with the fall of the request, so neither reset nor the order of the
-crossings can change it. Neither reset clears the snapshot, SNAPSHOT_INDEX or
+the core with the fall of the request, so the order in which the crossings
+arrive cannot change it. Like the master, the synchronizer may take a change
+of ``hresetn`` within its sampling window at that edge either way. Neither reset clears the snapshot, SNAPSHOT_INDEX or
 SNAPSHOT_HELD.
 
 Software clears SNAPSHOT_HELD after power-up. A read that ends with OKAY
@@ -650,7 +653,9 @@ phase, behind another transfer:
 
    L = R * T_hclk + (``SYNC_STAGES`` + ``READ_ENTRY_DEPTH``) * T_clk
 
-At 1.0 ns, R is edge 6 and L is 21 ns. For a transfer, X stands for the depth
+At 1.0 ns, R is edge 6 and L is 21 ns. The slave is idle for an address
+phase that comes R - FI ``hclk`` edges or more after the last edge of the
+previous data phase. For a transfer, X stands for the depth
 of its access, which is ``REGISTER_ACK_DEPTH``, ``TABLE_ACK_DEPTH``,
 ``MEMBER_ACK_DEPTH`` or ``COUNTER_ACK_DEPTH``. Short names are S for
 ``SYNC_STAGES``, FI for ``FABRIC_ISSUE_DEPTH`` and FR for
@@ -702,6 +707,12 @@ of its access, which is ``REGISTER_ACK_DEPTH``, ``TABLE_ACK_DEPTH``,
      - its OKAY
      - ``hclk`` edge FI + floor((S + X - 1) * T_clk / T_hclk) + 1 + S + FR
      - ``hclk`` edge FI + ceil((S + X) * T_clk / T_hclk) + S + FR
+   * - an address phase g ``hclk`` edges after the last edge of the
+       previous data phase, no wait in the core
+     - its OKAY
+     - as above
+     - ``hclk`` edge max(FI, R - g) + ceil((S + X) * T_clk / T_hclk) + S +
+       FR (11 to 6 for a register at g = 0 to 5)
    * - ``hresetn`` rising after ``hclk`` edge H, with an address phase taken
        at once
      - its request

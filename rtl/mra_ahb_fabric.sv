@@ -4,11 +4,11 @@
 // accesses with a two-cycle ERROR, and passes every legal access to the core
 // over a four-phase request and acknowledge, holding the data phase with
 // hreadyout low. The request falls with the transfer's outcome beside it, so
-// the core learns whether the master took the data. Our reset state is held toward the core until the core echoes
-// it, and no request is raised until that echo has fallen again, so no
-// acknowledge from before the reset can be taken for a new request. An address
-// phase seen in the last cycles of the synchronized reset is held and
-// processed once the link is up.
+// the core learns whether the master took the data. Our reset state is held
+// toward the core until the core echoes it, and no request is raised until
+// that echo has fallen again, so no acknowledge from before the reset can be
+// taken for a new request. An address phase seen in the last cycles of the
+// synchronized reset is held and processed once the link is up.
 module mra_ahb_fabric
   import mra_pkg::*;
 (
