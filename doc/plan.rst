@@ -1081,8 +1081,9 @@ state while the core still waited, and the state came back for one ``clk``
 cycle when the acknowledge fell, which refused accesses after the stated
 leave time. With the outcome the wait is no longer needed: a read that the
 fabric ends with ERROR keeps its result held. The state now runs from the
-core reset until the echo after it, once for each reset, and the leave time
-has one formula.
+core reset until the echo after it, once for each reset (two resets less
+than about a ``clk`` cycle apart share one, design review F8), and the leave
+time has one formula.
 
 The stream readies
 ~~~~~~~~~~~~~~~~~~
