@@ -209,8 +209,10 @@ so software initializes everything it relies on before traffic starts:
    so it is undefined until this write.
 #. Start descriptor and membership traffic.
 
-A core reset drops descriptors, walks, queued updates and membership updates
-that are in flight. A completion leaves once its updates are queued at their
+A core reset drops descriptors, walks and queued updates that are in flight,
+and may drop the membership updates accepted after ``rst_n`` falls. No
+descriptor or membership word is taken from ``clk`` edge 3 after ``rst_n``
+falls. A completion leaves once its updates are queued at their
 banks, so updates of descriptors completed in the last ``QUEUE_DEPTH`` + 3
 cycles before the reset may be lost too. Counters, tables and membership
 counts are kept.
@@ -263,13 +265,13 @@ Scan
 ----
 
 Every flop is a scan flop in one of twelve chains, the 120 spare flops
-included. Chains 0 to 10 hold the ``clk`` flops (865 or 866 each, run r24)
-and chain 11 the 117 ``hclk`` flops. Chain ``n`` runs from ``scan_in[n]``
+included. Chains 0 to 10 hold the ``clk`` flops (864 or 865 each, run r35)
+and chain 11 the 123 ``hclk`` flops. Chain ``n`` runs from ``scan_in[n]``
 to ``scan_out[n]``. ASAP7's scan flop has only an inverted output, so a
-chain of odd length inverts. In r24 chains 0, 5 and 11 do, and the scan
-shift check lists them for each layout. In ``shift`` mode ``scan_en`` is 1 and both clocks run at 100 MHz.
+chain of odd length inverts. In r35 chains 1 to 11 do, and the scan shift
+check lists them for each layout. In ``shift`` mode ``scan_en`` is 1 and both clocks run at 100 MHz.
 ``scan_en`` drives the test enable of every clock gate, the 40 macro gates
-and, since release 1.1, the 356 register gates, so in ``shift`` every gate
+and, since release 1.1, the register gates (352 in run r35), so in ``shift`` every gate
 is open and every flop shifts on each edge. ``scan_en`` is 0 in ``func``
 mode, where each gate follows its own enable. After a scan test, both
 resets must be applied before functional use, as after power-up: the gated
@@ -346,15 +348,9 @@ run no fill removal, no detailed placement and no refill, and route only
 the nets that the fix touches. The gaps hold the kit's decaps (45,462 cells
 in run r24) and single-site fillers.
 
-Release 1.6 is the first such change (run records r26 and r27). It used
-eight spares: the NOR2, AOI22, OR2, AND2 and NAND2 of group g26 beside the
-fabric's decode for the new term, the buffer of g11 as the input buffer of
-``ahb_hprot[1]``, and the buffers of g17 and g23 as repeaters on the way to
-g26. Every other spare is free, and the spare listing of release 1.6's
-layout (``make user-access-signoff``, "Spares in use") names the eight with
-their nets. Group g59 over the fabric side is untouched. No cell was added,
-removed, moved or resized, and only the 19 changed nets were routed, with
-every other net keeping its wiring.
+Release 1.6 was the first such change, on release 1.5's layout (run
+records r26 and r27). Release 1.8 lays the block out anew with that change
+in the RTL, so every spare of its layout is free.
 
 Hand-off views
 --------------
