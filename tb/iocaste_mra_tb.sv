@@ -2096,7 +2096,7 @@ module iocaste_mra_tb;
       reset_member_entry = random_below(64);
       member_queue.push_back(membership_word(reset_member_entry, chance(50) ? JOIN : LEAVE));
     end
-    #(length_ns - ($realtime - started));
+    wait_ns(length_ns - ($realtime - started), "the rise of rst_n");
     rst_n = 1'b1;
     core_release_ns = $realtime;
     core_reach_ns = reach_idle_ns;
@@ -4656,6 +4656,24 @@ module iocaste_mra_tb;
     return off_edges(at_ps, EDGE_CLEARANCE_PS);
   endfunction
 
+  // Where $realtime is a factor of a product, Verilator 5 takes it in whole time units, so the time goes
+  // through a variable before it is scaled.
+  function automatic longint current_ps();
+    real now;
+    now = $realtime;
+    return longint'(now * 1000.0);
+  endfunction
+
+  // A delay computed negative stops the run with its cause, where a simulator could wrap it round or
+  // cut it to zero.
+  task automatic wait_ns(input real delay_ns, input string what);
+    if (delay_ns < 0.0) begin
+      bench_fail($sformatf("testbench: %s comes %0.3f ns in the past", what, -delay_ns));
+    end else begin
+      #(delay_ns);
+    end
+  endtask
+
   // random delays to the fall of rst_n, and from there to the fall of hresetn, that keep the fall and
   // release of rst_n and the fall of hresetn off the clock edges
   task automatic reset_offsets(input bit core, input bit fabric, input real core_ns, output int offset_ps,
@@ -4663,7 +4681,7 @@ module iocaste_mra_tb;
     longint now_ps;
     longint fall_ps;
     bit clear;
-    now_ps = longint'($realtime * 1000.0);
+    now_ps = current_ps();
     for (int tries = 0; tries < OFFSET_TRIES; tries++) begin
       offset_ps = random_below(clk_period_ps);
       fabric_delay_ps = core && fabric ? 700 * random_below(3) : 0;
@@ -4912,7 +4930,7 @@ module iocaste_mra_tb;
         fall_ps += 7;
       end
       fall_ns = real'(fall_ps) / 1000.0;
-      #(fall_ns - $realtime);
+      wait_ns(fall_ns - $realtime, "a fall of rst_n before an OKAY");
       core_reset(core_reset_ns);
       ahb_flush();
       for (int n = 0; n < LEAVE_READS; n++) begin
@@ -5181,7 +5199,7 @@ module iocaste_mra_tb;
           bench_fail("the read-and-clear before a fabric reset never ends");
         end
       end while (!(data_busy && data_id == id && ahb_hreadyout === 1'b1 && ahb_hresp === 1'b0));
-      end_ps = longint'($realtime * 1000.0) + HCLK_HALF_PS;
+      end_ps = current_ps() + HCLK_HALF_PS;
       case (round % 3)
         0: fall_ps = end_ps + 10 + random_below(2 * HCLK_HALF_PS - 19);
         1: fall_ps = end_ps + 2 * HCLK_HALF_PS + random_below(int'(held_clear_ns * 1000.0) - 2 * HCLK_HALF_PS);
@@ -5191,7 +5209,7 @@ module iocaste_mra_tb;
         fall_ps += early ? -3 : 3;
       end
       fall_ns = real'(fall_ps - end_ps) / 1000.0;
-      #(real'(fall_ps) / 1000.0 - $realtime);
+      wait_ns(real'(fall_ps) / 1000.0 - $realtime, "a fall of hresetn at the end of a data phase");
       fabric_reset(3 + random_below(3));
       ahb_wait(id);
       ahb_wait(high_id);
@@ -5926,7 +5944,7 @@ module iocaste_mra_tb;
       request_ps = address_ps + mra_pkg::FABRIC_ISSUE_DEPTH * hclk_period_ps;
       fall_edge = int'((fall_ps - clk_half_ps) / clk_period_ps - (request_ps - clk_half_ps) / clk_period_ps);
 
-      #(real'(fall_ps) / 1000.0 - $realtime);
+      wait_ns(real'(fall_ps) / 1000.0 - $realtime, "a fall of rst_n at an acknowledge");
       core_reset(core_reset_ns);
       ahb_wait(id);
       where = $sformatf("rst_n %0.3f ns after the address phase of a read-and-clear, after clk edge %0d of its request", 
