@@ -4674,6 +4674,61 @@ module iocaste_mra_tb;
     end
   endtask
 
+  // Waits for the first time from now at which a reset can fall clear of the clock edges and, with
+  // length_ns above 0, rise clear of them length_ns later. It draws no random number, so the stimulus
+  // that follows does not depend on where the reset lands.
+  task automatic wait_off_edges(input real length_ns);
+    longint at_ps;
+    at_ps = current_ps();
+    while (!(clear_of_edges(at_ps) && (length_ns <= 0.0 || clear_of_edges(at_ps + longint'(length_ns * 1000.0))))) begin
+      at_ps++;
+    end
+    wait_ns(real'(at_ps) / 1000.0 - $realtime, "a reset clear of the clock edges");
+  endtask
+
+  // reset changes on clock edges
+  // The second of a reset change and a clock edge in one time step reports the pair, so the guard does not
+  // depend on their order. hresetn rises at an hclk rising edge by design, through a nonblocking assignment.
+  real clk_change_ns = -1.0;
+  real hclk_change_ns = -1.0;
+  real core_change_ns = -1.0;
+  real fabric_fall_ns = -1.0;
+
+  function automatic void reset_on_edge(string reset, real reset_ns, string clock, real clock_ns);
+    if (reset_ns == $realtime && clock_ns == $realtime) begin
+      error($sformatf("testbench: %s changed in the time step of an edge of %s, at %0.3f ns", reset, clock, $realtime));
+    end
+  endfunction
+
+  always @(clk) begin : clk_edge_watch
+    clk_change_ns = $realtime;
+    reset_on_edge("rst_n", core_change_ns, "clk", clk_change_ns);
+    reset_on_edge("hresetn", fabric_fall_ns, "clk", clk_change_ns);
+  end
+
+  always @(hclk) begin : hclk_edge_watch
+    hclk_change_ns = $realtime;
+    reset_on_edge("rst_n", core_change_ns, "hclk", hclk_change_ns);
+    reset_on_edge("hresetn", fabric_fall_ns, "hclk", hclk_change_ns);
+  end
+
+  // Both resets are set at time 0, before the clocks start.
+  always @(rst_n) begin : core_reset_watch
+    if ($realtime > 0.0) begin
+      core_change_ns = $realtime;
+      reset_on_edge("rst_n", core_change_ns, "clk", clk_change_ns);
+      reset_on_edge("rst_n", core_change_ns, "hclk", hclk_change_ns);
+    end
+  end
+
+  always @(negedge hresetn) begin : fabric_fall_watch
+    if ($realtime > 0.0) begin
+      fabric_fall_ns = $realtime;
+      reset_on_edge("hresetn", fabric_fall_ns, "clk", clk_change_ns);
+      reset_on_edge("hresetn", fabric_fall_ns, "hclk", hclk_change_ns);
+    end
+  end
+
   // random delays to the fall of rst_n, and from there to the fall of hresetn, that keep the fall and
   // release of rst_n and the fall of hresetn off the clock edges
   task automatic reset_offsets(input bit core, input bit fabric, input real core_ns, output int offset_ps,
@@ -4794,7 +4849,10 @@ module iocaste_mra_tb;
     read_word(MEMBERSHIP_BASE + 20'(4 * 3), member_before);
     accesses = 0;
     fork
-      core_reset(120.0);
+      begin
+        wait_off_edges(120.0);
+        core_reset(120.0);
+      end
       begin
         #20;
         while (!rst_n) begin
@@ -4980,6 +5038,7 @@ module iocaste_mra_tb;
       request.size = size[n];
       request.trans = NONSEQ;
       ahb_submit(request, id);
+      wait_off_edges(0.0);
       hresetn = 1'b0;
       master_hold = 1'b0;
       fabric_reset(fabric_reset_edges);
@@ -5098,6 +5157,7 @@ module iocaste_mra_tb;
         master_hold = 1'b1;
         request.trans = NONSEQ;
         ahb_submit(request, id);
+        wait_off_edges(0.0);
         hresetn = 1'b0;
         master_hold = 1'b0;
         fabric_reset(fabric_reset_edges);
@@ -5848,6 +5908,7 @@ module iocaste_mra_tb;
     fabric_reset(fabric_reset_edges);
     ahb_wait(id);
     wait_cycles(40);
+    wait_off_edges(core_reset_ns);
     core_reset(core_reset_ns);
     wait_cycles(20);
     read_retried(STATUS_ADDRESS, data);
