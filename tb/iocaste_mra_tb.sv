@@ -2096,7 +2096,7 @@ module iocaste_mra_tb;
       reset_member_entry = random_below(64);
       member_queue.push_back(membership_word(reset_member_entry, chance(50) ? JOIN : LEAVE));
     end
-    #(length_ns - ($realtime - started));
+    wait_ns(length_ns - ($realtime - started), "the rise of rst_n");
     rst_n = 1'b1;
     core_release_ns = $realtime;
     core_reach_ns = reach_idle_ns;
@@ -4656,6 +4656,79 @@ module iocaste_mra_tb;
     return off_edges(at_ps, EDGE_CLEARANCE_PS);
   endfunction
 
+  // Where $realtime is a factor of a product, Verilator 5 takes it in whole time units, so the time goes
+  // through a variable before it is scaled.
+  function automatic longint current_ps();
+    real now;
+    now = $realtime;
+    return longint'(now * 1000.0);
+  endfunction
+
+  // A delay computed negative stops the run with its cause, where a simulator could wrap it round or
+  // cut it to zero.
+  task automatic wait_ns(input real delay_ns, input string what);
+    if (delay_ns < 0.0) begin
+      bench_fail($sformatf("testbench: %s comes %0.3f ns in the past", what, -delay_ns));
+    end else begin
+      #(delay_ns);
+    end
+  endtask
+
+  // Waits for the first time from now at which a reset can fall clear of the clock edges and, with
+  // length_ns above 0, rise clear of them length_ns later. It draws no random number, so the stimulus
+  // that follows does not depend on where the reset lands.
+  task automatic wait_off_edges(input real length_ns);
+    longint at_ps;
+    at_ps = current_ps();
+    while (!(clear_of_edges(at_ps) && (length_ns <= 0.0 || clear_of_edges(at_ps + longint'(length_ns * 1000.0))))) begin
+      at_ps++;
+    end
+    wait_ns(real'(at_ps) / 1000.0 - $realtime, "a reset clear of the clock edges");
+  endtask
+
+  // reset changes on clock edges
+  // The second of a reset change and a clock edge in one time step reports the pair, so the guard does not
+  // depend on their order. hresetn rises at an hclk rising edge by design, through a nonblocking assignment.
+  real clk_change_ns = -1.0;
+  real hclk_change_ns = -1.0;
+  real core_change_ns = -1.0;
+  real fabric_fall_ns = -1.0;
+
+  function automatic void reset_on_edge(string reset, real reset_ns, string clock, real clock_ns);
+    if (reset_ns == $realtime && clock_ns == $realtime) begin
+      error($sformatf("testbench: %s changed in the time step of an edge of %s, at %0.3f ns", reset, clock, $realtime));
+    end
+  endfunction
+
+  always @(clk) begin : clk_edge_watch
+    clk_change_ns = $realtime;
+    reset_on_edge("rst_n", core_change_ns, "clk", clk_change_ns);
+    reset_on_edge("hresetn", fabric_fall_ns, "clk", clk_change_ns);
+  end
+
+  always @(hclk) begin : hclk_edge_watch
+    hclk_change_ns = $realtime;
+    reset_on_edge("rst_n", core_change_ns, "hclk", hclk_change_ns);
+    reset_on_edge("hresetn", fabric_fall_ns, "hclk", hclk_change_ns);
+  end
+
+  // Both resets are set at time 0, before the clocks start.
+  always @(rst_n) begin : core_reset_watch
+    if ($realtime > 0.0) begin
+      core_change_ns = $realtime;
+      reset_on_edge("rst_n", core_change_ns, "clk", clk_change_ns);
+      reset_on_edge("rst_n", core_change_ns, "hclk", hclk_change_ns);
+    end
+  end
+
+  always @(negedge hresetn) begin : fabric_fall_watch
+    if ($realtime > 0.0) begin
+      fabric_fall_ns = $realtime;
+      reset_on_edge("hresetn", fabric_fall_ns, "clk", clk_change_ns);
+      reset_on_edge("hresetn", fabric_fall_ns, "hclk", hclk_change_ns);
+    end
+  end
+
   // random delays to the fall of rst_n, and from there to the fall of hresetn, that keep the fall and
   // release of rst_n and the fall of hresetn off the clock edges
   task automatic reset_offsets(input bit core, input bit fabric, input real core_ns, output int offset_ps,
@@ -4663,7 +4736,7 @@ module iocaste_mra_tb;
     longint now_ps;
     longint fall_ps;
     bit clear;
-    now_ps = longint'($realtime * 1000.0);
+    now_ps = current_ps();
     for (int tries = 0; tries < OFFSET_TRIES; tries++) begin
       offset_ps = random_below(clk_period_ps);
       fabric_delay_ps = core && fabric ? 700 * random_below(3) : 0;
@@ -4776,7 +4849,10 @@ module iocaste_mra_tb;
     read_word(MEMBERSHIP_BASE + 20'(4 * 3), member_before);
     accesses = 0;
     fork
-      core_reset(120.0);
+      begin
+        wait_off_edges(120.0);
+        core_reset(120.0);
+      end
       begin
         #20;
         while (!rst_n) begin
@@ -4912,7 +4988,7 @@ module iocaste_mra_tb;
         fall_ps += 7;
       end
       fall_ns = real'(fall_ps) / 1000.0;
-      #(fall_ns - $realtime);
+      wait_ns(fall_ns - $realtime, "a fall of rst_n before an OKAY");
       core_reset(core_reset_ns);
       ahb_flush();
       for (int n = 0; n < LEAVE_READS; n++) begin
@@ -4962,6 +5038,7 @@ module iocaste_mra_tb;
       request.size = size[n];
       request.trans = NONSEQ;
       ahb_submit(request, id);
+      wait_off_edges(0.0);
       hresetn = 1'b0;
       master_hold = 1'b0;
       fabric_reset(fabric_reset_edges);
@@ -5080,6 +5157,7 @@ module iocaste_mra_tb;
         master_hold = 1'b1;
         request.trans = NONSEQ;
         ahb_submit(request, id);
+        wait_off_edges(0.0);
         hresetn = 1'b0;
         master_hold = 1'b0;
         fabric_reset(fabric_reset_edges);
@@ -5181,7 +5259,7 @@ module iocaste_mra_tb;
           bench_fail("the read-and-clear before a fabric reset never ends");
         end
       end while (!(data_busy && data_id == id && ahb_hreadyout === 1'b1 && ahb_hresp === 1'b0));
-      end_ps = longint'($realtime * 1000.0) + HCLK_HALF_PS;
+      end_ps = current_ps() + HCLK_HALF_PS;
       case (round % 3)
         0: fall_ps = end_ps + 10 + random_below(2 * HCLK_HALF_PS - 19);
         1: fall_ps = end_ps + 2 * HCLK_HALF_PS + random_below(int'(held_clear_ns * 1000.0) - 2 * HCLK_HALF_PS);
@@ -5191,7 +5269,7 @@ module iocaste_mra_tb;
         fall_ps += early ? -3 : 3;
       end
       fall_ns = real'(fall_ps - end_ps) / 1000.0;
-      #(real'(fall_ps) / 1000.0 - $realtime);
+      wait_ns(real'(fall_ps) / 1000.0 - $realtime, "a fall of hresetn at the end of a data phase");
       fabric_reset(3 + random_below(3));
       ahb_wait(id);
       ahb_wait(high_id);
@@ -5830,6 +5908,7 @@ module iocaste_mra_tb;
     fabric_reset(fabric_reset_edges);
     ahb_wait(id);
     wait_cycles(40);
+    wait_off_edges(core_reset_ns);
     core_reset(core_reset_ns);
     wait_cycles(20);
     read_retried(STATUS_ADDRESS, data);
@@ -5926,7 +6005,7 @@ module iocaste_mra_tb;
       request_ps = address_ps + mra_pkg::FABRIC_ISSUE_DEPTH * hclk_period_ps;
       fall_edge = int'((fall_ps - clk_half_ps) / clk_period_ps - (request_ps - clk_half_ps) / clk_period_ps);
 
-      #(real'(fall_ps) / 1000.0 - $realtime);
+      wait_ns(real'(fall_ps) / 1000.0 - $realtime, "a fall of rst_n at an acknowledge");
       core_reset(core_reset_ns);
       ahb_wait(id);
       where = $sformatf("rst_n %0.3f ns after the address phase of a read-and-clear, after clk edge %0d of its request", 
