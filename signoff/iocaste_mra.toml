@@ -45,14 +45,16 @@ stage = "layout"
 reason = "scan flops are swapped in and the twelve chains stitched by the layout flow"
 
 # goals: the hot-bank burst at least as the cycle model predicts for 16 credits, no loss on the workload
-# against release 1.2's 4.925, and release 1.1's power target on the workload with the stated macro power
+# against the release before, and release 1.1's power target on the workload with the stated macro power
+# The workload draws its lists and descriptors from a stream of its own, so its figure no longer moves with the
+# steps before it. On that stimulus release 1.7's RTL and release 1.8's both give 4.904, which the goal holds.
 [[goal]]
 figure = "bench_hot_bank_updates_per_cycle"
 min = 2.0
 
 [[goal]]
 figure = "bench_updates_per_cycle"
-min = 4.925
+min = 4.904
 
 [[goal]]
 figure = "power_mw"

@@ -713,12 +713,33 @@ module iocaste_mra_tb;
   logic [15:0] next_tag;
   longint      last_accept_cycle;
 
+  // The workload draws its descriptors from a stream of its own, seeded as the run starts, so that its
+  // figure depends on the design and not on how many numbers the steps before it drew, or in which order
+  // the simulator ran the processes that drew them.
+  bit              generate_own_stream;
+  longint unsigned generate_state;
+  longint unsigned generate_seed;
+
+  function automatic int unsigned generate_random32();
+    if (!generate_own_stream) begin
+      return random32();
+    end
+    generate_state ^= generate_state << 13;
+    generate_state ^= generate_state >> 7;
+    generate_state ^= generate_state << 17;
+    return generate_state[31:0] ^ generate_state[63:32];
+  endfunction
+
   function automatic logic [63:0] generated_descriptor();
     logic [63:0] word;
-    word = descriptor_word(generate_groups[random_below(generate_groups.size())], random_below(65536), int'(next_tag));
+    int          pick;
+    int          length;
+    pick = int'(generate_random32() % generate_groups.size());
+    length = int'(generate_random32() % 65536);
+    word = descriptor_word(generate_groups[pick], length, int'(next_tag));
     next_tag++;
-    word[15:10] = random32();
-    word[63:48] = random32();
+    word[15:10] = generate_random32();
+    word[63:48] = generate_random32();
     return word;
   endfunction
 
@@ -2343,13 +2364,15 @@ module iocaste_mra_tb;
     longint start;
     longint window;
     real rate;
+    generate_state = generate_seed;
+    generate_own_stream = 1'b1;
     for (int g = 0; g < 64; g++) begin
-      chunks = 1 + random_below(4);
+      chunks = 1 + int'(generate_random32() % 4);
       index.delete();
       port.delete();
       for (int k = 0; k < 6 * chunks; k++) begin
-        index.push_back(random_below(COUNTERS));
-        port.push_back(random_below(32));
+        index.push_back(int'(generate_random32() % COUNTERS));
+        port.push_back(int'(generate_random32() % 32));
       end
       put_packed_list(g, index, port);
     end
@@ -2372,6 +2395,7 @@ module iocaste_mra_tb;
     window = cycle - start;
     $display("FIGURE workload_end_ns %0.1f", $realtime);
     desc_generate = 1'b0;
+    generate_own_stream = 1'b0;
     drain(20000);
     read_counters(all, 1'b0);
     rate = real'(window_copies) / real'(window);
@@ -6598,6 +6622,7 @@ module iocaste_mra_tb;
       random_state = random_state * 31 + longint'(test_name[i]);
     end
     void'(random32());
+    generate_seed = random_state;
 
     // ports at rest, both resets asserted
     rst_n = 1'b0;
