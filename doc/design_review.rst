@@ -1430,3 +1430,29 @@ and three in the specification.
      - None. Over 31,320 double resets in the scratch sweep nothing changed
        at the ports, and the leave time stayed within its row.
      - the review's scratch sweep (listed)
+
+Running sign-off's bench on the release showed one more fault, in the
+bench's stimulus rather than the design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 35 22
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F9
+     - The workload's group lists and descriptors came from the bench's one
+       random stream, so their content followed the number of draws before
+       the window. Release 1.8's slower set-up reads (2,048 CLEAR_LOW, each
+       two ``hclk`` edges longer) shifted that draw, and the figure fell
+       from 4.943 to 4.894 in sign-off's simulator, below the goal of 4.925,
+       with the update path unchanged.
+     - medium
+     - The workload takes its lists and descriptors from a stream of its
+       own, seeded as the run starts. On that stimulus release 1.7's RTL
+       and release 1.8's both give 4.904 in both simulators, and the goal
+       of no loss against the release before is 4.904.
+     - sign-off's goals check on the workload figure

@@ -1095,6 +1095,17 @@ the synchronized reset, so none is taken from edge ``SYNC_STAGES`` + 1 after
 ``rst_n`` falls. ``cmpl_valid`` falls at that edge, and a completion may
 still leave there.
 
+The workload's stimulus
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The workload figure shows that nothing got worse, so it must not move with
+anything but the design. Its group lists and descriptors came from the
+bench's one random stream, and the slower set-up reads of this release
+shifted that draw and moved the figure by 1% with the update path
+unchanged. The workload now draws them from a stream of its own, seeded
+as the run starts. Release 1.7's RTL and this release's give 4.904 on it,
+which is the goal of no loss; release 1.2's 4.925 belonged to another draw.
+
 Targets measured by the project
 -------------------------------
 
