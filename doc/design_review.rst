@@ -1373,7 +1373,10 @@ minimum length.
 
 Rows R10 and R11 of release 1.7 close with this change: the one-cycle
 reset state is gone, and so is the logic of sign-off's mutant 6
-(``fabric_reset_seen``), with the delivery window.
+(``fabric_reset_seen``), with the delivery window. In sign-off's draw on
+release 1.8's RTL the survivors are 26, V3's read flag (27 before), and
+102, 106 and 107, V4's gate enables (102, 107 and 108 before), with the
+same proof and cases.
 
 A read-only review of the change, against the requirements, the plan and
 the specification, worked cases through the RTL in a scratch bench of the

@@ -418,3 +418,14 @@ each run that decided something.
      - 0
      - 56,406 + 5,067 taps (9,410), 8 spares in use
      - ``r32_release_1_7.rst``
+   * - r34 release 1.8 layout trials
+     - ``bc966cd``
+     - final layout; sign-off's timing, electrical, crossing, layout and
+       decks checks with ``--only``
+     - +11.2 (flow), +16.3 (sign-off, t3)
+     - 0
+     - +5.6 (flow), +7.0 (sign-off, t3)
+     - 0
+     - 0
+     - 56,594 + 5,067 taps (9,403)
+     - ``r34_release_1_8_layout.rst``
