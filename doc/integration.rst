@@ -280,14 +280,14 @@ registers keep whatever was shifted in until their next load.
 Metal-only fixes
 ----------------
 
-Release 1.5 carries 60 groups of spare cells (1,113 cells) for a fix made
-in the metal layers alone. The groups stand on a grid over the
-standard-cell area: three columns up the bank slices, one 6.5 um from each
+Since release 1.5 the block carries 60 groups of spare cells (1,113
+cells) for a fix made in the metal layers alone. The groups stand on a
+grid over the standard-cell area: three columns up the bank slices, one 6.5 um from each
 counter macro's pin face and one on the middle line, a column in each
 channel of the walker region, three groups in each strip, and extra groups
 over the walker's issue stage, each bank queue and the AHB-Lite core and
 fabric. Every row segment has a group within 13.8 um, and every row site
-a spare of each kind within 27.2 um (run r24). ``make spares`` writes the
+a spare of each kind within 27.2 um (run r35). ``make spares`` writes the
 listing ``build/reports/spares.txt`` with each group's centre, clock and
 kinds, each spare flop's clock net and place in its chain, and the largest
 distance of each kind.
@@ -345,8 +345,8 @@ must bring its reset value in through D.
 
 A metal-only change must keep every cell, decap and filler where it is:
 run no fill removal, no detailed placement and no refill, and route only
-the nets that the fix touches. The gaps hold the kit's decaps (45,462 cells
-in run r24) and single-site fillers.
+the nets that the fix touches. The gaps hold the kit's decaps (45,546 cells
+in run r35) and single-site fillers.
 
 Release 1.6 was the first such change, on release 1.5's layout (run
 records r26 and r27). Release 1.8 lays the block out anew with that change

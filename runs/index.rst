@@ -429,3 +429,33 @@ each run that decided something.
      - 0
      - 56,594 + 5,067 taps (9,403)
      - ``r34_release_1_8_layout.rst``
+   * - r35 release 1.8 sign-off
+     - ``af6a3b3``
+     - signoff, SIGNOFF PASS; all 23 own checks, status 0
+     - +16.3
+     - 0
+     - +7.0
+     - 0
+     - 0
+     - 56,594 + 5,067 taps (9,403), no spare in use
+     - ``r35_release_1_8.rst``
+   * - r36 release 1.8
+     - ``881fb72``
+     - signoff --release, stopped unfinished after 78 minutes (8 checks passed, no verdict)
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - as r35
+     - ``r35_release_1_8.rst``
+   * - r37 continuous integration
+     - ``881fb72``
+     - placement; status 0 in 32.5 minutes beside r36
+     - +8.6 (flow)
+     - 0
+     - not run
+     - not run
+     - not run
+     - 51,803 + 5,067 taps
+     - ``r35_release_1_8.rst``
